@@ -1,0 +1,16 @@
+# Kintampo-MEE final database
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/route.odb
+
+# Check the placement
+check_placement -verbose
+
+# Report the area
+file mkdir $out/reports
+tee -file $out/reports/final_area.txt report_design_area
+
+# Write the database, DEF and netlist
+# Parasitics are extracted only in later sessions, because extraction drops the router's patches from the database.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
