@@ -1,0 +1,131 @@
+# Clock tree measurement of one corner and mode
+source $::env(FLOW_DIR)/libraries.tcl
+set corner $::env(CLOCK_CORNER)
+set_thread_count 1
+
+# Read the views of the corner and the final database
+source $platform/liberty_suppressions.tcl
+foreach lef [lef_files] {
+    read_lef $lef
+}
+foreach lib [liberty_files $corner] {
+    read_liberty $lib
+}
+read_db $::env(CLOCK_DATABASE)
+read_spef $::env(CLOCK_SPEF)
+
+# Read the mode's constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set clock [get_clocks clk]
+if {$clock eq "" || ![get_property $clock is_propagated]} {
+    error "clock clk is missing or not propagated"
+}
+
+# Convert the tool's time unit to ps
+set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+proc ps {pin property} {
+    global to_ps
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+        error "[get_full_name $pin] has no number for $property: '$value'"
+    }
+    return [expr {$value * $to_ps}]
+}
+
+# Find the clock net at the port
+set port_term [[ord::get_db_block] findBTerm clk]
+if {$port_term eq "NULL" || [$port_term getNet] eq "NULL"} {
+    error "no clock net on port clk"
+}
+set root [get_nets [[$port_term getNet] getName]]
+puts "clock: root net [get_full_name $root]"
+
+# Trace the tree through buffers, inverters and clock gates
+# Every pin met on the way is kept with its class, so that slew is read at drivers and loads alike.
+set pending [list $root]
+set seen {}
+set registers {}
+set macros {}
+set tree_pins {}
+set gate_pins {}
+set others {}
+while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            lappend macros $pin
+            continue
+        }
+        if {[get_property $cell is_clock_gate]} {
+            set group gate_pins
+        } elseif {[get_property $pin is_register_clock]} {
+            lappend registers $pin
+            continue
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            set group tree_pins
+        } else {
+            lappend others $pin
+            continue
+        }
+        lappend $group $pin
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend $group $output
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne ""} {
+                lappend pending $next
+            }
+        }
+    }
+}
+puts "clock: [dict size $seen] nets, [llength $registers] register pins, [llength $macros] macro pins,\
+    [llength $tree_pins] buffer pins, [llength $gate_pins] clock-gate pins, [llength $others] other loads"
+foreach pin [lrange $others 0 9] {
+    puts "clock: other load [get_full_name $pin]"
+}
+if {[llength $registers] == 0 || [llength $macros] == 0} {
+    error "no register or macro clock pins found from clk"
+}
+
+# Report insertion delay and skew of a group of sinks
+# Insertion is the late arrival of the rising edge at each clock pin, with the mode's derates.
+proc report_sinks {group pins} {
+    set values {}
+    foreach pin $pins {
+        lappend values [ps $pin arrival_max_rise]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "result: %s count=%d min=%.2f mean=%.2f max=%.2f skew=%.2f" $group [llength $values] $low $mean $high \
+        [expr {$high - $low}]]
+}
+report_sinks registers $registers
+report_sinks macros $macros
+
+# Report the worst slew of each class of tree pins
+proc report_slew {group pins} {
+    set worst -1.0
+    set where none
+    foreach pin $pins {
+        set value [ps $pin slew_max]
+        if {$value > $worst} {
+            set worst $value
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "result: slew_%s count=%d worst=%.2f pin=%s" $group [llength $pins] $worst $where]
+}
+report_slew buffers $tree_pins
+report_slew gates $gate_pins
+report_slew sinks [concat $registers $macros]
