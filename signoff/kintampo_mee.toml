@@ -1,4 +1,4 @@
-include = "signoff/kintampo_mee.limits.toml"
+include = ["signoff/kintampo_mee.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into 16 chains after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
