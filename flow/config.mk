@@ -26,3 +26,10 @@ M7_STRAP_PITCH := 10.8
 # Placement
 PLACE_DENSITY := 0.60
 SETUP_MARGIN := 0
+
+# Clock tree and global route
+HOLD_MARGIN := 10
+
+# Detailed route
+ROUTE_THREADS := 10
+ROUTE_END_ITERATION := 20

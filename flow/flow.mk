@@ -5,19 +5,21 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_splash -exit
-PROGRESS := { grep --line-buffered -E '^(synth|scan|floorplan|pdn|place|grt|paths|check|congestion):|ERROR|Error|Warning: There|worst slack|tns' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|scan|floorplan|pdn|place|cts|grt|route|paths|check|congestion):|ERROR|Error|Warning: There|worst slack|tns' || true; }
 
 export DESIGN PLATFORM_DIR FLOW_DIR FLOW_BUILD THREADS FUNC_SDC SHIFT_SDC RTL_FILES
 export VT_TAGS CLOCK_PERIOD_PS KEEP_MIN_COST DONT_USE
 export CORE_UTILIZATION CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE PINCH_LIMIT
-export M7_STRAP_PITCH PLACE_DENSITY SETUP_MARGIN
+export M7_STRAP_PITCH PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS ROUTE_END_ITERATION
 
 # Settings each stage reads
 synth_SETTINGS := DESIGN VT_TAGS CLOCK_PERIOD_PS KEEP_MIN_COST DONT_USE
 floorplan_SETTINGS := DESIGN VT_TAGS DONT_USE CORE_UTILIZATION CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE PINCH_LIMIT
 pdn_SETTINGS := M7_STRAP_PITCH MACRO_HALO_X MACRO_HALO_Y
 place_SETTINGS := PLACE_DENSITY SETUP_MARGIN
-grt_SETTINGS := DESIGN
+cts_SETTINGS := SETUP_MARGIN HOLD_MARGIN
+grt_SETTINGS := SETUP_MARGIN HOLD_MARGIN
+route_SETTINGS := ROUTE_END_ITERATION
 
 # Stamp files by content
 # A stage reruns when the content of an input changes, not its date: each input has a hash stamp that is rewritten
@@ -26,7 +28,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 hashes = $(patsubst %,$(STAMPS)/%.md5,$(1))
 settings = $(STAMPS)/$(1).settings
 
-.PHONY: synth floorplan pdn place grt ci-flow early congestion flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route ci-flow early congestion flow-clean FORCE
 .DELETE_ON_ERROR:
 
 $(STAMPS)/%.md5: % FORCE
@@ -57,15 +59,25 @@ $(FLOW_BUILD)/pdn.odb: $(call hashes,$(FLOW_BUILD)/floorplan.odb $(FUNC_SDC) flo
 $(FLOW_BUILD)/place.odb: $(call hashes,$(FLOW_BUILD)/pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan.tcl flow/paths.tcl flow/setup.tcl) $(call settings,place)
 	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log | $(PROGRESS)
 
-# Global route
-$(FLOW_BUILD)/grt.odb: $(call hashes,$(FLOW_BUILD)/place.odb $(FUNC_SDC) flow/grt.tcl flow/setup.tcl) $(call settings,grt)
+# Clock tree, with setup and hold repair
+$(FLOW_BUILD)/cts.odb: $(call hashes,$(FLOW_BUILD)/place.odb $(FUNC_SDC) flow/cts.tcl flow/paths.tcl flow/setup.tcl) $(call settings,cts)
+	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log | $(PROGRESS)
+
+# Global route, with repair on the routed wires
+$(FLOW_BUILD)/grt.odb: $(call hashes,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) flow/grt.tcl flow/paths.tcl flow/setup.tcl) $(call settings,grt)
 	set -o pipefail; $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/grt.log | $(PROGRESS)
+
+# Detailed route and fill
+$(FLOW_BUILD)/route.odb: $(call hashes,$(FLOW_BUILD)/grt.odb flow/route.tcl flow/setup.tcl) $(call settings,route)
+	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | $(PROGRESS)
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
 
 # Check the placed design against the floorplan and scan targets
 ci-flow: $(FLOW_BUILD)/place.odb

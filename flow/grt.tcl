@@ -1,6 +1,10 @@
 # Kintampo-MEE global route
+set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
-load_stage place.odb
+source $::env(FLOW_DIR)/paths.tcl
+load_stage cts.odb
+set ::clock_tree_built 1
+read_constraints
 
 # Route on M2 to M7 with the platform's capacity adjustment
 set ::env(MIN_ROUTING_LAYER) M2
@@ -9,8 +13,33 @@ set ::env(MAX_ROUTING_LAYER) M7
 source $platform/fastroute.tcl
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
 
-# Report timing on routed wires
+# Report timing on routed wires before repair
 estimate_parasitics -global_routing
+puts "grt: before repair"
 report_worst_slack -max
+report_worst_slack -min
 report_tns
+
+# Repair on the routed wires and route the changes again
+# Placement repairs on estimated wires only, so the detours around the crowded macro pin faces are first seen here.
+puts "grt: timing repair"
+global_route -start_incremental
+test_controls free
+repair_design
+test_controls held
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt -allow_congestion
+
+# Report timing at both corners on the final routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -corner SS
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -corner FF
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_unit_paths 2000
+report_design_area
 write_db $out/grt.odb

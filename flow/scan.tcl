@@ -40,28 +40,50 @@ proc swap_scan_flops {} {
     }
 }
 
-# Stitch the scan flops into chains by location
-# Each chain takes a horizontal band of equal flop count and runs east along its south half and back west
-# along its north half, so that it starts and ends near the scan ports on the west edge.
+# Stitch the scan flops into chains by clock group and location
+# Flops that share a clock net are kept together, in a serpentine of rows inside the group, and the groups follow
+# each other by centroid. Neighbours in a chain then share a clock branch, so the shift paths need few hold
+# buffers after the tree is built. The ordered list is cut into chains of equal flop count.
 proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
-    set flops {}
+    set groups {}
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             lassign [$inst getLocation] x y
-            lappend flops [list $inst $x $y]
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
         }
     }
-    set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+    set row_pitch [ord::microns_to_dbu 5.4]
+    set ordered_groups {}
+    dict for {clock members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        set count [llength $members]
+        lappend ordered_groups [list $clock [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set ordered_groups [lsort -integer -index 1 [lsort -integer -index 2 $ordered_groups]]
+    set flops {}
+    foreach group $ordered_groups {
+        set bands {}
+        foreach member [dict get $groups [lindex $group 0]] {
+            dict lappend bands [expr {[lindex $member 2] / $row_pitch}] $member
+        }
+        set direction -increasing
+        foreach band [lsort -integer [dict keys $bands]] {
+            lappend flops {*}[lsort $direction -integer -index 1 [dict get $bands $band]]
+            set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+        }
+    }
+    puts "scan: [dict size $groups] clock groups"
     set total [llength $flops]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
-        set band [lrange $flops $first $last]
-        set half [expr {[llength $band] / 2}]
-        set south [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-        set north [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-        set order [concat $south $north]
+        set order [lrange $flops $first $last]
 
         # Drive each SI from the previous QN
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -5,13 +5,25 @@ set design $::env(DESIGN)
 set out $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
-# Read the views at the slow corner
+# Read the views at the slow corner, and at the fast one where a stage asks for it
 source $platform/liberty_suppressions.tcl
 foreach lef [lef_files] {
     read_lef $lef
 }
-foreach lib [liberty_files SS] {
-    read_liberty $lib
+if {![info exists corners]} {
+    set corners SS
+}
+if {[llength $corners] == 1} {
+    foreach lib [liberty_files $corners] {
+        read_liberty $lib
+    }
+} else {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [liberty_files $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 
 # Load a stage database with its constraints
