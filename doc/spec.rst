@@ -280,7 +280,7 @@ The generation bit of the memory id is inverted by every reset instead of cleare
 Scan and test
 -------------
 
-Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length by location after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The RTL drives ``scan_out`` low until then. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. With about 11,000 flip-flops (an estimate from the size table), each chain holds about 700.
+Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The flops of each clock net (the ungated tree or one clock gate) stay together in a chain, in a serpentine of rows, and the groups follow each other by position. Neighbours in a chain then share a clock branch, so the shift paths need few hold buffers. The RTL drives ``scan_out`` low until then. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. With about 11,000 flip-flops (an estimate from the size table), each chain holds about 700.
 
 Every clock gate is an ICGx1 behind ``mee_clock_gate``, and its SE pin follows ``scan_en``, so that gated registers shift.
 
@@ -311,6 +311,8 @@ There is one clock, ``clk``, and nothing asynchronous. The engine is timed in tw
      - ``scan_mode`` = 1, with ``scan_en`` left free and timed as an input
 
 Both modes use 30 ps of setup and 10 ps of hold uncertainty and 5% derates on cells and nets, early and late. The macros have only typical views and carry a 10% derate. Timing is closed at SS (0.63 V, 100 C), and hold also at FF.
+
+The clock enters on the west edge and is distributed by a tree of LVT buffers, built after placement. Every clock gate starts a subtree of its own, and the tree builder delays the ungated registers to meet the gated ones. The nine SRAM clock pins are left out while the tree is built and are then joined to the nearest leaf of the ungated register tree, so that a macro is clocked with the registers that feed it instead of on an early tree of its own. The port budgets count from the mean clock arrival at the registers, so the insertion delay (about 475 ps at SS) does not reduce them.
 
 Size and timing
 ---------------
