@@ -42,6 +42,25 @@ def delay_flop_output(module):
     return re.sub(r"^(\s*)buf \((Q|QN),", rf"\1buf #({FLOP_OUTPUT_DELAY_NS}) (\2,", module, flags=re.M)
 
 
+def physical_only_cells(folder):
+    # List the kit's cells that have supply pins alone
+    # Some filler, decap and tap cells of the LEF (DECAPx2b, TAPCELL_WITH_FILLER) have no Verilog model, and a
+    # routed netlist can hold them, so each gets an empty module.
+    cells = set()
+    lef_folder = folder.parent.parent / "lef"
+    for suffix in VT_SUFFIXES:
+        lefs = sorted(lef_folder.glob(f"asap7sc7p5t_28_{suffix}_1x_*.lef"))
+        if not lefs:
+            raise SystemExit(f"FAIL: no {suffix} cell LEF in {lef_folder}")
+        text = lefs[-1].read_text()
+        for match in re.finditer(r"^MACRO\s+(\w+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            uses = re.findall(r"^\s*PIN\s+\w+.*?^\s*USE\s+(\w+)", match.group(2), re.S | re.M)
+            pins = re.findall(r"^\s*PIN\s+\w+", match.group(2), re.M)
+            if len(uses) == len(pins) and all(use in ("POWER", "GROUND") for use in uses):
+                cells.add(match.group(1))
+    return cells
+
+
 def write_cell_models(path):
     folder = model_folder()
     primitives = {}
@@ -59,13 +78,20 @@ def write_cell_models(path):
     # Write one primitive set and a module per threshold flavour
     lines = ["`timescale 1ns/1ps", ""]
     lines += [body + "\n" for body in primitives.values()]
+    written = set()
     for name, body in modules.items():
         model = delay_flop_output(function_only(body))
         for suffix in VT_SUFFIXES:
             lines.append(model.replace(f"{name}_ASAP7_75t_R", f"{name}_ASAP7_75t_{suffix}", 1))
+            written.add(f"{name}_ASAP7_75t_{suffix}")
+
+    # Add empty modules for the supply-only cells without a model
+    for cell in sorted(physical_only_cells(folder) - written):
+        lines.append(f"module {cell};\nendmodule\n")
+        written.add(cell)
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines))
-    return len(modules) * len(VT_SUFFIXES)
+    return len(written)
 
 
 def output_pins(path):
