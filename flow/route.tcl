@@ -6,7 +6,7 @@ set_thread_count $::env(ROUTE_THREADS)
 # Route the signal and clock nets
 # The run count is capped so that a first pass ends with its markers listed rather than running on for hours.
 puts "route: detailed route of [llength [[ord::get_db_block] getNets]] nets"
-detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $out/reports/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
 # Check antennas
