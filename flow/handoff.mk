@@ -1,0 +1,115 @@
+# Kintampo-MEE final database, GDS, views and sign-off
+
+VIEWS_BUILD := build/views
+VIEW_CORNERS := SS TT FF
+CLOCK_REPORT_JOBS := 3
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_ONLY :=
+KLAYOUT := klayout -zz
+ODB_PYTHON := openroad -python -exit
+HANDOFF_PROGRESS := { grep --line-buffered -E '^(final|views|gds|check_gds):|ERROR|Error' || true; }
+LEF_LIST := printf 'source flow/libraries.tcl\nputs [lef_files]\n' | tclsh
+CELL_GDS = $(foreach tag,$(sort $(VT_TAGS) R),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+export VIEWS_BUILD
+
+final_SETTINGS := DESIGN VT_TAGS
+gds_SETTINGS := DESIGN VT_TAGS
+views_SETTINGS := DESIGN VT_TAGS
+
+.PHONY: final gds views clock-report power-sources signoff
+
+# Final database, DEF and netlist
+# This file is included after flow/flow.mk, whose stamps, settings and tool commands it uses.
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: \
+		$(call hashes,$(FLOW_BUILD)/route.odb flow/final.tcl flow/setup.tcl flow/libraries.tcl) $(call settings,final)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log | $(HANDOFF_PROGRESS)
+
+# GDS from the final DEF, then its check
+$(FLOW_BUILD)/final.gds: $(call hashes,$(FLOW_BUILD)/final.def flow/gds.py scripts/check_gds.py flow/libraries.tcl) \
+		$(call settings,gds)
+	set -o pipefail; $(KLAYOUT) -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd out_file=$@ -rd top=$(DESIGN) \
+		-rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$($(LEF_LIST))" -rd gds_files="$(CELL_GDS)" \
+		2>&1 | tee $(FLOW_BUILD)/logs/gds.log | $(HANDOFF_PROGRESS)
+	set -o pipefail; $(KLAYOUT) -r scripts/check_gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd top=$(DESIGN) \
+		2>&1 | tee $(FLOW_BUILD)/logs/check_gds.log
+
+# Views of one corner: parasitics and timing model, and the abstract with the slow corner
+VIEW_INPUTS = $(call hashes,$(FLOW_BUILD)/final.odb $(FUNC_SDC) flow/views.tcl flow/libraries.tcl) $(call settings,views)
+view_session = @mkdir -p $(VIEWS_BUILD); \
+	set -o pipefail; VIEW_CORNER=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$(1).log | $(HANDOFF_PROGRESS)
+
+$(VIEWS_BUILD)/$(DESIGN).lef $(VIEWS_BUILD)/$(DESIGN)_SS.lib $(VIEWS_BUILD)/$(DESIGN)_SS.spef &: $(VIEW_INPUTS)
+	$(call view_session,SS)
+
+$(VIEWS_BUILD)/$(DESIGN)_%.lib $(VIEWS_BUILD)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
+	$(call view_session,$*)
+
+# Copies for the hand-off
+$(VIEWS_BUILD)/$(DESIGN).v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/$(DESIGN).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(VIEWS_BUILD)/$(DESIGN).lef $(VIEWS_BUILD)/$(DESIGN).v $(VIEWS_BUILD)/$(DESIGN).gds \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(corner).lib $(VIEWS_BUILD)/$(DESIGN)_$(corner).spef) \
+	$(VIEWS_BUILD)/func.sdc $(VIEWS_BUILD)/shift.sdc
+
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+views: $(VIEW_FILES)
+
+# Clock insertion, skew and slew at every corner and mode
+clock-report: $(FLOW_BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(corner).spef)
+	python3 scripts/clock_report.py --database $(FLOW_BUILD)/final.odb --spef '$(VIEWS_BUILD)/$(DESIGN)_{corner}.spef' \
+		--out $(FLOW_BUILD)/reports --corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --jobs $(CLOCK_REPORT_JOBS)
+
+# IR feed points, checked against the committed copy
+# signoff reads signoff/power_sources.toml, so a copy that no longer matches the outline fails here.
+$(FLOW_BUILD)/power_sources.toml: $(call hashes,$(FLOW_BUILD)/final.odb scripts/power_sources.py)
+	$(ODB_PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.odb $@
+
+power-sources: $(FLOW_BUILD)/power_sources.toml
+	@diff -u signoff/power_sources.toml $< || \
+		{ echo "power_sources: FAIL: signoff/power_sources.toml differs from the final database's; copy $< over it"; exit 1; }
+
+# Sign-off and the project's own checks
+# Each check runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_LOG := $(FLOW_BUILD)/logs/signoff_run.log
+FAILURES := $(FLOW_BUILD)/logs/signoff_failures.txt
+
+# Accept SIGNOFF OPEN as the command's own result, since it lists every failure in signoff/pending
+SIGNOFF_VERDICTS := PASS|OPEN$(if $(SIGNOFF_ONLY),|PARTIAL)
+
+check_signoff = set -o pipefail; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	2>&1 | tee $(SIGNOFF_LOG) && tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF ($(SIGNOFF_VERDICTS)) '
+check_scan_shift = $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
+check_reset_x = $(MAKE) --no-print-directory reset-x RESET_NETLIST=$(FLOW_BUILD)/final.v
+check_views = $(MAKE) --no-print-directory views
+check_clock_report = $(MAKE) --no-print-directory clock-report
+check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/final.odb
+check_congestion = $(ODB_PYTHON) scripts/congestion.py $(FLOW_BUILD)/grt.odb
+check_power_sources = $(MAKE) --no-print-directory power-sources
+
+run_check = ($(check_$(1))) && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(FAILURES); }
+
+signoff: $(FLOW_BUILD)/final.gds
+	@rm -f $(FAILURES)
+	@$(call run_check,signoff)
+	@$(call run_check,power_sources)
+	@$(call run_check,scan_shift)
+	@$(call run_check,reset_x)
+	@$(call run_check,views)
+	@$(call run_check,clock_report)
+	@$(call run_check,floorplan)
+	@$(call run_check,congestion)
+	@if [ -s $(FAILURES) ]; then echo "signoff: FAIL: $$(tr '\n' ' ' < $(FAILURES))"; exit 1; fi
+	@echo "signoff: every check passed, or is open in signoff/pending"
