@@ -91,7 +91,7 @@ SIGNOFF_VERDICTS := PASS|OPEN$(if $(SIGNOFF_ONLY),|PARTIAL)
 
 check_signoff = set -o pipefail; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	2>&1 | tee $(SIGNOFF_LOG) && tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF ($(SIGNOFF_VERDICTS)) '
-check_scan_shift = $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
+check_scan_shift = $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DATABASE=$(FLOW_BUILD)/final.odb
 check_reset_x = $(MAKE) --no-print-directory reset-x RESET_NETLIST=$(FLOW_BUILD)/final.v
 check_views = $(MAKE) --no-print-directory views
 check_clock_report = $(MAKE) --no-print-directory clock-report
