@@ -81,8 +81,10 @@ while {[llength $pending] > 0} {
         lappend $group $pin
         foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
             lappend $group $output
+
+            # Skip the open outputs of the tree's dummy loads
             set next [get_nets -quiet -of_objects $output]
-            if {$next ne ""} {
+            if {$next ne "" && $next ne "NULL"} {
                 lappend pending $next
             }
         }
