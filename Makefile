@@ -38,4 +38,5 @@ model-bugs:
 	$(MAKE) -C model/murphi bugs
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/netsim.mk

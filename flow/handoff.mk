@@ -93,6 +93,7 @@ check_signoff = set -o pipefail; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(if
 	2>&1 | tee $(SIGNOFF_LOG) && tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF ($(SIGNOFF_VERDICTS)) '
 check_scan_shift = $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DATABASE=$(FLOW_BUILD)/final.odb
 check_reset_x = $(MAKE) --no-print-directory reset-x RESET_NETLIST=$(FLOW_BUILD)/final.v
+check_scan_capture = $(MAKE) --no-print-directory scan-capture CAPTURE_NETLIST=$(FLOW_BUILD)/final.v
 check_views = $(MAKE) --no-print-directory views
 check_clock_report = $(MAKE) --no-print-directory clock-report
 check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/final.odb
@@ -107,6 +108,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	@$(call run_check,power_sources)
 	@$(call run_check,scan_shift)
 	@$(call run_check,reset_x)
+	@$(call run_check,scan_capture)
 	@$(call run_check,views)
 	@$(call run_check,clock_report)
 	@$(call run_check,floorplan)
