@@ -115,6 +115,7 @@ module mee_active
 );
 
   localparam int ENTRIES = GENERAL_ENTRIES + READ_ENTRIES;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
   // Line fields
   logic [ENTRIES-1:0] valid_q;
@@ -140,11 +141,13 @@ module mee_active
   logic [63:0] hash_q [ENTRIES];
   logic [31:0] tag_q [ENTRIES];
 
-  // Age order: older_q[i][j] is set when entry i was taken before entry j
-  logic [ENTRIES-1:0] older_q [ENTRIES];
+  // Age order, one bit for each pair i < j, set when entry i was taken before entry j
+  logic [PAIRS-1:0] older_q;
+  logic [ENTRIES-1:0] age [ENTRIES];
 
   logic [ENTRIES-1:0] arrival_select;
   logic [ENTRIES-1:0] write_select;
+  logic [ENTRIES-1:0] taken_select;
   logic [ENTRIES-1:0] write_info_select;
   logic [ENTRIES-1:0] arrival_tweak_select;
   logic [ENTRIES-1:0] arrival_done_select;
@@ -158,25 +161,41 @@ module mee_active
   logic [ENTRIES-1:0] free_select;
   logic [ENTRIES-1:0] line_hit;
 
+  // Turn an entry number into a one-hot select
+  function automatic logic [ENTRIES-1:0] decode(input logic [3:0] entry);
+    logic [ENTRIES-1:0] result;
+    for (int e = 0; e < ENTRIES; e++) begin
+      result[e] = entry == 4'(e);
+    end
+    return result;
+  endfunction
+
+  // Number the pair i < j in the age vector
+  function automatic int pair(input int i, input int j);
+    return i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
   // Decode the single-entry updates
   always_comb begin
+    arrival_select = {ENTRIES{arrival_alloc}} & decode(arrival_entry);
+    write_select = {ENTRIES{write_alloc}} & decode(write_entry);
+    write_info_select = {ENTRIES{write_info_valid}} & decode(write_info_entry);
+    arrival_tweak_select = {ENTRIES{arrival_tweak_valid}} & decode(arrival_tweak_entry);
+    arrival_done_select = {ENTRIES{arrival_done}} & decode(arrival_done_entry);
+    feed_select = {ENTRIES{feed_take}} & decode(feed_entry);
+    hash_start_select = {ENTRIES{hash_start}} & decode(hash_start_entry);
+    hash_done_select = {ENTRIES{hash_done}} & decode(hash_done_entry);
+    tag_select = {ENTRIES{tag_take}} & decode(tag_take_entry);
+    collected_select = {ENTRIES{collected_valid}} & decode(collected_entry);
+    tag_done_select = {ENTRIES{tag_done_valid}} & decode(tag_done_entry);
+    free_select = ({ENTRIES{free_read_valid}} & decode(free_read_entry)) | ({ENTRIES{free_write_valid}} & decode(free_write_entry));
     for (int e = 0; e < ENTRIES; e++) begin
-      arrival_select[e] = arrival_alloc && (arrival_entry == 4'(e));
-      write_select[e] = write_alloc && (write_entry == 4'(e));
-      write_info_select[e] = write_info_valid && (write_info_entry == 4'(e));
-      arrival_tweak_select[e] = arrival_tweak_valid && (arrival_tweak_entry == 4'(e));
-      arrival_done_select[e] = arrival_done && (arrival_done_entry == 4'(e));
       line_hit[e] = valid_q[e] && (line_q[e] == exit_tweak_line);
-      exit_tweak_select[e] = exit_tweak_valid && line_hit[e];
-      feed_select[e] = feed_take && (feed_entry == 4'(e));
-      hash_start_select[e] = hash_start && (hash_start_entry == 4'(e));
-      hash_done_select[e] = hash_done && (hash_done_entry == 4'(e));
-      tag_select[e] = tag_take && (tag_take_entry == 4'(e));
-      collected_select[e] = collected_valid && (collected_entry == 4'(e));
-      tag_done_select[e] = tag_done_valid && (tag_done_entry == 4'(e));
-      free_select[e] = (free_read_valid && (free_read_entry == 4'(e))) || (free_write_valid && (free_write_entry == 4'(e)));
     end
+    exit_tweak_select = {ENTRIES{exit_tweak_valid}} & line_hit;
   end
+
+  assign taken_select = arrival_select | write_select;
 
   // A tweak leaving the ring finds its line here, or is parked; one whose line takes its entry in the same cycle is parked and read back
   assign exit_tweak_hit = |line_hit;
@@ -318,13 +337,28 @@ module mee_active
   end
 
   // Track the age order
+  // Only pairs of valid entries are ever compared, and their order is antisymmetric, so each pair keeps one bit.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (taken_select[j]) begin
+          older_q[pair(i, j)] <= valid_q[i] || (arrival_select[i] && write_select[j]);
+        end else if (taken_select[i]) begin
+          older_q[pair(i, j)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
-        if (arrival_select[j] || write_select[j]) begin
-          older_q[i][j] <= valid_q[i] || (arrival_select[i] && write_select[j]);
-        end else if (arrival_select[i] || write_select[i]) begin
-          older_q[i][j] <= 1'b0;
+        if (i < j) begin
+          age[i][j] = older_q[pair(i, j)];
+        end else if (i > j) begin
+          age[i][j] = !older_q[pair(j, i)];
+        end else begin
+          age[i][j] = 1'b0;
         end
       end
     end
@@ -345,75 +379,82 @@ module mee_active
   end
 
   // Store tweak, hash and tag, zeroed in reset
+  // Each value is loaded by its own clock gate, so an entry holds no feedback multiplexer.
+  logic [63:0] hash_next;
+
+  assign hash_next = rst_n ? hash_value : '0;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_secret
-    logic tweak_load;
-    logic [127:0] tweak_next;
     logic tweak_clk;
-    logic check_load;
-    logic check_clk;
-
-    // Select the tweak source
-    assign tweak_load = arrival_tweak_select[e] || exit_tweak_select[e];
-    assign tweak_next = exit_tweak_select[e] ? exit_tweak : arrival_tweak;
-
-    mee_clock_gate u_tweak_gate (
-      .clk(clk),
-      .enable(tweak_load || !rst_n),
-      .scan_en(scan_en),
-      .gated_clk(tweak_clk)
-    );
-
+    logic hash_clk;
+    logic tag_clk;
+    logic tag_load;
+    logic take_exit;
+    logic take_arrival;
+    logic take_done;
     logic [127:0] tweak;
     logic [63:0] hash;
     logic [31:0] tag;
 
+    mee_clock_gate u_tweak_gate (
+      .clk(clk),
+      .enable(arrival_tweak_select[e] || exit_tweak_select[e] || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(tweak_clk)
+    );
+
+    // Select the tweak source
+    assign take_exit = rst_n && exit_tweak_select[e];
+    assign take_arrival = rst_n && !exit_tweak_select[e];
+
     always_ff @(posedge tweak_clk) begin
-      tweak <= rst_n ? tweak_next : '0;
+      tweak <= ({128{take_exit}} & exit_tweak) | ({128{take_arrival}} & arrival_tweak);
+    end
+
+    mee_clock_gate u_hash_gate (
+      .clk(clk),
+      .enable(hash_done_select[e] || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(hash_clk)
+    );
+
+    always_ff @(posedge hash_clk) begin
+      hash <= hash_next;
+    end
+
+    // Take a read's stored tag or a write's computed one
+    assign tag_load = arrival_select[e] || (tag_done_select[e] && tag_done_write);
+    assign take_done = rst_n && !arrival_select[e];
+
+    mee_clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(tag_load || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= ({32{rst_n && arrival_select[e]}} & arrival_tag) | ({32{take_done}} & tag_done_value);
     end
 
     assign tweak_q[e] = tweak;
     assign hash_q[e] = hash;
     assign tag_q[e] = tag;
-
-    assign check_load = arrival_select[e] || hash_done_select[e] || (tag_done_select[e] && tag_done_write);
-
-    mee_clock_gate u_check_gate (
-      .clk(clk),
-      .enable(check_load || !rst_n),
-      .scan_en(scan_en),
-      .gated_clk(check_clk)
-    );
-
-    always_ff @(posedge check_clk) begin
-      if (!rst_n) begin
-        hash <= '0;
-        tag <= '0;
-      end else begin
-        if (hash_done_select[e]) begin
-          hash <= hash_value;
-        end
-        if (arrival_select[e]) begin
-          tag <= arrival_tag;
-        end else if (tag_done_select[e] && tag_done_write) begin
-          tag <= tag_done_value;
-        end
-      end
-    end
   end
 
   // Oldest entry of a set, a promoted write's first
-  function automatic logic [4:0] first(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] urgent, input logic [ENTRIES-1:0] age [ENTRIES]);
-    return oldest((|(request & urgent)) ? request & urgent : request, age);
+  function automatic logic [4:0] first(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] urgent, input logic [ENTRIES-1:0] order [ENTRIES]);
+    return oldest((|(request & urgent)) ? request & urgent : request, order);
   endfunction
 
-  function automatic logic [4:0] oldest(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] age [ENTRIES]);
+  function automatic logic [4:0] oldest(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] order [ENTRIES]);
     logic [4:0] choice;
     logic beaten;
     choice = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       beaten = 1'b0;
       for (int j = 0; j < ENTRIES; j++) begin
-        if (request[j] && age[j][i]) begin
+        if (request[j] && order[j][i]) begin
           beaten = 1'b1;
         end
       end
@@ -435,32 +476,25 @@ module mee_active
   logic [3:0] tag_entry_q;
 
   assign feed_request = valid_q & data_in_q & (tweak_ready_q | exit_tweak_select) & ~fed_q & (write_q | hashed_q);
-  assign feed_choice = first(feed_request, urgent_q, older_q);
+  assign feed_choice = first(feed_request, urgent_q, age);
   assign feed_valid = feed_valid_q;
   assign feed_entry = feed_entry_q;
-  assign feed_line = line_q[feed_entry];
-  assign feed_key = key_q[feed_entry];
-  assign feed_write = write_q[feed_entry];
-  assign feed_tweak = tweak_q[feed_tweak_entry];
 
   // Next line for the hash from the line buffer
   logic [ENTRIES-1:0] hash_request;
   logic [4:0] hash_choice;
 
   assign hash_request = valid_q & hash_wait_q & (data_in_q & ~write_q | collected_q & write_q);
-  assign hash_choice = first(hash_request, urgent_q, older_q);
+  assign hash_choice = first(hash_request, urgent_q, age);
   assign hash_valid = hash_valid_q;
   assign hash_entry = hash_entry_q;
-  assign hash_urgent = urgent_q[hash_entry_q];
-  assign hash_line = line_q[hash_entry];
-  assign hash_key = key_q[hash_info_entry];
 
   // Next tag block, counting a hash that finishes now
   logic [ENTRIES-1:0] tag_request;
   logic [4:0] tag_choice;
 
   assign tag_request = valid_q & (hash_ready_q | hash_done_select) & ~tag_started_q;
-  assign tag_choice = first(tag_request, urgent_q, older_q);
+  assign tag_choice = first(tag_request, urgent_q, age);
   assign tag_valid = tag_valid_q;
   assign tag_entry = tag_entry_q;
 
@@ -483,32 +517,70 @@ module mee_active
       tag_entry_q <= tag_choice[3:0];
     end
   end
-  assign tag_hash = hash_q[tag_read_entry];
-  assign tag_key = key_q[tag_read_entry];
-  assign tag_line = line_q[tag_read_entry];
-  assign tag_write = write_q[tag_read_entry];
 
-  // Ring exit look-up
-  assign exit_entry_tweak = tweak_q[exit_entry];
-  assign exit_entry_tag = tag_q[exit_entry];
-  assign exit_entry_write = write_q[exit_entry];
-  assign exit_entry_collected = collected_q[exit_entry];
-  assign exit_entry_checked = checked_q[exit_entry];
-  assign exit_entry_matched = matched_q[exit_entry];
-
-  // Write entry of a memory request
-  logic [3:0] send_found;
+  // Write entry of a memory request, found by its line
+  logic [ENTRIES-1:0] send_hit;
 
   always_comb begin
-    send_found = '0;
+    send_hit = '0;
+    send_entry = '0;
     for (int e = 0; e < GENERAL_ENTRIES; e++) begin
-      if (valid_q[e] && write_q[e] && line_q[e] == send_line) begin
-        send_found = 4'(e);
+      send_hit[e] = valid_q[e] && write_q[e] && line_q[e] == send_line;
+      if (send_hit[e]) begin
+        send_entry = 4'(e);
       end
     end
   end
 
-  assign send_entry = send_found;
-  assign send_tag = tag_q[send_found];
+  // Read the fields as AND-OR trees of one-hot selects
+  // The one-hot form maps to far fewer cells than an indexed array read.
+  logic [ENTRIES-1:0] feed_read;
+  logic [ENTRIES-1:0] feed_tweak_read;
+  logic [ENTRIES-1:0] hash_read;
+  logic [ENTRIES-1:0] hash_info_read;
+  logic [ENTRIES-1:0] tag_read;
+  logic [ENTRIES-1:0] exit_read;
+
+  assign feed_read = decode(feed_entry_q);
+  assign feed_tweak_read = decode(feed_tweak_entry);
+  assign hash_read = decode(hash_entry_q);
+  assign hash_info_read = decode(hash_info_entry);
+  assign tag_read = decode(tag_read_entry);
+  assign exit_read = decode(exit_entry);
+
+  always_comb begin
+    feed_line = '0;
+    feed_key = '0;
+    feed_tweak = '0;
+    hash_line = '0;
+    hash_key = '0;
+    tag_hash = '0;
+    tag_key = '0;
+    tag_line = '0;
+    exit_entry_tweak = '0;
+    exit_entry_tag = '0;
+    send_tag = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      feed_line = feed_line | ({6{feed_read[e]}} & line_q[e]);
+      feed_key = feed_key | ({5{feed_read[e]}} & key_q[e]);
+      feed_tweak = feed_tweak | ({128{feed_tweak_read[e]}} & tweak_q[e]);
+      hash_line = hash_line | ({6{hash_read[e]}} & line_q[e]);
+      hash_key = hash_key | ({5{hash_info_read[e]}} & key_q[e]);
+      tag_hash = tag_hash | ({64{tag_read[e]}} & hash_q[e]);
+      tag_key = tag_key | ({5{tag_read[e]}} & key_q[e]);
+      tag_line = tag_line | ({6{tag_read[e]}} & line_q[e]);
+      exit_entry_tweak = exit_entry_tweak | ({128{exit_read[e]}} & tweak_q[e]);
+      exit_entry_tag = exit_entry_tag | ({32{exit_read[e]}} & tag_q[e]);
+      send_tag = send_tag | ({32{send_hit[e]}} & tag_q[e]);
+    end
+  end
+
+  assign feed_write = |(feed_read & write_q);
+  assign hash_urgent = |(hash_read & urgent_q);
+  assign tag_write = |(tag_read & write_q);
+  assign exit_entry_write = |(exit_read & write_q);
+  assign exit_entry_collected = |(exit_read & collected_q);
+  assign exit_entry_checked = |(exit_read & checked_q);
+  assign exit_entry_matched = |(exit_read & matched_q);
 
 endmodule
