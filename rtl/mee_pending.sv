@@ -95,6 +95,8 @@ module mee_pending
   logic [23:0] address_high_q [LINES];
   logic [15:0] fold_q [LINES];
   logic [7:0] mesh_id_q [LINES];
+  logic [LINES-1:0] read_line;
+  logic [LINES-1:0] write_line;
 
   // Line state
   logic [LINES-1:0] busy_q;
@@ -127,26 +129,63 @@ module mee_pending
   logic [LINES-1:0] fold_match;
   logic [LINES-1:0] send_request;
   logic [LINES-1:0] reply_request;
+  logic [LINES-1:0] link_select;
   logic [15:0] alloc_fold;
   logic alloc_work;
   logic alloc_read;
   logic alloc_write;
 
-  // Decode the single-entry updates
-  always_comb begin
+  // Turn a line index into a one-hot select
+  function automatic logic [LINES-1:0] decode(input logic [5:0] index);
+    logic [LINES-1:0] result;
     for (int e = 0; e < LINES; e++) begin
-      alloc_select[e] = alloc_valid && (alloc_index == 6'(e));
-      send_select[e] = send_take && (send_index == 6'(e));
-      successor_select[e] = send_take && has_successor_q[send_index] && (successor_q[send_index] == 6'(e));
-      park_select[e] = park_valid && (park_index == 6'(e));
-      tagged_select[e] = tagged_valid && (tagged_index == 6'(e));
-      arrival_select[e] = arrival_take && (arrival_take_index == 6'(e));
-      read_answer_select[e] = read_answer_valid && (read_answer_index == 6'(e));
-      write_answer_select[e] = write_answer_valid && (write_answer_index == 6'(e));
-      reply_select[e] = reply_take && (reply_take_index == 6'(e));
-      release_select[e] = release_valid && (release_index == 6'(e));
+      result[e] = index == 6'(e);
     end
-  end
+    return result;
+  endfunction
+
+  // Turn a one-hot select into a line index
+  function automatic logic [5:0] encode(input logic [LINES-1:0] select);
+    logic [5:0] result;
+    result = '0;
+    for (int e = 0; e < LINES; e++) begin
+      if (select[e]) begin
+        result = result | 6'(e);
+      end
+    end
+    return result;
+  endfunction
+
+  // Keep the lowest request of a set
+  function automatic logic [LINES-1:0] lowest(input logic [LINES-1:0] request);
+    logic [LINES-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int e = 0; e < LINES; e++) begin
+      result[e] = request[e] && !seen;
+      seen = seen || request[e];
+    end
+    return result;
+  endfunction
+
+  // Decode the single-entry updates
+  logic [LINES-1:0] send_line;
+  logic [5:0] successor;
+  logic has_successor;
+
+  assign send_line = decode(send_index);
+  assign successor = read_field_6(send_line, successor_q);
+  assign has_successor = |(send_line & has_successor_q);
+  assign alloc_select = {LINES{alloc_valid}} & decode(alloc_index);
+  assign send_select = {LINES{send_take}} & send_line;
+  assign successor_select = {LINES{send_take && has_successor}} & decode(successor);
+  assign park_select = {LINES{park_valid}} & decode(park_index);
+  assign tagged_select = {LINES{tagged_valid}} & decode(tagged_index);
+  assign arrival_select = {LINES{arrival_take}} & decode(arrival_take_index);
+  assign read_answer_select = {LINES{read_answer_valid}} & decode(read_answer_index);
+  assign write_answer_select = {LINES{write_answer_valid}} & decode(write_answer_index);
+  assign reply_select = {LINES{reply_take}} & decode(reply_take_index);
+  assign release_select = {LINES{release_valid}} & decode(release_index);
 
   // Fold of the new line
   assign alloc_fold = alloc_address[15:0] ^ alloc_address[31:16] ^ {8'b0, alloc_address[39:32]};
@@ -191,6 +230,8 @@ module mee_pending
     assign address_high_q[e] = address_high;
     assign fold_q[e] = fold;
     assign mesh_id_q[e] = mesh_id;
+    assign read_line[e] = op == OP_READ;
+    assign write_line[e] = op == OP_WRITE;
   end
 
   // Track each line's state
@@ -257,36 +298,17 @@ module mee_pending
     end
   end
 
-  // Link the new line behind its fold's tail
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < LINES; e++) begin
-      if (alloc_work && fold_match[e]) begin
-        successor_q[e] <= alloc_index;
-      end
-    end
-  end
-
   // Pick the next free entry, skipping the one taken now
   logic [LINES-1:0] taken;
-  logic [5:0] next_free;
 
   assign taken = busy_q | alloc_select;
-
-  always_comb begin
-    next_free = '0;
-    for (int e = LINES - 1; e >= 0; e--) begin
-      if (!taken[e]) begin
-        next_free = 6'(e);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_index <= '0;
       free_count <= 7'(LINES);
     end else begin
-      alloc_index <= next_free;
+      alloc_index <= encode(lowest(~taken));
       free_count <= free_count - 7'(alloc_valid) + 7'(release_valid);
     end
   end
@@ -300,6 +322,11 @@ module mee_pending
   logic [5:0] write_head_q;
   logic [5:0] write_tail_q;
   logic [6:0] write_count_q;
+  logic [5:0] read_head_next;
+  logic [5:0] write_head_next;
+
+  assign read_head_next = read_field_6(decode(read_head_q), queue_next_q);
+  assign write_head_next = read_field_6(decode(write_head_q), queue_next_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,7 +340,7 @@ module mee_pending
       if (alloc_read && (read_count_q == 7'd0 || (read_tweak_pop && read_count_q == 7'd1))) begin
         read_head_q <= alloc_index;
       end else if (read_tweak_pop) begin
-        read_head_q <= queue_next_q[read_head_q];
+        read_head_q <= read_head_next;
       end
       read_count_q <= read_count_q + 7'(alloc_read) - 7'(read_tweak_pop);
     end
@@ -331,20 +358,46 @@ module mee_pending
       if (alloc_write && (write_count_q == 7'd0 || (write_tweak_pop && write_count_q == 7'd1))) begin
         write_head_q <= alloc_index;
       end else if (write_tweak_pop) begin
-        write_head_q <= queue_next_q[write_head_q];
+        write_head_q <= write_head_next;
       end
       write_count_q <= write_count_q + 7'(alloc_write) - 7'(write_tweak_pop);
     end
   end
 
-  // Append the new line to its queue
-  always_ff @(posedge clk) begin
-    if (alloc_read && read_count_q != 7'd0) begin
-      queue_next_q[read_tail_q] <= alloc_index;
+  // Link the new line behind its queue's tail and behind its fold's tail
+  // Both links take the new index, each by its own clock gate.
+  assign link_select = ({LINES{alloc_read && read_count_q != 7'd0}} & decode(read_tail_q)) | ({LINES{alloc_write && write_count_q != 7'd0}} & decode(write_tail_q));
+
+  for (genvar e = 0; e < LINES; e++) begin : g_link
+    logic queue_clk;
+    logic successor_clk;
+    logic [5:0] queue_next;
+    logic [5:0] successor;
+
+    mee_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(link_select[e]),
+      .scan_en(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    mee_clock_gate u_successor_gate (
+      .clk(clk),
+      .enable(alloc_work && fold_match[e]),
+      .scan_en(scan_en),
+      .gated_clk(successor_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_next <= alloc_index;
     end
-    if (alloc_write && write_count_q != 7'd0) begin
-      queue_next_q[write_tail_q] <= alloc_index;
+
+    always_ff @(posedge successor_clk) begin
+      successor <= alloc_index;
     end
+
+    assign queue_next_q[e] = queue_next;
+    assign successor_q[e] = successor;
   end
 
   assign read_tweak_valid = read_count_q != 7'd0;
@@ -389,13 +442,17 @@ module mee_pending
     return {old, gone};
   endfunction
 
+  // Shift the delay line without a reset
+  // No write is queued in reset, so the 260-cycle minimum reset shifts zeros through all 254 stages.
+  always_ff @(posedge clk) begin
+    write_age_q <= {write_age_q[AGE_LINE-2:0], alloc_write};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_age_q <= '0;
       old_counts_q <= '0;
       near_counts_q <= '0;
     end else begin
-      write_age_q <= {write_age_q[AGE_LINE-2:0], alloc_write};
       old_counts_q <= age_count(old_counts_q, write_age_q[AGE_LINE-1], write_tweak_pop);
       near_counts_q <= age_count(near_counts_q, write_age_q[AGE_LINE-1-WARNING], write_tweak_pop);
     end
@@ -404,48 +461,77 @@ module mee_pending
   assign write_tweak_promoted = old_counts_q[13:7] != 7'd0;
   assign write_tweak_near = near_counts_q[13:7] != 7'd0;
 
-  // Look up key and address
-  function automatic logic [39:0] line_address(input logic [23:0] high, input logic [15:0] fold);
-    return {high, fold ^ high[15:0] ^ {8'b0, high[23:16]}};
+  // Read a field as an AND-OR tree of a one-hot select
+  // The one-hot form maps to far fewer cells than an indexed array read.
+  function automatic logic [5:0] read_field_6(input logic [LINES-1:0] select, input logic [5:0] field [LINES]);
+    logic [5:0] result;
+    result = '0;
+    for (int e = 0; e < LINES; e++) begin
+      result = result | ({6{select[e]}} & field[e]);
+    end
+    return result;
   endfunction
 
-  assign lookup_key = key_q[lookup_index];
-  assign lookup_address = line_address(address_high_q[lookup_index], fold_q[lookup_index]);
+  // Read the key and address of a line
+  function automatic logic [44:0] read_line_fields(input logic [LINES-1:0] select, input logic [4:0] key [LINES], input logic [23:0] high [LINES], input logic [15:0] fold [LINES]);
+    logic [4:0] key_value;
+    logic [23:0] high_value;
+    logic [15:0] fold_value;
+    key_value = '0;
+    high_value = '0;
+    fold_value = '0;
+    for (int e = 0; e < LINES; e++) begin
+      key_value = key_value | ({5{select[e]}} & key[e]);
+      high_value = high_value | ({24{select[e]}} & high[e]);
+      fold_value = fold_value | ({16{select[e]}} & fold[e]);
+    end
+    return {key_value, high_value, fold_value ^ high_value[15:0] ^ {8'b0, high_value[23:16]}};
+  endfunction
+
+  // Look up key and address
+  logic [44:0] lookup_fields;
+  logic [44:0] hash_fields;
+
+  assign lookup_fields = read_line_fields(decode(lookup_index), key_q, address_high_q, fold_q);
+  assign lookup_key = lookup_fields[44:40];
+  assign lookup_address = lookup_fields[39:0];
+  assign hash_fields = read_line_fields(decode(hash_index), key_q, address_high_q, fold_q);
+  assign hash_address = hash_fields[39:0];
 
   // Match a memory response to a waiting read
-  assign arrival_match = busy_q[arrival_index] && op_q[arrival_index] == OP_READ && sent_q[arrival_index] && !arrived_q[arrival_index];
-  assign arrival_parked = parked_q[arrival_index];
-  assign arrival_key = key_q[arrival_take_index];
-  assign hash_address = line_address(address_high_q[hash_index], fold_q[hash_index]);
+  logic [LINES-1:0] arrival_line;
+  logic [LINES-1:0] arrival_take_line;
 
-  // Round-robin choice over 64 requests
-  function automatic logic [6:0] round_robin(input logic [LINES-1:0] request, input logic [5:0] last);
+  assign arrival_line = decode(arrival_index);
+  assign arrival_match = |(arrival_line & busy_q & read_line & sent_q & ~arrived_q);
+  assign arrival_parked = |(arrival_line & parked_q);
+  assign arrival_take_line = decode(arrival_take_index);
+
+  always_comb begin
+    arrival_key = '0;
+    for (int e = 0; e < LINES; e++) begin
+      arrival_key = arrival_key | ({5{arrival_take_line[e]}} & key_q[e]);
+    end
+  end
+
+  // Choose round-robin: the lowest request above the last one taken, else the lowest request
+  function automatic logic [LINES-1:0] round_robin(input logic [LINES-1:0] request, input logic [5:0] last);
     logic [LINES-1:0] above;
-    logic [6:0] choice;
-    above = request & ~((64'd2 << last) - 64'd1);
-    choice = '0;
-    for (int e = LINES - 1; e >= 0; e--) begin
-      if (request[e]) begin
-        choice = {1'b1, 6'(e)};
-      end
+    for (int e = 0; e < LINES; e++) begin
+      above[e] = request[e] && 6'(e) > last;
     end
-    for (int e = LINES - 1; e >= 0; e--) begin
-      if (above[e]) begin
-        choice = {1'b1, 6'(e)};
-      end
-    end
-    return choice;
+    return (|above) ? lowest(above) : lowest(request);
   endfunction
 
   // Choose the next request for memory
   // The choice is made from the registered state and is not made in a cycle
   // that takes the previous one, so it never names a request already taken.
-  logic [6:0] send_choice;
+  logic [LINES-1:0] send_choice;
   logic [5:0] send_last_q;
 
   always_comb begin
     for (int e = 0; e < LINES; e++) begin
-      send_request[e] = busy_q[e] && !sent_q[e] && !hold_q[e] && (op_q[e] == OP_READ || tagged_q[e]);
+      send_request[e] = busy_q[e] && !sent_q[e] && !hold_q[e] && (read_line[e] || tagged_q[e]);
     end
   end
 
@@ -458,9 +544,9 @@ module mee_pending
       send_write <= 1'b0;
       send_last_q <= '0;
     end else begin
-      send_valid <= send_choice[6] && !send_take;
-      send_index <= send_choice[5:0];
-      send_write <= op_q[send_choice[5:0]] == OP_WRITE;
+      send_valid <= (|send_choice) && !send_take;
+      send_index <= encode(send_choice);
+      send_write <= |(send_choice & write_line);
       if (send_take) begin
         send_last_q <= send_index;
       end
@@ -468,7 +554,7 @@ module mee_pending
   end
 
   // Choose the next line to answer
-  logic [6:0] reply_choice;
+  logic [LINES-1:0] reply_choice;
   logic [5:0] reply_last_q;
 
   assign reply_request = answer_q;
@@ -482,9 +568,9 @@ module mee_pending
       reply_data <= 1'b0;
       reply_last_q <= '0;
     end else begin
-      reply_valid <= reply_choice[6] && !reply_take;
-      reply_index <= reply_choice[5:0];
-      reply_data <= op_q[reply_choice[5:0]] == OP_READ && !poison_q[reply_choice[5:0]];
+      reply_valid <= (|reply_choice) && !reply_take;
+      reply_index <= encode(reply_choice);
+      reply_data <= |(reply_choice & read_line & ~poison_q);
       if (reply_take) begin
         reply_last_q <= reply_take_index;
       end
@@ -492,8 +578,19 @@ module mee_pending
   end
 
   // Response fields
-  assign response_op = op_q[response_index];
-  assign response_poison = poison_q[response_index];
-  assign response_mesh_id = mesh_id_q[response_index];
+  logic [LINES-1:0] response_line;
+
+  assign response_line = decode(response_index);
+
+  always_comb begin
+    response_op = '0;
+    response_mesh_id = '0;
+    for (int e = 0; e < LINES; e++) begin
+      response_op = response_op | ({2{response_line[e]}} & op_q[e]);
+      response_mesh_id = response_mesh_id | ({8{response_line[e]}} & mesh_id_q[e]);
+    end
+  end
+
+  assign response_poison = |(response_line & poison_q);
 
 endmodule
