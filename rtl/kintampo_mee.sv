@@ -123,6 +123,7 @@ module kintampo_mee
   ring_meta_t exit_meta;
   logic line_buffer_exit_soon;
   logic line_buffer_exit_now;
+  logic tweak_held;
   logic lookup_busy;
   logic [5:0] schedule_lookup_index;
   logic [127:0] tweak_input;
@@ -469,6 +470,7 @@ module kintampo_mee
     .arrival_tweak_valid(arrival_tweak_valid),
     .arrival_tweak_entry(arrival_tweak_entry),
     .arrival_tweak(line_data[127:0]),
+    .tweak_held(tweak_held),
     .arrival_done(arrival_done),
     .arrival_done_entry(arrival_done_entry),
     .write_room(write_room),
@@ -748,6 +750,7 @@ module kintampo_mee
     .arrival_address(arrival_buffer_index),
     .arrival_data(arrival_buffer_line),
     .arrival_grant(arrival_buffer_grant),
+    .tweak_held(tweak_held),
     .send_request(send_read_request),
     .send_address(send_read_address),
     .send_grant(send_read_grant),

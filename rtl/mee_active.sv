@@ -25,6 +25,7 @@ module mee_active
   input  logic arrival_tweak_valid,
   input  logic [3:0] arrival_tweak_entry,
   input  logic [127:0] arrival_tweak,
+  output logic tweak_held,
 
   // Ciphertext of the read written to the line buffer
   input  logic arrival_done,
@@ -150,6 +151,7 @@ module mee_active
   logic [ENTRIES-1:0] taken_select;
   logic [ENTRIES-1:0] write_info_select;
   logic [ENTRIES-1:0] arrival_tweak_select;
+  logic [ENTRIES-1:0] tweak_load;
   logic [ENTRIES-1:0] arrival_done_select;
   logic [ENTRIES-1:0] exit_tweak_select;
   logic [ENTRIES-1:0] feed_select;
@@ -306,7 +308,7 @@ module mee_active
           if (arrival_done_select[e]) begin
             data_in_q[e] <= 1'b1;
           end
-          if (arrival_tweak_select[e] || exit_tweak_select[e]) begin
+          if (tweak_load[e]) begin
             tweak_ready_q[e] <= 1'b1;
           end
           if (feed_select[e]) begin
@@ -378,19 +380,73 @@ module mee_active
     end
   end
 
-  // Store tweak, hash and tag, zeroed in reset
-  // Each value is loaded by its own clock gate, so an entry holds no feedback multiplexer.
+  // Hold a parked tweak that meets a tweak from the ring
+  // One shared bus loads every tweak entry, and a tweak from the ring takes it first. A parked tweak moved in from
+  // the line buffer in the same cycle waits here and loads in the next cycle without a ring tweak. Parked tweaks come
+  // at least three cycles apart, and the line buffer holds back the next one while this register is full.
+  logic exit_tweak_load;
+  logic held_load;
+  logic held_valid_q;
+  logic [3:0] held_entry_q;
+  logic [127:0] held_tweak_q;
+  logic held_clk;
+
+  assign exit_tweak_load = |exit_tweak_select;
+  assign held_load = arrival_tweak_valid && exit_tweak_load;
+  assign tweak_held = held_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+      held_entry_q <= '0;
+    end else if (held_load) begin
+      held_valid_q <= 1'b1;
+      held_entry_q <= arrival_tweak_entry;
+    end else if (!exit_tweak_load) begin
+      held_valid_q <= 1'b0;
+    end
+  end
+
+  mee_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(held_load || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_tweak_q <= rst_n ? arrival_tweak : '0;
+  end
+
+  // Load the ring's tweak, else the held one, else the parked one
+  logic [127:0] tweak_next;
+  logic [127:0] tweak_bus;
   logic [63:0] hash_next;
 
+  always_comb begin
+    if (exit_tweak_load) begin
+      tweak_load = exit_tweak_select;
+      tweak_next = exit_tweak;
+    end else if (held_valid_q) begin
+      tweak_load = decode(held_entry_q);
+      tweak_next = held_tweak_q;
+    end else begin
+      tweak_load = arrival_tweak_select;
+      tweak_next = arrival_tweak;
+    end
+  end
+
+  assign tweak_bus = rst_n ? tweak_next : '0;
   assign hash_next = rst_n ? hash_value : '0;
+
+  // Store tweak, hash and tag, zeroed in reset
+  // Each value is loaded by its own clock gate, so an entry holds no feedback multiplexer.
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_secret
     logic tweak_clk;
     logic hash_clk;
     logic tag_clk;
     logic tag_load;
-    logic take_exit;
-    logic take_arrival;
     logic take_done;
     logic [127:0] tweak;
     logic [63:0] hash;
@@ -398,17 +454,13 @@ module mee_active
 
     mee_clock_gate u_tweak_gate (
       .clk(clk),
-      .enable(arrival_tweak_select[e] || exit_tweak_select[e] || !rst_n),
+      .enable(tweak_load[e] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(tweak_clk)
     );
 
-    // Select the tweak source
-    assign take_exit = rst_n && exit_tweak_select[e];
-    assign take_arrival = rst_n && !exit_tweak_select[e];
-
     always_ff @(posedge tweak_clk) begin
-      tweak <= ({128{take_exit}} & exit_tweak) | ({128{take_arrival}} & arrival_tweak);
+      tweak <= tweak_bus;
     end
 
     mee_clock_gate u_hash_gate (

@@ -37,6 +37,7 @@ module mee_line_buffer (
   input  logic [5:0] arrival_address,
   input  logic [511:0] arrival_data,
   output logic arrival_grant,
+  input  logic tweak_held,
 
   // Ciphertext for a memory request
   input  logic send_request,
@@ -56,6 +57,7 @@ module mee_line_buffer (
 );
 
   logic fixed_busy;
+  logic arrival_active;
   logic enable_low;
   logic enable_high;
   logic write;
@@ -70,10 +72,13 @@ module mee_line_buffer (
   assign fixed_busy = clear_valid || exit_valid || mesh_valid;
   assign feed_grant = feed_request && !fixed_busy;
   assign reply_grant = reply_request && !(clear_valid || exit_expected || mesh_valid) && !feed_request;
-  assign arrival_grant = arrival_request && !fixed_busy && !feed_request && !reply_request;
-  assign send_grant = send_request && !fixed_busy && !feed_request && !reply_request && !arrival_request;
-  assign hash_grant = hash_request && !fixed_busy && !feed_request && !reply_request && !arrival_request && !send_request;
-  assign feed_early_grant = feed_early_request && !fixed_busy && !feed_request && !reply_request && !arrival_request && !send_request && !hash_request;
+  assign arrival_grant = arrival_active && !fixed_busy && !feed_request && !reply_request;
+  assign send_grant = send_request && !fixed_busy && !feed_request && !reply_request && !arrival_active;
+  assign hash_grant = hash_request && !fixed_busy && !feed_request && !reply_request && !arrival_active && !send_request;
+  assign feed_early_grant = feed_early_request && !fixed_busy && !feed_request && !reply_request && !arrival_active && !send_request && !hash_request;
+
+  // Hold back a parked tweak's read while the active-line table still holds the last one
+  assign arrival_active = arrival_request && (arrival_write || !tweak_held);
 
   // Drive the macro port
   always_comb begin
@@ -98,7 +103,7 @@ module mee_line_buffer (
     end else if (reply_request) begin
       write = 1'b0;
       address = reply_address;
-    end else if (arrival_request) begin
+    end else if (arrival_active) begin
       enable_high = arrival_write;
       write = arrival_write;
       address = arrival_address;
