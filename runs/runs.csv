@@ -15,3 +15,5 @@ place-6,placement,-0.9,-0.9,-7.1,,,17350,131272,place-timing.rst
 ci-be8991e,placement (make ci-flow on a clean checkout),1.5,0,-8.1,,,17132,127413,place-timing.rst
 grt-3-layers,global route with layer adjustments,-1321.5,-1499259,,489,,16881,126959,grt-congestion.rst
 grt-6,global route,-1292.2,-2459110,,108,,17350,131272,grt-congestion.rst
+synth-7,synthesis,,,,,,13858,100348,table-size.rst
+place-7,placement (tables before the shared tweak bus),5.2,0,-5.8,,,15756,111091,table-size.rst
