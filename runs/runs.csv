@@ -17,3 +17,4 @@ grt-3-layers,global route with layer adjustments,-1321.5,-1499259,,489,,16881,12
 grt-6,global route,-1292.2,-2459110,,108,,17350,131272,grt-congestion.rst
 synth-7,synthesis,,,,,,13858,100348,table-size.rst
 place-7,placement (tables before the shared tweak bus),5.2,0,-5.8,,,15756,111091,table-size.rst
+place-8,placement,-6.8,-8.0,-9.5,,,15409,106994,table-size.rst

@@ -124,25 +124,31 @@ total falls.
 
 The first two steps (one-hot reads and per-field clock gates) kept the port behaviour cycle for cycle: every
 transfer on every port of all twelve bench runs was logged and compared with the old RTL, and the logs were
-identical. The shared tweak bus changes the timing of a line only where a parked tweak meets a tweak from the ring.
+identical. The shared tweak bus changes the timing of a line only where a parked tweak meets a tweak from the ring,
+and the same comparison then reported differences in three of the twelve runs (backpressure, ordering and
+workload), all of which still passed. The comparison script and its logs are not part of the repository.
 
 Placement
 ---------
 
-``make place`` ran on the RTL before the shared tweak bus (104,900 cells at synthesis):
+``make place`` placed the final RTL with setup within the placed target of -50 ps at SS:
 
 .. code-block:: text
 
-   worst slack max 5.17
-   worst slack min -5.77
-   tns max 0.00
-   paths:      5.2 ps  23 levels  u_active -> u_pending  (u_active/valid_q[3]$_SDFFE_PN0P_/QN to u_pending/near_counts_q[2]$_SDFF_PN0_/D)
-   paths:      5.6 ps  13 levels  mem_rsp_id[3] -> u_mem_port  (mem_rsp_id[3] to u_mem_port/match_q$_SDFF_PN0_/D)
-   check: placed 111091 standard cells, 15756 um2, utilization 49.3%
-   check: PASS SLVT share: 23903 of 111091 cells (21.5%), limit 35%
+   worst slack max -6.78
+   worst slack min -9.50
+   tns max -8.03
+   paths:     -6.8 ps  12 levels  mem_rsp_id[2] -> u_mem_port  (mem_rsp_id[2] to u_mem_port/parked_q$_SDFF_PN0_/D)
+   paths:     11.3 ps  20 levels  u_ring -> u_line_buffer  (u_ring/u_stage4/out_meta[8]$_SDFF_PN0_/QN to u_line_buffer/u_line_hi/u_macro/wd_in[186])
+   check: placed 106994 standard cells, 15409 um2, utilization 49.3%
+   check: PASS SLVT share: 23286 of 106994 cells (21.8%), limit 35%
 
-The landing run had placed 127,413 cells in 17,132 um2. Hold is not repaired at this stage, and the figures rest
-on typical-only macro views, so they are estimates. The global route and its congestion were not run.
+The only failing path is the arrival's parked look-up from the ``mem_rsp_id`` input, which has a 400 ps budget.
+An earlier placement of the tables before the shared tweak bus (104,922 cells at synthesis) gave +5.2 ps with
+111,091 placed cells. The landing run had placed 127,413 cells in 17,132 um2, so the placed count fell by 16%
+and the placed area by 10%. ``make ci-flow`` passed all 32 floorplan and scan checks. Hold is not repaired at this
+stage, and the figures rest on typical-only macro views, so they are estimates. The global route and its
+congestion were not run.
 
 Open
 ----
