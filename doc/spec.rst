@@ -259,6 +259,8 @@ The active-line table holds the lines that use the ring. A read holds an entry f
 
 The table has ten general entries and two entries that only read responses can take. Ten general entries are needed because a write holds its entry for about 93 cycles, so eight gave writes alone only a line every 13 cycles. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, the acceptance of a memory response depends on the ring and on ``mesh_rsp_ready``, never on ``mem_req_ready``. ``mem_rsp_ready`` is low only while neither a read entry nor a general entry is free.
 
+Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak moved in from the line buffer in the same cycle waits one cycle in a holding register, and the line buffer holds back its next parked-tweak read while that register is full. Parked tweaks are read at least three cycles apart, so the holding register never overflows. The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
+
 Keys and configuration
 ----------------------
 
@@ -273,7 +275,7 @@ Reset
 
 While the registered reset is low, ``mee_config`` counts addresses round from wherever its counter stands and writes zeros to every word of the six round-key macros and the hash-key macro, and to every word of the two line buffers (their six address bits see each word four times). The 260-cycle minimum of doc/interface.rst, section Reset, covers the cycle in which ``rst_n`` is registered, the 256 writes and the registers in front of the macro pins. The clear ends when ``rst_n`` rises, however far the counter has gone, so a shorter reset leaves words uncleared and is not supported. The counter wraps instead of starting from zero, so any 256 consecutive reset cycles reach every word. A counter that had to start from zero, or finish before the ready outputs rise, would stay unknown after a power-up reset, because nothing before the reset gives it a known value.
 
-In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset.
+In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so the 260-cycle minimum reset shifts zeros through every stage.
 
 The generation bit of the memory id is inverted by every reset instead of cleared. A memory response whose generation or index matches no waiting read is accepted and dropped. One bit tells the current generation only from the one before, so every read issued before a reset must be answered or dropped by the controller before the next reset. doc/interface.rst states the interval between resets that this needs.
 
@@ -345,6 +347,8 @@ The cell estimate at synthesis, before scan, hold repair and the clock tree:
      - 3,900
    * - total
      - about 48,000
+
+The measured counts are well above this estimate. After the tables were rewritten to read through one-hot selects, synthesis gives 100,348 cells, of which the pending-line table takes 19,542 and the active-line table 12,384 (runs/table-size.rst). Their flip-flops alone take about 5,300 and 3,200 cells.
 
 The nine macros have about 1,440 inputs, each with 50 ps of hold at every corner in the kit's typical-only model. Fixing them takes 3,000 to 7,000 hold cells unless the kit's hold buffers or macro clock skew are used, and scan hold adds about 2,500. The placed count will therefore lie between about 55,000 and 62,000 cells, an estimate. Standard-cell area is about 8,000 um2 at synthesis.
 
