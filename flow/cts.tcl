@@ -27,9 +27,12 @@ set_wire_rc -clock -layer M5
 
 # Build the tree
 # LVT buffers only, so that the tree and the registers share one threshold and skew across corners stays small.
+# The registers behind one clock gate can lie 130 um apart, because each field sits near the logic that reads it,
+# so leaf clusters are held to 24 um and tree wires are buffered every 40 um to keep the clock slew near 60 ps.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24 \
+    -distance_between_buffers 40 -repair_clock_nets
 
 # Hang each macro on the nearest leaf of the register tree
 # A leaf qualifies when it drives registers and its path up to the clock port passes no clock gate, so a macro shares
