@@ -29,7 +29,8 @@ SETUP_MARGIN := 0
 
 # Clock tree and global route
 HOLD_MARGIN := 10
+GRT_ITERATIONS := 10
 
 # Detailed route
-ROUTE_THREADS := 10
-ROUTE_END_ITERATION := 20
+ROUTE_THREADS := 12
+ROUTE_END_ITERATION := 3

@@ -11,7 +11,10 @@ set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 set ::env(MAX_ROUTING_LAYER) M7
 source $platform/fastroute.tcl
-global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
+# The router's overflow passes are capped, because on this design they stop improving after a few and run on for
+# hours (the uncapped route of the current netlist was still in its passes after two hours).
+global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $::env(GRT_ITERATIONS)
 
 # Report timing on routed wires before repair
 estimate_parasitics -global_routing
@@ -31,7 +34,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt -allow_congestion \
+    -congestion_iterations $::env(GRT_ITERATIONS)
 
 # Report timing at both corners on the final routes
 estimate_parasitics -global_routing
