@@ -6,6 +6,18 @@ load_stage cts.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Take the non-default rules off the clock nets
+# The tree builder gives its nets double spacing. On this design the router then spends one round of overflow passes
+# for every few rules that it drops to relieve congestion, and never ends, so the tree is routed at normal spacing.
+set rules 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+    }
+}
+puts "grt: non-default rules taken off $rules nets"
+
 # Route on M2 to M7 with the platform's capacity adjustment
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4
