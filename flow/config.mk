@@ -30,6 +30,7 @@ SETUP_MARGIN := 0
 # Clock tree and global route
 HOLD_MARGIN := 10
 GRT_ITERATIONS := 10
+GRT_REPAIR := 1
 
 # Detailed route
 ROUTE_THREADS := 12

@@ -37,17 +37,20 @@ report_tns
 
 # Repair on the routed wires and route the changes again
 # Placement repairs on estimated wires only, so the detours around the crowded macro pin faces are first seen here.
-puts "grt: timing repair"
-global_route -start_incremental
-test_controls free
-repair_design
-test_controls held
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt -allow_congestion \
-    -congestion_iterations $::env(GRT_ITERATIONS)
+# A first pass to GDS can leave it out (GRT_REPAIR = 0).
+if {$::env(GRT_REPAIR)} {
+    puts "grt: timing repair"
+    global_route -start_incremental
+    test_controls free
+    repair_design
+    test_controls held
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt -allow_congestion \
+        -congestion_iterations $::env(GRT_ITERATIONS)
+}
 
 # Report timing at both corners on the final routes
 estimate_parasitics -global_routing
