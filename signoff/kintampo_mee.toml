@@ -1,6 +1,9 @@
 include = ["signoff/kintampo_mee.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Give each tool four times its default time, since the flat block has about 130,000 cells
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
