@@ -33,5 +33,6 @@ GRT_ITERATIONS := 10
 GRT_REPAIR := 1
 
 # Detailed route
-ROUTE_THREADS := 12
+# The router's memory grows with its threads, and 14 threads ran out of a 48 GB machine on this design.
+ROUTE_THREADS := 8
 ROUTE_END_ITERATION := 3

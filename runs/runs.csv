@@ -20,3 +20,8 @@ cts-2,clock tree (clock-group stitching),-56.8,-3239,-10.9,,,18512,,cts-hold.rst
 synth-7,synthesis,,,,,,13858,100348,table-size.rst
 place-7,placement (tables before the shared tweak bus),5.2,0,-5.8,,,15756,111091,table-size.rst
 place-8,placement,-6.8,-8.0,-9.5,,,15409,106994,table-size.rst
+grt-7,global route after the tree (stopped after two hours in rounds of overflow passes),,,,,,18512,,first-pass.rst
+pass-grt,global route (2ef0079 netlist; passes capped at 10; clock rules off),-973.8,-1930618,-415.8,28776,,18512,,first-pass.rst
+v2-place,placement (1aa7cdf),3.4,0,1.5,,,15428,107120,first-pass.rst
+v2-cts,clock tree (1aa7cdf),-31.0,-104,-7.8,,,16577,,first-pass.rst
+v2-grt,global route (1aa7cdf; passes capped at 10; clock rules off),-1152.6,-1247026,-360.2,35897,,16577,,first-pass.rst
