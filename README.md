@@ -2,50 +2,46 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Placed design](runs/place.png)
+![Routed design](runs/first-pass.png)
 
-The picture shows the placed design of commit be8991e, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
+The picture shows the routed design of the first pass to GDS (the netlist of commit 2ef0079), drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
 
-The design is not signed off. This state carries the specification, the RTL, its testbench, the reference model, the ordering models and the flow through placement and global routing. The clock tree, detailed routing, GDS, hand-off views and the full sign-off run are not built yet.
+The design is not signed off. The specification, RTL, testbench, reference model, ordering models and the whole flow from synthesis to GDS, hand-off views and sign-off are in place. One dirty pass has gone through the clock tree, routing and the full sign-off run, so that every remaining problem is known (runs/first-pass.rst). That pass used the RTL as it stood before the pending-line and active-line tables were rewritten. The rewrite cut 22,400 cells at synthesis and has been placed, clocked and globally routed, but not detailed-routed. RTL freeze is not declared, because the line rate and the congestion target still call for changes.
 
 ## Targets
 
-Unless a row says otherwise, the figures come from one run of `make test` on a clean checkout of commit be8991e.
+Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of commit 1aa7cdf, the current RTL. Rows marked "pass" come from the first pass to GDS: the netlist of commit 2ef0079 with the flow scripts of commit 47cd072, run stage by stage as runs/first-pass.rst describes, and `signoff run` on its GDS with the configuration of commit 9ef0e23.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Line rate, mixed reads and writes (`bench_line_interval_cycles`) | at most 12.0 cycles | 12.04 (missed) | `test=workload` |
-| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.0 and 12.0 | `test=workload` |
-| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | `test=read_latency` |
-| Testbench | every run passes | 12 of 12 | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | passed | `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| Placed cells | about 50,000 (25% band 62,500) | 127,413 (missed) | `make ci-flow` |
-| Placed setup WNS at SS, ideal clock | -50 ps or better | +1.5 ps (hold not yet repaired: -8.1 ps) | `make ci-flow` |
-| SLVT share | at most 35% of cells | 17.7% | `make ci-flow` |
-| Standard-cell utilization at floorplan | 48% | 48.6%, outline 270.2 x 180.1 um (3:2) | `make ci-flow` |
-| Scan | 16 chains over every flop | 16 chains of 975 to 976 flops | `make ci-flow` |
-| Constraints and taps at every corner and mode | `signoff --early` passes | passed | `make early` |
-| Four-state reset (`make reset-x`) | no unknown control output | passed | commit 03d9290, synthesized netlist |
-| Scan shift (`make scan-shift`) | every chain shifts, no key or data left after reset | passed | commit 970cc1d, placed netlist |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 1, 53.6% of gcells over 90% (missed) | runs/grt-congestion.rst, run grt-6 |
-| Setup and hold at SS and FF, routed | no violation | not run | needs the clock tree and routing |
-| Static IR drop | 2% per rail | not run | needs the routed grid |
-| DRC, LVS | no error beyond a stock block's | not run | needs GDS |
-
+| Line rate, mixed reads and writes (`bench_line_interval_cycles`) | at most 12.0 cycles | 12.02 (missed) | 1aa7cdf, `test=workload` |
+| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.0 and 12.0 | 1aa7cdf, `test=workload` |
+| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | 1aa7cdf, `test=read_latency` |
+| Testbench | every run passes | 15 of 15 | 1aa7cdf, `signoff run --only bench` |
+| Coverage | 90% of lines and branches | 100% and 100% | 1aa7cdf, `signoff run --only coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 1aa7cdf, `signoff run --only mutants` |
+| Placed cells | about 50,000 (25% band 62,500) | 107,120 (missed) | 1aa7cdf, `make ci-flow` |
+| Placed setup WNS at SS, ideal clock | -50 ps or better | +3.4 ps | 1aa7cdf, `make ci-flow` |
+| SLVT share | at most 35% of cells | 21.8% | 1aa7cdf, `make ci-flow` |
+| Standard-cell utilization at floorplan | 48% | 48.5%, outline 260.82 x 173.88 um (3:2) | 1aa7cdf, `make ci-flow` |
+| Scan | 16 chains over every flop | 16 chains of 979 to 980 flops | 1aa7cdf, `make ci-flow` |
+| Constraints and taps at every corner and mode | `signoff --early` passes | passed | 1aa7cdf, `make early` |
+| Setup WNS after the clock tree, SS | no violation | -31.0 ps | 1aa7cdf netlist, runs/first-pass.rst |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | region overflow 37, 51.1% of gcells over 90% (missed) | pass, `scripts/congestion.py` |
+SIGNOFF_ROWS
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The mixed line rate is 12.04 cycles against 12.0. Reads alone and writes alone reach 12.0, and under the mix the ring idles about 0.1% of its slots.
-- The placed count is 2.5 times the plan. The pending-line table (28,600 cells against 6,500) and the active-line table (22,700 against 3,500) hold most of the excess, not the S-boxes. Two S-box columns would save about 11,700 cells and miss both the line rate and the read bound, so four columns are kept (doc/design_review.rst, DR-5).
-- The active-line table has ten general entries where the plan has eight, because a write holds its entry for about 93 cycles. This change of the plan has not been reviewed.
-- The global route of the ring and multiplier region is far over its congestion target, and routed wires cost about 1.3 ns of setup. The cause is the design's size at the planned 48% utilization (runs/grt-congestion.rst).
-- Hold is not repaired, and the clock tree, routing, GDS, hand-off views and the sign-off run in every mode are not built.
+- The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.0.
+- The placed count is 107,120 against the planned 50,000. The table rewrite took it down from 127,413, and the tables still take about 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
+- The global route does not reach its congestion target, and smaller logic at the same utilization did not help (runs/first-pass.rst). The router's overflow passes are capped at 10, and the repair on routed wires is slow on this design.
+- The clock tree's leaves behind some clock gates span about 100 um, because the registers of one gate are placed near the logic that reads them. Their slew is above the 60 ps that sign-off allows at TT, and registers on port paths lie further from the mean clock arrival than sign-off allows.
+- The first pass was routed with one detailed-route pass, so its layout carries the router's markers. DRC, LVS and the routed timing of that pass describe a dirty layout.
+- The active-line table has ten general entries where the plan has eight. This change of the plan has not been reviewed.
 - Two mutants survive: a round-key macro enable stuck high, which no port can show, and the line buffer's early feed, which costs only a few cycles within every stated limit.
-- No check yet shows that `scan_mode` makes capture known.
 
 ## Building and testing
 
@@ -65,10 +61,15 @@ Other targets:
 | --- | --- |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
-| `make synth`, `floorplan`, `pdn`, `place`, `grt` | run the flow up to that stage in `build/flow` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route` | run the flow up to that stage in `build/flow` |
+| `make final`, `gds` | write the final database, DEF, netlist and GDS |
+| `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and both SDC files |
+| `make clock-report` | reports insertion delay, skew and slew of the clock tree at every corner and mode |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own, and fails if any fails (several hours) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
-| `make reset-x` | four-state Icarus simulation of the synthesized netlist after reset |
-| `make scan-shift` | shifts every scan chain of the placed netlist and reads the key and data registers after reset |
+| `make reset-x` | four-state Icarus simulation of a netlist after reset, looking for unknown control outputs |
+| `make scan-shift` | shifts every scan chain of a netlist and reads the key and data registers after reset |
+| `make scan-capture` | captures once in scan mode after random shifts and looks for unknown captured bits or enabled macros |
 
 `build/` holds every result. A stage is redone when the content of its inputs changes.
 
@@ -81,7 +82,7 @@ Other targets:
 | `model/` | the Python reference model and the Murphi models |
 | `tests/` | model tests, datapath unit tests, scan and reset simulations, generated known-answer cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, scan, floorplan, power grid, placement and global-route scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, final, GDS and view scripts |
 | `scripts/` | the flow's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, ordering models and the design review table |
