@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, and rows R2-1 to R2-5 from a second reading of the plan and the requirements. Every fault was fixed except DR-13 and DR-14, which give the reason for no change.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, and rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line). Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. The R3 rows are open: none is fixed yet, and their covering runs do not exist yet.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/. A run marked later does not exist yet.
 
@@ -109,3 +109,38 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - medium
      - No slot is ever reserved. The tag takes the next free slot by priority, and the read-release timing of DR-3 needs no reservation.
      - ``test=workload`` (``FIGURE line_interval_cycles``), ``test=read_latency``.
+   * - R3-1
+     - A read's tweak leaves the ring in the cycle its data is accepted, or the next. The response's look-up of the parked flag has no bypass of a park in the same cycle, so the park write, the read-back of the parked tweak and the ciphertext write can meet on one line-buffer word in an order that the specification does not give. If the read-back follows the ciphertext write, ``T`` and so the plaintext are wrong while the tag matches; if nothing reads ``T`` back, the read never completes. Not shown to fail: the memory port's handling of these cycles was not read.
+     - medium (high if the memory port does not cover it)
+     - Open. State which exit cycles load the entry directly and which park, and order the read-back before the ciphertext write, or bypass the park into the look-up.
+     - A directed run that sweeps the memory latency so that the tweak leaves from 3 cycles before to 3 after the response, checking plaintext against the model (later), and an assertion that every active read gets its tweak within a bound (later).
+   * - R3-2
+     - The specification frees a read's active-line entry at its mesh response in one place and at its registered release in another. Under the first rule, 12 reads held by a low ``mesh_rsp_ready`` take every entry and a newer write gets none, against the interface's 400-cycle write bound.
+     - medium
+     - Open. Keep the release rule, which the RTL follows, and restate the deadlock argument with it.
+     - A run with ``mesh_rsp_ready`` low, 12 or more reads in flight and then a write, checking the write bound (later).
+   * - R3-3
+     - The reason given for ten general entries does not follow: a 93-cycle write hold over eight entries allows a line every 11.6 cycles, not 13, and no run with eight entries is recorded.
+     - low
+     - Open. Derive the count from the measured hold under load (entries times 12 cycles must exceed it) and record runs with 8, 9 and 10 entries.
+     - ``test=workload`` writes alone at ``GENERAL_ENTRIES`` 8, 9 and 10 (later).
+   * - R3-4
+     - The specification gives an uncontended write about 80 cycles in one section and 93 in another. The recomputed figure is 93.
+     - low
+     - Open. State 93 once.
+     - A measured uncontended write latency from the bench (later).
+   * - R3-5
+     - The rule for ``mem_rsp_ready`` (low only while no read entry and no general entry is free) is not what the table does: near a write's promotion arrivals get the read entries only, the output is registered, and a write's same-cycle allocation counts against the read entries.
+     - low
+     - Open. Restate the rule as built and replace "never depends on ``mem_req_ready``" with a progress bound that holds while it is low.
+     - An assertion on ``mem_rsp_ready`` against the restated rule (later).
+   * - R3-6
+     - The argument that the tweak holding register never overflows assumes parked-tweak reads at least three cycles apart, which nothing in the line buffer enforces, and depends on the read-to-load latency, which is not stated. With that latency at 3 or more, a second parked tweak can meet a full register while ten write tweaks leave the ring in a row.
+     - low
+     - Open. State the latency and what enforces the spacing, and assert that no parked tweak arrives while the register is full.
+     - Ten writes into an idle engine so that their tweaks leave in a row, with back-to-back parked-tweak reads (later).
+   * - R3-7
+     - The specification does not say how much memory back-pressure the 12-cycle line rate tolerates. With ten entries, writes alone keep the rate only while the mean hold stays under 120 cycles (an estimate).
+     - low
+     - Open. State the condition beside the line rate.
+     - Writes alone with a periodic ``mem_req_ready`` pattern (later).

@@ -101,3 +101,15 @@ Fewer cells at the same 48% utilization give a smaller core with the same wire d
 the size but not the congestion. Most of the overflow is on the horizontal layers M4 and M6. Where it lies was not mapped
 in this pass (the earlier routes in runs/grt-congestion.rst put it at the pin faces of the macro stacks). Both routes are capped at 10
 overflow passes, so neither figure is the router's best.
+
+Layout
+------
+
+.. image:: first-pass.png
+
+The picture (``scripts/layout_picture.py`` on the global-routed database) shows where the placer put the units. The
+pending-line table (green) fills the north edge, the active-line table (yellow) the west and second channels, and
+the ring (red) lies mostly along the south edge and up the east side rather than in the channels that the plan
+gives each stage. The ring's stage-to-stage links then share the south ends of the macro stacks with the memory
+port (dark green along the south edge), which is one likely cause of the overflow there. No route map of this pass
+was read to confirm it. The floorplan does not fence any unit yet.

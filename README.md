@@ -2,9 +2,9 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Routed design](runs/first-pass.png)
+![First pass](runs/first-pass.png)
 
-The picture shows the routed design of the first pass to GDS (the netlist of commit 2ef0079), drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
+The picture shows the first pass to GDS (the netlist of commit 2ef0079) after the clock tree and global route, drawn from its database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
 
 The design is not signed off. The specification, RTL, testbench, reference model, ordering models and the whole flow from synthesis to GDS, hand-off views and sign-off are in place. One dirty pass has gone through the clock tree, routing and the full sign-off run, so that every remaining problem is known (runs/first-pass.rst). That pass used the RTL as it stood before the pending-line and active-line tables were rewritten. The rewrite cut 22,400 cells at synthesis and has been placed, clocked and globally routed, but not detailed-routed. RTL freeze is not declared, because the line rate and the congestion target still call for changes.
 
@@ -28,7 +28,9 @@ Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of comm
 | Constraints and taps at every corner and mode | `signoff --early` passes | passed | 1aa7cdf, `make early` |
 | Setup WNS after the clock tree, SS | no violation | -31.0 ps | 1aa7cdf netlist, runs/first-pass.rst |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | region overflow 37, 51.1% of gcells over 90% (missed) | pass, `scripts/congestion.py` |
-SIGNOFF_ROWS
+| Setup and hold at SS and FF, global-routed wires, before repair | no violation | setup -973.8 ps, hold -415.8 ps (missed) | pass, `flow/grt.tcl` |
+| Detailed route | no marker | one router pass only; markers left (missed) | pass, runs/first-pass.rst |
+| Sign-off timing, layout, DRC and LVS on the routed GDS | SIGNOFF PASS | not judged in this state | see runs/first-pass.rst |
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
 ## Open items
