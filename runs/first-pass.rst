@@ -1,14 +1,16 @@
 First pass to GDS
 =================
 
-This pass takes the netlist of commit 2ef0079 (the RTL before the table rewrite of runs/table-size.rst) through
-the clock tree, global and detailed routing to GDS, and runs the whole sign-off on it, to find every remaining
-problem. It is a dirty pass by design: it does not stop at the gates that a clean run would respect (zero overflow
-and nearly met timing before detailed routing), and its figures are not the design's closing figures.
+This pass was meant to take the netlist of commit 2ef0079 (the RTL before the table rewrite of
+runs/table-size.rst) through the clock tree, global and detailed routing to GDS, and to run the whole sign-off on
+it, to find every remaining problem. It is a dirty pass by design: it does not stop at the gates that a clean run
+would respect (zero overflow and nearly met timing before detailed routing). It reached the end of one
+detailed-route pass and then stopped at filler insertion, before a routed database was written. No GDS, hand-off
+view, netlist simulation of a final netlist or sign-off run on a routed layout exists yet.
 
 The flow scripts are those of commit 47cd072 (cherry-picked onto 2ef0079, with no RTL change), run stage by stage
 with the settings of ``flow/config.mk`` and three overrides given on the command line: ``GRT_REPAIR=0``,
-``ROUTE_END_ITERATION=1`` and ``ROUTE_THREADS=10``.
+``ROUTE_END_ITERATION=0`` (one pass) and ``ROUTE_THREADS=10``.
 
 Global route
 ------------
@@ -55,8 +57,49 @@ The first detailed route ran two passes on 14 threads. Its first pass ended with
        elapsed time = 00:10:13, memory = 44397.80 (MB).
    Out of memory: Killed process 2364 (openroad.bin) total-vm:49930816kB, anon-rss:48982048kB
 
-The router's memory grows with its thread count, and the machine has 48 GB. The pass was routed again with one
-pass on 10 threads, which leaves the markers of a first pass in the layout.
+The router's memory grows with its thread count, and the machine has 48 GB. A second route on 10 threads with
+``ROUTE_END_ITERATION=1`` started a second pass, because the router counts its passes from 0, and was stopped. A
+third route ran one pass on 10 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 106304.
+   [INFO DRT-0267] cpu time = 03:40:32, elapsed time = 00:23:22, memory = 40176.49 (MB), peak = 41930.07 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The stage gave the filler step only LVT fillers, and the rows also hold SLVT and RVT cells, so it stopped before
+it wrote its database, and the route was lost. ``flow/route.tcl`` now saves ``droute.odb`` right after the
+detailed route and gives fillers of all three flavours, which placed 511,008 fillers on the same placement in a
+separate check. The antenna check found nothing, as expected, since the kit's technology LEF has no antenna rules.
+
+What was not run
+----------------
+
+Because no routed database was written, the final database, the GDS and its check, the hand-off views, the clock
+report, the netlist simulations of the final netlist and every sign-off check on a routed layout (timing with
+extracted parasitics, clocks, electrical, placement, macros, grid, routing, power, IR drop, DRC and LVS) were not
+run in this state. Their rows in signoff/pending say so. The figures above are therefore the last ones of the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow or markers
+   * - Clock tree (SS, FF, estimated wires)
+     - -56.8
+     - -10.9
+     -
+   * - Global route, before repair
+     - -973.8
+     - -415.8
+     - 28,776 overflow
+   * - One detailed-route pass
+     -
+     -
+     - 106,304 markers
 
 The rewritten tables
 --------------------

@@ -25,3 +25,4 @@ pass-grt,global route (2ef0079 netlist; passes capped at 10; clock rules off),-9
 v2-place,placement (1aa7cdf),3.4,0,1.5,,,15428,107120,first-pass.rst
 v2-cts,clock tree (1aa7cdf),-31.0,-104,-7.8,,,16577,,first-pass.rst
 v2-grt,global route (1aa7cdf; passes capped at 10; clock rules off),-1152.6,-1247026,-360.2,35897,,16577,,first-pass.rst
+pass-route,detailed route (2ef0079 netlist; one pass; stopped at fill),,,,,106304,18512,,first-pass.rst

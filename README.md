@@ -4,13 +4,13 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 ![First pass](runs/first-pass.png)
 
-The picture shows the first pass to GDS (the netlist of commit 2ef0079) after the clock tree and global route, drawn from its database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
+The picture shows the first pass (the netlist of commit 2ef0079) after the clock tree and global route, drawn from its database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
 
-The design is not signed off. The specification, RTL, testbench, reference model, ordering models and the whole flow from synthesis to GDS, hand-off views and sign-off are in place. One dirty pass has gone through the clock tree, routing and the full sign-off run, so that every remaining problem is known (runs/first-pass.rst). That pass used the RTL as it stood before the pending-line and active-line tables were rewritten. The rewrite cut 22,400 cells at synthesis and has been placed, clocked and globally routed, but not detailed-routed. RTL freeze is not declared, because the line rate and the congestion target still call for changes.
+The design is not signed off. The specification, RTL, testbench, reference model, ordering models and the flow scripts from synthesis to GDS, hand-off views and `make signoff` are in place, but the stages after the detailed route have run only on development databases. A first dirty pass went through the clock tree, the global route and one detailed-route pass, and stopped at filler insertion before a routed database was written, so there is no GDS and no sign-off run on a routed layout yet (runs/first-pass.rst). That pass used the RTL as it stood before the pending-line and active-line tables were rewritten. The rewrite cut 22,400 cells at synthesis and has been placed, clocked and globally routed, but not detailed-routed. RTL freeze is not declared, because the line rate and the congestion target still call for changes.
 
 ## Targets
 
-Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of commit 1aa7cdf, the current RTL. Rows marked "pass" come from the first pass to GDS: the netlist of commit 2ef0079 with the flow scripts of commit 47cd072, run stage by stage as runs/first-pass.rst describes, and `signoff run` on its GDS with the configuration of commit 9ef0e23.
+Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of commit 1aa7cdf, the current RTL. Rows marked "pass" come from the first pass: the netlist of commit 2ef0079 with the flow scripts of commit 47cd072, run stage by stage as runs/first-pass.rst describes.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -29,8 +29,9 @@ Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of comm
 | Setup WNS after the clock tree, SS | no violation | -31.0 ps | 1aa7cdf netlist, runs/first-pass.rst |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | region overflow 37, 51.1% of gcells over 90% (missed) | pass, `scripts/congestion.py` |
 | Setup and hold at SS and FF, global-routed wires, before repair | no violation | setup -973.8 ps, hold -415.8 ps (missed) | pass, `flow/grt.tcl` |
-| Detailed route | no marker | one router pass only; markers left (missed) | pass, runs/first-pass.rst |
-| Sign-off timing, layout, DRC and LVS on the routed GDS | SIGNOFF PASS | not judged in this state | see runs/first-pass.rst |
+| Detailed route | no marker | 106,304 markers after one router pass (missed); the stage then stopped at filler insertion | pass, runs/first-pass.rst |
+| Sign-off on the routed GDS: timing with extracted parasitics, clocks, IR drop, power, DRC, LVS | SIGNOFF PASS | not run: no routed database was written | runs/first-pass.rst |
+| Four-state reset, scan shift and scan capture (`make reset-x`, `scan-shift`, `scan-capture`) | no unknown control output; every chain shifts; no unknown captured bit | passed on the clock-tree netlist of the pass; not run on a final netlist | commits a240912 and 57ae132 |
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
 ## Open items
@@ -41,8 +42,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The placed count is 107,120 against the planned 50,000. The table rewrite took it down from 127,413, and the tables still take about 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
 - The global route does not reach its congestion target, and smaller logic at the same utilization did not help (runs/first-pass.rst). The router's overflow passes are capped at 10, and the repair on routed wires is slow on this design.
 - The clock tree's leaves behind some clock gates span about 100 um, because the registers of one gate are placed near the logic that reads them. Their slew is above the 60 ps that sign-off allows at TT, and registers on port paths lie further from the mean clock arrival than sign-off allows.
-- The first pass was routed with one detailed-route pass, so its layout carries the router's markers. DRC, LVS and the routed timing of that pass describe a dirty layout.
-- The active-line table has ten general entries where the plan has eight. This change of the plan has not been reviewed.
+- The first pass stopped after its detailed route, at filler insertion, before it wrote a database. The flow now saves the routed database first and gives fillers of every threshold flavour. The GDS, the hand-off views and the sign-off run on a routed layout have not been made. `make signoff` has not been run from a clean checkout.
+- A review of the ten-entry active-line table and its shared tweak bus found two medium and five low faults in how the specification states them (doc/design_review.rst, R3-1 to R3-7). All are open, and R3-1 (a read's tweak that leaves the ring as its data arrives) needs a directed run.
+- RTL freeze is not declared, and doc/spec.rst gives no frozen outline. The current netlist gives an outline of 260.82 x 173.88 um at 48% utilization.
 - Two mutants survive: a round-key macro enable stuck high, which no port can show, and the line buffer's early feed, which costs only a few cycles within every stated limit.
 
 ## Building and testing
