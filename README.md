@@ -32,6 +32,7 @@ Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of comm
 | Detailed route | no marker | 106,304 markers after one router pass (missed); the stage then stopped at filler insertion | pass, runs/first-pass.rst |
 | Sign-off on the routed GDS: timing with extracted parasitics, clocks, IR drop, power, DRC, LVS | SIGNOFF PASS | not run: no routed database was written | runs/first-pass.rst |
 | Four-state reset, scan shift and scan capture (`make reset-x`, `scan-shift`, `scan-capture`) | no unknown control output; every chain shifts; no unknown captured bit | passed on the clock-tree netlist of the pass; not run on a final netlist | commits a240912 and 57ae132 |
+
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
 ## Open items
@@ -41,7 +42,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.0.
 - The placed count is 107,120 against the planned 50,000. The table rewrite took it down from 127,413, and the tables still take about 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
 - The global route does not reach its congestion target, and smaller logic at the same utilization did not help (runs/first-pass.rst). The router's overflow passes are capped at 10, and the repair on routed wires is slow on this design.
-- The clock tree's leaves behind some clock gates span about 100 um, because the registers of one gate are placed near the logic that reads them. Their slew is above the 60 ps that sign-off allows at TT, and registers on port paths lie further from the mean clock arrival than sign-off allows.
+- The clock tree's leaves behind some clock gates span about 100 um, because the registers of one gate are placed near the logic that reads them. On estimated wires their slew at TT reaches about 150 ps, against the 60 ps that sign-off allows, and the registers' clock arrivals spread over about 200 ps. Sign-off has not judged a routed tree yet.
 - The first pass stopped after its detailed route, at filler insertion, before it wrote a database. The flow now saves the routed database first and gives fillers of every threshold flavour. The GDS, the hand-off views and the sign-off run on a routed layout have not been made. `make signoff` has not been run from a clean checkout.
 - A review of the ten-entry active-line table and its shared tweak bus found two medium and five low faults in how the specification states them (doc/design_review.rst, R3-1 to R3-7). All are open, and R3-1 (a read's tweak that leaves the ring as its data arrives) needs a directed run.
 - RTL freeze is not declared, and doc/spec.rst gives no frozen outline. The current netlist gives an outline of 260.82 x 173.88 um at 48% utilization.
