@@ -102,16 +102,23 @@ check_power_sources = $(MAKE) --no-print-directory power-sources
 
 run_check = ($(check_$(1))) && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(FAILURES); }
 
+# Run the checks side by side
+# The netlist simulations take about 20 minutes each and the command runs for hours, so a serial run of the list would
+# add their times up.
+SIGNOFF_CHECKS := signoff power_sources scan_shift reset_x scan_capture views clock_report floorplan congestion
+SIGNOFF_JOBS := 4
+
+.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
+
+$(addprefix check-,$(SIGNOFF_CHECKS)): check-%:
+	@echo "signoff: $* started"
+	@$(call run_check,$*)
+
+# Read the clock report from the views' parasitics, so write the views first
+check-clock_report: check-views
+
 signoff: $(FLOW_BUILD)/final.gds
 	@rm -f $(FAILURES)
-	@$(call run_check,signoff)
-	@$(call run_check,power_sources)
-	@$(call run_check,scan_shift)
-	@$(call run_check,reset_x)
-	@$(call run_check,scan_capture)
-	@$(call run_check,views)
-	@$(call run_check,clock_report)
-	@$(call run_check,floorplan)
-	@$(call run_check,congestion)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix check-,$(SIGNOFF_CHECKS))
 	@if [ -s $(FAILURES) ]; then echo "signoff: FAIL: $$(tr '\n' ' ' < $(FAILURES))"; exit 1; fi
 	@echo "signoff: every check passed, or is open in signoff/pending"
