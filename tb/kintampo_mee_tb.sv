@@ -271,6 +271,28 @@ module kintampo_mee_tb;
     progress("writes alone at full load");
     stream_interval(600, 0, interval);
     $display("FIGURE write_line_interval_cycles %0.2f", interval);
+
+    writes_under_stalls();
+  endtask
+
+  // Writes alone while mem_req_ready is low for a fixed part of every period
+  // Ten general entries at one line every 12 cycles cover a 120-cycle hold, and an uncontended write holds its
+  // entry for 93 cycles, so a low stretch of up to about 27 cycles costs no line. Longer stretches are measured only.
+  task automatic writes_under_stalls();
+    int period [5] = '{24, 120, 240, 240, 240};
+    int low [5] = '{12, 24, 24, 48, 96};
+    real interval;
+    foreach (period[p]) begin
+      progress($sformatf("write_rate_under_stalls: writes alone, mem_req_ready low %0d of every %0d cycles", low[p], period[p]));
+      bench.mem_ready_period = period[p];
+      bench.mem_ready_low = low[p];
+      stream_interval(400, 0, interval);
+      bench.note($sformatf("write line interval %0.2f cycles with mem_req_ready low %0d of every %0d cycles", interval, low[p], period[p]));
+      if (low[p] <= STALL_FREE_LOW && interval > LINE_INTERVAL_LIMIT + LINE_INTERVAL_WINDOW) begin
+        bench.fail($sformatf("writes lost the line rate (%0.2f cycles) with mem_req_ready low for only %0d cycles at a time", interval, low[p]));
+      end
+    end
+    bench.mem_ready_period = 0;
   endtask
 
   // Line interval of one read share at full load, after the first 100 completions
@@ -362,6 +384,8 @@ module kintampo_mee_tb;
       end
     end
 
+    tweak_race(lines);
+
     // Sweep the read's lead and latency so that its response lands while the write's data blocks enter
     progress("interleaved_data: a write, then a read a few cycles later");
     for (int lead = 1; lead <= 7; lead += 2) begin
@@ -376,6 +400,62 @@ module kintampo_mee_tb;
       bench.send_read(lines[lead], 5'd4);
       wait_quiet(1000);
     end
+  endtask
+
+  // Wait until no more than the given number of requests wait for a response
+  task automatic wait_answered(int left, int limit);
+    longint start = bench.cycle;
+    while (bench.waiting.size() > left) begin
+      wait_cycles(1);
+      if (bench.cycle - start > limit) begin
+        bench.fail($sformatf("%0d requests still waiting after %0d cycles", bench.waiting.size(), limit));
+        bench.describe_waiting();
+        bench.end_run();
+      end
+    end
+  endtask
+
+  // Memory responses around the cycle in which the read's tweak leaves the ring
+  // In an idle engine a read's tweak leaves the ring 21 cycles after its memory request is transferred, and a
+  // response with latency L is accepted L + 1 cycles after it, so latencies 14 to 26 put the exit from 6 cycles
+  // after to 6 cycles before the response. Held reads take the low pending-line indices, so that each sweep
+  // uses other line-buffer and active-line entries.
+  task automatic tweak_race(bit [39:0] lines [$]);
+    int spacing [3] = '{0, 3, 7};
+    int held [3] = '{0, 9, 30};
+    int reads = 0;
+    int worst = 0;
+    int earlier = bench.longest_answer;
+    progress("tweak_race: groups of four reads, memory latency 14 to 26, 0, 9 and 30 reads held at memory");
+    bench.mem_out_of_order = 1'b1;
+    foreach (spacing[k]) begin
+      bench.mem_latency_min = 100000;
+      bench.mem_latency_max = 100000;
+      for (int n = 0; n < held[k]; n++) bench.send_read(lines[n % 14], 5'd4);
+      wait_sent(30);
+      bench.answer_bound = TWEAK_RACE_ANSWER_LIMIT;
+      bench.longest_answer = 0;
+      for (int latency = 14; latency <= 26; latency++) begin
+        bench.mem_latency_min = latency;
+        bench.mem_latency_max = latency;
+        for (int n = 0; n < 4; n++) begin
+          bench.send_read(lines[(latency + 3 * n + k) % 17], 5'd4);
+          reads++;
+          wait_cycles(spacing[k]);
+        end
+        wait_answered(held[k], 1000);
+        wait_cycles(40);
+      end
+      bench.answer_bound = ANSWER_LIMIT;
+      if (bench.longest_answer > worst) worst = bench.longest_answer;
+
+      // Release the held reads
+      foreach (bench.replies[i]) bench.replies[i].due = bench.cycle;
+      wait_quiet(2000);
+      bench.note($sformatf("reads %0d apart over %0d held reads: every plaintext and tag verdict matches the model", spacing[k], held[k]));
+    end
+    bench.note($sformatf("tweak_race: %0d reads, each answered within %0d cycles of its memory response", reads, worst));
+    if (earlier > bench.longest_answer) bench.longest_answer = earlier;
   endtask
 
   // Tag mismatch, unloaded keys, reserved op, bad group, revoke
@@ -701,6 +781,30 @@ module kintampo_mee_tb;
     wait_quiet(5000);
     bench.note($sformatf("%0d memory responses matched no waiting read", bench.unmatched_replies));
     if (bench.unmatched_replies < 8 + 4 + bench.recent_replies.size()) bench.fail("fewer unmatched memory responses than sent");
+
+    parked_tweaks_behind_writes(lines);
+  endtask
+
+  // Parked tweaks read back while write tweaks leave the ring in a row
+  // Four reads park their tweaks while memory holds their responses. Ten writes into the idle engine then send
+  // their tweaks through the ring in a row, and the held responses are released on consecutive cycles, starting
+  // at each offset from the last write's acceptance, so that the parked tweaks meet the ring's tweaks on the
+  // active-line table's shared bus.
+  task automatic parked_tweaks_behind_writes(bit [39:0] lines [$]);
+    progress("parked_tweaks_behind_writes: four parked reads released 0 to 40 cycles after ten writes");
+    bench.mem_out_of_order = 1'b0;
+    for (int offset = 0; offset <= 40; offset++) begin
+      bench.mem_hold = 1'b1;
+      for (int n = 0; n < 4; n++) bench.send_read(lines[(offset + 16 * n) % 64], 5'd6);
+      wait_sent(40);
+      for (int n = 0; n < 10; n++) bench.send_write(lines[(offset + 16 * n + 5) % 64], 5'd6, bench.random_line());
+      while (bench.send_queue.size() != 0 || bench.presenting) wait_cycles(1);
+      wait_cycles(offset);
+      foreach (bench.replies[i]) bench.replies[i].due = bench.cycle + i;
+      bench.mem_hold = 1'b0;
+      wait_quiet(2000);
+    end
+    bench.note("parked_tweaks_behind_writes: every plaintext and tag verdict matches the model");
   endtask
 
   // Long stalls on every ready and the coupled controller
@@ -732,9 +836,36 @@ module kintampo_mee_tb;
     bench.send_random_traffic(40, 100, 0);
     wait_cycles(40);
     bench.mem_ready_pct = 0;
-    bench.send_random_traffic(120, 50, 50);
-    wait_cycles(1500);
-    if (bench.replies.size() != 0 || bench.replying) bench.fail($sformatf("%0d memory responses not taken while mem_req_ready was low", bench.replies.size() + int'(bench.replying)));
+    begin
+      int earlier = bench.longest_offer_wait;
+      int reads_before;
+      int stalled;
+      bench.longest_offer_wait = 0;
+      bench.send_random_traffic(120, 50, 50);
+      wait_cycles(1500);
+      if (bench.replies.size() != 0 || bench.replying) bench.fail($sformatf("%0d memory responses not taken while mem_req_ready was low", bench.replies.size() + int'(bench.replying)));
+      stalled = bench.longest_offer_wait;
+      bench.mem_ready_pct = 100;
+      wait_quiet(8000);
+      reads_before = bench.memory_reads_checked;
+      bench.longest_offer_wait = 0;
+
+      // Stall memory requests just after six reads, with ten older writes still in the ring
+      progress("stall_behind_writes: ten writes, six reads, then mem_req_ready low for 1000 cycles");
+      bench.mem_latency_min = 20;
+      bench.mem_latency_max = 40;
+      for (int n = 0; n < 10; n++) bench.send_write(bench.random_address(), 5'd1, bench.random_line());
+      for (int n = 0; n < 6; n++) bench.send_read(bench.written_lines[n], bench.written_key[bench.written_lines[n]]);
+      while (bench.send_queue.size() != 0 || bench.presenting) wait_cycles(1);
+      while (bench.memory_reads_checked < reads_before + 6) wait_cycles(1);
+      bench.mem_ready_pct = 0;
+      wait_cycles(1000);
+      if (bench.replies.size() != 0 || bench.replying) bench.fail($sformatf("%0d memory responses not taken while mem_req_ready was low", bench.replies.size() + int'(bench.replying)));
+      if (bench.longest_offer_wait > stalled) stalled = bench.longest_offer_wait;
+      bench.note($sformatf("memory responses taken within %0d cycles of their offer while mem_req_ready was low", stalled));
+      if (stalled > STALLED_OFFER_WAIT_LIMIT) bench.fail($sformatf("a memory response waited %0d cycles while mem_req_ready was low, more than %0d", stalled, STALLED_OFFER_WAIT_LIMIT));
+      if (earlier > bench.longest_offer_wait) bench.longest_offer_wait = earlier;
+    end
     bench.mem_ready_pct = 100;
     wait_quiet(8000);
 
@@ -762,6 +893,35 @@ module kintampo_mee_tb;
     wait_quiet(8000);
     bench.note($sformatf("controller stopped for %0d cycles; %0d writes accepted with reads outstanding", bench.coupled_stop_cycles, bench.writes_with_reads_out));
     if (bench.writes_with_reads_out < 8) bench.fail("fewer than eight writes reached memory with reads outstanding");
+
+    responses_held_write();
+  endtask
+
+  // Reads answered but held by mesh_rsp_ready must not keep a later write from memory
+  // A read gives up its active-line entry at its release, not at its mesh response, so sixteen answered reads
+  // leave every entry free for the write.
+  task automatic responses_held_write();
+    int write_seq;
+    progress("responses_held_write: 16 reads held by mesh_rsp_ready, then a write");
+    bench.mem_coupled = 1'b0;
+    bench.mem_latency_min = 20;
+    bench.mem_latency_max = 40;
+    bench.rsp_ready_pct = 0;
+    for (int n = 0; n < 16; n++) bench.send_read(bench.written_lines[n], bench.written_key[bench.written_lines[n]]);
+    while (bench.send_queue.size() != 0 || bench.presenting || bench.unsent.size() != 0 || bench.replies.size() != 0 || bench.replying) wait_cycles(1);
+    wait_cycles(200);
+    if (bench.waiting.size() < 12) bench.fail($sformatf("only %0d reads wait for mesh_rsp_ready; the case is not covered", bench.waiting.size()));
+    write_seq = bench.next_seq;
+    bench.send_write(bench.random_address(), 5'd1, bench.random_line());
+    while (bench.send_queue.size() != 0 || bench.presenting || bench.unsent.size() != 0) wait_cycles(1);
+    if (!bench.requests.exists(write_seq) || !bench.requests[write_seq].sent) bench.fail("the write did not reach memory");
+    else begin
+      longint waited = bench.requests[write_seq].sent_cycle - bench.requests[write_seq].accept_cycle;
+      bench.note($sformatf("write reached memory %0d cycles after acceptance with %0d answers held", waited, bench.waiting.size() - 1));
+      if (waited > WRITE_BOUND) bench.fail($sformatf("write took %0d cycles to reach memory, more than %0d", waited, WRITE_BOUND));
+    end
+    bench.rsp_ready_pct = 100;
+    wait_quiet(2000);
   endtask
 
   // One write in a saturated stream of reads
@@ -1110,7 +1270,7 @@ module kintampo_mee_tb;
     rst_n = 1'b0;
     case (bench.test_name)
       "known_answer": bench.cycle_limit = 20000;
-      "workload": bench.cycle_limit = 60000;
+      "workload": bench.cycle_limit = 80000;
       "read_latency": bench.cycle_limit = 20000;
       "poison": bench.cycle_limit = 12000;
       "ordering": bench.cycle_limit = 30000;

@@ -51,6 +51,13 @@ package mee_bench_pkg;
   localparam int WRITE_BOUND = 400;
   localparam int READ_RELEASE_LIMIT = 40;
   localparam int STALL_LIMIT = 6000;
+  localparam int STALL_FREE_LOW = 24;
+  localparam real LINE_INTERVAL_LIMIT = 12.0;
+  localparam real LINE_INTERVAL_WINDOW = 0.15;
+  localparam int OFFER_WAIT_LIMIT = 1500;
+  localparam int ANSWER_LIMIT = 2000;
+  localparam int STALLED_OFFER_WAIT_LIMIT = 200;
+  localparam int TWEAK_RACE_ANSWER_LIMIT = 80;
   localparam int ERROR_LIMIT = 12;
 
   // Known-answer keys and lines
@@ -152,6 +159,8 @@ package mee_bench_pkg;
     bit mem_coupled = 1'b0;
     int mem_return_depth = 8;
     int mem_rsp_gap_pct = 0;
+    int mem_ready_period = 0;
+    int mem_ready_low = 0;
     int wrong_generation_armed = 0;
 
     // Counters
@@ -175,6 +184,14 @@ package mee_bench_pkg;
     int release_cycles [$];
     int answered_lines [$];
     int release_of [int];
+
+    // Progress bounds
+    int answer_bound = ANSWER_LIMIT;
+    longint rsp_stall_end = 0;
+    int longest_answer = 0;
+    bit answer_late [int];
+    int offer_wait = 0;
+    int longest_offer_wait = 0;
 
     // Previous-cycle link values for the stability checks
     bit rsp_valid_d1 = 1'b0;
@@ -278,6 +295,7 @@ package mee_bench_pkg;
       finished = 1'b1;
       note($sformatf("%0d responses checked, %0d lines completed, %0d memory writes and %0d memory reads checked, %0d memory replies, %0d requests lost in reset",
                      responses_checked, lines_completed, memory_writes_checked, memory_reads_checked, memory_replies, lost_requests));
+      note($sformatf("longest wait of an offered memory response %0d cycles, longest read answer %0d cycles after its memory response", longest_offer_wait, longest_answer));
       if (errors == 0 && waiting.size() == 0 && send_queue.size() == 0 && !presenting) begin
         $display("BENCH PASS");
       end else begin
@@ -684,6 +702,26 @@ package mee_bench_pkg;
       end
     endfunction
 
+    // Bound the wait of an offered memory response and of an answered read
+    function void check_progress(bit memrsp_fire);
+      if (port.rst_n && port.mem_rsp_valid && !memrsp_fire) offer_wait++;
+      else offer_wait = 0;
+      if (offer_wait > longest_offer_wait) longest_offer_wait = offer_wait;
+      if (offer_wait == OFFER_WAIT_LIMIT + 1) fail($sformatf("memory response offered for %0d cycles without mem_rsp_ready", OFFER_WAIT_LIMIT));
+      if (rsp_ready_pct < 100) rsp_stall_end = cycle;
+      foreach (waiting[i]) begin
+        request_t r = requests[waiting[i]];
+        int age;
+        if (r.op != 2'd0 || !r.memory_answered) continue;
+        age = int'(cycle - ((r.memory_answer_cycle > rsp_stall_end) ? r.memory_answer_cycle : rsp_stall_end));
+        if (age > longest_answer) longest_answer = age;
+        if (age > answer_bound && !answer_late.exists(r.seq)) begin
+          answer_late[r.seq] = 1'b1;
+          fail($sformatf("read seq %0d of %010x not answered %0d cycles after its memory response", r.seq, r.address, answer_bound));
+        end
+      end
+    endfunction
+
     // Check the ports at a rising edge and update the models
     function void edge_step(port_sample_t sample);
       bit reset_low;
@@ -714,6 +752,7 @@ package mee_bench_pkg;
         end
       end
       if (memrsp_fire) take_memory_response();
+      if (checking) check_progress(memrsp_fire);
 
       // Reset bookkeeping
       if (first_low) begin
@@ -790,6 +829,7 @@ package mee_bench_pkg;
 
       next_rsp_ready = chance(rsp_ready_pct);
       next_mem_ready = chance(mem_ready_pct);
+      if (mem_ready_period > 0) next_mem_ready = (cycle % mem_ready_period) >= mem_ready_low;
       if (mem_coupled && (replies.size() + int'(replying)) >= mem_return_depth && !port.mem_rsp_ready) begin
         next_mem_ready = 1'b0;
         coupled_stop_cycles++;
