@@ -263,7 +263,7 @@ Capacity and back-pressure
 
 The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 64 are in use, while a configuration packet waits, and in reset. Responses on the mesh are returned in any order, and you match them by ``mesh_rsp_id``. The engine does not read ``mesh_req_id`` and accepts repeated IDs.
 
-Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line, and it never depends on ``mem_req_ready``.
+Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line. While ``mem_req_ready`` is low, an offered memory response is taken within 200 cycles, because the lines that wait for ``mem_req_ready`` never hold the two places that are kept for arriving lines.
 
 A write that waits for the ring is taken ahead of all reads once it has waited 256 cycles, so no stream of reads starves it. With ``mem_req_ready`` high and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
 

@@ -8,7 +8,7 @@ What you see at the ports (links, packing of bits and bytes, the cipher and hash
 Data flow
 ---------
 
-A write is accepted on the mesh request link and takes a pending-line entry. Its plaintext is written to the line buffer at the entry's index. The write takes an active-line entry, and its tweak input is encrypted under the tweak key in the ring to give ``T``. The four data blocks are then read from the line buffer, XORed with ``T`` times alpha to the ``j`` and sent round the ring under the data-enc key. At the ring exit each block is XORed with the same mask, and a collector assembles the 512-bit ciphertext. The ciphertext is written back to the line buffer and fed to the hash unit. The hash goes round the ring under the mac key, and the upper 32 bits of the result are the tag. The memory request carries the ciphertext and the tag, and the mesh response (write done) follows its transfer. An uncontended write reaches memory about 80 cycles after it is accepted.
+A write is accepted on the mesh request link and takes a pending-line entry. Its plaintext is written to the line buffer at the entry's index. The write takes an active-line entry, and its tweak input is encrypted under the tweak key in the ring to give ``T``. The four data blocks are then read from the line buffer, XORed with ``T`` times alpha to the ``j`` and sent round the ring under the data-enc key. At the ring exit each block is XORed with the same mask, and a collector assembles the 512-bit ciphertext. The ciphertext is written back to the line buffer and fed to the hash unit. The hash goes round the ring under the mac key, and the upper 32 bits of the result are the tag. The memory request carries the ciphertext and the tag, and the mesh response (write done) follows its transfer. An uncontended write reaches memory 93 cycles after it is accepted, as ``test=write_starvation`` measures and prints.
 
 A read is accepted, takes a pending-line entry and is sent to memory at once, unless an older request with an equal address fold holds it back. Its tweak takes the first free ring slot. ``T`` is parked in the line buffer at the read's index while the data is still at memory. When the memory response arrives, the read takes an active-line entry and ``T`` moves there. The ciphertext goes to the hash unit and, XORed with the tweak masks, round the ring under the data-dec key. The plaintext from the collector is written to the line buffer and held there. The hash then goes round the ring under the mac key, and the tag check compares the result with the stored tag. The plaintext is released on a match, and a mismatch gives poison with zero data.
 
@@ -142,6 +142,26 @@ Every block uses the ring entry slot twice, once when it enters and once at the 
 
 The sustained rate is measured by ``test=workload`` as ``FIGURE line_interval_cycles``, the steady-state cycles per completed line. Its limit is 12.0.
 
+The rate holds under memory back-pressure only while the active-line table keeps a general entry free. A write holds its entry for 93 cycles when uncontended, and ten entries at one line every 12 cycles cover 120, so each stretch of low ``mem_req_ready`` can last about 27 cycles without costing a line. Longer stretches cost lines. ``test=workload`` measures writes alone with ``mem_req_ready`` low for a fixed part of every period, and fails if stretches of 24 cycles cost more than 0.15 cycles a line (one measurement's window error is about 0.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mem_req_ready`` low
+     - Cycles a line
+   * - 12 of every 24 cycles
+     - 11.95
+   * - 24 of every 120 cycles
+     - 12.00
+   * - 24 of every 240 cycles
+     - 12.02
+   * - 48 of every 240 cycles
+     - 12.76
+   * - 96 of every 240 cycles
+     - 16.26
+
+Reads and mixed traffic under memory stalls were not measured.
+
 Read release
 ------------
 
@@ -235,7 +255,7 @@ The pending-line table holds every line from acceptance until its mesh response 
 
 The memory id of a line is ``{generation, index}``, where the generation bit is one engine-wide register.
 
-The active-line table holds the lines that use the ring. A read holds an entry from the arrival of its data until its mesh response is transferred, and a write from the start of its processing until its memory request is transferred.
+The active-line table holds the lines that use the ring. A read holds an entry from the arrival of its data until its release, the registered tag verdict one cycle after its tag block leaves the ring. A write holds one from the start of its processing until its memory request is transferred. A read that waits for ``mesh_rsp_ready`` after its release keeps its pending-line entry but no active-line entry.
 
 .. list-table:: Active-line entry
    :header-rows: 1
@@ -257,9 +277,13 @@ The active-line table holds the lines that use the ring. A read holds an entry f
      - 32
      - stored tag of a read, computed tag of a write
 
-The table has ten general entries and two entries that only read responses can take. Ten general entries are needed because a write holds its entry for about 93 cycles, so eight gave writes alone only a line every 13 cycles. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, the acceptance of a memory response depends on the ring and on ``mesh_rsp_ready``, never on ``mem_req_ready``. ``mem_rsp_ready`` is low only while neither a read entry nor a general entry is free.
+The table has ten general entries and two entries that only read responses can take. Ten general entries are needed because a write holds its entry for about 93 cycles, so eight gave writes alone only a line every 13 cycles. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
 
-Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak moved in from the line buffer in the same cycle waits one cycle in a holding register, and the line buffer holds back its next parked-tweak read while that register is full. Parked tweaks are read at least three cycles apart, so the holding register never overflows. The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
+``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations: two if the response register will be full, else one. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
+
+While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 37-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to 200 cycles in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 105 to 118 cycles over seeds 1 to 5. With ``mem_req_ready`` high and the engine saturated, promoted writes go ahead of waiting reads, and a response can wait much longer: ``test=workload`` measured 793 cycles (927 over seeds 2 to 7). Every run fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
+
+Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak is read from the line buffer in one cycle and reaches the bus in the next. If a ring tweak takes the bus in that cycle, the parked tweak waits in a holding register, which shows full from the following cycle until the first cycle without a ring tweak, when it loads its entry. The line buffer refuses a parked-tweak read while the register is full. Two parked-tweak reads are at least two cycles apart, because the memory port's work register takes the next arrival only after writing the ciphertext of the last, at the earliest in the cycle after its read. A read that could meet a full register therefore comes no earlier than the cycle in which the register shows full, and is refused, so no parked tweak is lost. In ``test=read_burst`` the parked-tweak reads came 2 to 7 cycles apart, and one parked tweak waited 10 cycles behind ten write tweaks. The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
 
 Keys and configuration
 ----------------------
@@ -489,6 +513,28 @@ Line tables. The active-line table has ten general entries and two read entries.
 
 Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
 
+Read tweaks. Counted from the edge of the memory response (cycle 0), a read takes its active entry in cycle 1, or later while the memory port's work register is busy. A tweak that leaves the ring after the take cycle finds the entry and loads it directly from the ring exit. A tweak that leaves in the take cycle or earlier is parked: its exit writes it to the low half of the line-buffer word at the read's index. The memory port learns of a park from the pending-line table's parked bit, which its look-up reads in cycle 0, from a park in cycle 0, which it registers, and from a park in the take cycle itself. The parked word is read back in the take cycle, or in the next cycle when the park is written in the take cycle, because the exit's write has the line-buffer port first. The tweak reaches the shared bus in the cycle after the read-back, and the ciphertext is written over the word in that cycle or later. The park write, the read-back and the ciphertext write of one word therefore come in that order and in three different cycles.
+
+.. list-table:: Read tweak against the take in cycle 1
+   :header-rows: 1
+
+   * - Tweak leaves in cycle
+     - Park write
+     - Read-back
+     - ``T`` loaded, ciphertext written
+   * - 0 or earlier
+     - exit cycle
+     - 1
+     - 2
+   * - 1
+     - 1
+     - 2
+     - 3
+   * - 2 or later
+     - none
+     - none
+     - ``T`` in its exit cycle, ciphertext in cycle 1
+
 Read release. A read's answer is recorded, and its active entry freed, from the registered release one cycle after the tag compare. The measured read release is 37 cycles, one cycle over the plan's budget because of the ring's extra entry register. Counted from the edge of the memory response (cycle 0): the read takes its active entry and the hash starts in cycle 1, a work register writes ``T`` and the ciphertext in cycle 2, block 0 is chosen in cycle 3, the data blocks enter in cycles 5 to 8, the hash finishes in cycle 11, the tag enters in cycle 13 and leaves in cycle 35, the plaintext is read from the line buffer in that cycle and the response register is loaded in cycle 36.
 
-Scheduler order. The scheduler chooses a block two cycles before it enters and forms it one cycle before. Its priority is a promoted write's tweak, a read's tweak, a tag, data, and a write's tweak. Tweaks go in acceptance order through links held in the pending-line table, and tags, data and hashes in active-entry age order with a promoted write's line first. An uncontended write reaches memory 93 cycles after it is accepted.
+Scheduler order. The scheduler chooses a block two cycles before it enters and forms it one cycle before. Its priority is a promoted write's tweak, a read's tweak, a tag, data, and a write's tweak. Tweaks go in acceptance order through links held in the pending-line table, and tags, data and hashes in active-entry age order with a promoted write's line first.
