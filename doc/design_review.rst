@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, and rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line). Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. The R3 rows are open: none is fixed yet, and their covering runs do not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, and rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line). Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1, R3-2, R3-4, R3-5, R3-6 and R3-7 are closed: the RTL already behaved correctly in each case, the specification now states the rule as built, and a bench case covers it. Row R3-3 is open.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/. A run marked later does not exist yet.
 
@@ -112,13 +112,13 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R3-1
      - A read's tweak leaves the ring in the cycle its data is accepted, or the next. The response's look-up of the parked flag has no bypass of a park in the same cycle, so the park write, the read-back of the parked tweak and the ciphertext write can meet on one line-buffer word in an order that the specification does not give. If the read-back follows the ciphertext write, ``T`` and so the plaintext are wrong while the tag matches; if nothing reads ``T`` back, the read never completes. Not shown to fail: the memory port's handling of these cycles was not read.
      - medium (high if the memory port does not cover it)
-     - Open. State which exit cycles load the entry directly and which park, and order the read-back before the ciphertext write, or bypass the park into the look-up.
-     - A directed run that sweeps the memory latency so that the tweak leaves from 3 cycles before to 3 after the response, checking plaintext against the model (later), and an assertion that every active read gets its tweak within a bound (later).
+     - Closed, no RTL change. The memory port does cover these cycles: it sees a park from the pending-line table's parked bit, from its own register of the park in the response cycle and from a park in the take cycle. A tweak that leaves after the take cycle loads the entry directly, and one that leaves in it or earlier is parked. The park write, the read-back and the ciphertext write always come in that order, in three different cycles. doc/spec.rst, section Pipeline detail, gives the cycles.
+     - ``test=read_latency``, case ``tweak_race``: 156 reads in groups of four at memory latencies 14 to 26, with 0, 9 and 30 reads held at memory so that other line-buffer and active-line entries are used, every plaintext and tag verdict checked against the model. A monitor outside the repository confirmed that every exit offset from 3 cycles before to 3 after the response occurred 8 to 13 times, over pending-line indices 0 to 12 and 30 to 33 and active entries 0 to 4, 10 and 11. Each read is answered within 80 cycles of its memory response (measured 73), and every run fails on a read not answered 2,000 cycles after its memory response while ``mesh_rsp_ready`` stays high. The same run failed when the memory port's register of a park in the response cycle was removed from a copy of the RTL.
    * - R3-2
      - The specification frees a read's active-line entry at its mesh response in one place and at its registered release in another. Under the first rule, 12 reads held by a low ``mesh_rsp_ready`` take every entry and a newer write gets none, against the interface's 400-cycle write bound.
      - medium
-     - Open. Keep the release rule, which the RTL follows, and restate the deadlock argument with it.
-     - A run with ``mesh_rsp_ready`` low, 12 or more reads in flight and then a write, checking the write bound (later).
+     - Closed, no RTL change. The specification now states once that a read frees its active entry at its release, and gives the deadlock argument with that rule.
+     - ``test=backpressure``, case ``responses_held_write``: 16 reads answered and held by a low ``mesh_rsp_ready``, then a write, which reached memory 93 cycles after acceptance against the 400-cycle bound.
    * - R3-3
      - The reason given for ten general entries does not follow: a 93-cycle write hold over eight entries allows a line every 11.6 cycles, not 13, and no run with eight entries is recorded.
      - low
@@ -127,20 +127,20 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R3-4
      - The specification gives an uncontended write about 80 cycles in one section and 93 in another. The recomputed figure is 93.
      - low
-     - Open. State 93 once.
-     - A measured uncontended write latency from the bench (later).
+     - Closed. The specification states 93 cycles once, in section Data flow.
+     - ``test=write_starvation`` prints the uncontended write latency (93 cycles), and ``test=backpressure`` prints the same figure behind held reads.
    * - R3-5
      - The rule for ``mem_rsp_ready`` (low only while no read entry and no general entry is free) is not what the table does: near a write's promotion arrivals get the read entries only, the output is registered, and a write's same-cycle allocation counts against the read entries.
      - low
-     - Open. Restate the rule as built and replace "never depends on ``mem_req_ready``" with a progress bound that holds while it is low.
-     - An assertion on ``mem_rsp_ready`` against the restated rule (later).
+     - Closed, no RTL change. The specification restates the rule as built, and doc/interface.rst replaces "never depends on ``mem_req_ready``" with a bound of 200 cycles on an offered memory response while ``mem_req_ready`` is low, against an estimate of about 160. The bench cannot see the table, so the rule is checked through that bound at the port.
+     - ``test=backpressure``, case ``stall_behind_writes``: ``mem_req_ready`` falls just after six reads reach memory behind ten writes still in the ring, and the longest wait of an offered response was 105 to 118 cycles over seeds 1 to 5. Every run also fails on an offered response that waits 1,500 cycles, against 793 measured in ``test=workload``.
    * - R3-6
      - The argument that the tweak holding register never overflows assumes parked-tweak reads at least three cycles apart, which nothing in the line buffer enforces, and depends on the read-to-load latency, which is not stated. With that latency at 3 or more, a second parked tweak can meet a full register while ten write tweaks leave the ring in a row.
      - low
-     - Open. State the latency and what enforces the spacing, and assert that no parked tweak arrives while the register is full.
-     - Ten writes into an idle engine so that their tweaks leave in a row, with back-to-back parked-tweak reads (later).
+     - Closed, no RTL change. The read-to-load latency is one cycle, and parked-tweak reads are at least two cycles apart, not three, because the memory port's work register takes the next arrival only after writing the last one's ciphertext. The holding register shows full from the cycle after a collision, and the line buffer refuses a parked-tweak read while it is full, so a second parked tweak cannot meet it. The bench cannot reach inside the design, so the assertion is made at the port, where a lost tweak gives a wrong plaintext or a read that is never answered.
+     - ``test=read_burst``, case ``parked_tweaks_behind_writes``: four parked reads released on consecutive cycles at offsets 0 to 40 from ten writes. A monitor outside the repository counted 13 parked tweaks that met a ring tweak, one of them held 10 cycles behind ten write tweaks, parked-tweak reads 2 to 7 cycles apart, and no parked tweak arriving at a full register. The run failed on a copy of the RTL in which the line buffer ignores the full register.
    * - R3-7
      - The specification does not say how much memory back-pressure the 12-cycle line rate tolerates. With ten entries, writes alone keep the rate only while the mean hold stays under 120 cycles (an estimate).
      - low
-     - Open. State the condition beside the line rate.
-     - Writes alone with a periodic ``mem_req_ready`` pattern (later).
+     - Closed. The specification states beside the line rate that writes keep it while each low stretch of ``mem_req_ready`` lasts at most about 27 cycles (ten entries at 12 cycles less the 93-cycle hold), with the measured cost of longer stretches.
+     - ``test=workload``, case ``write_rate_under_stalls``: writes alone at 11.95 to 12.02 cycles a line with stretches of 12 and 24 cycles, 12.76 with 48 and 16.26 with 96 in every 240. The run fails if stretches of 24 cycles cost more than 0.15 cycles a line.
