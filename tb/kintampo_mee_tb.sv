@@ -276,8 +276,8 @@ module kintampo_mee_tb;
   endtask
 
   // Writes alone while mem_req_ready is low for a fixed part of every period
-  // Ten general entries at one line every 12 cycles cover a 120-cycle hold, and an uncontended write holds its
-  // entry for 93 cycles, so a low stretch of up to about 27 cycles costs no line. Longer stretches are measured only.
+  // Ten general entries at one line every 12 cycles cover a 120-cycle hold, and a write holds its entry for about
+  // 104 cycles at full load, so stretches of 24 cycles must cost no line. Longer stretches are measured only.
   task automatic writes_under_stalls();
     int period [5] = '{24, 120, 240, 240, 240};
     int low [5] = '{12, 24, 24, 48, 96};
