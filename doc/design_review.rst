@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, and rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line). Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1, R3-2, R3-4, R3-5, R3-6 and R3-7 are closed: the RTL already behaved correctly in each case, the specification now states the rule as built, and a bench case covers it. Row R3-3 is open.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, and rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line). Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed: the RTL already behaved correctly in each case, the specification now states the rule as built, and a bench case or a recorded run covers it.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/. A run marked later does not exist yet.
 
@@ -122,8 +122,8 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R3-3
      - The reason given for ten general entries does not follow: a 93-cycle write hold over eight entries allows a line every 11.6 cycles, not 13, and no run with eight entries is recorded.
      - low
-     - Open. Derive the count from the measured hold under load (entries times 12 cycles must exceed it) and record runs with 8, 9 and 10 entries.
-     - ``test=workload`` writes alone at ``GENERAL_ENTRIES`` 8, 9 and 10 (later).
+     - Closed, no RTL change. The count is derived from the hold measured under load, about 104 cycles (eight entries give writes alone 12.98 cycles a line), not the uncontended 93. Nine entries are the fewest that keep 12.00, and the tenth keeps it through 24-cycle stretches of low ``mem_req_ready``. The specification gives the derivation in section Line tables.
+     - ``test=workload`` on copies of the RTL with ``GENERAL_ENTRIES`` 8, 9 and 10, since the bench does not override parameters. Writes alone: 12.98, 12.00 and 12.00 cycles a line. With ``mem_req_ready`` low 24 of every 120 and 24 of every 240 cycles: 13.62 and 13.40, 12.79 and 12.42, 12.00 and 12.02. The 8 and 9 copies fail the run's stall check, and 10 passes.
    * - R3-4
      - The specification gives an uncontended write about 80 cycles in one section and 93 in another. The recomputed figure is 93.
      - low
@@ -142,5 +142,5 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R3-7
      - The specification does not say how much memory back-pressure the 12-cycle line rate tolerates. With ten entries, writes alone keep the rate only while the mean hold stays under 120 cycles (an estimate).
      - low
-     - Closed. The specification states beside the line rate that writes keep it while each low stretch of ``mem_req_ready`` lasts at most about 27 cycles (ten entries at 12 cycles less the 93-cycle hold), with the measured cost of longer stretches.
+     - Closed. The specification states beside the line rate that the rate holds while the table keeps a general entry free, from the 104-cycle hold under load against the 120 cycles that ten entries cover, with the measured cost of each stretch of low ``mem_req_ready``.
      - ``test=workload``, case ``write_rate_under_stalls``: writes alone at 11.95 to 12.02 cycles a line with stretches of 12 and 24 cycles, 12.76 with 48 and 16.26 with 96 in every 240. The run fails if stretches of 24 cycles cost more than 0.15 cycles a line.

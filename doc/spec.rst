@@ -142,7 +142,7 @@ Every block uses the ring entry slot twice, once when it enters and once at the 
 
 The sustained rate is measured by ``test=workload`` as ``FIGURE line_interval_cycles``, the steady-state cycles per completed line. Its limit is 12.0.
 
-The rate holds under memory back-pressure only while the active-line table keeps a general entry free. A write holds its entry for 93 cycles when uncontended, and ten entries at one line every 12 cycles cover 120, so each stretch of low ``mem_req_ready`` can last about 27 cycles without costing a line. Longer stretches cost lines. ``test=workload`` measures writes alone with ``mem_req_ready`` low for a fixed part of every period, and fails if stretches of 24 cycles cost more than 0.15 cycles a line (one measurement's window error is about 0.1):
+The rate holds under memory back-pressure only while the active-line table keeps a general entry free. At full load a write holds its entry for about 104 cycles (section Line tables), and ten entries at one line every 12 cycles cover 120, so short stretches of low ``mem_req_ready`` cost no line and long ones do. ``test=workload`` measures writes alone with ``mem_req_ready`` low for a fixed part of every period, and fails if stretches of 24 cycles cost more than 0.15 cycles a line (one measurement's window error is about 0.1):
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ The active-line table holds the lines that use the ring. A read holds an entry f
      - 32
      - stored tag of a read, computed tag of a write
 
-The table has ten general entries and two entries that only read responses can take. Ten general entries are needed because a write holds its entry for about 93 cycles, so eight gave writes alone only a line every 13 cycles. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
+The table has ten general entries and two entries that only read responses can take. At full load a write holds its entry for about 104 cycles, longer than an uncontended write's 93 because it waits for ring slots and the hash. The figure comes from writes alone with eight general entries, which fill the table and give 12.98 cycles a line, and eight times 12.98 is 104. Nine entries cover 108 cycles and are the fewest that keep writes alone at 12.00 cycles a line. The tenth keeps that rate through stretches of 24 cycles of low ``mem_req_ready``, which cost nine entries 0.4 to 0.8 cycles a line. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
 
 ``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations: two if the response register will be full, else one. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
 
