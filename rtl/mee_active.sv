@@ -2,7 +2,8 @@
 module mee_active
   import mee_pkg::*;
 #(
-  // A write holds its entry for about 93 cycles, from its tweak to its memory request, so writes alone need ten entries to start a line every 12 cycles
+  // Under full load a write holds its entry for about 104 cycles, from its tweak to its memory request, so writes alone
+  // need nine entries to start a line every 12 cycles, and the tenth keeps that rate through 24-cycle memory stalls
   parameter int GENERAL_ENTRIES = 10,
   parameter int READ_ENTRIES = 2
 ) (
