@@ -261,5 +261,74 @@ foreach stack $stacks {
 }
 puts "floorplan: $pinches strips under $::env(PINCH_LIMIT) um at the stack ends get soft blockages"
 
+# Fence each round stage beside the pin face of its key macro
+# Left free, the placer put stages up to two channels away from their key macros, so the key buses and the stage
+# links crossed the macro stacks, where only M6 runs east-west. Each fence is a column from the pin face to the
+# middle of the channel, as tall as the stage's cells need at the fence density and centered on its key macro. The
+# fences hold only during global placement (remove_fences).
+set fence_density [expr {$::env(FENCE_DENSITY) / 100.0}]
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+foreach stage {0 1 2 3 4} {
+    set key [find_macro fakeram_256x128 "u_key_stage$stage"]
+    set box [$key getBBox]
+    set key_left [ord::dbu_to_microns [$box xMin]]
+    set key_right [ord::dbu_to_microns [$box xMax]]
+    set key_middle [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
+
+    # Find the channel on the pin side, up to the next stack or the core edge
+    if {[$key getOrient] eq "MY"} {
+        set face [expr {$key_right + $halo_x}]
+        set far $core_right
+        foreach inst [$block getInsts] {
+            set other [ord::dbu_to_microns [[$inst getBBox] xMin]]
+            if {[[$inst getMaster] isBlock] && $other > $key_right} {
+                set far [expr {min($far, $other - $halo_x)}]
+            }
+        }
+        set column [list $face [expr {($face + $far) / 2.0}]]
+    } else {
+        set face [expr {$key_left - $halo_x}]
+        set far $core_left
+        foreach inst [$block getInsts] {
+            set other [ord::dbu_to_microns [[$inst getBBox] xMax]]
+            if {[[$inst getMaster] isBlock] && $other < $key_left} {
+                set far [expr {max($far, $other + $halo_x)}]
+            }
+        }
+        set column [list [expr {($face + $far) / 2.0}] $face]
+    }
+    lassign $column left right
+    set left [snap $left $site_width]
+    set right [snap $right $site_width]
+
+    # Size the fence for the stage's cells
+    set stage_insts {}
+    set stage_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match "u_ring/u_stage$stage\[./\]*" [$inst getName]]} {
+            lappend stage_insts $inst
+            set stage_area [expr {$stage_area + [area_um2 [$inst getMaster]]}]
+        }
+    }
+    set height [expr {min($core_height, $stage_area / $fence_density / ($right - $left))}]
+    set bottom [expr {max($margin, min($key_middle - $height / 2.0, $margin + $core_height - $height))}]
+    set bottom [snap $bottom $row_height]
+    set top [expr {min($margin + $core_height, $bottom + [snap $height $row_height])}]
+
+    # Create the fence and its group
+    set region [odb::dbRegion_create $block "fence_stage$stage"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    set group [odb::dbGroup_create $region "stage$stage"]
+    foreach inst $stage_insts {
+        $group addInst $inst
+    }
+    puts [format "floorplan: stage %d fenced in %.1f to %.1f by %.1f to %.1f um, %d cells, %.0f%% dense" \
+        $stage $left $right $bottom $top [llength $stage_insts] \
+        [expr {100.0 * $stage_area / (($right - $left) * ($top - $bottom))}]]
+}
+
 check_macros
 write_db $out/floorplan.odb

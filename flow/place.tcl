@@ -13,6 +13,7 @@ test_controls held
 # Place for timing
 puts "place: global placement of [llength [[ord::get_db_block] getInsts]] instances"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+remove_fences
 
 # Stitch the scan chains
 stitch_scan_chains 16

@@ -108,3 +108,19 @@ proc check_macros {} {
     }
     puts "check: [llength $macros] macros legal"
 }
+
+# Take the fences off after global placement
+# The fences only steer global placement. Repair, tree and hold buffers join no group, and the legalizer keeps such
+# cells out of every fence, so with the fences kept it failed on cells in the crowded channels.
+proc remove_fences {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+        incr removed
+    }
+    puts "place: $removed fences taken off after global placement"
+}
