@@ -86,19 +86,25 @@ power-sources: $(FLOW_BUILD)/power_sources.toml
 SIGNOFF_LOG := $(FLOW_BUILD)/logs/signoff_run.log
 FAILURES := $(FLOW_BUILD)/logs/signoff_failures.txt
 
+# Keep the checks' own makes off the final files
+# The checks run side by side, and each would otherwise walk the stage stamps on its own and could start the same
+# stage more than once.
+FINAL_MAKE = --no-print-directory $(foreach file,final.odb final.def final.v final.gds,-o $(FLOW_BUILD)/$(file))
+SIGNOFF_THREADS := 6
+
 # Accept SIGNOFF OPEN as the command's own result, since it lists every failure in signoff/pending
 SIGNOFF_VERDICTS := PASS|OPEN$(if $(SIGNOFF_ONLY),|PARTIAL)
 
-check_signoff = set -o pipefail; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+check_signoff = set -o pipefail; signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 	2>&1 | tee $(SIGNOFF_LOG) && tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF ($(SIGNOFF_VERDICTS)) '
-check_scan_shift = $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DATABASE=$(FLOW_BUILD)/final.odb
-check_reset_x = $(MAKE) --no-print-directory reset-x RESET_NETLIST=$(FLOW_BUILD)/final.v
-check_scan_capture = $(MAKE) --no-print-directory scan-capture CAPTURE_NETLIST=$(FLOW_BUILD)/final.v
-check_views = $(MAKE) --no-print-directory views
-check_clock_report = $(MAKE) --no-print-directory clock-report
+check_scan_shift = $(MAKE) $(FINAL_MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DATABASE=$(FLOW_BUILD)/final.odb
+check_reset_x = $(MAKE) $(FINAL_MAKE) reset-x RESET_NETLIST=$(FLOW_BUILD)/final.v
+check_scan_capture = $(MAKE) $(FINAL_MAKE) scan-capture CAPTURE_NETLIST=$(FLOW_BUILD)/final.v
+check_views = $(MAKE) $(FINAL_MAKE) views
+check_clock_report = $(MAKE) $(FINAL_MAKE) clock-report
 check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/final.odb
 check_congestion = $(ODB_PYTHON) scripts/congestion.py $(FLOW_BUILD)/grt.odb
-check_power_sources = $(MAKE) --no-print-directory power-sources
+check_power_sources = $(MAKE) $(FINAL_MAKE) power-sources
 
 run_check = ($(check_$(1))) && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(FAILURES); }
 
