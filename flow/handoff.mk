@@ -103,6 +103,7 @@ check_scan_capture = $(MAKE) $(FINAL_MAKE) scan-capture CAPTURE_NETLIST=$(FLOW_B
 check_views = $(MAKE) $(FINAL_MAKE) views
 check_clock_report = $(MAKE) $(FINAL_MAKE) clock-report
 check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/final.odb
+check_size = $(ODB_PYTHON) scripts/check_floorplan.py --size $(FLOW_BUILD)/final.odb
 check_congestion = $(ODB_PYTHON) scripts/congestion.py $(FLOW_BUILD)/grt.odb
 check_power_sources = $(MAKE) $(FINAL_MAKE) power-sources
 
@@ -111,7 +112,7 @@ run_check = ($(check_$(1))) && echo "signoff: $(1) passed" || { echo "signoff: $
 # Run the checks side by side
 # The netlist simulations take about 20 minutes each and the command runs for hours, so a serial run of the list would
 # add their times up.
-SIGNOFF_CHECKS := signoff power_sources scan_shift reset_x scan_capture views clock_report floorplan congestion
+SIGNOFF_CHECKS := signoff power_sources scan_shift reset_x scan_capture views clock_report floorplan size congestion
 SIGNOFF_JOBS := 4
 
 .PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))

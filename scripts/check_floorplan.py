@@ -11,6 +11,8 @@ UTILIZATION_TOLERANCE = 1.5
 CHAINS = 16
 TOP_LAYER = "M7"
 SLVT_LIMIT = 35.0
+PLANNED_CELLS = 50000
+CELL_BAND = 1.25
 PINCH_LIMIT = 14.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PIN_SIDES = [("mesh_", "north"), ("mem_", "south"), ("scan_", "west"), ("clk", "west"), ("rst_n", "west")]
@@ -275,9 +277,23 @@ def check_scan(block):
     check("scan chains balanced", min(lengths) > 0 and max(lengths) - min(lengths) <= 1, f"lengths {min(lengths)} to {max(lengths)}")
 
 
+def check_size(block):
+    count, total = cell_area(block)
+    limit = int(PLANNED_CELLS * CELL_BAND)
+    check("placed cells", count <= limit, f"{count} standard cells ({total:.0f} um2), planned {PLANNED_CELLS} with a band to {limit}")
+
+
 def main():
+    # The size alone is judged on the final database, since CI places a design that is still over its band
+    if len(sys.argv) == 3 and sys.argv[1] == "--size":
+        try:
+            check_size(read(sys.argv[2]))
+        except Exception as error:
+            print(f"check: FAIL could not run: {error!r}", flush=True)
+            results.append(False)
+        sys.exit(1 if results.count(False) or not results else 0)
     if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb")
+        sys.exit("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb, or check_floorplan.py --size FINAL.odb")
     try:
         floorplan = read(sys.argv[1])
         placed = read(sys.argv[2])
