@@ -26,3 +26,6 @@ v2-place,placement (1aa7cdf),3.4,0,1.5,,,15428,107120,first-pass.rst
 v2-cts,clock tree (1aa7cdf),-31.0,-104,-7.8,,,16577,,first-pass.rst
 v2-grt,global route (1aa7cdf; passes capped at 10; clock rules off),-1152.6,-1247026,-360.2,35897,,16577,,first-pass.rst
 pass-route,detailed route (2ef0079 netlist; one pass; stopped at fill),,,,,106304,18512,,first-pass.rst
+fence-0,global route of the 1aa7cdf placement (no clock tree; passes capped at 10),-1036.4,-1080246,,25400,,15428,107120,ring-fences.rst
+fence-1,placement and global route with round-stage fences at 55% (no clock tree; passes capped at 10),-624.4,-112435,,24377,,15663,109236,ring-fences.rst
+fence-2,placement and global route with stage and pending-table fences (no clock tree; passes capped at 10),-1616.7,-1101580,,98214,,,,ring-fences.rst
