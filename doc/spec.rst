@@ -463,35 +463,55 @@ The kit's macros have every signal pin on their west edge in R0. Macros are plac
 
    * - Channel
      - Content
-     - Cells
-     - Width
+     - Cell area (um2)
+     - Width (um)
    * - west
      - whitening, ring entry feeder, scheduler, tweak generator, configuration, pending-line table
-     - 9,700
-     - about 24 um
+     - 4,646
+     - 45.1
    * - second
-     - stages 0 and 4, ring exit, collector, line-buffer ports
-     - 9,900
-     - about 25 um
+     - stages 0 and 4, ring exit, collector, active-line table, line-buffer ports
+     - 4,119
+     - 41.5
    * - third
      - stages 1 and 3
-     - 8,400
-     - about 21 um
+     - 1,793
+     - 25.5
    * - east
-     - stage 2, multiplier, tag check, active-line table
-     - 15,200
-     - about 38 um
+     - stage 2, multiplier, tag check
+     - 2,602
+     - 31.1
 
-Mesh port logic sits at the north ends of the channels and memory port logic at the south ends, spread with the channels. The widths share the room between the stacks in proportion to the estimated cells, and are set again from the synthesized area per unit. The macros block M1 to M4, so signals cross a stack on M6 and reach the channels from pins over the stacks on M5 to M7. A crossing of the ring carries about 150 wires against about 2,000 M6 tracks over a stack.
+Mesh port logic sits at the north ends of the channels and memory port logic at the south ends, spread with the channels. The widths share the room between the stacks in proportion to the synthesized area of each channel's units, with the cells of no listed unit shared evenly. The macros block M1 to M4, so signals cross a stack on M6 and reach the channels from pins over the stacks on M5 to M7.
+
+Each round stage is fenced during global placement in a column from its key macro's pin face to the middle of the channel, sized for the stage's cells at 55% and centered on the macro. The fences are taken off before legalization, so repair and clock-tree buffers can go anywhere. Without them the placer put stages up to two channels away from their key macros (runs/ring-fences.rst).
+
+About 2,700 east-west tracks cross a stack (M6 over the macros, and M2, M4 and M6 above and below them). With the stages fenced, 2,157 nets cross the second stack. Most of them are the 512-bit lines between the line buffer and the hash and tag check in the east channel, so the second stack is where the global route overflows.
 
 Core size and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is standard-cell area (logic, taps and ties, without fill) over the core area less the macro footprints. It starts at 48%. The sign-off figure counts the macros as cells and is not this one. ``scripts/check_floorplan.py`` measures the project's own figure.
 
-The macro footprints total 12,241 um2 (six round-key macros at 1,404.5, two line buffers at 1,556.1 and the hash-key macro at 702.2). With 8,000 um2 of standard cells at 48%, the core is 16,667 + 12,241 = 28,908 um2, so at 3:2 it is about 208 x 139 um. The three stacks take 100.3 um of the 208 um width, which leaves about 108 um for the four channels. The stacks are 130.8 um tall, which leaves about 4 um above and below each stack for its keep-out halo of about 1 um and for routing to the pins. Macros and their halos take about 45% of the core. The west half of the third stack's top, beside the hash-key macro, is left to the third channel.
+The macro footprints total 12,241 um2 (six round-key macros at 1,404.5, two line buffers at 1,556.1 and the hash-key macro at 702.2). The frozen netlist holds 15,000 um2 of standard cells after the scan swap, so at 48% the core needs 31,250 + 12,241 = 43,491 um2. With a 2.16 um margin on every side and a 3:2 die, the outline is:
 
-If the synthesized area is much lower than 8,000 um2, the stacks do not fit at 48%. The macro arrangement is then redesigned, and the utilization is not lowered.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 260.82
+     - 173.88
+     - 45,351
+   * - core
+     - 256.50
+     - 169.56
+     - 43,492
+
+The three stacks take 100.3 um of the core width, which leaves 143.2 um for the four channels after the halos. The stacks are 130.8 um tall and centered, which leaves about 19 um above and below them. The macros take 28% of the core, and about 35% with their halos.
 
 Power grid
 ~~~~~~~~~~
