@@ -21,7 +21,9 @@ MACRO_HALO_Y := 1.08
 MIN_CHANNEL_WIDTH := 10
 PIN_CORNER_SPACE := 4
 PINCH_LIMIT := 14
-FENCE_DENSITY := 55
+# The round stages are fenced at 40% during global placement: at 55% the packed ring raised the capped global route's
+# overflow from 10,172 to 24,377 (runs/ring-fences.rst).
+FENCE_DENSITY := 40
 M7_STRAP_PITCH := 10.8
 
 # Placement

@@ -33,7 +33,7 @@ The placement explained the columns. With no fence, the placer put the round sta
 
 Every 128-bit key bus and most stage links therefore crossed a stack. ``flow/floorplan.tcl`` now fences each stage
 in a column from its key macro's pin face to the middle of the channel, sized for the stage's cell area at
-``FENCE_DENSITY`` (55%) and centered on the macro. The fences hold during global placement only and are then taken
+``FENCE_DENSITY`` and centered on the macro. The fences hold during global placement only and are then taken
 off (``remove_fences`` in ``flow/setup.tcl``).
 
 Fences through legalization
@@ -79,6 +79,12 @@ on estimated wires and global-route slack on routed wires, both at SS. The regio
      - -624.4
      - -112.4
      - 63.6%
+   * - Stage fences at 40%
+     - -45.8
+     - 10,172
+     - -395.4
+     - -175.3
+     - 58.5%
    * - Stage fences and a pending-table fence
      - -443.1
      - 98,214
@@ -90,11 +96,15 @@ on estimated wires and global-route slack on routed wires, both at SS. The regio
 
    no fence       Total          5283061       2532907           47.94%            20 /  9 / 25400
    stage fences   Total          5282832       2558892           48.44%            22 / 12 / 24377
+   fences at 40%  Total          5282991       2758954           52.22%            18 / 12 / 10172
    with pending   Total          5283277       3502381           66.29%            27 / 21 / 98214
 
-The stage fences cut the routed setup TNS by a factor of ten and moved the overflow off the first stack. The total
-overflow fell only 4%, because it moved to the second stack. The ring region got denser, since the stages now sit
-at 55% inside their fences, so more of its gcells pass 90%.
+The stage fences at 55% cut the routed setup TNS by a factor of ten and moved the overflow off the first stack. The
+total overflow fell only 4%, because it moved to the second stack, and the ring region got denser, so more of its
+gcells passed 90%. At 40% the fences spread each stage over most of its channel's height, and the total overflow
+fell to 10,172, 60% below the unfenced placement. The placed slack lost 40 ps to the longer stage links, and the
+routed slack gained 230 ps. The flow now fences at 40%. The region figure (region overflow 85) takes in more
+gcells of the second stack at 40%, because the stages reach along it.
 
 The third case also fenced the pending-line table into the west channel under the mesh request pins, as the plan's
 channel table has it. The table's outputs then had to reach the scheduler, the memory port and the hash across the

@@ -29,3 +29,4 @@ pass-route,detailed route (2ef0079 netlist; one pass; stopped at fill),,,,,10630
 fence-0,global route of the 1aa7cdf placement (no clock tree; passes capped at 10),-1036.4,-1080246,,25400,,15428,107120,ring-fences.rst
 fence-1,placement and global route with round-stage fences at 55% (no clock tree; passes capped at 10),-624.4,-112435,,24377,,15663,109236,ring-fences.rst
 fence-2,placement and global route with stage and pending-table fences (no clock tree; passes capped at 10),-1616.7,-1101580,,98214,,,,ring-fences.rst
+fence-3,placement and global route with round-stage fences at 40% (no clock tree; passes capped at 10),-395.4,-175252,,10172,,15899,110693,ring-fences.rst
