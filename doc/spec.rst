@@ -484,7 +484,7 @@ The kit's macros have every signal pin on their west edge in R0. Macros are plac
 
 Mesh port logic sits at the north ends of the channels and memory port logic at the south ends, spread with the channels. The widths share the room between the stacks in proportion to the synthesized area of each channel's units, with the cells of no listed unit shared evenly. The macros block M1 to M4, so signals cross a stack on M6 and reach the channels from pins over the stacks on M5 to M7.
 
-Each round stage is fenced during global placement in a column from its key macro's pin face to the middle of the channel, sized for the stage's cells at 55% and centered on the macro. The fences are taken off before legalization, so repair and clock-tree buffers can go anywhere. Without them the placer put stages up to two channels away from their key macros (runs/ring-fences.rst).
+Each round stage is fenced during global placement in a column from its key macro's pin face to the middle of the channel, sized for the stage's cells at 40% and centered on the macro. The fences are taken off before legalization, so repair and clock-tree buffers can go anywhere. Without them the placer put stages up to two channels away from their key macros (runs/ring-fences.rst).
 
 About 2,700 east-west tracks cross a stack (M6 over the macros, and M2, M4 and M6 above and below them). With the stages fenced, 2,157 nets cross the second stack. Most of them are the 512-bit lines between the line buffer and the hash and tag check in the east channel, so the second stack is where the global route overflows.
 
