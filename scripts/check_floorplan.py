@@ -218,7 +218,7 @@ def check_layers(block):
 
 
 def chain_length(block, start):
-    """Flops from a scan input to a scan output, through the buffers that repair inserted."""
+    """Flops from a scan input to a scan output, through the buffers and hold buffers that repair inserted."""
     net = start.getNet()
     length = 0
     seen = set()
@@ -242,7 +242,7 @@ def chain_length(block, start):
                 master = inst.getMaster().getName()
                 if iterm.getMTerm().getName() == "SI":
                     scan_pin = iterm
-                elif master.startswith(("BUF", "INV")) and inst.getName() not in seen:
+                elif master.startswith(("BUF", "INV", "HB")) and inst.getName() not in seen:
                     seen.add(inst.getName())
                     frontier.extend(other.getNet() for other in inst.getITerms() if other.isOutputSignal())
         if scan_pin is not None:
