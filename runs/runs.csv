@@ -30,3 +30,7 @@ fence-0,global route of the 1aa7cdf placement (no clock tree; passes capped at 1
 fence-1,placement and global route with round-stage fences at 55% (no clock tree; passes capped at 10),-624.4,-112435,,24377,,15663,109236,ring-fences.rst
 fence-2,placement and global route with stage and pending-table fences (no clock tree; passes capped at 10),-1616.7,-1101580,,98214,,,,ring-fences.rst
 fence-3,placement and global route with round-stage fences at 40% (no clock tree; passes capped at 10),-395.4,-175252,,10172,,15899,110693,ring-fences.rst
+v2-route,detailed route of the unfenced 1aa7cdf placement (one pass) and make signoff,-1279.1,-1755000,-353.0,35897,101768,16577,115207,signoff-pass.rst
+pass-cts,clock tree (make signoff of baa0231; fences at 40%),-98.4,-6242,2.2,,,17094,118650,signoff-pass.rst
+pass-grt,global route (passes capped at 10; no repair),-563.8,-272471,-163.9,17539,,17094,118650,signoff-pass.rst
+pass-route,detailed route (one pass) and signoff run: SIGNOFF OPEN,-589.3,-489600,-183.3,17539,86187,17094,118650,signoff-pass.rst
