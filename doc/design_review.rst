@@ -48,7 +48,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - Keys survived reset, so shifting a chosen state into a stage and capturing twice loaded a value XOR a round key, which was then shifted out. A poisoned line's plaintext could be read out the same way.
      - high
      - While reset is low every word of the key, hash-key and line-buffer memories and every register that can hold a key, a tweak or plaintext is zeroed, and a reset must come before scan.
-     - ``test=reset_traffic`` (no key in use after reset), and the scan-shift simulation finding every datapath register zero after reset (later).
+     - ``test=reset_traffic`` (no key in use after reset), and ``make scan-shift`` on the final netlist, which finds every key, tweak and plaintext register zero after reset (runs/signoff-pass.rst).
    * - DR-8
      - ``mesh_req_ready`` was still high at the first edge of reset, so a request transferred there was lost with no response.
      - medium
@@ -63,17 +63,17 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - ``scan_en`` was held constant in both modes, so its paths to the scan multiplexers, clock-gate SE pins and macro enables were timed in neither.
      - low
      - The shift mode leaves ``scan_en`` free and times it against the scan port budget.
-     - Shift-mode sign-off timing of the routed design (later).
+     - Shift-mode sign-off timing of the routed design (runs/signoff-pass.rst): ``scan_en`` meets setup with 4.6 ns to spare at SS. Hold in that mode is still open with the clock tree.
    * - DR-11
      - About 1,430 macro inputs with 50 ps of hold need 3,000 to 7,000 hold cells, and scan hold about 2,500 more, so four columns place at 55,000 to 62,000 cells.
      - high
      - The size estimate includes the hold allowance, and the rule of DR-5 keeps four columns.
-     - Placed cell count after hold repair, from the clock-tree run (later).
+     - Cell count after the clock tree and hold repair (runs/signoff-pass.rst): 118,650, of which 4,601 are hold buffers from the tree step. The count stays open.
    * - DR-12
      - With the S-box register at the inversion input, the second rank held 18 to 19 levels, 850 to 900 ps at SS, against about 850 ps of budget.
      - medium
      - The register sits at the inversion output, which gives about 13 and 15 levels.
-     - Placed timing at SS in runs/, then sign-off timing of the routed design (later).
+     - Placed timing at SS in runs/, then sign-off timing of the routed design (runs/signoff-pass.rst), whose worst setup path is a routed wire into the hash, not a round stage.
    * - DR-13
      - Sign-off's utilization counts the macros, so a 48% standard-cell density reads about 70% there.
      - medium
@@ -103,7 +103,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - At capture after shift, ``scan_en`` had just forced the macro enables low and their read data was unknown, so the end ranks captured X and half of every round stage was untestable. The scanned state could also write the macros.
      - medium
      - A static ``scan_mode`` input holds the macro enables low through shift and capture and forces the macro read data to zero.
-     - Scan-shift simulation and a capture check (later).
+     - ``make scan-shift`` and ``make scan-capture`` on the final netlist (runs/signoff-pass.rst): no unknown captured bit and no macro enabled in scan mode.
    * - R2-5
      - Reserving the tag slot under load costs 130 rank-cycles for a line that needs 120, a line every 13 cycles instead of 12.
      - medium

@@ -9,9 +9,9 @@ remaining problem shows up at once. Two routes were made.
   commit 1aa7cdf) through the global and detailed route, and then through ``make signoff`` with the flow scripts of
   commit d005fd0.
 * The sign-off run is ``make signoff`` on a clean clone of commit baa0231, which fences the round stages at 40%
-  (runs/ring-fences.rst). The clone was brought to commit b38ca4d after its global route and before its detailed
-  route. That commit changes only the scan-chain trace of ``scripts/check_floorplan.py`` and ``signoff/pending``,
-  which no stage reads, so the stage stamps kept every database up to the global route.
+  (runs/ring-fences.rst). The clone was brought to commit b38ca4d during its placement. That commit changes only
+  the scan-chain trace of ``scripts/check_floorplan.py`` and ``signoff/pending``, which no stage reads, so every
+  stage ran on the inputs of baa0231.
 
 The RTL of both is that of the RTL freeze (commit a8e2878, the same logic as 1aa7cdf). Threads were pinned by
 ``flow/config.mk``: 6 for the stages, 8 for the detailed route and 6 for the sign-off command.

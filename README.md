@@ -2,36 +2,42 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![First pass](runs/first-pass.png)
+![Sign-off pass](runs/signoff-pass.png)
 
-The picture shows the first pass (the netlist of commit 2ef0079) after the clock tree and global route, drawn from its database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
+The picture shows the routed layout of the sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
 
-The design is not signed off. The specification, RTL, testbench, reference model, ordering models and the flow scripts from synthesis to GDS, hand-off views and `make signoff` are in place, but the stages after the detailed route have run only on development databases. A first dirty pass went through the clock tree, the global route and one detailed-route pass, and stopped at filler insertion before a routed database was written, so there is no GDS and no sign-off run on a routed layout yet (runs/first-pass.rst). That pass used the RTL as it stood before the pending-line and active-line tables were rewritten. The rewrite cut 22,400 cells at synthesis and has been placed, clocked and globally routed, but not detailed-routed. RTL freeze is not declared, because the line rate and the congestion target still call for changes.
+The design is not signed off. `make signoff` has run from a clean checkout through synthesis, placement, the clock tree, global and detailed routing to GDS, the hand-off views and every check, and the sign-off command ended with SIGNOFF OPEN: 19 checks passed, and routing, DRC, LVS, slack, clocks, electrical rules, IR drop and the line-rate goal are open (runs/signoff-pass.rst). The route is a first, dirty one. The global route still overflows over the second macro stack, the detailed route ran one pass, and no repair ran on routed wires.
+
+RTL freeze is declared at commit a8e2878. doc/spec.rst gives the outline that 48% standard-cell utilization of the frozen netlist gives at 3:2: a die of 260.82 x 173.88 um (45,351 um2). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
-Rows marked 1aa7cdf come from one run of `make test` on a clean checkout of commit 1aa7cdf, the current RTL. Rows marked "pass" come from the first pass: the netlist of commit 2ef0079 with the flow scripts of commit 47cd072, run stage by stage as runs/first-pass.rst describes.
+Every row comes from one `make signoff` on a clean clone of commit baa0231, brought to commit b38ca4d during its placement (runs/signoff-pass.rst). That commit changes only a check script and the pending list, which no stage reads.
 
-| Target | Required | Measured | Source |
+| Target | Required | Measured | Check |
 | --- | --- | --- | --- |
-| Line rate, mixed reads and writes (`bench_line_interval_cycles`) | at most 12.0 cycles | 12.02 (missed) | 1aa7cdf, `test=workload` |
-| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.0 and 12.0 | 1aa7cdf, `test=workload` |
-| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | 1aa7cdf, `test=read_latency` |
-| Testbench | every run passes | 15 of 15 | 1aa7cdf, `signoff run --only bench` |
-| Coverage | 90% of lines and branches | 100% and 100% | 1aa7cdf, `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 1aa7cdf, `signoff run --only mutants` |
-| Placed cells | about 50,000 (25% band 62,500) | 107,120 (missed) | 1aa7cdf, `make ci-flow` |
-| Placed setup WNS at SS, ideal clock | -50 ps or better | +3.4 ps | 1aa7cdf, `make ci-flow` |
-| SLVT share | at most 35% of cells | 21.8% | 1aa7cdf, `make ci-flow` |
-| Standard-cell utilization at floorplan | 48% | 48.5%, outline 260.82 x 173.88 um (3:2) | 1aa7cdf, `make ci-flow` |
-| Scan | 16 chains over every flop | 16 chains of 979 to 980 flops | 1aa7cdf, `make ci-flow` |
-| Constraints and taps at every corner and mode | `signoff --early` passes | passed | 1aa7cdf, `make early` |
-| Setup WNS after the clock tree, SS | no violation | -31.0 ps | 1aa7cdf netlist, runs/first-pass.rst |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | region overflow 37, 51.1% of gcells over 90% (missed) | pass, `scripts/congestion.py` |
-| Setup and hold at SS and FF, global-routed wires, before repair | no violation | setup -973.8 ps, hold -415.8 ps (missed) | pass, `flow/grt.tcl` |
-| Detailed route | no marker | 106,304 markers after one router pass (missed); the stage then stopped at filler insertion | pass, runs/first-pass.rst |
-| Sign-off on the routed GDS: timing with extracted parasitics, clocks, IR drop, power, DRC, LVS | SIGNOFF PASS | not run: no routed database was written | runs/first-pass.rst |
-| Four-state reset, scan shift and scan capture (`make reset-x`, `scan-shift`, `scan-capture`) | no unknown control output; every chain shifts; no unknown captured bit | passed on the clock-tree netlist of the pass; not run on a final netlist | commits a240912 and 57ae132 |
+| Line rate, mixed reads and writes (`bench_line_interval_cycles`) | at most 12.0 cycles | 12.02 (missed) | `test=workload` |
+| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.0 and 12.0 | `test=workload` |
+| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | `test=read_latency` |
+| Testbench, on RTL and on the final netlist | every run passes | 15 of 15, and 24 of 24 gate-level items | `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 100% and 100% | `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `mutants` |
+| Equivalence, RTL to final netlist | proved | passed | `equiv`, `rtl` |
+| Placed cells | about 50,000 (25% band 62,500) | 110,693 placed, 118,650 in the final database (missed) | `scripts/check_floorplan.py --size` |
+| SLVT share | at most 35% of cells | 23.2% in the final database | `scripts/check_floorplan.py` |
+| Standard-cell utilization at floorplan | 48% | 48.5%, die 260.82 x 173.88 um (3:2) | `scripts/check_floorplan.py` |
+| Scan | 16 chains over every flop | 16 chains of 979 to 980 flops, each shifts | `floorplan`, `scan_shift` |
+| Reset and scan simulations of the final netlist | no unknown control output; every chain shifts; no unknown captured bit | passed | `reset_x`, `scan_shift`, `scan_capture` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | region overflow 192, 61.1% of gcells over 90%; total overflow 17,539 (missed) | `scripts/congestion.py` |
+| Detailed route | no marker | 86,187 markers after one router pass (missed) | `routing` |
+| Setup at SS, func, extracted parasitics | no violation | -589.3 ps (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | `slack` |
+| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | `clocks` |
+| Static IR drop | at most 2% per rail | VDD within 2%, VSS 2.18% (missed) | `ir` |
+| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 102.5 mW, 53.8 mW of it in the macros | `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -39,13 +45,11 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.0.
-- The placed count is 107,120 against the planned 50,000. The table rewrite took it down from 127,413, and the tables still take about 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
-- The global route does not reach its congestion target, and smaller logic at the same utilization did not help (runs/first-pass.rst). The router's overflow passes are capped at 10, and the repair on routed wires is slow on this design.
-- The clock tree's leaves behind some clock gates span about 100 um, because the registers of one gate are placed near the logic that reads them. On estimated wires their slew at TT reaches about 150 ps, against the 60 ps that sign-off allows, and the registers' clock arrivals spread over about 200 ps. Sign-off has not judged a routed tree yet.
-- The first pass stopped after its detailed route, at filler insertion, before it wrote a database. The flow now saves the routed database first and gives fillers of every threshold flavour. The GDS, the hand-off views and the sign-off run on a routed layout have not been made. `make signoff` has not been run from a clean checkout.
-- A review of the ten-entry active-line table and its shared tweak bus found two medium and five low faults in how the specification states them (doc/design_review.rst, R3-1 to R3-7). All are open, and R3-1 (a read's tweak that leaves the ring as its data arrives) needs a directed run.
-- RTL freeze is not declared, and doc/spec.rst gives no frozen outline. The current netlist gives an outline of 260.82 x 173.88 um at 48% utilization.
+- The global route overflows over the second macro stack. The round stages are now fenced beside their key macros, which halved the overflow and took 590 ps off the routed setup slack (runs/ring-fences.rst), but about 2,150 nets still cross that stack, most of them the 512-bit lines between the line buffer and the hash and tag check in the east channel. The floorplan change that shortens those lines is the next step. Until the overflow is gone the detailed route runs one pass and the repair on routed wires is held off (`flow/config.mk`), so routing, DRC, LVS, slack and the electrical rules stay open.
+- The clock tree misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60). The worst slews are on gated branches of the active-line table, and the tree step added 4,601 hold buffers.
+- The static IR drop on VSS is 2.18% against 2%.
+- The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.00. A slot trace puts the design's own loss at 0.012 cycles a line, from the feeder's next-line load losing the line buffer and from a full active-line table, below the window error of the bench figure (runs/line-rate.rst). A trial change cut the feeder losses by two thirds but did not reach 12.00 and was not kept.
+- The placed count is 118,650 in the final database against the planned 50,000. The two line tables still take 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
 - Two mutants survive: a round-key macro enable stuck high, which no port can show, and the line buffer's early feed, which costs only a few cycles within every stated limit.
 
 ## Building and testing
@@ -70,8 +74,9 @@ Other targets:
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and both SDC files |
 | `make clock-report` | reports insertion delay, skew and slew of the clock tree at every corner and mode |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own, and fails if any fails (several hours) |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (about three hours) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
+| `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
 | `make reset-x` | four-state Icarus simulation of a netlist after reset, looking for unknown control outputs |
 | `make scan-shift` | shifts every scan chain of a netlist and reads the key and data registers after reset |
 | `make scan-capture` | captures once in scan mode after random shifts and looks for unknown captured bits or enabled macros |
