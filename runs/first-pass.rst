@@ -5,8 +5,9 @@ This pass was meant to take the netlist of commit 2ef0079 (the RTL before the ta
 runs/table-size.rst) through the clock tree, global and detailed routing to GDS, and to run the whole sign-off on
 it, to find every remaining problem. It is a dirty pass by design: it does not stop at the gates that a clean run
 would respect (zero overflow and nearly met timing before detailed routing). It reached the end of one
-detailed-route pass and then stopped at filler insertion, before a routed database was written. No GDS, hand-off
-view, netlist simulation of a final netlist or sign-off run on a routed layout exists yet.
+detailed-route pass and then stopped at filler insertion, before a routed database was written, so this pass made
+no GDS, hand-off view, netlist simulation of a final netlist or sign-off run on a routed layout. The pass that did
+is in runs/signoff-pass.rst.
 
 The flow scripts are those of commit 47cd072 (cherry-picked onto 2ef0079, with no RTL change), run stage by stage
 with the settings of ``flow/config.mk`` and three overrides given on the command line: ``GRT_REPAIR=0``,
