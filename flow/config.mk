@@ -14,7 +14,9 @@ KEEP_MIN_COST := 100
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFHQNx*_ASAP7_75t_SL *_ASAP7_75t_R
 
 # Floorplan
-CORE_UTILIZATION := 48
+# The frozen outline (doc/spec.rst), 48% standard-cell utilization of the frozen netlist at 3:2
+DIE_WIDTH := 260.82
+DIE_HEIGHT := 173.88
 CORE_MARGIN := 2.16
 MACRO_HALO_X := 2.16
 MACRO_HALO_Y := 1.08

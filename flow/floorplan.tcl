@@ -27,19 +27,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the standard-cell utilization
-# Utilization is standard-cell area over the core less the macro footprints. The die is 3:2 with the long edges
-# north and south, and the core sits a fixed margin inside it.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# Take the frozen outline
+# The die was sized at RTL freeze for 48% standard-cell utilization of the frozen netlist at 3:2, and it stays
+# fixed, so later netlists are placed in the same outline. Utilization is standard-cell area over the core less the
+# macro footprints.
 set margin $::env(CORE_MARGIN)
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {$cell_area / $utilization + $macro_area}]
-set die_height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_target)) / 3.0}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round((1.5 * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "floorplan: standard-cell utilization %.1f%%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # Find each macro by master and unit
@@ -81,8 +81,8 @@ foreach stack $stacks {
 set free_width [expr {$core_width - 3 * ($stack_width + 2 * $halo_x)}]
 set min_channel $::env(MIN_CHANNEL_WIDTH)
 if {$stack_height + 2 * $halo_y > $core_height || $free_width < 4 * $min_channel} {
-    error [format "floorplan: the macro stacks (%.1f um tall) do not fit a core of %.1f x %.1f um, which %.0f um2 of standard cells give at %s%% utilization" \
-        $stack_height $core_width $core_height $cell_area $::env(CORE_UTILIZATION)]
+    error [format "floorplan: the macro stacks (%.1f um tall) do not fit a core of %.1f x %.1f um" \
+        $stack_height $core_width $core_height]
 }
 
 # Share the free width by the cell area of each channel

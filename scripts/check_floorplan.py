@@ -315,4 +315,5 @@ def main():
     sys.exit(1 if failed or not results else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

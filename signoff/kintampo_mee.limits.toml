@@ -63,3 +63,7 @@ max = 12.0
 [[goal]]
 figure = "bench_read_release_cycles"
 max = 40
+
+[[goal]]
+figure = "die_area_um2"
+max = 45351.4
