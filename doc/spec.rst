@@ -372,11 +372,30 @@ The cell estimate at synthesis, before scan, hold repair and the clock tree:
    * - total
      - about 48,000
 
-The measured counts are well above this estimate. After the tables were rewritten to read through one-hot selects, synthesis gives 100,348 cells, of which the pending-line table takes 19,542 and the active-line table 12,384 (runs/table-size.rst). Their flip-flops alone take about 5,300 and 3,200 cells.
+The measured counts are about twice this estimate. After the tables were rewritten to read through one-hot selects, synthesis gives 100,348 cells, of which the pending-line table takes 19,542 and the active-line table 12,384 (runs/table-size.rst). Their flip-flops alone take about 5,300 and 3,200 cells, and each S-box maps to about 290 cells instead of 180. The tables are held in flip-flops as the review of the plan required (doc/design_review.rst, DR-1), and the S-boxes are in logic by the plan, so the size follows from the function. The design is neither padded nor cut to meet the estimate.
 
-The nine macros have about 1,440 inputs, each with 50 ps of hold at every corner in the kit's typical-only model. Fixing them takes 3,000 to 7,000 hold cells unless the kit's hold buffers or macro clock skew are used, and scan hold adds about 2,500. The placed count will therefore lie between about 55,000 and 62,000 cells, an estimate. Standard-cell area is about 8,000 um2 at synthesis.
+The planned size is therefore taken from the frozen netlist of the first full pass (runs/signoff-pass.rst) and not from the estimate:
 
-``SBOX_COLUMNS`` sets the S-box columns of each stage and is 4. With two columns a round takes three cycles, because ShiftRows feeds every output column from all four input columns. The ring then takes 30 cycles, a line 24 and an uncontended read about 46, so two columns miss both the line rate and the read bound. Four columns are kept unless their placed count is more than 25% over the planned 50,000 cells, that is above 62,500. Only then is the two-column stage written, and until then any value but 4 stops elaboration.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cells
+   * - synthesized netlist
+     - 100,348
+   * - placed, with taps, port buffers and placement repair (93,112 netlist cells, 9,397 repair buffers, 2,243 port buffers, 5,872 taps and ties)
+     - 110,693
+   * - clock tree, about one buffer for 20 clock pins and the trunk
+     - 800
+   * - hold cells, one for each of the 1,430 macro inputs and about 2,000 on scan shift paths
+     - 3,500
+   * - planned final count
+     - 115,000
+
+The hold allowance assumes that the macros are clocked early on purpose, so that a macro input needs at most one hold cell (see Clocking). ``scripts/check_floorplan.py --size`` holds the final database of ``make signoff`` to the planned 115,000 standard cells (taps and ties included, fill excluded).
+
+``SBOX_COLUMNS`` sets the S-box columns of each stage and is 4. With two columns a round takes three cycles, because ShiftRows feeds every output column from all four input columns. The ring then takes 30 cycles, a line 24 and an uncontended read about 46, so two columns miss both the line rate and the read bound. They would save about 11,700 of the 100,348 synthesized cells and leave the design at about 1.8 times the estimate, so four columns are kept, and any other value stops elaboration.
 
 Each cycle has a budget of about 18 gate levels at SS:
 

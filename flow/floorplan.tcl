@@ -89,9 +89,9 @@ if {$stack_height + 2 * $halo_y > $core_height || $free_width < 4 * $min_channel
 # Cells of no listed unit (ports, glue) are shared evenly, since they sit at the channel ends.
 set channel_units {
     west {u_scheduler u_config u_tweak* u_pending}
-    second {u_ring/u_stage0 u_ring/u_stage4 u_active u_line_buffer}
+    second {u_ring/u_stage0 u_ring/u_stage4 u_active u_line_buffer u_tag_check u_hash_feed}
     third {u_ring/u_stage1 u_ring/u_stage3}
-    east {u_ring/u_stage2 u_hash u_tag_check}
+    east {u_ring/u_stage2 u_hash}
 }
 set shared 0.0
 dict for {channel patterns} $channel_units {
@@ -172,9 +172,8 @@ set ::env(MACRO_ROWS_HALO_X) $halo_x
 set ::env(MACRO_ROWS_HALO_Y) $halo_y
 source $platform/openRoad/tapcell.tcl
 
-# Place the pins of one edge in the given order
-proc place_edge {edge names} {
-    global die_width die_height
+# List the bits of the named ports in index order
+proc port_bits {names} {
     set block [ord::get_db_block]
     set terms {}
     foreach name $names {
@@ -191,27 +190,31 @@ proc place_edge {edge names} {
             lappend terms [lindex $bit 1]
         }
     }
+    return $terms
+}
+
+# Place pins side by side along an edge from a start point, on the edge layer's tracks
+proc place_run {edge terms start pitch} {
+    global die_width die_height
     set corner $::env(PIN_CORNER_SPACE)
+    set track 0.048
+    set offset 0.012
     if {$edge in {north south}} {
         set layer M5
-        set offset 0.012
-        set pitch 0.048
         set length $die_width
         set size {0.024 0.192}
     } else {
         set layer M4
-        set offset 0.012
-        set pitch 0.048
         set length $die_height
         set size {0.192 0.024}
     }
-    set step [expr {($length - 2 * $corner) / [llength $terms]}]
-    if {$step < 2 * $pitch} {
-        error "floorplan: [llength $terms] pins do not fit the $edge edge"
+    set last [expr {$start + ([llength $terms] - 1) * $pitch}]
+    if {$start < $corner || $last > $length - $corner} {
+        error [format "floorplan: %d pins from %.1f to %.1f um do not fit the %s edge" [llength $terms] $start $last $edge]
     }
     set index 0
     foreach term $terms {
-        set along [expr {$offset + round(($corner + ($index + 0.5) * $step - $offset) / $pitch) * $pitch}]
+        set along [expr {$offset + round(($start + $index * $pitch - $offset) / $track) * $track}]
         switch $edge {
             north { set location [list $along [expr {$die_height - 0.096}]] }
             south { set location [list $along 0.096] }
@@ -220,16 +223,41 @@ proc place_edge {edge names} {
         place_pin -pin_name $term -layer $layer -location $location -pin_size $size
         incr index
     }
-    puts "floorplan: [llength $terms] pins on the $edge edge"
+    puts [format "floorplan: %d pins on the %s edge from %.1f to %.1f um" [llength $terms] $edge $start $last]
 }
 
-# Place the pins by interface
-# Requests take the west part of each long edge and responses the east part, so that each link meets the channel
-# that serves it. Each chain's scan ports sit side by side on the west edge, with clock and reset between halves.
-place_edge north {mesh_req_valid mesh_req_ready mesh_req_op mesh_req_id mesh_req_addr mesh_req_key mesh_req_data
-                  mesh_rsp_valid mesh_rsp_ready mesh_rsp_op mesh_rsp_id mesh_rsp_poison mesh_rsp_data}
-place_edge south {mem_req_valid mem_req_ready mem_req_write mem_req_id mem_req_addr mem_req_key mem_req_data mem_req_tag
-                  mem_rsp_valid mem_rsp_ready mem_rsp_id mem_rsp_data mem_rsp_tag}
+# Merge two bit lists, one bit of each in turn
+proc interleave {first second} {
+    set merged {}
+    foreach a $first b $second {
+        lappend merged {*}$a {*}$b
+    }
+    return $merged
+}
+
+# Place the pins by data flow
+# Both line buffers face the second channel, which also holds the ring exit, the collector and the hash feed, so
+# every 512-bit bus of both links is centered on that channel: the request and response bits of each link
+# alternate there, low bits to the west beside u_line_lo and high bits to the east beside u_line_hi. The control
+# pins of both directions sit west of the data pins at a wider pitch, nearer the pending-line table that reads and
+# drives them. Each chain's scan ports sit side by side on the west edge, with clock and reset between halves.
+set data_pitch $::env(DATA_PIN_PITCH)
+set control_pitch $::env(CONTROL_PIN_PITCH)
+set second_west [ord::dbu_to_microns [[[find_macro fakeram_256x128 u_key_stage0] getBBox] xMax]]
+set second_east [ord::dbu_to_microns [[[find_macro fakeram_256x128 u_key_stage4] getBBox] xMin]]
+set data_center [expr {($second_west + $second_east) / 2.0}]
+foreach {edge request_control request_data response_control response_data} {
+    north {mesh_req_valid mesh_req_ready mesh_req_op mesh_req_id mesh_req_addr mesh_req_key} {mesh_req_data}
+          {mesh_rsp_valid mesh_rsp_ready mesh_rsp_op mesh_rsp_id mesh_rsp_poison} {mesh_rsp_data}
+    south {mem_req_valid mem_req_ready mem_req_write mem_req_id mem_req_addr mem_req_key} {mem_req_data mem_req_tag}
+          {mem_rsp_valid mem_rsp_ready mem_rsp_id} {mem_rsp_data mem_rsp_tag}
+} {
+    set data [interleave [port_bits $request_data] [port_bits $response_data]]
+    set data_start [expr {$data_center - ([llength $data] - 1) * $data_pitch / 2.0}]
+    set control [port_bits [concat $request_control $response_control]]
+    place_run $edge $control [expr {$data_start - [llength $control] * $control_pitch}] $control_pitch
+    place_run $edge $data $data_start $data_pitch
+}
 set west_pins {}
 for {set chain 0} {$chain < 16} {incr chain} {
     if {$chain == 8} {
@@ -237,7 +265,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge west $west_pins
+set west_pins [port_bits $west_pins]
+set west_pitch [expr {($die_height - 2 * $::env(PIN_CORNER_SPACE)) / [llength $west_pins]}]
+place_run west $west_pins [expr {$::env(PIN_CORNER_SPACE) + $west_pitch / 2.0}] $west_pitch
 
 # Keep global placement out of the pinches
 # A strip between a stack end and the core edge that is narrower than the pinch limit carries every route from the

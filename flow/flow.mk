@@ -5,21 +5,22 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_splash -exit
-PROGRESS := { grep --line-buffered -E '^(synth|scan|floorplan|pdn|place|cts|grt|route|paths|check|congestion):|ERROR|Error|Warning: There|worst slack|tns' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|scan|floorplan|pdn|place|cts|grt|route|eco|paths|check|congestion):|ERROR|Error|Warning: There|worst slack|tns' || true; }
 
 export DESIGN PLATFORM_DIR FLOW_DIR FLOW_BUILD THREADS FUNC_SDC SHIFT_SDC RTL_FILES
 export VT_TAGS CLOCK_PERIOD_PS KEEP_MIN_COST DONT_USE
-export DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE PINCH_LIMIT FENCE_DENSITY
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE DATA_PIN_PITCH CONTROL_PIN_PITCH PINCH_LIMIT FENCE_DENSITY
 export M7_STRAP_PITCH PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR ROUTE_THREADS ROUTE_END_ITERATION
 
 # Settings each stage reads
 synth_SETTINGS := DESIGN VT_TAGS CLOCK_PERIOD_PS KEEP_MIN_COST DONT_USE
-floorplan_SETTINGS := DESIGN VT_TAGS DONT_USE DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE PINCH_LIMIT FENCE_DENSITY
+floorplan_SETTINGS := DESIGN VT_TAGS DONT_USE DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE DATA_PIN_PITCH CONTROL_PIN_PITCH PINCH_LIMIT FENCE_DENSITY
 pdn_SETTINGS := M7_STRAP_PITCH MACRO_HALO_X MACRO_HALO_Y
 place_SETTINGS := PLACE_DENSITY SETUP_MARGIN
 cts_SETTINGS := SETUP_MARGIN HOLD_MARGIN
 grt_SETTINGS := SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR
 route_SETTINGS := ROUTE_END_ITERATION
+eco_SETTINGS := SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS
 
 # Stamp files by content
 # A stage reruns when the content of an input changes, not its date: each input has a hash stamp that is rewritten
@@ -28,7 +29,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 hashes = $(patsubst %,$(STAMPS)/%.md5,$(1))
 settings = $(STAMPS)/$(1).settings
 
-.PHONY: synth floorplan pdn place cts grt route ci-flow early congestion flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco ci-flow early congestion flow-clean FORCE
 .DELETE_ON_ERROR:
 
 $(STAMPS)/%.md5: % FORCE
@@ -71,6 +72,13 @@ $(FLOW_BUILD)/grt.odb: $(call hashes,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) flow/grt.
 $(FLOW_BUILD)/route.odb: $(call hashes,$(FLOW_BUILD)/grt.odb flow/route.tcl flow/setup.tcl) $(call settings,route)
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | $(PROGRESS)
 
+# Parasitics of the routed database, then the timing ECO on it
+$(FLOW_BUILD)/eco.spef: $(call hashes,$(FLOW_BUILD)/route.odb flow/eco_extract.tcl flow/setup.tcl)
+	set -o pipefail; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log | $(PROGRESS)
+
+$(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FUNC_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
+	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log | $(PROGRESS)
+
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -78,6 +86,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 
 # Check the placed design against the floorplan and scan targets
 ci-flow: $(FLOW_BUILD)/place.odb

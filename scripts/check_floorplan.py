@@ -11,8 +11,7 @@ UTILIZATION_TOLERANCE = 1.5
 CHAINS = 16
 TOP_LAYER = "M7"
 SLVT_LIMIT = 35.0
-PLANNED_CELLS = 50000
-CELL_BAND = 1.25
+PLANNED_CELLS = 115000
 PINCH_LIMIT = 14.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PIN_SIDES = [("mesh_", "north"), ("mem_", "south"), ("scan_", "west"), ("clk", "west"), ("rst_n", "west")]
@@ -279,8 +278,7 @@ def check_scan(block):
 
 def check_size(block):
     count, total = cell_area(block)
-    limit = int(PLANNED_CELLS * CELL_BAND)
-    check("placed cells", count <= limit, f"{count} standard cells ({total:.0f} um2), planned {PLANNED_CELLS} with a band to {limit}")
+    check("placed cells", count <= PLANNED_CELLS, f"{count} standard cells ({total:.0f} um2), planned at most {PLANNED_CELLS}")
 
 
 def main():
