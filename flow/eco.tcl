@@ -17,10 +17,12 @@ puts "eco: before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 # Note each cell's master and place
-# Only cells that the repair adds, resizes or moves get new routes.
+# Only cells that the repair adds, resizes or moves get new routes. The fill is taken out first and put back at the
+# end.
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -28,7 +30,6 @@ foreach inst [$block getInsts] {
 
 # Lock the routed cells
 # Detailed placement then moves only the cells that the repair adds or resizes.
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -49,6 +50,13 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $::env(DONT_USE)
 
 # Legalize the new and resized cells
+# A resized cell keeps its place but may have grown into a neighbour, so it is unlocked to move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -106,4 +114,5 @@ puts "eco: after the ECO, new routes estimated"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 write_db $out/eco.odb
