@@ -35,22 +35,21 @@ $(FLOW_BUILD)/final.gds: $(call hashes,$(FLOW_BUILD)/final.def flow/gds.py scrip
 	set -o pipefail; $(KLAYOUT) -r scripts/check_gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd top=$(DESIGN) \
 		2>&1 | tee $(FLOW_BUILD)/logs/check_gds.log
 
-# Views of one corner: parasitics and timing model, and the abstract with the slow corner
+# Views of one corner: parasitics and timing model
 VIEW_INPUTS = $(call hashes,$(FLOW_BUILD)/final.odb $(FUNC_SDC) flow/views.tcl flow/libraries.tcl) $(call settings,views)
-view_session = @mkdir -p $(VIEWS_BUILD); \
+view_session = @mkdir -p $(VIEWS_BUILD) $(FLOW_BUILD)/logs; \
 	set -o pipefail; VIEW_CORNER=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$(1).log | $(HANDOFF_PROGRESS)
-
-$(VIEWS_BUILD)/$(DESIGN).lef $(VIEWS_BUILD)/$(DESIGN)_SS.lib $(VIEWS_BUILD)/$(DESIGN)_SS.spef &: $(VIEW_INPUTS)
-	$(call view_session,SS)
 
 $(VIEWS_BUILD)/$(DESIGN)_%.lib $(VIEWS_BUILD)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*)
 
-# Copies for the hand-off
-$(VIEWS_BUILD)/$(DESIGN).v: $(FLOW_BUILD)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+# Abstract and netlists, with and without physical-only cells
+$(VIEWS_BUILD)/$(DESIGN).lef $(VIEWS_BUILD)/$(DESIGN).v $(VIEWS_BUILD)/$(DESIGN)_physical.v &: \
+		$(call hashes,$(FLOW_BUILD)/final.odb flow/abstract.tcl flow/libraries.tcl) $(call settings,views)
+	@mkdir -p $(VIEWS_BUILD) $(FLOW_BUILD)/logs
+	set -o pipefail; $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/abstract.log | $(HANDOFF_PROGRESS)
 
+# Copies for the hand-off
 $(VIEWS_BUILD)/$(DESIGN).gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -59,7 +58,7 @@ $(VIEWS_BUILD)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-VIEW_FILES := $(VIEWS_BUILD)/$(DESIGN).lef $(VIEWS_BUILD)/$(DESIGN).v $(VIEWS_BUILD)/$(DESIGN).gds \
+VIEW_FILES := $(VIEWS_BUILD)/$(DESIGN).lef $(VIEWS_BUILD)/$(DESIGN).v $(VIEWS_BUILD)/$(DESIGN)_physical.v $(VIEWS_BUILD)/$(DESIGN).gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(corner).lib $(VIEWS_BUILD)/$(DESIGN)_$(corner).spef) \
 	$(VIEWS_BUILD)/func.sdc $(VIEWS_BUILD)/shift.sdc
 
@@ -100,7 +99,7 @@ check_signoff = set -o pipefail; signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j 
 check_scan_shift = $(MAKE) $(FINAL_MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_DATABASE=$(FLOW_BUILD)/final.odb
 check_reset_x = $(MAKE) $(FINAL_MAKE) reset-x RESET_NETLIST=$(FLOW_BUILD)/final.v
 check_scan_capture = $(MAKE) $(FINAL_MAKE) scan-capture CAPTURE_NETLIST=$(FLOW_BUILD)/final.v
-check_views = $(MAKE) $(FINAL_MAKE) views
+check_views = $(MAKE) $(FINAL_MAKE) views && python3 scripts/check_views.py --views $(VIEWS_BUILD) --flow $(FLOW_BUILD)
 check_clock_report = $(MAKE) $(FINAL_MAKE) clock-report
 check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/final.odb
 check_size = $(ODB_PYTHON) scripts/check_floorplan.py --size $(FLOW_BUILD)/final.odb

@@ -72,7 +72,7 @@ Other targets:
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route` | run the flow up to that stage in `build/flow` |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
-| `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and both SDC files |
+| `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without taps and fill, and both SDC files (doc/integration.rst) |
 | `make clock-report` | reports insertion delay, skew and slew of the clock tree at every corner and mode |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (about three hours) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
