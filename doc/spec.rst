@@ -427,7 +427,7 @@ The outline is a 3:2 rectangle with its long edges north and south. The mesh lin
      - 36
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
-The pins are placed by interface in bit order. The south edge needs a pitch of about 0.18 um (about four M5 tracks), so the north and south pins use the vertical layers M5 and M7 and the west pins the horizontal layers M4 and M6.
+The pins are placed by interface in bit order, requests on the west part of each long edge and responses on the east part. The south edge gives each pin about 0.22 um (more than four M5 tracks), so every north and south pin fits on M5 and every west pin on M4.
 
 Macro stacks
 ~~~~~~~~~~~~
