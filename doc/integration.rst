@@ -1,0 +1,318 @@
+Kintampo-MEE integration notes
+==============================
+
+Kintampo-MEE is delivered as one flat hard macro, ``kintampo_mee``, on ASAP7. It has one clock (``clk``), a
+synchronous reset and 16 scan chains, and it talks to a mesh stop on its north edge and to one DDR5 channel
+controller on its south edge. The behaviour at the ports is specified in doc/interface.rst and the design in
+doc/spec.rst. This guide gives what you need to place, power, clock and time the block in the chip.
+
+The block is not signed off (see the README). Every figure below comes from the final database of the sign-off pass
+(runs/signoff-pass.rst), whose route is a first, dirty one, so the timing, clock and IR figures will change with the
+next routed database. Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
+
+Abstract
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 260.82 x 173.88 um (45,351 um2), origin at the south-west corner
+   * - class
+     - ``BLOCK``, drawn in R0 with the mesh pins on the north edge (``FOREIGN kintampo_mee 0 0``)
+   * - routing layers used
+     - M1 to M7, each obstructed over the whole outline
+   * - free for the chip
+     - M8 and M9
+   * - supply pins
+     - ``VDD`` and ``VSS``, M7 straps
+
+The signal pins are placed by interface in bit order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - north
+     - M5
+     - 1,094
+     - ``mesh_req_*`` (569), ``mesh_rsp_*`` (525)
+   * - south
+     - M5
+     - 1,152
+     - ``mem_req_*`` (599), ``mem_rsp_*`` (553)
+   * - west
+     - M4
+     - 36
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+On each long edge the requests take the west part and the responses the east part, in bit order. On the west edge
+each chain's ``scan_in`` and ``scan_out`` sit side by side, with ``scan_en``, ``scan_mode``, ``rst_n`` and ``clk``
+between chains 7 and 8. Every pin shape is 0.024 um wide and reaches 0.192 um into the block. The north and south
+pins lie between x = 4.08 and 256.70 um, and the west pins between y = 6.29 and 167.57 um. The obstructions cover
+the pins, and you reach each pin from outside the outline on its own layer.
+
+Power grid
+~~~~~~~~~~
+
+The block's supply pins are 24 ``VDD`` and 24 ``VSS`` straps on M7, each 0.544 um wide and running from y = 2.15 to
+171.73 um. They repeat every 10.8 um, with ``VSS`` at x = 2.888 + 10.8k um and ``VDD`` 0.8 um east of it.
+
+The IR figures assume that the chip's M8 straps of each rail cross the block every 20 um, ``VDD`` at
+y = 5 + 20k um and ``VSS`` at y = 15 + 20k um above the block's south edge, and that each crossing with a strap of the
+same rail carries a via stack. That gives 216 ``VDD`` and 192 ``VSS`` feed points (signoff/power_sources.toml, written
+by scripts/power_sources.py from the final database). The run takes every feed point as an ideal supply, so the drop
+in your M8 and M9 grid adds to the block's own. If your grid has another pitch or offset, you must place the block so
+that the crossings fall on these rows, or the block's IR figure no longer holds.
+
+Clocking
+--------
+
+``clk`` is the only clock: 1.0 GHz in operation and 100 MHz in scan shift. Its tree inside the block is built from
+LVT buffers after placement. Every clock gate starts a subtree of its own, and the nine SRAM clock pins are joined to
+leaves of the ungated tree.
+
+The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The clock report (``make clock-report``) gives the arrival at every sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty insertion, min to max (ps)
+     - Register arrival, min / mean / max (ps)
+     - Register skew (ps)
+     - Macro skew (ps)
+   * - SS
+     - 433 to 754
+     - 535.6 / 719.6 / 862.0
+     - 326.4
+     - 146.9
+   * - TT
+     - 333 to 612
+     - 394.0 / 553.7 / 682.8
+     - 288.8
+     - 134.9
+   * - FF
+     - 276 to 534
+     - 317.7 / 463.2 / 586.8
+     - 269.0
+     - 127.2
+
+The insertion figures are the rising-edge values of the Liberty models that ``make views`` wrote from that
+database, and the arrivals come from ``make clock-report`` in the ``make signoff`` of the pass. The specification
+sets the port-register skew at 50 ps, and this tree misses it (141 ps at SS among the 2,423 port registers).
+
+The port budgets are referred to the register nearest the mean clock arrival, which was 675 ps at SS, 521 ps at TT
+and 436 ps at FF (midway between early and late arrival, as the sign-off command measured it). Your tree must
+therefore deliver ``clk`` to the block's pin that much earlier than to the chip registers that drive and receive the
+block's links. If your tool balances with the Liberty clock-tree-path values, it will use the range in the table
+instead, which differs from the mean by up to about 240 ps at SS.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered inside the block. The outside share of each cycle, counted from the reference register's
+clock, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay (ps)
+     - Output delay (ps)
+     - Driver, load in the block's SDC
+   * - mesh (``mesh_req_*``, ``mesh_rsp_*``)
+     - 500
+     - 500
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+   * - memory (``mem_req_*``, ``mem_rsp_*``)
+     - 400
+     - 400
+     - ``BUFx2_ASAP7_75t_R``, 2 fF
+   * - ``rst_n``, ``scan_out`` in operation
+     - 500
+     - 500
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - scan ports in shift
+     - 2,000
+     - 2,000
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+
+The uncertainty is 30 ps for setup and 10 ps for hold. The slack of the port paths inside the block against these
+budgets, from a flat timing session on the final database with the SPEF of ``make views`` and ``func.sdc``
+(runs/handoff-views.rst), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - mesh inputs
+     - -142.9
+     - -8.3
+   * - memory inputs
+     - -201.9
+     - 1.2
+   * - mesh outputs
+     - 215.5
+     - -42.8
+   * - memory outputs
+     - 105.8
+     - 19.8
+
+The sign-off command, which extracts the parasitics afresh, gave -45.2 ps for the worst mesh output hold
+(``mesh_rsp_valid``). The worst mesh input path ends at ``u_pending/busy_q[19]``, one of the port registers that
+the current tree clocks early (the earliest, ``u_pending/busy_q[29]``, 141 ps before the mean at SS).
+
+In the Liberty models every arc is counted from the ``clk`` pin, so it includes the insertion delay. At SS the worst
+setup arc is -106 ps for a mesh input and 33 ps for a memory input, the worst hold arc 533 ps and 506 ps, and the
+worst clock-to-output at the SDC load 869 ps for a mesh output and 1,059 ps for a memory output.
+
+Scan ports have arcs in the models too. The ``scan_en`` setup arc (about 2.5 ns at SS) is only met in the shift
+mode, so you must hold ``scan_en`` and ``scan_mode`` low by case analysis in your functional mode, as the block's
+own ``func.sdc`` does.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous and active low. It must be low for at least 260 consecutive cycles of ``clk``, because the
+reset writes zeros into every word of the key, hash-key and line-buffer memories and into every register that can
+hold a key, a tweak or plaintext. A shorter reset is not supported. The ready outputs fall at the first edge that
+samples ``rst_n`` low, and ``mesh_rsp_valid`` and ``mem_req_valid`` fall at the second, so no port accepts a
+transfer while the logic behind it is in reset. A request transferred at the first edge is lost, with every line in
+flight. Resets must be at least 1,000 cycles apart, so that the memory controller can answer or drop every read from
+before a reset (doc/interface.rst, section Reset). Keys must be loaded again after every reset.
+
+For test, you must first reset the block with ``scan_mode`` low. Then hold ``scan_mode`` high, without a change,
+through every shift and capture. While it is high the memories are neither read nor written, and their read data
+is seen as zero. ``scan_en`` selects shift. Shift runs at up to 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+   * - 3, 6, 9, 12, 15
+     - 980
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - 979
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the 16 chains hold all 15,669 flip-flops (the
+floorplan check of the pass). The kit's scan flip-flop has only an inverted output, so a chain can invert between
+cells. You must take each chain's order and inversions from the netlist. The macros are not in the chains.
+
+Power
+-----
+
+The power below is from the sign-off command's power check on the routed database of the pass, at TT with the
+activity of ``test=workload``, the sustained mixed workload (59.7 us). The activity comes from a simulation without
+cell delays, so glitch power is left out, and the macro power is the typical-only model's, so the total is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - SRAM macros
+     - 53.8
+   * - registers
+     - 9.0
+   * - clock tree
+     - 7.8
+   * - logic
+     - 32.0
+   * - total, of which 1.6 mW leakage
+     - 102.5
+
+The block has one supply. All of it is drawn from ``VDD`` (about 146 mA at 0.70 V) and returned on ``VSS``. The
+static IR run gives each round-key macro 3 mW, the hash-key macro 2 mW and each line buffer 4 mW (28 mW in all,
+against the 53.8 mW that the power check takes from the macro models), and the standard cells their power from the
+same workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where (um)
+     - Limit
+   * - ``VDD``
+     - 8.69 mV (1.24%)
+     - 85.7, 82.4, a clock buffer
+     - 2%
+   * - ``VSS``
+     - 15.3 mV (2.18%)
+     - 65.3, 20.5, south of the first macro stack
+     - 2%
+
+The limit of 2% covers the block alone, and the drop in your own grid must be budgeted on top of it.
+
+Views
+-----
+
+``make views`` writes the views from the final database into ``build/views``. ``make signoff`` writes them as part
+of its ``views`` check and then runs ``scripts/check_views.py`` on them. To write them from a database that is
+already routed, copy ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` into a folder and name it:
+
+.. code-block:: text
+
+   make views FLOW_BUILD=build/flow THREADS=2 \
+       -o build/flow/final.odb -o build/flow/final.def -o build/flow/final.v -o build/flow/final.gds
+   python3 scripts/check_views.py --views build/views --flow build/flow
+
+The ``-o`` options keep make from rebuilding the final files from the flow's earlier stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``kintampo_mee.gds``
+     - the layout as the sign-off command reads it (the flow's ``final.gds``)
+   * - ``kintampo_mee.lef``
+     - the abstract
+   * - ``kintampo_mee.v``
+     - netlist without taps and fill, for simulation and timing
+   * - ``kintampo_mee_physical.v``
+     - netlist with taps, fill and the supply connections, for LVS
+   * - ``kintampo_mee_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models at 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C
+   * - ``kintampo_mee_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed block
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints as signed off
+
+Each Liberty model is written in an OpenROAD session of its own, from the routed database and its extracted
+parasitics, with the functional constraints. The model's area is the outline's, and ``VDD`` and ``VSS`` are its
+power and ground pins. The kit has one set of extraction rules. The three SPEF files therefore hold the same
+extraction, and the corners differ only through the cell libraries. Every model rests on the typical-only SRAM
+views with their 10% derate, and its arcs through the macros are estimates.
+
+The SDC files source ``/opt/signoff/sdc.tcl``, which is installed with the sign-off command, to refer the port
+budgets to the register nearest the mean clock arrival. Outside that setup you can replace ``at_mean_arrival clk``
+with ``-clock clk``, add the mean arrival of section Clocking to the input delays and subtract it from the output
+delays.
+
+``scripts/check_views.py`` reads every view back and fails on a missing or unreadable view, on a pin whose name or
+direction differs between the LEF, the two netlists, the Liberty models and the SPEF files, on a port without its
+arcs against ``clk`` in any corner, on an outline other than the locked die, on a layer of M1 to M7 that is not
+obstructed over the whole block, and on a pin off its edge or layer.
+
+Open items
+----------
+
+- The route of the current database overflows, so its timing, clock-tree, DRC, LVS and IR figures do not meet the
+  specification (signoff/pending). Every figure in this guide will be replaced from the next routed database.
+- The port-register skew (141 ps against 50 ps at SS) leaves the mesh and memory inputs short of their budgets at
+  SS, and the mesh outputs miss hold at FF.
+- The view session reads back one gated clock net of the memory port (``clonenet_1_u_mem_port/response_clk``) and
+  its clock gate from the SPEF without a match, because the SPEF writer does not escape the ``/`` in their names. That
+  net is not annotated in the Liberty models, and a chip tool that reads the SPEF will warn about the same names.
