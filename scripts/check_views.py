@@ -176,7 +176,7 @@ def check_lef(path, outline, problems):
     if misplaced:
         fail(problems, f"LEF: {len(misplaced)} pins off their edge or layer, such as {', '.join(misplaced[:3])}")
     print(f"check_views: LEF {os.path.basename(path)}: {size[0]} x {size[1]} um, {len(signals)} signal pins, "
-          f"M1 to M7 obstructed", flush=True)
+          f"obstructions on {' '.join(sorted(macro['obstructions']))}", flush=True)
     return {name: pin["direction"].lower() for name, pin in signals.items()}
 
 
@@ -273,7 +273,7 @@ def check_liberty(path, corner, outline, problems):
         if not needed <= arcs:
             missing.append(f"{name} ({' '.join(sorted(needed - arcs))})")
     if missing:
-        fail(problems, f"Liberty {corner}: {len(missing)} ports without their arcs against clk, such as {', '.join(missing[:4])}")
+        fail(problems, f"Liberty {corner}: {len(missing)} of {len(pins)} ports lack their arcs against clk, such as {', '.join(missing[:4])}")
     print(f"check_views: Liberty {os.path.basename(path)}: {len(pins)} pins, {len(pins) - len(missing)} with their arcs", flush=True)
     return pins
 
