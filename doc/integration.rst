@@ -314,5 +314,7 @@ Open items
 - The port-register skew (141 ps against 50 ps at SS) leaves the mesh and memory inputs short of their budgets at
   SS, and the mesh outputs miss hold at FF.
 - The view session reads back one gated clock net of the memory port (``clonenet_1_u_mem_port/response_clk``) and
-  its clock gate from the SPEF without a match, because the SPEF writer does not escape the ``/`` in their names. That
-  net is not annotated in the Liberty models, and a chip tool that reads the SPEF will warn about the same names.
+  its clock gate from the SPEF without a match, so that net is not annotated in the Liberty models. OpenSTA reads the
+  same SPEF onto ``kintampo_mee.v`` without a warning.
+- With ``kintampo_mee.v`` and its SPEF, 831 drivers have no parasitics: 574 dummy loads of the clock tree and 257
+  cells of the tweak generators, most of them driving two unused 128-bit mask nets (runs/handoff-views.rst).

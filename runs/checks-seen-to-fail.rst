@@ -31,7 +31,32 @@ Each of the flow's own checks was run once on an input that it must reject. Ever
    * - Congestion (``scripts/congestion.py``)
      - ``place.odb``, which has no global route
      - ``congestion: the database has no global-route grid``
+   * - Hand-off views (``scripts/check_views.py``)
+     - the views of the sign-off pass with ``mesh_req_data[17]`` taken out of the LEF
+     - ``check_views: FAIL Liberty SS: pins differ from the LEF: missing [], extra ['mesh_req_data[17]'], other
+       direction []``, the same for both netlists and every Liberty and SPEF file, and ``check_views: 8 failed``
+   * - Hand-off views
+     - the TT Liberty model without the hold arc of ``mem_rsp_tag[3]``
+     - ``check_views: FAIL Liberty TT: 1 of 2282 ports lack their arcs against clk, such as mem_rsp_tag[3]
+       (hold_rising)``
+   * - Hand-off views
+     - the LEF with ``SIZE 260.82 BY 174.96``
+     - ``check_views: FAIL LEF: size 260.82 x 174.96 um, not the locked die 260.82 x 173.88 um``
+   * - Hand-off views
+     - the FF Liberty model with line 5000 cut to ``fall_transit``
+     - ``check_views: FAIL could not run: .../kintampo_mee_FF.lib line 5000: cannot read 'fall_transit'``
+   * - Hand-off views
+     - the views without ``kintampo_mee_FF.spef``
+     - ``check_views: FAIL missing view .../kintampo_mee_FF.spef``
+   * - Hand-off views
+     - the logical netlist with ``rst_n`` declared an output
+     - ``check_views: FAIL netlist: pins differ from the LEF: missing [], extra [], other direction [('rst_n',
+       'input', 'output')]``
 
 Note that ``check_placement`` passed the overlapping macros without a word, which is why ``check_macros`` exists.
 The floorplan check also caught a real fault on its first run: the west pins were drawn 0.024 um wide along the
 edge instead of across it, so 36 pins failed the pin-side check until ``place_edge`` turned their shape.
+
+The damaged views were copies in the build folder beside the good ones, and each run ended with exit status 1. On
+the views as ``make views`` wrote them the same check ends with ``check_views: passed``. Its first run on the
+views that the sign-off pass had written found four real faults, which runs/handoff-views.rst records.
