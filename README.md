@@ -95,5 +95,5 @@ Other targets:
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, final, GDS and view scripts |
 | `scripts/` | the flow's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, ordering models and the design review table |
+| `doc/` | specification, interface, integration notes, ordering models and the design review table |
 | `runs/` | the runs table and a record of each run that decided something |
