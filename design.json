@@ -11,6 +11,7 @@
     "rtl/mee_key_store.sv",
     "rtl/mee_ring.sv",
     "rtl/mee_tweak.sv",
+    "rtl/mee_hash_feed.sv",
     "rtl/mee_hash.sv",
     "rtl/mee_line_buffer.sv",
     "rtl/mee_pending.sv",

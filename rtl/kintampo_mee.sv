@@ -214,9 +214,14 @@ module kintampo_mee
   logic hash_ready;
   logic hash_start;
   logic [4:0] hash_key;
-  logic [39:0] hash_address;
+  logic [5:0] hash_line_index;
   logic [511:0] hash_line;
   logic [3:0] hash_entry;
+  logic hash_select_valid;
+  logic [2:0] hash_select_index;
+  logic [4:0] hash_select_key;
+  logic [63:0] hash_word;
+  logic [63:0] hash_address_term;
   logic hash_done;
   logic [63:0] hash_value;
   logic [3:0] hash_done_entry;
@@ -678,7 +683,6 @@ module kintampo_mee
     .hash_ready(hash_ready),
     .hash_start(hash_start),
     .hash_key(hash_key),
-    .hash_address(hash_address),
     .hash_line(hash_line),
     .hash_entry(hash_entry),
     .arrival_hash_request(arrival_hash_request),
@@ -686,8 +690,7 @@ module kintampo_mee
     .arrival_entry(arrival_entry),
     .arrival_line(arrival_index),
     .arrival_key(arrival_key),
-    .hash_index(hash_index),
-    .hash_line_address(hash_line_address),
+    .hash_index(hash_line_index),
     .arrival_data(arrival_line),
     .waiting_valid(waiting_valid),
     .waiting_entry(waiting_entry),
@@ -703,20 +706,38 @@ module kintampo_mee
     .line_data(line_data)
   );
 
+  mee_hash_feed u_hash_feed (
+    .clk(clk),
+    .rst_n(reset_q),
+    .scan_en(scan_en),
+    .in_ready(hash_ready),
+    .in_valid(hash_start),
+    .in_key(hash_key),
+    .in_index(hash_line_index),
+    .in_line(hash_line),
+    .in_active(hash_entry),
+    .lookup_index(hash_index),
+    .lookup_address(hash_line_address),
+    .select_valid(hash_select_valid),
+    .select_index(hash_select_index),
+    .select_key(hash_select_key),
+    .word(hash_word),
+    .address_term(hash_address_term),
+    .done_active(hash_done_entry)
+  );
+
   mee_hash u_hash (
     .clk(clk),
     .rst_n(reset_q),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .in_ready(hash_ready),
-    .in_valid(hash_start),
-    .in_key(hash_key),
-    .in_address(hash_address),
-    .in_line(hash_line),
-    .in_active(hash_entry),
+    .select_valid(hash_select_valid),
+    .select_index(hash_select_index),
+    .select_key(hash_select_key),
+    .word(hash_word),
+    .address_term(hash_address_term),
     .out_valid(hash_done),
     .out_hash(hash_value),
-    .out_active(hash_done_entry),
     .key_write(hash_key_write),
     .key_address(hash_key_address),
     .key_data(hash_key_data)

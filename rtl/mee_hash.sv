@@ -4,32 +4,23 @@ module mee_hash (
   input  logic rst_n,
   input  logic scan_mode,
   input  logic scan_en,
-  output logic in_ready,
-  input  logic in_valid,
-  input  logic [4:0] in_key,
-  input  logic [39:0] in_address,
-  input  logic [511:0] in_line,
-  input  logic [3:0] in_active,
+  input  logic select_valid,
+  input  logic [2:0] select_index,
+  input  logic [4:0] select_key,
+  input  logic [63:0] word,
+  input  logic [63:0] address_term,
   output logic out_valid,
   output logic [63:0] out_hash,
-  output logic [3:0] out_active,
   input  logic key_write,
   input  logic [7:0] key_address,
   input  logic [63:0] key_data
 );
 
-  logic accept;
-  logic line_clk;
-  logic [511:0] line_q;
-  logic [4:0] key_q;
-  logic [63:0] address_term;
-  logic [3:0] active_q;
-  logic busy;
-  logic [2:0] word;
-  logic power_read;
   logic [7:0] power_address;
   logic [63:0] power;
-  logic [63:0] operand;
+  logic operand_valid;
+  logic operand_first;
+  logic operand_last;
   logic product_clk;
   logic [62:0] product_low;
   logic [62:0] product_middle;
@@ -69,81 +60,46 @@ module mee_hash (
     return {32'b0, low} ^ {16'b0, middle, 16'b0} ^ {high, 32'b0};
   endfunction
 
-  // Take a line every eight cycles, when the last word enters the multiplier
-  assign in_ready = ~busy | (word == 3'd7);
-  assign accept = in_valid & in_ready;
-
-  mee_clock_gate u_line_gate (
-    .clk(clk),
-    .enable(accept),
-    .scan_en(scan_en),
-    .gated_clk(line_clk)
-  );
-
-  // Ciphertext and line address are public, so these registers keep no reset
-  always_ff @(posedge line_clk) begin
-    line_q <= in_line;
-    key_q <= in_key;
-    address_term <= {19'b0, in_key, in_address};
-    active_q <= in_active;
-  end
-
-  // Step through the eight words
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      word <= 3'd0;
-      out_active <= 4'h0;
-    end else begin
-      if (accept) begin
-        busy <= 1'b1;
-        word <= 3'd0;
-      end else if (busy) begin
-        busy <= word != 3'd7;
-        word <= word + 3'd1;
-      end
-      if (busy && word == 3'd7) begin
-        out_active <= active_q;
-      end
-    end
-  end
-
-  // Read h^8 for word 0 down to h^1 for word 7, one cycle ahead
-  assign power_read = accept | (busy & (word != 3'd7));
-  assign power_address = accept ? {in_key, 3'd7} : {key_q, 3'd6 - word};
+  // Read h^8 for word 0 down to h^1 for word 7, in the cycle the feed selects the word
+  assign power_address = {select_key, 3'd7 - select_index};
 
   mee_sram_256x64 u_hash_key (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .enable(power_read | key_write),
+    .enable(select_valid | key_write),
     .write(key_write),
     .address(key_write ? key_address : power_address),
     .write_data(key_data),
     .read_data(power)
   );
 
-  // Form the three half-width products of the word and its power
-  assign operand = line_q[64 * word +: 64];
-
-  mee_clock_gate u_product_gate (
-    .clk(clk),
-    .enable(busy | ~rst_n),
-    .scan_en(scan_en),
-    .gated_clk(product_clk)
-  );
-
+  // Track the word and its power through the multiplier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_valid <= busy;
-      product_first <= busy & (word == 3'd0);
-      product_last <= busy & (word == 3'd7);
+      operand_valid <= select_valid;
+      operand_first <= select_valid & (select_index == 3'd0);
+      operand_last <= select_valid & (select_index == 3'd7);
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+      product_last <= operand_last;
     end
   end
+
+  // Form the three half-width products of the word and its power
+  mee_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(operand_valid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(product_clk)
+  );
 
   always_ff @(posedge product_clk) begin
     if (!rst_n) begin
@@ -151,9 +107,9 @@ module mee_hash (
       product_middle <= '0;
       product_high <= '0;
     end else begin
-      product_low <= multiply_32(operand[31:0], power[31:0]);
-      product_middle <= multiply_32(operand[31:0] ^ operand[63:32], power[31:0] ^ power[63:32]);
-      product_high <= multiply_32(operand[63:32], power[63:32]);
+      product_low <= multiply_32(word[31:0], power[31:0]);
+      product_middle <= multiply_32(word[31:0] ^ word[63:32], power[31:0] ^ power[63:32]);
+      product_high <= multiply_32(word[63:32], power[63:32]);
     end
   end
 

@@ -30,7 +30,7 @@ package mee_pkg;
 
   // Cycles from acceptance to the output pulse
   localparam int RING_LATENCY = 22;
-  localparam int HASH_LATENCY = 10;
+  localparam int HASH_LATENCY = 11;
 
   // Block kinds carried through the ring
   typedef enum logic [1:0] {

@@ -58,7 +58,6 @@ module mee_tag_check
   input  logic hash_ready,
   output logic hash_start,
   output logic [4:0] hash_key,
-  output logic [39:0] hash_address,
   output logic [511:0] hash_line,
   output logic [3:0] hash_entry,
   input  logic arrival_hash_request,
@@ -67,7 +66,6 @@ module mee_tag_check
   input  logic [5:0] arrival_line,
   input  logic [4:0] arrival_key,
   output logic [5:0] hash_index,
-  input  logic [39:0] hash_line_address,
   input  logic [511:0] arrival_data,
   input  logic waiting_valid,
   input  logic [3:0] waiting_entry,
@@ -217,7 +215,6 @@ module mee_tag_check
   assign hash_entry = reading_q ? reading_entry_q : (arrival_hash_request ? arrival_entry : exit_meta.active);
   assign hash_key = (!reading_q && arrival_hash_request) ? arrival_key : hash_info_key;
   assign hash_index = reading_q ? reading_line_q : (arrival_hash_request ? arrival_line : exit_meta.line);
-  assign hash_address = hash_line_address;
   assign hash_line = reading_q ? line_data : (arrival_hash_request ? arrival_data : line_value);
 
   // Mark the line hashed; an arrival is marked when it takes its entry

@@ -9,6 +9,7 @@ import odb
 COLOURS = {
     "u_ring": (214, 96, 77),
     "u_hash": (67, 147, 195),
+    "u_hash_feed": (40, 90, 150),
     "u_pending": (120, 180, 90),
     "u_active": (240, 190, 60),
     "u_scheduler": (150, 110, 200),

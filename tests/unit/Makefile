@@ -7,7 +7,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-SPECIFYIG
 
 RTL_SBOX := rtl/mee_sbox.sv
 RTL_RING := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sbox.sv rtl/mee_round_stage.sv rtl/mee_sram_256x128.sv rtl/mee_key_store.sv rtl/mee_ring.sv tb/macros/fakeram_256x128.v
-RTL_HASH := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sram_256x64.sv rtl/mee_hash.sv tb/macros/fakeram_256x64.v
+RTL_HASH := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sram_256x64.sv rtl/mee_hash_feed.sv rtl/mee_hash.sv tb/macros/fakeram_256x64.v
 RTL_PARTS := rtl/mee_tweak.sv rtl/mee_sram_64x256.sv tb/macros/fakeram7_64x256.v
 
 TESTS := sbox ring hash parts
@@ -52,4 +52,5 @@ parts:
 lint: $(CELLS)
 	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_ring $(RTL_RING) $(CELLS)
 	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_hash $(RTL_HASH) $(CELLS)
+	cd $(ROOT) && verilator --lint-only -Wall --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_hash_feed $(RTL_HASH) $(CELLS)
 	cd $(ROOT) && verilator --lint-only -Wall tests/unit/cells.vlt --top-module mee_tweak rtl/mee_tweak.sv

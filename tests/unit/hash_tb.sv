@@ -16,9 +16,16 @@ module hash_tb;
   logic in_ready;
   logic in_valid;
   logic [4:0] in_key;
-  logic [39:0] in_address;
+  logic [5:0] in_index;
   logic [511:0] in_line;
   logic [3:0] in_active;
+  logic [5:0] lookup_index;
+  logic [39:0] lookup_address;
+  logic select_valid;
+  logic [2:0] select_index;
+  logic [4:0] select_key;
+  logic [63:0] word;
+  logic [63:0] address_term;
   logic out_valid;
   logic [63:0] out_hash;
   logic [3:0] out_active;
@@ -27,6 +34,7 @@ module hash_tb;
   logic [63:0] key_data;
 
   logic [63:0] powers [32][8];
+  logic [39:0] addresses [64];
   expected_t pending [$];
   int last_accept = -100;
   int cycle = 0;
@@ -34,26 +42,54 @@ module hash_tb;
   int errors = 0;
   int results = 0;
 
+  mee_hash_feed u_hash_feed (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_ready(in_ready),
+    .in_valid(in_valid),
+    .in_key(in_key),
+    .in_index(in_index),
+    .in_line(in_line),
+    .in_active(in_active),
+    .lookup_index(lookup_index),
+    .lookup_address(lookup_address),
+    .select_valid(select_valid),
+    .select_index(select_index),
+    .select_key(select_key),
+    .word(word),
+    .address_term(address_term),
+    .done_active(out_active)
+  );
+
   mee_hash u_hash (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .in_ready(in_ready),
-    .in_valid(in_valid),
-    .in_key(in_key),
-    .in_address(in_address),
-    .in_line(in_line),
-    .in_active(in_active),
+    .select_valid(select_valid),
+    .select_index(select_index),
+    .select_key(select_key),
+    .word(word),
+    .address_term(address_term),
     .out_valid(out_valid),
     .out_hash(out_hash),
-    .out_active(out_active),
     .key_write(key_write),
     .key_address(key_address),
     .key_data(key_data)
   );
 
   always #5 clk = ~clk;
+
+  // Answer the address look-up only in the cycle after an accept, so that a look-up made at any other time
+  // gives a wrong hash. The flag changes on the falling edge to keep it off the race at the rising edge.
+  logic lookup_live = 1'b0;
+
+  always @(negedge clk) begin
+    lookup_live <= cycle == last_accept + 1;
+  end
+
+  assign lookup_address = lookup_live ? addresses[lookup_index] : ~addresses[lookup_index];
 
   // Multiply in GF(2^64) one bit at a time, most significant first
   function automatic logic [63:0] field_multiply(input logic [63:0] a, input logic [63:0] b);
@@ -101,7 +137,7 @@ module hash_tb;
       end
       if (in_valid && in_ready) begin
         last_accept = cycle;
-        pending.push_back('{due: cycle + LATENCY, hash: reference(in_key, in_address, in_line), active: in_active});
+        pending.push_back('{due: cycle + LATENCY, hash: reference(in_key, addresses[in_index], in_line), active: in_active});
       end
       if (out_valid) begin
         results++;
@@ -144,12 +180,15 @@ module hash_tb;
     key_write = 1'b0;
   endtask
 
-  // Offer one line and hold it until the hash takes it
+  // Offer one line under a random line index and hold it until the feed takes it
   task automatic offer(input logic [4:0] key, input logic [39:0] address, input logic [511:0] line);
+    logic [5:0] index;
+    index = 6'($urandom());
     @(negedge clk);
+    addresses[index] = address;
     in_valid = 1'b1;
     in_key = key;
-    in_address = address;
+    in_index = index;
     in_line = line;
     in_active = 4'($urandom());
     @(posedge clk);
@@ -158,6 +197,8 @@ module hash_tb;
     end
     @(negedge clk);
     in_valid = 1'b0;
+    in_key = 5'($urandom());
+    in_index = 6'($urandom());
     in_line = random_line();
   endtask
 
@@ -176,8 +217,11 @@ module hash_tb;
     scan_en = 1'b0;
     in_valid = 1'b0;
     in_key = '0;
-    in_address = '0;
+    in_index = '0;
     in_line = '0;
+    foreach (addresses[i]) begin
+      addresses[i] = {$urandom(), 8'($urandom())};
+    end
     in_active = '0;
     key_write = 1'b0;
     key_address = '0;
@@ -230,12 +274,15 @@ module hash_tb;
     pending.delete();
     last_accept = -100;
     repeat (2) @(negedge clk);
-    checks += 3;
+    checks += 4;
     if (out_hash !== '0 || u_hash.product_low !== '0 || u_hash.product_middle !== '0 || u_hash.product_high !== '0) begin
       fail("accumulator or products not cleared in reset");
     end
     if (out_valid !== 1'b0 || in_ready !== 1'b1) begin
       fail("handshake not idle in reset");
+    end
+    if (select_valid !== 1'b0 || u_hash.operand_valid !== 1'b0 || u_hash.product_valid !== 1'b0) begin
+      fail("word pipeline not idle in reset");
     end
     rst_n = 1'b1;
     offer(5'd21, 40'h9876543210, fixed_line);
