@@ -27,7 +27,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - DR-3
      - An uncontended read's tag waited behind its own data blocks' second lap, entered in cycle 16 and was released in cycle 39, or 41 with an extra rank on the loop-back.
      - medium
-     - The ring is exactly ten ranks, and the data blocks of an uncontended read enter in cycles 5 to 8, so their second laps never meet the tag, which enters in cycle 13. No slot needs to be reserved.
+     - The ring is exactly ten ranks, and the data blocks of an uncontended read enter in cycles 6 to 9, so their second laps never meet the tag, which enters in cycle 14. No slot needs to be reserved.
      - ``test=read_latency`` (``FIGURE read_release_cycles``).
    * - DR-4
      - In a burst of 64 reads with 60 cycles of memory latency, data and tag blocks outranked tweaks, so later reads' ciphertext arrived long before their tweaks and ``T`` had nowhere to go.

@@ -8,7 +8,7 @@ What you see at the ports (links, packing of bits and bytes, the cipher and hash
 Data flow
 ---------
 
-A write is accepted on the mesh request link and takes a pending-line entry. Its plaintext is written to the line buffer at the entry's index. The write takes an active-line entry, and its tweak input is encrypted under the tweak key in the ring to give ``T``. The four data blocks are then read from the line buffer, XORed with ``T`` times alpha to the ``j`` and sent round the ring under the data-enc key. At the ring exit each block is XORed with the same mask, and a collector assembles the 512-bit ciphertext. The ciphertext is written back to the line buffer and fed to the hash unit. The hash goes round the ring under the mac key, and the upper 32 bits of the result are the tag. The memory request carries the ciphertext and the tag, and the mesh response (write done) follows its transfer. An uncontended write reaches memory 93 cycles after it is accepted, as ``test=write_starvation`` measures and prints.
+A write is accepted on the mesh request link and takes a pending-line entry. Its plaintext is written to the line buffer at the entry's index. The write takes an active-line entry, and its tweak input is encrypted under the tweak key in the ring to give ``T``. The four data blocks are then read from the line buffer, XORed with ``T`` times alpha to the ``j`` and sent round the ring under the data-enc key. At the ring exit each block is XORed with the same mask, and a collector assembles the 512-bit ciphertext. The ciphertext is written back to the line buffer and fed to the hash unit. The hash goes round the ring under the mac key, and the upper 32 bits of the result are the tag. The memory request carries the ciphertext and the tag, and the mesh response (write done) follows its transfer. An uncontended write reaches memory 94 cycles after it is accepted, as ``test=write_starvation`` measures and prints.
 
 A read is accepted, takes a pending-line entry and is sent to memory at once, unless an older request with an equal address fold holds it back. Its tweak takes the first free ring slot. ``T`` is parked in the line buffer at the read's index while the data is still at memory. When the memory response arrives, the read takes an active-line entry and ``T`` moves there. The ciphertext goes to the hash unit and, XORed with the tweak masks, round the ring under the data-dec key. The plaintext from the collector is written to the line buffer and held there. The hash then goes round the ring under the mac key, and the tag check compares the result with the stored tag. The plaintext is released on a match, and a mismatch gives poison with zero data.
 
@@ -57,6 +57,9 @@ Units
    * - key store
      - ``mee_key_store``
      - wrapper of one round-key macro with its read port and configuration write port
+   * - hash feed
+     - ``mee_hash_feed``
+     - line register, word counter and word register, line-address look-up
    * - hash
      - ``mee_hash``
      - 64x64 carry-less multiply-accumulate, reduction, hash-key macro
@@ -133,7 +136,34 @@ The cipher, the hash and the tag are defined bit for bit in doc/interface.rst, s
 
 The design follows two reference papers. The round keys are expanded outside the engine and kept in memory, one macro for each stage (Feng, Qi and Han, "General Security Co-processor Implementation for MAC layer of Wireless Communication Systems", section 3.1). One AES datapath serves privacy and authentication, so the tweak, data and tag passes share the ring (same paper, sections 2.1 and 3.3). The S-boxes are built in logic over the composite field GF((2^4)^2), with a pipeline register inside each (Kang, "Design of AES-Based Encryption Chip for IoT Security", section III).
 
-The hash unit reads ``h^8`` down to ``h^1`` from the hash-key macro, one power a cycle, and multiplies each by the matching ciphertext word in a two-stage carry-less multiplier. The products are accumulated, reduced and XORed with ``A``. The unit starts a line at most every 8 cycles, and its latency is at most 11 cycles (``HASH_LATENCY``).
+The hash is computed in two units. The hash feed (``u_hash_feed``) takes the 512-bit ciphertext from the line buffer, the memory port's arrival register or the collector, and registers it with the key ID, the pending-line index and the active-line entry. It is placed beside the collector and the line buffer in the second channel, so that the whole line stays there. From then on the feed's word counter selects one 64-bit word a cycle into a word register, ``c0`` first. In the first of these cycles the feed looks up the line address in the pending-line table from its registered index and registers ``A``. The multiplier (``u_hash``) sits beside the hash-key macro and receives only the word, the word counter with its valid bit, the registered key ID and ``A``.
+
+In the cycle in which the feed selects word ``i``, the multiplier reads ``h^(8-i)`` at ``{key ID, 7-i}``, so the word and its power arrive together in the next cycle. The read address comes from the feed's registers alone. Three 32 x 32 carry-less products (Karatsuba) are registered, then combined, reduced and accumulated in the next cycle, starting from ``A`` on word 0. Counted from the cycle in which the feed takes the line (cycle 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - Hash feed
+     - Multiplier
+   * - 0
+     - line, key ID, index and entry registered
+     -
+   * - 1 to 8
+     - word ``i`` selected in cycle ``i+1``, ``A`` looked up and registered in cycle 1
+     - power ``h^(8-i)`` read
+   * - 2 to 9
+     - word register holds word ``i``
+     - three products registered
+   * - 3 to 10
+     -
+     - accumulator loaded, from ``A`` in cycle 3
+   * - 11
+     -
+     - ``out_valid``, with the hash in ``out_hash``
+
+``A`` is therefore registered a whole cycle before the accumulator first uses it, and no path runs from the ring exit through the pending-line look-up into the multiplier. The feed takes the next line in the cycle in which it selects word 7, so a line can start every 8 cycles, and the latency is 11 cycles (``HASH_LATENCY``). The line, word, key ID and address registers hold only ciphertext and public values and have no reset. The products and the accumulator depend on the hash key and are zeroed in reset.
 
 Throughput
 ----------
@@ -150,13 +180,13 @@ The rate holds under memory back-pressure only while the active-line table keeps
    * - ``mem_req_ready`` low
      - Cycles a line
    * - 12 of every 24 cycles
-     - 11.95
+     - 12.03
    * - 24 of every 120 cycles
      - 12.00
    * - 24 of every 240 cycles
-     - 12.02
+     - 12.00
    * - 48 of every 240 cycles
-     - 12.76
+     - 12.53
    * - 96 of every 240 cycles
      - 16.26
 
@@ -165,7 +195,7 @@ Reads and mixed traffic under memory stalls were not measured.
 Read release
 ------------
 
-The read-release time is counted from the edge at which the memory response is transferred to the edge at which the mesh response is transferred, with no other traffic, ``mesh_rsp_ready`` high and the read's tweak already finished. ``test=read_latency`` measures it as ``FIGURE read_release_cycles``, and its limit is 40 cycles. The budget is 36:
+The read-release time is counted from the edge at which the memory response is transferred to the edge at which the mesh response is transferred, with no other traffic, ``mesh_rsp_ready`` high and the read's tweak already finished. ``test=read_latency`` measures it as ``FIGURE read_release_cycles``, and its limit is 40 cycles. The budget is 37:
 
 .. list-table::
    :header-rows: 1
@@ -177,23 +207,23 @@ The read-release time is counted from the edge at which the memory response is t
    * - response register, look-up of the key ID, active-line entry
      - 1
      - 1
-   * - hash: power reads, eight products, two-stage multiplier, accumulation, ``A``
-     - 11
+   * - hash: line register, eight word selects and power reads, word register, two-stage multiplier, accumulation from ``A``
      - 12
+     - 13
    * - whitening and ring entry of the tag block
      - 1
-     - 13
+     - 14
    * - ring, ten rounds of two cycles
      - 20
-     - 33
+     - 34
    * - tag compare and release decision
      - 1
-     - 34
+     - 35
    * - plaintext from the line buffer to the mesh response register
      - 2
-     - 36
+     - 37
 
-The data blocks enter the ring in cycles 4 to 7 and leave by cycle 27, well before the tag. Four cycles of the bound remain for the RTL's exact decisions.
+The data blocks enter the ring in cycles 6 to 9 and leave by cycle 31, well before the tag. Three cycles of the bound remain for the RTL's exact decisions.
 
 Scheduler
 ---------
@@ -210,7 +240,7 @@ Within each class the oldest line goes first, by acceptance order. A read's twea
 
 The four data blocks of a line enter in order, with no data block of another line between them. Tweak and tag blocks may enter between them. Because blocks leave in entry order, one 512-bit collector at the exit assembles each line.
 
-The scheduler fills every slot that the slot rule leaves open and reserves none. In an uncontended read the data blocks enter in cycles 5 to 8 after the memory response, so their second laps (cycles 15 to 18) never meet the tag, which enters in cycle 13. The plan's reservation of the tag slot is therefore not needed. A reserved slot under load would also waste ring capacity that the 12-cycle rate needs.
+The scheduler fills every slot that the slot rule leaves open and reserves none. In an uncontended read the data blocks enter in cycles 6 to 9 after the memory response, so their second laps (cycles 16 to 19) never meet the tag, which enters in cycle 14. The plan's reservation of the tag slot is therefore not needed. A reserved slot under load would also waste ring capacity that the 12-cycle rate needs.
 
 Ordering
 --------
@@ -277,11 +307,11 @@ The active-line table holds the lines that use the ring. A read holds an entry f
      - 32
      - stored tag of a read, computed tag of a write
 
-The table has ten general entries and two entries that only read responses can take. At full load a write holds its entry for about 104 cycles, longer than an uncontended write's 93 because it waits for ring slots and the hash. The figure comes from writes alone with eight general entries, which fill the table and give 12.98 cycles a line, and eight times 12.98 is 104. Nine entries cover 108 cycles and are the fewest that keep writes alone at 12.00 cycles a line. The tenth keeps that rate through stretches of 24 cycles of low ``mem_req_ready``, which cost nine entries 0.4 to 0.8 cycles a line. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
+The table has ten general entries and two entries that only read responses can take. At full load a write holds its entry for about 104 cycles, longer than an uncontended write's 94 because it waits for ring slots and the hash. The figure comes from writes alone with eight general entries, which fill the table and give 12.98 cycles a line, and eight times 12.98 is 104. Nine entries cover 108 cycles and are the fewest that keep writes alone at 12.00 cycles a line. The tenth keeps that rate through stretches of 24 cycles of low ``mem_req_ready``, which cost nine entries 0.4 to 0.8 cycles a line. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
 
 ``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations: two if the response register will be full, else one. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
 
-While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 37-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to 200 cycles in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 105 to 118 cycles over seeds 1 to 5. With ``mem_req_ready`` high and the engine saturated, promoted writes go ahead of waiting reads, and a response can wait much longer: ``test=workload`` measured 793 cycles (927 over seeds 2 to 7). Every run fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
+While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 38-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to 200 cycles in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 104 to 113 cycles over seeds 1 to 5. With ``mem_req_ready`` high and the engine saturated, promoted writes go ahead of waiting reads, and a response can wait much longer: ``test=workload`` measured 870 cycles (953 over seeds 2 to 7). Every run fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
 
 Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak is read from the line buffer in one cycle and reaches the bus in the next. If a ring tweak takes the bus in that cycle, the parked tweak waits in a holding register, which shows full from the following cycle until the first cycle without a ring tweak, when it loads its entry. The line buffer refuses a parked-tweak read while the register is full. Two parked-tweak reads are at least two cycles apart, because the memory port's work register takes the next arrival only after writing the ciphertext of the last, at the earliest in the cycle after its read. A read that could meet a full register therefore comes no earlier than the cycle in which the register shows full, and is refused, so no parked tweak is lost. In ``test=read_burst`` the parked-tweak reads came 2 to 7 cycles apart, and one parked tweak waited 10 cycles behind ten write tweaks. The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
 
@@ -527,7 +557,7 @@ The RTL makes these cycle-level choices within the plan.
 
 Ring. A block offered to ``mee_ring`` passes an entry register and then a whitening register, which adds round key 0 as it arrives from the whitening macro, before stage 0. ``RING_LATENCY`` is therefore 22 cycles from acceptance to exit, one more than the plan, because the whitening key arrives too late to sit in front of the first S-box half. ``entry_ready`` is low exactly when the end rank of stage 3 holds a block on its first lap, which is the same as a block accepted ten cycles earlier. ShiftRows and InvShiftRows commute with the substitution, so each stage applies them at the S-box inputs, folded into the direction multiplexer. The S-box works in GF(2^4) modulo z^4+z+1 with the extension y^2+y+lambda, lambda = z^3+z, and its inner register holds the high nibble, the sum of both nibbles, the inverse of the norm and the direction. InvMixColumns is formed as MixColumns plus a correction term that is used only when decrypting.
 
-Hash. ``mee_hash`` splits each 64 x 64 carry-less product into three 32 x 32 products (Karatsuba), registers them, and combines, reduces and accumulates them in the next cycle. ``HASH_LATENCY`` is 10 cycles and a line can start every 8 cycles. The line's address comes from the pending-line table.
+Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 
 Line tables. The active-line table has ten general entries and two read entries. A write takes a general entry in acceptance order. The table is warned 32 cycles before a write reaches its 256-cycle promotion, so that a general entry is kept for it, and a promoted write's hash goes ahead of arriving reads. The feeder, hash and tag choices are registered, and a finishing hash or tweak counts in the same cycle's choices.
 
@@ -555,6 +585,6 @@ Read tweaks. Counted from the edge of the memory response (cycle 0), a read take
      - none
      - ``T`` in its exit cycle, ciphertext in cycle 1
 
-Read release. A read's answer is recorded, and its active entry freed, from the registered release one cycle after the tag compare. The measured read release is 37 cycles, one cycle over the plan's budget because of the ring's extra entry register. Counted from the edge of the memory response (cycle 0): the read takes its active entry and the hash starts in cycle 1, a work register writes ``T`` and the ciphertext in cycle 2, block 0 is chosen in cycle 3, the data blocks enter in cycles 5 to 8, the hash finishes in cycle 11, the tag enters in cycle 13 and leaves in cycle 35, the plaintext is read from the line buffer in that cycle and the response register is loaded in cycle 36.
+Read release. A read's answer is recorded, and its active entry freed, from the registered release one cycle after the tag compare. The measured read release is 38 cycles, one cycle over the budget because of the ring's extra entry register. Cycle ``n`` ends at the ``n``-th edge after the memory response is transferred. The read takes its active entry and the feed takes its line in cycle 1, a work register writes ``T`` and the ciphertext in cycle 2, and the feed selects the words in cycles 2 to 9. Block 0 is chosen in cycle 4 and the data blocks enter in cycles 6 to 9. The hash finishes in cycle 12 and the tag block is chosen in that cycle. It enters in cycle 14 and leaves in cycle 36, the plaintext is read from the line buffer in that cycle, the response register is loaded in cycle 37 and the response is transferred at edge 38.
 
 Scheduler order. The scheduler chooses a block two cycles before it enters and forms it one cycle before. Its priority is a promoted write's tweak, a read's tweak, a tag, data, and a write's tweak. Tweaks go in acceptance order through links held in the pending-line table, and tags, data and hashes in active-entry age order with a promoted write's line first.
