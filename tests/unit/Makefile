@@ -52,5 +52,5 @@ parts:
 lint: $(CELLS)
 	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_ring $(RTL_RING) $(CELLS)
 	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_hash $(RTL_HASH) $(CELLS)
-	cd $(ROOT) && verilator --lint-only -Wall --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_hash_feed $(RTL_HASH) $(CELLS)
+	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/cells.vlt --top-module mee_hash_feed $(RTL_HASH) $(CELLS)
 	cd $(ROOT) && verilator --lint-only -Wall tests/unit/cells.vlt --top-module mee_tweak rtl/mee_tweak.sv
