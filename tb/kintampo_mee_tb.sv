@@ -82,6 +82,12 @@ module kintampo_mee_tb;
   // Requester, memory controller and checks
   mee_bench bench = new();
 
+  // Line-rate phase and its steady window
+  // tests/line_rate/line_rate_tb.sv reads these by name to count ring slots, which this bench cannot see.
+  string rate_phase = "";
+  bit steady = 1'b0;
+  bit refused = 1'b0;
+
   // Sample the ports at each rising edge and drive the next cycle
   always @(posedge clk) begin
     port_sample_t sample;
@@ -105,6 +111,16 @@ module kintampo_mee_tb;
     sample.mem_rsp_valid = mem_rsp_valid;
     sample.mem_rsp_ready = mem_rsp_ready;
     bench.edge_step(sample);
+
+    // Note a refusal with all 64 lines in flight
+    if (rate_phase != "" && sample.mesh_req_valid && !sample.mesh_req_ready && bench.waiting.size() >= 64) refused = 1'b1;
+
+    // Fail a steady window that the bench did not keep saturated
+    if (steady && !(sample.mesh_req_valid && sample.mesh_rsp_ready && sample.mem_req_ready)) begin
+      bench.fail($sformatf("%s line rate: steady window not saturated by the bench (mesh_req_valid %0b, mesh_rsp_ready %0b, mem_req_ready %0b)",
+                           rate_phase, sample.mesh_req_valid, sample.mesh_rsp_ready, sample.mem_req_ready));
+    end
+
     bench.drive_step();
     mesh_req_valid <= bench.presenting;
     mesh_req_op <= bench.presented.op;
@@ -223,6 +239,29 @@ module kintampo_mee_tb;
     wait_quiet(6000);
   endtask
 
+  // Start or end a line-rate phase
+  task automatic set_phase(string phase);
+    rate_phase = phase;
+    refused = 1'b0;
+  endtask
+
+  // Hold the steady window from the given completion until the last request is accepted
+  task automatic hold_steady(int warm);
+    while (bench.completion_cycles.size() <= warm && (bench.send_queue.size() != 0 || bench.presenting)) begin
+      wait_cycles(1);
+      if (bench.cycle % 2000 == 0) progress($sformatf("%0d lines completed", bench.completion_cycles.size()));
+    end
+    if (rate_phase != "") begin
+      if (!refused) bench.fail($sformatf("%s line rate: the engine never refused a request with 64 lines in flight before completion %0d, so it is not saturated", rate_phase, warm));
+      steady = 1'b1;
+    end
+    while (bench.send_queue.size() != 0 || bench.presenting) begin
+      wait_cycles(1);
+      if (bench.cycle % 2000 == 0) progress($sformatf("%0d lines completed", bench.completion_cycles.size()));
+    end
+    steady = 1'b0;
+  endtask
+
   // Sustained load and the line interval
   task automatic test_workload();
     int total = 1400;
@@ -236,6 +275,7 @@ module kintampo_mee_tb;
     bench.mem_latency_max = 65;
     bench.mem_out_of_order = 1'b1;
     bench.completion_cycles.delete();
+    set_phase("mixed");
     progress("sending 1400 mixed reads and writes at full load");
     for (int n = 0; n < total; n++) begin
       if (n < 64 || bench.chance(50)) begin
@@ -250,12 +290,10 @@ module kintampo_mee_tb;
         bench.send_read(address, bench.written_key[address]);
       end
     end
-    while (bench.send_queue.size() != 0 || bench.presenting) begin
-      wait_cycles(1);
-      if (bench.cycle % 2000 == 0) progress($sformatf("%0d lines completed", bench.completion_cycles.size()));
-    end
+    hold_steady(warm);
     saturated = bench.completion_cycles.size();
     wait_quiet(20000);
+    set_phase("");
     if (saturated - warm < 200) begin
       bench.fail($sformatf("only %0d lines completed under full load; the line interval needs at least %0d", saturated, warm + 200));
     end else begin
@@ -266,10 +304,10 @@ module kintampo_mee_tb;
 
     // Measure the other ends of the mix
     progress("reads alone at full load");
-    stream_interval(600, 100, interval);
+    stream_interval(600, 100, "reads", interval);
     $display("FIGURE read_line_interval_cycles %0.2f", interval);
     progress("writes alone at full load");
-    stream_interval(600, 0, interval);
+    stream_interval(600, 0, "writes", interval);
     $display("FIGURE write_line_interval_cycles %0.2f", interval);
 
     writes_under_stalls();
@@ -286,7 +324,7 @@ module kintampo_mee_tb;
       progress($sformatf("write_rate_under_stalls: writes alone, mem_req_ready low %0d of every %0d cycles", low[p], period[p]));
       bench.mem_ready_period = period[p];
       bench.mem_ready_low = low[p];
-      stream_interval(400, 0, interval);
+      stream_interval(400, 0, "", interval);
       bench.note($sformatf("write line interval %0.2f cycles with mem_req_ready low %0d of every %0d cycles", interval, low[p], period[p]));
       if (low[p] <= STALL_FREE_LOW && interval > LINE_INTERVAL_LIMIT + LINE_INTERVAL_WINDOW) begin
         bench.fail($sformatf("writes lost the line rate (%0.2f cycles) with mem_req_ready low for only %0d cycles at a time", interval, low[p]));
@@ -296,10 +334,11 @@ module kintampo_mee_tb;
   endtask
 
   // Line interval of one read share at full load, after the first 100 completions
-  task automatic stream_interval(int total, int read_pct, output real interval);
+  task automatic stream_interval(int total, int read_pct, string phase, output real interval);
     int warm = 100;
     int saturated;
     bench.completion_cycles.delete();
+    set_phase(phase);
     for (int n = 0; n < total; n++) begin
       if (bench.chance(read_pct)) begin
         bit [39:0] address = bench.written_lines[bench.random_range(0, bench.written_lines.size() - 1)];
@@ -308,9 +347,10 @@ module kintampo_mee_tb;
         bench.send_write(bench.random_address(), 5'(bench.loaded_keys[bench.random_range(0, bench.loaded_keys.size() - 1)]), bench.random_line());
       end
     end
-    while (bench.send_queue.size() != 0 || bench.presenting) wait_cycles(1);
+    hold_steady(warm);
     saturated = bench.completion_cycles.size();
     wait_quiet(20000);
+    set_phase("");
     interval = real'(bench.completion_cycles[saturated - 1] - bench.completion_cycles[warm]) / real'(saturated - 1 - warm);
     bench.note($sformatf("line interval %0.2f cycles over completions %0d to %0d", interval, warm, saturated - 1));
   endtask
