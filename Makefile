@@ -6,7 +6,7 @@ CONFIG := signoff/kintampo_mee.toml
 VENV := build/venv
 PYTHON := $(VENV)/bin/python
 
-.PHONY: test model-test unit bench model model-bugs early
+.PHONY: test model-test unit bench line-rate model model-bugs early
 
 # Run what CI runs
 test: model-test unit bench ci-flow early
@@ -28,6 +28,10 @@ unit:
 # Run the testbench, its coverage and its mutants under sign-off
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Count the ring's empty slots in the workload run
+line-rate:
+	$(MAKE) -C tests/line_rate line-rate
 
 # Check the ordering and pipeline models
 model:

@@ -106,13 +106,14 @@ check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorpl
 check_size = $(ODB_PYTHON) scripts/check_floorplan.py --size $(FLOW_BUILD)/final.odb
 check_congestion = $(ODB_PYTHON) scripts/congestion.py $(FLOW_BUILD)/grt.odb
 check_power_sources = $(MAKE) $(FINAL_MAKE) power-sources
+check_line_rate = $(MAKE) --no-print-directory line-rate
 
 run_check = ($(check_$(1))) && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(FAILURES); }
 
 # Run the checks side by side
 # The netlist simulations take about 20 minutes each and the command runs for hours, so a serial run of the list would
 # add their times up.
-SIGNOFF_CHECKS := signoff power_sources scan_shift reset_x scan_capture views clock_report floorplan size congestion
+SIGNOFF_CHECKS := signoff power_sources scan_shift reset_x scan_capture views clock_report floorplan size congestion line_rate
 SIGNOFF_JOBS := 4
 
 .PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
