@@ -108,7 +108,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - Reserving the tag slot under load costs 130 rank-cycles for a line that needs 120, a line every 13 cycles instead of 12.
      - medium
      - No slot is ever reserved. The tag takes the next free slot by priority, and the read-release timing of DR-3 needs no reservation.
-     - ``test=workload`` (``FIGURE line_interval_cycles``), ``test=read_latency``.
+     - ``test=workload`` (``FIGURE line_interval_cycles``) and its ring slot count in ``make line-rate``, ``test=read_latency``.
    * - R3-1
      - A read's tweak leaves the ring in the cycle its data is accepted, or the next. The response's look-up of the parked flag has no bypass of a park in the same cycle, so the park write, the read-back of the parked tweak and the ciphertext write can meet on one line-buffer word in an order that the specification does not give. If the read-back follows the ciphertext write, ``T`` and so the plaintext are wrong while the tag matches; if nothing reads ``T`` back, the read never completes. Not shown to fail: the memory port's handling of these cycles was not read.
      - medium (high if the memory port does not cover it)

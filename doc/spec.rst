@@ -140,7 +140,18 @@ Throughput
 
 Every block uses the ring entry slot twice, once when it enters and once at the start of its second lap. Six blocks a line therefore take 12 entry-slot cycles, and the ring finishes one line every 12 cycles when the scheduler fills every slot. The ring is the bottleneck at exactly the target. The hash unit is busy 8 cycles of 12, and the line buffer uses fewer than half its port cycles.
 
-The sustained rate is measured by ``test=workload`` as ``FIGURE line_interval_cycles``, the steady-state cycles per completed line. Its limit is 12.0.
+The sustained rate is measured in ``test=workload`` for mixed traffic, for reads alone and for writes alone. Its limit is 12.0 cycles a line.
+
+Each of the three phases starts and ends with the engine idle and has one steady window. The window opens at the 201st completion of the phase (the 101st for reads alone and writes alone) and closes in the cycle in which the last request of the phase is accepted, so 64 lines are still in flight when it closes and the drain lies outside it. Before the window opens the engine must have refused a request with all 64 lines in flight. Through the window the bench offers a request in every cycle and holds ``mesh_rsp_ready`` and ``mem_req_ready`` high. The bench fails a run that breaks either rule. A ring slot in the window can then stay empty only because of the engine.
+
+The bench sees only the ports, so ``FIGURE line_interval_cycles`` and the read and write figures divide the cycles between two completions in the window by the lines completed between them. Lines are partly done at both ends of the window, so these figures carry a window error. Over the default seed and seeds 1 to 70 the mixed figure read 11.97 to 12.04, while the ring slots gave 12.000 to 12.035.
+
+``make line-rate`` gives the exact figure. It runs ``test=workload`` in ``tests/line_rate/line_rate_tb.sv``, which contains the bench and observes ``u_ring.u_stage0.in_valid``, the valid bit at the input of stage 0. That input is the ring's only entry slot. In each cycle it carries the block leaving the whitening register or the first-lap block leaving the end rank of stage 4, and never both, because ``entry_ready`` refuses a new block when a first-lap block will arrive with it. Every block therefore holds the slot in exactly two cycles, and every line that reaches the ring holds it in exactly 12 (the workload sends no request under a key ID that is not loaded). If ``E`` of the ``W`` window cycles are empty, the ring has done ``(W - E) / 12`` lines of work in the window, and the rate is ``12 W / (W - E)`` cycles a line with no window error. The slot count stays outside the sign-off bench, because sign-off does not accept a bench that reaches inside the design, and the flat final netlist of the gate-level runs has no ``u_ring``.
+
+Two cross-checks hold the slot count to the ports, and ``make line-rate`` fails when either fails or when a phase is over 12.0:
+
+- Over each whole phase, from idle to idle, the busy slots must equal exactly 12 times the lines answered.
+- Over the steady window, the completions at the mesh port give ``W / N`` cycles a line, which must lie within ``4 F / N`` of the slot figure ``F``. This allows four lines of partly done work to differ between the two ends of the window, or 0.042 cycles a line for the 1,135 mixed completions and 0.110 for the 435 of reads or writes alone. Over the bench's default seed and seeds 1 to 70, the ends differed by at most 38 slots, just over three lines (runs/line-rate.rst).
 
 The rate holds under memory back-pressure only while the active-line table keeps a general entry free. At full load a write holds its entry for about 104 cycles (section Line tables), and ten entries at one line every 12 cycles cover 120, so short stretches of low ``mem_req_ready`` cost no line and long ones do. ``test=workload`` measures writes alone with ``mem_req_ready`` low for a fixed part of every period, and fails if stretches of 24 cycles cost more than 0.15 cycles a line (one measurement's window error is about 0.1):
 

@@ -135,3 +135,127 @@ Not run
 Sign-off coverage and mutants were not run, because no RTL change is kept. The trial was not synthesized, so its
 timing is unchecked. The table losses were not fixed, since a read's data blocks cannot enter before its hash
 without another place to keep the ciphertext.
+
+Ring slot count
+---------------
+
+The bench figure cannot be made exact at the ports, so the exact figure now comes from the ring itself. ``make line-rate`` runs ``test=workload`` in ``tests/line_rate/line_rate_tb.sv``, which contains the bench and counts the cycles in which ``u_ring.u_stage0.in_valid`` is low. Every block holds that input in exactly two cycles, so a window of ``W`` cycles with ``E`` empty gives ``12 W / (W - E)`` cycles a line. doc/spec.rst, section Throughput, gives the window, the saturation rules and the cross-checks.
+
+The slot count was first written into the bench itself, as a hierarchical reference. Sign-off's design check refused it::
+
+   FAIL  design       13 of 14 items passed, 4 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/kintampo_mee_tb.sv:83 dut.u_ring
+
+The gate-level runs would also fail, since the final netlist is flat. The count therefore lives in a separate top that instantiates the bench, and sign-off still reads the port figure. The bench now marks each phase and its steady window, and fails a window that opens before the engine has refused a request with 64 lines in flight, or in which the bench held back a request, ``mesh_rsp_ready`` or ``mem_req_ready``. The three figures that sign-off reads are unchanged.
+
+.. list-table:: Default seed
+   :header-rows: 1
+
+   * - Phase
+     - Bench figure
+     - Window cycles
+     - Empty slots
+     - From ring slots
+     - From window completions
+     - Allowed difference
+   * - mixed
+     - 12.02
+     - 13,641
+     - 9
+     - 12.008
+     - 12.019 (1,135 lines)
+     - 0.042
+   * - reads alone
+     - 12.00
+     - 5,222
+     - 0
+     - 12.000
+     - 12.005 (435 lines)
+     - 0.110
+   * - writes alone
+     - 12.00
+     - 5,222
+     - 0
+     - 12.000
+     - 12.005 (435 lines)
+     - 0.110
+
+The 9 empty slots agree with the slot trace above. Over each whole phase the ring counted exactly 12 busy slots a line (16,800 for 1,400 mixed lines, 7,200 for 600 reads and 7,200 for 600 writes). The mixed rate of 12.008 is over the limit, so ``make line-rate`` fails, and the goal stays open.
+
+.. list-table:: Default seed and seeds 1 to 70
+   :header-rows: 1
+
+   * - Figure
+     - Range
+     - Mean
+   * - mixed, bench figure
+     - 11.97 to 12.04 (28 of 71 at 12.00 or less)
+     - 12.009
+   * - mixed, from ring slots
+     - 12.000 to 12.035 (1 of 71 at 12.000)
+     - 12.013
+   * - mixed, empty slots
+     - 0 to 40
+     - 14.9
+   * - mixed, window ends apart
+     - -38 to +28 slots
+     -
+   * - reads alone and writes alone, empty slots
+     - 0 in every run
+     - 0
+
+The only run without an empty slot (seed 32) reads 12.02 on the bench figure. The bench figure reads 12.00 or less in 28 runs, none of which is free of empty slots. The check of the window completions allows four lines (48 slots) between the two ends of the window, against the 38 seen here. A derived bound would be far wider, because up to 12 active lines and every read whose tweak is done but whose data has not been taken count as partly done. The allowance is therefore a measured one. The sweep ran before the limit check was added to ``make line-rate``, and with it every run but seed 32 would fail.
+
+Checks seen to fail
+-------------------
+
+Each switch below was run by hand on the default seed, and each run ended in ``BENCH FAIL``. No committed run uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - What failed
+   * - ``+drop_completions=1``
+     - the whole-phase count in all three phases: ``mixed line rate: 16800 busy ring slots for 1399 lines over the phase, expected 16788``
+   * - ``+drop_completions=5``
+     - the whole-phase count, and the window check: ``completions give 12.072 cycles a line and ring slots 12.008, more than 0.043 apart``
+   * - ``+request_gap_pct=5``
+     - the bench's saturation rule: ``steady window not saturated by the bench (mesh_req_valid 0, mesh_rsp_ready 1, mem_req_ready 1)``
+   * - ``+request_gap_pct=95``
+     - the bench's saturation rule, and the rule that the window opens only after a refusal with 64 lines in flight: ``the engine never refused a request with 64 lines in flight before completion 200, so it is not saturated``
+
+Dropping one completion is within the window check's allowance of four lines, so only the whole-phase count catches it.
+
+Sign-off and the surviving feeder mutant
+----------------------------------------
+
+``signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants -j 2`` on the changed bench passed every check: 12 of 12 runs, 100% of lines (1,044) and branches (405), and mutants 28 of 30 and 20 of 20. The figures were 12.02, 12.00, 12.00 and 37 cycles, as before. The two survivors are the ones listed in the README, a stuck write enable of ``u_key_stage3`` and ``feed_early_grant`` stuck at 0 in ``mee_line_buffer``.
+
+The slot count sees the second one. With ``feed_early_grant`` tied low in a copy of the RTL, ``make line-rate`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mixed phase, default seed
+     - RTL
+     - ``feed_early_grant`` low
+   * - bench figure
+     - 12.02
+     - 12.08
+   * - empty slots in the window
+     - 9 of 13,641
+     - 46 of 13,710
+   * - from ring slots
+     - 12.008
+     - 12.040
+   * - from window completions
+     - 12.019
+     - 12.079
+
+The sign-off bench does not fail on a figure, so the mutant survives there. ``make line-rate`` fails on both, because the RTL is already over the limit.
+
+Not run
+-------
+
+The gate-level runs were not repeated, since the bench change adds only markers and port checks. ``make line-rate`` is not in CI, because it fails on the design's own loss. It runs in ``make signoff``, which was not run.

@@ -48,7 +48,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The global route overflows over the second macro stack. The round stages are now fenced beside their key macros, which halved the overflow and took 590 ps off the routed setup slack (runs/ring-fences.rst), but about 2,150 nets still cross that stack, most of them the 512-bit lines between the line buffer and the hash and tag check in the east channel. The floorplan change that shortens those lines is the next step. Until the overflow is gone the detailed route runs one pass and the repair on routed wires is held off (`flow/config.mk`), so routing, DRC, LVS, slack and the electrical rules stay open.
 - The clock tree misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60). The worst slews are on gated branches of the active-line table, and the tree step added 4,601 hold buffers.
 - The static IR drop on VSS is 2.18% against 2%.
-- The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.00. A slot trace puts the design's own loss at 0.012 cycles a line, from the feeder's next-line load losing the line buffer and from a full active-line table, below the window error of the bench figure (runs/line-rate.rst). A trial change cut the feeder losses by two thirds but did not reach 12.00 and was not kept.
+- The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.00. The bench figure counts completions at the ports and carries a window error, so `make line-rate` counts the ring's empty entry slots in the same run instead: 9 in 13,641 window cycles, or 12.008 cycles a line, from the feeder's next-line load losing the line buffer and from a full active-line table (runs/line-rate.rst). A trial change cut the feeder losses by two thirds but did not reach 12.00 and was not kept.
 - The placed count is 118,650 in the final database against the planned 50,000. The two line tables still take 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
 - Two mutants survive: a round-key macro enable stuck high, which no port can show, and the line buffer's early feed, which costs only a few cycles within every stated limit.
 
@@ -68,6 +68,7 @@ Other targets:
 
 | Target | What it does |
 | --- | --- |
+| `make line-rate` | runs `test=workload` with a count of the ring's empty entry slots, gives the exact line rate of each phase and fails over 12.0 (outside CI, `SEEDS="1 2 3"` for more seeds) |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route` | run the flow up to that stage in `build/flow` |
@@ -90,7 +91,7 @@ Other targets:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the top-level testbench and the SRAM simulation models |
 | `model/` | the Python reference model and the Murphi models |
-| `tests/` | model tests, datapath unit tests, scan and reset simulations, generated known-answer cases |
+| `tests/` | model tests, datapath unit tests, the line-rate slot count, scan and reset simulations, generated known-answer cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, final, GDS and view scripts |
 | `scripts/` | the flow's own checks |
