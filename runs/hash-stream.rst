@@ -10,9 +10,9 @@ Cause
 
 The sign-off pass (runs/signoff-pass.rst) overflowed the global route over the second stack. ``mee_hash``
 registered the whole line (``line_q``) beside the hash-key macro in the east channel, while every source of that
-line (the collector, the memory port's arrival register and the line buffer) sits in the second channel. The pass
-kept only its clock-tree database, so the crossings were counted on the fence-3 placement (runs/ring-fences.rst),
-which has the pass's settings. ``openroad -python -exit scripts/crossings.py`` on that placed database gave,
+line (the collector, the memory port's arrival register and the line buffer) sits in the second channel. The pass's
+placed database is the same file as the fence-3 placement (runs/ring-fences.rst), and
+``openroad -python -exit scripts/crossings.py`` on that placed database gave,
 among the eight largest groups over the second stack:
 
 .. code-block:: text
