@@ -69,16 +69,18 @@ module mee_line_buffer (
   // its ready a cycle ahead of every ring exit that may use the port. The mesh
   // response sees the exit as the scheduler predicts it, a superset of the real
   // one, which keeps the exit's own look-ups off the response choice.
-  // The hash read ranks above arrivals because a promoted write's hash read also
-  // keeps arriving reads off the hash, and a run of arrivals ahead of it left the
-  // hash idle for 17 cycles.
+  // The feeder's early load ranks with its normal load, since it has one or two
+  // cycles to catch the port before a ring slot goes empty. The hash read ranks
+  // above arrivals because a promoted write's hash read also keeps arriving reads
+  // off the hash, and a run of arrivals ahead of it left the hash idle for 17
+  // cycles.
   assign fixed_busy = clear_valid || exit_valid || mesh_valid;
   assign feed_grant = feed_request && !fixed_busy;
-  assign reply_grant = reply_request && !(clear_valid || exit_expected || mesh_valid) && !feed_request;
-  assign hash_grant = hash_request && !fixed_busy && !feed_request && !reply_request;
-  assign arrival_grant = arrival_active && !fixed_busy && !feed_request && !reply_request && !hash_request;
-  assign send_grant = send_request && !fixed_busy && !feed_request && !reply_request && !hash_request && !arrival_active;
-  assign feed_early_grant = feed_early_request && !fixed_busy && !feed_request && !reply_request && !hash_request && !arrival_active && !send_request;
+  assign feed_early_grant = feed_early_request && !fixed_busy;
+  assign reply_grant = reply_request && !(clear_valid || exit_expected || mesh_valid) && !feed_request && !feed_early_request;
+  assign hash_grant = hash_request && !fixed_busy && !feed_request && !feed_early_request && !reply_request;
+  assign arrival_grant = arrival_active && !fixed_busy && !feed_request && !feed_early_request && !reply_request && !hash_request;
+  assign send_grant = send_request && !fixed_busy && !feed_request && !feed_early_request && !reply_request && !hash_request && !arrival_active;
 
   // Hold back a parked tweak's read while the active-line table still holds the last one
   assign arrival_active = arrival_request && (arrival_write || !tweak_held);
@@ -100,7 +102,7 @@ module mee_line_buffer (
     end else if (mesh_valid) begin
       address = mesh_address;
       write_data = mesh_data;
-    end else if (feed_request) begin
+    end else if (feed_request || feed_early_request) begin
       write = 1'b0;
       address = feed_address;
     end else if (reply_request) begin
@@ -117,9 +119,6 @@ module mee_line_buffer (
     end else if (send_request) begin
       write = 1'b0;
       address = send_address;
-    end else if (feed_early_request) begin
-      write = 1'b0;
-      address = feed_address;
     end else begin
       enable_low = 1'b0;
       enable_high = 1'b0;

@@ -176,12 +176,14 @@ module mee_scheduler
   assign tag_take_entry = tag_choice;
 
   // Load the next line once the current one has no block left
-  // Ask early, with the lowest priority, while the last block is being picked
+  // Ask early in a free slot that only a promoted write can take from the last block. The request is made from
+  // registered state so that the line buffer can rank it above its other reads, and the load is dropped if the
+  // promoted write wins the slot.
   assign feed_now = feed_valid && !loading_q && feed_left_q == 3'd0;
   assign feed_request = feed_now;
-  assign feed_early_request = feed_valid && !loading_q && feed_left_q == 3'd1 && pick_data;
+  assign feed_early_request = feed_valid && !loading_q && feed_left_q == 3'd1 && slot_free && !read_tweak_valid && !tag_ready;
   assign feed_address = feed_line;
-  assign feed_start = (feed_request && feed_grant) || (feed_early_request && feed_early_grant);
+  assign feed_start = (feed_request && feed_grant) || (feed_early_request && feed_early_grant && pick_data);
   assign feed_take = feed_start;
   assign feed_tweak_entry = loading_entry_q;
 
