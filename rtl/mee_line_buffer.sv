@@ -69,11 +69,10 @@ module mee_line_buffer (
   // its ready a cycle ahead of every ring exit that may use the port. The mesh
   // response sees the exit as the scheduler predicts it, a superset of the real
   // one, which keeps the exit's own look-ups off the response choice.
-  // The feeder's early load ranks with its normal load, since it has one or two
-  // cycles to catch the port before a ring slot goes empty. The hash read ranks
-  // above arrivals because a promoted write's hash read also keeps arriving reads
-  // off the hash, and a run of arrivals ahead of it left the hash idle for 17
-  // cycles.
+  // The feeder's early load ranks with its normal load, since a load that comes
+  // too late leaves a ring slot empty. The hash read ranks above arrivals
+  // because a promoted write's hash read also keeps arriving reads off the hash,
+  // and a run of arrivals ahead of it left the hash idle for 17 cycles.
   assign fixed_busy = clear_valid || exit_valid || mesh_valid;
   assign feed_grant = feed_request && !fixed_busy;
   assign feed_early_grant = feed_early_request && !fixed_busy;

@@ -124,6 +124,7 @@ module mee_scheduler
   logic [5:0] loading_line_q;
   logic [4:0] loading_key_q;
   logic loading_write_q;
+  logic last_pending_q;
   logic data_ready;
   logic [1:0] data_block;
 
@@ -131,8 +132,8 @@ module mee_scheduler
   logic feed_now;
 
   // A line whose load starts now can give its block 0 at once: the second stage then takes it from the line buffer's output
-  assign data_ready = (feed_left_q != 3'd0) || (feed_now && feed_free);
-  assign data_block = 2'(3'd4 - feed_left_q);
+  assign data_ready = last_pending_q || (feed_left_q != 3'd0) || (feed_now && feed_free);
+  assign data_block = last_pending_q ? 2'd3 : 2'(3'd4 - feed_left_q);
 
   // Choose the block for the slot two cycles ahead
   logic pick_promoted;
@@ -176,14 +177,14 @@ module mee_scheduler
   assign tag_take_entry = tag_choice;
 
   // Load the next line once the current one has no block left
-  // Ask early in a free slot that only a promoted write can take from the last block. The request is made from
-  // registered state so that the line buffer can rank it above its other reads, and the load is dropped if the
-  // promoted write wins the slot.
+  // Ask early in every cycle in which only the last block is left. A load that lands before that block is picked
+  // moves the block, masked, to a register of its own, so the load need not meet the pick. Ring exits and mesh
+  // writes often took both the pick cycle and the one after it.
   assign feed_now = feed_valid && !loading_q && feed_left_q == 3'd0;
   assign feed_request = feed_now;
-  assign feed_early_request = feed_valid && !loading_q && feed_left_q == 3'd1 && slot_free && !read_tweak_valid && !tag_ready;
+  assign feed_early_request = feed_valid && !loading_q && feed_left_q == 3'd1 && !last_pending_q;
   assign feed_address = feed_line;
-  assign feed_start = (feed_request && feed_grant) || (feed_early_request && feed_early_grant && pick_data);
+  assign feed_start = (feed_request && feed_grant) || (feed_early_request && feed_early_grant);
   assign feed_take = feed_start;
   assign feed_tweak_entry = loading_entry_q;
 
@@ -195,6 +196,7 @@ module mee_scheduler
       loading_key_q <= '0;
       loading_write_q <= 1'b0;
       feed_left_q <= '0;
+      last_pending_q <= 1'b0;
     end else begin
       loading_q <= feed_start;
       if (feed_start) begin
@@ -205,6 +207,9 @@ module mee_scheduler
       end
       if (feed_start) begin
         feed_left_q <= (pick_data && feed_left_q == 3'd0) ? 3'd3 : 3'd4;
+        last_pending_q <= feed_left_q == 3'd1 && !pick_data;
+      end else if (pick_data && last_pending_q) begin
+        last_pending_q <= 1'b0;
       end else if (pick_data) begin
         feed_left_q <= feed_left_q - 3'd1;
       end
@@ -239,6 +244,40 @@ module mee_scheduler
     end
   end
 
+  // Keep the last block of the line being replaced, with its mask applied
+  logic last_clk;
+  logic [127:0] last_mask;
+  logic [127:0] last_data_q;
+  logic [5:0] last_line_q;
+  logic [3:0] last_entry_q;
+  logic [4:0] last_key_q;
+  logic last_write_q;
+
+  assign last_mask = {feed_tweak_q[124:0], 3'b0} ^ ({128{feed_tweak_q[127]}} & 128'h21c) ^ ({128{feed_tweak_q[126]}} & 128'h10e) ^ ({128{feed_tweak_q[125]}} & 128'h87);
+
+  mee_clock_gate u_last_gate (
+    .clk(clk),
+    .enable((loading_q && last_pending_q) || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (!rst_n) begin
+      last_data_q <= '0;
+      last_line_q <= '0;
+      last_entry_q <= '0;
+      last_key_q <= '0;
+      last_write_q <= 1'b0;
+    end else begin
+      last_data_q <= feed_data_q[511:384] ^ last_mask;
+      last_line_q <= feed_line_q;
+      last_entry_q <= feed_entry_q;
+      last_key_q <= feed_key_q;
+      last_write_q <= feed_write_q;
+    end
+  end
+
   // Second stage: which block, from where
   logic form_valid_q;
   logic [1:0] form_class_q;
@@ -246,12 +285,15 @@ module mee_scheduler
   logic [3:0] form_entry_q;
   logic [1:0] form_block_q;
   logic form_fresh_q;
+  logic form_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       form_fresh_q <= 1'b0;
+      form_last_q <= 1'b0;
     end else begin
       form_fresh_q <= pick_data && feed_start && feed_left_q == 3'd0;
+      form_last_q <= pick_data && last_pending_q;
     end
   end
 
@@ -292,7 +334,8 @@ module mee_scheduler
   assign write_info_valid = form_valid_q && form_class_q == CLASS_WRITE_TWEAK;
   assign write_info_entry = form_entry_q;
   assign tag_read_entry = form_entry_q;
-  assign entry_tweak = form_fresh_q ? feed_tweak : feed_tweak_q;
+  // Give the kept block a zero mask, since it was masked when it was kept
+  assign entry_tweak = form_fresh_q ? feed_tweak : feed_tweak_q & {128{!form_last_q}};
   assign entry_block = form_block_q;
 
   always_comb begin
@@ -305,12 +348,12 @@ module mee_scheduler
       form_meta.key = tag_key;
       form_meta.line = tag_line;
     end else if (form_class_q == CLASS_DATA) begin
-      form_state = (form_fresh_q ? line_data[127:0] : feed_data_q[128*form_block_q +: 128]) ^ entry_mask;
+      form_state = (form_fresh_q ? line_data[127:0] : (form_last_q ? last_data_q : feed_data_q[128*form_block_q +: 128])) ^ entry_mask;
       form_meta.pass = PASS_DATA;
-      form_meta.kind = (form_fresh_q ? loading_write_q : feed_write_q) ? KIND_DATA_ENC : KIND_DATA_DEC;
-      form_meta.key = form_fresh_q ? loading_key_q : feed_key_q;
-      form_meta.line = form_fresh_q ? loading_line_q : feed_line_q;
-      form_meta.active = form_fresh_q ? loading_entry_q : feed_entry_q;
+      form_meta.kind = (form_fresh_q ? loading_write_q : (form_last_q ? last_write_q : feed_write_q)) ? KIND_DATA_ENC : KIND_DATA_DEC;
+      form_meta.key = form_fresh_q ? loading_key_q : (form_last_q ? last_key_q : feed_key_q);
+      form_meta.line = form_fresh_q ? loading_line_q : (form_last_q ? last_line_q : feed_line_q);
+      form_meta.active = form_fresh_q ? loading_entry_q : (form_last_q ? last_entry_q : feed_entry_q);
       form_meta.block = form_block_q;
     end else begin
       form_state = tweak_input;
