@@ -142,6 +142,8 @@ Every block uses the ring entry slot twice, once when it enters and once at the 
 
 The sustained rate is measured by ``test=workload`` as ``FIGURE line_interval_cycles``, the steady-state cycles per completed line. Its limit is 12.0.
 
+Because the rate is the ring's exact ceiling, every entry slot that stays empty in steady state costs line rate. A slot may stay empty only when no line has a block ready. Two rules keep blocks ready (section Pipeline detail, Line-buffer port and Feeder). The feeder asks for the next line while the current one still has its last block, at the first rank among the line-buffer requests that can be refused, and the hash read ranks above arriving reads, so that the hash does not wait behind a run of arrivals while reads fill the active-line table. The slot trace of runs/line-rate.rst counts the slots that remain empty in ``test=workload``.
+
 The rate holds under memory back-pressure only while the active-line table keeps a general entry free. At full load a write holds its entry for about 104 cycles (section Line tables), and ten entries at one line every 12 cycles cover 120, so short stretches of low ``mem_req_ready`` cost no line and long ones do. ``test=workload`` measures writes alone with ``mem_req_ready`` low for a fixed part of every period, and fails if stretches of 24 cycles cost more than 0.15 cycles a line (one measurement's window error is about 0.1):
 
 .. list-table::
@@ -558,3 +560,15 @@ Read tweaks. Counted from the edge of the memory response (cycle 0), a read take
 Read release. A read's answer is recorded, and its active entry freed, from the registered release one cycle after the tag compare. The measured read release is 37 cycles, one cycle over the plan's budget because of the ring's extra entry register. Counted from the edge of the memory response (cycle 0): the read takes its active entry and the hash starts in cycle 1, a work register writes ``T`` and the ciphertext in cycle 2, block 0 is chosen in cycle 3, the data blocks enter in cycles 5 to 8, the hash finishes in cycle 11, the tag enters in cycle 13 and leaves in cycle 35, the plaintext is read from the line buffer in that cycle and the response register is loaded in cycle 36.
 
 Scheduler order. The scheduler chooses a block two cycles before it enters and forms it one cycle before. Its priority is a promoted write's tweak, a read's tweak, a tag, data, and a write's tweak. Tweaks go in acceptance order through links held in the pending-line table, and tags, data and hashes in active-entry age order with a promoted write's line first.
+
+Line-buffer port. The two line-buffer macros share one address and make one access a cycle. The memory clear, a ring exit and a mesh write are never refused. The mesh port lowers ``mesh_req_ready`` a cycle ahead of every ring exit that may write the buffer, so a mesh write never meets one. The other requests are granted in this order:
+
+1. the feeder's load of the next line,
+2. the plaintext read of a mesh response,
+3. the hash unit's read of a line waiting for the hash,
+4. an arriving read's parked-tweak read or ciphertext write,
+5. the ciphertext read of a write's memory request.
+
+The hash read goes ahead of arrivals because, while a promoted write waits for the hash, the tag check also keeps arriving reads off the hash. With arrivals first, a run of arrivals held the hash idle for 17 cycles and reads waiting for it filled the active-line table. The hash reads the buffer at most once in eight cycles, so an arrival loses at most one cycle in eight to it. A refused arrival only waits, which changes none of the parked-tweak rules of section Line tables.
+
+Feeder. The feeder holds one line with its ``T`` and gives the scheduler its four data blocks in order. It asks for the next line in every cycle in which only the last block of the current line is left. A load granted in the cycle that picks the last block replaces the line once that block has been formed. A load granted before the pick moves the last block, with its mask ``T`` times alpha cubed already applied, to a register of its own (``last_data_q`` in ``mee_scheduler``), and that block enters before block 0 of the new line. When the next line becomes ready only after the feeder has emptied, it is loaded at the same rank, and its block 0 can be picked in the cycle of the load straight from the line buffer's output. The load's grant never depends on the scheduler's pick, which keeps the pick off the other grants.

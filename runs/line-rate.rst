@@ -13,8 +13,8 @@ The bench printed::
    [33205] workload: line interval 12.00 cycles over completions 100 to 535
    FIGURE write_line_interval_cycles 12.00
 
-The design does leave a few slots empty, but the figure cannot tell 12.00 from 12.02 in one run. No RTL change is
-kept.
+The design does leave a few slots empty, but the figure cannot tell 12.00 from 12.02 in one run. The changes that
+followed are in section Removing the empty slots.
 
 Slot use
 --------
@@ -135,3 +135,146 @@ Not run
 Sign-off coverage and mutants were not run, because no RTL change is kept. The trial was not synthesized, so its
 timing is unchecked. The table losses were not fixed, since a read's data blocks cannot enter before its hash
 without another place to keep the ciphertext.
+
+Removing the empty slots
+------------------------
+
+A second slot trace (``tests/slot_trace``, run with ``make -C tests/slot_trace trace``) logs every open entry slot
+of ``test=workload``, taken or empty, with what the scheduler had ready, who held the line-buffer port in that cycle
+and the one before, and the step each active-line entry waits for. It counts the slots between completions 200
+and 1,335, the window of the bench figure, so each run's exact interval is 12 x W / (W - empty) for a window of W
+cycles. The committed monitor reads the kept-block register of 393209e, so the figures of the earlier commits come
+from a version of it without that signal, kept outside the repository, which logged the same events. Over seeds 11
+to 40 the design left 14.2 slots a run empty, as in the first trace. Three changes removed most of them.
+
+Hash read behind arrivals. The table losses came from the hash standing idle, not from its rate. With seed 23 the
+hash was ready for a new line at cycle 4,687 and started one at 4,705. In each of the 17 cycles from 4,687 to
+4,703 a promoted write's line waited for the hash, and its read of the line buffer was refused because the memory port's work
+register held the port for a run of arriving reads. The tag check keeps arriving reads off the hash while a
+promoted write's read is waiting, so neither could start, and the reads that arrived meanwhile filled the table.
+The line buffer now ranks the hash read above arrivals (37dde09). The table losses fell from 5.2 to 0.5 a run.
+
+Feeder load. The feeder asked for the next line in the cycle that picked the last block of the current line, at
+the lowest priority, and again in the next cycle. In the 8.9 feeder losses a run that were left, the first request
+lost the port to another read, since it ranked last, or to a ring exit, and a ring exit, a mesh write or a predicted
+exit took the second cycle. The request was then made from registered state and ranked with the normal load, and
+the load was dropped when a promoted write took the slot (70924ab). That left 1.9 feeder losses a run, in all of
+which ring exits, mesh writes or a predicted exit held the port in both cycles. The feeder now asks in every cycle
+in which only the last block is left, and a load that lands before that block is picked moves the block, masked, to
+a register of its own (393209e). A loss now needs the port taken, or a ring exit predicted, in every cycle from the
+one after block 2 is picked to the one after block 3 is picked. That happens when blocks 2 and 3 take adjacent
+slots, as at cycle 4,982 with seed 37, where a mesh write and a ring exit took the only two cycles::
+
+   slots: build/slot_trace/workload_37.log cycle 4982 empty: next line's load refused (port held by exit+predicted_exit, and by mesh,early the cycle before), table HDFHHDgFHHFD
+
+In the table, upper case marks reads and lower case writes. ``H`` waits for the hash, ``F`` for the feeder, ``D``
+is in the ring and ``g`` waits for its tag.
+
+The 0.13 table losses a run that remain come in bursts of read responses. The hash then has a backlog of four to
+seven reads, which it works off at one line every 9 cycles, and the write tweaks that could fill the ring have no
+general entry. A rule that left arrivals only the read entries while four reads waited for the hash brought the table
+losses of 70924ab from 15 to 6 in 30 runs. The same table logic gave 9 and 15 in two sets of runs that differed only
+in the feeder, so the gain was within the spread, and the rule was not kept.
+
+.. list-table:: Empty entry slots and figures
+   :header-rows: 1
+
+   * - Figure
+     - 572e66c
+     - 37dde09
+     - 70924ab
+     - 393209e
+   * - empty slots, default seed (window cycles)
+     - 9 (13,639)
+     - 10 (13,670)
+     - 0 (13,646)
+     - 0 (13,658)
+   * - cycles a line by exact count, default seed
+     - 12.008
+     - 12.009
+     - 12.000
+     - 12.000
+   * - empty slots a run, seeds 11 to 40
+     - 14.2
+     - 9.3
+     - 2.4
+     - 0.9
+   * - of these, feeder and table
+     - 9.0 and 5.2
+     - 8.9 and 0.5
+     - 1.9 and 0.5
+     - 0.8 and 0.13
+   * - cycles a line by exact count, seeds 11 to 40
+     - 12.0125
+     - 12.0082
+     - 12.0021
+     - 12.0008
+   * - ``line_interval_cycles``, default seed
+     - 12.02
+     - 12.04
+     - 12.02
+     - 12.03
+   * - ``line_interval_cycles``, seeds 11 to 40, mean and range
+     - 12.008, 11.98 to 12.03
+     - 12.005, 11.97 to 12.03
+     - 12.003, 11.97 to 12.04
+     - 12.000, 11.96 to 12.04
+   * - ``read_release_cycles``
+     - 37
+     - 37
+     - 37
+     - 37
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - coverage, lines and branches
+     - 100% and 100%
+     - not run
+     - 100% and 100%
+     - 100% and 100%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - not run
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - cells at synthesis
+     - 100,348
+     - not run
+     - not run
+     - 101,616
+
+The bench figure still moves by its window error, which the exact count does not have. The slot figures of
+572e66c come from the same trace. Its coverage and mutants are those of the sign-off pass, which ran the same RTL,
+and its cell count is a synthesis made for this comparison. The coverage and mutants of 70924ab and 393209e come from
+``signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants``, and the bench runs of 37dde09
+from the same bench built outside sign-off.
+
+``make synth`` of 393209e gives::
+
+   synth: standard cells 101616, macros 9
+   synth: flops 15815, clock gates 254
+   synth: unit u_scheduler         5059 cells (5.0%)
+   synth: unit u_line_buffer       1981 cells (1.9%)
+
+against 100,348 cells, 15,669 flops, 3,803 in ``u_scheduler`` and 2,004 in ``u_line_buffer`` for 572e66c. The kept
+block and its multiplexers cost 1,256 cells and 146 flip-flops, and the arbiter lost 23 cells. Standard-cell area at
+synthesis rose from 13,708 to 13,828 um2.
+
+Both sign-off runs ended with SIGNOFF PARTIAL, with lock, design, bench, coverage and mutants passed, and gave
+these mutant survivors (the second at line 111 in 70924ab)::
+
+   note: survivor 18 (all): rtl/mee_key_store.sv:19: u_ring.u_key_stage3.u_sram.write stuck at 1 in 'read | write', in the logic of u_ring.u_key_stage3.u_sram.enable
+   note: survivor 110 (control): rtl/mee_line_buffer.sv:110: the value after 'end else if (arrival_active) begin' stuck at 1 in 'end else if (hash_request) begin', in the logic of u_line_buffer.u_line_hi.enable
+
+The first is the round-key survivor of the sign-off pass. The second enables the upper line-buffer macro during a
+parked-tweak read, whose upper half no request uses, so no port can show it and no test was added.
+
+Not checked
+~~~~~~~~~~~
+
+The changed RTL was synthesized but not placed, so its timing is unchecked. The kept block adds a multiplexer input
+on the feeder's side of the entry register, and the arbiter's grants now depend on the early request, which comes
+from registered state. Gate-level simulation, equivalence and the scan simulations were not rerun. The two line
+tables and the hash were not changed, and the table losses that remain were left as they are.

@@ -34,3 +34,5 @@ v2-route,detailed route of the unfenced 1aa7cdf placement (one pass) and make si
 pass-cts,clock tree (make signoff of baa0231; fences at 40%),-98.4,-6242,2.2,,,17094,118650,signoff-pass.rst
 pass-grt,global route (passes capped at 10; no repair),-563.8,-272471,-163.9,17539,,17094,118650,signoff-pass.rst
 pass-route,detailed route (one pass) and signoff run: SIGNOFF OPEN,-589.3,-489600,-183.3,17539,86187,17094,118650,signoff-pass.rst
+synth-572e66c,synthesis (572e66c; cell count before the slot changes),,,,,,13708,100348,line-rate.rst
+synth-393209e,synthesis (393209e; kept last block and line-buffer order),,,,,,13828,101616,line-rate.rst

@@ -48,9 +48,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The global route overflows over the second macro stack. The round stages are now fenced beside their key macros, which halved the overflow and took 590 ps off the routed setup slack (runs/ring-fences.rst), but about 2,150 nets still cross that stack, most of them the 512-bit lines between the line buffer and the hash and tag check in the east channel. The floorplan change that shortens those lines is the next step. Until the overflow is gone the detailed route runs one pass and the repair on routed wires is held off (`flow/config.mk`), so routing, DRC, LVS, slack and the electrical rules stay open.
 - The clock tree misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60). The worst slews are on gated branches of the active-line table, and the tree step added 4,601 hold buffers.
 - The static IR drop on VSS is 2.18% against 2%.
-- The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.00. A slot trace puts the design's own loss at 0.012 cycles a line, from the feeder's next-line load losing the line buffer and from a full active-line table, below the window error of the bench figure (runs/line-rate.rst). A trial change cut the feeder losses by two thirds but did not reach 12.00 and was not kept.
+- The bench reads 12.03 cycles a line for the mixed workload against 12.0, while reads alone and writes alone reach 12.00. Since the sign-off pass, the line buffer ranks the hash read above arriving reads, and the feeder loads the next line while it keeps the last block of the current one aside. A slot trace then counts no empty ring entry slot in that run, and 0.9 a run over seeds 11 to 40 (12.0008 cycles a line), so the bench figure's window error decides the goal (runs/line-rate.rst).
 - The placed count is 118,650 in the final database against the planned 50,000. The two line tables still take 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
-- Two mutants survive: a round-key macro enable stuck high, which no port can show, and the line buffer's early feed, which costs only a few cycles within every stated limit.
+- Since the line-buffer change, two mutants survive (runs/line-rate.rst): a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 
 ## Building and testing
 
