@@ -274,7 +274,34 @@ parked-tweak read, whose upper half no request uses, so no port can show it and 
 Not checked
 ~~~~~~~~~~~
 
-The changed RTL was synthesized but not placed, so its timing is unchecked. The kept block adds a multiplexer input
-on the feeder's side of the entry register, and the arbiter's grants now depend on the early request, which comes
-from registered state. Gate-level simulation, equivalence and the scan simulations were not rerun. The two line
-tables and the hash were not changed, and the table losses that remain were left as they are.
+The changed RTL was synthesized but not placed. An OpenSTA run of each synthesized netlist at SS with the func
+constraints and no wires, using ``report_unit_paths`` of ``flow/paths.tcl``, gave these worst paths that start or
+end in the changed units:
+
+.. list-table:: Zero-wire setup slack at SS
+   :header-rows: 1
+
+   * - Unit pair
+     - 572e66c
+     - 393209e
+   * - ``u_ring`` to ``u_line_buffer``
+     - 234.7 ps, 23 levels
+     - 219.0 ps, 18 levels
+   * - ``u_active`` to ``u_line_buffer``
+     - 220.2 ps, 20 levels
+     - not among the 20,000 worst endpoints
+   * - ``u_ring`` to ``u_scheduler``
+     - 220.9 ps, 24 levels
+     - 254.2 ps, 21 levels
+   * - ``u_scheduler`` to ``u_scheduler``
+     - 347.4 ps, 16 levels
+     - 261.1 ps, 18 levels
+   * - ``u_scheduler`` to ``u_active``
+     - 293.3 ps, 18 levels
+     - 247.1 ps, 18 levels
+
+The design's worst path moved from 148.9 ps (``u_ring`` to ``u_active``) to 90.3 ps, inside ``u_pending``, which
+did not change, so mapping noise moves the rest by about as much. Wires, placement and the clock tree were not
+timed. Gate-level simulation and equivalence were not rerun. ``make reset-x`` on the synthesized netlist of
+393209e passed. The two line tables and the hash were not changed, and the table losses that remain were left as
+they are.
