@@ -36,3 +36,5 @@ pass-grt,global route (passes capped at 10; no repair),-563.8,-272471,-163.9,175
 pass-route,detailed route (one pass) and signoff run: SIGNOFF OPEN,-589.3,-489600,-183.3,17539,86187,17094,118650,signoff-pass.rst
 views-1,hand-off views from the pass's final database (make views; scripts/check_views.py passed),,,,,,,,handoff-views.rst
 synth-hash,synthesis (hash word feed),,,,,,14061,101512,hash-stream.rst
+synth-572e66c,synthesis (572e66c; cell count before the slot changes),,,,,,13708,100348,line-rate.rst
+synth-393209e,synthesis (393209e; kept last block and line-buffer order),,,,,,13828,101616,line-rate.rst
