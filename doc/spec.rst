@@ -529,26 +529,95 @@ The kit's macros have every signal pin on their west edge in R0. Macros are plac
      - Width (um)
    * - west
      - whitening, ring entry feeder, scheduler, tweak generator, configuration, pending-line table
-     - 4,646
-     - 45.1
+     - 4,633
+     - 44.6
    * - second
-     - stages 0 and 4, ring exit, collector, active-line table, line-buffer ports
-     - 4,119
-     - 41.5
+     - stages 0 and 4, ring exit, collector and tag check, hash feed, active-line table, line-buffer ports
+     - 4,982
+     - 46.9
    * - third
      - stages 1 and 3
-     - 1,793
-     - 25.5
+     - 1,802
+     - 25.3
    * - east
-     - stage 2, multiplier, tag check
-     - 2,602
-     - 31.1
+     - stage 2, multiplier and accumulator beside the hash-key macro
+     - 1,953
+     - 26.4
 
-Mesh port logic sits at the north ends of the channels and memory port logic at the south ends, spread with the channels. The widths share the room between the stacks in proportion to the synthesized area of each channel's units, with the cells of no listed unit shared evenly. The macros block M1 to M4, so signals cross a stack on M6 and reach the channels from pins over the stacks on M5 to M7.
+The widths share the room between the stacks in proportion to the synthesized area of each channel's units, with the cells of no listed unit shared evenly. The figures above are those of the netlist with the hash feed (runs/floorplan-crossings.rst). The macros block M1 to M4, so signals cross a stack on M6 and reach the channels from pins over the stacks on M5 to M7.
 
 Each round stage is fenced during global placement in a column from its key macro's pin face to the middle of the channel, sized for the stage's cells at 40% and centered on the macro. The fences are taken off before legalization, so repair and clock-tree buffers can go anywhere. Without them the placer put stages up to two channels away from their key macros (runs/ring-fences.rst).
 
-About 2,700 east-west tracks cross a stack (M6 over the macros, and M2, M4 and M6 above and below them). With the stages fenced, 2,157 nets cross the second stack. Most of them are the 512-bit lines between the line buffer and the hash and tag check in the east channel, so the second stack is where the global route overflows.
+Crossing budget
+~~~~~~~~~~~~~~~
+
+East-west routes cross a stack only on M6 over the macros, or on M2, M4 and M6 in the strips above and below it. Every bus that is wider than its consumer's rate must therefore stay inside one channel, and no stack or strip is planned above 60% of its free tracks. The rules that follow from it are:
+
+* Both line buffers face the second channel, and every 512-bit bus is read or written there: the collector and tag check at the ring exit, the hash feed, the line-buffer write multiplexer and the data registers of both links.
+* The hash feed holds the line beside the line buffer and sends one 64-bit word a cycle to the multiplier, which stays beside the hash-key macro in the east channel. The feed also looks up the line address from its own registered index, one cycle after it takes the line, so no path runs from the ring exit through the pending-line table to the multiplier.
+* The data pins of both links are centered on the second channel at every second M5 track (0.096 um), request and response bits alternating, low bits to the west beside ``u_line_lo`` and high bits to the east beside ``u_line_hi``. The 1,024 data pins of the mesh links span 98 um and the 1,088 of the memory links 104 um. The control pins of both directions sit west of them at 0.384 um, nearer the pending-line table.
+* Only the round-stage links (128 bits and their metadata), the ring-key write bus of the configuration, the tweak of the exiting block and the hash word and result cross a stack by design.
+
+``scripts/crossings.py`` counts the nets that cross each stack and strip on a placed database, by their driving unit and bus, against the horizontal tracks there that no macro or supply strap blocks. A net is given to a strip when one of its pins lies in the strip's rows, and otherwise to the macros. The counts below are for the frozen netlist in the first pass's floorplan and for the netlist with the hash feed in the current floorplan (runs/floorplan-crossings.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Region
+     - Free tracks
+     - First pass
+     - Current
+     - Current share
+   * - first stack, north strip
+     - 1,096
+     - 349
+     - 79
+     - 7%
+   * - first stack, over the macros
+     - 1,827
+     - 866
+     - 755
+     - 41%
+   * - first stack, south strip
+     - 1,110
+     - 174
+     - 234
+     - 21%
+   * - second stack, north strip
+     - 1,096
+     - 344
+     - 158
+     - 14%
+   * - second stack, over the macros
+     - 1,827
+     - 1,215
+     - 942
+     - 52%
+   * - second stack, south strip
+     - 1,110
+     - 164
+     - 234
+     - 21%
+   * - third stack, north strip
+     - 1,370
+     - 51
+     - 12
+     - 1%
+   * - third stack, over the macros
+     - 1,760
+     - 665
+     - 607
+     - 34%
+   * - third stack, south strip
+     - 1,110
+     - 164
+     - 142
+     - 13%
+
+Over the second stack the current placement carries the links of stages 0 to 1 and 3 to 4 (241 nets), outputs of the active-line table (192), the ring-key write bus (48), part of the hash feed's word multiplexer (89) and smaller groups. The active-line table is read at both ends of the ring and spreads into the west and east channels, so its outputs are the largest group that the budget does not plan for.
+
+The plan allowed a change of the macro arrangement if narrow buses could not meet the budget. They do, so the arrangement is kept. Taking the short macros off the stacks would not have opened the strips, because a line buffer (46.8 um) is taller than the 42.8 um strip that a centered key pair leaves, and both line buffers in the second channel would put its cells above 100% density.
 
 Core size and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
