@@ -1,9 +1,10 @@
 Hash word stream
 ================
 
-The hash now takes its line in the second channel and sends one 64-bit word a cycle to the multiplier beside the
-hash-key macro. This takes the 512-bit hash line and the pending-line look-up of the line address off the second
-macro stack, at the cost of one cycle of read release (37 to 38 of 40).
+The hash is now split into a feed, which registers the line and sends one 64-bit word a cycle, and the multiplier
+beside the hash-key macro. It costs one cycle of read release (37 to 38 of 40) and takes the pending-line look-up
+out of the hash's cycle. The 512-bit line leaves the second stack only if the feed and the tag check are placed in
+the second channel, which the current floorplan does not do (section Placement).
 
 Cause
 -----
@@ -132,13 +133,75 @@ On the new netlist ``report_checks -unconstrained`` finds no path from any ``u_r
 register or to any ``u_hash`` cell. On the old netlist the same query finds the path from the ring into
 ``u_hash/address_term``.
 
+Placement
+---------
+
+``make ci-flow FLOW_BUILD=build/flow THREADS=2`` placed the new netlist in the frozen outline, and
+``scripts/check_floorplan.py`` passed its 32 checks. Utilization at floorplan is 49.2% against the target of 48%,
+up from 48.5% on the frozen netlist because of the extra cells. ``scripts/crossings.py`` on this placement shows
+that the split alone does not relieve the second stack:
+
+.. code-block:: text
+
+   crossings: stack 2 over the macros: x 126.6 to 164.3, y 21.6 to 152.4 um: 1239 nets on 1827 tracks (M2 0, M4 0, M6 1827), 68%
+   crossings:       175  u_mem_port to u_line_buffer: arrival_buffer_line
+   crossings:       143  u_tag_check to u_tag_check: u_tag_check/*
+   crossings:        87  u_hash_feed to u_hash_feed: u_hash_feed/*
+   crossings:        64  u_hash to u_active: u_hash/*
+
+The placer left only 28% of the feed's cells in the second channel and put 59% in the north strip over the third
+stack. The tag check was split in the same way (43% and 43%), and only ``u_hash`` stayed in the east channel
+(91%). The floorplan gives neither unit a place: ``flow/floorplan.tcl`` counts the tag check in the east channel
+and the feed as shared, and fences only the round stages.
+
+A trial fence, not kept, held the feed in a 20 um column beside the pin face of ``u_line_hi`` (x 106.6 to
+126.6 um, y 105.6 to 146.1 um) during global placement. It overlaps the stage 4 fence by 10.8 um in height.
+
+.. code-block:: text
+
+   crossings: stack 2 over the macros: x 126.6 to 164.3, y 21.6 to 152.4 um: 1191 nets on 1827 tracks (M2 0, M4 0, M6 1827), 65%
+   crossings:       122  u_tag_check to u_tag_check: u_tag_check/*
+   crossings:       119  u_tag_check to u_hash_feed: hash_line
+   crossings:        99  u_mem_port to u_tag_check: u_mem_port/*
+   crossings:        97  u_hash_feed to u_hash: u_hash_feed/*
+
+The feed then sat wholly in the second channel and its 97 nets to the multiplier replaced its internal crossings,
+but the tag check's choice of the hash line still sat partly east of the stack, so the line crossed between the
+tag check and the feed instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Nets over stack 2
+     - Share of 1,827 tracks
+     - Setup WNS, TNS at SS (ps)
+     - Hold WNS (ps)
+   * - fence-3, frozen RTL
+     - 1,215
+     - 67%
+     - -45.8, -64.5
+     - -8.9
+   * - split hash, no new fence
+     - 1,239
+     - 68%
+     - -20.6, -309.6
+     - +1.5
+   * - split hash, trial fence on the feed
+     - 1,191
+     - 65%
+     - -4.4, -4.9
+     - +6.1
+
+The timing figures use estimated wires. In neither new placement is the address-term path among the worst unit
+pairs (it was -1.0 ps in fence-3). The 60% budget needs the tag check's collector and hash-line choice in the
+second channel as well, which is a floorplan change and is left open.
+
 Not run
 -------
 
-The design was not placed, so the new crossing count, the congestion and the routed timing are not measured. The
-feed's 118 nets to the multiplier replace the 512-bit line over the stacks only if placement puts the feed in the
-second channel. The floorplan's channel widths count the feed's cells as shared, because ``flow/floorplan.tcl``
-lists units by channel and the feed is not listed. The scan shift, scan capture, gate-level bench and equivalence
-checks were not run on the new netlist. ``make reset-x`` on the new synthesized netlist passed. The 104-cycle write
-hold under load, which sizes the active-line table, was measured on the old RTL with eight entries and was not
-measured again.
+The new design was not taken through the clock tree or the global route, so the congestion and the routed timing
+are not measured. The scan shift, scan capture, gate-level bench and equivalence checks were not run on the new
+netlist. ``make reset-x`` on the new synthesized netlist passed, and ``signoff run --early`` on it passed its
+lock, sdc, constrained and exceptions checks. The 104-cycle write hold under load, which sizes the active-line
+table, was measured on the old RTL with eight entries and was not measured again.

@@ -35,3 +35,5 @@ pass-cts,clock tree (make signoff of baa0231; fences at 40%),-98.4,-6242,2.2,,,1
 pass-grt,global route (passes capped at 10; no repair),-563.8,-272471,-163.9,17539,,17094,118650,signoff-pass.rst
 pass-route,detailed route (one pass) and signoff run: SIGNOFF OPEN,-589.3,-489600,-183.3,17539,86187,17094,118650,signoff-pass.rst
 synth-hash,synthesis (hash word feed),,,,,,14061,101512,hash-stream.rst
+place-hash,placement (make ci-flow; hash word feed),-20.6,-309.6,1.5,,,15914,110270,hash-stream.rst
+place-hash-fence,placement with a trial fence on the hash feed (not kept),-4.4,-4.9,6.1,,,,,hash-stream.rst
