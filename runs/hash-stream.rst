@@ -205,5 +205,6 @@ are not measured. The gate-level bench and the equivalence check were not run on
 reset-x`` on the new synthesized netlist passed, and ``signoff run --early`` on it passed its lock, sdc,
 constrained and exceptions checks. ``make scan-shift`` on the new placement passed: all 16 chains of 984 to 985
 flops shift, every key, tweak and plaintext register reads zero after reset, and the feed's line, word, key ID and
-address patterns each match their flops (512, 64, 5 and 45). The 104-cycle write hold under load, which sizes the active-line
+address patterns each match their flops (512, 64, 5 and 45). ``make scan-capture`` on the same placement passed
+with 31,494 captured bits checked and none unknown. The 104-cycle write hold under load, which sizes the active-line
 table, was measured on the old RTL with eight entries and was not measured again.
