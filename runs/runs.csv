@@ -38,3 +38,5 @@ views-1,hand-off views from the pass's final database (make views; scripts/check
 synth-hash,synthesis (hash word feed),,,,,,14061,101512,hash-stream.rst
 synth-572e66c,synthesis (572e66c; cell count before the slot changes),,,,,,13708,100348,line-rate.rst
 synth-393209e,synthesis (393209e; kept last block and line-buffer order),,,,,,13828,101616,line-rate.rst
+place-hash,placement (make ci-flow; hash word feed),-20.6,-309.6,1.5,,,15914,110270,hash-stream.rst
+place-hash-fence,placement with a trial fence on the hash feed (not kept),-4.4,-4.9,6.1,,,,,hash-stream.rst
