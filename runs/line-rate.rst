@@ -429,3 +429,22 @@ did not change, so mapping noise moves the rest by about as much. Wires, placeme
 timed. Gate-level simulation and equivalence were not rerun. ``make reset-x`` on the synthesized netlist of
 393209e passed. The two line tables and the hash were not changed, and the table losses that remain were left as
 they are.
+
+With the hash feed
+------------------
+
+The hash feed (runs/hash-stream.rst) was merged with the three changes above, which adds a cycle to the hash. On the
+merged RTL, ``make line-rate`` gives::
+
+   [18639] workload: mixed line rate: 12.001 cycles a line from ring slots, 1 of 13663 window cycles empty
+   [18639] workload: mixed line rate: 12.038 cycles a line from 1135 completions in the window, window error 0.042
+   [18639] workload: ERROR mixed line rate: 12.001 cycles a line from ring slots, over the limit of 12.0
+
+and ``make -C tests/slot_trace trace`` names the empty slot and gives the mean over seeds 11 to 40::
+
+   slots:   1.00 a run: next line's load refused (port held by predicted_exit, and by mesh,early,hash,arrival the cycle before)
+   slots: 12.0011 cycles a line from empty slots, 12.0010 from blocks entered
+
+Reads alone and writes alone stay at 12.000 with no empty slot. The mixed goal is missed by one slot in the default
+run, after three changes, and stays open with this cause: a feeder load that loses the line-buffer port in both
+cycles of its window.
