@@ -40,3 +40,5 @@ synth-572e66c,synthesis (572e66c; cell count before the slot changes),,,,,,13708
 synth-393209e,synthesis (393209e; kept last block and line-buffer order),,,,,,13828,101616,line-rate.rst
 place-hash,placement (make ci-flow; hash word feed),-20.6,-309.6,1.5,,,15914,110270,hash-stream.rst
 place-hash-fence,placement with a trial fence on the hash feed (not kept),-4.4,-4.9,6.1,,,,,hash-stream.rst
+pins-e1,placement and global route with the link data pins over the second channel (frozen netlist; no clock tree; passes capped at 10),-685.1,-184832,,4846,,,110693,floorplan-crossings.rst
+pins-e2,placement and global route with the link data pins and the hash feed (no clock tree; passes capped at 10),-371.6,-279923,,920,,,110646,floorplan-crossings.rst
