@@ -51,10 +51,16 @@ The signal pins are placed by interface in bit order:
      - 36
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
-On each long edge the requests take the west part and the responses the east part, in bit order. On the west edge
+On each long edge the data pins of both directions are packed at every second M5 track (0.096 um), centered at
+about x = 108 um over the channel that holds the line buffers. The request and response bits of the link alternate
+in bit order from west to east (``mesh_req_data[0]``, ``mesh_rsp_data[0]``, ``mesh_req_data[1]`` and so on), and on
+the south edge the tags follow the data in the same way. The control pins of both directions sit west of the data
+pins at 0.384 um. On the north edge the control pins span about x = 32 to 58 um and the data pins about 59 to
+157 um. On the south edge they span about 31 to 55 um and 56 to 160 um. The exact places are in the LEF. You must route each bus from the mesh stop and the controller to
+this span, and the abutting memory controller must place its pins to match. On the west edge
 each chain's ``scan_in`` and ``scan_out`` sit side by side, with ``scan_en``, ``scan_mode``, ``rst_n`` and ``clk``
-between chains 7 and 8. Every pin shape is 0.024 um wide and reaches 0.192 um into the block. The north and south
-pins lie between x = 4.08 and 256.70 um, and the west pins between y = 6.29 and 167.57 um. The obstructions cover
+between chains 7 and 8. Every pin shape is 0.024 um wide and reaches 0.192 um into the block. The west pins lie
+between y = 6.29 and 167.57 um. The obstructions cover
 the pins, and you reach each pin from outside the outline on its own layer.
 
 Power grid

@@ -208,7 +208,7 @@ Reads and mixed traffic under memory stalls were not measured.
 Read release
 ------------
 
-The read-release time is counted from the edge at which the memory response is transferred to the edge at which the mesh response is transferred, with no other traffic, ``mesh_rsp_ready`` high and the read's tweak already finished. ``test=read_latency`` measures it as ``FIGURE read_release_cycles``, and its limit is 40 cycles. The budget is 37:
+The read-release time is counted from the edge at which the memory response is transferred to the edge at which the mesh response is transferred, with no other traffic, ``mesh_rsp_ready`` high and the read's tweak already finished. ``test=read_latency`` measures it as ``FIGURE read_release_cycles``, and its limit is 40 cycles. The budget is 38:
 
 .. list-table::
    :header-rows: 1
@@ -217,26 +217,25 @@ The read-release time is counted from the edge at which the memory response is t
    * - Step
      - Cycles
      - Total
-   * - response register, look-up of the key ID, active-line entry
+   * - response register, look-up of the key ID, active-line entry, hash feed takes the line
      - 1
      - 1
-   * - hash: line register, eight word selects and power reads, word register, two-stage multiplier, accumulation from ``A``
+   * - hash: eight word selects and power reads, word register, two-stage multiplier, accumulation from ``A`` (``HASH_LATENCY``)
+     - 11
      - 12
-     - 13
-   * - whitening and ring entry of the tag block
-     - 1
-     - 14
-   * - ring, ten rounds of two cycles
-     - 20
-     - 34
-   * - tag compare and release decision
-     - 1
-     - 35
-   * - plaintext from the line buffer to the mesh response register
+   * - tag block chosen and formed, whitening and ring entry
      - 2
-     - 37
+     - 14
+   * - ring, ten rounds of two cycles with the entry and exit registers
+     - 22
+     - 36
+   * - tag compare, release decision, plaintext from the line buffer to the mesh response register
+     - 2
+     - 38
 
-The data blocks enter the ring in cycles 6 to 9 and leave by cycle 31, well before the tag. Three cycles of the bound remain for the RTL's exact decisions.
+The data blocks enter the ring in cycles 6 to 9 and leave by cycle 31, well before the tag. Two cycles of the bound remain. The hash feed's word register is the cycle that the stream added (37 before it).
+
+The tweak starts when the read is accepted and takes 22 cycles in the ring, so the bound holds only when memory answers late enough for the tweak to finish first. With the memory model of ``test=read_latency``, a read whose data arrives 13 cycles or more after its request is released within 38 cycles, one at 12 cycles within 40, and one at 2 cycles only after 50. A DDR5 channel answers far later than 13 cycles at 1.0 GHz, so no case of the target is missed in operation, but the bound is stated for that condition.
 
 Scheduler
 ---------
@@ -489,7 +488,7 @@ The outline is a 3:2 rectangle with its long edges north and south. The mesh lin
      - 36
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
-The pins are placed by interface in bit order, requests on the west part of each long edge and responses on the east part. The south edge gives each pin about 0.22 um (more than four M5 tracks), so every north and south pin fits on M5 and every west pin on M4.
+The data pins of both links are centered on the second channel, where the line buffers and every 512-bit bus are, at every second M5 track (0.096 um). The request and response bits of each link alternate, in bit order from west to east. On the north edge the 70 control pins lie from about 32 to 58 um and the 1,024 data pins from about 59 to 157 um, and on the south edge the 64 control pins from about 31 to 55 um and the 1,088 data and tag pins from about 56 to 160 um. The spans move by a fraction of a micron with the channel widths, which follow the netlist. The control pins of both directions are spaced at 0.384 um. Every north and south pin is on M5 and every west pin on M4. The reasons are given under Crossing budget.
 
 Macro stacks
 ~~~~~~~~~~~~
@@ -554,7 +553,7 @@ Crossing budget
 East-west routes cross a stack only on M6 over the macros, or on M2, M4 and M6 in the strips above and below it. Every bus that is wider than its consumer's rate must therefore stay inside one channel, and no stack or strip is planned above 60% of its free tracks. The rules that follow from it are:
 
 * Both line buffers face the second channel, and every 512-bit bus is read or written there: the collector and tag check at the ring exit, the hash feed, the line-buffer write multiplexer and the data registers of both links.
-* The hash feed holds the line beside the line buffer and sends one 64-bit word a cycle to the multiplier, which stays beside the hash-key macro in the east channel. The feed also looks up the line address from its own registered index, one cycle after it takes the line, so no path runs from the ring exit through the pending-line table to the multiplier.
+* The hash feed takes its line from sources in the second channel and sends one 64-bit word a cycle to the multiplier, which stays beside the hash-key macro in the east channel. The feed is not fenced, so the placer puts it by its connections. In one placement 153 of its 512 line-register bits and its word register lay east of the second channel, and 81 of its nets crossed the second stack. The feed also looks up the line address from its own registered index, one cycle after it takes the line, so no path runs from the ring exit through the pending-line table to the multiplier.
 * The data pins of both links are centered on the second channel at every second M5 track (0.096 um), request and response bits alternating, low bits to the west beside ``u_line_lo`` and high bits to the east beside ``u_line_hi``. The 1,024 data pins of the mesh links span 98 um and the 1,088 of the memory links 104 um. The control pins of both directions sit west of them at 0.384 um, nearer the pending-line table.
 * Only the round-stage links (128 bits and their metadata), the ring-key write bus of the configuration, the tweak of the exiting block and the hash word and result cross a stack by design.
 

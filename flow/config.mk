@@ -23,10 +23,13 @@ MACRO_HALO_Y := 1.08
 MIN_CHANNEL_WIDTH := 10
 PIN_CORNER_SPACE := 4
 # The 512-bit buses of both links are packed at every second M5 track over the second channel, so that each link's
-# 1,024 data pins span about 98 um (doc/spec.rst, Pins).
+# 1,024 data pins span about 98 um (doc/spec.rst, Crossing budget).
 DATA_PIN_PITCH := 0.096
 CONTROL_PIN_PITCH := 0.384
 PINCH_LIMIT := 14
+# Global placement density in front of each line buffer's pin face (doc/spec.rst, Macro stacks)
+FACE_WIDTH := 5.4
+FACE_DENSITY := 30
 # The round stages are fenced at 40% during global placement: at 55% the packed ring raised the capped global route's
 # overflow from 10,172 to 24,377 (runs/ring-fences.rst).
 FENCE_DENSITY := 40

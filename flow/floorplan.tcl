@@ -88,8 +88,8 @@ if {$stack_height + 2 * $halo_y > $core_height || $free_width < 4 * $min_channel
 # Share the free width by the cell area of each channel
 # Cells of no listed unit (ports, glue) are shared evenly, since they sit at the channel ends.
 set channel_units {
-    west {u_scheduler u_config u_tweak* u_pending}
-    second {u_ring/u_stage0 u_ring/u_stage4 u_active u_line_buffer u_tag_check u_hash_feed}
+    west {u_scheduler u_config u_tweak_entry u_pending}
+    second {u_ring/u_stage0 u_ring/u_stage4 u_active u_line_buffer u_tag_check u_hash_feed u_tweak_exit}
     third {u_ring/u_stage1 u_ring/u_stage3}
     east {u_ring/u_stage2 u_hash}
 }
@@ -290,6 +290,28 @@ foreach stack $stacks {
     }
 }
 puts "floorplan: $pinches strips under $::env(PINCH_LIMIT) um at the stack ends get soft blockages"
+
+# Thin the cells in front of the line-buffer pin faces
+# Each line buffer has its 256 read and 256 write pins on every M4 track of two 12.3 um spans, so their routes need
+# the vertical layers right at the face to fan out. The first global routes overflowed most in that column, and a
+# partial blockage there keeps global placement at a low density.
+foreach unit {u_line_lo u_line_hi} {
+    set macro [find_macro fakeram7_64x256 $unit]
+    set box [$macro getBBox]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top [ord::dbu_to_microns [$box yMax]]
+    # Start clear of the end caps at the row ends, which check_placement does not accept inside a blockage
+    set end_cap 0.54
+    if {[$macro getOrient] eq "MY"} {
+        set left [expr {[ord::dbu_to_microns [$box xMax]] + $halo_x + $end_cap}]
+        set right [expr {$left + $::env(FACE_WIDTH)}]
+    } else {
+        set right [expr {[ord::dbu_to_microns [$box xMin]] - $halo_x - $end_cap}]
+        set left [expr {$right - $::env(FACE_WIDTH)}]
+    }
+    create_blockage -region [list $left $bottom $right $top] -max_density $::env(FACE_DENSITY)
+    puts [format "floorplan: %s pin face thinned to %s%% from %.1f to %.1f um" $unit $::env(FACE_DENSITY) $left $right]
+}
 
 # Fence each round stage beside the pin face of its key macro
 # Left free, the placer put stages up to two channels away from their key macros, so the key buses and the stage
