@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, and rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line). Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed: the RTL already behaved correctly in each case, the specification now states the rule as built, and a bench case or a recorded run covers it.
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, and rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed: the RTL already behaved correctly in each case, the specification now states the rule as built, and a bench case or a recorded run covers it.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/. A run marked later does not exist yet.
 
@@ -37,8 +37,8 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - DR-5
      - Two S-box columns give a line every 24 cycles and a read in about 46, yet the sizing rule chose them whenever four columns placed slightly over 50,000 cells.
      - medium
-     - Four columns stay unless they place more than 25% over 50,000 cells, and any other value stops elaboration until then. The first placement held 126,654 cells, far outside the band, but the S-boxes take only 23,300 of them and two columns would save about 11,700 while missing the line rate and the read bound. Four columns are therefore kept, and the size stays an open item whose cause is the line tables.
-     - Cell counts of the first synthesis and placement in runs/synth-cell-count.rst and runs/place-timing.rst.
+     - Four columns are kept. The first full pass synthesized 100,348 cells, about twice the estimate, because the line tables are held in flip-flops and each S-box maps to about 290 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the estimate and miss the line rate and the read bound. The planned size is corrected to the frozen netlist (115,000 cells in the final database, doc/spec.rst, Size and timing), and any value but 4 stops elaboration.
+     - Cell counts in runs/synth-cell-count.rst and runs/signoff-pass.rst, and ``scripts/check_floorplan.py --size`` on the final database of ``make signoff``.
    * - DR-6
      - Read A of a line is at memory as index 5, the engine is reset, and a new read B of the line reuses index 5 and takes A's old response, whose tag is valid.
      - high
@@ -144,3 +144,48 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - low
      - Closed. The specification states beside the line rate that the rate holds while the table keeps a general entry free, from the 104-cycle hold under load against the 120 cycles that ten entries cover, with the measured cost of each stretch of low ``mem_req_ready``.
      - ``test=workload``, case ``write_rate_under_stalls``: writes alone at 11.95 to 12.02 cycles a line with stretches of 12 and 24 cycles, 12.76 with 48 and 16.26 with 96 in every 240. The run fails if stretches of 24 cycles cost more than 0.15 cycles a line.
+   * - C-1
+     - The IR result held for one alignment of the block to the chip's M8 grid only. The feed file put VDD crossings at y = 5, 25, ... um and VSS at 15, 35, ... um, and the die (173.88 um) is not a multiple of 20 um, so a copy placed 10 um lower swaps the rails' patterns and a 5 um shift leaves 17.8 um unfed at the core edge.
+     - high
+     - The grid is fixed at its cause and the IR run is repeated at offsets of 0, 5, 10 and 15 um of the 20 um grid, so no alignment is required.
+     - ``make signoff``, sign-off's ``ir`` check at each offset (runs/ir-grid.rst).
+   * - C-2
+     - The line-rate figure counted completions at the ports with a window error of about 0.04, so an engine with no empty ring slot could read over 12.0 and one that lost a slot every 2,400 cycles could pass.
+     - medium
+     - The figure is taken from the empty entry slots of stage 0 in the steady window, as 12 W / (W - E), with the port completions as a cross-check that must agree within its stated error. Sign-off's bench may not reach inside the design, so this count runs in a top of its own, and the bench figure stays the goal's input.
+     - ``make line-rate`` (tests/line_rate), runs/line-rate.rst.
+   * - C-4
+     - Taking the short macros off the stacks does not open the strips, because a line buffer (46.8 um) is taller than the 42.8 um strip that a centered key pair leaves, and both line buffers in the second channel would put it above 100% density.
+     - medium
+     - No change of the macro arrangement. The buses were narrowed instead (hash feed, pins by data flow), which brings every stack and strip inside 60% of its tracks, so the arrangement was kept.
+     - Crossing budget in doc/spec.rst, from ``scripts/crossings.py`` on the pins-e2 placement (runs/floorplan-crossings.rst).
+   * - R4-1
+     - After the pins were placed by data flow, the specification and the integration notes still described requests on the west part of each edge and responses on the east part, spread over the whole edge, so an abutting controller would be built to the wrong pin map.
+     - medium
+     - Both documents describe the packed, alternating data pins over the second channel and the control pins west of them.
+     - The pin spans printed by ``flow/floorplan.tcl`` (``floorplan: N pins on the EDGE edge from A to B um``). No check compares them with the documents.
+   * - R4-2
+     - The read-release table added up to 37 and named the ring's entry register as the reason for the 38th cycle, while the RTL takes 38 and the extra cycle is the hash feed's word register, so two cycles of the bound remain, not three.
+     - low
+     - The table is the RTL's cycle list, 38 cycles, with the cause of the added cycle.
+     - ``test=read_latency`` (``FIGURE read_release_cycles`` 38).
+   * - R4-3
+     - Nothing holds the hash feed in the second channel: in one placement 153 of its 512 line-register bits, its word register and its address term lay east of it, and 81 of its nets crossed the second stack.
+     - low
+     - The specification says that the feed is placed by its connections. A fence was tried and dropped, because the 512-bit line then crossed between the tag check and the feed (runs/hash-stream.rst). Every stack stays inside its budget.
+     - ``scripts/crossings.py`` on each placement (runs/floorplan-crossings.rst).
+   * - R4-4
+     - ``mem_rsp_id`` enters at the south edge near x = 54 um, while the pending-line table's arrival match spans the west channel up to y = 159 um, so the memory input budget of 400 ps leaves this path at -90 ps after global placement and +0.6 ps after repair.
+     - medium
+     - Open. The path is repaired in placement and is held to the port budget by sign-off's timing of the routed design. Registering ``mem_rsp_id`` before the match would cost a cycle of read release (39 of 40).
+     - Sign-off's ``slack`` check of the next ``make signoff``.
+   * - R4-5
+     - With memory answering sooner than 13 cycles after the request, the read's tweak is not finished when its data arrives, and the release takes 40 cycles at 12 and 50 at 2.
+     - low
+     - The specification states the bound for reads whose data arrives 13 cycles or more after the request. A DDR5 channel at 1.0 GHz answers far later.
+     - A probe outside the repository that ran the memory latencies 2 to 30 of ``test=read_latency``'s ``response_at_tweak_exit`` case. No committed run checks the limit at those latencies.
+   * - R4-6
+     - The channel widths still counted the ring exit's tweak logic (``u_tweak_exit``) in the west channel, though every connection of it is in the second.
+     - low
+     - ``u_tweak_exit`` counts in the second channel.
+     - The channel widths in the floorplan log.
