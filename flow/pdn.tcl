@@ -26,8 +26,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Build the macro grids
 # Dense M5 straps cross the horizontal M4 supply pins of each macro and join the M6 straps above.
+# The grid's halo is one row shorter than the rows' own at the south and north faces. Rows stop at the halo, so the
+# last row under a stack has its VSS rail on the halo's edge, and with equal halos pdngen cut the core M5 straps
+# below that rail and left it unfed across the stack (15.3 mV, runs/ir-grid.rst).
+set block [ord::get_db_block]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set grid_halo_y [expr {$::env(MACRO_HALO_Y) - $row_height}]
 define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256} \
-    -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+    -halo [list $::env(MACRO_HALO_X) $grid_halo_y]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
