@@ -516,9 +516,60 @@ The three stacks take 100.3 um of the core width, which leaves 143.2 um for the 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M7 vertical straps and M6 horizontal straps. M5 straps run over each macro to reach its M4 supply pins. The block's supply pins are its M7 straps, which the chip's M8 and M9 grid crosses. Signals use M1 to M7 only.
+The grid has M1 and M2 rails, M5 and M7 vertical straps and M6 horizontal straps. M5 straps run over each macro to reach its M4 supply pins. The block's supply pins are its M7 straps, which the chip's M8 and M9 grid crosses. Signals use M1 to M7 only. Each rail has these shapes:
 
-The static IR drop must stay within 2% of the supply on each rail. The IR run takes 3 mW for each round-key macro, 2 mW for the hash-key macro and 4 mW for each line buffer (28 mW in all), and the standard cells' power from the activity of ``test=workload``. The chip's M8 straps of each rail are taken to cross the block every 20 um, and the run feeds the grid only at those crossings with the block's M7 pins.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one rail (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - via stacks from the rails to M6, in the channels and strips
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - over each macro, to its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - from M5 to the nearest M7 strap, over the macros too
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - the block's supply pins, 24 for each rail
+
+The static IR drop must stay within 2% of the supply on each rail. The IR run takes 3 mW for each round-key macro, 2 mW for the hash-key macro and 4 mW for each line buffer (28 mW in all), and the standard cells' power from the activity of ``test=workload``. The chip's M8 straps of each rail are taken to cross the block every 20 um, the two rails 10 um apart, and the run feeds the grid only at those crossings with the block's M7 pins.
+
+The die is 173.88 um tall, which is not a multiple of 20 um, so the crossings fall at different heights in different copies of the block. The block must therefore meet the limit at every alignment to the M8 grid. The offset is how far a copy sits lower against the grid than the one that ``signoff/power_sources.toml`` describes, where VDD crosses at y = 5, 25, ... 165 um and VSS at y = 15, 35, ... 155 um. ``make signoff`` judges the drop at the offsets 0, 5, 10 and 15 um, each with its own feed file from ``scripts/power_sources.py``. Both rails pass at all four, so the block needs no particular alignment to the chip grid.
+
+The macro grid's halo is 2.16 um beside a macro and 0.81 um above and below it, one row less than the 1.08 um halo of the rows. Rows stop at their halo, so the last row under a stack has its VSS rail on the halo's edge. With equal halos the core M5 straps stopped short of that rail, which then had no via across the stack and was fed only from the channels at its ends.
+
+Strap sizes
+^^^^^^^^^^^
+
+The IR run uses the typical corner, whose supply is 0.7 V, so the limit is 14 mV on each rail. The workload draws 102.5 mW, or about 146 mA on each rail. The kit's sheet resistances are 1.268 (M1), 0.832 (M2), 0.463 (M5), 0.38 (M6) and 0.401 (M7) ohm per square, and a via cut is 17.2 (V1 to V3), 11.8 (V4, V5) or 8.2 ohm (V6).
+
+The 24 M7 straps of a rail carry about 6.1 mA each, or 36 uA per um of strap. At 0.544 um a strap has 0.74 ohm/um and loses 1.3 mV between two crossings 20 um apart. The longest stretch beyond the last crossing is 17.8 um to the core edge, at the 5 um offset for VSS and the 15 um offset for VDD. It is fed from one end, which costs 4.2 mV. The M5 straps run in parallel and take some of this current.
+
+Every point lies within 5.4 um of an M7 strap of its rail. An M6 strap of 0.288 um (1.3 ohm/um) collects about 18 uA per um from its 5.4 um band, which costs less than 0.5 mV. The core M5 straps put a via stack from the rails to M6 every 5.4 um. Each stack (V2 with three cuts, V3 and V4 with two) is about 20 ohm, and it carries about 10 uA in an average region.
+
+The M1 and M2 rails together have about 28 ohm/um, and an average row loses about 0.2 mV between M5 straps 5.4 um apart. The largest local drop is at a row end beside a macro halo, where the nearest M5 strap of a rail can be 3.8 um away. A clock buffer placed there draws its whole current through the bare rail, and such buffers give the worst point of both rails. The straps' 1.3 to 4.2 mV and these local drops together stay under the 14 mV limit at every offset (runs/ir-grid.rst).
+
+The M6 straps take 288 of the 2,044 M6 tracks over each of the first two stacks and 276 of the 1,969 over the third. Over a stack only M6 runs east to west, so the M6 straps are kept at this width and pitch.
 
 Pipeline detail
 ---------------

@@ -17,7 +17,7 @@ final_SETTINGS := DESIGN VT_TAGS
 gds_SETTINGS := DESIGN VT_TAGS
 views_SETTINGS := DESIGN VT_TAGS
 
-.PHONY: final gds views clock-report power-sources signoff
+.PHONY: final gds views clock-report power-sources ir-offsets signoff
 
 # Final database, DEF and netlist
 # This file is included after flow/flow.mk, whose stamps, settings and tool commands it uses.
@@ -81,6 +81,25 @@ power-sources: $(FLOW_BUILD)/power_sources.toml
 	@diff -u signoff/power_sources.toml $< || \
 		{ echo "power_sources: FAIL: signoff/power_sources.toml differs from the final database's; copy $< over it"; exit 1; }
 
+# IR drop at the other alignments to the chip grid
+# A copy of the block can sit at any 5 um step of the 20 um M8 pitch, so the drop is judged again with the feed
+# points of each offset. A run with --only ends PARTIAL whatever it finds, so the verdict is read from its ir line.
+IR_OFFSETS := 5 10 15
+IR_OUT := build/signoff/ir
+
+$(FLOW_BUILD)/power_sources_%.toml: $(call hashes,$(FLOW_BUILD)/final.odb scripts/power_sources.py)
+	$(ODB_PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.odb $@ $*
+
+ir-offsets: $(foreach offset,$(IR_OFFSETS),$(FLOW_BUILD)/power_sources_$(offset).toml)
+	@for offset in $(IR_OFFSETS); do \
+		echo "ir_offsets: offset $$offset um"; \
+		signoff run $(CONFIG) --only ir -D flow=$(FLOW_BUILD) -D sources=$(FLOW_BUILD)/power_sources_$$offset.toml \
+			-j $(IR_THREADS) --out $(IR_OUT)-$$offset 2>&1 | tee $(FLOW_BUILD)/logs/ir_$$offset.log | grep -E '^ +(fail|pass) drop/|^[A-Z]+ +ir '; \
+		grep -Eq '^PASS +ir ' $(FLOW_BUILD)/logs/ir_$$offset.log || failed="$$failed $$offset"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ir_offsets: FAIL: offsets$$failed um"; exit 1; fi; \
+	echo "ir_offsets: both rails pass at offsets $(IR_OFFSETS) um"
+
 # Sign-off and the project's own checks
 # Each check runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_LOG := $(FLOW_BUILD)/logs/signoff_run.log
@@ -91,6 +110,7 @@ FAILURES := $(FLOW_BUILD)/logs/signoff_failures.txt
 # stage more than once.
 FINAL_MAKE = --no-print-directory $(foreach file,final.odb final.def final.v final.gds,-o $(FLOW_BUILD)/$(file))
 SIGNOFF_THREADS := 6
+IR_THREADS := 2
 
 # Accept SIGNOFF OPEN as the command's own result, since it lists every failure in signoff/pending
 SIGNOFF_VERDICTS := PASS|OPEN$(if $(SIGNOFF_ONLY),|PARTIAL)
@@ -106,13 +126,14 @@ check_floorplan = $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/floorpl
 check_size = $(ODB_PYTHON) scripts/check_floorplan.py --size $(FLOW_BUILD)/final.odb
 check_congestion = $(ODB_PYTHON) scripts/congestion.py $(FLOW_BUILD)/grt.odb
 check_power_sources = $(MAKE) $(FINAL_MAKE) power-sources
+check_ir_offsets = $(MAKE) $(FINAL_MAKE) ir-offsets
 
 run_check = ($(check_$(1))) && echo "signoff: $(1) passed" || { echo "signoff: $(1) FAILED"; echo $(1) >> $(FAILURES); }
 
 # Run the checks side by side
 # The netlist simulations take about 20 minutes each and the command runs for hours, so a serial run of the list would
 # add their times up.
-SIGNOFF_CHECKS := signoff power_sources scan_shift reset_x scan_capture views clock_report floorplan size congestion
+SIGNOFF_CHECKS := signoff power_sources ir_offsets scan_shift reset_x scan_capture views clock_report floorplan size congestion
 SIGNOFF_JOBS := 4
 
 .PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))

@@ -1,4 +1,4 @@
-include = ["signoff/kintampo_mee.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/kintampo_mee.limits.toml", "$sources"]
 design = "design.json"
 
 # Give each tool four times its default time, since the flat block has about 130,000 cells
@@ -6,6 +6,8 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+# The M8 crossings at the 0 um alignment; make signoff runs the IR check again at 5, 10 and 15 um
+sources = "signoff/power_sources.toml"
 
 [files]
 synth = "$flow/synth.v"
