@@ -556,7 +556,7 @@ The static IR drop must stay within 2% of the supply on each rail. The IR run ta
 
 The die is 173.88 um tall, which is not a multiple of 20 um, so the crossings fall at different heights in different copies of the block. The block must therefore meet the limit at every alignment to the M8 grid. The offset is how far a copy sits lower against the grid than the one that ``signoff/power_sources.toml`` describes, where VDD crosses at y = 5, 25, ... 165 um and VSS at y = 15, 35, ... 155 um. ``make signoff`` judges the drop at the offsets 0, 5, 10 and 15 um, each with its own feed file from ``scripts/power_sources.py``. Both rails pass at all four, so the block needs no particular alignment to the chip grid.
 
-The macro grid's halo is 2.16 um beside a macro and 0.81 um above and below it, one row less than the 1.08 um halo of the rows. Rows stop at their halo, so the last row under a stack has its VSS rail on the halo's edge. With equal halos the core M5 straps stopped short of that rail, which then had no via across the stack and was fed only from the channels at its ends.
+The macro grid's halo is 2.16 um beside a macro and 0.81 um above and below it, one row less than the 1.08 um halo of the rows. Rows stop at their halo, so the last row under a stack has its VSS rail on the halo's edge. With equal halos pdngen cuts the core M5 straps short of that rail, which then has no via across the stack and is fed only from the channels at its ends.
 
 Strap sizes
 ^^^^^^^^^^^
@@ -565,7 +565,7 @@ The IR run uses the typical corner, whose supply is 0.7 V, so the limit is 14 mV
 
 The 24 M7 straps of a rail carry about 6.1 mA each, or 36 uA per um of strap. At 0.544 um a strap has 0.74 ohm/um and loses 1.3 mV between two crossings 20 um apart. The longest stretch beyond the last crossing is 17.8 um to the core edge, at the 5 um offset for VSS and the 15 um offset for VDD. It is fed from one end, which costs 4.2 mV. The M5 straps run in parallel and take some of this current.
 
-Every point lies within 5.4 um of an M7 strap of its rail. An M6 strap of 0.288 um (1.3 ohm/um) collects about 18 uA per um from its 5.4 um band, which costs less than 0.5 mV. The core M5 straps put a via stack from the rails to M6 every 5.4 um. Each stack (V2 with three cuts, V3 and V4 with two) is about 20 ohm, and it carries about 10 uA in an average region.
+Every point lies within 5.4 um of an M7 strap of its rail, or 6.8 um at the east edge of the core. An M6 strap of 0.288 um (1.3 ohm/um) collects about 18 uA per um from its 5.4 um band, which costs less than 0.6 mV. The core M5 straps put a via stack from the rails to M6 every 5.4 um. Each stack (V2 with three cuts, V3 and V4 with two) is about 20 ohm, and it carries about 10 uA in an average region.
 
 The M1 and M2 rails together have about 28 ohm/um, and an average row loses about 0.2 mV between M5 straps 5.4 um apart. The largest local drop is at a row end beside a macro halo, where the nearest M5 strap of a rail can be 3.8 um away. A clock buffer placed there draws its whole current through the bare rail, and such buffers give the worst point of both rails. The straps' 1.3 to 4.2 mV and these local drops together stay under the 14 mV limit at every offset (runs/ir-grid.rst).
 

@@ -31,6 +31,13 @@ Each of the flow's own checks was run once on an input that it must reject. Ever
    * - Congestion (``scripts/congestion.py``)
      - ``place.odb``, which has no global route
      - ``congestion: the database has no global-route grid``
+   * - IR drop at the other alignments (``make ir-offsets``)
+     - the sign-off pass's ``final.odb``, whose grid leaves a VSS rail unfed under each stack
+     - ``fail drop/VSS: 2.188 % (at most 2), 15.3 mV at place19181 (65.34, 20.52)`` at 15 um and
+       ``ir_offsets: FAIL: offsets 5 10 15 um``
+   * - Feed points (``scripts/power_sources.py``)
+     - an offset of 20 um
+     - ``power_sources: FAIL: offset 20 um lies outside the 20 um strap pitch``
 
 Note that ``check_placement`` passed the overlapping macros without a word, which is why ``check_macros`` exists.
 The floorplan check also caught a real fault on its first run: the west pins were drawn 0.024 um wide along the

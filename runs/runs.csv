@@ -34,3 +34,4 @@ v2-route,detailed route of the unfenced 1aa7cdf placement (one pass) and make si
 pass-cts,clock tree (make signoff of baa0231; fences at 40%),-98.4,-6242,2.2,,,17094,118650,signoff-pass.rst
 pass-grt,global route (passes capped at 10; no repair),-563.8,-272471,-163.9,17539,,17094,118650,signoff-pass.rst
 pass-route,detailed route (one pass) and signoff run: SIGNOFF OPEN,-589.3,-489600,-183.3,17539,86187,17094,118650,signoff-pass.rst
+ir-grid,power grid of flow/pdn.tcl rebuilt on the pass's final database; ir at offsets 0 to 15 um: both rails pass,,,,,,17094,118650,ir-grid.rst

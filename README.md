@@ -6,13 +6,13 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the routed layout of the sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
 
-The design is not signed off. `make signoff` has run from a clean checkout through synthesis, placement, the clock tree, global and detailed routing to GDS, the hand-off views and every check, and the sign-off command ended with SIGNOFF OPEN: 19 checks passed, and routing, DRC, LVS, slack, clocks, electrical rules, IR drop and the line-rate goal are open (runs/signoff-pass.rst). The route is a first, dirty one. The global route still overflows over the second macro stack, the detailed route ran one pass, and no repair ran on routed wires.
+The design is not signed off. `make signoff` has run from a clean checkout through synthesis, placement, the clock tree, global and detailed routing to GDS, the hand-off views and every check, and the sign-off command ended with SIGNOFF OPEN: 19 checks passed, and routing, DRC, LVS, slack, clocks, electrical rules, IR drop and the line-rate goal are open (runs/signoff-pass.rst). A change to the power grid has since brought the IR drop within 2% on both rails at every alignment to the chip grid, judged on the pass's cells (runs/ir-grid.rst). The route is a first, dirty one. The global route still overflows over the second macro stack, the detailed route ran one pass, and no repair ran on routed wires.
 
 RTL freeze is declared at commit a8e2878. doc/spec.rst gives the outline that 48% standard-cell utilization of the frozen netlist gives at 3:2: a die of 260.82 x 173.88 um (45,351 um2). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
-Every row comes from one `make signoff` on a clean clone of commit baa0231, brought to commit b38ca4d during its placement (runs/signoff-pass.rst). That commit changes only a check script and the pending list, which no stage reads.
+Every row comes from one `make signoff` on a clean clone of commit baa0231, brought to commit b38ca4d during its placement (runs/signoff-pass.rst). That commit changes only a check script and the pending list, which no stage reads. The IR row is the exception: it comes from the sign-off command's ir check on that pass's cells and routes with the grid of the current `flow/pdn.tcl`, at the four alignments to the chip's M8 grid (runs/ir-grid.rst).
 
 | Target | Required | Measured | Check |
 | --- | --- | --- | --- |
@@ -34,7 +34,7 @@ Every row comes from one `make signoff` on a clean clone of commit baa0231, brou
 | Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | `slack` |
 | Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | `clocks` |
 | Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | `clocks` |
-| Static IR drop | at most 2% per rail | VDD within 2%, VSS 2.18% (missed) | `ir` |
+| Static IR drop, at offsets 0, 5, 10 and 15 um to the M8 grid | at most 2% per rail | VDD 1.31%, VSS 1.08% at the worst offset (9.14 and 7.53 mV) | `ir`, `make ir-offsets` |
 | DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | `drc`, `lvs` |
 | Power in the sustained workload | reported | 102.5 mW, 53.8 mW of it in the macros | `power` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN | `signoff run` |
@@ -47,7 +47,6 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 - The global route overflows over the second macro stack. The round stages are now fenced beside their key macros, which halved the overflow and took 590 ps off the routed setup slack (runs/ring-fences.rst), but about 2,150 nets still cross that stack, most of them the 512-bit lines between the line buffer and the hash and tag check in the east channel. The floorplan change that shortens those lines is the next step. Until the overflow is gone the detailed route runs one pass and the repair on routed wires is held off (`flow/config.mk`), so routing, DRC, LVS, slack and the electrical rules stay open.
 - The clock tree misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60). The worst slews are on gated branches of the active-line table, and the tree step added 4,601 hold buffers.
-- The static IR drop on VSS is 2.18% against 2%.
 - The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.00. A slot trace puts the design's own loss at 0.012 cycles a line, from the feeder's next-line load losing the line buffer and from a full active-line table, below the window error of the bench figure (runs/line-rate.rst). A trial change cut the feeder losses by two thirds but did not reach 12.00 and was not kept.
 - The placed count is 118,650 in the final database against the planned 50,000. The two line tables still take 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
 - Two mutants survive: a round-key macro enable stuck high, which no port can show, and the line buffer's early feed, which costs only a few cycles within every stated limit.
@@ -73,6 +72,7 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route` | run the flow up to that stage in `build/flow` |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and both SDC files |
+| `make ir-offsets` | runs the sign-off command's ir check with the feed points of the 5, 10 and 15 um offsets to the chip's M8 grid |
 | `make clock-report` | reports insertion delay, skew and slew of the clock tree at every corner and mode |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (about three hours) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
