@@ -94,7 +94,7 @@ ir-offsets: $(foreach offset,$(IR_OFFSETS),$(FLOW_BUILD)/power_sources_$(offset)
 	@for offset in $(IR_OFFSETS); do \
 		echo "ir_offsets: offset $$offset um"; \
 		signoff run $(CONFIG) --only ir -D flow=$(FLOW_BUILD) -D sources=$(FLOW_BUILD)/power_sources_$$offset.toml \
-			-j $(IR_THREADS) --out $(IR_OUT)-$$offset 2>&1 | tee $(FLOW_BUILD)/logs/ir_$$offset.log | grep -E '^ +(fail|pass) drop/|^[A-Z]+ +ir '; \
+			-v -j $(IR_THREADS) --out $(IR_OUT)-$$offset 2>&1 | tee $(FLOW_BUILD)/logs/ir_$$offset.log | grep -E '^ +(fail|pass) drop/|^[A-Z]+ +ir '; \
 		grep -Eq '^PASS +ir ' $(FLOW_BUILD)/logs/ir_$$offset.log || failed="$$failed $$offset"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ir_offsets: FAIL: offsets$$failed um"; exit 1; fi; \
