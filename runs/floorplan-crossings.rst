@@ -106,6 +106,52 @@ x = 125 to 145 um, y = 100 to 160 um) and at the south end of the second stack, 
 Not checked: these placements had no clock tree, and their global routes were capped and had no repair, so their
 slack figures are only a comparison between floorplans.
 
+Line-buffer pin faces
+---------------------
+
+Each line buffer has its 256 read pins and its 256 write pins on every M4 track of two 12.3 um spans of its pin face,
+so every one of those routes must leave the face on M4 and turn onto a vertical layer within a few microns. In
+pins-e2 the placer had put the write multiplexer's cells right against the face, and the column in front of
+``u_line_hi`` carried 402 of the 920 overflow. ``flow/floorplan.tcl`` now puts a partial placement blockage of 30%
+density, 5.4 um wide, in front of each line buffer's pin face (``FACE_WIDTH``, ``FACE_DENSITY``), starting 0.54 um
+clear of the halo because ``check_placement`` does not accept the row end caps inside a blockage (the first try
+stopped with ``[WARNING DPL-0004] Placed in rows check failed (348)`` on the end caps).
+
+The run pins-e3 placed the merged RTL (hash feed and the three feeder and line-buffer changes of runs/line-rate.rst),
+so it differs from pins-e2 in 948 cells as well as in the blockage.
+
+.. code-block:: text
+
+   pins-e3  Total          5282883       2472049           46.79%            15 / 11 / 558
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pins-e2
+     - pins-e3
+   * - capped global-route overflow
+     - 920
+     - 558
+   * - of it in front of ``u_line_hi`` (x 125 to 145 um, y 100 to 160 um)
+     - 402
+     - 269
+   * - of it south of the second stack (x 70 to 145 um, y 0 to 35 um)
+     - 381
+     - 148
+   * - nets over the second stack's macros
+     - 942 (52%)
+     - 899 (49%)
+   * - placed setup WNS, estimated wires
+     - -33.9 ps
+     - -1.5 ps
+   * - setup WNS on global routes
+     - -371.6 ps
+     - -350.9 ps
+   * - placed cells
+     - 110,646
+     - 111,594
+
 The placement picture of pins-e2 (runs/pins-e2-place.png) was drawn by ``scripts/layout_picture.py``, and its full
 overflow map (runs/pins-e2-congestion.txt) was written by ``scripts/congestion_map.py`` from the global router's
 congestion report.

@@ -43,3 +43,4 @@ place-hash-fence,placement with a trial fence on the hash feed (not kept),-4.4,-
 pins-e1,placement and global route with the link data pins over the second channel (frozen netlist; no clock tree; passes capped at 10),-685.1,-184832,,4846,,,110693,floorplan-crossings.rst
 pins-e2,placement and global route with the link data pins and the hash feed (no clock tree; passes capped at 10),-371.6,-279923,,920,,,110646,floorplan-crossings.rst
 ir-grid,power grid of flow/pdn.tcl rebuilt on the pass's final database; ir at offsets 0 to 15 um: both rails pass,,,,,,17094,118650,ir-grid.rst
+pins-e3,placement and global route with thinned line-buffer pin faces (merged RTL; no clock tree; passes capped at 10),-350.9,-216946,,558,,,111594,floorplan-crossings.rst
