@@ -42,13 +42,13 @@ SETUP_MARGIN := 0
 # Clock tree and global route
 HOLD_MARGIN := 10
 GRT_ITERATIONS := 10
-# The repair on routed wires is held off until the global route is free of overflow. With the overflow of the
-# current placement, repair_design alone had not ended after ten minutes.
-GRT_REPAIR := 0
+# Repair on the routed wires. It was held off while the first floorplan overflowed by thousands of gcells, when
+# repair_design alone had not ended after ten minutes; with the link pins and the hash feed the overflow at
+# placement is in the hundreds (runs/floorplan-crossings.rst).
+GRT_REPAIR := 1
 
 # Detailed route
 # The router's memory grows with its threads, and 14 threads ran out of a 48 GB machine on this design.
 ROUTE_THREADS := 8
-# One router pass until the global route is clean, since on the current overflow one pass takes about 25 minutes
-# and leaves over 100,000 markers that further passes cannot clear.
-ROUTE_END_ITERATION := 0
+# The router runs until it has no marker left, or to its last pass (ROUTE_END_ITERATION counts from 0).
+ROUTE_END_ITERATION := 63
