@@ -17,7 +17,7 @@ final_SETTINGS := DESIGN VT_TAGS
 gds_SETTINGS := DESIGN VT_TAGS
 views_SETTINGS := DESIGN VT_TAGS
 
-.PHONY: final gds views clock-report power-sources signoff
+.PHONY: final gds views clock-report clock-report-cts power-sources signoff
 
 # Final database, DEF and netlist
 # This file is included after flow/flow.mk, whose stamps, settings and tool commands it uses.
@@ -68,9 +68,17 @@ gds: $(FLOW_BUILD)/final.gds
 views: $(VIEW_FILES)
 
 # Clock insertion, skew and slew at every corner and mode
+# The insertion and skew limits are the budgets of doc/spec.rst, section Clocking.
+CLOCK_LIMITS := --max-insertion 'SS=480 TT=370 FF=300' --max-skew 'SS=100 TT=80 FF=60' --max-slew 60 --max-port-skew 50
 clock-report: $(FLOW_BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(corner).spef)
 	python3 scripts/clock_report.py --database $(FLOW_BUILD)/final.odb --spef '$(VIEWS_BUILD)/$(DESIGN)_{corner}.spef' \
-		--out $(FLOW_BUILD)/reports --corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --jobs $(CLOCK_REPORT_JOBS)
+		--out $(FLOW_BUILD)/reports --corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
+		--jobs $(CLOCK_REPORT_JOBS) $(CLOCK_LIMITS)
+
+# The same figures on the clock-tree database, with parasitics estimated from placement
+clock-report-cts: $(FLOW_BUILD)/cts.odb
+	python3 scripts/clock_report.py --database $(FLOW_BUILD)/cts.odb --spef '' --out $(FLOW_BUILD)/reports/cts \
+		--corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --jobs $(CLOCK_REPORT_JOBS) $(CLOCK_LIMITS)
 
 # IR feed points, checked against the committed copy
 # signoff reads signoff/power_sources.toml, so a copy that no longer matches the outline fails here.

@@ -12,11 +12,26 @@ foreach lib [liberty_files $corner] {
     read_liberty $lib
 }
 read_db $::env(CLOCK_DATABASE)
-read_spef $::env(CLOCK_SPEF)
+
+# Read the extracted parasitics, or estimate them from placement before routing
+# The estimate models clock wires on M5, as the flow does when it builds the tree.
+if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics extracted
+} else {
+    source $platform/setRC.tcl
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_wire_rc -clock -layer M5
+    set parasitics estimated
+}
 
 # Read the mode's constraints with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
+if {$parasitics eq "estimated"} {
+    estimate_parasitics -placement
+}
+puts "clock: $parasitics parasitics"
 set clock [get_clocks clk]
 if {$clock eq "" || ![get_property $clock is_propagated]} {
     error "clock clk is missing or not propagated"
@@ -106,6 +121,9 @@ proc report_sinks {group pins} {
     foreach pin $pins {
         lappend values [ps $pin arrival_max_rise]
     }
+    if {[llength $values] == 0} {
+        error "no clock pins in $group"
+    }
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -114,6 +132,56 @@ proc report_sinks {group pins} {
 }
 report_sinks registers $registers
 report_sinks macros $macros
+report_sinks all [concat $registers $macros]
+
+# Report the registers at ports against the mean register arrival
+# Each register's arrival is taken midway between its early and late latency, as the port budgets count it. A port
+# register launches to an output port or captures from an input port, directly or through logic. The clock and the
+# test controls, which reach every flop, are left out.
+proc midway {pin} {
+    return [expr {([ps $pin arrival_min_rise] + [ps $pin arrival_max_rise]) / 2}]
+}
+set sum 0.0
+foreach pin $registers {
+    set sum [expr {$sum + [midway $pin]}]
+}
+set mean [expr {$sum / [llength $registers]}]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk scan_en scan_mode}} {
+        lappend data_inputs $port
+    }
+}
+# Timing paths give the registers at ports, one path to each endpoint. Names are kept before any other query,
+# which would free the paths.
+set port_cells {}
+set paths [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+foreach name [lmap path $paths {get_full_name [get_property $path endpoint]}] {
+    dict set port_cells [file dirname $name] 1
+}
+set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+foreach name [lmap path $paths {get_full_name [get_property $path startpoint]}] {
+    dict set port_cells [file dirname $name] 1
+}
+set port_registers {}
+foreach pin $registers {
+    if {[dict exists $port_cells [file dirname [get_full_name $pin]]]} {
+        lappend port_registers $pin
+    }
+}
+if {[llength $port_registers] == 0} {
+    error "no port registers found"
+}
+set worst 0.0
+set where none
+foreach pin $port_registers {
+    set offset [expr {[midway $pin] - $mean}]
+    if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set where [get_full_name $pin]
+    }
+}
+puts [format "result: port_registers count=%d mean=%.2f worst=%.2f pin=%s" [llength $port_registers] $mean $worst $where]
 
 # Report the worst slew of each class of tree pins
 proc report_slew {group pins} {
