@@ -4,102 +4,478 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/paths.tcl
 load_stage place.odb
 set block [ord::get_db_block]
-
-# Take the macro clock pins off the clock net
-# The tree builder gives macros a tree of their own, clocked well before the registers, so their clock pins are
-# left out here and hung on the register tree once it is built.
-set macro_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        if {[[$pin getNet] getName] ne "clk"} {
-            error "cts: [$inst getName] is clocked by [[$pin getNet] getName], not by the root clock"
-        }
-        $pin disconnect
-        lappend macro_pins $pin
-    }
-}
-puts "cts: [llength $macro_pins] macro clock pins held back"
-
-# Model the clock wires on M5
-# The platform's estimate is about 51 ohm/um, while the tree is routed on M5 to M7 with about 19.
+set db [ord::get_db]
 set_wire_rc -clock -layer M5
 
-# Build the tree
-# LVT buffers only, so that the tree and the registers share one threshold and skew across corners stays small.
-# The registers behind one clock gate can lie 130 um apart, because each field sits near the logic that reads it,
-# so leaf clusters are held to 24 um and tree wires are buffered every 40 um to keep the clock slew near 60 ps.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24 \
-    -distance_between_buffers 40 -repair_clock_nets
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set spine_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+set gate_master [$db findMaster $::env(CLOCK_LEAF_GATE)]
+set trim_master [$db findMaster BUFx4_ASAP7_75t_L]
+set leaf_fanout $::env(CLOCK_LEAF_FANOUT)
+set leaf_span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+set tap_fanout $::env(CLOCK_TAP_FANOUT)
+set macro_level $::env(CLOCK_MACRO_LEVEL)
+set port_level $::env(CLOCK_PORT_LEVEL)
 
-# Hang each macro on the nearest leaf of the register tree
-# A leaf qualifies when it drives registers and its path up to the clock port passes no clock gate, so a macro shares
-# the insertion delay of the ungated registers.
-proc ungated_leaf {inst} {
-    while {1} {
-        set net [[$inst findITerm A] getNet]
-        if {[$net getName] eq "clk"} {
-            return 1
-        }
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set inst $driver
-    }
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set leaves {}
+
+proc centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Place a new cell at a point and connect its pins
+proc add_cell {master name x y connections} {
+    global block
+    set inst [odb::dbInst_create $block $master $name]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    dict for {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    return $inst
+}
+
+# Name each new net after its driver
+# A net may not share its name with an instance, or Yosys refuses the written netlist.
+proc add_net {name} {
+    global block
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Find the channels between the macro stacks
+# Macros whose x ranges overlap form one stack. Every sink is given to the channel nearest in x, so cells in the
+# strips above and below a stack are split at the stack's middle.
+set stacks {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set drives_registers 0
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-            set drives_registers 1
-        }
-    }
-    if {$drives_registers && [ungated_leaf $inst]} {
-        lappend leaves $inst
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend stacks [list [$box xMin] [$box xMax]]
     }
 }
-puts "cts: [llength $leaves] ungated leaf buffers"
-if {[llength $leaves] == 0} {
-    error "cts: no leaf buffer of the register tree found"
+set merged {}
+foreach stack [lsort -integer -index 0 $stacks] {
+    lassign $stack low high
+    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+        lappend merged [list $low $high]
+    }
 }
-foreach pin $macro_pins {
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set core [$block getCoreArea]
+set edge [$core xMin]
+set channels {}
+foreach stack $merged {
+    lappend channels [list $edge [lindex $stack 0]]
+    set edge [lindex $stack 1]
+}
+lappend channels [list $edge [$core xMax]]
+set channel_names {west second third east}
+if {[llength $channels] != [llength $channel_names]} {
+    error "cts: [llength $merged] macro stacks found, the floorplan has three"
+}
+foreach name $channel_names channel $channels {
+    puts [format "cts: channel %s from %.1f to %.1f um" $name [ord::dbu_to_microns [lindex $channel 0]] \
+        [ord::dbu_to_microns [lindex $channel 1]]]
+}
+
+proc channel_of {x} {
+    global channels channel_names
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach name $channel_names channel $channels {
+        lassign $channel low high
+        set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $name
             set best_distance $distance
         }
     }
-    set net [[$best findITerm Y] getNet]
-    $pin connect $net
-    puts [format "cts: %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    return $best
+}
+
+# Find the registers that capture straight from an input port
+# Input budgets count from the mean clock arrival with a minimum delay of 0, so a register that takes an input
+# through little more than its port buffer misses hold unless it is clocked before the mean. Those with under
+# 30 ps of hold slack on ideal clocks are fed higher up the spine. Registers behind a deeper input path keep their
+# place, because an early clock would cost them setup.
+set port_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk scan_en scan_mode}} {
+        lappend port_inputs $port
+    }
+}
+set early_registers {}
+set paths [find_timing_paths -from $port_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 30]
+foreach name [lmap path $paths {get_full_name [get_property $path endpoint]}] {
+    dict set early_registers [file dirname $name] 1
+}
+puts "cts: [dict size $early_registers] registers capture from input ports with little hold slack"
+
+proc is_early {inst} {
+    global early_registers
+    return [dict exists $early_registers [string map {\\ {}} [$inst getName]]]
+}
+
+# Collect the sinks of the root clock and of every clock gate
+# A gate is any cell on the root net with a GCLK output. Every load behind a gate must be a register.
+set root_net [[$block findBTerm clk] getNet]
+set gates {}
+set ungated {}
+set macro_pins {}
+foreach term [$root_net getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macro_pins $term
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
+        lappend gates $inst
+    } elseif {[[$term getMTerm] getSigType] eq "CLOCK" || [[$term getMTerm] getName] eq "CLK"} {
+        lappend ungated $term
+    } else {
+        error "cts: [$inst getName]/[[$term getMTerm] getName] on the root clock is neither a register, a gate nor a macro"
+    }
+}
+puts "cts: [llength $gates] clock gates, [llength $ungated] ungated registers, [llength $macro_pins] macro clock pins"
+
+proc sink_list {terms} {
+    set sinks {}
+    foreach term $terms {
+        lassign [centre [[$term getInst] getBBox]] x y
+        lappend sinks [list $term $x $y]
+    }
+    return $sinks
+}
+
+# Split sinks into leaf clusters
+# Each group is halved across its longer side until it holds at most the fanout and spans at most the span.
+proc split_sinks {sinks} {
+    global leaf_fanout leaf_span
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $leaf_fanout && $width <= $leaf_span && $height <= $leaf_span} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
+}
+
+# Mark a cluster early when most of its registers are
+proc early_cluster {sinks} {
+    set count 0
+    foreach sink $sinks {
+        incr count [is_early [[lindex $sink 0] getInst]]
+    }
+    return [expr {2 * $count > [llength $sinks]}]
+}
+
+proc clusters_by_channel {sinks} {
+    set by_channel {}
+    foreach sink $sinks {
+        dict lappend by_channel [channel_of [lindex $sink 1]] $sink
+    }
+    set clusters {}
+    dict for {channel members} $by_channel {
+        foreach cluster [split_sinks $members] {
+            lappend clusters [list $channel $cluster]
+        }
+    }
+    return $clusters
+}
+
+# Drive each cluster of a gate from a gate of its own
+# The first cluster keeps the gate and its net, and the others get clones with the same enable and test enable
+# pins. Every gate is upsized to drive its cluster without a buffer behind it.
+set drivers {}
+set clones 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test_enable [[$gate findITerm SE] getNet]
+    set terms {}
+    foreach term [$gated_net getITerms] {
+        if {[$term getInst] eq $gate} {
+            continue
+        }
+        if {[[[$term getInst] getMaster] isBlock] || [[[$term getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+            error "cts: [$gated_net getName] drives [[$term getInst] getName], which is no register"
+        }
+        lappend terms $term
+    }
+    [$gate findITerm CLK] disconnect
+    set number 0
+    foreach cluster [clusters_by_channel [sink_list $terms]] {
+        lassign $cluster channel sinks
+        lassign [centroid $sinks] x y
+        if {$number == 0} {
+            set driver $gate
+            $gate swapMaster $gate_master
+            set width [$gate_master getWidth]
+            set height [$gate_master getHeight]
+            $gate setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+        } else {
+            set net [add_net "[$gated_net getName]_cluster$number"]
+            set driver [add_cell $gate_master "[$gate getName]_cluster$number" $x $y \
+                [dict create ENA $enable SE $test_enable GCLK $net]]
+            foreach sink $sinks {
+                set term [lindex $sink 0]
+                $term disconnect
+                $term connect $net
+            }
+            incr clones
+        }
+        lappend drivers [list [$driver findITerm CLK] $x $y $channel [early_cluster $sinks]]
+        incr number
+    }
+}
+puts "cts: $clones clock gates cloned, [llength $drivers] gated clusters"
+
+# Drive each cluster of ungated registers from a leaf buffer
+set number 0
+foreach term $ungated {
+    $term disconnect
+}
+foreach cluster [clusters_by_channel [sink_list $ungated]] {
+    lassign $cluster channel sinks
+    lassign [centroid $sinks] x y
+    set net [add_net "clock_leaf_$number"]
+    set buffer [add_cell $leaf_master "clock_leaf_$number" $x $y [dict create Y $net]]
+    foreach sink $sinks {
+        [lindex $sink 0] connect $net
+    }
+    lappend drivers [list [$buffer findITerm A] $x $y $channel [early_cluster $sinks]]
+    incr number
+}
+puts "cts: $number ungated clusters"
+
+# Build a spine in each channel
+# The leaf drivers of a channel are halved across their longer side at every level, and each level's buffer
+# stands midway between the two below it, so every leaf driver of a channel sits behind the same number of stages
+# and about the same wire. The depth is the least that keeps each tap to the tap fanout.
+set spine_nodes {}
+proc build_spine {name items level} {
+    global spine_master spine_nodes
+    lassign [centroid $items] x y
+    set net [add_net $name]
+    if {$level == 0} {
+        foreach item $items {
+            [lindex $item 0] connect $net
+        }
+    } else {
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
+        set half [expr {[llength $sorted] / 2}]
+        set lower [build_spine ${name}_0 [lrange $sorted 0 $half-1] [expr {$level - 1}]]
+        set upper [build_spine ${name}_1 [lrange $sorted $half end] [expr {$level - 1}]]
+        set x [expr {([lindex $lower 1] + [lindex $upper 1]) / 2}]
+        set y [expr {([lindex $lower 2] + [lindex $upper 2]) / 2}]
+        foreach child [list $lower $upper] {
+            [lindex $child 0] connect $net
+        }
+    }
+    set buffer [add_cell $spine_master $name $x $y [dict create Y $net]]
+    lappend spine_nodes [list $level $net $x $y]
+    return [list [$buffer findITerm A] $x $y]
+}
+proc spine_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "cts: [$net getName] has no driver"
+}
+
+set channel_roots {}
+foreach channel $channel_names {
+    set items {}
+    foreach driver $drivers {
+        if {[lindex $driver 3] eq $channel} {
+            lappend items [lrange $driver 0 2]
+        }
+    }
+    set levels 1
+    while {[llength $items] > ($tap_fanout << $levels)} {
+        incr levels
+    }
+    set root [build_spine "clock_spine_$channel" $items $levels]
+    dict set channel_roots $channel $root
+    puts "cts: channel $channel spine of $levels levels over [llength $items] leaf drivers"
+}
+
+# Move the early clusters up the spine
+# Each early leaf driver leaves its tap for the spine node the set number of levels above it.
+set early_drivers 0
+foreach driver $drivers {
+    if {![lindex $driver 4]} {
+        continue
+    }
+    set term [lindex $driver 0]
+    set net [$term getNet]
+    for {set level 0} {$level < $port_level} {incr level} {
+        set net [[[spine_driver $net] findITerm A] getNet]
+    }
+    $term disconnect
+    $term connect $net
+    incr early_drivers
+}
+puts "cts: $early_drivers leaf drivers moved $port_level spine levels up for input ports"
+
+# Clock each macro early from a spine node
+# A macro clock pin is driven by its own buffer from the nearest spine node of the set level, which skips the lower
+# spine levels and the leaf driver, so the macro captures before the registers that feed it launch.
+foreach term $macro_pins {
+    $term disconnect
+    set macro [$term getInst]
+    lassign [centre [$term getBBox]] x y
+    set best ""
+    set best_distance 0
+    foreach node $spine_nodes {
+        lassign $node level net node_x node_y
+        if {$level != $macro_level} {
+            continue
+        }
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set name "clock_macro_[llength [$block getNets]]"
+    set net [add_net $name]
+    set buffer [add_cell $leaf_master $name $x $y [dict create A $best Y $net]]
+    $term connect $net
+    puts [format "cts: %s clocked from %s, %.1f um away" [$macro getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Build the trunk along the channels
+# One trunk buffer stands in each channel at the height of the clock pin and drives the next. Every channel root
+# sits behind the same number of stages: a channel nearer the pin makes up its missing trunk stages with buffers
+# of its own beside the trunk, trimmed later against the measured arrivals.
+set pin_y [lindex [centre [[$block findBTerm clk] getBBox]] 1]
+set previous $root_net
+set depth [llength $channel_names]
+set index 0
+foreach channel $channel_names {
+    lassign [dict get $channel_roots $channel] root_term root_x root_y
+    set net [add_net "clock_trunk_$channel"]
+    add_cell $trunk_master "clock_trunk_$channel" $root_x $pin_y [dict create A $previous Y $net]
+    set feed $net
+    for {set stage [expr {$index + 1}]} {$stage < $depth} {incr stage} {
+        set stage_net [add_net "clock_trunk_${channel}_$stage"]
+        add_cell $spine_master "clock_trunk_${channel}_$stage" $root_x $pin_y [dict create A $feed Y $stage_net]
+        set feed $stage_net
+    }
+    $root_term connect $feed
+    set previous $net
+    incr index
+}
+
+# Trim the channels to one arrival
+# The trunk stages of a channel near the pin carry almost no wire, so its leaf drivers see the clock early. Whole
+# trim buffers are added in front of each early channel root while the mean late arrival at its leaf drivers at SS
+# is more than about half a trim buffer behind the latest channel. The stage that drives each root is then sized
+# to bring the channel closest to the median channel.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+proc channel_arrivals {} {
+    global drivers
+    estimate_parasitics -placement
+    set sums {}
+    set counts {}
+    foreach driver $drivers {
+        lassign $driver term x y channel early
+        if {$early} {
+            continue
+        }
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        dict incr counts $channel
+        if {![dict exists $sums $channel]} {
+            dict set sums $channel 0.0
+        }
+        dict set sums $channel [expr {[dict get $sums $channel] + [get_property $pin arrival_max_rise]}]
+    }
+    set means {}
+    dict for {channel sum} $sums {
+        dict set means $channel [expr {$sum / [dict get $counts $channel]}]
+    }
+    puts "cts: channel arrivals [join [lmap {name mean} $means {format "%s %.1f" $name $mean}]]"
+    return $means
+}
+set trim_step $::env(CLOCK_TRIM_STEP)
+set trims 0
+set means [channel_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach channel $channel_names {
+    set count [expr {int(($latest - [dict get $means $channel]) / $trim_step + 0.4)}]
+    set root_term [lindex [dict get $channel_roots $channel] 0]
+    lassign [centre [[$root_term getInst] getBBox]] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set feed [$root_term getNet]
+        set net [add_net "clock_trim_$trims"]
+        add_cell $trim_master "clock_trim_$trims" $x $y [dict create A $feed Y $net]
+        $root_term disconnect
+        $root_term connect $net
+        incr trims
+    }
+}
+puts "cts: $trims trim buffers"
+
+set trim_sizes {}
+foreach name $::env(CLOCK_TRIM_SIZES) {
+    lappend trim_sizes [$db findMaster $name]
+}
+set means [channel_arrivals]
+set target [lindex [lsort -real [dict values $means]] [expr {[llength $channel_names] / 2}]]
+foreach channel $channel_names {
+    set root_term [lindex [dict get $channel_roots $channel] 0]
+    set stage ""
+    foreach term [[$root_term getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set stage [$term getInst]
+        }
+    }
+    set best [$stage getMaster]
+    set best_error [expr {abs([dict get $means $channel] - $target)}]
+    foreach master $trim_sizes {
+        $stage swapMaster $master
+        set error [expr {abs([dict get [channel_arrivals] $channel] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $stage swapMaster $best
+    puts [format "cts: channel %s root driven by %s, %.1f ps from %.1f ps" $channel [$best getName] $best_error $target]
 }
 
 # Re-read the constraints with the tree in place
 # The port budgets then count from the mean clock arrival at the registers.
-set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew
+set cells_before_repair [llength [$block getInsts]]
 
 # Repair setup, then hold at both corners
 # The kit's hold buffers are freed for this step only, since they take far less area than chains of BUFx2.
@@ -108,8 +484,10 @@ test_controls free
 repair_design
 test_controls held
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set cells_before_hold [llength [$block getInsts]]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
 
 # Legalize
 puts "cts: detailed placement"
@@ -127,3 +505,31 @@ report_tns
 report_unit_paths 2000
 report_design_area
 write_db $out/cts.odb
+
+# Count the hold buffers in front of the macro inputs
+# Each macro input is traced back through buffers, and those that hold repair added are counted once.
+set macro_hold {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            while {[$term isInputSignal] && $net ne "NULL"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                    break
+                }
+                if {[string match hold* [file tail [$driver getName]]]} {
+                    dict set macro_hold [$driver getName] 1
+                }
+                set term [$driver findITerm A]
+                set net [$term getNet]
+            }
+        }
+    }
+}
+puts "cts: [dict size $macro_hold] hold buffers in front of macro inputs"
