@@ -68,7 +68,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - About 1,430 macro inputs with 50 ps of hold need 3,000 to 7,000 hold cells, and scan hold about 2,500 more, so four columns place at 55,000 to 62,000 cells.
      - high
      - The size estimate includes the hold allowance, and the rule of DR-5 keeps four columns.
-     - Cell count after the clock tree and hold repair (runs/signoff-pass.rst): 118,650, of which 4,601 are hold buffers from the tree step. The count stays open.
+     - Cell count after the clock tree and hold repair (runs/signoff-pass.rst): 118,650, of which 4,601 are hold buffers from the tree step. The tree for the floorplan needs 2,532 on the same placement, with estimated parasitics (runs/clock-tree.rst). The count stays open.
    * - DR-12
      - With the S-box register at the inversion input, the second rank held 18 to 19 levels, 850 to 900 ps at SS, against about 850 ps of budget.
      - medium

@@ -308,7 +308,7 @@ Scan and test
 
 Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The flops of each clock net (the ungated tree or one clock gate) stay together in a chain, in a serpentine of rows, and the groups follow each other by position. Neighbours in a chain then share a clock branch, so the shift paths need few hold buffers. The RTL drives ``scan_out`` low until then. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. With about 11,000 flip-flops (an estimate from the size table), each chain holds about 700.
 
-Every clock gate is an ICGx1 behind ``mee_clock_gate``, and its SE pin follows ``scan_en``, so that gated registers shift.
+Every clock gate is an ICGx1 behind ``mee_clock_gate``, and its SE pin follows ``scan_en``, so that gated registers shift. The clock-tree step upsizes each gate to ICGx4 and clones it for each cluster of its registers (section Clocking).
 
 The macros are not in the chains. ``scan_mode`` is a static input, held high through shift and capture. While it is high, every macro wrapper holds chip enable and write enable low and forces its read data to zero. Capture after shift then sees known values at every macro output, so the ranks behind the key stores are testable, and no scanned state can write a macro. ``scan_en`` also holds the macro enables low.
 
@@ -338,7 +338,66 @@ There is one clock, ``clk``, and nothing asynchronous. The engine is timed in tw
 
 Both modes use 30 ps of setup and 10 ps of hold uncertainty and 5% derates on cells and nets, early and late. The macros have only typical views and carry a 10% derate. Timing is closed at SS (0.63 V, 100 C), and hold also at FF.
 
-The clock enters on the west edge and is distributed by a tree of LVT buffers, built after placement. Every clock gate starts a subtree of its own, and the tree builder delays the ungated registers to meet the gated ones. The nine SRAM clock pins are left out while the tree is built and are then joined to the nearest leaf of the ungated register tree, so that a macro is clocked with the registers that feed it instead of on an early tree of its own. The port budgets count from the mean clock arrival at the registers, so the insertion delay (about 475 ps at SS) does not reduce them.
+The port budgets count from the mean clock arrival at the registers, so the insertion delay does not reduce them.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` builds the tree by script after placement and repair, in four levels. It finds the macro stacks, the clock gates and the sinks by query on the placed database, so it follows any move of units between channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Structure
+   * - trunk
+     - One BUFx24 in each channel at the height of the clock pin, each driving the next channel's from west to east. A channel nearer the pin makes up its missing trunk stages with BUFx16f stages beside the trunk, so every channel root sits behind four stages.
+   * - trim
+     - BUFx4 stages in front of a channel root while the channel's mean arrival at SS is more than half a stage (14 ps) early, and the stage that drives each root sized from BUFx2 to BUFx24 to come closest to the median channel.
+   * - spine
+     - A binary tree of BUFx16f in each channel. The leaf drivers of the channel are halved across their longer side at every level, and each buffer stands midway between its two children. The depth is the least that keeps a tap to 20 leaf drivers (four to six levels).
+   * - leaf
+     - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 30 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
+
+Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the spine node two levels above the taps in its channel (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages, and in the run of runs/clock-tree.rst it led the mean register arrival by 27 ps at FF and 50 ps at SS. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
+
+The registers that capture straight from an input port are clocked early for the same reason. The input budgets count from the mean register arrival with a minimum delay of 0, so such a register clocked after the mean misses hold by its lateness plus the uncertainty and margin. Before the tree is built, every register that an input port reaches with less than 30 ps of hold slack on ideal clocks is marked, and a leaf cluster in which most registers are marked is fed two spine levels above the taps (``CLOCK_PORT_LEVEL``). Registers behind a deeper input path keep their place, because an early clock would cost them setup.
+
+Clock gates are proved as enables by sign-off's ``equiv`` check, so a clone with the same enable and test enable nets as its original gives the same next-state function to every register. The scan chains are stitched by the original clock nets before the tree is built and are not changed by it.
+
+Budgets
+~~~~~~~
+
+Every clock path carries a 5% derate, early and late. A launch and capture pair therefore loses 10% of the part of its clock paths that it does not share, at setup and at hold. Two registers in different channels share only the trunk, so the loss can reach 10% of the insertion below the trunk. At FF the loss must stay within about 30 ps, three times the 10 ps hold margin of the flow. That bounds the insertion delay of the latest register to 300 ps at FF. The tree is built of cells and short wires, which slow down about 1.6 times from FF to SS, so the same tree takes up to 480 ps at SS. There 10% of it is 48 ps, about 5% of the period.
+
+The register skew is bounded by hold at FF. A register-to-register link with no logic between (a scan link or a shift line) has about 31 ps of clock-to-output, against a check of up to 6 ps of hold time, the 10 ps uncertainty and the 10 ps margin. It tolerates about 5 ps of late capture, and each further 12 to 15 ps takes one hold cell (HB1xp67 at FF). A skew of 60 ps between the earliest and the latest register at FF keeps the worst such link to four hold cells. The skew at SS is bounded by the period: 100 ps is 10% of it, which only a path between the earliest and the latest register can lose, and it matches the span of the port registers (within 50 ps of the mean, sign-off's bar).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - insertion delay of the latest register (ps)
+     - 480
+     - 370
+     - 300
+   * - register skew (ps)
+     - 100
+     - 80
+     - 60
+   * - port registers from the mean arrival (ps)
+     - 50
+     - 50
+     - 50
+   * - clock-pin slew (ps)
+     -
+     - 60
+     -
+
+The insertion delay is the late arrival of the rising edge at a register clock pin, with the derates, and the skew is the spread of those arrivals. ``make clock-report`` measures them on the final layout at every corner and mode and fails where a figure is over, and ``make clock-report-cts`` measures them on the clock-tree database with parasitics estimated from placement.
 
 Size and timing
 ---------------

@@ -34,3 +34,7 @@ v2-route,detailed route of the unfenced 1aa7cdf placement (one pass) and make si
 pass-cts,clock tree (make signoff of baa0231; fences at 40%),-98.4,-6242,2.2,,,17094,118650,signoff-pass.rst
 pass-grt,global route (passes capped at 10; no repair),-563.8,-272471,-163.9,17539,,17094,118650,signoff-pass.rst
 pass-route,detailed route (one pass) and signoff run: SIGNOFF OPEN,-589.3,-489600,-183.3,17539,86187,17094,118650,signoff-pass.rst
+cts-stock,clock tree only (stock tree rerun on the pass placement; before repair),-330.3,-91701,-85.0,,,,,clock-tree.rst
+cts-1,clock tree for the floorplan (macros three levels up; stopped before writing),-87.5,,,,,,,clock-tree.rst
+cts-3,clock tree for the floorplan (as committed in abfc57e),-105.2,-13571,6.7,,,16833,115560,clock-tree.rst
+cts-4,clock tree for the floorplan with leaf clusters of 16,-93.1,-10824,7.6,,,16907,,clock-tree.rst

@@ -46,7 +46,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 Every miss stands in `signoff/pending` with its figure. In short:
 
 - The global route overflows over the second macro stack. The round stages are now fenced beside their key macros, which halved the overflow and took 590 ps off the routed setup slack (runs/ring-fences.rst), but about 2,150 nets still cross that stack, most of them the 512-bit lines between the line buffer and the hash and tag check in the east channel. The floorplan change that shortens those lines is the next step. Until the overflow is gone the detailed route runs one pass and the repair on routed wires is held off (`flow/config.mk`), so routing, DRC, LVS, slack and the electrical rules stay open.
-- The clock tree misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60). The worst slews are on gated branches of the active-line table, and the tree step added 4,601 hold buffers.
+- The clock tree of the sign-off pass misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60), and its step added 4,601 hold buffers. `flow/cts.tcl` now builds a tree for the floorplan (doc/spec.rst, section Clocking). On the pass's placement, with parasitics estimated from placement, it gives 54 ps of slew at TT, halves the register skew and needs 2,532 hold buffers, none at the macros (runs/clock-tree.rst). It still misses the port-register bar at SS (83 ps) and the register skew budget, and it costs 7 ps of setup WNS. The routed figures come with the next pass.
 - The static IR drop on VSS is 2.18% against 2%.
 - The mixed line rate is 12.02 cycles against 12.0. Reads alone and writes alone reach 12.00. A slot trace puts the design's own loss at 0.012 cycles a line, from the feeder's next-line load losing the line buffer and from a full active-line table, below the window error of the bench figure (runs/line-rate.rst). A trial change cut the feeder losses by two thirds but did not reach 12.00 and was not kept.
 - The placed count is 118,650 in the final database against the planned 50,000. The two line tables still take 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
@@ -73,7 +73,8 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route` | run the flow up to that stage in `build/flow` |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and both SDC files |
-| `make clock-report` | reports insertion delay, skew and slew of the clock tree at every corner and mode |
+| `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
+| `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (about three hours) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
 | `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
