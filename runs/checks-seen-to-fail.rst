@@ -31,6 +31,9 @@ Each of the flow's own checks was run once on an input that it must reject. Ever
    * - Congestion (``scripts/congestion.py``)
      - ``place.odb``, which has no global route
      - ``congestion: the database has no global-route grid``
+   * - Clock limits (``scripts/clock_report.py``)
+     - the stock tree's clock-tree database, before repair, with estimated parasitics
+     - ``clock_report: over the limit at TT func: sinks slew 197.8 ps over 60.0`` and ``FAIL: 5 figures over their limits``
 
 Note that ``check_placement`` passed the overlapping macros without a word, which is why ``check_macros`` exists.
 The floorplan check also caught a real fault on its first run: the west pins were drawn 0.024 um wide along the
