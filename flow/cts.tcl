@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_wire_rc -clock -layer M5
 
+# Read the tree settings
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
 set spine_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
@@ -18,6 +19,7 @@ set tap_fanout $::env(CLOCK_TAP_FANOUT)
 set macro_level $::env(CLOCK_MACRO_LEVEL)
 set port_level $::env(CLOCK_PORT_LEVEL)
 
+# Find the centre of a box and of a list of points
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -91,6 +93,7 @@ foreach name $channel_names channel $channels {
         [ord::dbu_to_microns [lindex $channel 1]]]
 }
 
+# Give a point to the nearest channel in x
 proc channel_of {x} {
     global channels channel_names
     set best ""
@@ -124,6 +127,7 @@ foreach name [lmap path $paths {get_full_name [get_property $path endpoint]}] {
 }
 puts "cts: [dict size $early_registers] registers capture from input ports with little hold slack"
 
+# Tell whether a register captures from an input port
 proc is_early {inst} {
     global early_registers
     return [dict exists $early_registers [string map {\\ {}} [$inst getName]]]
@@ -150,6 +154,7 @@ foreach term [$root_net getITerms] {
 }
 puts "cts: [llength $gates] clock gates, [llength $ungated] ungated registers, [llength $macro_pins] macro clock pins"
 
+# List clock pins with their cell centres
 proc sink_list {terms} {
     set sinks {}
     foreach term $terms {
@@ -176,7 +181,7 @@ proc split_sinks {sinks} {
     return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
 }
 
-# Mark a cluster early when most of its registers are
+# Mark a cluster early when most of its registers capture from input ports
 proc early_cluster {sinks} {
     set count 0
     foreach sink $sinks {
@@ -185,6 +190,7 @@ proc early_cluster {sinks} {
     return [expr {2 * $count > [llength $sinks]}]
 }
 
+# Split sinks by channel, then into clusters
 proc clusters_by_channel {sinks} {
     set by_channel {}
     foreach sink $sinks {
@@ -296,6 +302,8 @@ proc build_spine {name items level} {
     lappend spine_nodes [list $level $net $x $y]
     return [list [$buffer findITerm A] $x $y]
 }
+
+# Find the buffer that drives a spine net
 proc spine_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -342,7 +350,7 @@ puts "cts: $early_drivers leaf drivers moved $port_level spine levels up for inp
 
 # Clock each macro early from a spine node
 # A macro clock pin is driven by its own buffer from the nearest spine node of the set level, which skips the lower
-# spine levels and the leaf driver, so the macro captures before the registers that feed it launch.
+# spine levels and the leaf driver, so the macro's clock edge comes before that of the registers that feed it.
 foreach term $macro_pins {
     $term disconnect
     set macro [$term getInst]
@@ -398,6 +406,8 @@ foreach channel $channel_names {
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
+
+# Measure the mean late arrival at the leaf drivers of each channel
 proc channel_arrivals {} {
     global drivers
     estimate_parasitics -placement
@@ -422,6 +432,8 @@ proc channel_arrivals {} {
     puts "cts: channel arrivals [join [lmap {name mean} $means {format "%s %.1f" $name $mean}]]"
     return $means
 }
+
+# Add whole trim buffers to the early channels
 set trim_step $::env(CLOCK_TRIM_STEP)
 set trims 0
 set means [channel_arrivals]
@@ -441,6 +453,7 @@ foreach channel $channel_names {
 }
 puts "cts: $trims trim buffers"
 
+# Size the stage in front of each channel root
 set trim_sizes {}
 foreach name $::env(CLOCK_TRIM_SIZES) {
     lappend trim_sizes [$db findMaster $name]
@@ -449,12 +462,7 @@ set means [channel_arrivals]
 set target [lindex [lsort -real [dict values $means]] [expr {[llength $channel_names] / 2}]]
 foreach channel $channel_names {
     set root_term [lindex [dict get $channel_roots $channel] 0]
-    set stage ""
-    foreach term [[$root_term getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-            set stage [$term getInst]
-        }
-    }
+    set stage [spine_driver [$root_term getNet]]
     set best [$stage getMaster]
     set best_error [expr {abs([dict get $means $channel] - $target)}]
     foreach master $trim_sizes {
