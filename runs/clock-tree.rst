@@ -177,6 +177,9 @@ Trials
      - register skew at FF 60 ps against 55, and 83 ps of slew at TT on light clusters with long wires. Dropped.
    * - leaf clusters of at most 16 registers (cts-4)
      - 1,635 clones, 3,040 hold endpoints, 2,897 hold buffers, setup -93.1 ps and -10.8 ns. Kept at 24.
+   * - input-port clusters one spine level up instead of two (cts-5)
+     - 2,871 hold endpoints, 2,870 hold buffers, setup -88.4 ps and -35.3 ns. Port registers still lead by 58 ps at
+       SS, and the register skew reads 108, 91 and 81 ps. Kept at two.
 
 Remaining causes
 ----------------
@@ -189,5 +192,6 @@ still sit on scan links between two clusters of one gate. These were not fixed i
 Not run
 -------
 
-No global route, detailed route or extraction was run on the new tree, so every figure here is an estimate from
+A trial with the input-port clusters left on their taps (``CLOCK_PORT_LEVEL`` 0) had not finished its setup repair
+when this record was written. No global route, detailed route or extraction was run on the new tree, so every figure here is an estimate from
 placement. The shift mode was measured for the clock figures only, and ``make signoff`` was not run.

@@ -38,3 +38,4 @@ cts-stock,clock tree only (stock tree rerun on the pass placement; before repair
 cts-1,clock tree for the floorplan (macros three levels up; stopped before writing),-87.5,,,,,,,clock-tree.rst
 cts-3,clock tree for the floorplan (as committed in abfc57e),-105.2,-13571,6.7,,,16833,115560,clock-tree.rst
 cts-4,clock tree for the floorplan with leaf clusters of 16,-93.1,-10824,7.6,,,16907,,clock-tree.rst
+cts-5,clock tree for the floorplan with input-port clusters one level up,-88.4,-35305,6.7,,,16850,,clock-tree.rst
