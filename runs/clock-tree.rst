@@ -192,6 +192,6 @@ still sit on scan links between two clusters of one gate. These were not fixed i
 Not run
 -------
 
-A trial with the input-port clusters left on their taps (``CLOCK_PORT_LEVEL`` 0) had not finished its setup repair
-when this record was written. No global route, detailed route or extraction was run on the new tree, so every figure here is an estimate from
+A trial with the input-port clusters left on their taps (``CLOCK_PORT_LEVEL`` 0) was stopped during its setup repair
+and gave no figures. No global route, detailed route or extraction was run on the new tree, so every figure here is an estimate from
 placement. The shift mode was measured for the clock figures only, and ``make signoff`` was not run.
