@@ -44,3 +44,8 @@ pins-e1,placement and global route with the link data pins over the second chann
 pins-e2,placement and global route with the link data pins and the hash feed (no clock tree; passes capped at 10),-371.6,-279923,,920,,,110646,floorplan-crossings.rst
 ir-grid,power grid of flow/pdn.tcl rebuilt on the pass's final database; ir at offsets 0 to 15 um: both rails pass,,,,,,17094,118650,ir-grid.rst
 pins-e3,placement and global route with thinned line-buffer pin faces (merged RTL; no clock tree; passes capped at 10),-350.9,-216946,,558,,,111594,floorplan-crossings.rst
+cts-stock,clock tree only (stock tree rerun on the pass placement; before repair),-330.3,-91701,-85.0,,,,,clock-tree.rst
+cts-1,clock tree for the floorplan (macros three levels up; stopped before writing),-87.5,,,,,,,clock-tree.rst
+cts-3,clock tree for the floorplan (as committed in abfc57e),-105.2,-13571,6.7,,,16833,115560,clock-tree.rst
+cts-4,clock tree for the floorplan with leaf clusters of 16,-93.1,-10824,7.6,,,16907,,clock-tree.rst
+cts-5,clock tree for the floorplan with input-port clusters one level up,-88.4,-35305,6.7,,,16850,,clock-tree.rst
