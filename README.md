@@ -43,13 +43,15 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short:
+Every miss stands in `signoff/pending` with its figure. The table above is from the first sign-off pass. Since then these changes have landed, and a new `make signoff` of them is under way:
 
-- The global route overflows over the second macro stack. The round stages are now fenced beside their key macros, which halved the overflow and took 590 ps off the routed setup slack (runs/ring-fences.rst), but about 2,150 nets still cross that stack, most of them the 512-bit lines between the line buffer and the hash and tag check in the east channel. The floorplan change that shortens those lines is the next step. Until the overflow is gone the detailed route runs one pass and the repair on routed wires is held off (`flow/config.mk`), so routing, DRC, LVS, slack and the electrical rules stay open.
-- The clock tree of the sign-off pass misses the port-register skew (141 ps against 50) and the clock-pin slew (480 ps against 60), and its step added 4,601 hold buffers. `flow/cts.tcl` now builds a tree for the floorplan (doc/spec.rst, section Clocking). On the pass's placement, with parasitics estimated from placement, it gives 54 ps of slew at TT, halves the register skew and needs 2,532 hold buffers, none at the macros (runs/clock-tree.rst). It still misses the port-register bar at SS (83 ps) and the register skew budget, and it costs 7 ps of setup WNS. The routed figures come with the next pass.
-- The bench reads 12.03 cycles a line for the mixed workload against 12.0, while reads alone and writes alone reach 12.00. Since the sign-off pass, the line buffer ranks the hash read above arriving reads, and the feeder loads the next line while it keeps the last block of the current one aside. A slot trace then counts no empty ring entry slot in that run, and 0.9 a run over seeds 11 to 40 (12.0008 cycles a line), so the bench figure's window error decides the goal (runs/line-rate.rst).
-- The placed count is 118,650 in the final database against the planned 50,000. The two line tables still take 31,900 cells at synthesis. Two S-box columns would miss the line rate and the read bound, so four are kept (doc/design_review.rst, DR-5).
-- Since the line-buffer change, two mutants survive (runs/line-rate.rst): a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
+- Congestion. The pins of both links now sit over the channel that holds the line buffers, the hash takes its line there and streams one 64-bit word a cycle to the multiplier, and global placement is thinned in front of the line-buffer pin faces. Every macro stack and strip is inside 60% of its tracks, and the capped global route at placement fell from 10,172 to 558 overflow (runs/floorplan-crossings.rst, runs/hash-stream.rst). The repair on routed wires is back on and the detailed router runs to its last pass.
+- Clock tree. `flow/cts.tcl` builds a tree for the floorplan (doc/spec.rst, Clocking). On the pass's placement, with estimated parasitics, it gives 54 ps of clock-pin slew at TT and 2,532 hold buffers (4,601 before), none at the macros, but the port registers run 83 ps early at SS against the 50 ps bar, and register skew misses its budget (runs/clock-tree.rst).
+- Line rate. The exact count of empty ring entry slots (`make line-rate`) gives 12.001 cycles a line for the mixed workload: one slot in 13,663 cycles is lost when the feeder's next-line load loses the line-buffer port in both cycles of its window. Three changes to the feeder and the line buffer took the loss from 14.2 slots a run to about 1 (runs/line-rate.rst). The bench figure, which the goal reads, counts completions at the ports and carries a window error (12.04 in the same run).
+- Read release is 38 cycles (37 before the hash feed), two inside the bound, for reads whose data arrives 13 cycles or more after the request.
+- Size. The planned size is corrected to the frozen netlist, 115,000 cells in the final database (doc/spec.rst, Size and timing). The pass's final database held 118,650.
+- IR drop passes on both rails at every alignment to the chip grid, judged on the pass's cells with the new grid (runs/ir-grid.rst).
+- Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 
 ## Building and testing
 
