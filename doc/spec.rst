@@ -680,7 +680,7 @@ The plan allowed a change of the macro arrangement if narrow buses could not mee
 Core size and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is standard-cell area (logic, taps and ties, without fill) over the core area less the macro footprints. It starts at 48%. The sign-off figure counts the macros as cells and is not this one. ``scripts/check_floorplan.py`` measures the project's own figure.
+Utilization is standard-cell area (logic, taps and ties, without fill) over the core area less the macro footprints. It starts at 48%: the outline below was sized for 48% with the frozen netlist, which filled it to 48.5%. The outline has stayed fixed since RTL freeze, so the changes after it (the hash feed and the feeder's kept block, about 2,400 cells) fill it to 49.7%. ``scripts/check_floorplan.py`` holds every floorplan to the frozen outline and to at least 46.5%. The sign-off figure counts the macros as cells and is not this one. ``scripts/check_floorplan.py`` measures the project's own figure.
 
 The macro footprints total 12,241 um2 (six round-key macros at 1,404.5, two line buffers at 1,556.1 and the hash-key macro at 702.2). The frozen netlist holds 15,000 um2 of standard cells after the scan swap, so at 48% the core needs 31,250 + 12,241 = 43,491 um2. With a 2.16 um margin on every side and a 3:2 die, the outline is:
 

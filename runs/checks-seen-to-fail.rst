@@ -62,6 +62,9 @@ Each of the flow's own checks was run once on an input that it must reject. Ever
    * - Clock limits (``scripts/clock_report.py``)
      - the stock tree's clock-tree database, before repair, with estimated parasitics
      - ``clock_report: over the limit at TT func: sinks slew 197.8 ps over 60.0`` and ``FAIL: 5 figures over their limits``
+   * - Frozen outline (``scripts/check_floorplan.py``)
+     - the floorplan of an earlier trial, sized from its own netlist
+     - ``check: FAIL outline: 269.35 x 179.55 um, frozen at 260.82 x 173.88 um``
 
 Note that ``check_placement`` passed the overlapping macros without a word, which is why ``check_macros`` exists.
 The floorplan check also caught a real fault on its first run: the west pins were drawn 0.024 um wide along the

@@ -8,6 +8,7 @@ import odb
 
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.5
+FROZEN_DIE = (260.82, 173.88)
 CHAINS = 16
 TOP_LAYER = "M7"
 SLVT_LIMIT = 35.0
@@ -94,13 +95,17 @@ def pin_edge(block, inst):
 
 
 def check_floorplan(block):
+    # The outline was sized for 48% with the frozen netlist (48.5%) and is fixed since, so later netlists may fill
+    # it more densely, but never start below the target.
     value = utilization(block)
-    check("utilization at floorplan", abs(value - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{value:.1f}% of the core less macros, target {TARGET_UTILIZATION:.0f}%")
+    check("utilization at floorplan", value >= TARGET_UTILIZATION - UTILIZATION_TOLERANCE,
+          f"{value:.1f}% of the core less macros in the frozen outline, sized for {TARGET_UTILIZATION:.0f}% at RTL freeze")
 
     die = block.getDieArea()
-    ratio = die.dx() / die.dy()
-    check("outline", abs(ratio - 1.5) < 0.005, f"{microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um, ratio {ratio:.3f}")
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    frozen = abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001
+    check("outline", frozen and abs(die.dx() / die.dy() - 1.5) < 0.005,
+          f"{width:.2f} x {height:.2f} um, frozen at {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
 
 def check_macros(block):
