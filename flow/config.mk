@@ -57,10 +57,10 @@ CLOCK_TRIM_STEP := 28
 CLOCK_TRIM_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 GRT_ITERATIONS := 10
-# Repair on the routed wires. It was held off while the first floorplan overflowed by thousands of gcells, when
-# repair_design alone had not ended after ten minutes; with the link pins and the hash feed the overflow at
-# placement is in the hundreds (runs/floorplan-crossings.rst).
-GRT_REPAIR := 1
+# Repair on the global routes is left to the ECO on the routed database. With 1,436 overflow after the tree,
+# repair_design on the global routes had not finished its first pass over 113,558 nets after 25 minutes, while the
+# ECO's repair on extracted parasitics takes about a minute (runs/closure-pass.rst).
+GRT_REPAIR := 0
 
 # Detailed route
 # The router's memory grows with its threads, and 14 threads ran out of a 48 GB machine on this design.
