@@ -67,3 +67,6 @@ GRT_REPAIR := 0
 ROUTE_THREADS := 8
 # The router runs until it has no marker left, or to its last pass (ROUTE_END_ITERATION counts from 0).
 ROUTE_END_ITERATION := 63
+
+# Timing ECO on the routed database
+ECO_PASSES := 4

@@ -44,7 +44,9 @@ global_route -start_incremental
 test_controls free
 repair_design
 test_controls held
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The setup repair is held to a few passes over the violating endpoints, because on the first pass's routed database
+# one unbounded pass had not ended after 25 minutes.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $::env(DONT_USE)
