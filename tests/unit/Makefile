@@ -30,17 +30,17 @@ $(CELLS):
 
 sbox:
 	@mkdir -p $(BUILD)
-	cd $(ROOT) && $(VERILATOR) --top-module sbox_tb --Mdir $(BUILD)/sbox $(RTL_SBOX) tests/unit/sbox_tb.sv > $(BUILD)/sbox.build.log 2>&1 || (cat $(BUILD)/sbox.build.log; exit 1)
+	cd $(ROOT) && $(VERILATOR) --top-module sbox_tb --Mdir $(BUILD)/sbox $(RTL_SBOX) tb/mee_reference_pkg.sv tests/unit/sbox_tb.sv > $(BUILD)/sbox.build.log 2>&1 || (cat $(BUILD)/sbox.build.log; exit 1)
 	$(BUILD)/sbox/Vsbox_tb
 
 ring: $(CELLS)
 	@mkdir -p $(BUILD)
-	cd $(ROOT) && $(VERILATOR) --top-module ring_tb --Mdir $(BUILD)/ring $(RTL_RING) $(CELLS) tests/unit/aes_reference_pkg.sv tests/unit/ring_tb.sv > $(BUILD)/ring.build.log 2>&1 || (cat $(BUILD)/ring.build.log; exit 1)
+	cd $(ROOT) && $(VERILATOR) --top-module ring_tb --Mdir $(BUILD)/ring $(RTL_RING) $(CELLS) tb/mee_reference_pkg.sv tests/unit/ring_tb.sv > $(BUILD)/ring.build.log 2>&1 || (cat $(BUILD)/ring.build.log; exit 1)
 	$(BUILD)/ring/Vring_tb
 
 hash: $(CELLS)
 	@mkdir -p $(BUILD)
-	cd $(ROOT) && $(VERILATOR) --top-module hash_tb --Mdir $(BUILD)/hash $(RTL_HASH) $(CELLS) tests/unit/hash_tb.sv > $(BUILD)/hash.build.log 2>&1 || (cat $(BUILD)/hash.build.log; exit 1)
+	cd $(ROOT) && $(VERILATOR) --top-module hash_tb --Mdir $(BUILD)/hash $(RTL_HASH) $(CELLS) tb/mee_reference_pkg.sv tests/unit/hash_tb.sv > $(BUILD)/hash.build.log 2>&1 || (cat $(BUILD)/hash.build.log; exit 1)
 	$(BUILD)/hash/Vhash_tb
 
 parts:

@@ -91,24 +91,11 @@ module hash_tb;
 
   assign lookup_address = lookup_live ? addresses[lookup_index] : ~addresses[lookup_index];
 
-  // Multiply in GF(2^64) one bit at a time, most significant first
-  function automatic logic [63:0] field_multiply(input logic [63:0] a, input logic [63:0] b);
-    logic [63:0] result;
-    result = '0;
-    for (int i = 63; i >= 0; i--) begin
-      result = {result[62:0], 1'b0} ^ (result[63] ? 64'h1b : 64'h0);
-      if (b[i]) begin
-        result = result ^ a;
-      end
-    end
-    return result;
-  endfunction
-
   function automatic logic [63:0] reference(input logic [4:0] key, input logic [39:0] address, input logic [511:0] line);
     logic [63:0] result;
     result = {19'b0, key, address};
     for (int i = 0; i < 8; i++) begin
-      result = result ^ field_multiply(line[64 * i +: 64], powers[key][7 - i]);
+      result = result ^ mee_reference_pkg::gf64_mul(line[64 * i +: 64], powers[key][7 - i]);
     end
     return result;
   endfunction
@@ -168,7 +155,7 @@ module hash_tb;
   task automatic load_hash_key(input logic [4:0] key, input logic [63:0] h);
     powers[key][0] = h;
     for (int p = 1; p < 8; p++) begin
-      powers[key][p] = field_multiply(powers[key][p - 1], h);
+      powers[key][p] = mee_reference_pkg::gf64_mul(powers[key][p - 1], h);
     end
     for (int p = 0; p < 8; p++) begin
       @(negedge clk);

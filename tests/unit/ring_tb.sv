@@ -1,9 +1,9 @@
 // Ring unit test
 module ring_tb;
 
-  import aes_reference_pkg::*;
-
   localparam int LATENCY = mee_pkg::RING_LATENCY;
+
+  typedef logic [127:0] block_t;
 
   typedef struct {
     int due;
@@ -66,14 +66,6 @@ module ring_tb;
     end
   end
 
-  function automatic block_t reverse_bytes(input block_t value);
-    block_t result;
-    for (int k = 0; k < 16; k++) begin
-      result[8 * k +: 8] = value[8 * (15 - k) +: 8];
-    end
-    return result;
-  endfunction
-
   function automatic block_t random_block();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
@@ -94,10 +86,12 @@ module ring_tb;
 
   // Expected exit of a block under the reference cipher
   function automatic block_t reference(input mee_pkg::ring_meta_t meta, input block_t state);
+    mee_reference_pkg::schedule_t schedule;
+    schedule = mee_reference_pkg::expand_key(keys[meta.key][meta.kind]);
     if (meta.kind == mee_pkg::KIND_DATA_DEC) begin
-      return decrypt(keys[meta.key][meta.kind], state);
+      return mee_reference_pkg::aes_decrypt_standard(schedule, state);
     end
-    return encrypt(keys[meta.key][meta.kind], state);
+    return mee_reference_pkg::aes_encrypt(schedule, state);
   endfunction
 
   // Score every cycle on the edge that ends it
@@ -136,10 +130,16 @@ module ring_tb;
   end
 
   // Write the eleven round keys of one key ID and kind through the configuration port
+  // A data-decrypt kind is stored as the round keys of the equivalent inverse cipher.
   task automatic load_key(input int id, input logic [1:0] kind, input block_t key);
+    mee_reference_pkg::schedule_t schedule;
+    schedule = mee_reference_pkg::expand_key(key);
+    if (kind == mee_pkg::KIND_DATA_DEC) begin
+      schedule = mee_reference_pkg::inverse_schedule(schedule);
+    end
     for (int r = 0; r <= 10; r++) begin
       @(negedge clk);
-      key_data = stored_round_key(key, kind == mee_pkg::KIND_DATA_DEC, r);
+      key_data = schedule[r];
       if (r == 0) begin
         key_write = 6'b000001;
         key_address = {1'b0, 5'(id), kind};
@@ -197,7 +197,6 @@ module ring_tb;
     block_t fips_plaintext;
     block_t fips_ciphertext;
 
-    build_tables();
     rst_n = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
@@ -209,11 +208,11 @@ module ring_tb;
     key_data = '0;
 
     // FIPS 197 Appendix C.1, byte 0 of each value first
-    fips_key = reverse_bytes(128'h000102030405060708090a0b0c0d0e0f);
-    fips_plaintext = reverse_bytes(128'h00112233445566778899aabbccddeeff);
-    fips_ciphertext = reverse_bytes(128'h69c4e0d86a7b0430d8cdb78070b4c55a);
-    expect_equal("reference encryption", encrypt(fips_key, fips_plaintext), fips_ciphertext);
-    expect_equal("reference decryption", decrypt(fips_key, fips_ciphertext), fips_plaintext);
+    fips_key = mee_reference_pkg::from_listing(128'h000102030405060708090a0b0c0d0e0f);
+    fips_plaintext = mee_reference_pkg::from_listing(128'h00112233445566778899aabbccddeeff);
+    fips_ciphertext = mee_reference_pkg::from_listing(128'h69c4e0d86a7b0430d8cdb78070b4c55a);
+    expect_equal("reference encryption", mee_reference_pkg::aes_encrypt(mee_reference_pkg::expand_key(fips_key), fips_plaintext), fips_ciphertext);
+    expect_equal("reference decryption", mee_reference_pkg::aes_decrypt_standard(mee_reference_pkg::expand_key(fips_key), fips_ciphertext), fips_plaintext);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;

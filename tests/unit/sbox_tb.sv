@@ -20,38 +20,6 @@ module sbox_tb;
 
   always #5 clk = ~clk;
 
-  // Multiply in GF(2^8) bit by bit
-  function automatic logic [7:0] field_multiply(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] result;
-    logic [7:0] shifted;
-    result = 8'h00;
-    shifted = a;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i]) begin
-        result = result ^ shifted;
-      end
-      shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? 8'h1b : 8'h00);
-    end
-    return result;
-  endfunction
-
-  // Build both tables by search and the affine transform
-  function automatic logic [7:0] reference_sbox(input logic [7:0] x);
-    logic [7:0] inverse;
-    logic [7:0] result;
-    inverse = 8'h00;
-    for (int b = 1; b < 256; b++) begin
-      if (field_multiply(x, 8'(b)) == 8'h01) begin
-        inverse = 8'(b);
-      end
-    end
-    result = 8'h63;
-    for (int k = 0; k < 5; k++) begin
-      result = result ^ ((inverse << k) | (inverse >> (8 - k)));
-    end
-    return result;
-  endfunction
-
   task automatic expect_byte(input string what, input logic [7:0] seen, input logic [7:0] wanted);
     checks++;
     if (seen !== wanted) begin
@@ -63,10 +31,10 @@ module sbox_tb;
   endtask
 
   initial begin
-    $display("sbox: building reference tables");
+    $display("sbox: reading reference tables");
     for (int x = 0; x < 256; x++) begin
-      forward_table[x] = reference_sbox(8'(x));
-      inverse_table[forward_table[x]] = 8'(x);
+      forward_table[x] = mee_reference_pkg::SBOX[x];
+      inverse_table[x] = mee_reference_pkg::INV_SBOX[x];
     end
 
     // Check the reference against FIPS 197 figure 7 entries
