@@ -50,6 +50,27 @@ def export_netlist(database, netlist, timeout):
         raise ChainError(f"openroad wrote no {netlist}")
 
 
+def check_simulator():
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            raise ChainError(f"{tool} is not installed")
+
+
+def stitched_netlist(args, out, timeout):
+    # Take the netlist as given, or write it from the placed database
+    if args.netlist:
+        netlist = Path(args.netlist).resolve()
+        if not netlist.is_file():
+            raise ChainError(f"no netlist at {args.netlist}")
+        return netlist
+    database = Path(args.database).resolve()
+    if not database.is_file():
+        raise ChainError(f"no database at {args.database}")
+    netlist = out / "scan.v"
+    export_netlist(database, netlist, timeout)
+    return netlist
+
+
 def net_name(text):
     return text.strip().lstrip("\\").strip()
 
