@@ -200,7 +200,8 @@ module mee_active
 
   assign taken_select = arrival_select | write_select;
 
-  // A tweak leaving the ring finds its line here, or is parked; one whose line takes its entry in the same cycle is parked and read back
+  // Match a tweak leaving the ring to its line, or park it
+  // A tweak whose line takes its entry in the same cycle is parked and read back.
   assign exit_tweak_hit = |line_hit;
 
   // Count free entries of each class
@@ -248,7 +249,8 @@ module mee_active
   assign write_room = free_general > reserve_general;
   assign write_entry = highest_general;
 
-  // Entries left for arrivals after this cycle's allocations; from 32 cycles before a write's promotion, arrivals are left the read entries only
+  // Count the entries left for arrivals after this cycle's allocations
+  // From 32 cycles before a write's promotion, arrivals are left the read entries only.
   logic [4:0] room_usable;
   logic [4:0] room_used;
 

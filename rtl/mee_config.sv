@@ -103,7 +103,8 @@ module mee_config
   end
 
   // Wait for the drain, write, answer
-  // The answer is offered for one cycle and always taken: with every line drained, the response stage and register are empty.
+  // The answer is offered for one cycle and is always taken, because with every line drained the response stage and
+  // register are empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_state_q <= PACKET_WAIT;

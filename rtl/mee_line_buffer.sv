@@ -65,7 +65,7 @@ module mee_line_buffer (
   logic [511:0] write_data;
 
   // Grant by fixed priority
-  // Clear, ring exit and mesh accesses are never refused: the mesh port lowers
+  // Clear, ring exit and mesh accesses are never refused, because the mesh port lowers
   // its ready a cycle ahead of every ring exit that may use the port. The mesh
   // response sees the exit as the scheduler predicts it, a superset of the real
   // one, which keeps the exit's own look-ups off the response choice.

@@ -235,7 +235,8 @@ module mee_mem_port
   assign matched = arrival_valid_q && match_q && !repeated && arrival_id_q[6] == generation;
   assign arrival_parked = parked_q || (park_valid && park_index == arrival_index) || (park_seen_q && park_seen_index_q == arrival_index);
 
-  // Take the line when the work register is free; an entry is always kept for an admitted arrival
+  // Take the line when the work register is free
+  // An entry is always kept for an admitted arrival.
   assign arrival_take = matched && !work_valid_q;
   assign arrival_hash_request = arrival_take;
   assign leave = arrival_valid_q && (!matched || arrival_take);

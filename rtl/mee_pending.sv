@@ -33,7 +33,8 @@ module mee_pending
   output logic [4:0] lookup_key,
   output logic [39:0] lookup_address,
 
-  // Memory response match, looked up by the incoming id as the response is taken; key by the registered id, and the address of the line starting its hash
+  // Memory response match, looked up by the incoming id as the response is taken
+  // The key is looked up by the registered id, and the address by the line starting its hash.
   input  logic [5:0] arrival_index,
   output logic arrival_match,
   output logic arrival_parked,

@@ -108,7 +108,8 @@ module mee_scheduler
   assign line_buffer_exit_soon = buffer_use_q[EXIT_LEAD];
   assign line_buffer_exit_now = buffer_use_q[EXIT_NOW];
 
-  // The line buffer is free for the feeder unless a clear, a mesh write or a ring exit may use it; the exit is known from the history rather than from the exit itself to keep the exit's look-ups off this path
+  // Free the line buffer for the feeder unless a clear, a mesh write or a ring exit may use it
+  // The exit is taken from the slot history rather than from the exit itself to keep the exit's look-ups off this path.
   assign feed_free = !clear_busy && !mesh_write && !line_buffer_exit_now;
 
   // Feeder: one line, its tweak and the blocks still to enter
@@ -131,7 +132,8 @@ module mee_scheduler
   logic feed_start;
   logic feed_now;
 
-  // A line whose load starts now can give its block 0 at once: the second stage then takes it from the line buffer's output
+  // A line whose load starts now can give its block 0 at once, because the second stage then takes it from the line
+  // buffer's output.
   assign data_ready = last_pending_q || (feed_left_q != 3'd0) || (feed_now && feed_free);
   assign data_block = last_pending_q ? 2'd3 : 2'(3'd4 - feed_left_q);
 

@@ -209,7 +209,8 @@ module mee_tag_check
     end
   end
 
-  // Select the line by request, not by grant, to keep the exit's look-ups off the hash inputs; an arrival's request always wins over the collector
+  // Select the line by request, not by grant, to keep the exit's look-ups off the hash inputs
+  // An arrival's request always wins over the collector.
   assign hash_info_entry = reading_q ? reading_entry_q : exit_meta.active;
   assign hash_start = reading_q || arrival_hash_grant || collector_grant;
   assign hash_entry = reading_q ? reading_entry_q : (arrival_hash_request ? arrival_entry : exit_meta.active);
@@ -217,7 +218,8 @@ module mee_tag_check
   assign hash_index = reading_q ? reading_line_q : (arrival_hash_request ? arrival_line : exit_meta.line);
   assign hash_line = reading_q ? line_data : (arrival_hash_request ? arrival_data : line_value);
 
-  // Mark the line hashed; an arrival is marked when it takes its entry
+  // Mark the line hashed
+  // An arrival is marked when it takes its entry.
   assign active_hash_start = reading_q || collector_grant;
   assign active_hash_entry = reading_q ? reading_entry_q : exit_meta.active;
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 # Overflow map from the global router's congestion report
-# Run as: python3 scripts/congestion_map.py CONGESTION.rpt WIDTH HEIGHT [SQUARE]
 import collections
 import re
 import sys

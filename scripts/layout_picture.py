@@ -1,5 +1,4 @@
 # Layout picture of a placed database
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH]
 import struct
 import sys
 import zlib
@@ -45,7 +44,7 @@ def unit_of(name):
 
 # Read the database
 if len(sys.argv) < 3:
-    sys.exit("usage: layout_picture.py DATABASE PICTURE [WIDTH]")
+    sys.exit("usage: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [WIDTH]")
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()

@@ -1129,7 +1129,8 @@ module kintampo_mee_tb;
     bench.note($sformatf("%0d resets, %0d requests lost at the first edge, %0d lines lost in flight", bench.resets, bench.lost_requests, bench.lost_lines));
   endtask
 
-  // Stale memory responses after a reset; this also runs stale_response_after_reset over many lines, with new data written after the reset
+  // Stale memory responses after a reset
+  // This also runs stale_response_after_reset over many lines, with new data written after the reset.
   task automatic stale_round(int count, bit interleave);
     bit [39:0] lines [$];
     int held;

@@ -466,7 +466,7 @@ package mee_bench_pkg;
       int candidate = -1;
       int seq;
       request_t r;
-      // Match by id and content; among repeated ids prefer a request that is ready to be answered
+      // Match by id and content, preferring among repeated ids a request that is ready to be answered
       foreach (waiting[i]) begin
         r = requests[waiting[i]];
         if (r.id != port.mesh_rsp_id) continue;
@@ -889,7 +889,8 @@ package mee_bench_pkg;
       send_config(key, {random32()[3:0], 2'd1}, powers);
     endfunction
 
-    // Thirteen key packets and a commit; the unused word of group 2 carries noise
+    // Send thirteen key packets and a commit
+    // The unused word of group 2 carries noise.
     function void load_key(bit [4:0] key, material_t m);
       for (int kind = 0; kind < 4; kind++) begin
         for (int group = 0; group < 3; group++) begin

@@ -56,8 +56,8 @@ FIPS_INVERSE_KEYS = [
 FIPS_A1_KEY = bytes.fromhex("2b7e151628aed2a6abf7158809cf4f3c")
 FIPS_A1_ROUND10 = bytes.fromhex("d014f9a8c9ee2589e13f0cc8b6630ca6")
 
-# IEEE 1619 XTS-AES-128 vectors as (key 1, key 2, data unit sequence number, plaintext, ciphertext);
-# vector 4 is cut to the first 64 bytes of its 512-byte data unit.
+# IEEE 1619 XTS-AES-128 vectors as (key 1, key 2, data unit sequence number, plaintext, ciphertext)
+# Vector 4 is cut to the first 64 bytes of its 512-byte data unit.
 IEEE_VECTORS = {
     "vector1": (
         "00000000000000000000000000000000",

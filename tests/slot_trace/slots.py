@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Ring entry slot count of the mixed workload run."""
+"""Ring entry slot count of the mixed workload run"""
 import re
 import sys
 from collections import Counter
