@@ -49,3 +49,7 @@ cts-1,clock tree for the floorplan (macros three levels up; stopped before writi
 cts-3,clock tree for the floorplan (as committed in abfc57e),-105.2,-13571,6.7,,,16833,115560,clock-tree.rst
 cts-4,clock tree for the floorplan with leaf clusters of 16,-93.1,-10824,7.6,,,16907,,clock-tree.rst
 cts-5,clock tree for the floorplan with input-port clusters one level up,-88.4,-35305,6.7,,,16850,,clock-tree.rst
+closure-cts,clock tree for the floorplan (make signoff of 9e5d9a6; estimated parasitics),-47.5,-12486,6.5,,,29281,116944,closure-pass.rst
+closure-grt-repair,global route with repair on global routes (stopped in repair_design after 25 minutes),-425.2,-252003,-53.2,1436,,29281,116944,closure-pass.rst
+closure-grt,global route without repair (make signoff of 180801a; passes capped at 10),-425.2,-252003,-53.2,1436,,29281,116944,closure-pass.rst
+closure-route-0,detailed route first pass,,,,1436,68199,,,closure-pass.rst

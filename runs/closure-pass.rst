@@ -1,0 +1,80 @@
+Second sign-off pass
+====================
+
+This pass runs ``make signoff`` on a clean clone of main with every closure change of the floorplan, the RTL and the
+clock tree in: the link pins over the second channel, the hash feed, the three feeder and line-buffer changes, the
+thinned line-buffer pin faces, the grid that feeds the VSS rail under each stack, and the tree built for the
+floorplan. The clone was made at commit f63082c and placed, brought to 9e5d9a6 for the clock tree, and to 180801a
+for the global route and what follows. The commits between change no input of synthesis, floorplan, grid or
+placement, so those stages were not run again.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   cts: 256 clock gates, 1606 ungated registers, 9 macro clock pins
+   cts: 1392 clock gates cloned, 1648 gated clusters
+   cts: 2643 hold buffers
+   worst slack max -47.51
+   worst slack min 6.52
+   cts: 0 hold buffers in front of macro inputs
+
+The tree step added 2,643 hold buffers, against 4,601 in the first pass, none of them at a macro input (96 in the
+first pass). The database holds 116,944 standard cells: 111,594 were placed, and the tree adds its buffers, the
+1,392 gate clones and the hold buffers. That is over the planned 115,000, because the plan did not count gate
+clones and the RTL changes after freeze add about 950 placed cells.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Total          5283816       2652470           50.20%            16 / 14 / 1436
+   worst slack max -425.18
+   worst slack min -53.19
+   tns max -252002.56
+
+   congestion: region overflow 24
+   congestion: gcells over 90% on M2 to M5: 12610 of 26590 (47.42%)
+
+The overflow after the tree fell from 17,539 in the first pass to 1,436, and in the ring and multiplier region from
+192 to 24, with 47.4% of its gcells over 90% on M2 to M5 (61.1% in the first pass). The region target is still
+missed.
+
+The worst path on the global routes runs from the ring exit metadata (``u_ring/u_stage4/out_meta[9]``) through the
+active-line table's choice of entry to the enable of ``u_active/g_secret[3].u_tweak_gate``. That enable now drives
+the gate's clones in every cluster of its registers, which the table spreads over the west and east channels, and a
+50 fF wire on it takes 410 ps. The clones move the gating checks to where the registers are, so the enable net of a
+gate whose registers span the die grows with them.
+
+The first attempt repaired on the global routes (``GRT_REPAIR`` 1). ``repair_design`` printed its first line and no
+other in 25 minutes, and the run was stopped:
+
+.. code-block:: text
+
+   grt: timing repair
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+   ---------------------------------------------------------------------
+           0 |     +0.0% |       0 |       0 |             0 |    113558
+
+The repair was then left to the ECO on the routed database (``GRT_REPAIR`` 0), whose ``repair_design`` on extracted
+parasitics took about a minute on the first pass's routed database, and the ECO's setup repair was bounded to four
+passes (``ECO_PASSES``).
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 68199.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   3101      0   1348      0    837      0     64      0     28      0      1
+   Metal Spacing      880   1672      0   3740      0   1089      0     86      0     78      0      7
+   Recheck             14   7322      0   6304      0   2350      0    836      0    171      0     10
+   Short                0   6615    336   2549     86   1741     73    320     70    518      8     25
+   eolKeepOut           0  15153      0   4458      0   4152      0    293      0    125      0      3
+   [INFO DRT-0267] cpu time = 02:22:32, elapsed time = 00:18:41, memory = 18623.70 (MB), peak = 19202.20 (MB)
+
+The router's first pass left 68,199 markers, most of them on M2 and M3, against 86,187 in the first pass. The
+router then goes on to its later passes (``ROUTE_END_ITERATION`` 63).
