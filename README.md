@@ -4,53 +4,53 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 ![Sign-off pass](runs/signoff-pass.png)
 
-The picture shows the routed layout of the sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple.
+The picture shows the routed layout of the first sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The placement of the current floorplan is in runs/pins-e2-place.png.
 
-The design is not signed off. `make signoff` has run from a clean checkout through synthesis, placement, the clock tree, global and detailed routing to GDS, the hand-off views and every check, and the sign-off command ended with SIGNOFF OPEN: 19 checks passed, and routing, DRC, LVS, slack, clocks, electrical rules, IR drop and the line-rate goal are open (runs/signoff-pass.rst). A change to the power grid has since brought the IR drop within 2% on both rails at every alignment to the chip grid, judged on the pass's cells (runs/ir-grid.rst). The route is a first, dirty one. The global route still overflows over the second macro stack, the detailed route ran one pass, and no repair ran on routed wires.
+The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the clock tree and the global route and was in detailed routing when this page was written (runs/closure-pass.rst). The second pass has no sign-off verdict yet, so routing, DRC, LVS, slack, clocks and electrical rules stand open with the first pass's figures.
 
-RTL freeze is declared at commit a8e2878. doc/spec.rst gives the outline that 48% standard-cell utilization of the frozen netlist gives at 3:2: a die of 260.82 x 173.88 um (45,351 um2). Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
 ## Targets
 
-Every row comes from one `make signoff` on a clean clone of commit baa0231, brought to commit b38ca4d during its placement (runs/signoff-pass.rst). That commit changes only a check script and the pending list, which no stage reads. The IR row is the exception: it comes from the sign-off command's ir check on that pass's cells and routes with the grid of the current `flow/pdn.tcl`, at the four alignments to the chip's M8 grid (runs/ir-grid.rst).
+The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column names the run of each figure: the second pass (180801a, runs/closure-pass.rst), the bench and `make line-rate` runs of the merged RTL (runs/line-rate.rst, runs/hash-stream.rst), the IR runs of the new grid on the first pass's cells (runs/ir-grid.rst), and the clock-tree runs on the first pass's placement (runs/clock-tree.rst).
 
-| Target | Required | Measured | Check |
-| --- | --- | --- | --- |
-| Line rate, mixed reads and writes (`bench_line_interval_cycles`) | at most 12.0 cycles | 12.02 (missed) | `test=workload` |
-| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.0 and 12.0 | `test=workload` |
-| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | `test=read_latency` |
-| Testbench, on RTL and on the final netlist | every run passes | 15 of 15, and 24 of 24 gate-level items | `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 100% and 100% | `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `mutants` |
-| Equivalence, RTL to final netlist | proved | passed | `equiv`, `rtl` |
-| Placed cells | about 50,000 (25% band 62,500) | 110,693 placed, 118,650 in the final database (missed) | `scripts/check_floorplan.py --size` |
-| SLVT share | at most 35% of cells | 23.2% in the final database | `scripts/check_floorplan.py` |
-| Standard-cell utilization at floorplan | 48% | 48.5%, die 260.82 x 173.88 um (3:2) | `scripts/check_floorplan.py` |
-| Scan | 16 chains over every flop | 16 chains of 979 to 980 flops, each shifts | `floorplan`, `scan_shift` |
-| Reset and scan simulations of the final netlist | no unknown control output; every chain shifts; no unknown captured bit | passed | `reset_x`, `scan_shift`, `scan_capture` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | region overflow 192, 61.1% of gcells over 90%; total overflow 17,539 (missed) | `scripts/congestion.py` |
-| Detailed route | no marker | 86,187 markers after one router pass (missed) | `routing` |
-| Setup at SS, func, extracted parasitics | no violation | -589.3 ps (missed) | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | `slack` |
-| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | `clocks` |
-| Static IR drop, at offsets 0, 5, 10 and 15 um to the M8 grid | at most 2% per rail | VDD 1.31%, VSS 1.08% at the worst offset (9.14 and 7.53 mV) | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | `drc`, `lvs` |
-| Power in the sustained workload | reported | 102.5 mW, 53.8 mW of it in the macros | `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | `signoff run` |
+| Target | Required | First pass | Current | Check |
+| --- | --- | --- | --- | --- |
+| Line rate, mixed reads and writes | at most 12.0 cycles | 12.02 (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | `test=workload`, `make line-rate` |
+| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.00 and 12.00 | 12.000 and 12.000 from ring slots | `make line-rate` |
+| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | 38 | `test=read_latency` |
+| Testbench on RTL | every run passes | 15 of 15 | 15 of 15 | `bench` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | `mutants` |
+| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
+| Placed cells, final database | at most 115,000 (planned) | 118,650 (missed) | 111,594 placed, 116,944 after the clock tree (missed) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 48.5% | 49.7% in the frozen outline | `scripts/check_floorplan.py` |
+| Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 51% over the second stack, every region inside | `scripts/crossings.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 24, 47.4% over 90% (missed) | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 17,539 | 1,436 | global route |
+| Detailed route | no marker | 86,187 after one pass (missed) | 68,199 after the first pass, 16,816 after the second, routing on | `routing` |
+| Hold buffers from the tree step | as few as the skew allows | 4,601, 96 at macro inputs | 2,643, none at macro inputs | `flow/cts.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 54 ps with estimated parasitics on the first pass's placement | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 83 ps early at SS with estimated parasitics (missed) | `clocks`, `make clock-report` |
+| Setup at SS, func | no violation | -589.3 ps (missed) | -425.2 ps on global routes before repair | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -53.2 ps on global routes before repair | `slack` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 1.31%, VSS 1.08% at the worst offset | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | not run | `drc`, `lvs` |
+| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | not run | `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | not run | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The table above is from the first sign-off pass. Since then these changes have landed, and a new `make signoff` of them is under way:
+Every miss stands in `signoff/pending` with its figure. In short:
 
-- Congestion. The pins of both links now sit over the channel that holds the line buffers, the hash takes its line there and streams one 64-bit word a cycle to the multiplier, and global placement is thinned in front of the line-buffer pin faces. Every macro stack and strip is inside 60% of its tracks, and the capped global route at placement fell from 10,172 to 558 overflow (runs/floorplan-crossings.rst, runs/hash-stream.rst). The repair on routed wires is back on and the detailed router runs to its last pass.
-- Clock tree. `flow/cts.tcl` builds a tree for the floorplan (doc/spec.rst, Clocking). On the pass's placement, with estimated parasitics, it gives 54 ps of clock-pin slew at TT and 2,532 hold buffers (4,601 before), none at the macros, but the port registers run 83 ps early at SS against the 50 ps bar, and register skew misses its budget (runs/clock-tree.rst).
-- Line rate. The exact count of empty ring entry slots (`make line-rate`) gives 12.001 cycles a line for the mixed workload: one slot in 13,663 cycles is lost when the feeder's next-line load loses the line-buffer port in both cycles of its window. Three changes to the feeder and the line buffer took the loss from 14.2 slots a run to about 1 (runs/line-rate.rst). The bench figure, which the goal reads, counts completions at the ports and carries a window error (12.04 in the same run).
-- Read release is 38 cycles (37 before the hash feed), two inside the bound, for reads whose data arrives 13 cycles or more after the request.
-- Size. The planned size is corrected to the frozen netlist, 115,000 cells in the final database (doc/spec.rst, Size and timing). The pass's final database held 118,650.
-- IR drop passes on both rails at every alignment to the chip grid, judged on the pass's cells with the new grid (runs/ir-grid.rst).
+- Routing, DRC, LVS, slack and the electrical rules wait for the second pass's route and ECO. Its global route still overflows by 1,436, most of it in front of the line buffers' pin faces, and its worst path runs from the ring exit into the enable of an active-line clock gate whose clones the new tree spreads over the die (runs/closure-pass.rst).
+- The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5.
+- The clock tree for the floorplan meets the TT slew bar and needs 2,643 hold buffers, none at the macros, but its early port clusters put port registers 83 ps before the mean at SS, against the 50 ps bar, and the register skew misses its budget (runs/clock-tree.rst).
+- The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
+- The planned size of 115,000 cells did not count the tree's 1,392 clock-gate clones, so the second pass holds 116,944 cells after its tree.
+- Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 
 ## Building and testing
@@ -72,7 +72,7 @@ Other targets:
 | `make line-rate` | runs `test=workload` with a count of the ring's empty entry slots, gives the exact line rate of each phase and fails over 12.0 (outside CI, `SEEDS="1 2 3"` for more seeds) |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route` | run the flow up to that stage in `build/flow` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `eco` repairs timing on the routed database and routes the changes |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without taps and fill, and both SDC files (doc/integration.rst) |
 | `make ir-offsets` | runs the sign-off command's ir check with the feed points of the 5, 10 and 15 um offsets to the chip's M8 grid |
@@ -80,6 +80,7 @@ Other targets:
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (about three hours) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
+| `openroad -python -exit scripts/crossings.py DB` | counts the nets that cross each macro stack and strip of a placed database against their free tracks |
 | `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
 | `make reset-x` | four-state Icarus simulation of a netlist after reset, looking for unknown control outputs |
 | `make scan-shift` | shifts every scan chain of a netlist and reads the key and data registers after reset |
