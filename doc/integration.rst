@@ -80,8 +80,14 @@ Clocking
 --------
 
 ``clk`` is the only clock: 1.0 GHz in operation and 100 MHz in scan shift. Its tree inside the block is built from
-LVT buffers after placement. Every clock gate starts a subtree of its own, and the nine SRAM clock pins are joined to
-leaves of the ungated tree.
+LVT buffers after placement (doc/spec.rst, Clock tree): a trunk from the west pin to a root in each channel, a binary
+spine in each channel, and leaf clusters of at most 24 registers, each behind its own clone of its clock gate. The
+nine SRAM clock pins and the registers that capture straight from input ports are fed two spine levels early.
+
+The figures below come from the tree of the first sign-off pass, which was built by the tool's own tree builder and
+missed the slew and port-register bars. The tree for the floorplan replaced it, and its routed figures will replace
+these. On the first pass's placement, with estimated parasitics, it puts the registers at 312 to 437 ps at SS with a
+register skew of 125 ps, and the port registers up to 83 ps before the mean (runs/clock-tree.rst).
 
 The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The clock report (``make clock-report``) gives the arrival at every sink:
