@@ -73,8 +73,9 @@ The IR figures assume that the chip's M8 straps of each rail cross the block eve
 y = 5 + 20k um and ``VSS`` at y = 15 + 20k um above the block's south edge, and that each crossing with a strap of the
 same rail carries a via stack. That gives 216 ``VDD`` and 192 ``VSS`` feed points (signoff/power_sources.toml, written
 by scripts/power_sources.py from the final database). The run takes every feed point as an ideal supply, so the drop
-in your M8 and M9 grid adds to the block's own. If your grid has another pitch or offset, you must place the block so
-that the crossings fall on these rows, or the block's IR figure no longer holds.
+in your M8 and M9 grid adds to the block's own. The run was repeated with the crossings 5, 10 and 15 um lower, and both rails pass at every offset, so you may place
+the block at any height against your 20 um grid (runs/ir-grid.rst). If your grid has another pitch, the block's IR
+figure no longer holds.
 
 Clocking
 --------
