@@ -77,4 +77,40 @@ Detailed route
    [INFO DRT-0267] cpu time = 02:22:32, elapsed time = 00:18:41, memory = 18623.70 (MB), peak = 19202.20 (MB)
 
 The router's first pass left 68,199 markers, most of them on M2 and M3, against 86,187 in the first pass. The
-router then goes on to its later passes (``ROUTE_END_ITERATION`` 63).
+later passes brought them down quickly, then slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13 to 15
+   * - Markers
+     - 68,199
+     - 16,816
+     - 14,292
+     - 1,272
+     - 442
+     - 295
+     - 278
+     - 275
+     - 136
+     - 128
+     - 120
+     - 81
+     - 27
+     - 20
+
+The router goes on to its last pass (``ROUTE_END_ITERATION`` 63).

@@ -28,7 +28,7 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 51% over the second stack, every region inside | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 24, 47.4% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 17,539 | 1,436 | global route |
-| Detailed route | no marker | 86,187 after one pass (missed) | 68,199 after the first pass, 16,816 after the second, routing on | `routing` |
+| Detailed route | no marker | 86,187 after one pass (missed) | 68,199 after the first pass, 20 after the fourteenth, routing on | `routing` |
 | Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 2,643, none at macro inputs | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 54 ps with estimated parasitics on the first pass's placement | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 83 ps early at SS with estimated parasitics (missed) | `clocks`, `make clock-report` |
