@@ -113,4 +113,26 @@ later passes brought them down quickly, then slowly:
      - 27
      - 20
 
-The router goes on to its last pass (``ROUTE_END_ITERATION`` 63).
+From pass 21 on, 5 markers were left, and from pass 46 on, 3. The router ended after its last pass with 3 M4
+spacing markers, in 1 h 46 min on 8 threads with a peak of 20.3 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3.
+   Viol/Layer          M4
+   Metal Spacing        3
+   [INFO DRT-0267] cpu time = 10:17:45, elapsed time = 01:45:49, memory = 17324.34 (MB), peak = 20261.70 (MB)
+
+Timing on the routed database
+-----------------------------
+
+The ECO's first session reads the parasitics that its extraction session wrote from the routed database, and
+reports before any repair:
+
+.. code-block:: text
+
+   eco: before the ECO
+   worst slack max -490.28
+   worst slack min -61.87
+   tns max -391543.38
+   eco: 6489 slew and 1 capacitance violations

@@ -53,4 +53,4 @@ closure-cts,clock tree for the floorplan (make signoff of 9e5d9a6; estimated par
 closure-grt-repair,global route with repair on global routes (stopped in repair_design after 25 minutes),-425.2,-252003,-53.2,1436,,29281,116944,closure-pass.rst
 closure-grt,global route without repair (make signoff of 180801a; passes capped at 10),-425.2,-252003,-53.2,1436,,29281,116944,closure-pass.rst
 closure-route-0,detailed route first pass,,,,1436,68199,,,closure-pass.rst
-closure-route-15,detailed route after 16 passes (still routing),,,,1436,20,,,closure-pass.rst
+closure-route,detailed route to its last pass (64 passes; 1 h 46 min),-490.3,-391543,-61.9,1436,3,,,closure-pass.rst

@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the routed layout of the first sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The placement of the current floorplan is in runs/pins-e2-place.png.
 
-The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the clock tree and the global route and was in detailed routing when this page was written (runs/closure-pass.rst). The second pass has no sign-off verdict yet, so routing, DRC, LVS, slack, clocks and electrical rules stand open with the first pass's figures.
+The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the detailed route and was in its ECO when this page was written (runs/closure-pass.rst). The second pass has no sign-off verdict yet, so routing, DRC, LVS, slack, clocks and electrical rules stand open with the first pass's figures.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
@@ -28,12 +28,12 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 51% over the second stack, every region inside | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 24, 47.4% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 17,539 | 1,436 | global route |
-| Detailed route | no marker | 86,187 after one pass (missed) | 68,199 after the first pass, 20 after the fourteenth, routing on | `routing` |
+| Detailed route | no marker | 86,187 after one pass (missed) | 3 M4 spacing markers after 64 passes (missed) | `routing` |
 | Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 2,643, none at macro inputs | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 54 ps with estimated parasitics on the first pass's placement | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 83 ps early at SS with estimated parasitics (missed) | `clocks`, `make clock-report` |
-| Setup at SS, func | no violation | -589.3 ps (missed) | -425.2 ps on global routes before repair | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -53.2 ps on global routes before repair | `slack` |
+| Setup at SS, func | no violation | -589.3 ps (missed) | -490.3 ps on the routed database before the ECO (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -61.9 ps at FF on the routed database before the ECO (missed) | `slack` |
 | Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 1.31%, VSS 1.08% at the worst offset | `ir`, `make ir-offsets` |
 | DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | not run | `drc`, `lvs` |
 | Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | not run | `power` |
