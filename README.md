@@ -33,7 +33,7 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 54 ps with estimated parasitics on the first pass's placement | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 83 ps early at SS with estimated parasitics (missed) | `clocks`, `make clock-report` |
 | Setup at SS, func | no violation | -589.3 ps (missed) | -490.3 ps on the routed database before the ECO (missed) | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -61.9 ps at FF on the routed database before the ECO (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -61.9 ps on the routed database before the ECO, worst of SS and FF (missed) | `slack` |
 | Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 1.31%, VSS 1.08% at the worst offset | `ir`, `make ir-offsets` |
 | DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | not run | `drc`, `lvs` |
 | Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | not run | `power` |
