@@ -136,3 +136,90 @@ reports before any repair:
    worst slack min -61.87
    tns max -391543.38
    eco: 6489 slew and 1 capacitance violations
+
+Sign-off of the routed database
+-------------------------------
+
+The ECO's repair found 3,296 setup endpoints and 558 slew nets, changed 2,683 cells and left 5,258 nets to route
+again, and its router was still running when these figures were taken. The routed database before the ECO was
+therefore judged on its own: ``final.tcl`` and the GDS step were run on a copy of ``route.odb`` in a development
+folder, and ``signoff run signoff/kintampo_mee.toml -D flow=FOLDER -j 6`` on it. That folder first lacked
+``synth.v``, so gatesim, size and equiv could not run (``error run: files.synth: there is no file``), and they were
+run again with ``--only`` once it was copied in. The record check compares against the first pass's recorded figures,
+since this run was not recorded.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kintampo_mee (not signed off): 17 passed; failed: gatesim, size, equiv, drc, lvs, record; open: routing, slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  lvs          7 of 8 items passed, 342 s
+           fail pending/*: nothing fails under the pending row kintampo_mee:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 1312 s
+           fail pending/*: nothing fails under the pending row kintampo_mee:drc: remove the row
+           note: 64027 markers lie in 15 rules that stock blocks break too, and are not judged
+   OPEN  routing      4 of 5 items passed, 2456 s
+           fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: inst:u_ring/u_key_stage0.u_sram/u_macro and u_line_buffer/u_line_lo/macro_data[0] at 81.914 105.624 um, ...
+   OPEN  clocks       5 of 10 items passed, 1978 s
+           fail port_skew/func/SS/clk: 0.1004 ns (at most 0.05), u_hash/out_hash[60]$_SDFF_PN0_/CLK at 0.5139, mean 0.4135; 649 of 2425 port registers over
+           fail slew/func/TT: 82.564 ps (at most 60), u_active/g_secret[10].tweak[85]$_DFF_P_/CLK; 231 of 15893 pins over
+   OPEN  slack        24 of 36 items passed, 676 s
+           fail setup/func/SS: -0.49028 ns (at least 0), u_ring/u_stage4/out_meta[9]$_SDFF_PN0_/QN to u_active/g_secret[3].u_tweak_gate.u_icg_cluster19/ENA; 4294 of 34860 endpoints miss
+           fail hold/func/FF: -0.061869 ns (at least 0), u_mesh_port/mesh_rsp_data[502]$_SDFF_PN0_/QN to u_mesh_port/mesh_rsp_data[313]$_SDFF_PN0_/SI; 311 of 34860 endpoints miss
+   OPEN  electrical   0 of 13 items passed, 675 s
+           fail slew/func/SS: 6447 pins over; worst u_tweak_exit/_1680_/B 6.349 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 1134 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (final database)
+     - Second pass (routed, before its ECO)
+   * - router markers
+     - 86,187 after one pass
+     - 3 after 64 passes
+   * - DRC beyond a stock block's classes
+     - 2,587
+     - 0 (64,027 markers in stock classes)
+   * - LVS
+     - 3,135 shorts
+     - clean
+   * - setup WNS at SS, func
+     - -589.3 ps
+     - -490.3 ps (4,294 endpoints)
+   * - hold WNS, worst corner and mode
+     - -183.3 ps
+     - -61.9 ps (311 endpoints at FF)
+   * - port-register skew at SS
+     - 141 ps
+     - 100 ps
+   * - clock-pin slew at TT
+     - 480 ps
+     - 82.6 ps (231 of 15,893 pins)
+   * - pins over the slew limit at SS
+     - 6,214
+     - 6,447
+   * - static IR drop at the 0 um offset
+     - VSS 2.18%
+     - 0.69% (4.8 mV)
+   * - power in the sustained workload
+     - 102.5 mW
+     - 101.0 mW, 53.7 mW in the macros
+   * - wire length
+     - 1,683,400 um
+     - 1,540,609 um
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%
+
+Routing, DRC and LVS now pass but for three M4 spacing markers between a round-key macro and the line buffer above
+it, where the two macros of the first stack meet. The setup miss is the cloned clock gate's enable (see Global
+route). The hold misses are scan links of the mesh response register, whose neighbouring flops sit on clusters of
+different depth. The slew misses are long nets that the flow repaired only at placement, since the repair on global
+routes was dropped; the ECO repairs them on the routed wires.
+
+Not run in this pass: the ECO to its end, ``final``, the views and the project's own checks of ``make signoff``. The
+size check on the routed database gave ``check: FAIL placed cells: 116944 standard cells (17040 um2), planned at
+most 115000``, and the floorplan checks passed (32 of 32).
