@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the routed layout of the first sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The placement of the current floorplan is in runs/pins-e2-place.png.
 
-The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the detailed route and was in its ECO when this page was written (runs/closure-pass.rst). The second pass has no sign-off verdict yet, so routing, DRC, LVS, slack, clocks and electrical rules stand open with the first pass's figures.
+The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the detailed route. Its ECO was still routing when this page was written, so the routed database before the ECO was judged by the sign-off command on its own: DRC and LVS are clean, three router markers are left, and slack, clocks, electrical rules and the line-rate goal are open (runs/closure-pass.rst).
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
@@ -30,14 +30,14 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Global-route overflow after the tree | none | 17,539 | 1,436 | global route |
 | Detailed route | no marker | 86,187 after one pass (missed) | 3 M4 spacing markers after 64 passes (missed) | `routing` |
 | Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 2,643, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 54 ps with estimated parasitics on the first pass's placement | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 83 ps early at SS with estimated parasitics (missed) | `clocks`, `make clock-report` |
-| Setup at SS, func | no violation | -589.3 ps (missed) | -490.3 ps on the routed database before the ECO (missed) | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -61.9 ps on the routed database before the ECO, worst of SS and FF (missed) | `slack` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 1.31%, VSS 1.08% at the worst offset | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | not run | `drc`, `lvs` |
-| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | not run | `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | not run | `signoff run` |
+| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 82.6 ps, routed (missed) | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 100 ps at SS, routed (missed) | `clocks`, `make clock-report` |
+| Setup at SS, func | no violation | -589.3 ps (missed) | -490.3 ps, routed, before the ECO (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -61.9 ps at FF, routed, before the ECO (missed) | `slack` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | 0.69% at the 0 um offset, routed; VDD 1.31%, VSS 1.08% at the worst offset on the first pass's cells | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean, routed (64,027 markers in stock classes) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 101.0 mW, 53.7 mW in the macros | `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL on the routed database before its ECO (see Open items) | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -45,7 +45,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Routing, DRC, LVS, slack and the electrical rules wait for the second pass's route and ECO. Its global route still overflows by 1,436, most of it in front of the line buffers' pin faces, and its worst path runs from the ring exit into the enable of an active-line clock gate whose clones the new tree spreads over the die (runs/closure-pass.rst).
+- The second pass's routed database, before its ECO, misses setup by 490 ps at SS and hold by 62 ps at FF, has 6,447 pins over the slew limit and three M4 spacing markers between the macros of the first stack. The setup miss is the enable of an active-line clock gate whose clones the new tree spreads over the die, and the hold misses are scan links of the mesh response register. The ECO on that database was still routing. Its verdict counts failures that are the run's own: gatesim, size and equiv lacked the synthesized netlist in the development folder and were run again alone, DRC and LVS fail only because their pending rows were still listed, and the record check compares against the first pass's figures (runs/closure-pass.rst).
 - The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5.
 - The clock tree for the floorplan meets the TT slew bar and needs 2,643 hold buffers, none at the macros, but its early port clusters put port registers 83 ps before the mean at SS, against the 50 ps bar, and the register skew misses its budget (runs/clock-tree.rst).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
