@@ -2,9 +2,9 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Sign-off pass](runs/signoff-pass.png)
+![Second sign-off pass](runs/closure-pass.png)
 
-The picture shows the routed layout of the first sign-off pass, drawn from its final database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The placement of the current floorplan is in runs/pins-e2-place.png.
+The picture shows the routed layout of the second sign-off pass before its ECO, drawn from that database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
 
 The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the detailed route. Its ECO was still routing when this page was written, so the routed database before the ECO was judged by the sign-off command on its own: DRC and LVS are clean, three router markers are left, and slack, clocks, electrical rules and the line-rate goal are open (runs/closure-pass.rst).
 
@@ -12,7 +12,7 @@ RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um
 
 ## Targets
 
-The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column names the run of each figure: the second pass (180801a, runs/closure-pass.rst), the bench and `make line-rate` runs of the merged RTL (runs/line-rate.rst, runs/hash-stream.rst), the IR runs of the new grid on the first pass's cells (runs/ir-grid.rst), and the clock-tree runs on the first pass's placement (runs/clock-tree.rst).
+The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column names the run of each figure: the second pass (180801a, runs/closure-pass.rst), the bench and `make line-rate` runs of the merged RTL (runs/line-rate.rst, runs/hash-stream.rst), and the IR runs of the new grid on the first pass's cells (runs/ir-grid.rst).
 
 | Target | Required | First pass | Current | Check |
 | --- | --- | --- | --- | --- |
