@@ -45,7 +45,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The second pass's routed database, before its ECO, misses setup by 490 ps at SS and hold by 62 ps at FF, has 6,447 pins over the slew limit and three M4 spacing markers between the macros of the first stack. The setup miss is the enable of an active-line clock gate whose clones the new tree spreads over the die, and the hold misses are scan links of the mesh response register. The ECO on that database was still routing. Its verdict counts failures that are the run's own: gatesim, size and equiv lacked the synthesized netlist in the development folder and were run again alone, DRC and LVS fail only because their pending rows were still listed, and the record check compares against the first pass's figures (runs/closure-pass.rst).
+- The second pass's routed database, before its ECO, misses setup by 490 ps at SS and hold by 62 ps at FF, has 6,447 pins over the slew limit and three M4 spacing markers between the macros of the first stack. The setup miss is the enable of an active-line clock gate whose clones the new tree spreads over the die, and the hold misses are scan links of the mesh response register. The ECO on that database was still routing. Its verdict counts failures that are the run's own: gatesim, size and equiv lacked the synthesized netlist in the development folder, and size and equiv passed when run again alone, DRC and LVS fail only because their pending rows were still listed, and the record check compares against the first pass's figures (runs/closure-pass.rst).
 - The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5.
 - The clock tree for the floorplan meets the TT slew bar and needs 2,643 hold buffers, none at the macros, but its early port clusters put port registers 83 ps before the mean at SS, against the 50 ps bar, and the register skew misses its budget (runs/clock-tree.rst).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
