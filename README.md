@@ -78,7 +78,7 @@ Other targets:
 | `make ir-offsets` | runs the sign-off command's ir check with the feed points of the 5, 10 and 15 um offsets to the chip's M8 grid |
 | `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (about three hours) |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (five hours or more; the detailed route alone took 1 h 46 min in the second pass) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
 | `openroad -python -exit scripts/crossings.py DB` | counts the nets that cross each macro stack and strip of a placed database against their free tracks |
 | `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
