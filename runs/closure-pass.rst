@@ -153,8 +153,8 @@ the extracted parasitics from -322 ps (after ``repair_design``) to -199 ps, and 
 therefore judged on its own: ``final.tcl`` and the GDS step were run on a copy of ``route.odb`` in a development
 folder, and ``signoff run signoff/kintampo_mee.toml -D flow=FOLDER -j 6`` on it. That folder first lacked
 ``synth.v``, so gatesim, size and equiv could not run (``error run: files.synth: there is no file``), and they were
-run again with ``--only`` once it was copied in: size passed (2 of 2) and equiv passed (6 of 6), compared with
-``scan_en`` and ``scan_mode`` at 0. The record check compares against the first pass's recorded figures,
+run again with ``--only`` once it was copied in: size passed (2 of 2), equiv passed (6 of 6), compared with
+``scan_en`` and ``scan_mode`` at 0, and gatesim passed (24 of 24) on the routed netlist. The record check compares against the first pass's recorded figures,
 since this run was not recorded.
 
 .. code-block:: text

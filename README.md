@@ -19,7 +19,7 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Line rate, mixed reads and writes | at most 12.0 cycles | 12.02 (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | `test=workload`, `make line-rate` |
 | Line rate, reads alone and writes alone | at most 12.0 cycles | 12.00 and 12.00 | 12.000 and 12.000 from ring slots | `make line-rate` |
 | Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | 38 | `test=read_latency` |
-| Testbench on RTL | every run passes | 15 of 15 | 15 of 15 | `bench` |
+| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | `mutants` |
 | Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
@@ -45,7 +45,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The second pass's routed database, before its ECO, misses setup by 490 ps at SS and hold by 62 ps at FF, has 6,447 pins over the slew limit and three M4 spacing markers between the macros of the first stack. The setup miss is the enable of an active-line clock gate whose clones the new tree spreads over the die, and the hold misses are scan links of the mesh response register. The ECO on that database was still routing. Its verdict counts failures that are the run's own: gatesim, size and equiv lacked the synthesized netlist in the development folder, and size and equiv passed when run again alone, DRC and LVS fail only because their pending rows were still listed, and the record check compares against the first pass's figures (runs/closure-pass.rst).
+- The second pass's routed database, before its ECO, misses setup by 490 ps at SS and hold by 62 ps at FF, has 6,447 pins over the slew limit and three M4 spacing markers between the macros of the first stack. The setup miss is the enable of an active-line clock gate whose clones the new tree spreads over the die, and the hold misses are scan links of the mesh response register. The ECO on that database was still routing. Its verdict counts failures that are the run's own: gatesim, size and equiv lacked the synthesized netlist in the development folder, and all three passed when run again alone, DRC and LVS fail only because their pending rows were still listed, and the record check compares against the first pass's figures (runs/closure-pass.rst).
 - The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5.
 - The clock tree for the floorplan meets the TT slew bar and needs 2,643 hold buffers, none at the macros, but its early port clusters put port registers 83 ps before the mean at SS, against the 50 ps bar, and the register skew misses its budget (runs/clock-tree.rst).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
