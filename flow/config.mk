@@ -70,3 +70,7 @@ ROUTE_END_ITERATION := 63
 
 # Timing ECO on the routed database
 ECO_PASSES := 4
+# Clock drivers are sized up in the ECO until their loads are 10% under this slew at TT (ps)
+CLOCK_SLEW_LIMIT := 60
+# The ECO's detailed route is started again after each pin-access stop, up to this many times
+ECO_ROUTE_ATTEMPTS := 6

@@ -19,13 +19,24 @@ report_worst_slack -min
 report_tns
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# Note each cell's master and place
-# Only cells that the repair adds, resizes or moves get new routes. The fill is taken out first and put back at the
-# end.
+# Note each cell's master, place and connections
+# Only cells that the repair adds, moves, resizes or connects anew get new routes. The fill is taken out first and
+# put back at the end.
 remove_fillers
+proc cell_state {inst} {
+    set connections {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend connections [[$term getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $connections]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 # Lock the routed cells
@@ -41,6 +52,20 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics
 puts "eco: repair"
 global_route -start_incremental
+
+# Size up the clock drivers whose loads are over the slew target at TT (eco_clock.tcl)
+set clock_sizes [open $out/eco_clock.txt]
+set resized 0
+foreach line [split [read $clock_sizes] "\n"] {
+    if {[llength $line] == 2} {
+        lassign $line name size
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $size]
+        incr resized
+    }
+}
+close $clock_sizes
+puts "eco: $resized clock drivers sized up"
+
 test_controls free
 repair_design
 test_controls held
@@ -52,11 +77,20 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use $::env(DONT_USE)
 
 # Legalize the new and resized cells
-# A resized cell keeps its place but may have grown into a neighbour, so it is unlocked to move.
+# A resized cell keeps its place but may have grown into a neighbour, so it is unlocked to move. A change of
+# threshold voltage alone keeps the cell's outline and pins, so such a cell stays locked and keeps its routes.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    if {[dict exists $before $name]} {
+        set master [lindex [dict get $before $name] 0]
+        if {[footprint $master] ne [footprint [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 detailed_placement
@@ -68,13 +102,33 @@ foreach inst $locked {
 check_placement -verbose
 
 # Take the routes off every net of a changed cell
+# A cell counts as changed when it is new or its place, orientation, footprint or any connection differs. Pin swaps,
+# clones and buffers change the connections of cells that stay where they are, and their old wires would otherwise
+# short the new nets.
 set changed_nets [dict create]
 set changed_cells 0
+set swapped_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+    set now [cell_state $inst]
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        if {[lrange $was 1 end] eq [lrange $now 1 end]} {
+            if {[lindex $was 0] ne [lindex $now 0]} {
+                if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} {
+                    incr swapped_cells
+                    continue
+                }
+            } else {
+                continue
+            }
+        }
+        foreach {pin net_name} [lindex $was 3] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} {
+                dict set changed_nets $net_name $net
+            }
+        }
     }
     incr changed_cells
     foreach term [$inst getITerms] {
@@ -88,6 +142,12 @@ set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {
         incr removed
+        foreach {pin net_name} [lindex [dict get $before $name] 3] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} {
+                dict set changed_nets $net_name $net
+            }
+        }
     }
 }
 foreach net [dict values $changed_nets] {
@@ -96,25 +156,15 @@ foreach net [dict values $changed_nets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets to route again"
+puts "eco: $swapped_cells cells swapped to another threshold voltage in place"
+puts "eco: $changed_cells cells added, resized, moved or connected anew, $removed removed, [dict size $changed_nets] nets to route again"
 
-# Route the changed nets
+# Route the changed nets globally and save the database for the detailed route (eco_route.tcl)
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
-
-# Fill and reconnect the supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-
-# Report on the new routes
 estimate_parasitics -global_routing
-puts "eco: after the ECO, new routes estimated"
+puts "eco: after the repair, new routes estimated"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-write_db $out/eco.odb
+write_db $out/eco_repair.odb

@@ -11,6 +11,7 @@ export DESIGN PLATFORM_DIR FLOW_DIR FLOW_BUILD THREADS FUNC_SDC SHIFT_SDC RTL_FI
 export VT_TAGS CLOCK_PERIOD_PS KEEP_MIN_COST DONT_USE
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MIN_CHANNEL_WIDTH PIN_CORNER_SPACE DATA_PIN_PITCH CONTROL_PIN_PITCH PINCH_LIMIT FACE_WIDTH FACE_DENSITY FENCE_DENSITY
 export M7_STRAP_PITCH PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR ROUTE_THREADS ROUTE_END_ITERATION ECO_PASSES
+export CLOCK_SLEW_LIMIT
 export CLOCK_LEAF_BUFFER CLOCK_LEAF_GATE CLOCK_LEAF_FANOUT CLOCK_LEAF_SPAN CLOCK_TAP_FANOUT CLOCK_MACRO_LEVEL CLOCK_PORT_LEVEL
 export CLOCK_TRIM_STEP CLOCK_TRIM_SIZES
 
@@ -23,6 +24,7 @@ cts_SETTINGS := SETUP_MARGIN HOLD_MARGIN CLOCK_LEAF_BUFFER CLOCK_LEAF_GATE CLOCK
 	CLOCK_MACRO_LEVEL CLOCK_PORT_LEVEL CLOCK_TRIM_STEP CLOCK_TRIM_SIZES
 grt_SETTINGS := SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR
 route_SETTINGS := ROUTE_END_ITERATION
+eco_clock_SETTINGS := CLOCK_SLEW_LIMIT
 eco_SETTINGS := SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS ECO_PASSES
 
 # Stamp files by content
@@ -79,8 +81,27 @@ $(FLOW_BUILD)/route.odb: $(call hashes,$(FLOW_BUILD)/grt.odb flow/route.tcl flow
 $(FLOW_BUILD)/eco.spef: $(call hashes,$(FLOW_BUILD)/route.odb flow/eco_extract.tcl flow/setup.tcl)
 	set -o pipefail; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log | $(PROGRESS)
 
-$(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FUNC_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
+$(FLOW_BUILD)/eco_clock.txt: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FUNC_SDC) flow/eco_clock.tcl flow/libraries.tcl) $(call settings,eco_clock)
+	set -o pipefail; $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_clock.log | $(PROGRESS)
+
+$(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_clock.txt $(FUNC_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log | $(PROGRESS)
+
+# Detailed route of the ECO, again after each pin-access stop
+# A DRT-1231 stop names one pin of an unchanged cell. The cell is listed, and the next attempt routes all its nets
+# again.
+$(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route.tcl flow/setup.tcl) $(call settings,eco)
+	@rm -f $(FLOW_BUILD)/eco_access.txt
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+		log=$(FLOW_BUILD)/logs/eco_route_$$attempt.log; \
+		echo "eco: detailed route, attempt $$attempt"; \
+		$(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && { $(PROGRESS) < $$log; exit 0; }; \
+		pin=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $$log | head -n 1 | cut -d ' ' -f 3 | tr -d '\\'); \
+		if [ -z "$$pin" ]; then $(PROGRESS) < $$log; echo "eco: detailed route failed (see $$log)"; exit 1; fi; \
+		echo "eco: $$pin has no access point; its cell is routed again"; \
+		echo "$${pin%/*}" >> $(FLOW_BUILD)/eco_access.txt; \
+	done; \
+	echo "eco: detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb

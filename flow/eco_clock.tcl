@@ -1,0 +1,122 @@
+# Kintampo-MEE clock driver sizes for the ECO
+source $::env(FLOW_DIR)/libraries.tcl
+set out $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+
+# Read the typical views and the routed database
+# The clock-pin slew limit is set at TT, so the drivers are sized in a session that has only that corner loaded.
+source $platform/liberty_suppressions.tcl
+foreach lef [lef_files] {
+    read_lef $lef
+}
+foreach lib [liberty_files TT] {
+    read_liberty $lib
+}
+read_db $out/route.odb
+read_spef $out/eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set db [ord::get_db]
+set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+
+# Sizes in the order a driver steps through them
+set ladders {
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+        ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+}
+
+proc next_size {master} {
+    global ladders
+    foreach ladder $ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index >= 0 && $index < [llength $ladder] - 1} {
+            return [lindex $ladder [expr {$index + 1}]]
+        }
+    }
+    return ""
+}
+
+# Find the drivers of the tree and the loads of each
+# The tree is walked from the clock port through buffers and clock gates.
+set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
+set pending [list $root]
+set seen {}
+set drivers {}
+while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_clock_gate] && ![get_property $cell is_buffer]} {
+            continue
+        }
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne "" && $next ne "NULL"} {
+            lappend drivers [list $cell $next]
+            lappend pending $next
+        }
+    }
+}
+puts "eco: [llength $drivers] clock drivers"
+
+# Worst slew at the loads of a driver's net
+proc load_slew {net} {
+    global to_ps
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max] * $to_ps)}]
+        }
+    }
+    return $worst
+}
+
+# Step up each driver whose loads are over the target
+# The target keeps 10% under the 60 ps limit, because the ECO's routing moves the wires of every resized driver.
+set target [expr {0.9 * $::env(CLOCK_SLEW_LIMIT)}]
+set sizes [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    set over 0
+    set stepped 0
+    set worst 0.0
+    foreach driver $drivers {
+        lassign $driver cell net
+        set slew [load_slew $net]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $target} {
+            continue
+        }
+        incr over
+        set inst [sta::sta_to_db_inst $cell]
+        set size [next_size [[$inst getMaster] getName]]
+        if {$size ne ""} {
+            $inst swapMaster [$db findMaster $size]
+            dict set sizes [$inst getName] $size
+            incr stepped
+        }
+    }
+    puts [format "eco: clock sizing round %d, worst load slew %.1f ps, %d drivers over %.1f ps, %d stepped up" \
+        $round $worst $over $target $stepped]
+    if {$stepped == 0} {
+        break
+    }
+}
+
+# Write the new sizes
+set file [open $out/eco_clock.txt w]
+dict for {name size} $sizes {
+    puts $file [list $name $size]
+}
+close $file
+puts "eco: [dict size $sizes] clock drivers to resize"
