@@ -101,27 +101,42 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the routes off every net of a changed cell
-# A cell counts as changed when it is new or its place, orientation, footprint or any connection differs. Pin swaps,
-# clones and buffers change the connections of cells that stay where they are, and their old wires would otherwise
-# short the new nets.
+# Take the routes off the nets of every changed cell
+# A cell that moved or changed its outline gets all its nets routed again. A cell that only changed threshold
+# voltage keeps its routes. A cell that stays where it is with new connections, after a pin swap, a clone or a new
+# buffer on its net, gets only the nets of those pins routed again, since their old wires would otherwise short the
+# new nets.
 set changed_nets [dict create]
 set changed_cells 0
+set rewired_cells 0
 set swapped_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [cell_state $inst]
     if {[dict exists $before $name]} {
         set was [dict get $before $name]
-        if {[lrange $was 1 end] eq [lrange $now 1 end]} {
-            if {[lindex $was 0] ne [lindex $now 0]} {
-                if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} {
+        set same_outline [expr {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]]}]
+        if {$same_outline && [lrange $was 1 2] eq [lrange $now 1 2]} {
+            if {[lindex $was 3] eq [lindex $now 3]} {
+                if {[lindex $was 0] ne [lindex $now 0]} {
                     incr swapped_cells
-                    continue
                 }
-            } else {
                 continue
             }
+            set old_nets [lindex $was 3]
+            foreach {pin net_name} [lindex $now 3] {
+                if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net_name} {
+                    dict set changed_nets $net_name [$block findNet $net_name]
+                    if {[dict exists $old_nets $pin]} {
+                        set old_net [$block findNet [dict get $old_nets $pin]]
+                        if {$old_net ne "NULL"} {
+                            dict set changed_nets [$old_net getName] $old_net
+                        }
+                    }
+                }
+            }
+            incr rewired_cells
+            continue
         }
         foreach {pin net_name} [lindex $was 3] {
             set net [$block findNet $net_name]
@@ -156,8 +171,8 @@ foreach net [dict values $changed_nets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $swapped_cells cells swapped to another threshold voltage in place"
-puts "eco: $changed_cells cells added, resized, moved or connected anew, $removed removed, [dict size $changed_nets] nets to route again"
+puts "eco: $swapped_cells cells swapped to another threshold voltage in place, $rewired_cells connected anew in place"
+puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets to route again"
 
 # Route the changed nets globally and save the database for the detailed route (eco_route.tcl)
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
