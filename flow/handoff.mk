@@ -17,7 +17,7 @@ final_SETTINGS := DESIGN VT_TAGS
 gds_SETTINGS := DESIGN VT_TAGS
 views_SETTINGS := DESIGN VT_TAGS
 
-.PHONY: final gds views clock-report clock-report-cts power-sources ir-offsets signoff
+.PHONY: final gds views clock-report clock-report-cts port-slack power-sources ir-offsets signoff
 
 # Final database, DEF and netlist
 # This file is included after flow/flow.mk, whose stamps, settings and tool commands it uses.
@@ -78,6 +78,13 @@ clock-report: $(FLOW_BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_B
 clock-report-cts: $(FLOW_BUILD)/cts.odb
 	python3 scripts/clock_report.py --database $(FLOW_BUILD)/cts.odb --spef '' --out $(FLOW_BUILD)/reports/cts \
 		--corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --jobs $(CLOCK_REPORT_JOBS) $(CLOCK_LIMITS)
+
+# Worst port paths of each interface against the port budgets, for the integration notes
+port-slack: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN)_SS.spef $(VIEWS_BUILD)/$(DESIGN)_FF.spef
+	@set -o pipefail; for corner in SS FF; do \
+		PORT_CORNER=$$corner PORT_DATABASE=$(FLOW_BUILD)/final.odb PORT_SPEF=$(VIEWS_BUILD)/$(DESIGN)_$$corner.spef \
+			$(OPENROAD) scripts/port_slack.tcl 2>&1 | tee $(FLOW_BUILD)/logs/port_slack_$$corner.log | grep -E '^port_slack:|ERROR|Error' || exit 1; \
+	done
 
 # IR feed points, checked against the committed copy
 # signoff reads signoff/power_sources.toml, so a copy that no longer matches the outline fails here.
