@@ -85,18 +85,18 @@ $(FLOW_BUILD)/eco_clock.txt: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)
 	set -o pipefail; $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_clock.log | $(PROGRESS)
 
 $(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_clock.txt $(FUNC_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
+	@rm -f $(FLOW_BUILD)/eco_access.txt
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log | $(PROGRESS)
 
 # Detailed route of the ECO, again after each pin-access stop
 # A DRT-1231 stop names one pin of an unchanged cell. The cell is listed, and the next attempt routes all its nets
-# again.
+# again. The list belongs to one repair, so the repair starts it afresh.
 $(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route.tcl flow/setup.tcl) $(call settings,eco)
-	@rm -f $(FLOW_BUILD)/eco_access.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 		log=$(FLOW_BUILD)/logs/eco_route_$$attempt.log; \
 		echo "eco: detailed route, attempt $$attempt"; \
 		$(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && { $(PROGRESS) < $$log; exit 0; }; \
-		pin=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $$log | head -n 1 | cut -d ' ' -f 3 | tr -d '\\'); \
+		pin=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $$log | head -n 1 | cut -d ' ' -f 3); \
 		if [ -z "$$pin" ]; then $(PROGRESS) < $$log; echo "eco: detailed route failed (see $$log)"; exit 1; fi; \
 		echo "eco: $$pin has no access point; its cell is routed again"; \
 		echo "$${pin%/*}" >> $(FLOW_BUILD)/eco_access.txt; \
