@@ -142,14 +142,16 @@ Sign-off of the routed database
 
 The ECO's repair found 558 slew nets and 3,296 setup endpoints. Its four setup passes took the worst setup slack on
 the extracted parasitics from -322 ps (after ``repair_design``) to -199 ps, and in all it changed 2,683 cells and left
-5,258 nets to route again. Its router, which checks the whole design again, was still in its first pass with over
-60,000 markers when these figures were taken, and the ECO did not end before this record was written:
+5,258 nets to route again. Its router stopped in its third pass, on a pin of a cell that the ECO had not touched:
 
 .. code-block:: text
 
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -322.048 |   -13689.0 |  -261142.1 |   3296 | u_line_buffer/u_line_hi
        4100* |       0 |    1883 |        0 |    147 |   861 |    +0.2% | -198.781 |    -5637.8 |   -61837.5 |   3296 | u_line_buffer/u_line_hi
-   eco: 2683 cells added, resized or moved, 0 removed, 5258 nets to route again The routed database before the ECO was
+   eco: 2683 cells added, resized or moved, 0 removed, 5258 nets to route again
+   [ERROR DRT-1231] Pin u_hash_feed/line_q\[473\]$_DFF_P_/SI does not have access point
+
+The ECO was taken up again in the next run (runs/closure-eco.rst). The routed database before the ECO was
 therefore judged on its own: ``final.tcl`` and the GDS step were run on a copy of ``route.odb`` in a development
 folder, and ``signoff run signoff/kintampo_mee.toml -D flow=FOLDER -j 6`` on it. That folder first lacked
 ``synth.v``, so gatesim, size and equiv could not run (``error run: files.synth: there is no file``), and they were
