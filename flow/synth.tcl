@@ -32,6 +32,11 @@ hierarchy -check -top $design
 # The kit's full and half adders are slow at SS.
 synth -run :fine
 keep_hierarchy -min_cost $::env(KEEP_MIN_COST)
+
+# Flatten the tweak generator
+# Its two instances each use one half, entry or exit, with the other half's inputs tied to zero and its outputs
+# open. Kept as modules, the unused halves stayed in the netlist, about 1,500 cells that the placer scattered.
+setattr -mod -unset keep_hierarchy {*}[tee -q -s result.string select -list-mod {mee_tweak*}]
 synth -flatten -run coarse:fine -noabc
 synth -top $design -run fine: -noabc
 chformal -remove

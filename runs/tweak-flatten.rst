@@ -1,0 +1,52 @@
+Unused halves of the tweak generator
+====================================
+
+``mee_tweak`` computes both the ring entry's and the ring exit's multiples of ``T``, and the top instantiates it
+twice: ``u_tweak_entry`` uses the entry half and ties the exit inputs to zero, ``u_tweak_exit`` the other way round.
+Synthesis kept each instance as a module of its own (``keep_hierarchy -min_cost 100``), so neither copy saw its
+constant inputs or its open outputs, and both kept their unused half:
+
+.. code-block:: text
+
+   Keeping mee_tweak$kintampo_mee.u_tweak_exit (estimated size above threshold: 1812 > 100).
+   Keeping mee_tweak$kintampo_mee.u_tweak_entry (estimated size above threshold: 1812 > 100).
+
+In the second pass's placement the unused halves had nothing to hold them and lay at the east edge (537 cells of
+``u_tweak_entry`` and 444 of ``u_tweak_exit`` east of 240 um), and the unbuffered constant nets inside them were the
+worst slew pins of the routed database (``u_tweak_exit/_1680_/B``, 6.3 ns at SS).
+
+Fix
+---
+
+``flow/synth.tcl`` clears the keep-hierarchy mark of both copies after ``keep_hierarchy``, so that they are
+flattened into the top, where the constants propagate and the open outputs are removed. The RTL is unchanged.
+
+The new netlist was placed with the development driver (4 threads) on the current floorplan and given a global route
+capped at 10 overflow passes without a clock tree, as in runs/channel-density.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass netlist (``base-3``)
+     - Tweak generator flattened
+   * - cells at synthesis
+     - 102,826
+     - 101,046
+   * - standard-cell area at placement
+     - 28,363 um2
+     - 28,196 um2
+   * - capped global-route overflow
+     - 731
+     - 591
+   * - WNS, TNS on global routes
+     - -402 ps, -417 ns
+     - -791 ps, -382 ns
+
+The worst path of the new run is the synchronous reset's buffer tree from ``reset_q`` into the clock gates of stage 2,
+with two 300 to 390 ps wires that placement repair left. It is a different path from ``base-3``'s (the active-line
+table's tweak registers), and the flow repairs it again after the tree. The active-line table is still spread over
+the die (runs/channel-density.rst), since its cause is the second channel's density.
+
+Not run: the clock tree, the detailed route and the sign-off of this netlist, and the equivalence check, which
+``make signoff`` runs on the next full pass.
