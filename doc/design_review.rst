@@ -192,5 +192,5 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R4-6
      - The channel widths still counted the ring exit's tweak logic (``u_tweak_exit``) in the west channel, though every connection of it is in the second.
      - low
-     - ``u_tweak_exit`` counts in the second channel.
+     - ``u_tweak_exit`` counted in the second channel. Since the tweak generator is flattened in synthesis (runs/tweak-flatten.rst), its cells carry no unit name and count among the cells shared by all channels.
      - The channel widths in the floorplan log.

@@ -88,8 +88,8 @@ if {$stack_height + 2 * $halo_y > $core_height || $free_width < 4 * $min_channel
 # Share the free width by the cell area of each channel
 # Cells of no listed unit (ports, glue) are shared evenly, since they sit at the channel ends.
 set channel_units {
-    west {u_scheduler u_config u_tweak_entry u_pending}
-    second {u_ring/u_stage0 u_ring/u_stage4 u_active u_line_buffer u_tag_check u_hash_feed u_tweak_exit}
+    west {u_scheduler u_config u_pending}
+    second {u_ring/u_stage0 u_ring/u_stage4 u_active u_line_buffer u_tag_check u_hash_feed}
     third {u_ring/u_stage1 u_ring/u_stage3}
     east {u_ring/u_stage2 u_hash}
 }
