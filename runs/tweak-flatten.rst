@@ -21,7 +21,7 @@ Fix
 ``flow/synth.tcl`` clears the keep-hierarchy mark of both copies after ``keep_hierarchy``, so that they are
 flattened into the top, where the constants propagate and the open outputs are removed. The RTL is unchanged. The
 flattened cells carry no unit name, so ``flow/floorplan.tcl`` no longer lists ``u_tweak_entry`` in the west channel
-and ``u_tweak_exit`` in the second, and counts their 290 um2 among the cells that every channel shares.
+and ``u_tweak_exit`` in the second, and counts their cells among those that every channel shares.
 
 The new netlist was placed with the development driver (4 threads) on the current floorplan and given a global route
 capped at 10 overflow passes without a clock tree, as in runs/channel-density.rst:
