@@ -21,6 +21,8 @@ CORE_MARGIN := 2.16
 MACRO_HALO_X := 2.16
 MACRO_HALO_Y := 1.08
 MIN_CHANNEL_WIDTH := 10
+# Gap between each key pair and the macro above it, a common multiple of the row height and the M4 pitch
+STACK_GAP := 2.16
 PIN_CORNER_SPACE := 4
 # The 512-bit buses of both links are packed at every second M5 track over the second channel, so that each link's
 # 1,024 data pins span about 98 um (doc/spec.rst, Crossing budget).

@@ -66,6 +66,10 @@ set stacks {
 }
 set key_width 16.72
 set key_height 84.0
+# The top macro stands one grid step of rows and M4 tracks above the key pair. Abutted, the first data pin at the top
+# macro's lower corner sat 0 um from the key macro's top edge and left one M4 spacing marker in every stack after 64
+# router passes (runs/closure-eco.rst).
+set stack_gap $::env(STACK_GAP)
 set stack_width [expr {2 * $key_width}]
 set halo_x $::env(MACRO_HALO_X)
 set halo_y $::env(MACRO_HALO_Y)
@@ -73,7 +77,7 @@ set stack_height 0.0
 foreach stack $stacks {
     lassign [lindex $stack 2] master unit
     set top [find_macro $master $unit]
-    set height [expr {$key_height + [ord::dbu_to_microns [[$top getMaster] getHeight]]}]
+    set height [expr {$key_height + $stack_gap + [ord::dbu_to_microns [[$top getMaster] getHeight]]}]
     set stack_height [expr {max($stack_height, $height)}]
 }
 
@@ -155,7 +159,7 @@ foreach stack $stacks next_channel {second third east} {
     } else {
         set upper_x $stack_x
     }
-    place_macro -macro_name [$upper getName] -location [list $upper_x [expr {$stack_y + $key_height}]] -orientation $top_orient -exact
+    place_macro -macro_name [$upper getName] -location [list $upper_x [expr {$stack_y + $key_height + $stack_gap}]] -orientation $top_orient -exact
     foreach inst [list $west $east $upper] {
         $inst setPlacementStatus FIRM
         puts [format "floorplan: %-40s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \

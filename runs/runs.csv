@@ -61,3 +61,4 @@ density-2,capped global route: as density-1 with stage fences at 50% (trial not 
 density-3,capped global route: as density-1 with the active-line table fenced in the second channel (trial not kept),-389.1,-547538,,189734,,,,channel-density.rst
 density-4,placement: second channel units fenced in six boxes (stopped in detailed placement; trial not kept),,,,,,,,channel-density.rst
 tweak-flatten,capped global route of the netlist with the tweak generator flattened (no clock tree),-790.5,-382276,,591,,28196,,tweak-flatten.rst
+stack-gap,capped global route: flattened tweak generator and 2.16 um gap under each top macro (no clock tree),-420.7,-272617,,1427,,,,closure-eco.rst

@@ -14,6 +14,7 @@ TOP_LAYER = "M7"
 SLVT_LIMIT = 35.0
 PLANNED_CELLS = 115000
 PINCH_LIMIT = 14.0
+STACK_GAP = 2.16
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PIN_SIDES = [("mesh_", "north"), ("mem_", "south"), ("scan_", "west"), ("clk", "west"), ("rst_n", "west")]
 STACKS = [
@@ -124,8 +125,10 @@ def check_macros(block):
         check(f"{name} pins face outward", (pin_edge(block, west), pin_edge(block, east)) == ("west", "east"),
               f"{pin_edge(block, west)} and {pin_edge(block, east)}")
         back_to_back = west_box.xMax() == east_box.xMin() and west_box.yMin() == east_box.yMin()
-        on_top = top_box.yMin() == west_box.yMax() and west_box.xMin() <= top_box.xMin() and top_box.xMax() <= east_box.xMax()
-        check(f"{name} arrangement", back_to_back and on_top, "pair abutted back to back, shorter macro on top")
+        gap = microns(block, top_box.yMin() - west_box.yMax())
+        on_top = abs(gap - STACK_GAP) < 0.001 and west_box.xMin() <= top_box.xMin() and top_box.xMax() <= east_box.xMax()
+        check(f"{name} arrangement", back_to_back and on_top,
+              f"pair abutted back to back, shorter macro {gap:.2f} um above it (planned {STACK_GAP})")
         in_order = previous_east is None or west_box.xMin() > previous_east
         check(f"{name} order west to east", in_order, f"west edge at {microns(block, west_box.xMin()):.2f} um")
         previous_east = east_box.xMax()
