@@ -65,9 +65,10 @@ Repair
    worst slack max -705.99
    worst slack min -108.79
 
-The repair's figures come from the session's timing on the extracted parasitics that it read at the start. The last
-lines estimate every net from its global route instead, which gave -425 ps on this design before its detailed
-route against -490 ps extracted after it, so they are not comparable with the others and were not used.
+``repair_design`` and ``repair_timing`` both printed ``EST-0027 no estimated parasitics. Using wire load models``,
+so every net that they changed was timed without its wire. Their figures (-186 ps at the end) were therefore far too
+good. The estimate from the global routes after the repair (-706 ps) came much nearer the sign-off figure below
+(-848 ps).
 
 Detailed route
 --------------
@@ -107,3 +108,88 @@ capped global route, the floorplan with the gap gave 1,427 overflow, -421 ps and
 -382 ns without it. The added overflow lies at the north end of the second channel beside the line buffers, which
 the gap does not move, and its cause was not traced. Whether the gap clears the markers needs a detailed route, which
 was not run.
+
+Sign-off
+--------
+
+``make signoff`` then wrote the final database, the GDS and the views and ran the sign-off command and the project's
+own checks side by side. The lock check was not applicable, because the clone has no locked copy beside it.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kintampo_mee (not signed off): 22 passed; open: routing, slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.84807 ns (at least 0), u_ring/u_stage4/out_meta[3]$_SDFF_PN0_/QN to u_line_buffer/u_line_hi/u_macro/wd_in[171]; 3996 of 34860 endpoints miss
+   fail output_setup/func/SS: -0.12844 ns (at least 0), u_active/g_secret[4].tweak[116]$_DFF_P_/QN to scan_out[10]; 1 of 1140 endpoints miss
+   fail hold/func/FF: -0.000279 ns (at least 0), u_mem_port/arrival_line[427]$_SDFF_PN0_/QN to u_mem_port/work_line_q[427]$_SDFF_PN0_/D; 1 of 34860 endpoints miss
+   fail hold/shift/SS: -0.032426 ns (at least 0), scan_en to u_pending/g_entry[46].address_high[16]$_DFF_P_/SE; 11 of 50531 endpoints miss
+   fail slew/func/SS: 4759 pins over; worst u_tweak_exit/_1680_/B 6.349 ns (at most 0.32)
+   fail capacitance/func/SS: 5 pins over; worst u_ring/u_stage2/hold25263/Y 48.14 fF (at most 23.04)
+   fail port_skew/func/SS/clk: 0.094196 ns (at most 0.05), u_hash/out_hash[60]$_SDFF_PN0_/CLK at 0.5077, mean 0.4135; 723 of 2425 port registers over
+   fail slew/func/TT: 82.886 ps (at most 60), u_active/g_secret[7].tweak[86]$_DFF_P_/CLK; 82 of 15893 pins over
+   fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt
+   fail bench_line_interval_cycles: 12.04 (at most 12)
+   signoff: FAIL: size congestion line_rate clock_report
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before the ECO (runs/closure-pass.rst)
+     - Final database, after the ECO
+   * - setup WNS at SS, func
+     - -490.3 ps (4,294 endpoints)
+     - -848.1 ps (3,996 endpoints)
+   * - hold WNS, worst corner and mode
+     - -61.9 ps at FF, func (311 endpoints)
+     - -32.4 ps at SS, shift (11 endpoints), -0.3 ps at FF, func (1)
+   * - pins over the slew limit at SS
+     - 6,447
+     - 4,759
+   * - clock-pin slew at TT
+     - 82.6 ps (231 pins over)
+     - 82.9 ps (82 pins over)
+   * - port-register skew at SS
+     - 100 ps (649 registers over)
+     - 94 ps (723 registers over)
+   * - router markers
+     - 3
+     - 3, the same
+   * - DRC beyond a stock block's classes, LVS
+     - clean, clean
+     - clean, clean
+   * - static IR drop, 0 um offset and worst of 5, 10, 15 um
+     - 0.69%
+     - VDD 0.67%, VSS 0.66%, and 0.68% (VSS at 15 um)
+   * - power in the sustained workload
+     - 101.0 mW
+     - 101.7 mW, 53.7 mW in the macros
+   * - standard cells
+     - 116,944
+     - 118,447
+   * - gatesim, equiv, size (sign-off), coverage, mutants
+     - pass
+     - pass: 24 of 24, 6 of 6, 2 of 2, 100% and 100%, 29 of 30 and 19 of 20
+
+The project's own checks: the floorplan, scan shift and capture, reset-x, view, feed-point and IR-offset checks
+passed. The size check failed at 118,447 cells against the planned 115,000 (the ECO added 416 repair and 939 hold
+buffers and 148 clones), the congestion check kept the global route's figures (region overflow 24, 47.4% of gcells
+over 90%), ``make line-rate`` gave 12.001, and the clock report failed 24 figures, among them a 182.4 ps slew at TT on
+the input of ``clock_trunk_east`` and 107.4 ps on the clock pins of ``u_mesh_port``'s gate clones, which the sign-off
+clock check does not count as tree pins.
+
+Cause
+-----
+
+The ECO made setup worse. Its repair timed every changed net without wire, inserted long-wire buffers and moved
+resized cells, and the routed result of those nets carries most of the new worst path: a 357 ps wire after
+``u_active/wire24609`` and a 551 ps stage at ``u_tweak_exit/_2371_`` behind an 87 fF wire, both on nets between the
+two clumps of the active-line table and the tweak logic (runs/channel-density.rst). The repair on global routes,
+which would time those nets with their wires, had been dropped because it stalled with 1,436 overflow.
+
+The hold, slew and clock-slew figures improved. Two thirds of the slew misses left (3,124 of 4,760 pins at SS) are
+inside the two copies of the tweak generator, whose unused halves synthesis now removes (runs/tweak-flatten.rst).
+The clock-pin slew misses are leaf nets of the spread tweak registers, which a larger gate did not speed up.
+
+Not done in this run: the setup repair on wires that the next pass needs (a repair that sees the routed or
+global-routed parasitics of changed nets), and a second ECO round. The database before the ECO remains the better one
+for setup.

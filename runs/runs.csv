@@ -62,3 +62,5 @@ density-3,capped global route: as density-1 with the active-line table fenced in
 density-4,placement: second channel units fenced in six boxes (stopped in detailed placement; trial not kept),,,,,,,,channel-density.rst
 tweak-flatten,capped global route of the netlist with the tweak generator flattened (no clock tree),-790.5,-382276,,591,,28196,,tweak-flatten.rst
 stack-gap,capped global route: flattened tweak generator and 2.16 um gap under each top macro (no clock tree),-420.7,-272617,,1427,,,,closure-eco.rst
+closure-eco-route,ECO detailed route of the second pass (second attempt after DRT-1231; 1 h 06 min),,,,,3,,,closure-eco.rst
+closure-eco-signoff,make signoff of the second pass after its ECO (SIGNOFF OPEN: routing; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-848.1,-573900,-32.4,1436,3,17076,118447,closure-eco.rst
