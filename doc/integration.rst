@@ -6,9 +6,10 @@ synchronous reset and 16 scan chains, and it talks to a mesh stop on its north e
 controller on its south edge. The behaviour at the ports is specified in doc/interface.rst and the design in
 doc/spec.rst. This guide gives what you need to place, power, clock and time the block in the chip.
 
-The block is not signed off (see the README). Every figure below comes from the final database of the sign-off pass
-(runs/signoff-pass.rst), whose route is a first, dirty one, so the timing, clock and IR figures will change with the
-next routed database. Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
+The block is not signed off (see the README). Every figure below comes from the final database of the second
+sign-off pass, after its ECO (runs/closure-eco.rst). That database misses setup, the clock budgets and the slew limit,
+so the timing and clock figures will change with the next pass. Figures that rest on the SRAM macros use the kit's
+typical-only views and are estimates.
 
 Abstract
 --------
@@ -85,10 +86,8 @@ LVT buffers after placement (doc/spec.rst, Clock tree): a trunk from the west pi
 spine in each channel, and leaf clusters of at most 24 registers, each behind its own clone of its clock gate. The
 nine SRAM clock pins and the registers that capture straight from input ports are fed two spine levels early.
 
-The figures below come from the tree of the first sign-off pass, which was built by the tool's own tree builder and
-missed the slew and port-register bars. The tree for the floorplan replaced it, and its routed figures will replace
-these. On the first pass's placement, with estimated parasitics, it puts the registers at 312 to 437 ps at SS with a
-register skew of 125 ps, and the port registers up to 83 ps before the mean (runs/clock-tree.rst).
+The figures below come from this tree on the final database of the second pass. It misses the specification's
+insertion and skew budgets, the port-register skew and the clock-pin slew, so they will change with the next pass.
 
 The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The clock report (``make clock-report``) gives the arrival at every sink:
@@ -102,30 +101,31 @@ The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock
      - Register skew (ps)
      - Macro skew (ps)
    * - SS
-     - 433 to 754
-     - 535.6 / 719.6 / 862.0
-     - 326.4
-     - 146.9
+     - 297 to 519
+     - 347.1 / 443.6 / 570.0
+     - 222.9
+     - 120.2
    * - TT
-     - 333 to 612
-     - 394.0 / 553.7 / 682.8
-     - 288.8
-     - 134.9
+     - 222 to 420
+     - 256.3 / 336.7 / 455.4
+     - 199.2
+     - 114.7
    * - FF
-     - 276 to 534
-     - 317.7 / 463.2 / 586.8
-     - 269.0
-     - 127.2
+     - 181 to 362
+     - 206.1 / 277.1 / 390.0
+     - 184.0
+     - 110.8
 
 The insertion figures are the rising-edge values of the Liberty models that ``make views`` wrote from that
-database, and the arrivals come from ``make clock-report`` in the ``make signoff`` of the pass. The specification
-sets the port-register skew at 50 ps, and this tree misses it (141 ps at SS among the 2,423 port registers).
+database, and the arrivals come from ``make clock-report`` in the ``make signoff`` of the pass. The macro clock pins
+arrive 34 ps (SS), 20 ps (TT) and 13 ps (FF) before the mean register. The specification sets the port-register skew
+at 50 ps, and this tree misses it (94 ps at SS, 723 of the 2,425 port registers over).
 
-The port budgets are referred to the register nearest the mean clock arrival, which was 675 ps at SS, 521 ps at TT
-and 436 ps at FF (midway between early and late arrival, as the sign-off command measured it). Your tree must
+The port budgets are referred to the register nearest the mean clock arrival, which was 414 ps at SS, 314 ps at TT
+and 259 ps at FF (midway between early and late arrival, as the sign-off command measured it). Your tree must
 therefore deliver ``clk`` to the block's pin that much earlier than to the chip registers that drive and receive the
 block's links. If your tool balances with the Liberty clock-tree-path values, it will use the range in the table
-instead, which differs from the mean by up to about 240 ps at SS.
+instead, which differs from the mean by up to about 120 ps at SS.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -158,8 +158,7 @@ clock, is:
      - ``BUFx2_ASAP7_75t_R``, 4 fF
 
 The uncertainty is 30 ps for setup and 10 ps for hold. The slack of the port paths inside the block against these
-budgets, from a flat timing session on the final database with the SPEF of ``make views`` and ``func.sdc``
-(runs/handoff-views.rst), is:
+budgets, from ``make port-slack`` (the final database with the SPEF of ``make views`` and ``func.sdc``), is:
 
 .. list-table::
    :header-rows: 1
@@ -168,25 +167,23 @@ budgets, from a flat timing session on the final database with the SPEF of ``mak
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - mesh inputs
-     - -142.9
-     - -8.3
+     - -128.3
+     - 12.2
    * - memory inputs
-     - -201.9
-     - 1.2
+     - -66.6
+     - 14.8
    * - mesh outputs
-     - 215.5
-     - -42.8
+     - 126.9
+     - 17.4
    * - memory outputs
-     - 105.8
-     - 19.8
+     - 289.0
+     - 19.1
 
-The sign-off command, which extracts the parasitics afresh, gave -45.2 ps for the worst mesh output hold
-(``mesh_rsp_valid``). The worst mesh input path ends at ``u_pending/busy_q[19]``, one of the port registers that
-the current tree clocks early (the earliest, ``u_pending/busy_q[29]``, 141 ps before the mean at SS).
+The worst mesh input path ends at ``u_mesh_port/request_key[4]``, and the worst memory input path runs from
+``mem_rsp_id[4]`` to the pending-line table's match register ``u_mem_port/match_q`` (review row R4-4). Both inputs
+are short of their budgets at SS, and every port meets hold at FF.
 
-In the Liberty models every arc is counted from the ``clk`` pin, so it includes the insertion delay. At SS the worst
-setup arc is -106 ps for a mesh input and 33 ps for a memory input, the worst hold arc 533 ps and 506 ps, and the
-worst clock-to-output at the SDC load 869 ps for a mesh output and 1,059 ps for a memory output.
+In the Liberty models every arc is counted from the ``clk`` pin, so it includes the insertion delay.
 
 Scan ports have arcs in the models too. The ``scan_en`` setup arc (about 2.5 ns at SS) is only met in the shift
 mode, so you must hold ``scan_en`` and ``scan_mode`` low by case analysis in your functional mode, as the block's
@@ -213,12 +210,12 @@ is seen as zero. ``scan_en`` selects shift. Shift runs at up to 100 MHz.
    * - Chains
      - Flip-flops each
    * - 3, 6, 9, 12, 15
-     - 980
+     - 994
    * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - 979
+     - 993
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the 16 chains hold all 15,669 flip-flops (the
-floorplan check of the pass). The kit's scan flip-flop has only an inverted output, so a chain can invert between
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the 16 chains hold all 15,893 flip-flops of the final
+database (traced from its netlist by ``scripts/scan_chains.py``, as ``make scan-shift`` does). The kit's scan flip-flop has only an inverted output, so a chain can invert between
 cells. You must take each chain's order and inversions from the netlist. The macros are not in the chains.
 
 Power
@@ -235,20 +232,21 @@ estimate.
    * - Group
      - Power (mW)
    * - SRAM macros
-     - 53.8
+     - 53.7
    * - registers
-     - 9.0
+     - 9.1
    * - clock tree
-     - 7.8
+     - 8.3
    * - logic
-     - 32.0
+     - 30.6
    * - total, of which 1.6 mW leakage
-     - 102.5
+     - 101.7
 
-The block has one supply. All of it is drawn from ``VDD`` (about 146 mA at 0.70 V) and returned on ``VSS``. The
+The block has one supply. All of it is drawn from ``VDD`` (about 145 mA at 0.70 V) and returned on ``VSS``. The
 static IR run gives each round-key macro 3 mW, the hash-key macro 2 mW and each line buffer 4 mW (28 mW in all,
-against the 53.8 mW that the power check takes from the macro models), and the standard cells their power from the
-same workload:
+against the 53.7 mW that the power check takes from the macro models), and the standard cells their power from the
+same workload. The table gives the 0 um alignment to the chip's M8 grid. At 5, 10 and 15 um the worst drop is 0.68%
+(``make ir-offsets``).
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +256,12 @@ same workload:
      - Where (um)
      - Limit
    * - ``VDD``
-     - 8.69 mV (1.24%)
-     - 85.7, 82.4, a clock buffer
+     - 4.68 mV (0.67%)
+     - 211.1, 107.7, a buffer beside the hash-key macro
      - 2%
    * - ``VSS``
-     - 15.3 mV (2.18%)
-     - 65.3, 20.5, south of the first macro stack
+     - 4.62 mV (0.66%)
+     - 182.8, 81.0, a clock buffer in the third channel
      - 2%
 
 The limit of 2% covers the block alone, and the drop in your own grid must be budgeted on top of it.
@@ -322,12 +320,10 @@ obstructed over the whole block, and on a pin off its edge or layer.
 Open items
 ----------
 
-- The route of the current database overflows, so its timing, clock-tree, DRC, LVS and IR figures do not meet the
-  specification (signoff/pending). Every figure in this guide will be replaced from the next routed database.
-- The port-register skew (141 ps against 50 ps at SS) leaves the mesh and memory inputs short of their budgets at
-  SS, and the mesh outputs miss hold at FF.
-- The view session reads back one gated clock net of the memory port (``clonenet_1_u_mem_port/response_clk``) and
-  its clock gate from the SPEF without a match, so that net is not annotated in the Liberty models. OpenSTA reads the
-  same SPEF onto ``kintampo_mee.v`` without a warning.
-- With ``kintampo_mee.v`` and its SPEF, 831 drivers have no parasitics: 574 dummy loads of the clock tree and 257
-  cells of the tweak generators, most of them driving two unused 128-bit mask nets (runs/handoff-views.rst).
+- The final database misses setup (-848 ps at SS), the clock budgets and the slew limit (signoff/pending), so every
+  timing and clock figure in this guide will be replaced from the next pass.
+- The port-register skew (94 ps against 50 ps at SS) leaves the mesh and memory inputs short of their budgets at SS.
+- The two copies of the tweak generator in this database still hold their unused halves, which drive two unused
+  128-bit mask nets and most of the slew misses. Synthesis now removes them (runs/tweak-flatten.rst), so the next
+  views will not carry them.
+- Whether the view session still reads any net of the SPEF back without a match was not checked on this database.

@@ -2,17 +2,17 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Second sign-off pass](runs/closure-pass.png)
+![Final database of the second sign-off pass](runs/closure-eco.png)
 
-The picture shows the routed layout of the second sign-off pass before its ECO, drawn from that database by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
+The picture shows the final database of the second sign-off pass, after its ECO, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
 
-The design is not signed off. The first `make signoff` ran from a clean checkout to GDS and ended with SIGNOFF OPEN (runs/signoff-pass.rst). Its misses led to the closure changes below, and a second `make signoff` of them, on a clean clone of commit 180801a, has run through the detailed route. Its ECO was still routing when this page was written, so the routed database before the ECO was judged by the sign-off command on its own: DRC and LVS are clean, three router markers are left, and slack, clocks, electrical rules and the line-rate goal are open (runs/closure-pass.rst).
+The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c, which changed only the ECO scripts and RTL comments (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis, the floorplan and the flow for the next pass, which has not run.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
 ## Targets
 
-The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column names the run of each figure: the second pass (180801a, runs/closure-pass.rst), the bench and `make line-rate` runs of the merged RTL (runs/line-rate.rst, runs/hash-stream.rst), and the IR runs of the new grid on the first pass's cells (runs/ir-grid.rst).
+The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column comes from the second pass's `make signoff` (180801a through the route, b33545c from the ECO on; runs/closure-eco.rst), except the two line-rate rows and read release, which come from `make line-rate` and the bench in that run.
 
 | Target | Required | First pass | Current | Check |
 | --- | --- | --- | --- | --- |
@@ -23,21 +23,22 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | `mutants` |
 | Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
-| Placed cells, final database | at most 115,000 (planned) | 118,650 (missed) | 111,594 placed, 116,944 after the clock tree (missed) | `scripts/check_floorplan.py --size` |
+| Standard cells, final database | at most 115,000 (planned) | 118,650 (missed) | 118,447 (missed) | `scripts/check_floorplan.py --size` |
 | Standard-cell utilization | 48% at RTL freeze | 48.5% | 49.7% in the frozen outline | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 51% over the second stack, every region inside | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 24, 47.4% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 17,539 | 1,436 | global route |
-| Detailed route | no marker | 86,187 after one pass (missed) | 3 M4 spacing markers after 64 passes (missed) | `routing` |
+| Detailed route | no marker | 86,187 after one pass (missed) | 3 M4 spacing markers (missed) | `routing` |
 | Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 2,643, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 82.6 ps, routed (missed) | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 100 ps at SS, routed (missed) | `clocks`, `make clock-report` |
-| Setup at SS, func | no violation | -589.3 ps (missed) | -490.3 ps, routed, before the ECO (missed) | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -61.9 ps at FF, routed, before the ECO (missed) | `slack` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | 0.69% at the 0 um offset, routed; VDD 1.31%, VSS 1.08% at the worst offset on the first pass's cells | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean, routed (64,027 markers in stock classes) | `drc`, `lvs` |
-| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 101.0 mW, 53.7 mW in the macros | `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL on the routed database before its ECO (see Open items) | `signoff run` |
+| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 82.9 ps at register pins, 182.4 ps at a trunk buffer (missed) | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 94 ps at SS (missed) | `clocks`, `make clock-report` |
+| Setup at SS, func | no violation | -589.3 ps (missed) | -848.1 ps after the ECO, -490.3 ps before it (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -32.4 ps at SS in shift, -0.3 ps at FF in func (missed) | `slack` |
+| Slew, capacitance and fanout | no violation | 6,214 slew pins (missed) | 4,759 slew and 5 capacitance pins at SS (missed) | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 0.67%, VSS 0.66% at 0 um, at most 0.68% at the others | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean (67,662 markers in stock classes) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 101.7 mW, 53.7 mW in the macros | `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (see Open items) | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -45,11 +46,13 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The second pass's routed database, before its ECO, misses setup by 490 ps at SS and hold by 62 ps at FF, has 6,447 pins over the slew limit and three M4 spacing markers between the macros of the first stack. The setup miss is the enable of an active-line clock gate whose clones the new tree spreads over the die, and the hold misses are scan links of the mesh response register. The ECO on that database was still routing. Its verdict counts failures that are the run's own: gatesim, size and equiv lacked the synthesized netlist in the development folder, and all three passed when run again alone, DRC and LVS fail only because their pending rows were still listed, and the record check compares against the first pass's figures (runs/closure-pass.rst).
+- Setup misses by 848 ps at SS on the final database. The worst paths run from the ring exit through the active-line table, whose cells lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so about 1,100 um2 of them spill to the edges. Four trial floorplans did not cure it, and the next floorplan has to be planned whole, with a one-rectangle fence for every unit group (runs/channel-density.rst). The ECO timed its changed nets without wire and made setup worse than the routed database's -490 ps (runs/closure-eco.rst).
+- Hold misses by 32 ps in the shift mode (`scan_en` to scan-enable pins) and by 0.3 ps at one functional endpoint, and 4,759 pins are over the slew limit, two thirds of them inside the unused halves of the tweak generator, which synthesis now removes (runs/tweak-flatten.rst).
+- The clock tree misses the port-register skew (94 ps at SS), the clock-pin slew (82.9 ps at TT on the spread tweak registers' leaf nets, 182.4 ps at the east trunk's input) and the insertion and skew budgets of the specification (runs/closure-eco.rst).
+- Three M4 spacing markers stay where each top macro's first data pin meets the key macro below. The floorplan now leaves a 2.16 um gap there, which has not yet been routed.
 - The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5.
-- The clock tree for the floorplan meets the TT slew bar and needs 2,643 hold buffers, none at the macros, but its early port clusters put port registers 83 ps before the mean at SS, against the 50 ps bar, and the register skew misses its budget (runs/clock-tree.rst).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
-- The planned size of 115,000 cells did not count the tree's 1,392 clock-gate clones, so the second pass holds 116,944 cells after its tree.
+- The final database holds 118,447 cells against the planned 115,000, since the plan counted neither the tree's 1,392 gate clones nor the ECO's buffers.
 - Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 
@@ -79,7 +82,7 @@ Other targets:
 | `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
 | `make port-slack` | gives the worst path from or to each interface's ports at SS (setup) and FF (hold) on the final database with the views' SPEF |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (five hours or more; the detailed route alone took 1 h 46 min in the second pass) |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (six hours or more; in the second pass the detailed route took 1 h 46 min and the ECO's route 1 h 06 min) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
 | `openroad -python -exit scripts/crossings.py DB` | counts the nets that cross each macro stack and strip of a placed database against their free tracks |
 | `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
