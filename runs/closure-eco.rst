@@ -2,9 +2,9 @@ ECO and sign-off of the second pass
 ===================================
 
 This run takes the second pass (runs/closure-pass.rst) from its routed database to a ``make signoff`` verdict. The
-clone of the second pass was brought to main at commit 4e95c33 and later b33545c. Those commits changed only the ECO
-scripts and comments in the RTL, so ``make`` ran synthesis again, which wrote a netlist identical to the pass's
-(MD5 2466a560...), and redid nothing before the ECO.
+clone of the second pass was brought to main at commit 4e95c33 and later b33545c. Besides the ECO scripts, those
+commits changed no input of the earlier stages but comments in the RTL, so ``make`` ran synthesis again, which wrote
+a netlist identical to the pass's (MD5 2466a560...), and redid nothing before the ECO.
 
 ECO changes
 -----------

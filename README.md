@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the second sign-off pass, after its ECO, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
 
-The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c, which changed only the ECO scripts and RTL comments (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis, the floorplan and the flow for the next pass, which has not run.
+The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c. The commits between change no input of the earlier stages but comments in the RTL, which left the netlist identical, so only the ECO and what follows ran again (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis, the floorplan and the flow for the next pass, which has not run.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
