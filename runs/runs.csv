@@ -64,3 +64,4 @@ tweak-flatten,capped global route of the netlist with the tweak generator flatte
 stack-gap,capped global route: flattened tweak generator and 2.16 um gap under each top macro (no clock tree),-420.7,-272617,,1427,,,,closure-eco.rst
 closure-eco-route,ECO detailed route of the second pass (second attempt after DRT-1231; 1 h 06 min),,,,,3,,,closure-eco.rst
 closure-eco-signoff,make signoff of the second pass after its ECO (SIGNOFF OPEN: routing; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-848.1,-573900,-32.4,1436,3,17076,118447,closure-eco.rst
+main-tree,clock tree of a clean clone of 00a9897 (flattened tweak generator; stack gap),-84.7,-17174,7.6,,,,115420,tweak-flatten.rst

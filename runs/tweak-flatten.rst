@@ -50,5 +50,46 @@ with two 300 to 390 ps wires that placement repair left. It is a different path 
 table's tweak registers), and the flow repairs it again after the tree. The active-line table is still spread over
 the die (runs/channel-density.rst), since its cause is the second channel's density.
 
-Not run: the clock tree, the detailed route and the sign-off of this netlist, and the equivalence check, which
-``make signoff`` runs on the next full pass.
+Placement and tree
+------------------
+
+A clean clone of main at commit 00a9897, with this netlist and the 2.16 um gap under each top macro
+(runs/closure-eco.rst), was taken through ``make grt``:
+
+.. code-block:: text
+
+   check: PASS placed cells: 110729 standard cells (15978 um2), planned at most 115000
+   cts: 1303 clock gates cloned, 1559 gated clusters
+   cts: 2554 hold buffers
+   worst slack max -84.74
+   worst slack min 7.58
+   cts: 0 hold buffers in front of macro inputs
+   check: FAIL placed cells: 115420 standard cells (16857 um2), planned at most 115000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass
+     - Flattened tweak generator
+   * - cells placed
+     - 111,594
+     - 110,729
+   * - gate clones of the tree
+     - 1,392
+     - 1,303
+   * - hold buffers of the tree step
+     - 2,643
+     - 2,554
+   * - cells after the tree
+     - 116,944
+     - 115,420
+   * - WNS after the tree (estimated parasitics)
+     - -47.5 ps
+     - -84.7 ps
+
+The tree step's worst slack is 37 ps worse, and the count after the tree is still 420 cells over the planned
+115,000, before any repair on routed wires.
+
+Not run: the detailed route and the sign-off of this netlist, and the equivalence check, which ``make signoff`` runs
+on the next full pass.
