@@ -65,3 +65,4 @@ stack-gap,capped global route: flattened tweak generator and 2.16 um gap under e
 closure-eco-route,ECO detailed route of the second pass (second attempt after DRT-1231; 1 h 06 min),,,,,3,,,closure-eco.rst
 closure-eco-signoff,make signoff of the second pass after its ECO (SIGNOFF OPEN: routing; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-848.1,-573900,-32.4,1436,3,17076,118447,closure-eco.rst
 main-tree,clock tree of a clean clone of 00a9897 (flattened tweak generator; stack gap),-84.7,-17174,7.6,,,,115420,tweak-flatten.rst
+main-grt,global route after the tree of a clean clone of 00a9897 (flattened tweak generator; stack gap),-318.1,-153110,-37.9,2970,,,115420,tweak-flatten.rst

@@ -91,5 +91,39 @@ A clean clone of main at commit 00a9897, with this netlist and the 2.16 um gap u
 The tree step's worst slack is 37 ps worse, and the count after the tree is still 420 cells over the planned
 115,000, before any repair on routed wires.
 
+The global route after the tree (``flow/grt.tcl``, without repair) and ``scripts/congestion.py`` gave:
+
+.. code-block:: text
+
+   Total          5279432       2642180           50.05%            18 / 12 / 2970
+   worst slack max -318.09
+   worst slack min -37.93
+   tns max -153110.20
+   congestion: region overflow 44
+   congestion: gcells over 90% on M2 to M5: 12468 of 26549 (46.96%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Second pass
+     - Main at 00a9897
+   * - total overflow
+     - 1,436
+     - 2,970
+   * - ring and multiplier region overflow
+     - 24
+     - 44
+   * - region gcells over 90% on M2 to M5
+     - 47.4%
+     - 47.0%
+   * - WNS, TNS, hold WNS
+     - -425 ps, -252 ns, -53 ps
+     - -318 ps, -153 ns, -38 ps
+
+Timing is better on every figure, and the overflow doubled, most of it on M6 and M4 as in the capped route of the
+trial with the stack gap. Which of the two changes raised it was not separated, since no route of the flattened
+netlist without the gap was run after a tree.
+
 Not run: the detailed route and the sign-off of this netlist, and the equivalence check, which ``make signoff`` runs
 on the next full pass.
