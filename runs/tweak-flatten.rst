@@ -121,9 +121,9 @@ The global route after the tree (``flow/grt.tcl``, without repair) and ``scripts
      - -425 ps, -252 ns, -53 ps
      - -318 ps, -153 ns, -38 ps
 
-Timing is better on every figure, and the overflow doubled, most of it on M6 and M4 as in the capped route of the
-trial with the stack gap. Which of the two changes raised it was not separated, since no route of the flattened
-netlist without the gap was run after a tree.
+Timing is better on every figure, and the overflow doubled, most of it on M6 and M4. At placement the gap alone
+raised the capped overflow of the same netlist from 591 to 1,427 (runs/closure-eco.rst), so the gap is the likely
+cause, though no route of the flattened netlist without the gap was run after a tree.
 
 Not run: the detailed route and the sign-off of this netlist, and the equivalence check, which ``make signoff`` runs
 on the next full pass.
