@@ -7,18 +7,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
-# Read the routed parasitics at both corners
-# The SPEF comes from a session of its own (eco_extract.tcl), because extraction drops the router's patches from the
-# database that this session writes.
-foreach corner $corners {
-    read_spef -corner $corner $out/eco.spef
-}
-puts "eco: before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-
 # Note each cell's master, place and connections
 # Only cells that the repair adds, moves, resizes or connects anew get new routes. The fill is taken out first and
 # put back at the end.
@@ -49,10 +37,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair on the extracted parasitics
-puts "eco: repair"
-global_route -start_incremental
-
 # Size up the clock drivers whose loads are over the slew target at TT (eco_clock.tcl)
 set clock_sizes [open $out/eco_clock.txt]
 set resized 0
@@ -66,6 +50,25 @@ foreach line [split [read $clock_sizes] "\n"] {
 close $clock_sizes
 puts "eco: $resized clock drivers sized up"
 
+# Read the routed parasitics at both corners
+# The SPEF comes from a session of its own (eco_extract.tcl), because extraction drops the router's patches from the
+# database that this session writes. The placement estimate is made first and the SPEF then replaces it on every
+# routed net, so that a net that the repair changes is timed with its estimated wire. Without an estimate the
+# repair timed such nets with wire-load models and no wire (EST-0027), and made setup worse (runs/closure-eco.rst).
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $out/eco.spef
+}
+puts "eco: before the repair, with the clock drivers sized"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# Repair on the extracted parasitics
+puts "eco: repair"
+global_route -start_incremental
+
 test_controls free
 repair_design
 test_controls held
@@ -74,7 +77,24 @@ test_controls held
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+
+# Repair hold in shift mode
+# The functional mode holds scan_en by case analysis, so its paths to the scan-enable pins are timed in shift only.
+# The shift constraints read over the functional ones give exactly the shift mode (both orders write the same SDC),
+# and the functional ones are read back afterwards.
+test_controls free
+read_sdc $::env(SHIFT_SDC)
+puts "eco: hold in shift mode"
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+report_worst_slack -min
+read_constraints
 set_dont_use $::env(DONT_USE)
+
+puts "eco: after the repair, changed nets estimated from placement"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Legalize the new and resized cells
 # A resized cell keeps its place but may have grown into a neighbour, so it is unlocked to move. A change of

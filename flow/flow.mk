@@ -84,7 +84,7 @@ $(FLOW_BUILD)/eco.spef: $(call hashes,$(FLOW_BUILD)/route.odb flow/eco_extract.t
 $(FLOW_BUILD)/eco_clock.txt: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FUNC_SDC) flow/eco_clock.tcl flow/libraries.tcl) $(call settings,eco_clock)
 	set -o pipefail; $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_clock.log | $(PROGRESS)
 
-$(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_clock.txt $(FUNC_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
+$(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_clock.txt $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
 	@rm -f $(FLOW_BUILD)/eco_access.txt
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log | $(PROGRESS)
 
