@@ -85,6 +85,14 @@ proc stitch_scan_chains {chains} {
         set last [expr {($chain + 1) * $total / $chains - 1}]
         set order [lrange $flops $first $last]
 
+        # End the chain at its western end
+        # The scan outputs sit on the west edge and are timed in the functional mode against the 500 ps budget. A
+        # chain that ended at its eastern flop missed it by 128 ps in the second pass.
+        if {[lindex $order 0 1] < [lindex $order end 1]} {
+            set order [lreverse $order]
+        }
+
+
         # Drive each SI from the previous QN
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach flop $order {
