@@ -552,7 +552,7 @@ The data pins of both links are centered on the second channel, where the line b
 Macro stacks
 ~~~~~~~~~~~~
 
-The round-key macros (16.72 x 84 um) stand in three back-to-back pairs, each 33.44 um wide. A line buffer (33.25 x 46.8 um) sits on each of the first two pairs and the hash-key macro (16.72 x 42 um) on the east half of the third, each 2.16 um above its pair (``STACK_GAP``, one common step of the rows and the M4 tracks). Abutted, the first data pin at the lower corner of each top macro met the key macro's top edge within the M4 spacing, and the router left that marker in every stack. Each stack is therefore at most 33.44 x 132.96 um. The ring is folded across the stacks so that every link between stages crosses at most one stack, and the link from stage 4 to stage 0 stays inside one channel.
+The round-key macros (16.72 x 84 um) stand in three back-to-back pairs, each 33.44 um wide. A line buffer (33.25 x 46.8 um) sits on each of the first two pairs and the hash-key macro (16.72 x 42 um) on the east half of the third, each 0.48 um (ten M4 tracks) above its pair (``STACK_GAP``). Abutted, the first data pin at the lower corner of each top macro met the key macro's top edge within the M4 spacing, and the router left that marker in every stack. A gap of 2.16 um took that height from the strips over and under the stacks, which carry every east-west route past a stack below M6, and quadrupled the global-route overflow. Each stack is therefore at most 33.44 x 131.28 um. The ring is folded across the stacks so that every link between stages crosses at most one stack, and the link from stage 4 to stage 0 stays inside one channel.
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +700,7 @@ The macro footprints total 12,241 um2 (six round-key macros at 1,404.5, two line
      - 169.56
      - 43,492
 
-The three stacks take 100.3 um of the core width, which leaves 143.2 um for the four channels after the halos. The stacks are 132.96 um tall and centered, which leaves about 18 um above and below them. The macros take 28% of the core, and about 35% with their halos.
+The three stacks take 100.3 um of the core width, which leaves 143.2 um for the four channels after the halos. The stacks are 131.28 um tall and centered, which leaves about 19 um above and below them. The macros take 28% of the core, and about 35% with their halos.
 
 Power grid
 ~~~~~~~~~~

@@ -21,8 +21,9 @@ CORE_MARGIN := 2.16
 MACRO_HALO_X := 2.16
 MACRO_HALO_Y := 1.08
 MIN_CHANNEL_WIDTH := 10
-# Gap between each key pair and the macro above it, a common multiple of the row height and the M4 pitch
-STACK_GAP := 2.16
+# Gap between each key pair and the macro above it, ten M4 tracks. A gap of 2.16 um took 2.16 um from the strips
+# over and under the stacks and quadrupled the global-route overflow after the tree (runs/stack-gap.rst).
+STACK_GAP := 0.48
 PIN_CORNER_SPACE := 4
 # The 512-bit buses of both links are packed at every second M5 track over the second channel, so that each link's
 # 1,024 data pins span about 98 um (doc/spec.rst, Crossing budget).

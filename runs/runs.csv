@@ -66,3 +66,5 @@ closure-eco-route,ECO detailed route of the second pass (second attempt after DR
 closure-eco-signoff,make signoff of the second pass after its ECO (SIGNOFF OPEN: routing; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-848.1,-573900,-32.4,1436,3,17076,118447,closure-eco.rst
 main-tree,clock tree of a clean clone of 00a9897 (flattened tweak generator; stack gap),-84.7,-17174,7.6,,,,115420,tweak-flatten.rst
 main-grt,global route after the tree of a clean clone of 00a9897 (flattened tweak generator; stack gap),-318.1,-153110,-37.9,2970,,,115420,tweak-flatten.rst
+gap048-tree,clock tree of a clean clone of c599e7f with a 0.48 um stack gap (netlist of 00a9897),-56.0,-16944,5.3,,,,,stack-gap.rst
+gap048-grt,global route after the tree of a clean clone of c599e7f with a 0.48 um stack gap (netlist of 00a9897),-321.6,-267770,-24.5,692,,,,stack-gap.rst
