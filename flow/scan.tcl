@@ -79,19 +79,39 @@ proc stitch_scan_chains {chains} {
         }
     }
     puts "scan: [dict size $groups] clock groups"
+
+    # Take a last flop for each chain from the west channel
+    # The scan outputs sit on the west edge and are timed in the functional mode against the 500 ps budget, which
+    # the chains that ended in the east channel missed by up to 194 ps. Each chain therefore ends at the flop
+    # nearest its scan output among the first eight flops per chain of the order, in the westernmost groups.
+    set pool [lrange $flops 0 [expr {8 * $chains - 1}]]
+    set flops [lrange $flops [expr {8 * $chains}] end]
+    set tails {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+        set port_x [$port_box xMin]
+        set port_y [$port_box yMin]
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $pool]} {incr index} {
+            lassign [lindex $pool $index] inst x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        lappend tails [lindex $pool $best]
+        set pool [lreplace $pool $best $best]
+    }
+    set flops [concat $pool $flops]
+
     set total [llength $flops]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
         set order [lrange $flops $first $last]
-
-        # End the chain at its western end
-        # The scan outputs sit on the west edge and are timed in the functional mode against the 500 ps budget. A
-        # chain that ended at its eastern flop missed it by 128 ps in the second pass.
-        if {[lindex $order 0 1] < [lindex $order end 1]} {
-            set order [lreverse $order]
-        }
-
+        lappend order [lindex $tails $chain]
 
         # Drive each SI from the previous QN
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
