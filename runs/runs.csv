@@ -68,3 +68,5 @@ main-tree,clock tree of a clean clone of 00a9897 (flattened tweak generator; sta
 main-grt,global route after the tree of a clean clone of 00a9897 (flattened tweak generator; stack gap),-318.1,-153110,-37.9,2970,,,115420,tweak-flatten.rst
 gap048-tree,clock tree of a clean clone of c599e7f with a 0.48 um stack gap (netlist of 00a9897),-56.0,-16944,5.3,,,,,stack-gap.rst
 gap048-grt,global route after the tree of a clean clone of c599e7f with a 0.48 um stack gap (netlist of 00a9897),-321.6,-267770,-24.5,692,,,,stack-gap.rst
+gap0-tree,clock tree of a clean clone of c599e7f with abutted stacks (netlist of 00a9897),-83.0,-47569,5.5,,,,,stack-gap.rst
+gap0-grt,global route after the tree of a clean clone of c599e7f with abutted stacks (netlist of 00a9897),-764.4,-473560,-32.9,969,,,,stack-gap.rst

@@ -46,41 +46,52 @@ abutted stacks, and the top macro alone moves up by the gap. ``scripts/check_flo
 Runs
 ----
 
-Both runs placed the netlist of commit 00a9897 (MD5 of ``synth.v`` equal) on clean clones of commit c599e7f with
-``make grt`` at 5 threads, with only ``STACK_GAP`` set on the command line. The 2.16 um column is the clone of
-runs/tweak-flatten.rst at 6 threads.
+The runs without a gap and with 0.48 um placed the netlist of commit 00a9897 (MD5 of ``synth.v`` equal) on clean
+clones of commit c599e7f with ``make grt`` at 5 threads, with only ``STACK_GAP`` set on the command line. The
+2.16 um column is the clone of runs/tweak-flatten.rst at 6 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - no gap
      - gap 2.16 um
      - gap 0.48 um
    * - global-route overflow after the tree
+     - 969
      - 2,970
      - 692
    * - ring and multiplier region overflow
+     - 10
      - 44
      - 6
    * - region gcells over 90% on M2 to M5
+     - 47.25%
      - 46.96%
      - 46.77%
    * - setup WNS on global routes at SS
+     - -764.4 ps
      - -318.1 ps
      - -321.6 ps
    * - setup TNS on global routes at SS
+     - -473.6 ns
      - -153.1 ns
      - -267.8 ns
    * - hold WNS on global routes
+     - -32.9 ps
      - -37.9 ps
      - -24.5 ps
    * - cells added by the tree step's hold repair
+     - 2,834
      - 2,554
      - 3,001
 
 In the 0.48 um run the repair's own count line read ``Inserted 1 hold buffers`` under a table that gave +1.1% of
 area, so the table above counts the cells that the step added.
 
-Not checked: whether 0.48 um clears the three M4 markers needs a detailed route, which was not run here. Timing on
-global routes before repair varies by some tens of picoseconds between placements, so the setup figures of the two
-runs are not told apart.
+Without a gap the overflow was 969, so the narrow gap costs the strips nothing that these runs can show. Its setup figure comes from the synchronous reset: its worst path ran from ``reset_q`` through
+11 levels of the buffer tree that repair built after placement to a clock-gate enable of stage 2 in the east
+channel (-764.4 ps), against -257.5 ps on the same kind of path with the 0.48 um gap. The reset net has no designed
+tree, so its delay follows the placement, and the timing of these runs does not tell the gaps apart.
+
+Not checked: whether 0.48 um clears the three M4 markers needs a detailed route, which was not run here.
