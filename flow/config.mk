@@ -43,16 +43,16 @@ SETUP_MARGIN := 0
 
 # Clock tree and global route
 HOLD_MARGIN := 10
-# Each leaf cluster holds at most 24 registers within 30 um, and each spine tap drives at most 20 leaf drivers. The
-# macros are clocked from the spine node two levels above the taps, and so are the registers that capture from input
-# ports with little hold slack.
+# Each leaf cluster holds at most 24 registers within 24 um, and each spine tap drives at most 20 leaf drivers. The
+# macros are clocked from the spine node two levels above the taps, and the clusters that capture from input ports
+# with little hold slack from the node one level above.
 CLOCK_LEAF_BUFFER := BUFx8_ASAP7_75t_L
 CLOCK_LEAF_GATE := ICGx4_ASAP7_75t_L
 CLOCK_LEAF_FANOUT := 24
-CLOCK_LEAF_SPAN := 30
+CLOCK_LEAF_SPAN := 24
 CLOCK_TAP_FANOUT := 20
 CLOCK_MACRO_LEVEL := 2
-CLOCK_PORT_LEVEL := 2
+CLOCK_PORT_LEVEL := 1
 # A BUFx4 trim stage adds about 28 ps at SS in front of a channel root, and the stage that drives the root is then
 # sized from this list to balance the rest.
 CLOCK_TRIM_STEP := 28

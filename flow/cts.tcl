@@ -477,6 +477,147 @@ foreach channel $channel_names {
     puts [format "cts: channel %s root driven by %s, %.1f ps from %.1f ps" $channel [$best getName] $best_error $target]
 }
 
+# Balance the leaf drivers to one arrival
+# Inside a channel the leaf drivers differ by their load, their kind and the wire from their tap, so their
+# registers spread over about 70 ps at SS after the channels are trimmed. Each early driver gets BUFx2 delay buffers
+# in front of its clock input. The target is the arrival that 90% of the drivers reach, so the heaviest clusters stay
+# a little late instead of raising every other cluster to their arrival. The input-port clusters are balanced to one
+# delay buffer ahead of the others, which keeps them early for hold and inside the port window.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+
+# Measure each leaf driver's mean register arrival, late at SS and early at FF
+proc driver_arrivals {} {
+    global drivers
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach driver $drivers {
+        set inst [[lindex $driver 0] getInst]
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        set late 0.0
+        set early 0.0
+        set count 0
+        foreach term [[$output getNet] getITerms] {
+            if {![$term isOutputSignal]} {
+                set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                set late [expr {$late + [get_property $pin arrival_max_rise]}]
+                set early [expr {$early + [get_property $pin arrival_min_rise]}]
+                incr count
+            }
+        }
+        lappend arrivals [list [expr {$late / $count}] [expr {$early / $count}]]
+    }
+    return $arrivals
+}
+
+# Print the spread of the leaf drivers at both corners
+proc report_drivers {label arrivals} {
+    global drivers
+    foreach group {0 1} {
+        set slow {}
+        set fast {}
+        foreach driver $drivers arrival $arrivals {
+            if {[lindex $driver 4] == $group} {
+                lappend slow [lindex $arrival 0]
+                lappend fast [lindex $arrival 1]
+            }
+        }
+        if {[llength $slow] == 0} {
+            continue
+        }
+        puts [format "cts: %s, %s leaf drivers %d, SS %.1f to %.1f ps, FF %.1f to %.1f ps" $label \
+            [expr {$group ? "input-port" : "other"}] [llength $slow] [tcl::mathfunc::min {*}$slow] \
+            [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+    }
+}
+
+# Put one delay buffer in front of a leaf driver
+proc add_delay {driver} {
+    global delay_master delays
+    lassign $driver term x y
+    set net [add_net "clock_delay_$delays"]
+    add_cell $delay_master "clock_delay_$delays" $x $y [dict create A [$term getNet] Y $net]
+    $term disconnect
+    $term connect $net
+    incr delays
+}
+
+# Find the arrival that 90% of the other leaf drivers reach at both corners
+proc target_arrivals {arrivals} {
+    global drivers
+    set slow {}
+    set fast {}
+    foreach driver $drivers arrival $arrivals {
+        if {![lindex $driver 4]} {
+            lappend slow [lindex $arrival 0]
+            lappend fast [lindex $arrival 1]
+        }
+    }
+    set index [expr {int(0.9 * ([llength $slow] - 1))}]
+    return [list [lindex [lsort -real $slow] $index] [lindex [lsort -real $fast] $index]]
+}
+
+# Choose the number of delay buffers for one driver
+# A delay buffer slows down more from FF to SS than the tree does (about 2.0 against 1.6 times), so no whole count
+# meets both corners exactly. The count with the least error against the skew budgets (100 ps at SS, 60 ps at FF) is taken.
+proc delay_count {arrival slow_target fast_target} {
+    global slow_step fast_step
+    lassign $arrival slow fast
+    set best 0
+    set best_error [expr {max(abs($slow_target - $slow) / 100.0, abs($fast_target - $fast) / 60.0)}]
+    for {set count 1} {$count <= 8} {incr count} {
+        set error [expr {max(abs($slow_target - $slow - $count * $slow_step) / 100.0, \
+            abs($fast_target - $fast - $count * $fast_step) / 60.0)}]
+        if {$error < $best_error} {
+            set best $count
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# Measure one delay buffer in front of the earliest leaf driver
+set arrivals [driver_arrivals]
+report_drivers "before balance" $arrivals
+lassign [target_arrivals $arrivals] slow_target fast_target
+set earliest 0
+for {set index 1} {$index < [llength $drivers]} {incr index} {
+    if {[lindex $arrivals $index 0] < [lindex $arrivals $earliest 0]} {
+        set earliest $index
+    }
+}
+add_delay [lindex $drivers $earliest]
+set before [lindex $arrivals $earliest]
+set arrivals [driver_arrivals]
+set slow_step [expr {[lindex $arrivals $earliest 0] - [lindex $before 0]}]
+set fast_step [expr {[lindex $arrivals $earliest 1] - [lindex $before 1]}]
+puts [format "cts: target %.1f ps at SS and %.1f ps at FF, one delay buffer adds %.1f ps and %.1f ps" \
+    $slow_target $fast_target $slow_step $fast_step]
+if {$slow_step < 5 || $fast_step < 3} {
+    error "cts: a delay buffer measured [format %.1f $slow_step] ps at SS and [format %.1f $fast_step] ps at FF"
+}
+
+# Add delay buffers in two passes against the same target
+# The second pass makes up what the first fell short by.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set added 0
+    foreach driver $drivers arrival $arrivals {
+        set lead [lindex $driver 4]
+        set count [delay_count $arrival [expr {$slow_target - $lead * $slow_step}] \
+            [expr {$fast_target - $lead * $fast_step}]]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            add_delay $driver
+            incr added
+        }
+    }
+    set arrivals [driver_arrivals]
+    report_drivers "balance pass $pass, $added delay buffers" $arrivals
+}
+puts "cts: $delays delay buffers in front of leaf drivers"
+
 # Re-read the constraints with the tree in place
 # The port budgets then count from the mean clock arrival at the registers.
 read_constraints
