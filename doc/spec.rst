@@ -385,7 +385,7 @@ The port budgets count from the mean clock arrival at the registers, so the inse
 Clock tree
 ~~~~~~~~~~
 
-``flow/cts.tcl`` builds the tree by script after placement and repair, in four levels. It finds the macro stacks, the clock gates and the sinks by query on the placed database, so it follows any move of units between channels.
+``flow/cts.tcl`` builds the tree by script after placement and repair, in five levels. It finds the macro stacks, the clock gates and the sinks by query on the placed database, so it follows any move of units between channels.
 
 .. list-table::
    :header-rows: 1
@@ -399,14 +399,20 @@ Clock tree
      - BUFx4 stages in front of a channel root while the channel's mean arrival at SS is more than half a stage (14 ps) early, and the stage that drives each root sized from BUFx2 to BUFx24 to come closest to the median channel.
    * - spine
      - A binary tree of BUFx16f in each channel. The leaf drivers of the channel are halved across their longer side at every level, and each buffer stands midway between its two children. The depth is the least that keeps a tap to 20 leaf drivers (four to six levels).
+   * - balance
+     - Zero to eight BUFx2 delay buffers in front of each leaf driver's clock input, chosen against the measured arrival of its registers (see below).
    * - leaf
-     - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 30 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
+     - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 24 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
 
-Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the spine node two levels above the taps in its channel (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages, and in the run of runs/clock-tree.rst it led the mean register arrival by 27 ps at FF and 50 ps at SS. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
+The trim only evens out the channel means. Inside a channel the leaf drivers still differ by their load (an ICGx4 takes about 30 ps at SS with up to five registers and about 50 ps with 18 or more), by the wire from their tap and by the spine depth, which is four to six levels depending on the channel. The balance level removes most of that spread. After the trim the mean late arrival of each driver's registers at SS and their mean early arrival at FF are measured with parasitics estimated from placement. The target at each corner is the arrival that 90% of the drivers reach, so the heaviest clusters (the tweak registers of the active-line table) stay a little late rather than delay every other cluster. One buffer is first put in front of the earliest driver to measure its delay at both corners. Each driver then gets the whole number of buffers whose larger error, taken as a fraction of the skew budget at SS (100 ps) and at FF (60 ps), is least. A second pass against the same targets makes up what the first fell short by.
 
-The registers that capture straight from an input port are clocked early for the same reason. The input budgets count from the mean register arrival with a minimum delay of 0, so such a register clocked after the mean misses hold by its lateness plus the uncertainty and margin. Before the tree is built, every register that an input port reaches with less than 30 ps of hold slack on ideal clocks is marked, and a leaf cluster in which most registers are marked is fed two spine levels above the taps (``CLOCK_PORT_LEVEL``). Registers behind a deeper input path keep their place, because an early clock would cost them setup.
+Note that a BUFx2 with its light load slows down about 2.0 times from FF to SS, while the tree as a whole slows down about 1.6 times. A driver that is early at SS is therefore often on time at FF, and the count that suits FF leaves it early at SS. The channels differ in the same way, since the west channel has more cells and the east channel more trunk wire. This limits how far the balance can close the spread at both corners together.
 
-Clock gates are proved as enables by sign-off's ``equiv`` check, so a clone with the same enable and test enable nets as its original gives the same next-state function to every register. The scan chains are stitched by the original clock nets before the tree is built and are not changed by it.
+Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the spine node two levels above the taps in its channel (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages and the balance level. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
+
+The registers that capture straight from an input port are clocked early for the same reason. The input budgets count from the mean register arrival with a minimum delay of 0, so such a register clocked after the mean misses hold by its lateness plus the uncertainty and margin. Before the tree is built, every register that an input port reaches with less than 30 ps of hold slack on ideal clocks is marked, and a leaf cluster in which most registers are marked is fed from the spine node one level above its tap (``CLOCK_PORT_LEVEL``). The balance level then brings these clusters to one delay buffer ahead of the target (about 25 ps at SS and 11 ps at FF). This keeps them early for hold and inside the window around the mean register arrival that every register on a port path must meet at every corner (see Budgets). Registers behind a deeper input path keep their place, because an early clock would cost them setup.
+
+Clock gates are proved as enables by sign-off's ``equiv`` check, so a clone with the same enable and test enable nets as its original gives the same next-state function to every register. The delay buffers sit on the clock input of a gate or leaf buffer and change no enable. The scan chains are stitched by the original clock nets before the tree is built and are not changed by it.
 
 Budgets
 ~~~~~~~
