@@ -408,7 +408,7 @@ The trim only evens out the channel means. Inside a channel the leaf drivers sti
 
 Note that a BUFx2 with its light load slows down about 2.0 times from FF to SS, while the tree as a whole slows down about 1.6 times. A driver that is early at SS is therefore often on time at FF, and the count that suits FF leaves it early at SS. The channels differ in the same way, since the west channel has more cells and the east channel more trunk wire. This limits how far the balance can close the spread at both corners together.
 
-Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the spine node two levels above the taps in its channel (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages and the balance level. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
+Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the spine node two levels above the taps in its channel (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages and the balance level, and in run ``cts-after`` of runs/clock-balance.rst it led the mean register arrival by 63 ps at SS and 33 ps at FF. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
 
 The registers that capture straight from an input port are clocked early for the same reason. The input budgets count from the mean register arrival with a minimum delay of 0, so such a register clocked after the mean misses hold by its lateness plus the uncertainty and margin. Before the tree is built, every register that an input port reaches with less than 30 ps of hold slack on ideal clocks is marked, and a leaf cluster in which most registers are marked is fed from the spine node one level above its tap (``CLOCK_PORT_LEVEL``). The balance level then brings these clusters to one delay buffer ahead of the target (about 25 ps at SS and 11 ps at FF). This keeps them early for hold and inside the window around the mean register arrival that every register on a port path must meet at every corner (see Budgets). Registers behind a deeper input path keep their place, because an early clock would cost them setup.
 
