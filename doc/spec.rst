@@ -400,7 +400,7 @@ Clock tree
    * - spine
      - A binary tree of BUFx16f in each channel. The leaf drivers of the channel are halved across their longer side at every level, and each buffer stands midway between its two children. The depth is the least that keeps a tap to 20 leaf drivers (four to six levels).
    * - balance
-     - Zero to eight BUFx2 delay buffers in front of each leaf driver's clock input, chosen against the measured arrival of its registers (see below).
+     - BUFx2 delay buffers in front of each early leaf driver's clock input, counted from the measured arrival of its registers (see below).
    * - leaf
      - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 24 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
 
