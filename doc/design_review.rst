@@ -157,7 +157,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - C-3
      - Skew reduction alone cannot remove the macro-input hold cells: each of the 1,430 macro inputs needs about 60 ps of hold (50 ps of the macro and 10 ps of uncertainty) against 25 to 30 ps of register clock-to-output at FF, so at zero skew every input still takes one to three hold cells, at the macro pin faces inside the ring region.
      - high
-     - The tree feeds the nine macro clock pins two spine levels above the register taps, so they are clocked about 27 ps before the mean register at FF, and the macro pins are kept out of the register skew figure. The cost is setup slack on the paths into the macros (418 of 1,430 inputs negative at the clock-tree step, worst -62.7 ps, before routing).
+     - The tree feeds the nine macro clock pins two spine levels above the register taps, so they are clocked before the mean register (27 ps at FF in runs/clock-tree.rst, 33 ps at FF and 63 ps at SS with the balance level of runs/clock-balance.rst), and the macro pins are kept out of the register skew figure. The cost is setup slack on the paths into the macros (418 of 1,430 inputs negative at the clock-tree step, worst -62.7 ps, before routing).
      - ``make clock-report-cts`` and the hold-buffer count at macro inputs, 0 against 96 with the stock tree on the same placement (runs/clock-tree.rst), and ``make clock-report`` in ``make signoff``.
    * - C-4
      - Taking the short macros off the stacks does not open the strips, because a line buffer (46.8 um) is taller than the 42.8 um strip that a centered key pair leaves, and both line buffers in the second channel would put it above 100% density.

@@ -83,11 +83,13 @@ Clocking
 
 ``clk`` is the only clock: 1.0 GHz in operation and 100 MHz in scan shift. Its tree inside the block is built from
 LVT buffers after placement (doc/spec.rst, Clock tree): a trunk from the west pin to a root in each channel, a binary
-spine in each channel, and leaf clusters of at most 24 registers, each behind its own clone of its clock gate. The
-nine SRAM clock pins and the registers that capture straight from input ports are fed two spine levels early.
+spine in each channel, delay buffers that balance the leaf drivers to one arrival, and leaf clusters of at most
+24 registers within 24 um, each behind its own clone of its clock gate. The nine SRAM clock pins are fed two spine
+levels early, and the registers that capture straight from input ports one level early.
 
-The figures below come from this tree on the final database of the second pass. It misses the specification's
-insertion and skew budgets, the port-register skew and the clock-pin slew, so they will change with the next pass.
+The figures below come from the tree of the second pass, before the balance level, on its final database. That tree
+missed the specification's insertion and skew budgets, the port-register skew and the clock-pin slew, so the figures
+will change with the next pass.
 
 The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The clock report (``make clock-report``) gives the arrival at every sink:
