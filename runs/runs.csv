@@ -70,3 +70,5 @@ gap048-tree,clock tree of a clean clone of c599e7f with a 0.48 um stack gap (net
 gap048-grt,global route after the tree of a clean clone of c599e7f with a 0.48 um stack gap (netlist of 00a9897),-321.6,-267770,-24.5,692,,,,stack-gap.rst
 gap0-tree,clock tree of a clean clone of c599e7f with abutted stacks (netlist of 00a9897),-83.0,-47569,5.5,,,,,stack-gap.rst
 gap0-grt,global route after the tree of a clean clone of c599e7f with abutted stacks (netlist of 00a9897),-764.4,-473560,-32.9,969,,,,stack-gap.rst
+cts-before,clock tree without the balance level on the placed database of a clean clone of 00a9897 (2 threads),-84.7,-17174,7.6,,,,115420,clock-balance.rst
+cts-after,clock tree with the balance level on the same placed database (2 threads),-81.2,-21659,-1.2,,,,119459,clock-balance.rst
