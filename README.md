@@ -49,8 +49,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Setup misses by 848 ps at SS on the final database. The worst paths run from the ring exit through the active-line table, whose cells lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so about 1,100 um2 of them spill to the edges. Four trial floorplans did not cure it, and the next floorplan has to be planned whole, with a one-rectangle fence for every unit group (runs/channel-density.rst). The ECO timed its changed nets without wire and made setup worse than the routed database's -490 ps (runs/closure-eco.rst).
 - Hold misses by 32 ps in the shift mode (`scan_en` to scan-enable pins) and by 0.3 ps at one functional endpoint, and 4,759 pins are over the slew limit, two thirds of them inside the unused halves of the tweak generator, which synthesis now removes (runs/tweak-flatten.rst).
 - The clock tree misses the port-register skew (94 ps at SS), the clock-pin slew (82.9 ps at TT on the spread tweak registers' leaf nets, 182.4 ps at the east trunk's input) and the insertion and skew budgets of the specification (runs/closure-eco.rst).
-- Three M4 spacing markers stay where each top macro's first data pin meets the key macro below. The floorplan now leaves a 2.16 um gap there, which has not yet been routed.
-- The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5. A clean clone of main at commit 00a9897, with the tweak generator flattened and the stack gap, taken through the global route after its tree, gave better timing (-318 ps against -425 ps) and twice the overflow (2,970 against 1,436, region 44). At placement the stack gap alone raised the capped overflow of the same netlist from 591 to 1,427, so the gap is the likely cause (runs/tweak-flatten.rst).
+- Three M4 spacing markers stay where each top macro's first data pin meets the key macro below. The floorplan now leaves a 0.48 um gap there, which has not yet been routed. A 2.16 um gap snapped the key pairs a step lower and quadrupled the global-route overflow after the tree (2,970 against 692, runs/stack-gap.rst).
+- The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5 in the second pass. Main's netlist with the 0.48 um gap gave 692 overflow after the tree, region overflow 6 and 46.8% of region gcells over 90% (runs/stack-gap.rst), not yet routed.
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
 - The final database holds 118,447 cells against the planned 115,000, since the plan counted neither the tree's 1,392 gate clones nor the ECO's buffers.
 - Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
