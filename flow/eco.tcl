@@ -69,12 +69,13 @@ puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 puts "eco: repair"
 global_route -start_incremental
 
-test_controls free
-repair_design
-test_controls held
-# The setup repair is held to a few passes over the violating endpoints, because on the first pass's routed database
-# one unbounded pass had not ended after 25 minutes.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
+# Repair setup by threshold-voltage swaps
+# A swap keeps the cell's outline and routes, so the repaired paths keep their extracted wires. Buffers that the
+# repair put on long nets were routed again around the congestion, and on the second pass's database one such net
+# went from 71 to 339 ps of wire delay (runs/eco-estimates.rst). The slew repair is left out for the same reason.
+# The repair is held to a few passes over the violating endpoints, because on the first pass's routed database one
+# unbounded pass had not ended after 25 minutes.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 

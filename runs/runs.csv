@@ -72,3 +72,5 @@ gap0-tree,clock tree of a clean clone of c599e7f with abutted stacks (netlist of
 gap0-grt,global route after the tree of a clean clone of c599e7f with abutted stacks (netlist of 00a9897),-764.4,-473560,-32.9,969,,,,stack-gap.rst
 cts-before,clock tree without the balance level on the placed database of a clean clone of 00a9897 (2 threads),-84.7,-17174,7.6,,,,115420,clock-balance.rst
 cts-after,clock tree with the balance level on the same placed database (2 threads),-81.2,-21659,-1.2,,,,119459,clock-balance.rst
+eco-estimates,ECO of the second pass's routed database with estimated wires and shift hold repair (detailed route attempt 2; 4 markers),-708.8,-483351,-8.2,,4,,,eco-estimates.rst
+eco-vt-swap,setup repair by threshold-voltage swaps alone on the second pass's routed database (SS; not routed),-433.1,-209461,,,,,,eco-estimates.rst
