@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the second sign-off pass, after its ECO, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
 
-The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c. The commits between change no input of the earlier stages but comments in the RTL, which left the netlist identical, so only the ECO and what follows ran again (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis, the floorplan and the flow for the next pass, which has not run.
+The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c. The commits between change no input of the earlier stages but comments in the RTL, which left the netlist identical, so only the ECO and what follows ran again (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis (the tweak generator is flattened), the floorplan (a 0.48 um gap under each top macro), the scan stitch (every chain ends beside its scan output), the clock tree (a balance level of delay buffers) and the ECO (estimated wires for changed nets, threshold-voltage swaps only for setup, hold repair in shift mode). A third `make signoff` of those changes had reached its detailed route when this README was written, and its global route after the tree gave 659 overflow, region overflow 8 and -318.7 ps of setup before repair (runs/stack-gap.rst, runs/clock-balance.rst, runs/eco-estimates.rst).
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
@@ -46,9 +46,9 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 848 ps at SS on the final database. The worst paths run from the ring exit through the active-line table, whose cells lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so about 1,100 um2 of them spill to the edges. Four trial floorplans did not cure it, and the next floorplan has to be planned whole, with a one-rectangle fence for every unit group (runs/channel-density.rst). The ECO timed its changed nets without wire and made setup worse than the routed database's -490 ps (runs/closure-eco.rst).
-- Hold misses by 32 ps in the shift mode (`scan_en` to scan-enable pins) and by 0.3 ps at one functional endpoint, and 4,759 pins are over the slew limit, two thirds of them inside the unused halves of the tweak generator, which synthesis now removes (runs/tweak-flatten.rst).
-- The clock tree misses the port-register skew (94 ps at SS), the clock-pin slew (82.9 ps at TT on the spread tweak registers' leaf nets, 182.4 ps at the east trunk's input) and the insertion and skew budgets of the specification (runs/closure-eco.rst).
+- Setup misses by 848 ps at SS on the final database. The worst paths run from the ring exit through the active-line table, whose cells lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so about 1,100 um2 of them spill to the edges. Four trial floorplans did not cure it, and the next floorplan has to be planned whole, with a one-rectangle fence for every unit group (runs/channel-density.rst). The ECO timed its changed nets without wire and made setup worse than the routed database's -490 ps (runs/closure-eco.rst). With estimated wires it still ended at -709 ps, because the buffers that it put on long nets were routed around the congestion, and the ECO now repairs setup by threshold-voltage swaps only, which gave -433 ps on the same routes (runs/eco-estimates.rst).
+- Hold misses by 32 ps in the shift mode (`scan_en` to scan-enable pins, which the ECO now repairs in shift mode) and by 0.3 ps at one functional endpoint, and 4,759 pins are over the slew limit, two thirds of them inside the unused halves of the tweak generator, which synthesis now removes (runs/tweak-flatten.rst).
+- The clock tree misses the port-register skew (94 ps at SS), the clock-pin slew (82.9 ps at TT on the spread tweak registers' leaf nets, 182.4 ps at the east trunk's input) and the insertion and skew budgets of the specification (runs/closure-eco.rst). A balance level of delay buffers now brings every clock figure inside its budget on the clock-tree database of main's netlist, at the cost of about 2,700 delay buffers and 700 more hold buffers (runs/clock-balance.rst), not yet routed.
 - Three M4 spacing markers stay where each top macro's first data pin meets the key macro below. The floorplan now leaves a 0.48 um gap there, which has not yet been routed. A 2.16 um gap snapped the key pairs a step lower and quadrupled the global-route overflow after the tree (2,970 against 692, runs/stack-gap.rst).
 - The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5 in the second pass. Main's netlist with the 0.48 um gap gave 692 overflow after the tree, region overflow 6 and 46.8% of region gcells over 90% (runs/stack-gap.rst), not yet routed.
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
