@@ -74,3 +74,6 @@ cts-before,clock tree without the balance level on the placed database of a clea
 cts-after,clock tree with the balance level on the same placed database (2 threads),-81.2,-21659,-1.2,,,,119459,clock-balance.rst
 eco-estimates,ECO of the second pass's routed database with estimated wires and shift hold repair (detailed route attempt 2; 4 markers),-708.8,-483351,-8.2,,4,,,eco-estimates.rst
 eco-vt-swap,setup repair by threshold-voltage swaps alone on the second pass's routed database (SS; not routed),-433.1,-209461,,,,,,eco-estimates.rst
+third-tree,clock tree of the third pass (balance level; clone of 1743aca brought to acbdee7),-55.5,-21370,4.5,,,,,third-pass.rst
+third-grt,global route after the tree of the third pass,-318.7,-261900,-42.2,659,,,,third-pass.rst
+third-route,detailed route of the third pass (1 h 16 min; 1 M2 marker at u_line_hi),-363.0,-426086,-36.8,,1,,,third-pass.rst

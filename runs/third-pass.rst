@@ -1,0 +1,75 @@
+Third sign-off pass
+===================
+
+The third ``make signoff`` runs on a clean clone of main with the changes that the second pass's records called for:
+the flattened tweak generator (runs/tweak-flatten.rst), the 0.48 um gap under each top macro (runs/stack-gap.rst),
+every scan chain ending beside its scan output, the balance level of the clock tree (runs/clock-balance.rst) and the
+ECO that repairs setup by threshold-voltage swaps only (runs/eco-estimates.rst).
+
+The clone was taken at commit 1743aca and placed with ``make place``, brought to acbdee7 for ``make grt``, to 3902b2b
+for ``make signoff`` and to afe22bc during its detailed route. The commits between change no input of synthesis,
+floorplan, grid or placement, only the clock tree (acbdee7) before it ran and the ECO script (afe22bc) before it
+ran, so every stage ran as it would on a clean checkout of afe22bc. Synthesis wrote the netlist of commit 00a9897
+again (MD5 650d093d...). Every stage ran at the configured 6 threads and the detailed route at 8.
+
+Results so far
+--------------
+
+.. code-block:: text
+
+   cts: 2684 delay buffers in front of leaf drivers
+   cts: 3305 hold buffers
+   cts: 0 hold buffers in front of macro inputs
+   Total          5273974       2633414           49.93%            12 / 11 / 659
+   congestion: region overflow 8
+   [INFO DRT-0267] cpu time = 08:15:50, elapsed time = 01:15:40, memory = 17126.85 (MB), peak = 20786.79 (MB)
+   eco: before the repair, with the clock drivers sized
+   worst slack max -362.95
+   worst slack min -36.83
+   tns max -426086.06
+   eco: 3418 slew and 2 capacitance violations
+
+The detailed route ended after its last pass with one marker, and none at the stack abutments, where both earlier
+passes had one M4 marker in each stack:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_line_buffer/u_line_hi/u_macro net:u_tag_check/net13998
+   	bbox = (133.0430, 148.6080) - (133.0560, 148.6260) on Layer M2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass (runs/closure-pass.rst)
+     - Third pass
+   * - global-route overflow after the tree
+     - 1,436
+     - 659
+   * - ring and multiplier region overflow
+     - 24
+     - 8
+   * - setup WNS on global routes at SS
+     - -425 ps
+     - -318.7 ps
+   * - router markers after the detailed route
+     - 3 (M4, stack abutments)
+     - 1 (M2, west edge of ``u_line_hi``)
+   * - detailed route time
+     - 1 h 46 min
+     - 1 h 16 min
+   * - setup WNS at SS on the routed database, extracted
+     - -490.3 ps
+     - -363.0 ps
+   * - setup TNS at SS on the routed database, extracted
+     - -391.5 ns
+     - -426.1 ns
+   * - hold WNS on the routed database, extracted
+     - -61.9 ps
+     - -36.8 ps
+   * - pins over the slew and capacitance limits at SS
+     - 6,489 and 1
+     - 3,418 and 2
+
+The ECO, the final database, the views and the sign-off run had not finished when this record was written.
