@@ -50,6 +50,9 @@ passes had one M4 marker in each stack:
    * - ring and multiplier region overflow
      - 24
      - 8
+   * - region gcells over 90% on M2 to M5
+     - 47.4%
+     - 47.6%
    * - setup WNS on global routes at SS
      - -425 ps
      - -318.7 ps
