@@ -196,7 +196,9 @@ puts "eco: $swapped_cells cells swapped to another threshold voltage in place, $
 puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets to route again"
 
 # Route the changed nets globally and save the database for the detailed route (eco_route.tcl)
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+# The incremental route is allowed to end with overflow, which the detailed route then resolves, because the
+# routed database's own global route already carried some (GRT-0116 stopped the third pass's ECO here).
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 puts "eco: after the repair, new routes estimated"
 report_worst_slack -max
