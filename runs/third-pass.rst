@@ -75,4 +75,27 @@ passes had one M4 marker in each stack:
      - 6,489 and 1
      - 3,418 and 2
 
-The ECO, the final database, the views and the sign-off run had not finished when this record was written.
+ECO
+---
+
+The ECO's repair (threshold-voltage swaps for setup, hold in both modes) took setup from -363.0 to -321.7 ps and the
+TNS from -426.1 to -238.3 ns in its own view, which keeps the extracted wires of every swapped cell. Hold needed 412
+buffers more in shift mode than in the functional mode's repair, most of them on scan inputs:
+
+.. code-block:: text
+
+       final |       0 |    2098 |        0 |      0 |    28 |    +0.0% | -321.749 |   -11950.7 |  -238279.1 |   2642 | u_line_buffer/u_line_hi/u_macro/wd_in[206]
+   eco: hold in shift mode
+   worst slack min -14.75
+       final |       0 |     412 |            0 |    +0.1% |  10.018 |   0.000 | u_hash_feed/line_q[305]$_DFF_P_/SI
+   eco: 2081 cells swapped to another threshold voltage in place, 1008 connected anew in place
+   eco: 986 cells added, resized or moved, 0 removed, 2012 nets to route again
+
+Its first attempt stopped in the incremental global route of the changed nets with ``[ERROR GRT-0116] Global routing
+finished with congestion``, since that call did not allow overflow as the main global route does. With
+``-allow_congestion`` the repair ran again with the same figures. The estimate that the script prints after the
+incremental global route (+98.6 ps, no slew violation) is not a timing figure: it counted only the nets that the
+incremental route had routed, and is left out of this record's results.
+
+The ECO's detailed route, the final database, the views and the sign-off run had not finished when this record was
+written.
