@@ -79,8 +79,8 @@ ECO
 ---
 
 The ECO's repair (threshold-voltage swaps for setup, hold in both modes) took setup from -363.0 to -321.7 ps and the
-TNS from -426.1 to -238.3 ns in its own view, which keeps the extracted wires of every swapped cell. Hold needed 412
-buffers more in shift mode than in the functional mode's repair, most of them on scan inputs:
+TNS from -426.1 to -238.3 ns in its own view, which keeps the extracted wires of every swapped cell. The hold repair
+in shift mode then added 412 buffers, on scan inputs such as the one below:
 
 .. code-block:: text
 
