@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the second sign-off pass, after its ECO, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
 
-The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c. The commits between change no input of the earlier stages but comments in the RTL, which left the netlist identical, so only the ECO and what follows ran again (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis (the tweak generator is flattened), the floorplan (a 0.48 um gap under each top macro), the scan stitch (every chain ends beside its scan output), the clock tree (a balance level of delay buffers) and the ECO (estimated wires for changed nets, threshold-voltage swaps only for setup, hold repair in shift mode). A third `make signoff` of those changes had reached its detailed route when this README was written, and its global route after the tree gave 659 overflow, region overflow 8 and -318.7 ps of setup before repair (runs/stack-gap.rst, runs/clock-balance.rst, runs/eco-estimates.rst).
+The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c. The commits between change no input of the earlier stages but comments in the RTL, which left the netlist identical, so only the ECO and what follows ran again (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis (the tweak generator is flattened), the floorplan (a 0.48 um gap under each top macro), the scan stitch (every chain ends beside its scan output), the clock tree (a balance level of delay buffers) and the ECO (estimated wires for changed nets, threshold-voltage swaps only for setup, hold repair in shift mode). A third `make signoff` of those changes had reached its ECO when this README was written. Its global route after the tree gave 659 overflow and region overflow 8, its detailed route left one M2 marker and none at the stack abutments, and its routed database gave -363.0 ps of setup and -36.8 ps of hold at SS before the ECO, against -490.3 ps and -61.9 ps in the second pass (runs/third-pass.rst, runs/stack-gap.rst, runs/clock-balance.rst, runs/eco-estimates.rst).
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
