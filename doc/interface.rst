@@ -17,7 +17,7 @@ Ports
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Bits
      - Edge
      - Meaning
@@ -70,12 +70,12 @@ Ports
      - out
      - 1
      - north
-     - the request failed; ``mesh_rsp_data`` is then zero
+     - the request failed, and ``mesh_rsp_data`` is then zero
    * - ``mesh_rsp_data``
      - out
      - 512
      - north
-     - plaintext line of a read; zero for every other response
+     - plaintext line of a read, zero for every other response
    * - ``mem_req_valid``, ``mem_req_ready``
      - out, in
      - 1, 1
@@ -105,12 +105,12 @@ Ports
      - out
      - 512
      - south
-     - ciphertext of a write; zero for a read
+     - ciphertext of a write, zero for a read
    * - ``mem_req_tag``
      - out
      - 32
      - south
-     - tag of a write; zero for a read
+     - tag of a write, zero for a read
    * - ``mem_rsp_valid``, ``mem_rsp_ready``
      - in, out
      - 1, 1
@@ -162,7 +162,7 @@ Data layout
 
 Byte ``k`` of a line is ``data[8k+7:8k]``, so byte 0 is in the least significant bits. This holds for ``mesh_req_data``, ``mesh_rsp_data``, ``mem_req_data`` and ``mem_rsp_data``. Block ``j`` (0 to 3) of a line is bytes ``16j`` to ``16j+15``, that is ``data[128j+127:128j]``, and it is one AES block with its byte 0 as the first byte of the AES input (FIPS 197 ``in0``). Word ``i`` (0 to 7) of a line is ``data[64i+63:64i]``.
 
-Every 128-bit value below (key, tweak, state) is packed the same way: byte ``k`` in bits ``8k+7:8k``. A 64-bit value in GF(2^64) has the coefficient of ``x^k`` in bit ``k``.
+Every 128-bit value below (key, tweak, state) is packed the same way, with byte ``k`` in bits ``8k+7:8k``. A 64-bit value in GF(2^64) has the coefficient of ``x^k`` in bit ``k``.
 
 Cryptography
 ------------
@@ -190,7 +190,7 @@ Each key ID (0 to 31) owns four AES-128 key schedules and one hash key:
 
 A line is one XTS-AES-128 data unit of 64 bytes (IEEE 1619, section 5). For a line at address ``a`` under key ID ``k``:
 
-1. The tweak input is ``a`` as a 128-bit little-endian value: byte 0 is ``a[7:0]``, byte 4 is ``a[39:32]`` and bytes 5 to 15 are zero.
+1. The tweak input is ``a`` as a 128-bit little-endian value, with ``a[7:0]`` in byte 0, ``a[39:32]`` in byte 4 and zeros in bytes 5 to 15.
 2. ``T0`` is AES-128 encryption of the tweak input under the tweak key.
 3. ``T(j+1)`` is ``T(j)`` times alpha in GF(2^128) (IEEE 1619, section 5.2). In the packing above this is ``(T << 1) ^ (T[127] ? 128'h87 : 0)``.
 4. For a write, ciphertext block ``C(j) = AES-Enc(K1, P(j) ^ T(j)) ^ T(j)``. For a read, ``P(j) = AES-Dec(K1, C(j) ^ T(j)) ^ T(j)``.
@@ -211,17 +211,17 @@ Requests and responses
 Read
 ~~~~
 
-A read (op 0) is answered with op 0 and the plaintext of the line. If the key ID is not loaded when the read is accepted, the read is not sent to memory and is answered with ``mesh_rsp_poison`` set. Otherwise the engine sends ``mem_req_write = 0`` with the line address and key ID, and checks the tag of the memory response. If the stored tag differs from the tag computed over the stored ciphertext, the response has ``mesh_rsp_poison`` set and zero data. A poisoned line's plaintext never leaves the engine.
+A read (op 0) is answered with op 0 and the plaintext of the line. The engine sends ``mem_req_write = 0`` with the line address and key ID, and checks the tag of the memory response. If the stored tag differs from the tag computed over the stored ciphertext, the response has ``mesh_rsp_poison`` set and zero data. A poisoned line's plaintext never leaves the engine. If the key ID is not loaded when the read is accepted, the read is not sent to memory and is answered with ``mesh_rsp_poison`` set.
 
 Write
 ~~~~~
 
-A write (op 1) is encrypted, tagged and sent to memory with ``mem_req_write = 1``. It is answered with op 1 once its memory request has been transferred. Writes are posted: the controller sends no memory response for a write. If the key ID is not loaded when the write is accepted, the write never reaches memory and is answered with op 1 and ``mesh_rsp_poison`` set.
+A write (op 1) is encrypted, tagged and sent to memory with ``mem_req_write = 1``. It is answered with op 1 once its memory request has been transferred. Writes are posted, and the controller sends no memory response for them. If the key ID is not loaded when the write is accepted, the write never reaches memory and is answered with op 1 and ``mesh_rsp_poison`` set.
 
 Configuration
 ~~~~~~~~~~~~~
 
-A configuration packet (op 2) carries a command in ``mesh_req_addr[5:0]`` and its payload in ``mesh_req_data``. It applies to the key ID in ``mesh_req_key``. Address bits 39:6 are ignored, and so are bits 5:2 of the hash-key, commit and revoke commands and the payload of commit and revoke. The engine also ignores ``mesh_req_data`` of a read and of op 3.
+A configuration packet (op 2) carries a command in ``mesh_req_addr[5:0]`` and its payload in ``mesh_req_data``. It applies to the key ID in ``mesh_req_key``.
 
 .. list-table::
    :header-rows: 1
@@ -247,11 +247,13 @@ A configuration packet (op 2) carries a command in ``mesh_req_addr[5:0]`` and it
      - none
      - ignored
 
-Round key ``r`` of kinds data-enc, tweak and mac is the FIPS 197 key schedule word group ``w[4r..4r+3]``, with ``w[4r]`` in bits 31:0. Round key ``r`` of kind data-dec is the key that the equivalent inverse cipher (FIPS 197, section 5.3.5) adds at step ``r``: round key 10 of the schedule for ``r = 0``, InvMixColumns of round key ``10-r`` for ``r`` = 1 to 9, and round key 0 for ``r = 10``. Word 3 of group 2 is ignored. Round key 0 of an AES-128 key is the key itself, so key byte 0 lies in bits 7:0 of round key 0.
+Round key ``r`` of kinds data-enc, tweak and mac is the FIPS 197 key schedule word group ``w[4r..4r+3]``, with ``w[4r]`` in bits 31:0. Round key ``r`` of kind data-dec is the key that the equivalent inverse cipher (FIPS 197, section 5.3.5) adds at step ``r``. That is round key 10 of the schedule for ``r = 0``, InvMixColumns of round key ``10-r`` for ``r`` = 1 to 9, and round key 0 for ``r = 10``. Word 3 of group 2 is ignored. Round key 0 of an AES-128 key is the key itself, so key byte 0 lies in bits 7:0 of round key 0.
+
+A configuration packet waits until no line is in flight, which means that every earlier read has been answered and every earlier write has been transferred to memory. It is then applied and answered with op 2. No request is accepted after a configuration packet until it has been answered. The engine therefore never encrypts one line with a mix of old and new keys.
 
 A round-key or hash-key packet marks the key ID not loaded. Commit marks it loaded, and revoke marks it not loaded. A key ID is therefore loaded only after its last commit, and you must send all thirteen round-key and hash-key packets of a key ID before its commit. The engine does not count the packets. A round-key packet with group 3 writes nothing, is answered with op 2 and ``mesh_rsp_poison`` set, and leaves the loaded state as it was. The engine takes the hash-key powers as given and does not check that they are powers of one ``h``. A commit with no key packets since the last reset marks the key ID loaded with all-zero keys.
 
-A configuration packet waits until no line is in flight: every earlier read has been answered and every earlier write has been transferred to memory. It is then applied and answered with op 2. No request is accepted after a configuration packet until it has been answered. The engine therefore never encrypts one line with a mix of old and new keys.
+Address bits 39:6 of a configuration packet are ignored, and so are bits 5:2 of the hash-key, commit and revoke commands and the payload of commit and revoke. The engine also ignores ``mesh_req_data`` of a read and of op 3.
 
 Reserved op
 ~~~~~~~~~~~
@@ -284,7 +286,7 @@ The engine sends requests to memory in the order in which it accepted them where
    * - write after write
      - the later write's line stays in memory
    * - read after read
-     - both return the same line; the responses may come in either order
+     - both return the same line, and the responses may come in either order
    * - configuration against traffic
      - applied after all earlier lines, before all later ones
    * - request under a key ID that is not loaded
@@ -301,9 +303,10 @@ A memory response matches a waiting read only if ``mem_rsp_id`` names a pending 
 Reset
 -----
 
-``rst_n`` is sampled at the rising edge of ``clk``. The ready outputs (``mesh_req_ready``, ``mem_rsp_ready``) are cleared at the first edge that samples ``rst_n`` low. A request transferred at that same edge is lost, as are all lines in flight: no response is given for any of them. ``mesh_rsp_valid`` and ``mem_req_valid`` are low from the second edge that samples ``rst_n`` low.
+``rst_n`` is sampled at the rising edge of ``clk``. The ready outputs (``mesh_req_ready``, ``mem_rsp_ready``) are cleared at the first edge that samples ``rst_n`` low. A request transferred at that same edge is lost, as are all lines in flight, and no response is given for any of them. ``mesh_rsp_valid`` and ``mem_req_valid`` are low from the second edge that samples ``rst_n`` low.
 
-While ``rst_n`` is low the engine writes zeros to every word of its key, hash-key and line-buffer memories and to every register that can hold a key, a tweak or plaintext. Every key ID is then not loaded. The clear takes 260 cycles, so ``rst_n`` must be low for at least 260 consecutive cycles. Both ready outputs can be high in the first cycle after ``rst_n`` rises. The engine does not count the length of a reset, because at power-up its counter starts from an unknown value and only the reset itself makes the rest of the logic known. A shorter reset is not supported: it can leave words of the memories uncleared.
+While ``rst_n`` is low the engine writes zeros to every word of its key, hash-key and line-buffer memories and to every register that can hold a key, a tweak or plaintext. Every key ID is then not loaded. The clear takes 260 cycles, so ``rst_n`` must be low for at least 260 consecutive cycles. The ready outputs can be set again at the second edge that samples ``rst_n`` high, so the first transfer after a reset can come at the third.
+ The engine does not count the length of a reset, because at power-up its counter starts from an unknown value and only the reset itself makes the rest of the logic known. A shorter reset is not supported: it can leave words of the memories uncleared.
 
 Each reset inverts the generation bit of ``mem_req_id``. A memory response issued before a reset therefore matches no read after it and is dropped. This holds for responses from the one reset before, so the controller must answer or drop every read within the interval between two resets. With resets at least 1,000 cycles apart you meet that with any controller whose read latency is below 1,000 cycles.
 
