@@ -3,7 +3,7 @@ Kintampo-MEE specification
 
 Kintampo-MEE is a memory encryption engine with integrity protection for many keys. It is one flat hard macro, ``kintampo_mee``, on the ASAP7 kit, and it sits between a mesh stop and one DDR5 channel controller. Every line that the mesh writes is encrypted with XTS-AES-128 under one of 32 key IDs and given a 32-bit tag before it goes to memory. Every line that comes back from memory is decrypted and its tag is checked, and its plaintext is released only when the tag matches. A mismatch is answered with a poisoned response. One clock, ``clk``, runs the whole engine at 1.0 GHz.
 
-What you see at the ports (links, packing of bits and bytes, the cipher and hash definitions, configuration packets, ordering outcomes, reset and scan behaviour) is specified in doc/interface.rst. This document describes how the engine produces that behaviour, and gives its budgets, floorplan and clocking.
+What you see at the ports (links, packing of bits and bytes, the cipher and hash definitions, configuration packets, ordering outcomes, reset and scan behaviour) is specified in doc/interface.rst.
 
 Data flow
 ---------
@@ -235,7 +235,22 @@ The read-release time is counted from the edge at which the memory response is t
 
 The data blocks enter the ring in cycles 6 to 9 and leave by cycle 31, well before the tag. Two cycles of the bound remain. The hash feed's word register is the cycle that the stream added (37 before it).
 
-The tweak starts when the read is accepted and takes 22 cycles in the ring, so the bound holds only when memory answers late enough for the tweak to finish first. With the memory model of ``test=read_latency``, a read whose data arrives 13 cycles or more after its request is released within 38 cycles, one at 12 cycles within 40, and one at 2 cycles only after 50. A DDR5 channel answers far later than 13 cycles at 1.0 GHz, so no case of the target is missed in operation, but the bound is stated for that condition.
+The tweak starts when the read is accepted and takes 22 cycles in the ring, so the bound holds only when memory answers late enough for the tweak to finish first. The memory model of ``test=read_latency`` gave these release times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data arrives after the request (cycles)
+     - Read release (cycles)
+   * - 13 or more
+     - at most 38
+   * - 12
+     - at most 40
+   * - 2
+     - 50
+
+A DDR5 channel answers far later than 13 cycles at 1.0 GHz, so no case of the target is missed in operation, but the bound is stated for that condition.
+
 
 Scheduler
 ---------
@@ -265,7 +280,7 @@ Requests with equal folds go to memory in the order in which they were accepted,
 
 A configuration packet waits until no line is in flight, is applied, and is then answered. Nothing is accepted behind it.
 
-The ordering rules and the scheduler pipeline were model-checked with Murphi before ``mee_pending`` and ``mee_scheduler`` were written. doc/ordering.rst gives the models, their sizes, what they leave out and the rules that their writer had to decide. ``make model`` runs them.
+The ordering rules and the scheduler pipeline were model-checked with Murphi before ``mee_pending`` and ``mee_scheduler`` were written. doc/ordering.rst gives the models, their sizes, what they leave out and the rules that had to be decided to write them. ``make model`` runs them.
 
 Line tables
 -----------
@@ -321,9 +336,9 @@ The active-line table holds the lines that use the ring. A read holds an entry f
 
 The table has ten general entries and two entries that only read responses can take. At full load a write holds its entry for about 104 cycles, longer than an uncontended write's 94 because it waits for ring slots and the hash. The figure comes from writes alone with eight general entries, which fill the table and give 12.98 cycles a line, and eight times 12.98 is 104. Nine entries cover 108 cycles and are the fewest that keep writes alone at 12.00 cycles a line. The tenth keeps that rate through stretches of 24 cycles of low ``mem_req_ready``, which cost nine entries 0.4 to 0.8 cycles a line. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
 
-``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations: two if the response register will be full, else one. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
+``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations, which is two if the response register will be full and one otherwise. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
 
-While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 38-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to 200 cycles in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 104 to 113 cycles over seeds 1 to 5. With ``mem_req_ready`` high and the engine saturated, promoted writes go ahead of waiting reads, and a response can wait much longer: ``test=workload`` measured 870 cycles (953 over seeds 2 to 7). Every run fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
+While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 38-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to the bound of doc/interface.rst, section Capacity and back-pressure, in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 104 to 113 cycles over seeds 1 to 5. With ``mem_req_ready`` high and the engine saturated, promoted writes go ahead of waiting reads, and a response can wait much longer. In ``test=workload`` one waited 870 cycles (953 over seeds 2 to 7). Every run fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
 
 Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak is read from the line buffer in one cycle and reaches the bus in the next. If a ring tweak takes the bus in that cycle, the parked tweak waits in a holding register, which shows full from the following cycle until the first cycle without a ring tweak, when it loads its entry. The line buffer refuses a parked-tweak read while the register is full. Two parked-tweak reads are at least two cycles apart, because the memory port's work register takes the next arrival only after writing the ciphertext of the last, at the earliest in the cycle after its read. A read that could meet a full register therefore comes no earlier than the cycle in which the register shows full, and is refused, so no parked tweak is lost. In ``test=read_burst`` the parked-tweak reads came 2 to 7 cycles apart, and one parked tweak waited 10 cycles behind ten write tweaks. The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
 
@@ -339,9 +354,9 @@ Reset
 
 ``rst_n`` is synchronous and active low. The two ready outputs (``mesh_req_ready``, ``mem_rsp_ready``) are registers cleared by the pin itself, so that no port accepts a transfer while the logic behind it is in reset. Every other register takes ``rst_n`` registered once. The port-level behaviour, including which requests a reset loses, is given in doc/interface.rst, section Reset.
 
-While the registered reset is low, ``mee_config`` counts addresses round from wherever its counter stands and writes zeros to every word of the six round-key macros and the hash-key macro, and to every word of the two line buffers (their six address bits see each word four times). The 260-cycle minimum of doc/interface.rst, section Reset, covers the cycle in which ``rst_n`` is registered, the 256 writes and the registers in front of the macro pins. The clear ends when ``rst_n`` rises, however far the counter has gone, so a shorter reset leaves words uncleared and is not supported. The counter wraps instead of starting from zero, so any 256 consecutive reset cycles reach every word. A counter that had to start from zero, or finish before the ready outputs rise, would stay unknown after a power-up reset, because nothing before the reset gives it a known value.
+While the registered reset is low, ``mee_config`` counts addresses round from wherever its counter stands and writes zeros to every word of the six round-key macros and the hash-key macro, and to every word of the two line buffers (their six address bits see each word four times). The minimum reset length of doc/interface.rst, section Reset, covers the cycle in which ``rst_n`` is registered, the 256 writes and the registers in front of the macro pins. The clear ends when ``rst_n`` rises, however far the counter has gone, so a shorter reset leaves words uncleared and is not supported. The counter wraps instead of starting from zero, so any 256 consecutive reset cycles reach every word. A counter that had to start from zero, or finish before the ready outputs rise, would stay unknown after a power-up reset, because nothing before the reset gives it a known value.
 
-In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so the 260-cycle minimum reset shifts zeros through every stage.
+In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so a reset of the minimum length shifts zeros through every stage.
 
 The generation bit of the memory id is inverted by every reset instead of cleared. A memory response whose generation or index matches no waiting read is accepted and dropped. One bit tells the current generation only from the one before, so every read issued before a reset must be answered or dropped by the controller before the next reset. doc/interface.rst states the interval between resets that this needs.
 
@@ -419,7 +434,7 @@ Budgets
 
 Every clock path carries a 5% derate, early and late. A launch and capture pair therefore loses 10% of the part of its clock paths that it does not share, at setup and at hold. Two registers in different channels share only the trunk, so the loss can reach 10% of the insertion below the trunk. At FF the loss must stay within about 30 ps, three times the 10 ps hold margin of the flow. That bounds the insertion delay of the latest register to 300 ps at FF. The tree is built of cells and short wires, which slow down about 1.6 times from FF to SS, so the same tree takes up to 480 ps at SS. There 10% of it is 48 ps, about 5% of the period.
 
-The register skew is bounded by hold at FF. A register-to-register link with no logic between (a scan link or a shift line) has about 31 ps of clock-to-output, against a check of up to 6 ps of hold time, the 10 ps uncertainty and the 10 ps margin. It tolerates about 5 ps of late capture, and each further 12 to 15 ps takes one hold cell (HB1xp67 at FF). A skew of 60 ps between the earliest and the latest register at FF keeps the worst such link to four hold cells. The skew at SS is bounded by the period: 100 ps is 10% of it, which only a path between the earliest and the latest register can lose, and it matches the span of the port registers (within 50 ps of the mean, sign-off's bar).
+The register skew is bounded by hold at FF. A register-to-register link with no logic between (a scan link or a shift line) has about 31 ps of clock-to-output, against a check of up to 6 ps of hold time, the 10 ps uncertainty and the 10 ps margin. It tolerates about 5 ps of late capture, and each further 12 to 15 ps takes one hold cell (HB1xp67 at FF). A skew of 60 ps between the earliest and the latest register at FF keeps the worst such link to four hold cells. The skew at SS is bounded by the period. A skew of 100 ps is 10% of it, which only a path between the earliest and the latest register can lose, and it matches the span of the port registers (within 50 ps of the mean, sign-off's bar).
 
 .. list-table::
    :header-rows: 1
@@ -681,12 +696,12 @@ East-west routes cross a stack only on M6 over the macros, or on M2, M4 and M6 i
 
 Over the second stack the current placement carries the links of stages 0 to 1 and 3 to 4 (241 nets), outputs of the active-line table (192), the ring-key write bus (48), part of the hash feed's word multiplexer (89) and smaller groups. The active-line table is read at both ends of the ring and spreads into the west and east channels, so its outputs are the largest group that the budget does not plan for.
 
-The plan allowed a change of the macro arrangement if narrow buses could not meet the budget. They do, so the arrangement is kept. Taking the short macros off the stacks would not have opened the strips, because a line buffer (46.8 um) is taller than the 42.8 um strip that a centered key pair leaves, and both line buffers in the second channel would put its cells above 100% density.
+A change of the macro arrangement was allowed if narrow buses could not meet the budget (doc/design_review.rst, C-4). They do, so the arrangement is kept. Taking the short macros off the stacks would not have opened the strips, because a line buffer (46.8 um) is taller than the 42.8 um strip that a centered key pair leaves, and both line buffers in the second channel would put its cells above 100% density.
 
 Core size and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is standard-cell area (logic, taps and ties, without fill) over the core area less the macro footprints. It starts at 48%: the outline below was sized for 48% with the frozen netlist, which filled it to 48.5%. The outline has stayed fixed since RTL freeze, so the changes after it (the hash feed and the feeder's kept block, about 2,400 cells) fill it to 49.7%. ``scripts/check_floorplan.py`` holds every floorplan to the frozen outline and to at least 46.5%. The sign-off figure counts the macros as cells and is not this one. ``scripts/check_floorplan.py`` measures the project's own figure.
+Utilization is standard-cell area (logic, taps and ties, without fill) over the core area less the macro footprints. It starts at 48%, because the outline below was sized for 48% with the frozen netlist, which filled it to 48.5%. The outline has stayed fixed since RTL freeze, so the changes after it (the hash feed and the feeder's kept block, about 2,400 cells) fill it to 49.7%. ``scripts/check_floorplan.py`` measures this figure and holds every floorplan to the frozen outline and to at least 46.5%. The sign-off figure counts the macros as cells and is not this one.
 
 The macro footprints total 12,241 um2 (six round-key macros at 1,404.5, two line buffers at 1,556.1 and the hash-key macro at 702.2). The frozen netlist holds 15,000 um2 of standard cells after the scan swap, so at 48% the core needs 31,250 + 12,241 = 43,491 um2. With a 2.16 um margin on every side and a 3:2 die, the outline is:
 
@@ -769,9 +784,7 @@ The M6 straps take 288 of the 2,044 M6 tracks over each of the first two stacks 
 Pipeline detail
 ---------------
 
-The RTL makes these cycle-level choices within the plan.
-
-Ring. A block offered to ``mee_ring`` passes an entry register and then a whitening register, which adds round key 0 as it arrives from the whitening macro, before stage 0. ``RING_LATENCY`` is therefore 22 cycles from acceptance to exit, one more than the plan, because the whitening key arrives too late to sit in front of the first S-box half. ``entry_ready`` is low exactly when the end rank of stage 3 holds a block on its first lap, which is the same as a block accepted ten cycles earlier. ShiftRows and InvShiftRows commute with the substitution, so each stage applies them at the S-box inputs, folded into the direction multiplexer. The S-box works in GF(2^4) modulo z^4+z+1 with the extension y^2+y+lambda, lambda = z^3+z, and its inner register holds the high nibble, the sum of both nibbles, the inverse of the norm and the direction. InvMixColumns is formed as MixColumns plus a correction term that is used only when decrypting.
+Ring. A block offered to ``mee_ring`` passes an entry register and then a whitening register, which adds round key 0 as it arrives from the whitening macro, before stage 0. ``RING_LATENCY`` is therefore 22 cycles from acceptance to exit, one more than the whitening cycle and the 20 ranks alone would take, because the whitening key arrives too late to sit in front of the first S-box half. ``entry_ready`` is low exactly when the end rank of stage 3 holds a block on its first lap, which is the same as a block accepted ten cycles earlier. ShiftRows and InvShiftRows commute with the substitution, so each stage applies them at the S-box inputs, folded into the direction multiplexer. The S-box works in GF(2^4) modulo z^4+z+1 with the extension y^2+y+lambda, lambda = z^3+z, and its inner register holds the high nibble, the sum of both nibbles, the inverse of the norm and the direction. InvMixColumns is formed as MixColumns plus a correction term that is used only when decrypting.
 
 Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 
@@ -779,7 +792,7 @@ Line tables. The active-line table has ten general entries and two read entries.
 
 Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
 
-Read tweaks. Counted from the edge of the memory response (cycle 0), a read takes its active entry in cycle 1, or later while the memory port's work register is busy. A tweak that leaves the ring after the take cycle finds the entry and loads it directly from the ring exit. A tweak that leaves in the take cycle or earlier is parked: its exit writes it to the low half of the line-buffer word at the read's index. The memory port learns of a park from the pending-line table's parked bit, which its look-up reads in cycle 0, from a park in cycle 0, which it registers, and from a park in the take cycle itself. The parked word is read back in the take cycle, or in the next cycle when the park is written in the take cycle, because the exit's write has the line-buffer port first. The tweak reaches the shared bus in the cycle after the read-back, and the ciphertext is written over the word in that cycle or later. The park write, the read-back and the ciphertext write of one word therefore come in that order and in three different cycles.
+Read tweaks. Counted from the edge of the memory response (cycle 0), a read takes its active entry in cycle 1, or later while the memory port's work register is busy. A tweak that leaves the ring after the take cycle finds the entry and loads it directly from the ring exit. A tweak that leaves in the take cycle or earlier is parked, and its exit writes it to the low half of the line-buffer word at the read's index. The memory port learns of a park from the pending-line table's parked bit, which its look-up reads in cycle 0, from a park in cycle 0, which it registers, and from a park in the take cycle itself. The parked word is read back in the take cycle, or in the next cycle when the park is written in the take cycle, because the exit's write has the line-buffer port first. The tweak reaches the shared bus in the cycle after the read-back, and the ciphertext is written over the word in that cycle or later. The park write, the read-back and the ciphertext write of one word therefore come in that order and in three different cycles.
 
 .. list-table:: Read tweak against the take in cycle 1
    :header-rows: 1
