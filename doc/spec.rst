@@ -84,7 +84,7 @@ Decryption uses the equivalent inverse cipher (FIPS 197, section 5.3.5). Both di
 
 Every rank carries its block with a valid bit and the ``ring_meta_t`` fields of ``mee_pkg``: pass (tweak, data or tag), key kind, key ID, pending-line index, active-line index and block number. The lap bit travels beside them. Both directions and all kinds mix freely in the ring.
 
-The ring accepts at most one block a cycle. A block accepted at cycle ``t`` comes round to stage 0 again at ``t + 10`` for its second lap and occupies the entry slot in that cycle. The ring therefore refuses a new block at cycle ``t`` exactly when a block was accepted at ``t - 10``, and at no other time. The scheduler relies on this rule to plan slots ahead. Every block leaves the ring a fixed number of cycles after it entered (``RING_LATENCY`` in ``mee_ring``, the entry registers and 20 ranks), so blocks leave in the order in which they entered.
+The ring accepts at most one block a cycle. A block accepted at cycle ``t`` comes round to stage 0 again at ``t + 10`` for its second lap and occupies the entry slot in that cycle. The ring therefore refuses a new block at cycle ``t`` exactly when a block was accepted at ``t - 10``, and at no other time. The scheduler relies on this rule to plan slots ahead. Every block leaves the ring a fixed number of cycles after it entered (``RING_LATENCY`` in ``mee_pkg``, the entry registers and 20 ranks), so blocks leave in the order in which they entered.
 
 Key reads
 ~~~~~~~~~
@@ -233,7 +233,7 @@ The read-release time is counted from the edge at which the memory response is t
      - 2
      - 38
 
-The data blocks enter the ring in cycles 6 to 9 and leave by cycle 31, well before the tag. Two cycles of the bound remain. The hash feed's word register is the cycle that the stream added (37 before it).
+The data blocks leave the ring by cycle 31, well before the tag. Two cycles of the bound remain. The hash feed's word register is the cycle that the stream added (37 before it).
 
 The tweak starts when the read is accepted and takes 22 cycles in the ring, so the bound holds only when memory answers late enough for the tweak to finish first. The memory model of ``test=read_latency`` gave these release times:
 
@@ -251,23 +251,22 @@ The tweak starts when the read is accepted and takes 22 cycles in the ring, so t
 
 A DDR5 channel answers far later than 13 cycles at 1.0 GHz, so no case of the target is missed in operation, but the bound is stated for that condition.
 
-
 Scheduler
 ---------
 
-In each cycle the scheduler chooses the block that enters the ring in the next cycle, in this order of priority:
+The scheduler chooses each block two cycles before it enters the ring and forms it in the cycle between. It chooses in this order of priority:
 
-1. a write's tweak that has waited 256 cycles for the ring (the bound of doc/interface.rst, section Capacity and back-pressure),
+1. a write's tweak that has waited for the promotion of doc/interface.rst, section Capacity and back-pressure,
 2. a read's tweak,
 3. a tag block,
 4. a data block,
 5. a write's tweak.
 
-Within each class the oldest line goes first, by acceptance order. A read's tweak comes first because its ciphertext may otherwise arrive with no ``T`` to decrypt it. A write's tweak is last because writes are posted and have no latency bound, and the promotion keeps a stream of reads from starving it.
+Within each class the oldest line goes first. Tweaks go in acceptance order through links held in the pending-line table. Tags, data and the hash unit's lines go in the age order of the active-line entries, with a promoted write's line first. A read's tweak comes first because its ciphertext may otherwise arrive with no ``T`` to decrypt it. A write's tweak is last because writes are posted and have no latency bound, and the promotion keeps a stream of reads from starving it.
 
 The four data blocks of a line enter in order, with no data block of another line between them. Tweak and tag blocks may enter between them. Because blocks leave in entry order, one 512-bit collector at the exit assembles each line.
 
-The scheduler fills every slot that the slot rule leaves open and reserves none. In an uncontended read the data blocks enter in cycles 6 to 9 after the memory response, so their second laps (cycles 16 to 19) never meet the tag, which enters in cycle 14. The plan's reservation of the tag slot is therefore not needed. A reserved slot under load would also waste ring capacity that the 12-cycle rate needs.
+The scheduler fills every slot that the slot rule leaves open and reserves none. In an uncontended read the second laps of the data blocks (cycles 16 to 19 after the memory response) never meet the tag (section Pipeline detail, Read release). The reservation of the tag slot that DR-3 of doc/design_review.rst first proposed is therefore not needed. A reserved slot under load would also waste ring capacity that the 12-cycle rate needs.
 
 Ordering
 --------
@@ -334,7 +333,7 @@ The active-line table holds the lines that use the ring. A read holds an entry f
      - 32
      - stored tag of a read, computed tag of a write
 
-The table has ten general entries and two entries that only read responses can take. At full load a write holds its entry for about 104 cycles, longer than an uncontended write's 94 because it waits for ring slots and the hash. The figure comes from writes alone with eight general entries, which fill the table and give 12.98 cycles a line, and eight times 12.98 is 104. Nine entries cover 108 cycles and are the fewest that keep writes alone at 12.00 cycles a line. The tenth keeps that rate through stretches of 24 cycles of low ``mem_req_ready``, which cost nine entries 0.4 to 0.8 cycles a line. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
+The table has ten general entries and two entries that only read responses can take. At full load a write holds its entry for about 104 cycles, longer than an uncontended write (section Data flow) because it waits for ring slots and the hash. The figure comes from writes alone with eight general entries, which fill the table and give 12.98 cycles a line, and eight times 12.98 is 104. Nine entries cover 108 cycles and are the fewest that keep writes alone at 12.00 cycles a line. The tenth keeps that rate through stretches of 24 cycles of low ``mem_req_ready``, which cost nine entries 0.4 to 0.8 cycles a line. A write can hold its entry for as long as ``mem_req_ready`` is low. Without the read entries, writes could fill the table while the memory controller stops taking requests until its read data is taken, and neither side would move. With them, an arriving read always has an entry that only reads use, and a read frees its entry at its release, which needs the ring and the hash unit but neither ready input. Reads held by a low ``mesh_rsp_ready`` therefore hold no active-line entry, and a write accepted behind any number of them still finds a general entry and reaches memory within the write bound of doc/interface.rst.
 
 ``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations, which is two if the response register will be full and one otherwise. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
 
@@ -363,7 +362,7 @@ The generation bit of the memory id is inverted by every reset instead of cleare
 Scan and test
 -------------
 
-Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The flops of each clock net (the ungated tree or one clock gate) stay together in a chain, in a serpentine of rows, and the groups follow each other by position. Neighbours in a chain then share a clock branch, so the shift paths need few hold buffers. The RTL drives ``scan_out`` low until then. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. With about 11,000 flip-flops (an estimate from the size table), each chain holds about 700.
+Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The flops of each clock net (the ungated tree or one clock gate) stay together in a chain, in a serpentine of rows, and the groups follow each other by position. Neighbours in a chain then share a clock branch, so the shift paths need few hold buffers. Each chain ends at the flop nearest its scan output among the first flops of the order, which lie in the westernmost groups. The functional mode times ``scan_out`` against a 500 ps output delay, and chains that ended in the east channel missed it by up to 194 ps. The RTL drives ``scan_out`` low until the chains are stitched. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. The size table's estimate of about 11,000 flip-flops gave about 700 a chain, and the placed netlist of runs/place-timing.rst has chains of 975 and 976.
 
 Every clock gate is an ICGx1 behind ``mee_clock_gate``, and its SE pin follows ``scan_en``, so that gated registers shift. The clock-tree step upsizes each gate to ICGx4 and clones it for each cluster of its registers (section Clocking).
 
@@ -411,7 +410,7 @@ Clock tree
    * - trunk
      - One BUFx24 in each channel at the height of the clock pin, each driving the next channel's from west to east. A channel nearer the pin makes up its missing trunk stages with BUFx16f stages beside the trunk, so every channel root sits behind four stages.
    * - trim
-     - BUFx4 stages in front of a channel root while the channel's mean arrival at SS is more than half a stage (14 ps) early, and the stage that drives each root sized from BUFx2 to BUFx24 to come closest to the median channel.
+     - BUFx4 stages in front of a channel root, one for each 28 ps (``CLOCK_TRIM_STEP``) by which the mean arrival at the channel's leaf drivers at SS is earlier than the latest channel's, with a remainder of about 17 ps or more counted as one more stage. The stage that drives each root is then sized from BUFx2 to BUFx24 to come closest to the median channel.
    * - spine
      - A binary tree of BUFx16f in each channel. The leaf drivers of the channel are halved across their longer side at every level, and each buffer stands midway between its two children. The depth is the least that keeps a tap to 20 leaf drivers (four to six levels).
    * - balance
@@ -419,11 +418,11 @@ Clock tree
    * - leaf
      - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 24 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
 
-The trim only evens out the channel means. Inside a channel the leaf drivers still differ by their load (an ICGx4 takes about 30 ps at SS with up to five registers and about 50 ps with 18 or more), by the wire from their tap and by the spine depth, which is four to six levels depending on the channel. The balance level removes most of that spread. After the trim the mean late arrival of each driver's registers at SS and their mean early arrival at FF are measured with parasitics estimated from placement. The target at each corner is the arrival that 90% of the drivers reach, so the heaviest clusters (the tweak registers of the active-line table) stay a little late rather than delay every other cluster. One buffer is first put in front of the earliest driver to measure its delay at both corners. Each driver then gets the whole number of buffers whose larger error, taken as a fraction of the skew budget at SS (100 ps) and at FF (60 ps), is least. A second pass against the same targets makes up what the first fell short by.
+The trim only evens out the channel means. Inside a channel the leaf drivers still differ by their load (an ICGx4 takes about 30 ps at SS with up to five registers and about 50 ps with 18 or more), by the wire from their tap and by the spine depth, which is four to six levels depending on the channel. The balance level removes most of that spread. After the trim the mean late arrival of each driver's registers at SS and their mean early arrival at FF are measured with parasitics estimated from placement. The target at each corner is the arrival that 90% of the drivers reach, counting all but the input-port clusters, so the heaviest clusters (the tweak registers of the active-line table) stay a little late rather than delay every other cluster. One buffer is first put in front of the earliest driver to measure its delay at both corners. Each driver then gets the whole number of buffers whose larger error, taken as a fraction of the skew budget at SS (100 ps) and at FF (60 ps), is least. A second pass against the same targets makes up what the first fell short by.
 
 Note that a BUFx2 with its light load slows down about 2.0 times from FF to SS, while the tree as a whole slows down about 1.6 times. A driver that is early at SS is therefore often on time at FF, and the count that suits FF leaves it early at SS. The channels differ in the same way, since the west channel has more cells and the east channel more trunk wire. This limits how far the balance can close the spread at both corners together.
 
-Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the spine node two levels above the taps in its channel (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages and the balance level, and in run ``cts-after`` of runs/clock-balance.rst it led the mean register arrival by 63 ps at SS and 33 ps at FF. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
+Each SRAM clock pin has a BUFx8 of its own beside the pin, fed from the nearest spine node two levels above the taps (``CLOCK_MACRO_LEVEL``). It therefore skips two spine stages and the balance level, and in run ``cts-after`` of runs/clock-balance.rst it led the mean register arrival by 63 ps at SS and 33 ps at FF. A macro input needs 50 ps of hold and the 10 ps hold uncertainty, more than the 25 to 30 ps clock-to-output of a register at FF, so the lead spares the hold cells that the inputs with little logic in front of them would need. It costs the same time on the setup paths into the macros at SS. The macro pins are kept out of the register skew figure.
 
 The registers that capture straight from an input port are clocked early for the same reason. The input budgets count from the mean register arrival with a minimum delay of 0, so such a register clocked after the mean misses hold by its lateness plus the uncertainty and margin. Before the tree is built, every register that an input port reaches with less than 30 ps of hold slack on ideal clocks is marked, and a leaf cluster in which most registers are marked is fed from the spine node one level above its tap (``CLOCK_PORT_LEVEL``). The balance level then brings these clusters to one delay buffer ahead of the target (about 25 ps at SS and 11 ps at FF). This keeps them early for hold and inside the window around the mean register arrival that every register on a port path must meet at every corner (see Budgets). Registers behind a deeper input path keep their place, because an early clock would cost them setup.
 
@@ -455,12 +454,12 @@ The register skew is bounded by hold at FF. A register-to-register link with no 
      - 50
      - 50
      - 50
-   * - clock-pin slew (ps)
+   * - slew at every pin of the tree (ps)
      -
      - 60
      -
 
-The insertion delay is the late arrival of the rising edge at a register clock pin, with the derates, and the skew is the spread of those arrivals. ``make clock-report`` measures them on the final layout at every corner and mode and fails where a figure is over, and ``make clock-report-cts`` measures them on the clock-tree database with parasitics estimated from placement.
+The insertion delay is the late arrival of the rising edge at a register clock pin, with the derates, and the skew is the spread of those arrivals. The slew is read at the buffers, the gates and the clock pins, and it is judged at TT only. ``make clock-report`` measures these figures on the final layout at every corner and mode and fails where a figure is over, and ``make clock-report-cts`` measures them on the clock-tree database with parasitics estimated from placement.
 
 Size and timing
 ---------------
@@ -788,7 +787,7 @@ Ring. A block offered to ``mee_ring`` passes an entry register and then a whiten
 
 Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 
-Line tables. The active-line table has ten general entries and two read entries. A write takes a general entry in acceptance order. The table is warned 32 cycles before a write reaches its 256-cycle promotion, so that a general entry is kept for it, and a promoted write's hash goes ahead of arriving reads. The feeder, hash and tag choices are registered, and a finishing hash or tweak counts in the same cycle's choices.
+Line tables. The active-line table has ten general entries and two read entries. A write takes a general entry in acceptance order. The table is warned 32 cycles before a write reaches its promotion, so that a general entry is kept for it, and a promoted write's hash goes ahead of arriving reads. The feeder, hash and tag choices are registered, and a finishing hash or tweak counts in the same cycle's choices.
 
 Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
 
@@ -814,9 +813,7 @@ Read tweaks. Counted from the edge of the memory response (cycle 0), a read take
      - none
      - ``T`` in its exit cycle, ciphertext in cycle 1
 
-Read release. A read's answer is recorded, and its active entry freed, from the registered release one cycle after the tag compare. The measured read release is 38 cycles, one cycle over the budget because of the ring's extra entry register. Cycle ``n`` ends at the ``n``-th edge after the memory response is transferred. The read takes its active entry and the feed takes its line in cycle 1, a work register writes ``T`` and the ciphertext in cycle 2, and the feed selects the words in cycles 2 to 9. Block 0 is chosen in cycle 4 and the data blocks enter in cycles 6 to 9. The hash finishes in cycle 12 and the tag block is chosen in that cycle. It enters in cycle 14 and leaves in cycle 36, the plaintext is read from the line buffer in that cycle, the response register is loaded in cycle 37 and the response is transferred at edge 38.
-
-Scheduler order. The scheduler chooses a block two cycles before it enters and forms it one cycle before. Its priority is a promoted write's tweak, a read's tweak, a tag, data, and a write's tweak. Tweaks go in acceptance order through links held in the pending-line table, and tags, data and hashes in active-entry age order with a promoted write's line first.
+Read release. A read's answer is recorded, and its active entry freed, from the registered release one cycle after the tag compare. The cycles of the budget in section Read release fall as follows. Cycle ``n`` ends at the ``n``-th edge after the memory response is transferred. The read takes its active entry and the feed takes its line in cycle 1, a work register writes ``T`` and the ciphertext in cycle 2, and the feed selects the words in cycles 2 to 9. Block 0 is chosen in cycle 4 and the data blocks enter in cycles 6 to 9. The hash finishes in cycle 12 and the tag block is chosen in that cycle. It enters in cycle 14 and leaves in cycle 36, the plaintext is read from the line buffer in that cycle, the response register is loaded in cycle 37 and the response is transferred at edge 38.
 
 Line-buffer port. The two line-buffer macros share one address and make one access a cycle. The memory clear, a ring exit and a mesh write are never refused. The mesh port lowers ``mesh_req_ready`` a cycle ahead of every ring exit that may write the buffer, so a mesh write never meets one. The other requests are granted in this order:
 
