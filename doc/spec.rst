@@ -543,7 +543,30 @@ Each cycle has a budget of about 18 gate levels at SS:
 
 The S-box register splits each round into two halves that fit this budget. A whole round has 28 levels or more, which is why each stage has two ranks. LVT cells are used freely, and SLVT on at most 35% of cells.
 
-Every port is registered. The mesh links have 500 ps of input and output delay (a distant mesh stop), and the memory links 400 ps (an abutting controller). An input therefore has about 450 ps (mesh) or 550 ps (memory) inside the block for its buffer and wire, and an output about 390 ps or 490 ps after the clock-to-output of its register. The scan ports have 2 ns in the shift mode, and ``rst_n`` has 500 ps.
+Every port is registered. An input has what its delay leaves of the period, less setup and uncertainty, for its buffer and wire inside the block, and an output has that time after the clock-to-output of its register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay in func (ps)
+     - Left inside for an input (ps)
+     - Left inside for an output (ps)
+   * - mesh links (a distant mesh stop)
+     - 500
+     - about 450
+     - about 390
+   * - memory links (an abutting controller)
+     - 400
+     - about 550
+     - about 490
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - 500
+     -
+     -
+
+In the shift mode the scan ports have 2 ns.
+
 
 Floorplan
 ---------
