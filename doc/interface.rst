@@ -305,8 +305,7 @@ Reset
 
 ``rst_n`` is sampled at the rising edge of ``clk``. The ready outputs (``mesh_req_ready``, ``mem_rsp_ready``) are cleared at the first edge that samples ``rst_n`` low. A request transferred at that same edge is lost, as are all lines in flight, and no response is given for any of them. ``mesh_rsp_valid`` and ``mem_req_valid`` are low from the second edge that samples ``rst_n`` low.
 
-While ``rst_n`` is low the engine writes zeros to every word of its key, hash-key and line-buffer memories and to every register that can hold a key, a tweak or plaintext. Every key ID is then not loaded. The clear takes 260 cycles, so ``rst_n`` must be low for at least 260 consecutive cycles. The ready outputs can be set again at the second edge that samples ``rst_n`` high, so the first transfer after a reset can come at the third.
- The engine does not count the length of a reset, because at power-up its counter starts from an unknown value and only the reset itself makes the rest of the logic known. A shorter reset is not supported: it can leave words of the memories uncleared.
+While ``rst_n`` is low the engine writes zeros to every word of its key, hash-key and line-buffer memories and to every register that can hold a key, a tweak or plaintext. Every key ID is then not loaded. The clear takes 260 cycles, so ``rst_n`` must be low for at least 260 consecutive cycles. The ready outputs can be set again at the second edge that samples ``rst_n`` high, so the first transfer after a reset can come at the third. The engine does not count the length of a reset, because at power-up its counter starts from an unknown value and only the reset itself makes the rest of the logic known. A shorter reset is not supported: it can leave words of the memories uncleared.
 
 Each reset inverts the generation bit of ``mem_req_id``. A memory response issued before a reset therefore matches no read after it and is dropped. This holds for responses from the one reset before, so the controller must answer or drop every read within the interval between two resets. With resets at least 1,000 cycles apart you meet that with any controller whose read latency is below 1,000 cycles.
 
