@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, and rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed: the RTL already behaved correctly in each case, the specification now states the rule as built, and a bench case or a recorded run covers it.
+The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, and rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
 
-Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/. A run marked later does not exist yet.
+Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +63,12 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - ``scan_en`` was held constant in both modes, so its paths to the scan multiplexers, clock-gate SE pins and macro enables were timed in neither.
      - low
      - The shift mode leaves ``scan_en`` free and times it against the scan port budget.
-     - Shift-mode sign-off timing of the routed design (runs/signoff-pass.rst): ``scan_en`` meets setup with 4.6 ns to spare at SS. Hold in that mode is still open with the clock tree.
+     - Shift-mode sign-off timing of the routed design, in which ``scan_en`` meets setup with 4.6 ns to spare at SS (runs/signoff-pass.rst). Hold in that mode is still open with the clock tree.
    * - DR-11
      - About 1,430 macro inputs with 50 ps of hold need 3,000 to 7,000 hold cells, and scan hold about 2,500 more, so four columns place at 55,000 to 62,000 cells.
      - high
      - The size estimate includes the hold allowance, and the rule of DR-5 keeps four columns.
-     - Cell count after the clock tree and hold repair (runs/signoff-pass.rst): 118,650, of which 4,601 are hold buffers from the tree step. The tree for the floorplan needs 2,532 on the same placement, with estimated parasitics (runs/clock-tree.rst). The count stays open.
+     - Cell count after the clock tree and hold repair, 118,650 in runs/signoff-pass.rst, of which 4,601 are hold buffers from the tree step. The tree for the floorplan needs 2,532 on the same placement, with estimated parasitics (runs/clock-tree.rst). The count stays open.
    * - DR-12
      - With the S-box register at the inversion input, the second rank held 18 to 19 levels, 850 to 900 ps at SS, against about 850 ps of budget.
      - medium
@@ -103,47 +103,47 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - At capture after shift, ``scan_en`` had just forced the macro enables low and their read data was unknown, so the end ranks captured X and half of every round stage was untestable. The scanned state could also write the macros.
      - medium
      - A static ``scan_mode`` input holds the macro enables low through shift and capture and forces the macro read data to zero.
-     - ``make scan-shift`` and ``make scan-capture`` on the final netlist (runs/signoff-pass.rst): no unknown captured bit and no macro enabled in scan mode.
+     - ``make scan-shift`` and ``make scan-capture`` on the final netlist, which found no unknown captured bit and no macro enabled in scan mode (runs/signoff-pass.rst).
    * - R2-5
      - Reserving the tag slot under load costs 130 rank-cycles for a line that needs 120, a line every 13 cycles instead of 12.
      - medium
      - No slot is ever reserved. The tag takes the next free slot by priority, and the read-release timing of DR-3 needs no reservation.
      - ``test=workload`` (``FIGURE line_interval_cycles``) and its ring slot count in ``make line-rate``, ``test=read_latency``.
    * - R3-1
-     - A read's tweak leaves the ring in the cycle its data is accepted, or the next. The response's look-up of the parked flag has no bypass of a park in the same cycle, so the park write, the read-back of the parked tweak and the ciphertext write can meet on one line-buffer word in an order that the specification does not give. If the read-back follows the ciphertext write, ``T`` and so the plaintext are wrong while the tag matches; if nothing reads ``T`` back, the read never completes. Not shown to fail: the memory port's handling of these cycles was not read.
+     - A read's tweak leaves the ring in the cycle its data is accepted, or the next. The response's look-up of the parked flag has no bypass of a park in the same cycle, so the park write, the read-back of the parked tweak and the ciphertext write can meet on one line-buffer word in an order that the specification does not give. If the read-back follows the ciphertext write, ``T`` and so the plaintext are wrong while the tag matches. If nothing reads ``T`` back, the read never completes. It was not shown to fail, because the memory port's handling of these cycles was not read.
      - medium (high if the memory port does not cover it)
-     - Closed, no RTL change. The memory port does cover these cycles: it sees a park from the pending-line table's parked bit, from its own register of the park in the response cycle and from a park in the take cycle. A tweak that leaves after the take cycle loads the entry directly, and one that leaves in it or earlier is parked. The park write, the read-back and the ciphertext write always come in that order, in three different cycles. doc/spec.rst, section Pipeline detail, gives the cycles.
-     - ``test=read_latency``, case ``tweak_race``: 156 reads in groups of four at memory latencies 14 to 26, with 0, 9 and 30 reads held at memory so that other line-buffer and active-line entries are used, every plaintext and tag verdict checked against the model. A monitor outside the repository confirmed that every exit offset from 3 cycles before to 3 after the response occurred 8 to 13 times, over pending-line indices 0 to 12 and 30 to 33 and active entries 0 to 4, 10 and 11. Each read is answered within 80 cycles of its memory response (measured 73), and every run fails on a read not answered 2,000 cycles after its memory response while ``mesh_rsp_ready`` stays high. The same run failed when the memory port's register of a park in the response cycle was removed from a copy of the RTL.
+     - Closed, no RTL change. The memory port does cover these cycles, because it sees a park from the pending-line table's parked bit, from its own register of the park in the response cycle and from a park in the take cycle. A tweak that leaves after the take cycle loads the entry directly, and one that leaves in it or earlier is parked. The park write, the read-back and the ciphertext write always come in that order, in three different cycles. doc/spec.rst, section Pipeline detail, gives the cycles.
+     - Case ``tweak_race`` of ``test=read_latency`` sends 156 reads in groups of four at memory latencies 14 to 26, with 0, 9 and 30 reads held at memory so that other line-buffer and active-line entries are used, and checks every plaintext and tag verdict against the model. A monitor outside the repository confirmed that every exit offset from 3 cycles before to 3 after the response occurred 8 to 13 times, over pending-line indices 0 to 12 and 30 to 33 and active entries 0 to 4, 10 and 11. Each read is answered within 80 cycles of its memory response (measured 73), and every run fails on a read not answered 2,000 cycles after its memory response while ``mesh_rsp_ready`` stays high. The same run failed when the memory port's register of a park in the response cycle was removed from a copy of the RTL.
    * - R3-2
      - The specification frees a read's active-line entry at its mesh response in one place and at its registered release in another. Under the first rule, 12 reads held by a low ``mesh_rsp_ready`` take every entry and a newer write gets none, against the interface's 400-cycle write bound.
      - medium
      - Closed, no RTL change. The specification now states once that a read frees its active entry at its release, and gives the deadlock argument with that rule.
-     - ``test=backpressure``, case ``responses_held_write``: 16 reads answered and held by a low ``mesh_rsp_ready``, then a write, which reached memory 93 cycles after acceptance against the 400-cycle bound.
+     - Case ``responses_held_write`` of ``test=backpressure`` holds 16 answered reads with a low ``mesh_rsp_ready`` and then sends a write, which reached memory 93 cycles after acceptance against the 400-cycle bound, measured before the hash feed (runs/hash-stream.rst).
    * - R3-3
      - The reason given for ten general entries does not follow: a 93-cycle write hold over eight entries allows a line every 11.6 cycles, not 13, and no run with eight entries is recorded.
      - low
-     - Closed, no RTL change. The count is derived from the hold measured under load, about 104 cycles (eight entries give writes alone 12.98 cycles a line), not the uncontended 93. Nine entries are the fewest that keep 12.00, and the tenth keeps it through 24-cycle stretches of low ``mem_req_ready``. The specification gives the derivation in section Line tables.
-     - ``test=workload`` on copies of the RTL with ``GENERAL_ENTRIES`` 8, 9 and 10, since the bench does not override parameters. Writes alone: 12.98, 12.00 and 12.00 cycles a line. With ``mem_req_ready`` low 24 of every 120 and 24 of every 240 cycles: 13.62 and 13.40, 12.79 and 12.42, 12.00 and 12.02. The 8 and 9 copies fail the run's stall check, and 10 passes.
+     - Closed, no RTL change. The count is derived from the hold measured under load, about 104 cycles (eight entries give writes alone 12.98 cycles a line), not the uncontended latency. Nine entries are the fewest that keep 12.00, and the tenth keeps it through 24-cycle stretches of low ``mem_req_ready``. The specification gives the derivation in section Line tables.
+     - ``test=workload`` on copies of the RTL with ``GENERAL_ENTRIES`` 8, 9 and 10, since the bench does not override parameters. Writes alone gave 12.98, 12.00 and 12.00 cycles a line. With ``mem_req_ready`` low 24 of every 120 and 24 of every 240 cycles they gave 13.62 and 13.40, 12.79 and 12.42, and 12.00 and 12.02. The 8 and 9 copies fail the run's stall check, and 10 passes.
    * - R3-4
      - The specification gives an uncontended write about 80 cycles in one section and 93 in another. The recomputed figure is 93.
      - low
-     - Closed. The specification states 93 cycles once, in section Data flow.
-     - ``test=write_starvation`` prints the uncontended write latency (93 cycles), and ``test=backpressure`` prints the same figure behind held reads.
+     - Closed. The specification states the figure once, in section Data flow. The hash feed's word register has since made it 94 cycles (runs/hash-stream.rst).
+     - ``test=write_starvation`` prints the uncontended write latency (94 cycles, 93 before the hash feed), and ``test=backpressure`` prints the same figure behind held reads.
    * - R3-5
-     - The rule for ``mem_rsp_ready`` (low only while no read entry and no general entry is free) is not what the table does: near a write's promotion arrivals get the read entries only, the output is registered, and a write's same-cycle allocation counts against the read entries.
+     - The rule for ``mem_rsp_ready`` (low only while no read entry and no general entry is free) is not what the table does. Near a write's promotion arrivals get the read entries only, the output is registered, and a write's same-cycle allocation counts against the read entries.
      - low
      - Closed, no RTL change. The specification restates the rule as built, and doc/interface.rst replaces "never depends on ``mem_req_ready``" with a bound of 200 cycles on an offered memory response while ``mem_req_ready`` is low, against an estimate of about 160. The bench cannot see the table, so the rule is checked through that bound at the port.
-     - ``test=backpressure``, case ``stall_behind_writes``: ``mem_req_ready`` falls just after six reads reach memory behind ten writes still in the ring, and the longest wait of an offered response was 105 to 118 cycles over seeds 1 to 5. Every run also fails on an offered response that waits 1,500 cycles, against 793 measured in ``test=workload``.
+     - Case ``stall_behind_writes`` of ``test=backpressure`` lowers ``mem_req_ready`` just after six reads reach memory behind ten writes still in the ring. Before the hash feed the longest wait of an offered response was 105 to 118 cycles over seeds 1 to 5, and every run failed on an offered response that waited 1,500 cycles, against 793 measured in ``test=workload``. doc/spec.rst, section Line tables, gives the figures of the current bench.
    * - R3-6
      - The argument that the tweak holding register never overflows assumes parked-tweak reads at least three cycles apart, which nothing in the line buffer enforces, and depends on the read-to-load latency, which is not stated. With that latency at 3 or more, a second parked tweak can meet a full register while ten write tweaks leave the ring in a row.
      - low
      - Closed, no RTL change. The read-to-load latency is one cycle, and parked-tweak reads are at least two cycles apart, not three, because the memory port's work register takes the next arrival only after writing the last one's ciphertext. The holding register shows full from the cycle after a collision, and the line buffer refuses a parked-tweak read while it is full, so a second parked tweak cannot meet it. The bench cannot reach inside the design, so the assertion is made at the port, where a lost tweak gives a wrong plaintext or a read that is never answered.
-     - ``test=read_burst``, case ``parked_tweaks_behind_writes``: four parked reads released on consecutive cycles at offsets 0 to 40 from ten writes. A monitor outside the repository counted 13 parked tweaks that met a ring tweak, one of them held 10 cycles behind ten write tweaks, parked-tweak reads 2 to 7 cycles apart, and no parked tweak arriving at a full register. The run failed on a copy of the RTL in which the line buffer ignores the full register.
+     - Case ``parked_tweaks_behind_writes`` of ``test=read_burst`` releases four parked reads on consecutive cycles at offsets 0 to 40 from ten writes. A monitor outside the repository counted 13 parked tweaks that met a ring tweak, one of them held 10 cycles behind ten write tweaks, parked-tweak reads 2 to 7 cycles apart, and no parked tweak arriving at a full register. The run failed on a copy of the RTL in which the line buffer ignores the full register.
    * - R3-7
      - The specification does not say how much memory back-pressure the 12-cycle line rate tolerates. With ten entries, writes alone keep the rate only while the mean hold stays under 120 cycles (an estimate).
      - low
      - Closed. The specification states beside the line rate that the rate holds while the table keeps a general entry free, from the 104-cycle hold under load against the 120 cycles that ten entries cover, with the measured cost of each stretch of low ``mem_req_ready``.
-     - ``test=workload``, case ``write_rate_under_stalls``: writes alone at 11.95 to 12.02 cycles a line with stretches of 12 and 24 cycles, 12.76 with 48 and 16.26 with 96 in every 240. The run fails if stretches of 24 cycles cost more than 0.15 cycles a line.
+     - Case ``write_rate_under_stalls`` of ``test=workload``, which fails on the limit of doc/spec.rst, section Throughput. Before the hash feed it gave writes alone 11.95 to 12.02 cycles a line with stretches of 12 and 24 cycles, 12.76 with 48 and 16.26 with 96 in every 240. The specification gives the figures of the current bench.
    * - C-1
      - The IR result held for one alignment of the block to the chip's M8 grid only. The feed file put VDD crossings at y = 5, 25, ... um and VSS at 15, 35, ... um, and the die (173.88 um) is not a multiple of 20 um, so a copy placed 10 um lower swaps the rails' patterns and a 5 um shift leaves 17.8 um unfed at the core edge.
      - high
@@ -155,7 +155,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - The figure is taken from the empty entry slots of stage 0 in the steady window, as 12 W / (W - E), with the port completions as a cross-check that must agree within its stated error. Sign-off's bench may not reach inside the design, so this count runs in a top of its own, and the bench figure stays the goal's input.
      - ``make line-rate`` (tests/line_rate), runs/line-rate.rst.
    * - C-3
-     - Skew reduction alone cannot remove the macro-input hold cells: each of the 1,430 macro inputs needs about 60 ps of hold (50 ps of the macro and 10 ps of uncertainty) against 25 to 30 ps of register clock-to-output at FF, so at zero skew every input still takes one to three hold cells, at the macro pin faces inside the ring region.
+     - Skew reduction alone cannot remove the macro-input hold cells. Each of the 1,430 macro inputs needs about 60 ps of hold (50 ps of the macro and 10 ps of uncertainty) against 25 to 30 ps of register clock-to-output at FF, so at zero skew every input still takes one to three hold cells, at the macro pin faces inside the ring region.
      - high
      - The tree feeds the nine macro clock pins two spine levels above the register taps, so they are clocked before the mean register (27 ps at FF in runs/clock-tree.rst, 33 ps at FF and 63 ps at SS with the balance level of runs/clock-balance.rst), and the macro pins are kept out of the register skew figure. The cost is setup slack on the paths into the macros (418 of 1,430 inputs negative at the clock-tree step, worst -62.7 ps, before routing).
      - ``make clock-report-cts`` and the hold-buffer count at macro inputs, 0 against 96 with the stock tree on the same placement (runs/clock-tree.rst), and ``make clock-report`` in ``make signoff``.
@@ -175,7 +175,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - The table is the RTL's cycle list, 38 cycles, with the cause of the added cycle.
      - ``test=read_latency`` (``FIGURE read_release_cycles`` 38).
    * - R4-3
-     - Nothing holds the hash feed in the second channel: in one placement 153 of its 512 line-register bits, its word register and its address term lay east of it, and 81 of its nets crossed the second stack.
+     - Nothing holds the hash feed in the second channel. In one placement 153 of its 512 line-register bits, its word register and its address term lay east of it, and 81 of its nets crossed the second stack.
      - low
      - The specification says that the feed is placed by its connections. A fence was tried and dropped, because the 512-bit line then crossed between the tag check and the feed (runs/hash-stream.rst). Every stack stays inside its budget.
      - ``scripts/crossings.py`` on each placement (runs/floorplan-crossings.rst).
