@@ -21,7 +21,7 @@ You need ``rumur`` (Debian package ``rumur``), ``gcc`` and Python 3. The verifie
      - checks each model with one seeded fault at a time
      - every run fails with its expected message (prints ``BUGS CAUGHT``)
 
-A run that cannot start, does not finish within 300 s, or fails for a reason other than the expected one counts as a failure. The top-level ``make model`` calls the first command.
+A run that cannot start, does not finish within 300 s, or fails for a reason other than the expected one counts as a failure. The top-level ``make model`` calls the first command, and ``make model-bugs`` the second.
 
 Rules the models fix
 --------------------
@@ -38,7 +38,7 @@ The plan leaves the following choices open. The models were written with them, a
 8. A memory response matches a read only with the read's pending-line index and the current generation. The controller must answer or drop every read of the previous generation before the next reset, since one generation bit tells only two generations apart.
 9. When a read's tweak leaves the ring in the cycle in which its memory response is accepted, the exit is handled first. T goes to the line-buffer entry, and the response acceptance then moves it to the active-line entry together with the line.
 10. A write's tweak may enter the ring only once the write holds an active-line entry.
-11. A read's tag slot is reserved at the acceptance of its memory response only when no other line has work. A line has no work when it is free or when it is a read at memory with T parked. The reserved slot is the one that reaches stage 0 thirteen cycles later. No block enters a reserved slot, and any block in it at the time of the reservation leaves by then. Under load the tag takes the next free slot in its priority class. The RTL keeps this rule without a reservation register: in an uncontended read its data blocks enter in cycles 5 to 8, so the slot of cycle 13 is free when the tag is ready (doc/spec.rst, section Pipeline detail).
+11. A read's tag slot is reserved at the acceptance of its memory response only when no other line has work. A line has no work when it is free or when it is a read at memory with T parked. The reserved slot is the one that reaches stage 0 thirteen cycles later. No block enters a reserved slot, and any block in it at the time of the reservation leaves by then. Under load the tag takes the next free slot in its priority class. The RTL keeps this rule without a reservation register. In an uncontended read the second laps of the data blocks never meet the slot in which the tag enters (doc/spec.rst, sections Scheduler and Pipeline detail).
 12. Once the first data block of a line has entered, no other line's data block enters until its fourth has. Tweaks and tags may enter in between.
 13. The hash unit starts the oldest waiting line, one every eight cycles. A read's hash starts in the cycle after its response is accepted.
 14. A write's tweak that has waited the promotion bound (256 cycles in the RTL) takes the next free slot that is not reserved, ahead of every class.
@@ -56,15 +56,15 @@ Three lines are modelled. Lines A and B have an equal fold and line C a differen
    * - Check
      - How it is stated
    * - ownership
-     - a memory response is taken only by the read that issued it, never by a read after a reset, and never by a read of another line; a response that matches nothing must be from before a reset
+     - a memory response is taken only by the read that issued it and never by a read after a reset or a read of another line, and a response that matches nothing must be from before a reset
    * - data
-     - a read returns the version that was latest when it was accepted; the result of every poisoned answer is as the key state requires
+     - a read returns the version that was latest when it was accepted, and the result of every poisoned answer is as the key state requires
    * - order
      - when no write to a line is in the engine or the controller, memory holds the last write accepted to it (write after write)
    * - keys
      - no request under an unloaded key reaches memory
    * - deadlock
-     - liveness: from every state, once resets stop, a state with every request answered can be reached
+     - a state with every request answered can be reached from every state once resets stop (a liveness property)
    * - bookkeeping
      - the counts of busy active-line entries agree with the entries held
 
@@ -151,7 +151,7 @@ What the models leave out
 Counterexamples
 ---------------
 
-Each counterexample below is a directed test for the testbench, with the outcome that the specification requires. The first was found in the model as first written and led to rule 4. The others come from the seeded faults of ``make bugs``, each of which the models catch.
+Each counterexample below is a directed test for the testbench, with the outcome that the specification requires. The first was found in the model as first written and led to rule 4. The others come from the seeded faults of ``make model-bugs``, each of which the models catch.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ Each counterexample below is a directed test for the testbench, with the outcome
      - Required outcome
    * - ``write_entry_order``
      - Load a key. Write line A, then write A again so that both wait for a general active-line entry (hold ``mem_req_ready`` low with eight earlier writes to lines of the same fold in the entries). Release ``mem_req_ready``.
-     - Both writes reach memory in order and are answered; the later write's line stays in memory.
+     - Both writes reach memory in order and are answered, and the later write's line stays in memory.
    * - ``read_after_unsent_write``
      - Load a key. Write line A and read line A at once, with ``mem_req_ready`` low for 100 cycles.
      - The read's memory request follows the write's, and the read returns the written line. Seeded fault: a read passes an older unsent write with an equal fold.
@@ -185,7 +185,7 @@ Each counterexample below is a directed test for the testbench, with the outcome
      - Every read returns correct plaintext. Seeded fault: the exit picks the line buffer from the state at the start of the cycle while the response is taken first, so T is lost.
    * - ``responses_ten_apart``
      - Load a key. Send two reads whose responses arrive exactly ten cycles apart, and repeat with 9 and 11 cycles.
-     - Both return correct plaintext; the first is released within 40 cycles of its response. Seeded fault: tag slots are reserved under load, so both reservations fall on one slot, or a reserved tag is not ready because the hash unit is busy with another line.
+     - Both return correct plaintext, and the first is released within 40 cycles of its response. Seeded fault: tag slots are reserved under load, so both reservations fall on one slot, or a reserved tag is not ready because the hash unit is busy with another line.
    * - ``interleaved_data``
      - Load a key. Send a write and, a few cycles later, a read whose response arrives while the write's data blocks are entering.
      - Both lines are correct. Seeded fault: an older line's data block enters between a younger line's blocks.
