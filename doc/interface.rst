@@ -263,7 +263,7 @@ A request with op 3 has no effect and is answered with op 3 and ``mesh_rsp_poiso
 Capacity and back-pressure
 --------------------------
 
-The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 64 are in use, while a configuration packet waits, and in reset. Responses on the mesh are returned in any order, and you match them by ``mesh_rsp_id``. The engine does not read ``mesh_req_id`` and accepts repeated IDs.
+The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 64 are in use, while a configuration packet waits, and in reset. It is also low for one cycle ahead of each ring exit that may write the line buffer, so that the line of a write never meets one. Responses on the mesh are returned in any order, and you match them by ``mesh_rsp_id``. The engine does not read ``mesh_req_id`` and accepts repeated IDs.
 
 Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line. While ``mem_req_ready`` is low, an offered memory response is taken within 200 cycles, because the lines that wait for ``mem_req_ready`` never hold the two places that are kept for arriving lines.
 
