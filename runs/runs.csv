@@ -77,3 +77,6 @@ eco-vt-swap,setup repair by threshold-voltage swaps alone on the second pass's r
 third-tree,clock tree of the third pass (balance level; clone of 1743aca brought to acbdee7),-55.5,-21370,4.5,,,,,third-pass.rst
 third-grt,global route after the tree of the third pass,-318.7,-261900,-42.2,659,,,,third-pass.rst
 third-route,detailed route of the third pass (1 h 16 min; 1 M2 marker at u_line_hi),-363.0,-426086,-36.8,,1,,,third-pass.rst
+third-eco-repair,ECO repair of the third pass (threshold-voltage swaps; hold in both modes; its own view with the kept routes),-321.7,-238279,,,,,,third-pass.rst
+third-eco-route,ECO detailed route of the third pass (one cell listed after DRT-1231; 45 min),,,,,0,,,third-pass.rst
+third-signoff,make signoff of the third pass (SIGNOFF FAIL only from a stale routing row; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-325.3,-257400,1.6,659,0,17246,120326,third-pass.rst
