@@ -6,10 +6,10 @@ synchronous reset and 16 scan chains, and it talks to a mesh stop on its north e
 controller on its south edge. The behaviour at the ports is specified in doc/interface.rst and the design in
 doc/spec.rst. This guide gives what you need to place, power, clock and time the block in the chip.
 
-The block is not signed off (see the README). Every figure below comes from the final database of the second
-sign-off pass, after its ECO (runs/closure-eco.rst). That database misses setup, the clock budgets and the slew limit,
-so the timing and clock figures will change with the next pass. Figures that rest on the SRAM macros use the kit's
-typical-only views and are estimates.
+The block is not signed off (see the README). Every figure below comes from the final database of the third
+sign-off pass, after its ECO, which is release 1.0 (runs/third-pass.rst). That database misses setup at SS and TT,
+the port-register skew and the slew limit, so the timing and clock figures will change with the next pass. Figures
+that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
 Abstract
 --------
@@ -87,9 +87,9 @@ spine in each channel, delay buffers that balance the leaf drivers to one arriva
 24 registers within 24 um, each behind its own clone of its clock gate. The nine SRAM clock pins are fed two spine
 levels early, and the registers that capture straight from input ports one level early.
 
-The figures below come from the tree of the second pass, before the balance level, on its final database. That tree
-missed the specification's insertion and skew budgets, the port-register skew and the clock-pin slew, so the figures
-will change with the next pass.
+The figures below come from the balanced tree of the third pass on its final database. That tree meets the
+clock-pin slew at every register and gate, and misses the specification's insertion and skew budgets and the
+port-register skew, so the figures will change with the next pass.
 
 The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The clock report (``make clock-report``) gives the arrival at every sink:
@@ -103,28 +103,29 @@ The Liberty models carry the insertion delay from the ``clk`` pin as ``min_clock
      - Register skew (ps)
      - Macro skew (ps)
    * - SS
-     - 297 to 519
-     - 347.1 / 443.6 / 570.0
-     - 222.9
-     - 120.2
+     - 313 to 514
+     - 411.4 / 472.9 / 568.9
+     - 157.5
+     - 123.3
    * - TT
-     - 222 to 420
-     - 256.3 / 336.7 / 455.4
-     - 199.2
-     - 114.7
+     - 235 to 417
+     - 304.3 / 360.2 / 455.1
+     - 150.8
+     - 122.2
    * - FF
-     - 181 to 362
-     - 206.1 / 277.1 / 390.0
-     - 184.0
-     - 110.8
+     - 192 to 360
+     - 244.8 / 296.6 / 388.9
+     - 144.2
+     - 118.0
 
 The insertion figures are the rising-edge values of the Liberty models that ``make views`` wrote from that
 database, and the arrivals come from ``make clock-report`` in the ``make signoff`` of the pass. The macro clock pins
-arrive 34 ps (SS), 20 ps (TT) and 13 ps (FF) before the mean register. The specification sets the port-register skew
-at 50 ps, and this tree misses it (94 ps at SS, 723 of the 2,425 port registers over).
+arrive 41.5 ps (SS), 25.0 ps (TT) and 16.6 ps (FF) before the mean register. The specification sets the port-register
+skew at 50 ps, and this tree misses it (59.0 ps at SS, 33 of the 2,427 port registers over). The latest port
+register is the head of scan chain 15 in the east channel, which ``scan_in[15]`` reaches across the die.
 
-The port budgets are referred to the register nearest the mean clock arrival, which was 414 ps at SS, 314 ps at TT
-and 259 ps at FF (midway between early and late arrival, as the sign-off command measured it). Your tree must
+The port budgets are referred to the register nearest the mean clock arrival, which was 442 ps at SS, 337 ps at TT
+and 278 ps at FF (midway between early and late arrival, as the sign-off command measured it). Your tree must
 therefore deliver ``clk`` to the block's pin that much earlier than to the chip registers that drive and receive the
 block's links. If your tool balances with the Liberty clock-tree-path values, it will use the range in the table
 instead, which differs from the mean by up to about 120 ps at SS.
@@ -169,21 +170,21 @@ budgets, from ``make port-slack`` (the final database with the SPEF of ``make vi
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - mesh inputs
-     - -128.3
-     - 12.2
+     - -19.9
+     - 12.6
    * - memory inputs
-     - -66.6
-     - 14.8
+     - -70.0
+     - 10.9
    * - mesh outputs
-     - 126.9
-     - 17.4
+     - 127.1
+     - 21.9
    * - memory outputs
-     - 289.0
-     - 19.1
+     - 245.1
+     - 22.9
 
-The worst mesh input path ends at ``u_mesh_port/request_key[4]``, and the worst memory input path runs from
-``mem_rsp_id[4]`` to the pending-line table's match register ``u_mem_port/match_q`` (review row R4-4). Both inputs
-are short of their budgets at SS, and every port meets hold at FF.
+The worst mesh input path runs from ``mesh_rsp_ready`` to the register of ``mesh_req_ready``, and the worst memory
+input path from ``mem_rsp_id[0]`` to ``u_mem_port/parked_q``. Both inputs are short of their budgets at SS, and
+every port meets hold at FF.
 
 In the Liberty models every arc is counted from the ``clk`` pin, so it includes the insertion delay.
 
@@ -236,18 +237,18 @@ estimate.
    * - SRAM macros
      - 53.7
    * - registers
-     - 9.1
+     - 9.0
    * - clock tree
-     - 8.3
+     - 13.8
    * - logic
-     - 30.6
+     - 30.0
    * - total, of which 1.6 mW leakage
-     - 101.7
+     - 106.5
 
-The block has one supply. All of it is drawn from ``VDD`` (about 145 mA at 0.70 V) and returned on ``VSS``. The
+The block has one supply. All of it is drawn from ``VDD`` (about 152 mA at 0.70 V) and returned on ``VSS``. The
 static IR run gives each round-key macro 3 mW, the hash-key macro 2 mW and each line buffer 4 mW (28 mW in all,
 against the 53.7 mW that the power check takes from the macro models), and the standard cells their power from the
-same workload. The table gives the 0 um alignment to the chip's M8 grid. At 5, 10 and 15 um the worst drop is 0.68%
+same workload. The table gives the 0 um alignment to the chip's M8 grid. At 5, 10 and 15 um the worst drop is 0.80%
 (``make ir-offsets``).
 
 .. list-table::
@@ -258,12 +259,12 @@ same workload. The table gives the 0 um alignment to the chip's M8 grid. At 5, 1
      - Where (um)
      - Limit
    * - ``VDD``
-     - 4.68 mV (0.67%)
-     - 211.1, 107.7, a buffer beside the hash-key macro
+     - 5.14 mV (0.73%)
+     - 130.2, 21.3, a clock spine buffer south of the second stack
      - 2%
    * - ``VSS``
-     - 4.62 mV (0.66%)
-     - 182.8, 81.0, a clock buffer in the third channel
+     - 5.54 mV (0.79%)
+     - 130.2, 21.6, the same buffer
      - 2%
 
 The limit of 2% covers the block alone, and the drop in your own grid must be budgeted on top of it.
@@ -322,10 +323,9 @@ obstructed over the whole block, and on a pin off its edge or layer.
 Open items
 ----------
 
-- The final database misses setup (-848 ps at SS), the clock budgets and the slew limit (signoff/pending), so every
-  timing and clock figure in this guide will be replaced from the next pass.
-- The port-register skew (94 ps against 50 ps at SS) leaves the mesh and memory inputs short of their budgets at SS.
-- The two copies of the tweak generator in this database still hold their unused halves, which drive two unused
-  128-bit mask nets and most of the slew misses. Synthesis now removes them (runs/tweak-flatten.rst), so the next
-  views will not carry them.
-- Whether the view session still reads any net of the SPEF back without a match was not checked on this database.
+- The final database misses setup (-325 ps at SS, -88 ps at TT), the clock budgets, the port-register skew and the
+  slew limit (signoff/pending), so every timing and clock figure in this guide will be replaced from the next pass.
+- The port-register skew (59.0 ps against 50 ps at SS) and the input paths leave the mesh and memory inputs short of
+  their budgets at SS.
+- The view sessions that read each SPEF back to write the Liberty models printed no warning in this pass, so every
+  net of the SPEF was matched.
