@@ -245,7 +245,21 @@ The port-register skew misses by 9 to 13 ps. The latest port register is the hea
 which ``scan_in[15]`` reaches through two wire buffers across the die, so the scan stitch should start every chain
 in the west groups as it already ends them there. The clock report's trunk slew (118.8 ps at TT at the input of
 ``clock_trunk_second``) is the wire from the west trunk buffer to the second channel, which takes 89 ps at SS and
-has no repeater. The register skew grew from 51.0 ps at TT on the clock-tree estimate to 150.8 ps routed.
+has no repeater. The register skew grew from 69.5 ps at SS on the clock-tree estimate to 157.5 ps routed. The
+routed arrivals rise from west to east, so the tree that was balanced on estimated wires is late in the east by
+about 100 ps (register clock pins at SS, final database with the views' SPEF, by 20 um columns of x):
+
+.. code-block:: text
+
+   x   0 n  2721 min 426.9 mean 438.9 max 466.7
+   x  60 n   750 min 417.7 mean 464.0 max 501.9
+   x 120 n   866 min 404.0 mean 478.2 max 500.6
+   x 180 n   816 min 451.6 mean 502.1 max 517.2
+   x 220 n   516 min 506.4 mean 538.8 max 568.2
+   x 240 n  1797 min 506.3 mean 534.9 max 560.5
+
+The latest registers are the multiplier's product registers at about (218, 151) um, in the east channel beside the
+hash-key macro.
 
 The slew misses are on high-fanout nets that the ECO no longer repairs, for example a placement buffer's net of 45
 loads in the S-boxes of stage 0 (1.006 ns) and a ``scan_en`` net of 155 clock-gate SE pins in ``u_pending``
