@@ -80,3 +80,4 @@ third-route,detailed route of the third pass (1 h 16 min; 1 M2 marker at u_line_
 third-eco-repair,ECO repair of the third pass (threshold-voltage swaps; hold in both modes; its own view with the kept routes),-321.7,-238279,,,,,,third-pass.rst
 third-eco-route,ECO detailed route of the third pass (one cell listed after DRT-1231; 45 min),,,,,0,,,third-pass.rst
 third-signoff,make signoff of the third pass (SIGNOFF FAIL only from a stale routing row; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-325.3,-257400,1.6,659,0,17246,120326,third-pass.rst
+third-release,signoff run --release on the final database of the third pass at e660d98 (SIGNOFF FAIL: slack; clocks; electrical; goals; a first attempt at 416b254 also failed record against stale recorded figures),-325.3,-257400,1.6,,0,17246,120326,third-pass.rst

@@ -221,6 +221,22 @@ sits over the second stack and in the strip south of the stacks:
     20 |        .    o  o  . .     |
     10 |             ...o    .     |
 
+Release run
+-----------
+
+``signoff run signoff/kintampo_mee.toml --release`` then ran on the same database. The first attempt, at commit
+416b254, also failed its ``record`` check, because the committed runs/signoff.csv still held the first pass's
+figures (for example ``setup_slack_ns: -0.32533, recorded as -0.5893``). With the third pass's figures committed,
+the second attempt at commit e660d98 gave
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL kintampo_mee (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars take no pending row, so the four open checks fail there. Both release runs took about 48 minutes
+at 6 threads.
+
 What is left
 ------------
 

@@ -2,17 +2,17 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Final database of the second sign-off pass](runs/closure-eco.png)
+![Final database of the third sign-off pass](runs/third-pass.png)
 
-The picture shows the final database of the second sign-off pass, after its ECO, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. The first pass's layout is in runs/signoff-pass.png.
+The picture shows the final database of the third sign-off pass, which is release 1.0, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/signoff-pass.png and runs/closure-eco.png.
 
-The design is not signed off. The second `make signoff` ran from a clean clone of commit 180801a through the detailed route, and its ECO, final database, views and checks ran at commit b33545c. The commits between change no input of the earlier stages but comments in the RTL, which left the netlist identical, so only the ECO and what follows ran again (runs/closure-pass.rst, runs/closure-eco.rst). The sign-off command gave SIGNOFF OPEN: 22 checks pass, DRC and LVS among them, and routing, slack, clocks, electrical rules and the line-rate goal are open. Of the project's own checks, size, congestion, line rate and the clock report fail. Main has since changed synthesis (the tweak generator is flattened), the floorplan (a 0.48 um gap under each top macro), the scan stitch (every chain ends beside its scan output), the clock tree (a balance level of delay buffers) and the ECO (estimated wires for changed nets, threshold-voltage swaps only for setup, hold repair in shift mode). A third `make signoff` of those changes had reached its ECO when this README was written. Its global route after the tree gave 659 overflow and region overflow 8, its detailed route left one M2 marker and none at the stack abutments, and its routed database gave -363.0 ps of setup and -36.8 ps of hold at SS before the ECO, against -490.3 ps and -61.9 ps in the second pass (runs/third-pass.rst, runs/stack-gap.rst, runs/clock-balance.rst, runs/eco-estimates.rst).
+The design is not signed off. Its figures come from the third `make signoff`, which ran on a clean clone of main. The clone was brought forward from commit 1743aca as the run went on, and its stages ran at the inputs of commit f6a9d2b, which are those of every later commit here (runs/third-pass.rst). The ECO's route, the final database, the views and the checks ran at commit 066e46b. Routing, DRC, LVS, hold at every corner in both modes, the clock-pin slew, IR drop, power, the bench, coverage, mutants and equivalence pass. Setup misses by 325 ps at SS, and the port-register skew, the slew limit, the line-rate goal, the planned size, the ring congestion and the clock report's budgets are open. The sign-off command gave SIGNOFF FAIL in that run only because the pending row of routing had nothing left under it. That row was removed at commit 416b254, and the release run on the same database gave SIGNOFF FAIL with slack, clocks, electrical rules and the line-rate goal failing (section Release).
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
 ## Targets
 
-The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column comes from the second pass's `make signoff` (180801a through the route, b33545c from the ECO on; runs/closure-eco.rst), except the two line-rate rows and read release, which come from `make line-rate` and the bench in that run.
+The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column comes from the third pass's `make signoff` (stage inputs of f6a9d2b, checks at 066e46b; runs/third-pass.rst), except the crossing row, which `scripts/crossings.py` gave on that pass's placed database.
 
 | Target | Required | First pass | Current | Check |
 | --- | --- | --- | --- | --- |
@@ -23,22 +23,22 @@ The first-pass column comes from one `make signoff` on a clean clone of commit b
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | `mutants` |
 | Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | at most 115,000 (planned) | 118,650 (missed) | 118,447 (missed) | `scripts/check_floorplan.py --size` |
-| Standard-cell utilization | 48% at RTL freeze | 48.5% | 49.7% in the frozen outline | `scripts/check_floorplan.py` |
-| Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 51% over the second stack, every region inside | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 24, 47.4% over 90% (missed) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 17,539 | 1,436 | global route |
-| Detailed route | no marker | 86,187 after one pass (missed) | 3 M4 spacing markers (missed) | `routing` |
-| Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 2,643, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 82.9 ps at register pins, 182.4 ps at a trunk buffer (missed) | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 94 ps at SS (missed) | `clocks`, `make clock-report` |
-| Setup at SS, func | no violation | -589.3 ps (missed) | -848.1 ps after the ECO, -490.3 ps before it (missed) | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | -32.4 ps at SS in shift, -0.3 ps at FF in func (missed) | `slack` |
-| Slew, capacitance and fanout | no violation | 6,214 slew pins (missed) | 4,759 slew and 5 capacitance pins at SS (missed) | `electrical` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 0.67%, VSS 0.66% at 0 um, at most 0.68% at the others | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean (67,662 markers in stock classes) | `drc`, `lvs` |
-| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 101.7 mW, 53.7 mW in the macros | `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (see Open items) | `signoff run` |
+| Standard cells, final database | at most 115,000 (planned) | 118,650 (missed) | 120,326 (missed) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 48.5% | 49.1% in the frozen outline | `scripts/check_floorplan.py` |
+| Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 46% over the second stack, every region inside | `scripts/crossings.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 8, 47.6% over 90% (missed) | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 17,539 | 659 | global route |
+| Detailed route | no marker | 86,187 after one pass (missed) | none after the ECO | `routing` |
+| Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 3,305, none at macro inputs | `flow/cts.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 53.7 ps at clock pins, 118.8 ps at a trunk buffer (missed) | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 59.0, 62.9 and 63.3 ps at SS, TT and FF (missed) | `clocks`, `make clock-report` |
+| Setup, func | no violation | -589.3 ps at SS (missed) | -325.3 ps at SS, -88.1 ps at TT, met at FF (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | met, worst +1.6 ps at FF | `slack` |
+| Slew, capacitance and fanout | no violation | 6,214 slew pins (missed) | 3,238 slew and 2 capacitance pins at SS (missed) | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 0.73%, VSS 0.79% at 0 um, at most 0.80% at the others | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean (66,458 markers in stock classes) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 106.5 mW, 53.7 mW in the macros | `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL in `make signoff` from a stale pending row; release run SIGNOFF FAIL on slack, clocks, electrical and goals (see Release) | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -46,15 +46,32 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 848 ps at SS on the final database. The worst paths run from the ring exit through the active-line table, whose cells lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so about 1,100 um2 of them spill to the edges. Four trial floorplans did not cure it, and the next floorplan has to be planned whole, with a one-rectangle fence for every unit group (runs/channel-density.rst). The ECO timed its changed nets without wire and made setup worse than the routed database's -490 ps (runs/closure-eco.rst). With estimated wires it still ended at -709 ps, because the buffers that it put on long nets were routed around the congestion, and the ECO now repairs setup by threshold-voltage swaps only, which gave -433 ps on the same routes (runs/eco-estimates.rst).
-- Hold misses by 32 ps in the shift mode (`scan_en` to scan-enable pins, which the ECO now repairs in shift mode) and by 0.3 ps at one functional endpoint, and 4,759 pins are over the slew limit, two thirds of them inside the unused halves of the tweak generator, which synthesis now removes (runs/tweak-flatten.rst).
-- The clock tree misses the port-register skew (94 ps at SS), the clock-pin slew (82.9 ps at TT on the spread tweak registers' leaf nets, 182.4 ps at the east trunk's input) and the insertion and skew budgets of the specification (runs/closure-eco.rst). A balance level of delay buffers now brings every clock figure inside its budget on the clock-tree database of main's netlist, at the cost of about 2,700 delay buffers and 700 more hold buffers (runs/clock-balance.rst), not yet routed.
-- Three M4 spacing markers stay where each top macro's first data pin meets the key macro below. The floorplan now leaves a 0.48 um gap there, which has not yet been routed. A 2.16 um gap snapped the key pairs a step lower and quadrupled the global-route overflow after the tree (2,970 against 692, runs/stack-gap.rst).
-- The ring and multiplier region still has 24 overflow and 47.4% of its gcells over 90% on M2 to M5 in the second pass. Main's netlist with the 0.48 um gap gave 692 overflow after the tree, region overflow 6 and 46.8% of region gcells over 90% (runs/stack-gap.rst), not yet routed.
+- Setup misses by 325 ps at SS and 88 ps at TT (3,119 endpoints at SS). The worst paths run from the ring exit through the active-line table to the line buffer's write data, and the table's cells still lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so they spill to the edges (runs/channel-density.rst). The first two passes, four trial floorplans and three forms of the ECO did not cure it. The third pass's stack gap, balanced tree and swap-only ECO brought it from -848 to -325 ps (runs/third-pass.rst). The next floorplan has to be planned whole, with a one-rectangle fence for every unit group.
+- The port-register skew misses by 9 to 13 ps. The latest port registers are the heads of scan chains that start in the east channel, which `scan_in` reaches across the die, so the chains should start in the west groups as they already end there.
+- The clock report's own budgets are missed: register insertion 569 ps at SS against 480, register skew 157.5 ps against 100 (69.5 ps on the tree's estimate before routing), and 118.8 ps of slew at TT at the input of `clock_trunk_second`, whose trunk wire from the west has no repeater.
+- 3,238 pins are over the slew limit and 2 hold buffers over the capacitance limit at SS. The ECO repairs no slew, because the buffers of `repair_design` were routed around the congestion and made setup worse (runs/eco-estimates.rst).
+- The ring and multiplier region has 8 overflow and 47.6% of its gcells over 90% on M2 to M5 after the tree.
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
-- The final database holds 118,447 cells against the planned 115,000, since the plan counted neither the tree's 1,392 gate clones nor the ECO's buffers.
+- The final database holds 120,326 cells against the planned 115,000, since the plan counted neither the balance level's 2,684 delay buffers nor the hold buffers that it adds.
 - Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
+- The synchronous reset has no designed distribution tree, and its worst path moved between -258 and -764 ps at global route from one placement to another (runs/stack-gap.rst).
+
+## Release
+
+Release 1.0 is the final database of the third sign-off pass, built by `make signoff` with the stage inputs of commit f6a9d2b and checked at commit 066e46b. The release run, `signoff run signoff/kintampo_mee.toml --release` on that database at commit e660d98, gave SIGNOFF FAIL: 24 checks pass, routing, DRC and LVS among them, and slack, clocks, electrical rules and the line-rate goal fail, as listed in Open items. The block is not signed off. Release 1.0 is that database as `make signoff` rebuilds it from this repository, with the open items above, and doc/integration.rst gives the figures that chip integration needs.
+
+`make views` writes the hand-off views from the final database into `build/views`, and `scripts/check_views.py` reads them back. Both ran and passed in the third pass.
+
+| View | Files |
+| --- | --- |
+| layout | `kintampo_mee.gds` |
+| abstract | `kintampo_mee.lef` |
+| netlist, for simulation and timing | `kintampo_mee.v` |
+| netlist with taps, fill and supplies, for LVS | `kintampo_mee_physical.v` |
+| timing models at SS, TT and FF | `kintampo_mee_SS.lib`, `kintampo_mee_TT.lib`, `kintampo_mee_FF.lib` |
+| parasitics at SS, TT and FF | `kintampo_mee_SS.spef`, `kintampo_mee_TT.spef`, `kintampo_mee_FF.spef` |
+| constraints as signed off | `func.sdc`, `shift.sdc` |
 
 ## Building and testing
 
@@ -82,7 +99,7 @@ Other targets:
 | `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
 | `make port-slack` | gives the worst path from or to each interface's ports at SS (setup) and FF (hold) on the final database with the views' SPEF |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (six hours or more; in the second pass the detailed route took 1 h 46 min and the ECO's route 1 h 06 min) |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (six hours or more; in the third pass the detailed route took 1 h 16 min and the ECO's route 46 min) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
 | `openroad -python -exit scripts/crossings.py DB` | counts the nets that cross each macro stack and strip of a placed database against their free tracks |
 | `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
