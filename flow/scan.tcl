@@ -40,6 +40,27 @@ proc swap_scan_flops {} {
     }
 }
 
+# Take the flop of a pool nearest a port out of the pool
+proc take_nearest {pool_name port_name} {
+    upvar 1 $pool_name pool
+    set port_box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+    set port_x [$port_box xMin]
+    set port_y [$port_box yMin]
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $pool]} {incr index} {
+        lassign [lindex $pool $index] inst x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    set flop [lindex $pool $best]
+    set pool [lreplace $pool $best $best]
+    return $flop
+}
+
 # Stitch the scan flops into chains by clock group and location
 # Flops that share a clock net are kept together, in a serpentine of rows inside the group, and the groups follow
 # each other by centroid. Neighbours in a chain then share a clock branch, so the shift paths need few hold
@@ -80,29 +101,19 @@ proc stitch_scan_chains {chains} {
     }
     puts "scan: [dict size $groups] clock groups"
 
-    # Take a last flop for each chain from the west channel
-    # The scan outputs sit on the west edge and are timed in the functional mode against the 500 ps budget, which
-    # the chains that ended in the east channel missed by up to 194 ps. Each chain therefore ends at the flop
-    # nearest its scan output among the first eight flops per chain of the order, in the westernmost groups.
-    set pool [lrange $flops 0 [expr {8 * $chains - 1}]]
-    set flops [lrange $flops [expr {8 * $chains}] end]
+    # Take a first and a last flop for each chain from the west channel
+    # The scan ports sit on the west edge and are timed in the functional mode against the 500 ps budget. The chains
+    # that ended in the east channel missed it by up to 194 ps, and a chain that started there reached its first
+    # flop through wire buffers across the die, which made that flop the latest port register. Each chain therefore
+    # starts at the flop nearest its scan input and ends at the flop nearest its scan output, both taken from the
+    # first sixteen flops per chain of the order, in the westernmost groups.
+    set pool [lrange $flops 0 [expr {16 * $chains - 1}]]
+    set flops [lrange $flops [expr {16 * $chains}] end]
+    set heads {}
     set tails {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-        set port_x [$port_box xMin]
-        set port_y [$port_box yMin]
-        set best 0
-        set best_distance -1
-        for {set index 0} {$index < [llength $pool]} {incr index} {
-            lassign [lindex $pool $index] inst x y
-            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-        }
-        lappend tails [lindex $pool $best]
-        set pool [lreplace $pool $best $best]
+        lappend heads [take_nearest pool "scan_in\[$chain\]"]
+        lappend tails [take_nearest pool "scan_out\[$chain\]"]
     }
     set flops [concat $pool $flops]
 
@@ -110,8 +121,7 @@ proc stitch_scan_chains {chains} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
-        set order [lrange $flops $first $last]
-        lappend order [lindex $tails $chain]
+        set order [concat [list [lindex $heads $chain]] [lrange $flops $first $last] [list [lindex $tails $chain]]]
 
         # Drive each SI from the previous QN
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
