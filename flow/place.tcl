@@ -19,6 +19,14 @@ remove_fences
 stitch_scan_chains 16
 check_constraints
 
+# Give every tie pin a tie cell of its own
+# Synthesis maps one tie cell per module, and the top level's tie-low drove 66 loads across the die. This runs
+# after the stitch, which takes the scan outputs off that net.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout [get_lib_pins */$tie_pin]
+}
+puts "place: [llength [get_cells -hierarchical -filter {ref_name =~ TIE*}]] tie cells"
+
 # Repair slew, load and fanout, then setup
 puts "place: timing repair"
 estimate_parasitics -placement
