@@ -41,6 +41,12 @@ M7_STRAP_PITCH := 10.8
 # Placement
 PLACE_DENSITY := 0.60
 SETUP_MARGIN := 0
+# Placement repairs slew and load this far (%) under the limits, because the global routes come out longer and on
+# slower layers than the placement estimate. On the third pass's global routes the pins over the slew limit had a
+# median of 2.1 times their estimated slew, and the nets over 60% of the limit on the estimate carried 1,295 of
+# those 2,225 pins (runs/next-pass-trial.rst).
+PLACE_SLEW_MARGIN := 40
+PLACE_CAP_MARGIN := 20
 
 # Clock tree and global route
 HOLD_MARGIN := 10

@@ -31,7 +31,7 @@ puts "place: [llength [get_cells -hierarchical -filter {ref_name =~ TIE*}]] tie 
 puts "place: timing repair"
 estimate_parasitics -placement
 test_controls free
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 test_controls held
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
