@@ -313,6 +313,14 @@ proc spine_driver {net} {
     error "cts: [$net getName] has no driver"
 }
 
+# Find the cell or port that drives a trunk net
+proc spine_driver_or_port {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return [lindex [$net getBTerms] 0]
+    }
+    return [spine_driver $net]
+}
+
 set channel_roots {}
 foreach channel $channel_names {
     set items {}
@@ -398,14 +406,94 @@ foreach channel $channel_names {
     incr index
 }
 
+# Re-read the constraints with the trunk in place
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+# Repeat each trunk segment over the slew budget
+# The trunk wire from one channel to the next is 60 to 80 um long, and the unrepeated segment to the second channel
+# reached 119 ps at TT. The input slew at SS of every buffer along a segment is measured, which is above the slew at
+# TT, and the first piece over the budget gets a repeater midway, until none is over. A repeater delays every
+# channel after it by one stage, so each channel before it gets one more stage in front of its root, and every
+# channel root stays behind the same number of stages.
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
+set repeaters 0
+
+# Move a point on the trunk out of a macro stack to the nearer side
+# The trunk runs at the height of the clock pin, which lies across the key stacks, so the middle of a segment is
+# usually on a macro.
+proc clear_of_stacks {x} {
+    global merged trunk_master
+    set clearance [expr {[ord::microns_to_dbu $::env(MACRO_HALO_X)] + [$trunk_master getWidth]}]
+    foreach stack $merged {
+        lassign $stack low high
+        if {$x > $low - $clearance && $x < $high + $clearance} {
+            return [expr {$x - $low < $high - $x ? $low - $clearance : $high + $clearance}]
+        }
+    }
+    return $x
+}
+
+# Find the first input along a segment over the slew budget
+proc first_over {inputs} {
+    global slew_limit
+    estimate_parasitics -placement
+    foreach input $inputs {
+        set slew [get_property [get_pins "[[$input getInst] getName]/A"] slew_max]
+        if {$slew > $slew_limit} {
+            return [list $input $slew]
+        }
+    }
+    return {}
+}
+
+set index 0
+foreach channel $channel_names {
+    set inputs [list [[$block findInst clock_trunk_$channel] findITerm A]]
+    while {[llength [set over [first_over $inputs]]] > 0} {
+        lassign $over input slew
+        if {[llength $inputs] > 4} {
+            error "cts: [format %.1f $slew] ps at [[$input getInst] getName] after [expr {[llength $inputs] - 1}] repeaters"
+        }
+        set feed [$input getNet]
+        set driver [spine_driver_or_port $feed]
+        lassign [centre [$driver getBBox]] from_x from_y
+        lassign [centre [[$input getInst] getBBox]] to_x to_y
+        set x [clear_of_stacks [expr {($from_x + $to_x) / 2}]]
+        set net [add_net "clock_repeater_$repeaters"]
+        set repeater [add_cell $trunk_master "clock_repeater_$repeaters" $x [expr {($from_y + $to_y) / 2}] \
+            [dict create A $feed Y $net]]
+        $input disconnect
+        $input connect $net
+        set position [lsearch -exact $inputs $input]
+        set inputs [linsert $inputs $position [$repeater findITerm A]]
+        puts [format "cts: clock_repeater_%d at %.1f um in front of %s, whose input slew was %.1f ps at SS" \
+            $repeaters [ord::dbu_to_microns $x] [[$input getInst] getName] $slew]
+        foreach earlier [lrange $channel_names 0 [expr {$index - 1}]] {
+            set root_term [lindex [dict get $channel_roots $earlier] 0]
+            lassign [centre [[$root_term getInst] getBBox]] x y
+            set stage_net [add_net "clock_repeater_${repeaters}_$earlier"]
+            add_cell $spine_master "clock_repeater_${repeaters}_$earlier" $x $y \
+                [dict create A [$root_term getNet] Y $stage_net]
+            $root_term disconnect
+            $root_term connect $stage_net
+        }
+        incr repeaters
+    }
+    foreach input $inputs {
+        set name [[$input getInst] getName]
+        puts [format "cts: %s input slew %.1f ps at SS" $name [get_property [get_pins $name/A] slew_max]]
+    }
+    incr index
+}
+puts "cts: $repeaters trunk repeaters"
+
 # Trim the channels to one arrival
 # The trunk stages of a channel near the pin carry almost no wire, so its leaf drivers see the clock early. Whole
 # trim buffers are added in front of each early channel root while the mean late arrival at its leaf drivers at SS
 # is more than about half a trim buffer behind the latest channel. The stage that drives each root is then sized
 # to bring the channel closest to the median channel.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
 
 # Measure the mean late arrival at the leaf drivers of each channel
 proc channel_arrivals {} {
