@@ -65,9 +65,9 @@ CLOCK_PORT_LEVEL := 1
 CLOCK_TRIM_STEP := 28
 CLOCK_TRIM_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# Clock slew budget at TT (ps). The tree repeats each trunk segment whose input slew at SS is over it, and the ECO
-# sizes clock drivers up until their loads are 10% under it.
-CLOCK_SLEW_LIMIT := 60
+# No piece of the clock trunk is longer than this (um). A 41 um piece is left across each macro stack, and on the
+# third pass's global routes the unrepeated 60 to 80 um segments between channels reached 87 to 119 ps at SS.
+CLOCK_TRUNK_SPAN := 45
 GRT_ITERATIONS := 10
 # Repair on the global routes is left to the ECO on the routed database. With 1,436 overflow after the tree,
 # repair_design on the global routes had not finished its first pass over 113,558 nets after 25 minutes, while the
@@ -82,5 +82,7 @@ ROUTE_END_ITERATION := 63
 
 # Timing ECO on the routed database
 ECO_PASSES := 4
+# Clock drivers are sized up in the ECO until their loads are 10% under this slew at TT (ps)
+CLOCK_SLEW_LIMIT := 60
 # The ECO's detailed route is started again after each pin-access stop, up to this many times
 ECO_ROUTE_ATTEMPTS := 6

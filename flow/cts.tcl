@@ -411,18 +411,16 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 
-# Repeat each trunk segment over the slew budget
-# The trunk wire from one channel to the next is 60 to 80 um long, and the unrepeated segment to the second channel
-# reached 119 ps at TT. The input slew at SS of every buffer along a segment is measured, which is above the slew at
-# TT, and the first piece over the budget gets a repeater midway, until none is over. A repeater delays every
-# channel after it by one stage, so each channel before it gets one more stage in front of its root, and every
-# channel root stays behind the same number of stages.
-set slew_limit $::env(CLOCK_SLEW_LIMIT)
+# Cut each long trunk segment with repeaters
+# The global routes of the third pass took the trunk over the macro stacks at about twice its length (26.8 fF on
+# the 78 um segment to the second channel), so that segment reached 119 ps at SS against 42 ps on the placement
+# estimate, and the estimate cannot tell where a repeater is needed. A segment longer than the trunk span therefore
+# gets repeaters until no piece is longer. Each goes midway, or beside the stack when midway is on a macro.
+set trunk_span [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPAN)]
 set repeaters 0
 
 # Move a point on the trunk out of a macro stack to the nearer side
-# The trunk runs at the height of the clock pin, which lies across the key stacks, so the middle of a segment is
-# usually on a macro.
+# The trunk runs at the height of the clock pin, which lies across the key stacks.
 proc clear_of_stacks {x} {
     global merged trunk_master
     set clearance [expr {[ord::microns_to_dbu $::env(MACRO_HALO_X)] + [$trunk_master getWidth]}]
@@ -435,41 +433,39 @@ proc clear_of_stacks {x} {
     return $x
 }
 
-# Find the first input along a segment over the slew budget
-proc first_over {inputs} {
-    global slew_limit
-    estimate_parasitics -placement
+# Find the first piece of a segment longer than the span
+# Each input is returned with the centre of the cell or port that drives it.
+proc first_long_piece {inputs} {
+    global trunk_span
     foreach input $inputs {
-        set slew [get_property [get_pins "[[$input getInst] getName]/A"] slew_max]
-        if {$slew > $slew_limit} {
-            return [list $input $slew]
+        lassign [centre [[spine_driver_or_port [$input getNet]] getBBox]] from_x from_y
+        lassign [centre [[$input getInst] getBBox]] to_x to_y
+        if {abs($to_x - $from_x) + abs($to_y - $from_y) > $trunk_span} {
+            return [list $input $from_x $from_y $to_x $to_y]
         }
     }
     return {}
 }
 
+# A repeater delays every channel after it by one stage, so each channel before it gets one more stage in front
+# of its root, and every channel root stays behind the same number of stages.
 set index 0
 foreach channel $channel_names {
     set inputs [list [[$block findInst clock_trunk_$channel] findITerm A]]
-    while {[llength [set over [first_over $inputs]]] > 0} {
-        lassign $over input slew
-        if {[llength $inputs] > 4} {
-            error "cts: [format %.1f $slew] ps at [[$input getInst] getName] after [expr {[llength $inputs] - 1}] repeaters"
-        }
-        set feed [$input getNet]
-        set driver [spine_driver_or_port $feed]
-        lassign [centre [$driver getBBox]] from_x from_y
-        lassign [centre [[$input getInst] getBBox]] to_x to_y
+    while {[llength [set piece [first_long_piece $inputs]]] > 0} {
+        lassign $piece input from_x from_y to_x to_y
         set x [clear_of_stacks [expr {($from_x + $to_x) / 2}]]
+        if {$x <= min($from_x, $to_x) || $x >= max($from_x, $to_x)} {
+            error "cts: no room for a repeater in front of [[$input getInst] getName]"
+        }
         set net [add_net "clock_repeater_$repeaters"]
         set repeater [add_cell $trunk_master "clock_repeater_$repeaters" $x [expr {($from_y + $to_y) / 2}] \
-            [dict create A $feed Y $net]]
+            [dict create A [$input getNet] Y $net]]
         $input disconnect
         $input connect $net
-        set position [lsearch -exact $inputs $input]
-        set inputs [linsert $inputs $position [$repeater findITerm A]]
-        puts [format "cts: clock_repeater_%d at %.1f um in front of %s, whose input slew was %.1f ps at SS" \
-            $repeaters [ord::dbu_to_microns $x] [[$input getInst] getName] $slew]
+        set inputs [linsert $inputs [lsearch -exact $inputs $input] [$repeater findITerm A]]
+        puts [format "cts: clock_repeater_%d at %.1f um in front of %s" $repeaters [ord::dbu_to_microns $x] \
+            [[$input getInst] getName]]
         foreach earlier [lrange $channel_names 0 [expr {$index - 1}]] {
             set root_term [lindex [dict get $channel_roots $earlier] 0]
             lassign [centre [[$root_term getInst] getBBox]] x y
@@ -481,13 +477,15 @@ foreach channel $channel_names {
         }
         incr repeaters
     }
-    foreach input $inputs {
-        set name [[$input getInst] getName]
-        puts [format "cts: %s input slew %.1f ps at SS" $name [get_property [get_pins $name/A] slew_max]]
-    }
     incr index
 }
 puts "cts: $repeaters trunk repeaters"
+
+# Report the trunk slew on the placement estimate
+estimate_parasitics -placement
+foreach pin [get_pins {clock_trunk_*/A clock_repeater_*/A}] {
+    puts [format "cts: %s slew %.1f ps at SS" [get_full_name $pin] [get_property $pin slew_max]]
+}
 
 # Trim the channels to one arrival
 # The trunk stages of a channel near the pin carry almost no wire, so its leaf drivers see the clock early. Whole
