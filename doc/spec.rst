@@ -408,7 +408,7 @@ Clock tree
    * - Level
      - Structure
    * - trunk
-     - One BUFx24 in each channel at the height of the clock pin, each driving the next channel's from west to east. A channel nearer the pin makes up its missing trunk stages with BUFx16f stages beside the trunk, so every channel root sits behind four stages.
+     - A chain of BUFx24 from west to east at the height of the clock pin, one beside each side of every macro stack, so that no piece of the trunk is longer than 45 um (``CLOCK_TRUNK_SPAN``) and its slew stays within the clock budget on routed wires. Each channel root is fed from the trunk buffer nearest it. A channel nearer the pin makes up its missing trunk stages with BUFx16f stages beside that buffer, so every channel root sits behind six stages.
    * - trim
      - BUFx4 stages in front of a channel root, one for each 28 ps (``CLOCK_TRIM_STEP``) by which the mean arrival at the channel's leaf drivers at SS is earlier than the latest channel's, with a remainder of about 17 ps or more counted as one more stage. The stage that drives each root is then sized from BUFx2 to BUFx24 to come closest to the median channel.
    * - spine

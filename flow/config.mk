@@ -65,7 +65,7 @@ CLOCK_PORT_LEVEL := 1
 CLOCK_TRIM_STEP := 28
 CLOCK_TRIM_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# No piece of the clock trunk is longer than this (um). A 41 um piece is left across each macro stack, and on the
+# No piece of the clock trunk is longer than this (um). The crossing of each macro stack takes 41 um, and on the
 # third pass's global routes the unrepeated 60 to 80 um segments between channels reached 87 to 119 ps at SS.
 CLOCK_TRUNK_SPAN := 45
 GRT_ITERATIONS := 10

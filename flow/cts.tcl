@@ -313,14 +313,6 @@ proc spine_driver {net} {
     error "cts: [$net getName] has no driver"
 }
 
-# Find the cell or port that drives a trunk net
-proc spine_driver_or_port {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return [lindex [$net getBTerms] 0]
-    }
-    return [spine_driver $net]
-}
-
 set channel_roots {}
 foreach channel $channel_names {
     set items {}
@@ -384,26 +376,74 @@ foreach term $macro_pins {
 }
 
 # Build the trunk along the channels
-# One trunk buffer stands in each channel at the height of the clock pin and drives the next. Every channel root
-# sits behind the same number of stages: a channel nearer the pin makes up its missing trunk stages with buffers
-# of its own beside the trunk, trimmed later against the measured arrivals.
-set pin_y [lindex [centre [[$block findBTerm clk] getBBox]] 1]
+# The trunk runs east from the clock pin at the pin's height, with a buffer beside each side of every macro stack.
+# The global routes of a trunk with one buffer per channel took its wire over the stacks at about twice its length
+# (26.8 fF and 119 ps at SS on the 78 um segment to the second channel, against 42 ps on the placement estimate), so
+# no piece may be longer than the trunk span, and a longer one is cut evenly. Each channel root is fed from the trunk
+# buffer nearest it. A channel nearer the pin makes up its missing trunk stages with buffers of its own beside that
+# trunk buffer, so every channel root sits behind the same number of stages, trimmed later against the measured
+# arrivals.
+lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
+set clearance [expr {[ord::microns_to_dbu $::env(MACRO_HALO_X)] + [$trunk_master getWidth]}]
+set trunk_span [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPAN)]
+set stops {}
+foreach stack $merged {
+    lappend stops [expr {[lindex $stack 0] - $clearance}] [expr {[lindex $stack 1] + $clearance}]
+}
+
+# Cut every piece longer than the span
+set points {}
+set last $pin_x
+foreach stop [lsort -integer $stops] {
+    set pieces [expr {($stop - $last + $trunk_span - 1) / $trunk_span}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+        set x [expr {$last + $piece * ($stop - $last) / $pieces}]
+        foreach stack $merged {
+            if {$x > [lindex $stack 0] - $clearance && $x < [lindex $stack 1] + $clearance} {
+                error "cts: trunk buffer at [ord::dbu_to_microns $x] um would stand on a macro stack"
+            }
+        }
+        lappend points $x
+    }
+    set last $stop
+}
+
+# Place the trunk buffers
 set previous $root_net
-set depth [llength $channel_names]
-set index 0
+set trunk {}
+foreach x $points {
+    set name "clock_trunk_[llength $trunk]"
+    set net [add_net $name]
+    add_cell $trunk_master $name $x $pin_y [dict create A $previous Y $net]
+    lappend trunk [list $net $x]
+    set previous $net
+}
+puts "cts: trunk of [llength $trunk] buffers at [join [lmap point $trunk {format %.1f [ord::dbu_to_microns [lindex $point 1]]}]] um"
+
+# Feed each channel root from its nearest trunk buffer
+set taps {}
 foreach channel $channel_names {
-    lassign [dict get $channel_roots $channel] root_term root_x root_y
-    set net [add_net "clock_trunk_$channel"]
-    add_cell $trunk_master "clock_trunk_$channel" $root_x $pin_y [dict create A $previous Y $net]
-    set feed $net
-    for {set stage [expr {$index + 1}]} {$stage < $depth} {incr stage} {
+    set root_x [lindex [dict get $channel_roots $channel] 1]
+    set tap 0
+    for {set index 1} {$index < [llength $trunk]} {incr index} {
+        if {abs([lindex $trunk $index 1] - $root_x) < abs([lindex $trunk $tap 1] - $root_x)} {
+            set tap $index
+        }
+    }
+    dict set taps $channel $tap
+}
+set depth [expr {[tcl::mathfunc::max {*}[dict values $taps]] + 1}]
+foreach channel $channel_names {
+    set root_term [lindex [dict get $channel_roots $channel] 0]
+    set tap [dict get $taps $channel]
+    lassign [lindex $trunk $tap] feed x
+    for {set stage [expr {$tap + 1}]} {$stage < $depth} {incr stage} {
         set stage_net [add_net "clock_trunk_${channel}_$stage"]
-        add_cell $spine_master "clock_trunk_${channel}_$stage" $root_x $pin_y [dict create A $feed Y $stage_net]
+        add_cell $spine_master "clock_trunk_${channel}_$stage" $x $pin_y [dict create A $feed Y $stage_net]
         set feed $stage_net
     }
     $root_term connect $feed
-    set previous $net
-    incr index
+    puts "cts: channel $channel fed from clock_trunk_$tap, behind $depth stages"
 }
 
 # Re-read the constraints with the trunk in place
@@ -411,79 +451,9 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 
-# Cut each long trunk segment with repeaters
-# The global routes of the third pass took the trunk over the macro stacks at about twice its length (26.8 fF on
-# the 78 um segment to the second channel), so that segment reached 119 ps at SS against 42 ps on the placement
-# estimate, and the estimate cannot tell where a repeater is needed. A segment longer than the trunk span therefore
-# gets repeaters until no piece is longer. Each goes midway, or beside the stack when midway is on a macro.
-set trunk_span [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPAN)]
-set repeaters 0
-
-# Move a point on the trunk out of a macro stack to the nearer side
-# The trunk runs at the height of the clock pin, which lies across the key stacks.
-proc clear_of_stacks {x} {
-    global merged trunk_master
-    set clearance [expr {[ord::microns_to_dbu $::env(MACRO_HALO_X)] + [$trunk_master getWidth]}]
-    foreach stack $merged {
-        lassign $stack low high
-        if {$x > $low - $clearance && $x < $high + $clearance} {
-            return [expr {$x - $low < $high - $x ? $low - $clearance : $high + $clearance}]
-        }
-    }
-    return $x
-}
-
-# Find the first piece of a segment longer than the span
-# Each input is returned with the centre of the cell or port that drives it.
-proc first_long_piece {inputs} {
-    global trunk_span
-    foreach input $inputs {
-        lassign [centre [[spine_driver_or_port [$input getNet]] getBBox]] from_x from_y
-        lassign [centre [[$input getInst] getBBox]] to_x to_y
-        if {abs($to_x - $from_x) + abs($to_y - $from_y) > $trunk_span} {
-            return [list $input $from_x $from_y $to_x $to_y]
-        }
-    }
-    return {}
-}
-
-# A repeater delays every channel after it by one stage, so each channel before it gets one more stage in front
-# of its root, and every channel root stays behind the same number of stages.
-set index 0
-foreach channel $channel_names {
-    set inputs [list [[$block findInst clock_trunk_$channel] findITerm A]]
-    while {[llength [set piece [first_long_piece $inputs]]] > 0} {
-        lassign $piece input from_x from_y to_x to_y
-        set x [clear_of_stacks [expr {($from_x + $to_x) / 2}]]
-        if {$x <= min($from_x, $to_x) || $x >= max($from_x, $to_x)} {
-            error "cts: no room for a repeater in front of [[$input getInst] getName]"
-        }
-        set net [add_net "clock_repeater_$repeaters"]
-        set repeater [add_cell $trunk_master "clock_repeater_$repeaters" $x [expr {($from_y + $to_y) / 2}] \
-            [dict create A [$input getNet] Y $net]]
-        $input disconnect
-        $input connect $net
-        set inputs [linsert $inputs [lsearch -exact $inputs $input] [$repeater findITerm A]]
-        puts [format "cts: clock_repeater_%d at %.1f um in front of %s" $repeaters [ord::dbu_to_microns $x] \
-            [[$input getInst] getName]]
-        foreach earlier [lrange $channel_names 0 [expr {$index - 1}]] {
-            set root_term [lindex [dict get $channel_roots $earlier] 0]
-            lassign [centre [[$root_term getInst] getBBox]] x y
-            set stage_net [add_net "clock_repeater_${repeaters}_$earlier"]
-            add_cell $spine_master "clock_repeater_${repeaters}_$earlier" $x $y \
-                [dict create A [$root_term getNet] Y $stage_net]
-            $root_term disconnect
-            $root_term connect $stage_net
-        }
-        incr repeaters
-    }
-    incr index
-}
-puts "cts: $repeaters trunk repeaters"
-
 # Report the trunk slew on the placement estimate
 estimate_parasitics -placement
-foreach pin [get_pins {clock_trunk_*/A clock_repeater_*/A}] {
+foreach pin [get_pins clock_trunk_*/A] {
     puts [format "cts: %s slew %.1f ps at SS" [get_full_name $pin] [get_property $pin slew_max]]
 }
 
