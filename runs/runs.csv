@@ -80,3 +80,5 @@ third-route,detailed route of the third pass (1 h 16 min; 1 M2 marker at u_line_
 third-eco-repair,ECO repair of the third pass (threshold-voltage swaps; hold in both modes; its own view with the kept routes),-321.7,-238279,,,,,,third-pass.rst
 third-eco-route,ECO detailed route of the third pass (one cell listed after DRT-1231; 45 min),,,,,0,,,third-pass.rst
 third-signoff,make signoff of the third pass (SIGNOFF FAIL only from a stale routing row; slack; clocks; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-325.3,-257400,1.6,659,0,17246,120326,third-pass.rst
+next-trial-1,global route of the slew and skew fixes with the ten-stage trunk (repeaters beside the stacks),-397.6,-228977,-44.3,735,,17647,122352,next-pass-trial.rst
+next-trial-2,global route of the slew and skew fixes with the six-stage trunk of stack-side buffers,-381.9,-212454,-13.2,671,,17605,121890,next-pass-trial.rst
