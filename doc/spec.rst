@@ -362,7 +362,7 @@ The generation bit of the memory id is inverted by every reset instead of cleare
 Scan and test
 -------------
 
-Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The flops of each clock net (the ungated tree or one clock gate) stay together in a chain, in a serpentine of rows, and the groups follow each other by position. Neighbours in a chain then share a clock branch, so the shift paths need few hold buffers. Each chain ends at the flop nearest its scan output among the first flops of the order, which lie in the westernmost groups. The functional mode times ``scan_out`` against a 500 ps output delay, and chains that ended in the east channel missed it by up to 194 ps. The RTL drives ``scan_out`` low until the chains are stitched. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. The size table's estimate of about 11,000 flip-flops gave about 700 a chain, and the placed netlist of runs/place-timing.rst has chains of 975 and 976.
+Every flip-flop is a scan flip-flop. The flow swaps each for the kit's SDFH cell of the same drive after synthesis and stitches 16 chains of nearly equal length after global placement, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The flops of each clock net (the ungated tree or one clock gate) stay together in a chain, in a serpentine of rows, and the groups follow each other by position. Neighbours in a chain then share a clock branch, so the shift paths need few hold buffers. Each chain starts at the flop nearest its scan input and ends at the flop nearest its scan output, both taken from the first flops of the order, which lie in the westernmost groups. The functional mode times ``scan_in`` and ``scan_out`` against a 500 ps budget, and chains that ended in the east channel missed it by up to 194 ps, while a chain that started there made its first flop the latest port register. The RTL drives ``scan_out`` low until the chains are stitched. The SDFH cells have only an inverted output, so a chain may invert between cells, and the scan-shift simulation follows each chain's inversions. The size table's estimate of about 11,000 flip-flops gave about 700 a chain, and the placed netlist of runs/place-timing.rst has chains of 975 and 976.
 
 Every clock gate is an ICGx1 behind ``mee_clock_gate``, and its SE pin follows ``scan_en``, so that gated registers shift. The clock-tree step upsizes each gate to ICGx4 and clones it for each cluster of its registers (section Clocking).
 
@@ -408,7 +408,7 @@ Clock tree
    * - Level
      - Structure
    * - trunk
-     - A chain of BUFx24 from west to east at the height of the clock pin, one beside each side of every macro stack, so that no piece of the trunk is longer than 45 um (``CLOCK_TRUNK_SPAN``) and its slew stays within the clock budget on routed wires. Each channel root is fed from the trunk buffer nearest it. A channel nearer the pin makes up its missing trunk stages with BUFx16f stages beside that buffer, so every channel root sits behind six stages.
+     - A chain of BUFx24 from west to east at the height of the clock pin, one beside each side of every macro stack, so that no piece of the trunk is longer than 45 um (``CLOCK_TRUNK_SPAN``). Each channel root is fed from the trunk buffer nearest it. A channel nearer the pin makes up its missing trunk stages with BUFx16f stages beside that buffer, so every channel root sits behind six stages.
    * - trim
      - BUFx4 stages in front of a channel root, one for each 28 ps (``CLOCK_TRIM_STEP``) by which the mean arrival at the channel's leaf drivers at SS is earlier than the latest channel's, with a remainder of about 17 ps or more counted as one more stage. The stage that drives each root is then sized from BUFx2 to BUFx24 to come closest to the median channel.
    * - spine
