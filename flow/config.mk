@@ -41,6 +41,12 @@ M7_STRAP_PITCH := 10.8
 # Placement
 PLACE_DENSITY := 0.60
 SETUP_MARGIN := 0
+# Placement repairs slew and load this far (%) under the limits, because the global routes come out longer and on
+# slower layers than the placement estimate. On the third pass's global routes the pins over the slew limit had a
+# median of 2.1 times their estimated slew, and the nets over 60% of the limit on the estimate carried 1,295 of
+# those 2,225 pins (runs/next-pass-trial.rst).
+PLACE_SLEW_MARGIN := 40
+PLACE_CAP_MARGIN := 20
 
 # Clock tree and global route
 HOLD_MARGIN := 10
@@ -59,6 +65,9 @@ CLOCK_PORT_LEVEL := 1
 CLOCK_TRIM_STEP := 28
 CLOCK_TRIM_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# No piece of the clock trunk is longer than this (um). The crossing of each macro stack takes 41 um, and on the
+# third pass's global routes the unrepeated 60 to 80 um segments between channels reached 87 to 119 ps at SS.
+CLOCK_TRUNK_SPAN := 45
 GRT_ITERATIONS := 10
 # Repair on the global routes is left to the ECO on the routed database. With 1,436 overflow after the tree,
 # repair_design on the global routes had not finished its first pass over 113,558 nets after 25 minutes, while the

@@ -376,26 +376,85 @@ foreach term $macro_pins {
 }
 
 # Build the trunk along the channels
-# One trunk buffer stands in each channel at the height of the clock pin and drives the next. Every channel root
-# sits behind the same number of stages: a channel nearer the pin makes up its missing trunk stages with buffers
-# of its own beside the trunk, trimmed later against the measured arrivals.
-set pin_y [lindex [centre [[$block findBTerm clk] getBBox]] 1]
+# The trunk runs east from the clock pin at the pin's height, with a buffer beside each side of every macro stack.
+# The global routes of a trunk with one buffer per channel took its wire over the stacks at about twice its length
+# (26.8 fF and 119 ps at SS on the 78 um segment to the second channel, against 42 ps on the placement estimate), so
+# no piece may be longer than the trunk span, and a longer one is cut evenly. Each channel root is fed from the trunk
+# buffer nearest it. A channel nearer the pin makes up its missing trunk stages with buffers of its own beside that
+# trunk buffer, so every channel root sits behind the same number of stages, trimmed later against the measured
+# arrivals.
+lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
+set clearance [expr {[ord::microns_to_dbu $::env(MACRO_HALO_X)] + [$trunk_master getWidth]}]
+set trunk_span [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPAN)]
+set stops {}
+foreach stack $merged {
+    lappend stops [expr {[lindex $stack 0] - $clearance}] [expr {[lindex $stack 1] + $clearance}]
+}
+
+# Cut every piece longer than the span
+set points {}
+set last $pin_x
+foreach stop [lsort -integer $stops] {
+    set pieces [expr {($stop - $last + $trunk_span - 1) / $trunk_span}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+        set x [expr {$last + $piece * ($stop - $last) / $pieces}]
+        foreach stack $merged {
+            if {$x > [lindex $stack 0] - $clearance && $x < [lindex $stack 1] + $clearance} {
+                error "cts: trunk buffer at [ord::dbu_to_microns $x] um would stand on a macro stack"
+            }
+        }
+        lappend points $x
+    }
+    set last $stop
+}
+
+# Place the trunk buffers
 set previous $root_net
-set depth [llength $channel_names]
-set index 0
+set trunk {}
+foreach x $points {
+    set name "clock_trunk_[llength $trunk]"
+    set net [add_net $name]
+    add_cell $trunk_master $name $x $pin_y [dict create A $previous Y $net]
+    lappend trunk [list $net $x]
+    set previous $net
+}
+puts "cts: trunk of [llength $trunk] buffers at [join [lmap point $trunk {format %.1f [ord::dbu_to_microns [lindex $point 1]]}]] um"
+
+# Feed each channel root from its nearest trunk buffer
+set taps {}
 foreach channel $channel_names {
-    lassign [dict get $channel_roots $channel] root_term root_x root_y
-    set net [add_net "clock_trunk_$channel"]
-    add_cell $trunk_master "clock_trunk_$channel" $root_x $pin_y [dict create A $previous Y $net]
-    set feed $net
-    for {set stage [expr {$index + 1}]} {$stage < $depth} {incr stage} {
+    set root_x [lindex [dict get $channel_roots $channel] 1]
+    set tap 0
+    for {set index 1} {$index < [llength $trunk]} {incr index} {
+        if {abs([lindex $trunk $index 1] - $root_x) < abs([lindex $trunk $tap 1] - $root_x)} {
+            set tap $index
+        }
+    }
+    dict set taps $channel $tap
+}
+set depth [expr {[tcl::mathfunc::max {*}[dict values $taps]] + 1}]
+foreach channel $channel_names {
+    set root_term [lindex [dict get $channel_roots $channel] 0]
+    set tap [dict get $taps $channel]
+    lassign [lindex $trunk $tap] feed x
+    for {set stage [expr {$tap + 1}]} {$stage < $depth} {incr stage} {
         set stage_net [add_net "clock_trunk_${channel}_$stage"]
-        add_cell $spine_master "clock_trunk_${channel}_$stage" $root_x $pin_y [dict create A $feed Y $stage_net]
+        add_cell $spine_master "clock_trunk_${channel}_$stage" $x $pin_y [dict create A $feed Y $stage_net]
         set feed $stage_net
     }
     $root_term connect $feed
-    set previous $net
-    incr index
+    puts "cts: channel $channel fed from clock_trunk_$tap, behind $depth stages"
+}
+
+# Re-read the constraints with the trunk in place
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+# Report the trunk slew on the placement estimate
+estimate_parasitics -placement
+foreach pin [get_pins clock_trunk_*/A] {
+    puts [format "cts: %s slew %.1f ps at SS" [get_full_name $pin] [get_property $pin slew_max]]
 }
 
 # Trim the channels to one arrival
@@ -403,9 +462,6 @@ foreach channel $channel_names {
 # trim buffers are added in front of each early channel root while the mean late arrival at its leaf drivers at SS
 # is more than about half a trim buffer behind the latest channel. The stage that drives each root is then sized
 # to bring the channel closest to the median channel.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
 
 # Measure the mean late arrival at the leaf drivers of each channel
 proc channel_arrivals {} {
