@@ -54,7 +54,7 @@ closure-grt-repair,global route with repair on global routes (stopped in repair_
 closure-grt,global route without repair (make signoff of 180801a; passes capped at 10),-425.2,-252003,-53.2,1436,,29281,116944,closure-pass.rst
 closure-route-0,detailed route first pass,,,,1436,68199,,,closure-pass.rst
 closure-route,detailed route to its last pass (64 passes; 1 h 46 min),-490.3,-391543,-61.9,1436,3,,,closure-pass.rst
-closure-route-signoff,sign-off of the routed database before its ECO (SIGNOFF FAIL: routing 3 markers; slack, clocks, electrical, line-rate goal open; DRC and LVS clean),-490.3,-391543,-61.9,1436,3,16868,116944,closure-pass.rst
+closure-route-signoff,sign-off of the routed database before its ECO (SIGNOFF FAIL: routing 3 markers; slack; clocks; electrical; line-rate goal open; DRC and LVS clean),-490.3,-391543,-61.9,1436,3,16868,116944,closure-pass.rst
 base-3,capped global route of the second pass's placement (no clock tree),-402.3,-416665,,731,,,,channel-density.rst
 density-1,capped global route: channel widths by needed area (trial not kept),-280.7,-252002,,2639,,,,channel-density.rst
 density-2,capped global route: as density-1 with stage fences at 50% (trial not kept),-577.4,-332977,,10550,,,,channel-density.rst
