@@ -215,8 +215,13 @@ What is open
   global routes, so the trunk still misses the clock budget there. A shorter span cannot help, because the piece
   only crosses the stack. Routing the trunk nets above the crowded layers or at another height is the next step.
 - The six-stage trunk leaves the latest register 21.4 ps over the insertion budget at SS on the tree estimate.
-- The setup WNS loss on global routes was not traced to one change. Placement with the margin and without it was not
-  compared on the same tree.
+- Placement's margin costs setup. Run 3 placed the same netlist with the flow of run 2 but both margins at 0
+  (``make grt THREADS=8 PLACE_SLEW_MARGIN=0 PLACE_CAP_MARGIN=0`` on a clone of commit 7a253d5). Against run 2 it
+  gave setup -330.0 ps and -178.0 ns at SS on global routes (run 2: -381.9 ps and -212.5 ns), hold -26.7 ps (-13.2),
+  2,294 slew pins on 432 nets (1,610 on 291), overflow 681 (671), region overflow 11 and 46.1% of region gcells over
+  90% (7 and 48.6%), and 119,907 cells (121,890), with 2,947 delay and 3,391 hold buffers from the tree step. The
+  margin therefore trades about 52 ps of setup for 684 slew pins, and neither figure meets its target either way.
+  The flow keeps the margin of run 2 until a routed pass decides it.
 - The standard-cell count grew by 2,540 over the third pass, further above the planned 115,000.
 - Nothing was routed in detail or extracted, so the sign-off figures (port-register skew, slew pins, clock-pin slew)
   were not measured. The port-register skew is known only from the tree estimate, where it stays inside 50 ps as it

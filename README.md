@@ -8,6 +8,8 @@ The picture shows the final database of the third sign-off pass, which is releas
 
 The design is not signed off. Its figures come from the third `make signoff`, which ran on a clean clone of main. The clone was brought forward from commit 1743aca as the run went on, and its stages ran at the inputs of commit f6a9d2b, which are those of every later commit here (runs/third-pass.rst). The ECO's route, the final database, the views and the checks ran at commit 066e46b. Routing, DRC, LVS, hold at every corner in both modes, the clock-pin slew, IR drop, power, the bench, coverage, mutants and equivalence pass. Setup misses by 325 ps at SS, and the port-register skew, the slew limit, the line-rate goal, the planned size, the ring congestion and the clock report's budgets are open. The sign-off command gave SIGNOFF FAIL in that run only because the pending row of routing had nothing left under it. That row was removed at commit 416b254, and the release run on the same database gave SIGNOFF FAIL with slack, clocks, electrical rules and the line-rate goal failing (section Release).
 
+Main has since changed the flow for the next pass, after the release: every scan chain now also starts in the west, every tie pin gets its own tie cell, placement repairs slew and load with a margin for the routed wires, and the clock trunk is cut into pieces of at most 45 um. These changes were taken only through global route. There they cut the slew pins from 2,225 to 1,610 and the hold miss from -42.2 to -13.2 ps, but setup fell from -318.7 to -381.9 ps, or to -330.0 ps without the placement margin, and the count grew by 2,540 cells (runs/next-pass-trial.rst). A `make signoff` from main therefore no longer rebuilds release 1.0 exactly.
+
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
 
 ## Targets
@@ -59,7 +61,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 ## Release
 
-Release 1.0 is the final database of the third sign-off pass, built by `make signoff` with the stage inputs of commit f6a9d2b and checked at commit 066e46b. The release run, `signoff run signoff/kintampo_mee.toml --release` on that database at commit e660d98, gave SIGNOFF FAIL: 24 checks pass, routing, DRC and LVS among them, and slack, clocks, electrical rules and the line-rate goal fail, as listed in Open items. The block is not signed off. Release 1.0 is that database as `make signoff` rebuilds it from this repository, with the open items above, and doc/integration.rst gives the figures that chip integration needs.
+Release 1.0 is the final database of the third sign-off pass, built by `make signoff` with the stage inputs of commit f6a9d2b and checked at commit 066e46b. The release run, `signoff run signoff/kintampo_mee.toml --release` on that database at commit e660d98, gave SIGNOFF FAIL: 24 checks pass, routing, DRC and LVS among them, and slack, clocks, electrical rules and the line-rate goal fail, as listed in Open items. The block is not signed off. Release 1.0 is that database as `make signoff` rebuilds it from commit 31eb329, whose flow inputs equal those of f6a9d2b, with the open items above, and doc/integration.rst gives the figures that chip integration needs.
 
 `make views` writes the hand-off views from the final database into `build/views`, and `scripts/check_views.py` reads them back. Both ran and passed in the third pass.
 
