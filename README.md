@@ -49,8 +49,8 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 Every miss stands in `signoff/pending` with its figure. In short:
 
 - Setup misses by 325 ps at SS and 88 ps at TT (3,119 endpoints at SS). The worst paths run from the ring exit through the active-line table to the line buffer's write data, and the table's cells still lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so they spill to the edges (runs/channel-density.rst). The first two passes, four trial floorplans and three forms of the ECO did not cure it. The third pass's stack gap, balanced tree and swap-only ECO brought it from -848 to -325 ps (runs/third-pass.rst). The next floorplan has to be planned whole, with a one-rectangle fence for every unit group.
-- The port-register skew misses by 9 to 13 ps. The latest port registers are the heads of scan chains that start in the east channel, which `scan_in` reaches across the die, so the chains should start in the west groups as they already end there.
-- The clock report's own budgets are missed: register insertion 569 ps at SS against 480, register skew 157.5 ps against 100 (69.5 ps on the tree's estimate before routing), and 118.8 ps of slew at TT at the input of `clock_trunk_second`, whose trunk wire from the west has no repeater.
+- The port-register skew misses by 9 to 13 ps. The latest port registers are the heads of scan chains that start in the east channel, which `scan_in` reaches across the die, Main's stitch now starts every chain in the west groups as well, which has not yet been routed.
+- The clock report's own budgets are missed: register insertion 569 ps at SS against 480, register skew 157.5 ps against 100 (69.5 ps on the tree's estimate before routing), and 118.8 ps of slew at TT at the input of `clock_trunk_second`, whose trunk wire from the west has no repeater. Main's trunk is now cut into pieces of at most 45 um, and on global routes its worst piece, across the east stack, still reads 70.8 ps at TT.
 - 3,238 pins are over the slew limit and 2 hold buffers over the capacitance limit at SS. The ECO repairs no slew, because the buffers of `repair_design` were routed around the congestion and made setup worse (runs/eco-estimates.rst).
 - The ring and multiplier region has 8 overflow and 47.6% of its gcells over 90% on M2 to M5 after the tree.
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
