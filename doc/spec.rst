@@ -505,7 +505,7 @@ The planned size is therefore taken from the frozen netlist of the first full pa
      - Cells
    * - synthesized netlist
      - 100,348
-   * - placed, with taps, port buffers and placement repair (93,112 netlist cells, 9,397 repair buffers, 2,243 port buffers, 5,872 taps and ties)
+   * - placed, with taps, port buffers and placement repair (93,112 netlist cells, 9,397 repair buffers, 2,243 port buffers and 5,872 taps and ties, with 69 more cells that the run did not count by kind)
      - 110,693
    * - clock tree, about one buffer for 20 clock pins and the trunk
      - 800
@@ -659,64 +659,74 @@ East-west routes cross a stack only on M6 over the macros, or on M2, M4 and M6 i
 * The data pins of both links are centered on the second channel at every second M5 track (0.096 um), request and response bits alternating, low bits to the west beside ``u_line_lo`` and high bits to the east beside ``u_line_hi``. The 1,024 data pins of the mesh links span 98 um and the 1,088 of the memory links 104 um. The control pins of both directions sit west of them at 0.384 um, nearer the pending-line table.
 * Only the round-stage links (128 bits and their metadata), the ring-key write bus of the configuration, the tweak of the exiting block and the hash word and result cross a stack by design.
 
-``scripts/crossings.py`` counts the nets that cross each stack and strip on a placed database, by their driving unit and bus, against the horizontal tracks there that no macro or supply strap blocks. A net is given to a strip when one of its pins lies in the strip's rows, and otherwise to the macros. The counts below are for the frozen netlist in the first pass's floorplan and for the netlist with the hash feed in the current floorplan (runs/floorplan-crossings.rst):
+``scripts/crossings.py`` counts the nets that cross each stack and strip on a placed database, by their driving unit and bus, against the horizontal tracks there that no macro or supply strap blocks. A net is given to a strip when one of its pins lies in the strip's rows, and otherwise to the macros. The counts below are for the frozen netlist in the first pass's floorplan (runs/floorplan-crossings.rst) and for the placed database of release 1.0, whose floorplan has the 0.48 um gap between each key pair and its top macro (runs/stack-gap.rst, runs/third-pass.rst):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 30 12 12 14 14 18
 
    * - Region
-     - Free tracks
-     - First pass
-     - Current
-     - Current share
+     - First pass, free tracks
+     - First pass, nets
+     - Release 1.0, free tracks
+     - Release 1.0, nets
+     - Release 1.0, share
    * - first stack, north strip
      - 1,096
      - 349
-     - 79
-     - 7%
+     - 1,068
+     - 57
+     - 5%
    * - first stack, over the macros
      - 1,827
      - 866
-     - 755
-     - 41%
+     - 1,858
+     - 744
+     - 40%
    * - first stack, south strip
      - 1,110
      - 174
-     - 234
-     - 21%
+     - 1,110
+     - 197
+     - 18%
    * - second stack, north strip
      - 1,096
      - 344
+     - 1,068
      - 158
-     - 14%
+     - 15%
    * - second stack, over the macros
      - 1,827
      - 1,215
-     - 942
-     - 52%
+     - 1,858
+     - 863
+     - 46%
    * - second stack, south strip
      - 1,110
      - 164
-     - 234
-     - 21%
+     - 1,110
+     - 249
+     - 22%
    * - third stack, north strip
      - 1,370
      - 51
-     - 12
+     - 1,341
+     - 14
      - 1%
    * - third stack, over the macros
      - 1,760
      - 665
-     - 607
-     - 34%
+     - 1,791
+     - 569
+     - 32%
    * - third stack, south strip
      - 1,110
      - 164
-     - 142
-     - 13%
+     - 1,110
+     - 204
+     - 18%
 
-Over the second stack the current placement carries the links of stages 0 to 1 and 3 to 4 (241 nets), outputs of the active-line table (192), the ring-key write bus (48), part of the hash feed's word multiplexer (89) and smaller groups. The active-line table is read at both ends of the ring and spreads into the west and east channels, so its outputs are the largest group that the budget does not plan for.
+Over the second stack the release 1.0 placement carries the links of stages 0 to 1 and 3 to 4 (244 nets), outputs of the active-line table (193), the ring-key write bus (62), nets inside the hash feed (63) and the tag check (37), and smaller groups. The active-line table is read at both ends of the ring and spreads into the west and east channels, so its outputs are the largest group that the budget does not plan for.
 
 A change of the macro arrangement was allowed if narrow buses could not meet the budget (doc/design_review.rst, C-4). They do, so the arrangement is kept. Taking the short macros off the stacks would not have opened the strips, because a line buffer (46.8 um) is taller than the 42.8 um strip that a centered key pair leaves, and both line buffers in the second channel would put its cells above 100% density.
 
