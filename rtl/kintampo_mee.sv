@@ -367,7 +367,7 @@ module kintampo_mee
     .drained(drained)
   );
 
-  // Shared look-up: ring tweaks first, then memory reads
+  // Give the shared look-up to ring tweaks ahead of memory reads
   logic [5:0] memory_lookup_index;
 
   assign lookup_index = lookup_busy ? schedule_lookup_index : memory_lookup_index;

@@ -50,7 +50,7 @@ module mee_active
   input  logic [127:0] exit_tweak,
   output logic exit_tweak_hit,
 
-  // Data blocks: next line for the feeder
+  // Next line for the data feeder
   output logic feed_valid,
   output logic [3:0] feed_entry,
   input  logic feed_take,
@@ -239,7 +239,7 @@ module mee_active
     end
   end
 
-  // An arriving read takes a read entry first, then the lowest general entry
+  // Give an arriving read a read entry, else the lowest general entry
   assign arrival_entry = (free_reserved != 4'd0) ? lowest_read : lowest_general;
 
   // Keep general entries back for claimed arrivals that the read entries cannot take
@@ -444,7 +444,6 @@ module mee_active
 
   // Store tweak, hash and tag, zeroed in reset
   // Each value is loaded by its own clock gate, so an entry holds no feedback multiplexer.
-
   for (genvar e = 0; e < ENTRIES; e++) begin : g_secret
     logic tweak_clk;
     logic hash_clk;
@@ -497,7 +496,7 @@ module mee_active
     assign tag_q[e] = tag;
   end
 
-  // Oldest entry of a set, a promoted write's first
+  // Pick the oldest request, promoted writes first
   function automatic logic [4:0] first(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] urgent, input logic [ENTRIES-1:0] order [ENTRIES]);
     return oldest((|(request & urgent)) ? request & urgent : request, order);
   endfunction
@@ -520,7 +519,9 @@ module mee_active
     return choice;
   endfunction
 
-  // Next line for the feeder: tweak known or arriving now, data in the line buffer, a read's ciphertext already hashed
+  // Pick the next line for the feeder
+  // A line qualifies once its data is in the line buffer, its tweak is stored or leaving the ring now, and, for a
+  // read, its ciphertext has been hashed.
   logic [ENTRIES-1:0] feed_request;
   logic [4:0] feed_choice;
   logic feed_valid_q;
@@ -535,7 +536,7 @@ module mee_active
   assign feed_valid = feed_valid_q;
   assign feed_entry = feed_entry_q;
 
-  // Next line for the hash from the line buffer
+  // Pick the next line to hash from the line buffer
   logic [ENTRIES-1:0] hash_request;
   logic [4:0] hash_choice;
 
@@ -544,7 +545,7 @@ module mee_active
   assign hash_valid = hash_valid_q;
   assign hash_entry = hash_entry_q;
 
-  // Next tag block, counting a hash that finishes now
+  // Pick the next tag block, counting a hash that finishes now
   logic [ENTRIES-1:0] tag_request;
   logic [4:0] tag_choice;
 
@@ -573,7 +574,7 @@ module mee_active
     end
   end
 
-  // Write entry of a memory request, found by its line
+  // Find a write's entry by its line
   logic [ENTRIES-1:0] send_hit;
 
   always_comb begin

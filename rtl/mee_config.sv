@@ -147,7 +147,7 @@ module mee_config
   assign answer_poison = poison_q;
   assign packet_done = packet_state_q == PACKET_SENT && answer_sent;
 
-  // Drive the key macros: zeros while clearing, else the packet's words
+  // Drive the key macros with zeros while clearing, else with the packet's words
   logic key_step;
   logic [127:0] round_key;
   logic [63:0] power;

@@ -8,7 +8,7 @@ module mee_line_buffer (
   input  logic clear_valid,
   input  logic [5:0] clear_address,
 
-  // Ring exit: parked tweak in the low half, a collected line, or a released read
+  // Parked tweak, collected line or plaintext read at the ring exit
   input  logic exit_valid,
   input  logic exit_expected,
   input  logic exit_write,
@@ -31,7 +31,7 @@ module mee_line_buffer (
   input  logic [5:0] reply_address,
   output logic reply_grant,
 
-  // Arriving read: parked tweak out, or ciphertext in
+  // Parked tweak out and ciphertext in for an arriving read
   input  logic arrival_request,
   input  logic arrival_write,
   input  logic [5:0] arrival_address,
@@ -65,13 +65,11 @@ module mee_line_buffer (
   logic [511:0] write_data;
 
   // Grant by fixed priority
-  // Clear, ring exit and mesh accesses are never refused, because the mesh port lowers
-  // its ready a cycle ahead of every ring exit that may use the port. The mesh
-  // response sees the exit as the scheduler predicts it, a superset of the real
-  // one, which keeps the exit's own look-ups off the response choice.
-  // The feeder's early load ranks with its normal load, since a load that comes
-  // too late leaves a ring slot empty. The hash read ranks above arrivals
-  // because a promoted write's hash read also keeps arriving reads off the hash,
+  // Clear, ring exit and mesh accesses are never refused, because the mesh port lowers its ready a cycle ahead of
+  // every ring exit that may use the port. The response read yields to the exit that the scheduler predicts
+  // (exit_expected), a superset of the real one, to keep the exit's own look-ups off the response choice.
+  // The feeder's early load ranks with its normal load, since a load that comes too late leaves a ring slot empty.
+  // The hash read ranks above arrivals because a promoted write's hash read also keeps arriving reads off the hash,
   // and a run of arrivals ahead of it left the hash idle for 17 cycles.
   assign fixed_busy = clear_valid || exit_valid || mesh_valid;
   assign feed_grant = feed_request && !fixed_busy;

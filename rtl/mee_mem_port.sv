@@ -99,6 +99,7 @@ module mee_mem_port
   logic transfer;
 
   assign transfer = mem_req_valid && mem_req_ready;
+
   // Load only an empty request register, so that mem_req_ready reaches only the register and the write's release
   assign register_free = !mem_req_valid;
   assign send_take = send_valid && !stage_valid_q;
@@ -193,9 +194,9 @@ module mee_mem_port
   assign write_sent_index = mem_req_id[5:0];
   assign write_sent_entry = request_entry_q;
 
-  // Arrival: the response register looks up its read, and a work register
-  // finishes the line-buffer accesses so that the response register is free
-  // again after one cycle.
+  // Arrival stage
+  // The response register looks up its read, and a work register finishes the line-buffer accesses, so that the
+  // response register is free again after one cycle.
   localparam logic [1:0] WORK_TWEAK_READ = 2'd0;
   localparam logic [1:0] WORK_TWEAK_DATA = 2'd1;
   localparam logic [1:0] WORK_WRITE = 2'd2;
@@ -230,7 +231,9 @@ module mee_mem_port
   assign lookup_arrival_index = mem_rsp_id[5:0];
   assign arrival_index = arrival_id_q[5:0];
 
-  // The look-up is made as the response is taken, so a line that the response before it took in that cycle, and a tweak parked in that cycle or since, are checked here
+  // Drop a repeated match and catch a late park
+  // The look-up is made as the response is taken. A line that the response before it took in that cycle, and a
+  // tweak parked in that cycle or since, are therefore checked here.
   assign repeated = first_q && last_take_q && last_index_q == arrival_index;
   assign matched = arrival_valid_q && match_q && !repeated && arrival_id_q[6] == generation;
   assign arrival_parked = parked_q || (park_valid && park_index == arrival_index) || (park_seen_q && park_seen_index_q == arrival_index);

@@ -137,7 +137,7 @@ module mee_mesh_port
     end
   end
 
-  // Response stage: choose a source, read its plaintext, then load the response register
+  // Pick the next response and read its plaintext
   logic stage_valid_q;
   logic stage_config_q;
   logic stage_data_q;
@@ -192,6 +192,7 @@ module mee_mesh_port
 
   assign response_config = stage_valid_q && stage_config_q;
   assign response_data = stage_valid_q ? stage_data_q : !release_poison;
+
   logic transfer;
 
   assign transfer = mesh_rsp_valid && mesh_rsp_ready;

@@ -84,7 +84,7 @@ module mee_pending
   input  logic release_valid,
   input  logic [5:0] release_index,
 
-  // Any line in flight
+  // No line in flight
   output logic drained
 );
 
@@ -188,7 +188,7 @@ module mee_pending
   assign reply_select = {LINES{reply_take}} & decode(reply_take_index);
   assign release_select = {LINES{release_valid}} & decode(release_index);
 
-  // Fold of the new line
+  // Fold and kind of the new line
   assign alloc_fold = alloc_address[15:0] ^ alloc_address[31:16] ^ {8'b0, alloc_address[39:32]};
   assign alloc_work = alloc_valid && alloc_loaded && (alloc_op == OP_READ || alloc_op == OP_WRITE);
   assign alloc_read = alloc_work && alloc_op == OP_READ;
@@ -407,13 +407,10 @@ module mee_pending
   assign write_tweak_index = write_head_q;
 
   // Age the queued writes
-  // A token enters the delay line with each queued write and leaves it as the
-  // write has waited 256 cycles since its acceptance (two cycles are spent in
-  // the request register and the count). Writes leave the queue in the same
-  // order, so the queue's head has waited that long exactly when some token
-  // has left for a write that is still queued. A second tap 32 cycles earlier
-  // warns the active-line table, which then keeps its general entries for the
-  // write.
+  // A token enters the delay line with each queued write and leaves it when the write has waited 256 cycles since its
+  // acceptance (two of them in the request register and the count). Writes leave the queue in order, so the head
+  // has waited that long when some token has left for a write that is still queued. A second tap 32 cycles earlier
+  // warns the active-line table, which then keeps its general entries for the write.
   localparam int AGE_LINE = WRITE_WAIT - 2;
   localparam int WARNING = 32;
 
@@ -515,7 +512,7 @@ module mee_pending
     end
   end
 
-  // Choose round-robin: the lowest request above the last one taken, else the lowest request
+  // Take the lowest request above the last one taken, else the lowest request
   function automatic logic [LINES-1:0] round_robin(input logic [LINES-1:0] request, input logic [5:0] last);
     logic [LINES-1:0] above;
     for (int e = 0; e < LINES; e++) begin
@@ -525,8 +522,8 @@ module mee_pending
   endfunction
 
   // Choose the next request for memory
-  // The choice is made from the registered state and is not made in a cycle
-  // that takes the previous one, so it never names a request already taken.
+  // The choice is made from the registered state and not in a cycle that takes the previous one, so it cannot name
+  // a request already taken.
   logic [LINES-1:0] send_choice;
   logic [5:0] send_last_q;
 
@@ -578,7 +575,7 @@ module mee_pending
     end
   end
 
-  // Response fields
+  // Read the response fields
   logic [LINES-1:0] response_line;
 
   assign response_line = decode(response_index);

@@ -21,7 +21,6 @@ package mee_pkg;
 
   // Sizes
   localparam int LINES = 64;
-  localparam int ACTIVE_ENTRIES = 8;
   localparam int KEY_IDS = 32;
 
   // Ring geometry

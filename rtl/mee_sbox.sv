@@ -87,7 +87,7 @@ module mee_sbox (
   end
 
   // Register the inversion output
-  // No reset here: in reset the stage feeds zero bytes as encryption, which map to all-zero register contents.
+  // These registers have no reset. In reset the stage feeds zero bytes as encryption, which clear them.
   always_ff @(posedge clk) begin
     decrypt_q <= decrypt;
     high_q <= high;

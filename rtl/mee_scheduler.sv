@@ -86,7 +86,7 @@ module mee_scheduler
   localparam logic [1:0] CLASS_TAG = 2'd2;
   localparam logic [1:0] CLASS_DATA = 2'd3;
 
-  // Slot history: entered_q[k] is set when a block entered k+1 cycles ago
+  // Record the slot history, bit k for a block that entered k+1 cycles ago
   logic [RING_RANKS-1:0] entered_q;
   logic [EXIT_NOW:0] buffer_use_q;
   logic entry_buffer_use_q;
@@ -112,7 +112,7 @@ module mee_scheduler
   // The exit is taken from the slot history rather than from the exit itself to keep the exit's look-ups off this path.
   assign feed_free = !clear_busy && !mesh_write && !line_buffer_exit_now;
 
-  // Feeder: one line, its tweak and the blocks still to enter
+  // Feeder state for one line, its tweak and the blocks still to enter
   logic [511:0] feed_data_q;
   logic [127:0] feed_tweak_q;
   logic [5:0] feed_line_q;
@@ -132,6 +132,7 @@ module mee_scheduler
   logic feed_start;
   logic feed_now;
 
+  // Offer a data block while one is left
   // A line whose load starts now can give its block 0 at once, because the second stage then takes it from the line
   // buffer's output.
   assign data_ready = last_pending_q || (feed_left_q != 3'd0) || (feed_now && feed_free);
@@ -179,9 +180,9 @@ module mee_scheduler
   assign tag_take_entry = tag_choice;
 
   // Load the next line once the current one has no block left
-  // Ask early in every cycle in which only the last block is left. A load that lands before that block is picked
-  // moves the block, masked, to a register of its own, so the load need not meet the pick. Ring exits and mesh
-  // writes often took both the pick cycle and the one after it.
+  // The load is also asked for early, in every cycle in which only the last block is left, because ring exits and
+  // mesh writes often took both the pick cycle and the one after it. A load that lands before that block is picked
+  // moves the block, masked, to a register of its own.
   assign feed_now = feed_valid && !loading_q && feed_left_q == 3'd0;
   assign feed_request = feed_now;
   assign feed_early_request = feed_valid && !loading_q && feed_left_q == 3'd1 && !last_pending_q;
@@ -280,7 +281,7 @@ module mee_scheduler
     end
   end
 
-  // Second stage: which block, from where
+  // Record the pick for the second stage
   logic form_valid_q;
   logic [1:0] form_class_q;
   logic [5:0] form_line_q;
@@ -336,6 +337,7 @@ module mee_scheduler
   assign write_info_valid = form_valid_q && form_class_q == CLASS_WRITE_TWEAK;
   assign write_info_entry = form_entry_q;
   assign tag_read_entry = form_entry_q;
+
   // Give the kept block a zero mask, since it was masked when it was kept
   assign entry_tweak = form_fresh_q ? feed_tweak : feed_tweak_q & {128{!form_last_q}};
   assign entry_block = form_block_q;

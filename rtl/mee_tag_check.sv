@@ -181,7 +181,7 @@ module mee_tag_check
     end
   end
 
-  // Feed the hash: a line read back for it, an arriving read, a collected write, in that order
+  // Feed the hash from a line read back for it, then an arriving read, then a collected write
   logic reading_q;
   logic [3:0] reading_entry_q;
   logic [5:0] reading_line_q;
