@@ -12,7 +12,7 @@ module mee_scheduler
   output logic [127:0] entry_state,
   output ring_meta_t entry_meta,
 
-  // Line-buffer write by a ring exit two cycles ahead
+  // Line-buffer access by a ring exit, two cycles ahead and now
   output logic line_buffer_exit_soon,
   output logic line_buffer_exit_now,
 
