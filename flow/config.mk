@@ -14,7 +14,7 @@ KEEP_MIN_COST := 100
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFHQNx*_ASAP7_75t_SL *_ASAP7_75t_R
 
 # Floorplan
-# The frozen outline (doc/spec.rst), 48% standard-cell utilization of the frozen netlist at 3:2
+# Frozen outline, 48% standard-cell utilization of the frozen netlist at 3:2
 DIE_WIDTH := 260.82
 DIE_HEIGHT := 173.88
 CORE_MARGIN := 2.16
@@ -26,15 +26,15 @@ MIN_CHANNEL_WIDTH := 10
 STACK_GAP := 0.48
 PIN_CORNER_SPACE := 4
 # The 512-bit buses of both links are packed at every second M5 track over the second channel, so that each link's
-# 1,024 data pins span about 98 um (doc/spec.rst, Crossing budget).
+# 1,024 data pins span about 98 um.
 DATA_PIN_PITCH := 0.096
 CONTROL_PIN_PITCH := 0.384
 PINCH_LIMIT := 14
-# Global placement density in front of each line buffer's pin face (doc/spec.rst, Macro stacks)
+# Width (um) and global placement density (%) in front of each line buffer's pin face
 FACE_WIDTH := 5.4
 FACE_DENSITY := 30
-# The round stages are fenced at 40% during global placement: at 55% the packed ring raised the capped global route's
-# overflow from 10,172 to 24,377 (runs/ring-fences.rst).
+# The round stages are fenced at 40% during global placement, because at 55% the packed ring raised the capped global
+# route's overflow from 10,172 to 24,377 (runs/ring-fences.rst).
 FENCE_DENSITY := 40
 M7_STRAP_PITCH := 10.8
 

@@ -377,12 +377,9 @@ foreach term $macro_pins {
 
 # Build the trunk along the channels
 # The trunk runs east from the clock pin at the pin's height, with a buffer beside each side of every macro stack.
-# The global routes of a trunk with one buffer per channel took its wire over the stacks at about twice its length
-# (26.8 fF and 119 ps at SS on the 78 um segment to the second channel, against 42 ps on the placement estimate), so
-# no piece may be longer than the trunk span, and a longer one is cut evenly. Each channel root is fed from the trunk
-# buffer nearest it. A channel nearer the pin makes up its missing trunk stages with buffers of its own beside that
-# trunk buffer, so every channel root sits behind the same number of stages, trimmed later against the measured
-# arrivals.
+# No piece may be longer than the trunk span, because the global routes of a trunk with one buffer per channel took
+# its wire over the stacks at about twice its length (26.8 fF and 119 ps at SS on the 78 um segment to the second
+# channel, against 42 ps on the placement estimate).
 lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
 set clearance [expr {[ord::microns_to_dbu $::env(MACRO_HALO_X)] + [$trunk_master getWidth]}]
 set trunk_span [ord::microns_to_dbu $::env(CLOCK_TRUNK_SPAN)]
@@ -421,6 +418,8 @@ foreach x $points {
 puts "cts: trunk of [llength $trunk] buffers at [join [lmap point $trunk {format %.1f [ord::dbu_to_microns [lindex $point 1]]}]] um"
 
 # Feed each channel root from its nearest trunk buffer
+# A channel nearer the pin makes up its missing trunk stages with buffers of its own beside that trunk buffer, so
+# every channel root sits behind the same number of stages.
 set taps {}
 foreach channel $channel_names {
     set root_x [lindex [dict get $channel_roots $channel] 1]
@@ -458,10 +457,10 @@ foreach pin [get_pins clock_trunk_*/A] {
 }
 
 # Trim the channels to one arrival
-# The trunk stages of a channel near the pin carry almost no wire, so its leaf drivers see the clock early. Whole
-# trim buffers are added in front of each early channel root while the mean late arrival at its leaf drivers at SS
-# is more than about half a trim buffer behind the latest channel. The stage that drives each root is then sized
-# to bring the channel closest to the median channel.
+# The trunk stages of a channel near the pin carry almost no wire, so its leaf drivers see the clock early. Each
+# channel root gets one trim buffer for every CLOCK_TRIM_STEP by which the mean late arrival at its leaf drivers at SS
+# is ahead of the latest channel, with a remainder of 0.6 step or more counted as a whole one. The stage that drives
+# each root is then sized to bring the channel closest to the median channel.
 
 # Measure the mean late arrival at the leaf drivers of each channel
 proc channel_arrivals {} {

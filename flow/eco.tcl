@@ -76,6 +76,8 @@ global_route -start_incremental
 # The repair is held to a few passes over the violating endpoints, because on the first pass's routed database one
 # unbounded pass had not ended after 25 minutes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
+
+# Repair hold with the kit's hold buffers
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 
@@ -200,7 +202,7 @@ puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict
 # routed database's own global route already carried some (GRT-0116 stopped the third pass's ECO here).
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
 estimate_parasitics -global_routing
-puts "eco: after the repair, new routes estimated"
+puts "eco: after the repair, [dict size $changed_nets] changed nets on their new global routes"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,4 +1,4 @@
-# Kintampo-MEE parasitics of the routed database for the ECO
+# Kintampo-MEE extraction for the ECO
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/route.odb
 

@@ -66,9 +66,10 @@ set stacks {
 }
 set key_width 16.72
 set key_height 84.0
-# The top macro stands one grid step of rows and M4 tracks above the key pair. Abutted, the first data pin at the top
-# macro's lower corner sat 0 um from the key macro's top edge and left one M4 spacing marker in every stack after 64
-# router passes (runs/closure-eco.rst).
+
+# Leave STACK_GAP (0.48 um, ten M4 tracks) between the key pair and the top macro
+# Abutted, the first data pin at the top macro's lower corner sat 0 um from the key macro's top edge and left one M4
+# spacing marker in every stack after 64 router passes (runs/closure-eco.rst).
 set stack_gap $::env(STACK_GAP)
 set stack_width [expr {2 * $key_width}]
 set halo_x $::env(MACRO_HALO_X)
@@ -138,8 +139,8 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
-# Center the stacks on a 2.16 um grid, which puts every macro pin on an M4 track and the macro edges on row
-# boundaries.
+# Center the stacks on a 2.16 um grid, which puts every macro pin on an M4 track and the key pairs' lower edges on
+# row boundaries.
 set stack_y [snap [expr {$margin + ($core_height - $stack_height) / 2.0}] 2.16]
 set x [expr {$margin + [dict get $channel_width west]}]
 foreach stack $stacks next_channel {second third east} {
@@ -241,10 +242,10 @@ proc interleave {first second} {
 
 # Place the pins by data flow
 # Both line buffers face the second channel, which also holds the ring exit, the collector and the hash feed, so
-# every 512-bit bus of both links is centered on that channel: the request and response bits of each link
-# alternate there, low bits to the west beside u_line_lo and high bits to the east beside u_line_hi. The control
-# pins of both directions sit west of the data pins at a wider pitch, nearer the pending-line table that reads and
-# drives them. Each chain's scan ports sit side by side on the west edge, with clock and reset between halves.
+# every 512-bit bus of both links is centered on that channel. The request and response bits of each link alternate
+# there, low bits to the west beside u_line_lo and high bits to the east beside u_line_hi. The control pins of both
+# directions sit west of the data pins at a wider pitch, nearer the pending-line table that reads and drives them.
+# Each chain's scan ports sit side by side on the west edge, with clock and reset between the halves.
 set data_pitch $::env(DATA_PIN_PITCH)
 set control_pitch $::env(CONTROL_PIN_PITCH)
 set second_west [ord::dbu_to_microns [[[find_macro fakeram_256x128 u_key_stage0] getBBox] xMax]]

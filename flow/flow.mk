@@ -28,8 +28,8 @@ eco_clock_SETTINGS := CLOCK_SLEW_LIMIT
 eco_SETTINGS := SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS ECO_PASSES
 
 # Stamp files by content
-# A stage reruns when the content of an input changes, not its date: each input has a hash stamp that is rewritten
-# only when the hash differs, and stages depend on the stamps.
+# A stage reruns when the content of an input changes, not its date. Each input has a hash stamp that is rewritten
+# only when the hash differs, and the stages depend on the stamps.
 STAMPS := $(FLOW_BUILD)/stamps
 hashes = $(patsubst %,$(STAMPS)/%.md5,$(1))
 settings = $(STAMPS)/$(1).settings
@@ -69,7 +69,7 @@ $(FLOW_BUILD)/place.odb: $(call hashes,$(FLOW_BUILD)/pdn.odb $(FUNC_SDC) flow/pl
 $(FLOW_BUILD)/cts.odb: $(call hashes,$(FLOW_BUILD)/place.odb $(FUNC_SDC) flow/cts.tcl flow/paths.tcl flow/setup.tcl) $(call settings,cts)
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log | $(PROGRESS)
 
-# Global route, with repair on the routed wires
+# Global route, with repair on its wires when GRT_REPAIR is set
 $(FLOW_BUILD)/grt.odb: $(call hashes,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) flow/grt.tcl flow/paths.tcl flow/setup.tcl) $(call settings,grt)
 	set -o pipefail; $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/grt.log | $(PROGRESS)
 

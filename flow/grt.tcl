@@ -23,8 +23,10 @@ set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 set ::env(MAX_ROUTING_LAYER) M7
 source $platform/fastroute.tcl
-# The router's overflow passes are capped, because on this design they stop improving after a few and run on for
-# hours (the uncapped route of the current netlist was still in its passes after two hours).
+
+# Cap the overflow passes
+# On this design the passes stop improving after a few and then run on for hours (the uncapped route of the current
+# netlist was still in its passes after two hours).
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose \
     -congestion_iterations $::env(GRT_ITERATIONS)
 
@@ -37,7 +39,7 @@ report_tns
 
 # Repair on the routed wires and route the changes again
 # Placement repairs on estimated wires only, so the detours around the crowded macro pin faces are first seen here.
-# A first pass to GDS can leave it out (GRT_REPAIR = 0).
+# The step runs only when GRT_REPAIR is set, and by default the ECO repairs on the routed database instead.
 if {$::env(GRT_REPAIR)} {
     puts "grt: timing repair"
     global_route -start_incremental

@@ -35,7 +35,7 @@ $(FLOW_BUILD)/final.gds: $(call hashes,$(FLOW_BUILD)/final.def flow/gds.py scrip
 	set -o pipefail; $(KLAYOUT) -r scripts/check_gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd top=$(DESIGN) \
 		2>&1 | tee $(FLOW_BUILD)/logs/check_gds.log
 
-# Views of one corner: parasitics and timing model
+# Parasitics and timing model of one corner
 VIEW_INPUTS = $(call hashes,$(FLOW_BUILD)/final.odb $(FUNC_SDC) flow/views.tcl flow/libraries.tcl) $(call settings,views)
 view_session = @mkdir -p $(VIEWS_BUILD) $(FLOW_BUILD)/logs; \
 	set -o pipefail; VIEW_CORNER=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$(1).log | $(HANDOFF_PROGRESS)
@@ -67,7 +67,6 @@ gds: $(FLOW_BUILD)/final.gds
 views: $(VIEW_FILES)
 
 # Clock insertion, skew and slew at every corner and mode
-# The insertion and skew limits are the budgets of doc/spec.rst, section Clocking.
 CLOCK_LIMITS := --max-insertion 'SS=480 TT=370 FF=300' --max-skew 'SS=100 TT=80 FF=60' --max-slew 60 --max-port-skew 50
 clock-report: $(FLOW_BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(corner).spef)
 	python3 scripts/clock_report.py --database $(FLOW_BUILD)/final.odb --spef '$(VIEWS_BUILD)/$(DESIGN)_{corner}.spef' \
