@@ -36,14 +36,16 @@ module kintampo_mee
   output logic [15:0] scan_out
 );
 
-  // Register the reset once for everything but the ready outputs
+  // Register the reset
+  // The ready outputs take the pin itself, and every other register takes this copy.
   logic reset_q;
 
   always_ff @(posedge clk) begin
     reset_q <= rst_n;
   end
 
-  // Scan chains are stitched after placement
+  // Tie the scan outputs
+  // The chains are stitched after placement.
   assign scan_out = '0;
 
   // Mesh request register
@@ -367,7 +369,7 @@ module kintampo_mee
     .drained(drained)
   );
 
-  // Give the shared look-up to ring tweaks ahead of memory reads
+  // Share the look-up, ring tweaks first
   logic [5:0] memory_lookup_index;
 
   assign lookup_index = lookup_busy ? schedule_lookup_index : memory_lookup_index;

@@ -3,7 +3,7 @@ module mee_active
   import mee_pkg::*;
 #(
   // Under full load a write holds its entry for about 104 cycles, from its tweak to its memory request, so writes alone
-  // need nine entries to start a line every 12 cycles, and the tenth keeps that rate through 24-cycle memory stalls
+  // need nine entries to start a line every 12 cycles, and the tenth keeps that rate through 24-cycle memory stalls.
   parameter int GENERAL_ENTRIES = 10,
   parameter int READ_ENTRIES = 2
 ) (
@@ -22,13 +22,13 @@ module mee_active
   output logic [3:0] arrival_entry,
   output logic [4:0] arrival_room,
 
-  // Parked tweak moved in from the line buffer
+  // Parked tweak from the line buffer
   input  logic arrival_tweak_valid,
   input  logic [3:0] arrival_tweak_entry,
   input  logic [127:0] arrival_tweak,
   output logic tweak_held,
 
-  // Ciphertext of the read written to the line buffer
+  // Arriving ciphertext written
   input  logic arrival_done,
   input  logic [3:0] arrival_done_entry,
 
@@ -39,7 +39,7 @@ module mee_active
   input  logic write_promoted,
   input  logic [5:0] write_line,
 
-  // Key of a write, one cycle after its entry
+  // Key of a write, a cycle after its entry
   input  logic write_info_valid,
   input  logic [3:0] write_info_entry,
   input  logic [4:0] write_info_key,
@@ -104,7 +104,7 @@ module mee_active
   input  logic [31:0] tag_done_value,
   input  logic tag_done_match,
 
-  // Tag of a write's memory request, by pending-line index
+  // Tag of a write's memory request
   input  logic [5:0] send_line,
   output logic [3:0] send_entry,
   output logic [31:0] send_tag,
@@ -143,7 +143,8 @@ module mee_active
   logic [63:0] hash_q [ENTRIES];
   logic [31:0] tag_q [ENTRIES];
 
-  // Age order, one bit for each pair i < j, set when entry i was taken before entry j
+  // Age order
+  // The bit of pair i < j is set when entry i was taken before entry j.
   logic [PAIRS-1:0] older_q;
   logic [ENTRIES-1:0] age [ENTRIES];
 
@@ -164,7 +165,7 @@ module mee_active
   logic [ENTRIES-1:0] free_select;
   logic [ENTRIES-1:0] line_hit;
 
-  // Turn an entry number into a one-hot select
+  // Decode an entry number
   function automatic logic [ENTRIES-1:0] decode(input logic [3:0] entry);
     logic [ENTRIES-1:0] result;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -200,7 +201,7 @@ module mee_active
 
   assign taken_select = arrival_select | write_select;
 
-  // Match a tweak leaving the ring to its line, or park it
+  // Match a leaving tweak to its line
   // A tweak whose line takes its entry in the same cycle is parked and read back.
   assign exit_tweak_hit = |line_hit;
 
@@ -239,17 +240,17 @@ module mee_active
     end
   end
 
-  // Give an arriving read a read entry, else the lowest general entry
+  // Choose an arriving read's entry, read entries first
   assign arrival_entry = (free_reserved != 4'd0) ? lowest_read : lowest_general;
 
-  // Keep general entries back for claimed arrivals that the read entries cannot take
+  // Reserve general entries for claimed arrivals
   logic [3:0] reserve_general;
 
   assign reserve_general = (4'(arrival_claims) > free_reserved) ? 4'(arrival_claims) - free_reserved : 4'd0;
   assign write_room = free_general > reserve_general;
   assign write_entry = highest_general;
 
-  // Count the entries left for arrivals after this cycle's allocations
+  // Count the room left for arrivals
   // From 32 cycles before a write's promotion, arrivals are left the read entries only.
   logic [4:0] room_usable;
   logic [4:0] room_used;
@@ -369,7 +370,7 @@ module mee_active
     end
   end
 
-  // Store the line fields of a new entry
+  // Store a new entry's line fields
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (arrival_select[e]) begin
@@ -383,7 +384,7 @@ module mee_active
     end
   end
 
-  // Hold a parked tweak that meets a tweak from the ring
+  // Hold a parked tweak back
   // One shared bus loads every tweak entry, and a tweak from the ring takes it first. A parked tweak moved in from
   // the line buffer in the same cycle waits here until a cycle without a ring tweak. Parked tweaks come at least
   // three cycles apart, and the line buffer holds back the next one while this register is full.
@@ -421,7 +422,7 @@ module mee_active
     held_tweak_q <= rst_n ? arrival_tweak : '0;
   end
 
-  // Load the ring's tweak, else the held one, else the parked one
+  // Choose the tweak to load, ring first
   logic [127:0] tweak_next;
   logic [127:0] tweak_bus;
   logic [63:0] hash_next;
@@ -443,7 +444,6 @@ module mee_active
   assign hash_next = rst_n ? hash_value : '0;
 
   // Store tweak, hash and tag, zeroed in reset
-  // Each value is loaded by its own clock gate, so an entry holds no feedback multiplexer.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_secret
     logic tweak_clk;
     logic hash_clk;
@@ -536,7 +536,7 @@ module mee_active
   assign feed_valid = feed_valid_q;
   assign feed_entry = feed_entry_q;
 
-  // Pick the next line to hash from the line buffer
+  // Pick the next line to hash
   logic [ENTRIES-1:0] hash_request;
   logic [4:0] hash_choice;
 
@@ -545,7 +545,7 @@ module mee_active
   assign hash_valid = hash_valid_q;
   assign hash_entry = hash_entry_q;
 
-  // Pick the next tag block, counting a hash that finishes now
+  // Pick the next tag block, counting a finishing hash
   logic [ENTRIES-1:0] tag_request;
   logic [4:0] tag_choice;
 
@@ -588,7 +588,7 @@ module mee_active
     end
   end
 
-  // Read the fields as AND-OR trees of one-hot selects
+  // Read the fields as AND-OR trees
   // The one-hot form maps to far fewer cells than an indexed array read.
   logic [ENTRIES-1:0] feed_read;
   logic [ENTRIES-1:0] feed_tweak_read;

@@ -5,7 +5,7 @@ module mee_config
   input  logic clk,
   input  logic rst_n,
 
-  // Configuration packet held in the mesh request register
+  // Packet in the mesh request register
   input  logic packet_valid,
   input  logic [4:0] packet_key,
   input  logic [5:0] packet_command,
@@ -42,7 +42,7 @@ module mee_config
   logic in_reset_q;
   logic generation_q;
 
-  // Count through every memory word while reset is low
+  // Step the clear address in reset
   // The count wraps instead of starting from zero, because nothing gives it a known value before a power-up reset.
   // Any 256 consecutive reset cycles therefore reach every word.
   always_ff @(posedge clk) begin
@@ -92,7 +92,8 @@ module mee_config
   assign bad_group = command == CMD_ROUND_KEYS && group == 2'd3;
   assign round = {group, step_q[1:0]};
 
-  // Round-key packets write four keys (three in group 2), hash-key packets eight powers
+  // Find a packet's last write
+  // Round-key packets write four keys (three in group 2), and hash-key packets eight powers.
   always_comb begin
     last_step = 1'b1;
     if (round_keys) begin
@@ -147,7 +148,7 @@ module mee_config
   assign answer_poison = poison_q;
   assign packet_done = packet_state_q == PACKET_SENT && answer_sent;
 
-  // Drive the key macros with zeros while clearing, else with the packet's words
+  // Drive the key macros
   logic key_step;
   logic [127:0] round_key;
   logic [63:0] power;

@@ -60,7 +60,8 @@ module mee_hash (
     return {32'b0, low} ^ {16'b0, middle, 16'b0} ^ {high, 32'b0};
   endfunction
 
-  // Read h^8 for word 0 down to h^1 for word 7, in the cycle the feed selects the word
+  // Read the word's power
+  // Word 0 takes h^8 and word 7 takes h^1, read in the cycle that the feed selects the word.
   assign power_address = {select_key, 3'd7 - select_index};
 
   mee_sram_256x64 u_hash_key (
@@ -74,7 +75,7 @@ module mee_hash (
     .read_data(power)
   );
 
-  // Track the word and its power through the multiplier
+  // Track the word through the multiplier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -93,7 +94,7 @@ module mee_hash (
     end
   end
 
-  // Form the three half-width products of the word and its power
+  // Form three half-width products
   mee_clock_gate u_product_gate (
     .clk(clk),
     .enable(operand_valid | ~rst_n),

@@ -32,7 +32,7 @@ module mee_hash_feed (
   logic term_start;
   logic term_clk;
 
-  // Take a line every eight cycles, when the last word is selected
+  // Take a line every eight cycles
   assign in_ready = ~busy | (count == 3'd7);
   assign accept = in_valid & in_ready;
 
@@ -43,7 +43,8 @@ module mee_hash_feed (
     .gated_clk(line_clk)
   );
 
-  // Ciphertext, key ID and line index are public, so these registers keep no reset
+  // Hold the line
+  // Ciphertext, key ID and line index are public, so these registers have no reset.
   always_ff @(posedge line_clk) begin
     line_q <= in_line;
     key_q <= in_key;
@@ -71,12 +72,12 @@ module mee_hash_feed (
     end
   end
 
-  // Address the power reads from the registered key and count
+  // Address the power reads
   assign select_valid = busy;
   assign select_index = count;
   assign select_key = key_q;
 
-  // Register the selected word, which arrives with its power
+  // Register the selected word
   mee_clock_gate u_word_gate (
     .clk(clk),
     .enable(busy),
@@ -90,9 +91,9 @@ module mee_hash_feed (
 
   assign word = word_q;
 
-  // Look up the line address from the registered index in the first word cycle
-  // The term is used two cycles later, when the first product is accumulated, so the look-up and the
-  // route to the multiplier each get a whole cycle.
+  // Look up the line address
+  // The look-up runs in the first word cycle and the term is used two cycles later, when the first product is
+  // accumulated, so the look-up and the route to the multiplier each get a whole cycle.
   assign lookup_index = index_q;
   assign term_start = busy & (count == 3'd0);
 

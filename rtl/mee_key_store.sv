@@ -11,7 +11,8 @@ module mee_key_store (
   input  logic [127:0] write_data
 );
 
-  // Give the port to configuration writes, which come only while the ring is drained or in reset
+  // Give writes the port
+  // Configuration writes come only while the ring is drained or in reset.
   mee_sram_256x128 u_sram (
     .clk(clk),
     .scan_mode(scan_mode),

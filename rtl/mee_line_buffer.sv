@@ -8,7 +8,7 @@ module mee_line_buffer (
   input  logic clear_valid,
   input  logic [5:0] clear_address,
 
-  // Parked tweak, collected line or plaintext read at the ring exit
+  // Ring exit writes and plaintext reads
   input  logic exit_valid,
   input  logic exit_expected,
   input  logic exit_write,
@@ -31,7 +31,7 @@ module mee_line_buffer (
   input  logic [5:0] reply_address,
   output logic reply_grant,
 
-  // Parked tweak out and ciphertext in for an arriving read
+  // Arriving read, tweak out or ciphertext in
   input  logic arrival_request,
   input  logic arrival_write,
   input  logic [5:0] arrival_address,
@@ -49,7 +49,7 @@ module mee_line_buffer (
   input  logic [5:0] hash_address,
   output logic hash_grant,
 
-  // Next line for the feeder, asked ahead of need
+  // Early load for the feeder
   input  logic feed_early_request,
   output logic feed_early_grant,
 
@@ -79,7 +79,7 @@ module mee_line_buffer (
   assign arrival_grant = arrival_active && !fixed_busy && !feed_request && !feed_early_request && !reply_request && !hash_request;
   assign send_grant = send_request && !fixed_busy && !feed_request && !feed_early_request && !reply_request && !hash_request && !arrival_active;
 
-  // Hold back a parked tweak's read while the active-line table still holds the last one
+  // Hold back a parked tweak's read
   assign arrival_active = arrival_request && (arrival_write || !tweak_held);
 
   // Drive the macro port

@@ -100,7 +100,8 @@ module mee_mem_port
 
   assign transfer = mem_req_valid && mem_req_ready;
 
-  // Load only an empty request register, so that mem_req_ready reaches only the register and the write's release
+  // Load only an empty request register
+  // This keeps mem_req_ready off every path but the register and the write's release.
   assign register_free = !mem_req_valid;
   assign send_take = send_valid && !stage_valid_q;
 
@@ -357,7 +358,7 @@ module mee_mem_port
     work_line_q <= rst_n ? arrival_line : '0;
   end
 
-  // Take a response while one of the two registers will be free and an entry is left for each line held
+  // Raise mem_rsp_ready while a register and entries are free
   logic arrival_next;
   logic work_next;
   logic [4:0] needed;

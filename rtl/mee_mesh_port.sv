@@ -125,7 +125,7 @@ module mee_mesh_port
     end
   end
 
-  // Raise ready only with a free entry after the allocations in flight, no packet waiting, and a free line-buffer cycle for a write
+  // Raise mesh_req_ready
   assign busy_soon = 7'(alloc_valid) + 7'(accept);
   assign config_next = (accept && mesh_req_op == OP_CONFIG) || (packet_valid && !packet_done);
 
@@ -150,10 +150,12 @@ module mee_mesh_port
 
   logic fast;
 
-  // Wait for an empty response register, so that mesh_rsp_ready reaches only the register and the entry release
+  // Wait for an empty response register
+  // This keeps mesh_rsp_ready off every path but the register and the entry release.
   assign register_free = !mesh_rsp_valid;
 
-  // Load a released read straight into the response register when its plaintext was read as its tag left the ring
+  // Bypass the stage for a released read
+  // A poisoned read, or one whose plaintext was read as its tag left the ring, goes straight to the response register.
   assign fast = release_valid && (release_poison || release_read) && !stage_valid_q && register_free;
 
   assign pick_config = config_answer_valid;
@@ -232,7 +234,7 @@ module mee_mesh_port
     end
   end
 
-  // Free the entry, or finish the packet, when the response leaves
+  // Free the entry or finish the packet
   assign free_valid = transfer && !response_config_q;
   assign config_answer_sent = transfer && response_config_q;
 

@@ -33,8 +33,9 @@ module mee_pending
   output logic [4:0] lookup_key,
   output logic [39:0] lookup_address,
 
-  // Memory response match, looked up by the incoming id as the response is taken
-  // The key is looked up by the registered id, and the address by the line starting its hash.
+  // Memory response match
+  // The match is looked up by the incoming id as the response is taken, the key by the registered id, and the
+  // address by the line starting its hash.
   input  logic [5:0] arrival_index,
   output logic arrival_match,
   output logic arrival_parked,
@@ -58,7 +59,8 @@ module mee_pending
   input  logic tagged_valid,
   input  logic [5:0] tagged_index,
 
-  // Read answered by the tag check, unless its release is taken in the same cycle
+  // Read answered by the tag check
+  // A read whose release is taken in the same cycle is not queued for an answer.
   input  logic read_answer_valid,
   input  logic [5:0] read_answer_index,
   input  logic read_answer_poison,
@@ -74,7 +76,7 @@ module mee_pending
   input  logic reply_take,
   input  logic [5:0] reply_take_index,
 
-  // Response fields of the line in the response stage
+  // Response fields of the staged line
   input  logic [5:0] response_index,
   output logic [1:0] response_op,
   output logic response_poison,
@@ -299,7 +301,7 @@ module mee_pending
     end
   end
 
-  // Pick the next free entry, skipping the one taken now
+  // Pick the next free entry
   logic [LINES-1:0] taken;
 
   assign taken = busy_q | alloc_select;
@@ -365,8 +367,7 @@ module mee_pending
     end
   end
 
-  // Link the new line behind its queue's tail and behind its fold's tail
-  // Both links take the new index, each by its own clock gate.
+  // Link the new line behind its queue and fold tails
   assign link_select = ({LINES{alloc_read && read_count_q != 7'd0}} & decode(read_tail_q)) | ({LINES{alloc_write && write_count_q != 7'd0}} & decode(write_tail_q));
 
   for (genvar e = 0; e < LINES; e++) begin : g_link
@@ -418,7 +419,8 @@ module mee_pending
   logic [13:0] old_counts_q;
   logic [13:0] near_counts_q;
 
-  // Count the queued writes past a tap, and the tokens of writes gone before it
+  // Count the writes past a tap
+  // A write that leaves the queue before its token reaches the tap is counted as gone, and the token cancels it.
   function automatic logic [13:0] age_count(input logic [13:0] counts, input logic token, input logic pop);
     logic [6:0] old;
     logic [6:0] gone;
@@ -459,7 +461,7 @@ module mee_pending
   assign write_tweak_promoted = old_counts_q[13:7] != 7'd0;
   assign write_tweak_near = near_counts_q[13:7] != 7'd0;
 
-  // Read a field as an AND-OR tree of a one-hot select
+  // Read a field as an AND-OR tree
   // The one-hot form maps to far fewer cells than an indexed array read.
   function automatic logic [5:0] read_field_6(input logic [LINES-1:0] select, input logic [5:0] field [LINES]);
     logic [5:0] result;
@@ -512,7 +514,7 @@ module mee_pending
     end
   end
 
-  // Take the lowest request above the last one taken, else the lowest request
+  // Choose round-robin
   function automatic logic [LINES-1:0] round_robin(input logic [LINES-1:0] request, input logic [5:0] last);
     logic [LINES-1:0] above;
     for (int e = 0; e < LINES; e++) begin

@@ -38,7 +38,7 @@ package mee_pkg;
     PASS_TAG = 2'd2
   } pass_t;
 
-  // Block description carried beside the state through every ring rank
+  // Block description in every ring rank
   typedef struct packed {
     pass_t pass;
     logic [1:0] kind;

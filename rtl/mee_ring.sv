@@ -38,7 +38,8 @@ module mee_ring (
   mee_pkg::ring_meta_t rank_meta [5];
   logic [127:0] rank_state [5];
 
-  // Refuse a block while stage 3 holds a first-lap block, which reaches stage 0 together with it
+  // Refuse an entry that would collide
+  // A first-lap block in stage 3 reaches stage 0 together with a block accepted now.
   assign entry_ready = ~(rank_valid[3] & ~rank_lap[3]);
   assign accept = entry_valid & entry_ready;
 
@@ -80,7 +81,8 @@ module mee_ring (
     .write_data(key_data)
   );
 
-  // Add round key 0 in a register of its own, because the key arrives too late to precede an S-box
+  // Add round key 0
+  // The whitening has a register of its own, because the key arrives too late to precede an S-box.
   mee_clock_gate u_white_gate (
     .clk(clk),
     .enable(entry_held | ~rst_n),

@@ -50,7 +50,8 @@ module mee_round_stage #(
 
   assign in_decrypt = in_meta.kind == mee_pkg::KIND_DATA_DEC;
 
-  // Gate the first rank on its valid bit, and open it in reset to clear it
+  // Gate the first rank
+  // The gate also opens in reset, so that the rank is cleared.
   mee_clock_gate u_sbox_gate (
     .clk(clk),
     .enable(in_valid | ~rst_n),

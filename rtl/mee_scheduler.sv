@@ -12,7 +12,7 @@ module mee_scheduler
   output logic [127:0] entry_state,
   output ring_meta_t entry_meta,
 
-  // Line-buffer access by a ring exit, two cycles ahead and now
+  // Line-buffer use by ring exits
   output logic line_buffer_exit_soon,
   output logic line_buffer_exit_now,
 
@@ -86,7 +86,7 @@ module mee_scheduler
   localparam logic [1:0] CLASS_TAG = 2'd2;
   localparam logic [1:0] CLASS_DATA = 2'd3;
 
-  // Record the slot history, bit k for a block that entered k+1 cycles ago
+  // Record the slot history
   logic [RING_RANKS-1:0] entered_q;
   logic [EXIT_NOW:0] buffer_use_q;
   logic entry_buffer_use_q;
@@ -103,16 +103,17 @@ module mee_scheduler
     end
   end
 
-  // The slot two cycles ahead is taken by a block that entered eight cycles ago
+  // Find the free slots
+  // The slot two cycles ahead is taken by a block that entered eight cycles ago.
   assign slot_free = !entered_q[RING_RANKS-3];
   assign line_buffer_exit_soon = buffer_use_q[EXIT_LEAD];
   assign line_buffer_exit_now = buffer_use_q[EXIT_NOW];
 
-  // Free the line buffer for the feeder unless a clear, a mesh write or a ring exit may use it
+  // Free the line buffer for the feeder
   // The exit is taken from the slot history rather than from the exit itself to keep the exit's look-ups off this path.
   assign feed_free = !clear_busy && !mesh_write && !line_buffer_exit_now;
 
-  // Feeder state for one line, its tweak and the blocks still to enter
+  // Feeder state
   logic [511:0] feed_data_q;
   logic [127:0] feed_tweak_q;
   logic [5:0] feed_line_q;
@@ -179,10 +180,10 @@ module mee_scheduler
   assign tag_take = pick_tag;
   assign tag_take_entry = tag_choice;
 
-  // Load the next line once the current one has no block left
-  // The load is also asked for early, in every cycle in which only the last block is left, because ring exits and
-  // mesh writes often took both the pick cycle and the one after it. A load that lands before that block is picked
-  // moves the block, masked, to a register of its own.
+  // Load the next line
+  // A load is asked for once the current line has no block left, and early in every cycle in which only the last
+  // block is left, because ring exits and mesh writes often took both the pick cycle and the one after it. A load
+  // that lands before that block is picked moves the block, masked, to a register of its own.
   assign feed_now = feed_valid && !loading_q && feed_left_q == 3'd0;
   assign feed_request = feed_now;
   assign feed_early_request = feed_valid && !loading_q && feed_left_q == 3'd1 && !last_pending_q;
@@ -247,7 +248,7 @@ module mee_scheduler
     end
   end
 
-  // Keep the last block of the line being replaced, with its mask applied
+  // Keep the last block, masked
   logic last_clk;
   logic [127:0] last_mask;
   logic [127:0] last_data_q;
@@ -338,7 +339,8 @@ module mee_scheduler
   assign write_info_entry = form_entry_q;
   assign tag_read_entry = form_entry_q;
 
-  // Give the kept block a zero mask, since it was masked when it was kept
+  // Zero the kept block's mask
+  // The block was masked when it was kept.
   assign entry_tweak = form_fresh_q ? feed_tweak : feed_tweak_q & {128{!form_last_q}};
   assign entry_block = form_block_q;
 

@@ -47,7 +47,7 @@ module mee_tag_check
   output logic tagged_valid,
   output logic [5:0] tagged_index,
 
-  // Read answered, one cycle after its check, and offered to the mesh port
+  // Read release, a cycle after the check
   output logic release_valid,
   output logic [3:0] release_entry,
   output logic [5:0] release_index,
@@ -97,13 +97,13 @@ module mee_tag_check
   assign block_value = exit_state ^ exit_mask;
   assign last_block = exit_data && exit_meta.block == 2'd3;
 
-  // Send a tweak to its line's entry, or park it until the data arrives
+  // Send or park a tweak
   assign tweak_valid = exit_tweak_pass;
   assign tweak_line = exit_meta.line;
   assign park_valid = exit_tweak_pass && !tweak_hit;
   assign park_index = exit_meta.line;
 
-  // Collect blocks 0 to 2 of a line, zeroed in reset
+  // Collect blocks 0 to 2
   logic [383:0] collected_q;
   logic collect_clk;
 
@@ -129,7 +129,7 @@ module mee_tag_check
 
   assign line_value = {block_value, collected_q};
 
-  // Write the parked tweak or the finished line, or read a collected read's plaintext as its tag leaves
+  // Drive the line-buffer port at the exit
   logic plain_read;
 
   assign buffer_valid = park_valid || last_block || plain_read;
@@ -181,14 +181,16 @@ module mee_tag_check
     end
   end
 
-  // Feed the hash from a line read back for it, then an arriving read, then a collected write
+  // Feed the hash
+  // A line read back for the hash comes first, then an arriving read, then a collected write.
   logic reading_q;
   logic [3:0] reading_entry_q;
   logic [5:0] reading_line_q;
   logic collector_request;
   logic collector_grant;
 
-  // A promoted write's line waiting in the line buffer goes ahead of an arriving read
+  // Put an urgent waiting line first
+  // A promoted write's line waiting in the line buffer goes ahead of an arriving read.
   assign collector_request = last_block && exit_entry_write;
   assign collector_grant = collector_request && hash_ready && !reading_q && !arrival_hash_request;
   assign waiting_request = waiting_valid && hash_ready && !reading_q && !collector_request && (waiting_urgent || !arrival_hash_request);
@@ -209,8 +211,9 @@ module mee_tag_check
     end
   end
 
-  // Select the line by request, not by grant, to keep the exit's look-ups off the hash inputs
-  // An arrival's request always wins over the collector.
+  // Select the hash inputs by request
+  // Selecting by request rather than by grant keeps the exit's look-ups off the hash inputs. An arrival's request
+  // always wins over the collector.
   assign hash_info_entry = reading_q ? reading_entry_q : exit_meta.active;
   assign hash_start = reading_q || arrival_hash_grant || collector_grant;
   assign hash_entry = reading_q ? reading_entry_q : (arrival_hash_request ? arrival_entry : exit_meta.active);
