@@ -41,7 +41,6 @@ close $copy
 file delete $lef.raw
 
 # List the physical-only masters
-# Taps and fill have no signal pins, and neither would a decap.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -133,7 +133,7 @@ proc is_early {inst} {
     return [dict exists $early_registers [string map {\\ {}} [$inst getName]]]
 }
 
-# Collect the sinks of the root clock and of every clock gate
+# Collect the root clock's sinks
 # A gate is any cell on the root net with a GCLK output. Every load behind a gate must be a register.
 set root_net [[$block findBTerm clk] getNet]
 set gates {}
@@ -165,7 +165,6 @@ proc sink_list {terms} {
 }
 
 # Split sinks into leaf clusters
-# Each group is halved across its longer side until it holds at most the fanout and spans at most the span.
 proc split_sinks {sinks} {
     global leaf_fanout leaf_span
     set xs [lmap sink $sinks {lindex $sink 1}]
@@ -181,7 +180,7 @@ proc split_sinks {sinks} {
     return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
 }
 
-# Mark a cluster early when most of its registers capture from input ports
+# Mark input-port clusters early
 proc early_cluster {sinks} {
     set count 0
     foreach sink $sinks {
@@ -205,7 +204,7 @@ proc clusters_by_channel {sinks} {
     return $clusters
 }
 
-# Drive each cluster of a gate from a gate of its own
+# Clone the gates per cluster
 # The first cluster keeps the gate and its net, and the others get clones with the same enable and test enable
 # pins. Every gate is upsized to drive its cluster without a buffer behind it.
 set drivers {}
@@ -331,7 +330,6 @@ foreach channel $channel_names {
 }
 
 # Move the early clusters up the spine
-# Each early leaf driver leaves its tap for the spine node the set number of levels above it.
 set early_drivers 0
 foreach driver $drivers {
     if {![lindex $driver 4]} {
@@ -462,7 +460,7 @@ foreach pin [get_pins clock_trunk_*/A] {
 # is ahead of the latest channel, with a remainder of 0.6 step or more counted as a whole one. The stage that drives
 # each root is then sized to bring the channel closest to the median channel.
 
-# Measure the mean late arrival at the leaf drivers of each channel
+# Measure each channel's mean arrival
 proc channel_arrivals {} {
     global drivers
     estimate_parasitics -placement
@@ -541,7 +539,7 @@ foreach channel $channel_names {
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delays 0
 
-# Measure each leaf driver's mean register arrival, late at SS and early at FF
+# Measure each leaf driver's arrivals
 proc driver_arrivals {} {
     global drivers
     estimate_parasitics -placement
@@ -600,7 +598,7 @@ proc add_delay {driver} {
     incr delays
 }
 
-# Find the arrival that 90% of the other leaf drivers reach at both corners
+# Find the 90% arrival of the other drivers
 proc target_arrivals {arrivals} {
     global drivers
     set slow {}
@@ -656,7 +654,6 @@ if {$slow_step < 5 || $fast_step < 3} {
 }
 
 # Add delay buffers in two passes against the same target
-# The second pass makes up what the first fell short by.
 for {set pass 1} {$pass <= 2} {incr pass} {
     set added 0
     foreach driver $drivers arrival $arrivals {

@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size up the clock drivers whose loads are over the slew target at TT (eco_clock.tcl)
+# Apply the clock driver sizes
+# eco_clock.tcl lists the drivers whose loads are over the slew target at TT.
 set clock_sizes [open $out/eco_clock.txt]
 set resized 0
 foreach line [split [read $clock_sizes] "\n"] {
@@ -197,7 +198,7 @@ foreach net [dict values $changed_nets] {
 puts "eco: $swapped_cells cells swapped to another threshold voltage in place, $rewired_cells connected anew in place"
 puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets to route again"
 
-# Route the changed nets globally and save the database for the detailed route (eco_route.tcl)
+# Route the changed nets globally for eco_route.tcl
 # The incremental route is allowed to end with overflow, which the detailed route then resolves, because the
 # routed database's own global route already carried some (GRT-0116 stopped the third pass's ECO here).
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt

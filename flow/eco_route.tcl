@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $out/eco_repair.odb
 set block [ord::get_db_block]
 
-# Take the routes off the nets of cells that lost their pin access
+# Clear the nets of cells without pin access
 # The router can stop with DRT-1231 on a pin of an unchanged cell whose net it ripped up beside the new cells. Each
 # such cell is listed by the make recipe, and every net on it is routed again from its global route.
 set access_file $out/eco_access.txt

@@ -67,9 +67,9 @@ set stacks {
 set key_width 16.72
 set key_height 84.0
 
-# Leave STACK_GAP (0.48 um, ten M4 tracks) between the key pair and the top macro
-# Abutted, the first data pin at the top macro's lower corner sat 0 um from the key macro's top edge and left one M4
-# spacing marker in every stack after 64 router passes (runs/closure-eco.rst).
+# Leave the stack gap above the key pair
+# STACK_GAP is 0.48 um, ten M4 tracks. Abutted, the first data pin at the top macro's lower corner sat 0 um from the
+# key macro's top edge and left one M4 spacing marker in every stack after 64 router passes (runs/closure-eco.rst).
 set stack_gap $::env(STACK_GAP)
 set stack_width [expr {2 * $key_width}]
 set halo_x $::env(MACRO_HALO_X)
@@ -139,8 +139,8 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
-# Center the stacks on a 2.16 um grid, which puts every macro pin on an M4 track and the key pairs' lower edges on
-# row boundaries.
+# Center the stacks on a 2.16 um grid
+# The grid puts every macro pin on an M4 track and the key pairs' lower edges on row boundaries.
 set stack_y [snap [expr {$margin + ($core_height - $stack_height) / 2.0}] 2.16]
 set x [expr {$margin + [dict get $channel_width west]}]
 foreach stack $stacks next_channel {second third east} {
@@ -198,7 +198,7 @@ proc port_bits {names} {
     return $terms
 }
 
-# Place pins side by side along an edge from a start point, on the edge layer's tracks
+# Place a run of pins along an edge
 proc place_run {edge terms start pitch} {
     global die_width die_height
     set corner $::env(PIN_CORNER_SPACE)
@@ -305,7 +305,8 @@ foreach unit {u_line_lo u_line_hi} {
     set box [$macro getBBox]
     set bottom [ord::dbu_to_microns [$box yMin]]
     set top [ord::dbu_to_microns [$box yMax]]
-    # Start clear of the end caps at the row ends, which check_placement does not accept inside a blockage
+    # Start clear of the row-end caps
+    # check_placement does not accept an end cap inside a blockage.
     set end_cap 0.54
     if {[$macro getOrient] eq "MY"} {
         set left [expr {[ord::dbu_to_microns [$box xMax]] + $halo_x + $end_cap}]
@@ -318,7 +319,7 @@ foreach unit {u_line_lo u_line_hi} {
     puts [format "floorplan: %s pin face thinned to %s%% from %.1f to %.1f um" $unit $::env(FACE_DENSITY) $left $right]
 }
 
-# Fence each round stage beside the pin face of its key macro
+# Fence each round stage
 # Left free, the placer put stages up to two channels away from their key macros, so the key buses and the stage
 # links crossed the macro stacks, where only M6 runs east-west. Each fence is a column from the pin face to the
 # middle of the channel, as tall as the stage's cells need at the fence density and centered on its key macro. The
@@ -333,7 +334,7 @@ foreach stage {0 1 2 3 4} {
     set key_right [ord::dbu_to_microns [$box xMax]]
     set key_middle [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
 
-    # Find the channel on the pin side, up to the next stack or the core edge
+    # Find the channel on the pin side
     if {[$key getOrient] eq "MY"} {
         set face [expr {$key_right + $halo_x}]
         set far $core_right

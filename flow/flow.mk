@@ -69,7 +69,7 @@ $(FLOW_BUILD)/place.odb: $(call hashes,$(FLOW_BUILD)/pdn.odb $(FUNC_SDC) flow/pl
 $(FLOW_BUILD)/cts.odb: $(call hashes,$(FLOW_BUILD)/place.odb $(FUNC_SDC) flow/cts.tcl flow/paths.tcl flow/setup.tcl) $(call settings,cts)
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log | $(PROGRESS)
 
-# Global route, with repair on its wires when GRT_REPAIR is set
+# Global route, repair only with GRT_REPAIR
 $(FLOW_BUILD)/grt.odb: $(call hashes,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) flow/grt.tcl flow/paths.tcl flow/setup.tcl) $(call settings,grt)
 	set -o pipefail; $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/grt.log | $(PROGRESS)
 
@@ -77,7 +77,7 @@ $(FLOW_BUILD)/grt.odb: $(call hashes,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) flow/grt.
 $(FLOW_BUILD)/route.odb: $(call hashes,$(FLOW_BUILD)/grt.odb flow/route.tcl flow/setup.tcl) $(call settings,route)
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | $(PROGRESS)
 
-# Parasitics of the routed database, then the timing ECO on it
+# Routed parasitics and the timing ECO
 $(FLOW_BUILD)/eco.spef: $(call hashes,$(FLOW_BUILD)/route.odb flow/eco_extract.tcl flow/setup.tcl)
 	set -o pipefail; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log | $(PROGRESS)
 

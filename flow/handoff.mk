@@ -73,12 +73,12 @@ clock-report: $(FLOW_BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_B
 		--out $(FLOW_BUILD)/reports --corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
 		--jobs $(CLOCK_REPORT_JOBS) $(CLOCK_LIMITS)
 
-# The same figures on the clock-tree database, with parasitics estimated from placement
+# Clock figures on the clock-tree database
 clock-report-cts: $(FLOW_BUILD)/cts.odb
 	python3 scripts/clock_report.py --database $(FLOW_BUILD)/cts.odb --spef '' --out $(FLOW_BUILD)/reports/cts \
 		--corners $(VIEW_CORNERS) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --jobs $(CLOCK_REPORT_JOBS) $(CLOCK_LIMITS)
 
-# Worst port paths of each interface against the port budgets, for the integration notes
+# Worst port paths of each interface
 port-slack: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN)_SS.spef $(VIEWS_BUILD)/$(DESIGN)_FF.spef
 	@set -o pipefail; for corner in SS FF; do \
 		PORT_CORNER=$$corner PORT_DATABASE=$(FLOW_BUILD)/final.odb PORT_SPEF=$(VIEWS_BUILD)/$(DESIGN)_$$corner.spef \
@@ -125,7 +125,8 @@ FINAL_MAKE = --no-print-directory $(foreach file,final.odb final.def final.v fin
 SIGNOFF_THREADS := 6
 IR_THREADS := 2
 
-# Accept SIGNOFF OPEN as the command's own result, since it lists every failure in signoff/pending
+# Accept SIGNOFF OPEN
+# The command gives it when every failure is listed in signoff/pending.
 SIGNOFF_VERDICTS := PASS|OPEN$(if $(SIGNOFF_ONLY),|PARTIAL)
 
 check_signoff = set -o pipefail; signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
@@ -156,7 +157,7 @@ $(addprefix check-,$(SIGNOFF_CHECKS)): check-%:
 	@echo "signoff: $* started"
 	@$(call run_check,$*)
 
-# Read the clock report from the views' parasitics, so write the views first
+# Write the views before the clock report
 check-clock_report: check-views
 
 signoff: $(FLOW_BUILD)/final.gds

@@ -4,7 +4,6 @@ load_stage grt.odb
 set_thread_count $::env(ROUTE_THREADS)
 
 # Route the signal and clock nets
-# The router stops when no marker is left, or after the pass that ROUTE_END_ITERATION names (counting from 0).
 puts "route: detailed route of [llength [[ord::get_db_block] getNets]] nets"
 detailed_route -output_drc $out/reports/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1

@@ -40,7 +40,7 @@ proc swap_scan_flops {} {
     }
 }
 
-# Take the flop of a pool nearest a port out of the pool
+# Take the pool's flop nearest a port
 proc take_nearest {pool_name port_name} {
     upvar 1 $pool_name pool
     set port_box [[[ord::get_db_block] findBTerm $port_name] getBBox]
@@ -101,7 +101,7 @@ proc stitch_scan_chains {chains} {
     }
     puts "scan: [dict size $groups] clock groups"
 
-    # Take a first and a last flop for each chain from the west channel
+    # Take each chain's ends from the west
     # The scan ports sit on the west edge and are timed in the functional mode against the 500 ps budget. The chains
     # that ended in the east channel missed it by up to 194 ps, and a chain that started there reached its first
     # flop through wire buffers across the die, which made that flop the latest port register. Each chain therefore
@@ -135,7 +135,7 @@ proc stitch_scan_chains {chains} {
             }
         }
 
-        # Move the scan output off its tie cell onto a buffer of the last flop
+        # Move the scan output off its tie cell
         # Synthesis may have named the shared tie-low net after a scan output, so that net is renamed, or the
         # written netlist would drive the port from two nets.
         set port [$block findBTerm "scan_out\[$chain\]"]

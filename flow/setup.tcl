@@ -5,7 +5,7 @@ set design $::env(DESIGN)
 set out $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
-# Read the views at the slow corner, and at the fast one where a stage asks for it
+# Read the views, SS unless the stage sets corners
 source $platform/liberty_suppressions.tcl
 foreach lef [lef_files] {
     read_lef $lef

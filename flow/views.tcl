@@ -34,7 +34,7 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "placemen
 }
 read_spef $spef
 
-# Write a copy of the functional constraints without driving cells or case analysis
+# Strip the constraints for the model
 # write_timing_model adds the clock port's driving cell (about 25 ps) into every arc, so a top would read hold from
 # the block better than flat timing does. The set_driving_cell lines are dropped from a run-time copy to avoid it.
 # The case analysis on scan_en and scan_mode is dropped too, because with them held the model has no arc for the
