@@ -25,8 +25,8 @@ set ::env(MAX_ROUTING_LAYER) M7
 source $platform/fastroute.tcl
 
 # Cap the overflow passes
-# On this design the passes stop improving after a few and then run on for hours (the uncapped route of the current
-# netlist was still in its passes after two hours).
+# On this design the passes stop improving after a few and then run on for hours (the uncapped route of the first
+# pass was stopped in its passes after more than two hours).
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose \
     -congestion_iterations $::env(GRT_ITERATIONS)
 
