@@ -388,14 +388,7 @@ module kintampo_mee_tb;
     end
     $display("FIGURE read_release_cycles %0d", worst);
 
-    progress("response_at_tweak_exit: single reads with memory latency 15 to 25");
-    for (int latency = 15; latency <= 25; latency++) begin
-      bench.mem_latency_min = latency;
-      bench.mem_latency_max = latency;
-      bench.send_read(lines[latency % 14], 5'd4);
-      wait_quiet(1000);
-      wait_cycles(5);
-    end
+    response_at_tweak_exit(lines);
 
     progress("responses_ten_apart: two reads answered 10, 9 and 11 cycles apart");
     foreach (gaps[g]) begin
@@ -440,6 +433,46 @@ module kintampo_mee_tb;
       bench.send_read(lines[lead], 5'd4);
       wait_quiet(1000);
     end
+  endtask
+
+  // Single reads at every memory latency from 2 to 30
+  // A response with latency L is accepted L + 1 cycles after its memory request. Below READ_RELEASE_LATENCY the
+  // read's tweak is still in the ring when the data arrives, so those reads are held to the model's results only.
+  task automatic response_at_tweak_exit(bit [39:0] lines [$]);
+    int bounded = 0;
+    int early = 0;
+    progress("response_at_tweak_exit: a good and a poisoned read alone at each memory latency from 2 to 30");
+    for (int latency = 2; latency <= 30; latency++) begin
+      bit [39:0] pair [2];
+      int released [2];
+      pair[0] = lines[latency % 14];
+      pair[1] = lines[14 + latency % 3];
+      bench.mem_latency_min = latency;
+      bench.mem_latency_max = latency;
+
+      // Send each read into an idle engine
+      foreach (pair[p]) begin
+        bench.release_cycles.delete();
+        bench.send_read(pair[p], 5'd4);
+        wait_quiet(1000);
+        wait_cycles(20);
+        released[p] = (bench.release_cycles.size() == 1) ? bench.release_cycles[0] : -1;
+        if (released[p] < 0) bench.fail($sformatf("read of %010x at memory latency %0d gave no release time", pair[p], latency));
+      end
+      bench.note($sformatf("memory latency %0d: good read released %0d cycles after its memory response, poisoned read %0d", latency, released[0], released[1]));
+
+      // Hold the release to its limit from READ_RELEASE_LATENCY on
+      foreach (released[p]) begin
+        if (latency < READ_RELEASE_LATENCY) begin
+          if (released[p] > early) early = released[p];
+        end else begin
+          if (released[p] > bounded) bounded = released[p];
+          if (released[p] > READ_RELEASE_LIMIT) bench.fail($sformatf("read of %010x at memory latency %0d released %0d cycles after its memory response, more than %0d", pair[p], latency, released[p], READ_RELEASE_LIMIT));
+        end
+      end
+    end
+    bench.note($sformatf("response_at_tweak_exit: release at most %0d cycles at memory latencies %0d to 30 (limit %0d), at most %0d at 2 to %0d (results only)",
+                         bounded, READ_RELEASE_LATENCY, READ_RELEASE_LIMIT, early, READ_RELEASE_LATENCY - 1));
   endtask
 
   // Wait until no more than the given number of requests wait for a response
@@ -1312,7 +1345,7 @@ module kintampo_mee_tb;
     case (bench.test_name)
       "known_answer": bench.cycle_limit = 20000;
       "workload": bench.cycle_limit = 80000;
-      "read_latency": bench.cycle_limit = 20000;
+      "read_latency": bench.cycle_limit = 24000;
       "poison": bench.cycle_limit = 12000;
       "ordering": bench.cycle_limit = 30000;
       "config_traffic": bench.cycle_limit = 30000;

@@ -50,6 +50,7 @@ package mee_bench_pkg;
   localparam int WRITE_AGE_LIMIT = 256;
   localparam int WRITE_BOUND = 400;
   localparam int READ_RELEASE_LIMIT = 40;
+  localparam int READ_RELEASE_LATENCY = 13;
   localparam int STALL_LIMIT = 6000;
   localparam int STALL_FREE_LOW = 24;
   localparam real LINE_INTERVAL_LIMIT = 12.0;
