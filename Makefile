@@ -6,7 +6,7 @@ CONFIG := signoff/kintampo_mee.toml
 VENV := build/venv
 PYTHON := $(VENV)/bin/python
 
-.PHONY: test model-test unit bench line-rate model model-bugs early
+.PHONY: test model-test unit bench line-rate active-entries review-probes model model-bugs early
 
 # Run what CI runs
 test: model-test unit bench ci-flow early
@@ -32,6 +32,14 @@ bench:
 # Count the ring's empty slots in the workload run
 line-rate:
 	$(MAKE) -C tests/line_rate line-rate
+
+# Run the workload with 8, 9 and 10 general active-line entries
+active-entries:
+	$(MAKE) -C tests/active_entries active-entries
+
+# Count the tweak exits and parked tweaks of two bench cases
+review-probes:
+	$(MAKE) -C tests/probes review-probes
 
 # Check the ordering and pipeline models
 model:

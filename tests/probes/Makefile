@@ -1,0 +1,39 @@
+# Review probes of the tweak exit and the parked tweaks
+SHELL := /bin/bash
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/probes
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SOURCES := $(shell cd $(ROOT) && python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-ZERODLY
+
+# Bench runs that hold the two cases
+TESTS ?= read_latency read_burst
+
+.PHONY: review-probes build
+
+# Run each test with the monitor bound in and judge both verdicts
+review-probes: build
+	@passed=0; failed=0; \
+	for test in $(TESTS); do \
+	  echo "review_probes: test=$$test"; \
+	  $(BUILD)/obj/Vreview_probes_tb +test=$$test +period_ns=1 $(PLUSARGS) > $(BUILD)/$$test.log 2>&1; \
+	  grep "^probe:\|ERROR" $(BUILD)/$$test.log; \
+	  if grep -qx "BENCH PASS" $(BUILD)/$$test.log && grep -qx "PROBE PASS" $(BUILD)/$$test.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "review_probes: test=$$test FAILED ($(BUILD)/$$test.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Stop at once when the kit's cell model is missing
+$(CELLS):
+	@echo "review_probes: ICG cell model $(CELLS) not found (is FLOW_HOME set?)"; exit 1
+
+build: $(CELLS)
+	@mkdir -p $(BUILD)
+	@echo "review_probes: building the bench with the probe monitor"
+	@cd $(ROOT) && $(VERILATOR) --top-module review_probes_tb --Mdir $(BUILD)/obj -Itb -Irtl tests/unit/cells.vlt $(CELLS) tb/macros/*.v $(SOURCES) \
+	  tests/probes/review_probes_tb.sv > $(BUILD)/build.log 2>&1 || { tail -n 40 $(BUILD)/build.log; exit 1; }
