@@ -113,7 +113,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - A read's tweak leaves the ring in the cycle its data is accepted, or the next. The response's look-up of the parked flag has no bypass of a park in the same cycle, so the park write, the read-back of the parked tweak and the ciphertext write can meet on one line-buffer word in an order that the specification does not give. If the read-back follows the ciphertext write, ``T`` and so the plaintext are wrong while the tag matches. If nothing reads ``T`` back, the read never completes. It was not shown to fail, because the memory port's handling of these cycles was not read.
      - medium (high if the memory port does not cover it)
      - Closed, no RTL change. The memory port does cover these cycles, because it sees a park from the pending-line table's parked bit, from its own register of the park in the response cycle and from a park in the take cycle. A tweak that leaves after the take cycle loads the entry directly, and one that leaves in it or earlier is parked. The park write, the read-back and the ciphertext write always come in that order, in three different cycles. doc/spec.rst, section Pipeline detail, gives the cycles.
-     - Case ``tweak_race`` of ``test=read_latency`` sends 156 reads in groups of four at memory latencies 14 to 26, with 0, 9 and 30 reads held at memory so that other line-buffer and active-line entries are used, and checks every plaintext and tag verdict against the model. A monitor outside the repository confirmed that every exit offset from 3 cycles before to 3 after the response occurred 8 to 13 times, over pending-line indices 0 to 12 and 30 to 33 and active entries 0 to 4, 10 and 11. Each read is answered within 80 cycles of its memory response (measured 73), and every run fails on a read not answered 2,000 cycles after its memory response while ``mesh_rsp_ready`` stays high. The same run failed when the memory port's register of a park in the response cycle was removed from a copy of the RTL.
+     - Case ``tweak_race`` of ``test=read_latency`` sends 156 reads in groups of four at memory latencies 14 to 26, with 0, 9 and 30 reads held at memory so that other line-buffer and active-line entries are used, and checks every plaintext and tag verdict against the model. ``make review-probes`` binds a monitor into the RTL while the bench runs the case. It found every exit offset from 3 cycles before to 3 after the memory response 10 to 13 times, over pending-line indices 0 to 7, 9 to 12 and 30 to 33 and active entries 0 to 4, 10 and 11, and the park write, read-back and ciphertext write of each of the 105 parked reads in that order. It fails when an offset of that range is never reached, and it failed with every response of the case 4 cycles later (``PLUSARGS=+probe_response_delay=4``), which never reaches 3 cycles after. Each read is answered within 80 cycles of its memory response (measured 73), and every run fails on a read not answered 2,000 cycles after its memory response while ``mesh_rsp_ready`` stays high. With reads 0 cycles apart the case waits for the answers of a group before any of its reads is accepted, so the groups overlap in pairs and the 80-cycle bound misses the last group of that sweep. With the memory port's register of a park in the response cycle forced low during the case, in a copy of the probe, the bench failed on a read not answered within 80 cycles and the monitor on a park with no read-back before the ciphertext write.
    * - R3-2
      - The specification frees a read's active-line entry at its mesh response in one place and at its registered release in another. Under the first rule, 12 reads held by a low ``mesh_rsp_ready`` take every entry and a newer write gets none, against the interface's 400-cycle write bound.
      - medium
@@ -123,7 +123,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - The reason given for ten general entries does not follow: a 93-cycle write hold over eight entries allows a line every 11.6 cycles, not 13, and no run with eight entries is recorded.
      - low
      - Closed, no RTL change. The count is derived from the hold measured under load, about 104 cycles (eight entries give writes alone 12.98 cycles a line), not the uncontended latency. Nine entries are the fewest that keep 12.00, and the tenth keeps it through 24-cycle stretches of low ``mem_req_ready``. The specification gives the derivation in section Line tables.
-     - ``test=workload`` on copies of the RTL with ``GENERAL_ENTRIES`` 8, 9 and 10, since the bench does not override parameters. Writes alone gave 12.98, 12.00 and 12.00 cycles a line. With ``mem_req_ready`` low 24 of every 120 and 24 of every 240 cycles they gave 13.62 and 13.40, 12.79 and 12.42, and 12.00 and 12.02. The 8 and 9 copies fail the run's stall check, and 10 passes.
+     - ``make active-entries`` elaborates the unchanged RTL with ``GENERAL_ENTRIES`` 8, 9 and 10, set by a ``defparam`` in slang, and runs ``test=workload`` on each with the ring slot count of ``make line-rate``. Writes alone gave 13.005, 12.000 and 12.000 cycles a line from ring slots. With ``mem_req_ready`` low 24 of every 120 and 24 of every 240 cycles they gave 13.93 and 13.46, 13.30 and 12.34, and 12.02 and 12.00 (bench figures). The 8 and 9 runs fail the stall check, and 10 passes. The target fails unless 10 entries keep the write rate and 8 miss it, and it failed when 10 was named as the count that must miss (``MISS=10``). The 10-entry elaboration gave the same log as ``make line-rate`` on the RTL.
    * - R3-4
      - The specification gives an uncontended write about 80 cycles in one section and 93 in another. The recomputed figure is 93.
      - low
@@ -138,7 +138,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - The argument that the tweak holding register never overflows assumes parked-tweak reads at least three cycles apart, which nothing in the line buffer enforces, and depends on the read-to-load latency, which is not stated. With that latency at 3 or more, a second parked tweak can meet a full register while ten write tweaks leave the ring in a row.
      - low
      - Closed, no RTL change. The read-to-load latency is one cycle, and parked-tweak reads are at least two cycles apart, not three, because the memory port's work register takes the next arrival only after writing the last one's ciphertext. The holding register shows full from the cycle after a collision, and the line buffer refuses a parked-tweak read while it is full, so a second parked tweak cannot meet it. The bench cannot reach inside the design, so the assertion is made at the port, where a lost tweak gives a wrong plaintext or a read that is never answered.
-     - Case ``parked_tweaks_behind_writes`` of ``test=read_burst`` releases four parked reads on consecutive cycles at offsets 0 to 40 from ten writes. A monitor outside the repository counted 13 parked tweaks that met a ring tweak, one of them held 10 cycles behind ten write tweaks, parked-tweak reads 2 to 7 cycles apart, and no parked tweak arriving at a full register. The run failed on a copy of the RTL in which the line buffer ignores the full register.
+     - Case ``parked_tweaks_behind_writes`` of ``test=read_burst`` releases four parked reads on consecutive cycles at offsets 0 to 40 from ten writes. ``make review-probes`` binds a monitor into the RTL while the bench runs the case. Of 164 parked tweaks it counted 11 that met a ring tweak, held 2 to 10 cycles (10 behind ten write tweaks), and none that arrived at a full register. The parked-tweak reads of one release came 2 to 74 cycles apart, 27 of 123 gaps at 2. The probe fails on an arrival at a full register, on reads less than two cycles apart and when no parked tweak meets a ring tweak. With the line buffer's full input forced low (``PLUSARGS=+probe_ignore_full``) a parked tweak reached the full register, its read was never answered, and both the monitor and the bench failed.
    * - R3-7
      - The specification does not say how much memory back-pressure the 12-cycle line rate tolerates. With ten entries, writes alone keep the rate only while the mean hold stays under 120 cycles (an estimate).
      - low
@@ -188,7 +188,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - With memory answering sooner than 13 cycles after the request, the read's tweak is not finished when its data arrives, and the release takes 40 cycles at 12 and 50 at 2.
      - low
      - The specification states the bound for reads whose data arrives 13 cycles or more after the request. A DDR5 channel at 1.0 GHz answers far later.
-     - A probe outside the repository that ran the memory latencies 2 to 30 of ``test=read_latency``'s ``response_at_tweak_exit`` case. No committed run checks the limit at those latencies.
+     - Case ``response_at_tweak_exit`` of ``test=read_latency`` reads a good and a poisoned line alone at every memory latency from 2 to 30 cycles, checks each plaintext and tag verdict against the model, and fails a release over 40 cycles from latency 13 on. In ``signoff run --only bench`` every read was released in 38 cycles at latencies 13 to 30, in at most 40 at 12 and in at most 50 at 2. A copy of the bench that applied the limit from latency 11 failed on a release of 41 cycles.
    * - R4-6
      - The channel widths still counted the ring exit's tweak logic (``u_tweak_exit``) in the west channel, though every connection of it is in the second.
      - low

@@ -92,6 +92,8 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make line-rate` | runs `test=workload` with a count of the ring's empty entry slots, gives the exact line rate of each phase and fails over 12.0 (outside CI, `SEEDS="1 2 3"` for more seeds) |
+| `make active-entries` | elaborates the RTL with 8, 9 and 10 general active-line entries, runs `test=workload` with the ring slot count on each, and fails unless 10 keep the write rate and 8 miss it (outside CI, about seven minutes) |
+| `make review-probes` | runs `test=read_latency` and `test=read_burst` with a monitor inside the RTL that counts the tweak exit offsets of `tweak_race` and the parked tweaks of `parked_tweaks_behind_writes`, and fails on an offset never reached or a tweak at a full holding register (outside CI) |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `eco` sizes up slow clock drivers, repairs timing on the routed database and routes the changed nets, again after a pin-access stop |
