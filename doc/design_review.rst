@@ -122,7 +122,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R3-3
      - The reason given for ten general entries does not follow: a 93-cycle write hold over eight entries allows a line every 11.6 cycles, not 13, and no run with eight entries is recorded.
      - low
-     - Closed, no RTL change. The count is derived from the hold measured under load, about 104 cycles (eight entries give writes alone 12.98 cycles a line), not the uncontended latency. Nine entries are the fewest that keep 12.00, and the tenth keeps it through 24-cycle stretches of low ``mem_req_ready``. The specification gives the derivation in section Line tables.
+     - Closed, no RTL change. The count is derived from the hold measured under load, about 104 cycles (eight entries give writes alone 13.0 cycles a line), not the uncontended latency. Nine entries are the fewest that keep 12.00, and the tenth keeps it through 24-cycle stretches of low ``mem_req_ready``. The specification gives the derivation in section Line tables.
      - ``make active-entries`` elaborates the unchanged RTL with ``GENERAL_ENTRIES`` 8, 9 and 10, set by a ``defparam`` in slang, and runs ``test=workload`` on each with the ring slot count of ``make line-rate``. Writes alone gave 13.005, 12.000 and 12.000 cycles a line from ring slots. With ``mem_req_ready`` low 24 of every 120 and 24 of every 240 cycles they gave 13.93 and 13.46, 13.30 and 12.34, and 12.02 and 12.00 (bench figures). The 8 and 9 runs fail the stall check, and 10 passes. The target fails unless 10 entries keep the write rate and 8 miss it, and it failed when 10 was named as the count that must miss (``MISS=10``). The 10-entry elaboration gave the same log as ``make line-rate`` on the RTL.
    * - R3-4
      - The specification gives an uncontended write about 80 cycles in one section and 93 in another. The recomputed figure is 93.

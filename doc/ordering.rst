@@ -181,7 +181,7 @@ Each counterexample below is a directed test for the testbench, with the outcome
      - Load a key. Send one write among a continuous stream of reads to distinct lines, with a memory latency of about 20 cycles, for 2,000 cycles.
      - The write reaches memory within 256 cycles plus one ring time (about 300 cycles) of its tweak first waiting. Seeded fault: no promotion.
    * - ``response_at_tweak_exit``
-     - Load a key. Send single reads with the memory latency swept from 15 to 25 cycles, so that one response arrives in the cycle its tweak leaves the ring.
+     - Load a key. Send single reads with the memory latency swept from 2 to 30 cycles, so that one response arrives in the cycle its tweak leaves the ring.
      - Every read returns correct plaintext. Seeded fault: the exit picks the line buffer from the state at the start of the cycle while the response is taken first, so T is lost.
    * - ``responses_ten_apart``
      - Load a key. Send two reads whose responses arrive exactly ten cycles apart, and repeat with 9 and 11 cycles.

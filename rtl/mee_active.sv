@@ -387,7 +387,7 @@ module mee_active
   // Hold a parked tweak back
   // One shared bus loads every tweak entry, and a tweak from the ring takes it first. A parked tweak moved in from
   // the line buffer in the same cycle waits here until a cycle without a ring tweak. Parked tweaks come at least
-  // three cycles apart, and the line buffer holds back the next one while this register is full.
+  // two cycles apart, and the line buffer holds back the next one while this register is full.
   logic exit_tweak_load;
   logic held_load;
   logic held_valid_q;
