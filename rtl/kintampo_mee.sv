@@ -123,6 +123,8 @@ module kintampo_mee
   logic exit_valid;
   logic [127:0] exit_state;
   ring_meta_t exit_meta;
+  logic lookahead_valid;
+  ring_meta_t lookahead_meta;
   logic line_buffer_exit_soon;
   logic line_buffer_exit_now;
   logic tweak_held;
@@ -178,16 +180,15 @@ module kintampo_mee
   logic [4:0] tag_key;
   logic [5:0] tag_line;
   logic [3:0] exit_entry;
-  logic [127:0] exit_entry_tweak;
-  logic [31:0] exit_entry_tag;
-  logic exit_entry_write;
   logic waiting_urgent;
-  logic exit_entry_collected;
-  logic exit_entry_checked;
-  logic exit_entry_matched;
-  logic [127:0] exit_tweak;
-  logic [1:0] exit_block;
-  logic [127:0] exit_mask;
+  logic [127:0] lookahead_tweak;
+  logic [127:0] lookahead_mask;
+  logic [31:0] lookahead_tag;
+  logic [4:0] lookahead_key;
+  logic lookahead_write;
+  logic lookahead_collected;
+  logic lookahead_checked;
+  logic lookahead_matched;
   logic collected_valid;
   logic [3:0] collected_entry;
   logic tag_done_valid;
@@ -520,13 +521,14 @@ module kintampo_mee
     .tag_key(tag_key),
     .tag_line(tag_line),
     .tag_write(tag_write),
-    .exit_entry(exit_entry),
-    .exit_entry_tweak(exit_entry_tweak),
-    .exit_entry_tag(exit_entry_tag),
-    .exit_entry_write(exit_entry_write),
-    .exit_entry_collected(exit_entry_collected),
-    .exit_entry_checked(exit_entry_checked),
-    .exit_entry_matched(exit_entry_matched),
+    .lookahead_entry(lookahead_meta.active),
+    .lookahead_tweak(lookahead_tweak),
+    .lookahead_tag(lookahead_tag),
+    .lookahead_key(lookahead_key),
+    .lookahead_write(lookahead_write),
+    .lookahead_collected(lookahead_collected),
+    .lookahead_checked(lookahead_checked),
+    .lookahead_matched(lookahead_matched),
     .collected_valid(collected_valid),
     .collected_entry(collected_entry),
     .tag_done_valid(tag_done_valid),
@@ -620,9 +622,9 @@ module kintampo_mee
     .entry_tweak('0),
     .entry_block('0),
     .entry_mask(),
-    .exit_tweak(exit_tweak),
-    .exit_block(exit_block),
-    .exit_mask(exit_mask)
+    .exit_tweak(lookahead_tweak),
+    .exit_block(lookahead_meta.block),
+    .exit_mask(lookahead_mask)
   );
 
   mee_ring u_ring (
@@ -637,6 +639,8 @@ module kintampo_mee
     .exit_valid(exit_valid),
     .exit_state(exit_state),
     .exit_meta(exit_meta),
+    .lookahead_valid(lookahead_valid),
+    .lookahead_meta(lookahead_meta),
     .key_write(ring_key_write),
     .key_address(ring_key_address),
     .key_data(ring_key_data)
@@ -650,15 +654,15 @@ module kintampo_mee
     .exit_state(exit_state),
     .exit_meta(exit_meta),
     .exit_entry(exit_entry),
-    .exit_entry_tweak(exit_entry_tweak),
-    .exit_entry_tag(exit_entry_tag),
-    .exit_entry_write(exit_entry_write),
-    .exit_entry_collected(exit_entry_collected),
-    .exit_entry_checked(exit_entry_checked),
-    .exit_entry_matched(exit_entry_matched),
-    .exit_tweak(exit_tweak),
-    .exit_block(exit_block),
-    .exit_mask(exit_mask),
+    .lookahead_valid(lookahead_valid),
+    .lookahead_entry(lookahead_meta.active),
+    .lookahead_mask(lookahead_mask),
+    .lookahead_tag(lookahead_tag),
+    .lookahead_key(lookahead_key),
+    .lookahead_write(lookahead_write),
+    .lookahead_collected(lookahead_collected),
+    .lookahead_checked(lookahead_checked),
+    .lookahead_matched(lookahead_matched),
     .tweak_valid(tweak_valid),
     .tweak_line(tweak_line),
     .tweak_hit(tweak_hit),

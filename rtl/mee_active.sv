@@ -86,14 +86,15 @@ module mee_active
   output logic [5:0] tag_line,
   output logic tag_write,
 
-  // Ring exit look-up by entry
-  input  logic [3:0] exit_entry,
-  output logic [127:0] exit_entry_tweak,
-  output logic [31:0] exit_entry_tag,
-  output logic exit_entry_write,
-  output logic exit_entry_collected,
-  output logic exit_entry_checked,
-  output logic exit_entry_matched,
+  // Look-up for the block that leaves the ring next
+  input  logic [3:0] lookahead_entry,
+  output logic [127:0] lookahead_tweak,
+  output logic [31:0] lookahead_tag,
+  output logic [4:0] lookahead_key,
+  output logic lookahead_write,
+  output logic lookahead_collected,
+  output logic lookahead_checked,
+  output logic lookahead_matched,
 
   // Exit events
   input  logic collected_valid,
@@ -595,14 +596,14 @@ module mee_active
   logic [ENTRIES-1:0] hash_read;
   logic [ENTRIES-1:0] hash_info_read;
   logic [ENTRIES-1:0] tag_read;
-  logic [ENTRIES-1:0] exit_read;
+  logic [ENTRIES-1:0] lookahead_read;
 
   assign feed_read = decode(feed_entry_q);
   assign feed_tweak_read = decode(feed_tweak_entry);
   assign hash_read = decode(hash_entry_q);
   assign hash_info_read = decode(hash_info_entry);
   assign tag_read = decode(tag_read_entry);
-  assign exit_read = decode(exit_entry);
+  assign lookahead_read = decode(lookahead_entry);
 
   always_comb begin
     feed_line = '0;
@@ -613,8 +614,9 @@ module mee_active
     tag_hash = '0;
     tag_key = '0;
     tag_line = '0;
-    exit_entry_tweak = '0;
-    exit_entry_tag = '0;
+    lookahead_tweak = '0;
+    lookahead_tag = '0;
+    lookahead_key = '0;
     send_tag = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       feed_line = feed_line | ({6{feed_read[e]}} & line_q[e]);
@@ -625,8 +627,9 @@ module mee_active
       tag_hash = tag_hash | ({64{tag_read[e]}} & hash_q[e]);
       tag_key = tag_key | ({5{tag_read[e]}} & key_q[e]);
       tag_line = tag_line | ({6{tag_read[e]}} & line_q[e]);
-      exit_entry_tweak = exit_entry_tweak | ({128{exit_read[e]}} & tweak_q[e]);
-      exit_entry_tag = exit_entry_tag | ({32{exit_read[e]}} & tag_q[e]);
+      lookahead_tweak = lookahead_tweak | ({128{lookahead_read[e]}} & tweak_q[e]);
+      lookahead_tag = lookahead_tag | ({32{lookahead_read[e]}} & tag_q[e]);
+      lookahead_key = lookahead_key | ({5{lookahead_read[e]}} & key_q[e]);
       send_tag = send_tag | ({32{send_hit[e]}} & tag_q[e]);
     end
   end
@@ -634,9 +637,9 @@ module mee_active
   assign feed_write = |(feed_read & write_q);
   assign hash_urgent = |(hash_read & urgent_q);
   assign tag_write = |(tag_read & write_q);
-  assign exit_entry_write = |(exit_read & write_q);
-  assign exit_entry_collected = |(exit_read & collected_q);
-  assign exit_entry_checked = |(exit_read & checked_q);
-  assign exit_entry_matched = |(exit_read & matched_q);
+  assign lookahead_write = |(lookahead_read & write_q);
+  assign lookahead_collected = |(lookahead_read & collected_q);
+  assign lookahead_checked = |(lookahead_read & checked_q);
+  assign lookahead_matched = |(lookahead_read & matched_q);
 
 endmodule

@@ -11,6 +11,8 @@ module mee_ring (
   output logic exit_valid,
   output logic [127:0] exit_state,
   output mee_pkg::ring_meta_t exit_meta,
+  output logic lookahead_valid,
+  output mee_pkg::ring_meta_t lookahead_meta,
   input  logic [5:0] key_write,
   input  logic [7:0] key_address,
   input  logic [127:0] key_data
@@ -33,6 +35,8 @@ module mee_ring (
   logic key_read [5];
   logic [7:0] key_read_address [5];
   logic [127:0] round_key [5];
+  logic stage4_first_valid;
+  logic stage4_first_lap;
   logic rank_valid [5];
   logic rank_lap [5];
   mee_pkg::ring_meta_t rank_meta [5];
@@ -146,6 +150,9 @@ module mee_ring (
     .key_read(key_read[0]),
     .key_address(key_read_address[0]),
     .round_key(round_key[0]),
+    .first_valid(),
+    .first_lap(),
+    .first_meta(),
     .out_valid(rank_valid[0]),
     .out_lap(rank_lap[0]),
     .out_meta(rank_meta[0]),
@@ -176,6 +183,9 @@ module mee_ring (
     .key_read(key_read[1]),
     .key_address(key_read_address[1]),
     .round_key(round_key[1]),
+    .first_valid(),
+    .first_lap(),
+    .first_meta(),
     .out_valid(rank_valid[1]),
     .out_lap(rank_lap[1]),
     .out_meta(rank_meta[1]),
@@ -206,6 +216,9 @@ module mee_ring (
     .key_read(key_read[2]),
     .key_address(key_read_address[2]),
     .round_key(round_key[2]),
+    .first_valid(),
+    .first_lap(),
+    .first_meta(),
     .out_valid(rank_valid[2]),
     .out_lap(rank_lap[2]),
     .out_meta(rank_meta[2]),
@@ -236,6 +249,9 @@ module mee_ring (
     .key_read(key_read[3]),
     .key_address(key_read_address[3]),
     .round_key(round_key[3]),
+    .first_valid(),
+    .first_lap(),
+    .first_meta(),
     .out_valid(rank_valid[3]),
     .out_lap(rank_lap[3]),
     .out_meta(rank_meta[3]),
@@ -266,6 +282,9 @@ module mee_ring (
     .key_read(key_read[4]),
     .key_address(key_read_address[4]),
     .round_key(round_key[4]),
+    .first_valid(stage4_first_valid),
+    .first_lap(stage4_first_lap),
+    .first_meta(lookahead_meta),
     .out_valid(rank_valid[4]),
     .out_lap(rank_lap[4]),
     .out_meta(rank_meta[4]),
@@ -276,5 +295,8 @@ module mee_ring (
   assign exit_valid = rank_valid[4] & rank_lap[4];
   assign exit_state = rank_state[4];
   assign exit_meta = rank_meta[4];
+
+  // Name the block that leaves in the next cycle
+  assign lookahead_valid = stage4_first_valid & stage4_first_lap;
 
 endmodule

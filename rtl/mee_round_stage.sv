@@ -13,6 +13,9 @@ module mee_round_stage #(
   output logic key_read,
   output logic [7:0] key_address,
   input  logic [127:0] round_key,
+  output logic first_valid,
+  output logic first_lap,
+  output mee_pkg::ring_meta_t first_meta,
   output logic out_valid,
   output logic out_lap,
   output mee_pkg::ring_meta_t out_meta,
@@ -80,6 +83,11 @@ module mee_round_stage #(
   end
 
   assign sbox_decrypt = sbox_meta.kind == mee_pkg::KIND_DATA_DEC;
+
+  // Show the first rank's block, which reaches the end rank next
+  assign first_valid = sbox_valid;
+  assign first_lap = sbox_lap;
+  assign first_meta = sbox_meta;
 
   for (genvar column = 0; column < SBOX_COLUMNS; column++) begin : g_column
     for (genvar row = 0; row < 4; row++) begin : g_row

@@ -11,17 +11,18 @@ module mee_tag_check
   input  logic [127:0] exit_state,
   input  ring_meta_t exit_meta,
 
-  // Active-line entry of the exiting block
   output logic [3:0] exit_entry,
-  input  logic [127:0] exit_entry_tweak,
-  input  logic [31:0] exit_entry_tag,
-  input  logic exit_entry_write,
-  input  logic exit_entry_collected,
-  input  logic exit_entry_checked,
-  input  logic exit_entry_matched,
-  output logic [127:0] exit_tweak,
-  output logic [1:0] exit_block,
-  input  logic [127:0] exit_mask,
+
+  // Active-line entry of the block that leaves next
+  input  logic lookahead_valid,
+  input  logic [3:0] lookahead_entry,
+  input  logic [127:0] lookahead_mask,
+  input  logic [31:0] lookahead_tag,
+  input  logic [4:0] lookahead_key,
+  input  logic lookahead_write,
+  input  logic lookahead_collected,
+  input  logic lookahead_checked,
+  input  logic lookahead_matched,
 
   // Tweak results
   output logic tweak_valid,
@@ -87,15 +88,57 @@ module mee_tag_check
   logic [127:0] block_value;
   logic last_block;
   logic [511:0] line_value;
+  logic [31:0] tag_value;
+  logic tag_match;
+  logic lookahead_clk;
+  logic same_entry;
+  logic [127:0] exit_mask_q;
+  logic [31:0] exit_tag_q;
+  logic [4:0] exit_key_q;
+  logic exit_write_q;
+  logic exit_collected_q;
+  logic exit_checked_q;
+  logic exit_matched_q;
 
   assign exit_tweak_pass = exit_valid && exit_meta.pass == PASS_TWEAK;
   assign exit_data = exit_valid && exit_meta.pass == PASS_DATA;
   assign exit_tag = exit_valid && exit_meta.pass == PASS_TAG;
   assign exit_entry = exit_meta.active;
-  assign exit_tweak = exit_entry_tweak;
-  assign exit_block = exit_meta.block;
-  assign block_value = exit_state ^ exit_mask;
+  assign block_value = exit_state ^ exit_mask_q;
   assign last_block = exit_data && exit_meta.block == 2'd3;
+
+  // Register the exit's entry fields a cycle ahead
+  // The table read and the wire to it take the whole cycle before the exit, so the exit only XORs with a registered
+  // mask. A read's block 3 and its tag can leave in adjacent cycles, and the first one's update of the collected,
+  // checked or matched flag reaches the table only as the second one leaves, so that update is taken from this exit.
+  mee_clock_gate u_lookahead_gate (
+    .clk(clk),
+    .enable(lookahead_valid || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(lookahead_clk)
+  );
+
+  assign same_entry = exit_meta.active == lookahead_entry;
+
+  always_ff @(posedge lookahead_clk) begin
+    if (!rst_n) begin
+      exit_mask_q <= '0;
+      exit_tag_q <= '0;
+      exit_key_q <= '0;
+      exit_write_q <= 1'b0;
+      exit_collected_q <= 1'b0;
+      exit_checked_q <= 1'b0;
+      exit_matched_q <= 1'b0;
+    end else begin
+      exit_mask_q <= lookahead_mask;
+      exit_tag_q <= lookahead_tag;
+      exit_key_q <= lookahead_key;
+      exit_write_q <= lookahead_write;
+      exit_collected_q <= lookahead_collected || (last_block && same_entry);
+      exit_checked_q <= lookahead_checked || (exit_tag && same_entry);
+      exit_matched_q <= (exit_tag && same_entry) ? tag_match : lookahead_matched;
+    end
+  end
 
   // Send or park a tweak
   assign tweak_valid = exit_tweak_pass;
@@ -142,28 +185,26 @@ module mee_tag_check
   assign collected_entry = exit_meta.active;
 
   // Compare a read's tag, keep a write's
-  logic [31:0] tag_value;
-  logic tag_match;
   logic answer_valid;
   logic [5:0] answer_index;
   logic answer_poison;
   logic [3:0] answer_entry;
 
   assign tag_value = exit_state[127:96];
-  assign tag_match = tag_value == exit_entry_tag;
+  assign tag_match = tag_value == exit_tag_q;
   assign tag_done_valid = exit_tag;
-  assign tag_done_write = exit_entry_write;
+  assign tag_done_write = exit_write_q;
   assign tag_done_value = tag_value;
   assign tag_done_match = tag_match;
-  assign tagged_valid = exit_tag && exit_entry_write;
+  assign tagged_valid = exit_tag && exit_write_q;
   assign tagged_index = exit_meta.line;
 
   // Answer a read once both its plaintext and its tag are in
-  assign answer_valid = (exit_tag && !exit_entry_write && exit_entry_collected) || (last_block && !exit_entry_write && exit_entry_checked);
+  assign answer_valid = (exit_tag && !exit_write_q && exit_collected_q) || (last_block && !exit_write_q && exit_checked_q);
   assign answer_index = exit_meta.line;
-  assign answer_poison = exit_tag ? !tag_match : !exit_entry_matched;
+  assign answer_poison = exit_tag ? !tag_match : !exit_matched_q;
   assign answer_entry = exit_meta.active;
-  assign plain_read = exit_tag && !exit_entry_write && exit_entry_collected;
+  assign plain_read = exit_tag && !exit_write_q && exit_collected_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +232,7 @@ module mee_tag_check
 
   // Put an urgent waiting line first
   // A promoted write's line waiting in the line buffer goes ahead of an arriving read.
-  assign collector_request = last_block && exit_entry_write;
+  assign collector_request = last_block && exit_write_q;
   assign collector_grant = collector_request && hash_ready && !reading_q && !arrival_hash_request;
   assign waiting_request = waiting_valid && hash_ready && !reading_q && !collector_request && (waiting_urgent || !arrival_hash_request);
   assign arrival_hash_grant = arrival_hash_request && hash_ready && !reading_q && !waiting_request;
@@ -214,10 +255,10 @@ module mee_tag_check
   // Select the hash inputs by request
   // Selecting by request rather than by grant keeps the exit's look-ups off the hash inputs. An arrival's request
   // always wins over the collector.
-  assign hash_info_entry = reading_q ? reading_entry_q : exit_meta.active;
+  assign hash_info_entry = reading_entry_q;
   assign hash_start = reading_q || arrival_hash_grant || collector_grant;
   assign hash_entry = reading_q ? reading_entry_q : (arrival_hash_request ? arrival_entry : exit_meta.active);
-  assign hash_key = (!reading_q && arrival_hash_request) ? arrival_key : hash_info_key;
+  assign hash_key = reading_q ? hash_info_key : (arrival_hash_request ? arrival_key : exit_key_q);
   assign hash_index = reading_q ? reading_line_q : (arrival_hash_request ? arrival_line : exit_meta.line);
   assign hash_line = reading_q ? line_data : (arrival_hash_request ? arrival_data : line_value);
 
