@@ -6,7 +6,7 @@ CONFIG := signoff/kintampo_mee.toml
 VENV := build/venv
 PYTHON := $(VENV)/bin/python
 
-.PHONY: test model-test unit bench line-rate active-entries review-probes model model-bugs early
+.PHONY: test model-test unit bench line-rate active-entries review-probes exit-lookahead model model-bugs early
 
 # Run what CI runs
 test: model-test unit bench ci-flow early
@@ -40,6 +40,10 @@ active-entries:
 # Count the tweak exits and parked tweaks of two bench cases
 review-probes:
 	$(MAKE) -C tests/probes review-probes
+
+# Compare the exit's early look-up with the active-line table
+exit-lookahead:
+	$(MAKE) -C tests/probes exit-lookahead
 
 # Check the ordering and pipeline models
 model:

@@ -9,7 +9,10 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 # Bench runs that hold the two cases
 TESTS ?= read_latency read_burst
 
-.PHONY: review-probes build
+# Bench runs for the exit lookahead, every test of the sign-off bench
+LOOKAHEAD_TESTS ?= known_answer workload read_latency poison ordering config_traffic read_burst backpressure write_starvation reset_traffic reset_stale random
+
+.PHONY: review-probes build exit-lookahead lookahead-build
 
 # Run each test with the monitor bound in and judge both verdicts
 review-probes: build
@@ -37,3 +40,26 @@ build: $(CELLS)
 	@echo "review_probes: building the bench with the probe monitor"
 	@cd $(ROOT) && $(VERILATOR) --top-module review_probes_tb --Mdir $(BUILD)/obj -Itb -Irtl tests/unit/cells.vlt $(CELLS) tb/macros/*.v $(SOURCES) \
 	  tests/probes/review_probes_tb.sv > $(BUILD)/build.log 2>&1 || { tail -n 40 $(BUILD)/build.log; exit 1; }
+
+# Compare the exit's registered look-up with the table in every exit cycle
+exit-lookahead: lookahead-build
+	@passed=0; failed=0; \
+	for test in $(LOOKAHEAD_TESTS); do \
+	  echo "exit_lookahead: test=$$test"; \
+	  $(BUILD)/lookahead/Vexit_lookahead_tb +test=$$test +seed=1 +period_ns=1 $(PLUSARGS) > $(BUILD)/lookahead-$$test.log 2>&1; \
+	  grep "^probe:\|ERROR" $(BUILD)/lookahead-$$test.log | head -n 12; \
+	  if grep -qx "BENCH PASS" $(BUILD)/lookahead-$$test.log && grep -qx "PROBE PASS" $(BUILD)/lookahead-$$test.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "exit_lookahead: test=$$test FAILED ($(BUILD)/lookahead-$$test.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+lookahead-build: $(CELLS)
+	@mkdir -p $(BUILD)
+	@echo "exit_lookahead: building the bench with the lookahead monitor"
+	@cd $(ROOT) && $(VERILATOR) --top-module exit_lookahead_tb --Mdir $(BUILD)/lookahead -Itb -Irtl tests/unit/cells.vlt $(CELLS) tb/macros/*.v $(SOURCES) \
+	  tests/probes/exit_lookahead_tb.sv > $(BUILD)/lookahead-build.log 2>&1 || { tail -n 40 $(BUILD)/lookahead-build.log; exit 1; }

@@ -1,0 +1,100 @@
+// Ring exit lookahead probe
+module exit_lookahead_tb;
+  import mee_pkg::*;
+
+  kintampo_mee_tb u_bench ();
+
+  // Exit and the registered look-up
+  wire clk = u_bench.clk;
+  wire exit_valid = u_bench.dut.exit_valid;
+  ring_meta_t exit_meta;
+  assign exit_meta = u_bench.dut.exit_meta;
+  wire [127:0] mask_q = u_bench.dut.u_tag_check.exit_mask_q;
+  wire [31:0] tag_q = u_bench.dut.u_tag_check.exit_tag_q;
+  wire [4:0] key_q = u_bench.dut.u_tag_check.exit_key_q;
+  wire write_q = u_bench.dut.u_tag_check.exit_write_q;
+  wire collected_q = u_bench.dut.u_tag_check.exit_collected_q;
+  wire checked_q = u_bench.dut.u_tag_check.exit_checked_q;
+  wire matched_q = u_bench.dut.u_tag_check.exit_matched_q;
+
+  longint data_exits = 0;
+  longint tag_exits = 0;
+  longint tag_after_last = 0;
+  longint last_after_tag = 0;
+  longint mismatches = 0;
+  string failures [$];
+
+  // Bad-input switch, which only makes a run fail
+  initial begin
+    if ($test$plusargs("probe_no_bypass")) begin
+      $display("probe: the lookahead ignores an update by the exit before it");
+      force u_bench.dut.u_tag_check.same_entry = 1'b0;
+    end
+  end
+
+  // Multiply by alpha in GF(2^128)
+  function automatic logic [127:0] times_alpha(input logic [127:0] value);
+    return {value[126:0], 1'b0} ^ (value[127] ? 128'h87 : 128'h0);
+  endfunction
+
+  function automatic void fail(string message);
+    if (failures.size() < 10) $display("probe: ERROR %s", message);
+    failures.push_back(message);
+  endfunction
+
+  // Compare every data and tag exit with the table as it stands in the exit cycle
+  bit previous_valid = 1'b0;
+  pass_t previous_pass;
+  logic [1:0] previous_block;
+  logic [3:0] previous_entry;
+  longint cycle = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (exit_valid && exit_meta.pass != PASS_TWEAK && u_bench.dut.u_active.valid_q[exit_meta.active]) begin
+      int entry;
+      logic [127:0] mask;
+      entry = int'(exit_meta.active);
+      mask = u_bench.dut.u_active.tweak_q[entry];
+      for (int j = 0; j < int'(exit_meta.block); j++) mask = times_alpha(mask);
+      if (exit_meta.pass == PASS_DATA) begin
+        data_exits++;
+        if (mask_q !== mask) begin
+          mismatches++;
+          fail($sformatf("cycle %0d: entry %0d block %0d mask %h, table gives %h", cycle, entry, exit_meta.block, mask_q, mask));
+        end
+      end else begin
+        tag_exits++;
+      end
+      if (tag_q !== u_bench.dut.u_active.tag_q[entry] || key_q !== u_bench.dut.u_active.key_q[entry]
+          || write_q !== u_bench.dut.u_active.write_q[entry] || collected_q !== u_bench.dut.u_active.collected_q[entry]
+          || checked_q !== u_bench.dut.u_active.checked_q[entry] || matched_q !== u_bench.dut.u_active.matched_q[entry]) begin
+        mismatches++;
+        fail($sformatf("cycle %0d: entry %0d pass %0d fields tag %h key %0d flags %b%b%b%b, table gives %h %0d %b%b%b%b", cycle, entry,
+          exit_meta.pass, tag_q, key_q, write_q, collected_q, checked_q, matched_q, u_bench.dut.u_active.tag_q[entry],
+          u_bench.dut.u_active.key_q[entry], u_bench.dut.u_active.write_q[entry], u_bench.dut.u_active.collected_q[entry],
+          u_bench.dut.u_active.checked_q[entry], u_bench.dut.u_active.matched_q[entry]));
+      end
+
+      // Count the adjacent exits of one line
+      if (previous_valid && previous_entry == exit_meta.active) begin
+        if (previous_pass == PASS_DATA && previous_block == 2'd3 && exit_meta.pass == PASS_TAG) tag_after_last++;
+        if (previous_pass == PASS_TAG && exit_meta.pass == PASS_DATA && exit_meta.block == 2'd3) last_after_tag++;
+      end
+    end
+    previous_valid = exit_valid && exit_meta.pass != PASS_TWEAK;
+    previous_pass = exit_meta.pass;
+    previous_block = exit_meta.block;
+    previous_entry = exit_meta.active;
+  end
+
+  // Report at the end of the run
+  final begin
+    $display("probe: %0d data exits and %0d tag exits compared, %0d mismatches", data_exits, tag_exits, mismatches);
+    $display("probe: a line's tag right after its block 3 %0d times, block 3 right after the tag %0d times", tag_after_last, last_after_tag);
+    if (data_exits == 0) fail("no data block left the ring");
+    if (failures.size() == 0) $display("PROBE PASS");
+    else $display("PROBE FAIL: %0d errors", failures.size());
+  end
+
+endmodule
