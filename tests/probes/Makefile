@@ -45,8 +45,10 @@ build: $(CELLS)
 exit-lookahead: lookahead-build
 	@passed=0; failed=0; \
 	for test in $(LOOKAHEAD_TESTS); do \
+	  args="+test=$$test +period_ns=1"; \
+	  [ "$$test" = random ] && args="$$args +seed=1"; \
 	  echo "exit_lookahead: test=$$test"; \
-	  $(BUILD)/lookahead/Vexit_lookahead_tb +test=$$test +seed=1 +period_ns=1 $(PLUSARGS) > $(BUILD)/lookahead-$$test.log 2>&1; \
+	  $(BUILD)/lookahead/Vexit_lookahead_tb $$args $(PLUSARGS) > $(BUILD)/lookahead-$$test.log 2>&1; \
 	  grep "^probe:\|ERROR" $(BUILD)/lookahead-$$test.log | head -n 12; \
 	  if grep -qx "BENCH PASS" $(BUILD)/lookahead-$$test.log && grep -qx "PROBE PASS" $(BUILD)/lookahead-$$test.log; then \
 	    passed=$$((passed + 1)); \

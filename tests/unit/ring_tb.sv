@@ -22,6 +22,8 @@ module ring_tb;
   logic exit_valid;
   logic [127:0] exit_state;
   mee_pkg::ring_meta_t exit_meta;
+  logic lookahead_valid;
+  mee_pkg::ring_meta_t lookahead_meta;
   logic [5:0] key_write;
   logic [7:0] key_address;
   logic [127:0] key_data;
@@ -34,6 +36,9 @@ module ring_tb;
   int checks = 0;
   int errors = 0;
   int exits = 0;
+  int announced = 0;
+  bit announced_valid = 1'b0;
+  mee_pkg::ring_meta_t announced_meta;
   logic [12:0] sbox_register [5][16];
 
   mee_ring u_ring (
@@ -48,6 +53,8 @@ module ring_tb;
     .exit_valid(exit_valid),
     .exit_state(exit_state),
     .exit_meta(exit_meta),
+    .lookahead_valid(lookahead_valid),
+    .lookahead_meta(lookahead_meta),
     .key_write(key_write),
     .key_address(key_address),
     .key_data(key_data)
@@ -125,7 +132,18 @@ module ring_tb;
         fail($sformatf("block due at cycle %0d did not exit", pending[0].due));
         void'(pending.pop_front());
       end
+
+      // Check that the cycle before named every exit
+      checks++;
+      if (exit_valid !== announced_valid) begin
+        fail($sformatf("exit_valid %b after lookahead_valid %b", exit_valid, announced_valid));
+      end else if (exit_valid && exit_meta !== announced_meta) begin
+        fail($sformatf("exit meta %h after lookahead meta %h", exit_meta, announced_meta));
+      end
+      if (exit_valid) announced++;
     end
+    announced_valid = rst_n && lookahead_valid;
+    announced_meta = lookahead_meta;
     cycle++;
   end
 
@@ -323,7 +341,7 @@ module ring_tb;
     if (pending.size() != 0) begin
       fail($sformatf("%0d blocks never left", pending.size()));
     end
-    $display("ring: %0d exits, %0d checks, %0d errors", exits, checks, errors);
+    $display("ring: %0d exits, %0d named a cycle ahead, %0d checks, %0d errors", exits, announced, checks, errors);
     if (errors != 0) begin
       $fatal(1, "ring: FAIL");
     end
