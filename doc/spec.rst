@@ -132,7 +132,7 @@ The kit ships no working model of fakeram7_64x256, and the kit's fakeram models 
 Cryptography
 ------------
 
-The cipher, the hash and the tag are defined bit for bit in doc/interface.rst, section Cryptography, together with the byte and bit orders of section Data layout. The tweak input is the line address (IEEE 1619, section 5.1), and block ``j`` uses ``T`` times alpha to the ``j`` (IEEE 1619, section 5.2). The tweak generator forms that mask from the ``T`` held for the line, once at ring entry and once at exit.
+The cipher, the hash and the tag are defined bit for bit in doc/interface.rst, section Cryptography, together with the byte and bit orders of section Data layout. The tweak input is the line address (IEEE 1619, section 5.1), and block ``j`` uses ``T`` times alpha to the ``j`` (IEEE 1619, section 5.2). The tweak generator forms that mask from the ``T`` held for the line, once at ring entry and once in the cycle before the exit.
 
 The design follows two reference papers. The round keys are expanded outside the engine and kept in memory, one macro for each stage (Feng, Qi and Han, "General Security Co-processor Implementation for MAC layer of Wireless Communication Systems", section 3.1). One AES datapath serves privacy and authentication, so the tweak, data and tag passes share the ring (same paper, sections 2.1 and 3.3). The S-boxes are built in logic over the composite field GF((2^4)^2), with a pipeline register inside each (Kang, "Design of AES-Based Encryption Chip for IoT Security", section III).
 
@@ -355,7 +355,7 @@ Reset
 
 While the registered reset is low, ``mee_config`` counts addresses round from wherever its counter stands and writes zeros to every word of the six round-key macros and the hash-key macro, and to every word of the two line buffers (their six address bits see each word four times). The minimum reset length of doc/interface.rst, section Reset, covers the cycle in which ``rst_n`` is registered, the 256 writes and the registers in front of the macro pins. The clear ends when ``rst_n`` rises, however far the counter has gone, so a shorter reset leaves words uncleared and is not supported. The counter wraps instead of starting from zero, so any 256 consecutive reset cycles reach every word. A counter that had to start from zero, or finish before the ready outputs rise, would stay unknown after a power-up reset, because nothing before the reset gives it a known value.
 
-In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so a reset of the minimum length shifts zeros through every stage.
+In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the exit's mask register, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so a reset of the minimum length shifts zeros through every stage.
 
 The generation bit of the memory id is inverted by every reset instead of cleared. A memory response whose generation or index matches no waiting read is accepted and dropped. One bit tells the current generation only from the one before, so every read issued before a reset must be answered or dropped by the controller before the next reset. doc/interface.rst states the interval between resets that this needs.
 
@@ -817,6 +817,18 @@ Pipeline detail
 ---------------
 
 Ring. A block offered to ``mee_ring`` passes an entry register and then a whitening register, which adds round key 0 as it arrives from the whitening macro, before stage 0. ``RING_LATENCY`` is therefore 22 cycles from acceptance to exit, one more than the whitening cycle and the 20 ranks alone would take, because the whitening key arrives too late to sit in front of the first S-box half. ``entry_ready`` is low exactly when the end rank of stage 3 holds a block on its first lap, which is the same as a block accepted ten cycles earlier. ShiftRows and InvShiftRows commute with the substitution, so each stage applies them at the S-box inputs, folded into the direction multiplexer. The S-box works in GF(2^4) modulo z^4+z+1 with the extension y^2+y+lambda, lambda = z^3+z, and its inner register holds the high nibble, the sum of both nibbles, the inverse of the norm and the direction. InvMixColumns is formed as MixColumns plus a correction term that is used only when decrypting.
+
+Ring exit. The exit reads the leaving block's active-line entry one cycle early. A block in the first rank of stage 4 on lap 1 always moves to the end rank at the next edge and leaves the ring in that cycle, so ``mee_ring`` shows that rank's metadata as ``lookahead_meta``. In the cycle before the exit the active-line table selects the entry named by its active-line index, ``u_tweak_exit`` forms ``T`` times alpha to the ``j`` from the entry's ``T`` and the block number, and ``mee_tag_check`` registers this mask with the entry's tag, key ID, write bit and collected, checked and matched flags. In the exit cycle the block is only XORed with the registered mask and written to the collector or the line buffer, and a tag block is compared with the registered tag. The table read and the wire from the table's cells therefore take the cycle before the exit. The latency, the line rate and the read release are unchanged, and every output of the exit equals, in every cycle, what a read of the table in the exit cycle gives.
+
+The registered copy differs from the table only if the entry changes at the edge between the two cycles. These are the cases:
+
+* ``T`` is written once in an entry's life, from the shared bus, which carries a tweak leaving the ring, a parked tweak from the holding register or one read back from the line buffer. The same write sets the entry's tweak-ready flag. The feeder takes a line only after that flag is set, or in the cycle of a ring tweak's write, and a data block spends more than 20 cycles between the feeder and the exit. A write of ``T`` therefore never meets the look-up of its own line's data block. Tweak and tag blocks use no mask.
+* The tag and the key ID are stored when the entry is taken, a write's key ID one cycle later, and a write's computed tag when its tag block leaves. The first two come before the line's first data block enters, and the last after its final block has left.
+* The collected flag is set by the exit of block 3, and the checked and matched flags by the exit of the tag block. A read's block 3 and its tag can leave in adjacent cycles, in either order. When the block leaving in the look-up cycle belongs to the same entry, the register takes its update directly, and the matched flag then comes from that cycle's tag compare.
+* An entry is freed only after the last block of its line has left the ring, a read's at its registered release and a write's when its memory request is transferred, which follows its tag. An entry is taken only while it is free. No block in the ring can therefore name an entry that is freed or taken between the two cycles.
+* The registers are cleared in reset with their clock gate open, because the mask is derived from ``T``. A reset in the look-up cycle also clears the end rank, so nothing leaves in the next cycle. A reset that starts in the exit cycle finds the registered copy equal to the table, which is cleared only at the end of that cycle. Scan shifts these registers like any others, and the reset that must follow scan clears them.
+
+``make exit-lookahead`` runs every test of the bench with a monitor that compares the registered copy with the table in every data and tag exit. It fails when the bypass of the adjacent exit is forced off (``PLUSARGS=+probe_no_bypass``).
 
 Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 
