@@ -154,8 +154,8 @@ module kintampo_mee
   logic write_info_valid;
   logic [3:0] write_info_entry;
   logic tweak_valid;
-  logic [5:0] tweak_line;
   logic tweak_hit;
+  logic lookahead_tweak_pass;
   logic feed_valid;
   logic [3:0] feed_entry;
   logic feed_take;
@@ -489,8 +489,9 @@ module kintampo_mee
     .write_info_valid(write_info_valid),
     .write_info_entry(write_info_entry),
     .write_info_key(lookup_key),
+    .lookahead_tweak_pass(lookahead_tweak_pass),
+    .lookahead_line(lookahead_meta.line),
     .exit_tweak_valid(tweak_valid),
-    .exit_tweak_line(tweak_line),
     .exit_tweak(exit_state),
     .exit_tweak_hit(tweak_hit),
     .feed_valid(feed_valid),
@@ -627,6 +628,9 @@ module kintampo_mee
     .exit_mask(lookahead_mask)
   );
 
+  // Name a tweak that leaves the ring next
+  assign lookahead_tweak_pass = lookahead_valid && lookahead_meta.pass == PASS_TWEAK;
+
   mee_ring u_ring (
     .clk(clk),
     .rst_n(reset_q),
@@ -664,7 +668,6 @@ module kintampo_mee
     .lookahead_checked(lookahead_checked),
     .lookahead_matched(lookahead_matched),
     .tweak_valid(tweak_valid),
-    .tweak_line(tweak_line),
     .tweak_hit(tweak_hit),
     .park_valid(park_valid),
     .park_index(park_index),

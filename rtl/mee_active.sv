@@ -44,9 +44,10 @@ module mee_active
   input  logic [3:0] write_info_entry,
   input  logic [4:0] write_info_key,
 
-  // Tweak result from the ring exit
+  // Tweak result from the ring exit, matched a cycle ahead
+  input  logic lookahead_tweak_pass,
+  input  logic [5:0] lookahead_line,
   input  logic exit_tweak_valid,
-  input  logic [5:0] exit_tweak_line,
   input  logic [127:0] exit_tweak,
   output logic exit_tweak_hit,
 
@@ -164,7 +165,9 @@ module mee_active
   logic [ENTRIES-1:0] collected_select;
   logic [ENTRIES-1:0] tag_done_select;
   logic [ENTRIES-1:0] free_select;
-  logic [ENTRIES-1:0] line_hit;
+  logic [ENTRIES-1:0] line_next_hit;
+  logic [ENTRIES-1:0] line_hit_q;
+  logic tweak_hit_q;
 
   // Decode an entry number
   function automatic logic [ENTRIES-1:0] decode(input logic [3:0] entry);
@@ -194,17 +197,35 @@ module mee_active
     collected_select = {ENTRIES{collected_valid}} & decode(collected_entry);
     tag_done_select = {ENTRIES{tag_done_valid}} & decode(tag_done_entry);
     free_select = ({ENTRIES{free_read_valid}} & decode(free_read_entry)) | ({ENTRIES{free_write_valid}} & decode(free_write_entry));
-    for (int e = 0; e < ENTRIES; e++) begin
-      line_hit[e] = valid_q[e] && (line_q[e] == exit_tweak_line);
-    end
-    exit_tweak_select = {ENTRIES{exit_tweak_valid}} & line_hit;
   end
 
   assign taken_select = arrival_select | write_select;
 
-  // Match a leaving tweak to its line
-  // A tweak whose line takes its entry in the same cycle is parked and read back.
-  assign exit_tweak_hit = |line_hit;
+  // Match a leaving tweak to its line a cycle ahead
+  // A read that takes its entry in the look-up cycle must still find its tweak at the exit, so its arrival line is
+  // matched directly. A tweak whose line takes its entry in the exit cycle itself is parked and read back.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (arrival_select[e]) begin
+        line_next_hit[e] = arrival_line == lookahead_line;
+      end else begin
+        line_next_hit[e] = valid_q[e] && line_q[e] == lookahead_line;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_hit_q <= '0;
+      tweak_hit_q <= 1'b0;
+    end else if (lookahead_tweak_pass) begin
+      line_hit_q <= line_next_hit;
+      tweak_hit_q <= |line_next_hit;
+    end
+  end
+
+  assign exit_tweak_select = {ENTRIES{exit_tweak_valid}} & line_hit_q;
+  assign exit_tweak_hit = tweak_hit_q;
 
   // Count free entries of each class
   logic [ENTRIES-1:0] free_now;

@@ -26,7 +26,6 @@ module mee_tag_check
 
   // Tweak results
   output logic tweak_valid,
-  output logic [5:0] tweak_line,
   input  logic tweak_hit,
   output logic park_valid,
   output logic [5:0] park_index,
@@ -142,7 +141,6 @@ module mee_tag_check
 
   // Send or park a tweak
   assign tweak_valid = exit_tweak_pass;
-  assign tweak_line = exit_meta.line;
   assign park_valid = exit_tweak_pass && !tweak_hit;
   assign park_index = exit_meta.line;
 

@@ -22,13 +22,26 @@ module exit_lookahead_tb;
   longint tag_after_last = 0;
   longint last_after_tag = 0;
   longint mismatches = 0;
+  longint tweak_exits = 0;
+  longint taken_before_exit = 0;
   string failures [$];
 
-  // Bad-input switch, which only makes a run fail
+  // Match against the table alone, for the bad-input switch
+  logic [11:0] table_hit;
+
+  always_comb begin
+    for (int e = 0; e < 12; e++) table_hit[e] = u_bench.dut.u_active.valid_q[e] && u_bench.dut.u_active.line_q[e] == u_bench.dut.u_active.lookahead_line;
+  end
+
+  // Bad-input switches, which only make a run fail
   initial begin
     if ($test$plusargs("probe_no_bypass")) begin
       $display("probe: the lookahead ignores an update by the exit before it");
       force u_bench.dut.u_tag_check.same_entry = 1'b0;
+    end
+    if ($test$plusargs("probe_no_arrival_match")) begin
+      $display("probe: the tweak's line match ignores a read that takes its entry in the look-up cycle");
+      force u_bench.dut.u_active.line_next_hit = table_hit;
     end
   end
 
@@ -51,6 +64,20 @@ module exit_lookahead_tb;
 
   always @(negedge clk) begin
     cycle++;
+
+    // Compare a leaving tweak's line match with the table
+    if (u_bench.dut.tweak_valid) begin
+      logic [11:0] hit;
+      for (int e = 0; e < 12; e++) hit[e] = u_bench.dut.u_active.valid_q[e] && u_bench.dut.u_active.line_q[e] == exit_meta.line;
+      tweak_exits++;
+      if (u_bench.dut.u_active.line_hit_q !== hit || u_bench.dut.tweak_hit !== |hit) begin
+        mismatches++;
+        fail($sformatf("cycle %0d: tweak of line %0d matches entries %b, table gives %b", cycle, exit_meta.line, u_bench.dut.u_active.line_hit_q, hit));
+      end
+    end
+    if (u_bench.dut.u_active.lookahead_tweak_pass && u_bench.dut.u_active.arrival_alloc && u_bench.dut.u_active.arrival_line == u_bench.dut.u_active.lookahead_line) begin
+      taken_before_exit++;
+    end
     if (exit_valid && exit_meta.pass != PASS_TWEAK && u_bench.dut.u_active.valid_q[exit_meta.active]) begin
       int entry;
       logic [127:0] mask;
@@ -92,6 +119,7 @@ module exit_lookahead_tb;
   final begin
     $display("probe: %0d data exits and %0d tag exits compared, %0d mismatches", data_exits, tag_exits, mismatches);
     $display("probe: a line's tag right after its block 3 %0d times, block 3 right after the tag %0d times", tag_after_last, last_after_tag);
+    $display("probe: %0d tweak exits matched, %0d of them to a read that took its entry in the look-up cycle", tweak_exits, taken_before_exit);
     if (data_exits == 0) fail("no data block left the ring");
     if (failures.size() == 0) $display("PROBE PASS");
     else $display("PROBE FAIL: %0d errors", failures.size());

@@ -13,7 +13,7 @@ module review_probes_tb;
   wire read_sent = u_bench.mem_req_valid && u_bench.mem_req_ready && !u_bench.mem_req_write;
   wire response_taken = u_bench.mem_rsp_valid && u_bench.mem_rsp_ready;
   wire tweak_exit = u_bench.dut.tweak_valid;
-  wire [5:0] tweak_line = u_bench.dut.tweak_line;
+  wire [5:0] tweak_line = u_bench.dut.exit_meta.line;
   wire park = u_bench.dut.park_valid;
   wire [5:0] park_line = u_bench.dut.park_index;
   wire take = u_bench.dut.arrival_take;
