@@ -491,7 +491,6 @@ module kintampo_mee
     .write_info_key(lookup_key),
     .lookahead_tweak_pass(lookahead_tweak_pass),
     .lookahead_line(lookahead_meta.line),
-    .exit_tweak_valid(tweak_valid),
     .exit_tweak(exit_state),
     .exit_tweak_hit(tweak_hit),
     .feed_valid(feed_valid),

@@ -47,7 +47,6 @@ module mee_active
   // Tweak result from the ring exit, matched a cycle ahead
   input  logic lookahead_tweak_pass,
   input  logic [5:0] lookahead_line,
-  input  logic exit_tweak_valid,
   input  logic [127:0] exit_tweak,
   output logic exit_tweak_hit,
 
@@ -214,17 +213,18 @@ module mee_active
     end
   end
 
+  // Keep the match only for a tweak, so that it also stands for the tweak's exit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_hit_q <= '0;
       tweak_hit_q <= 1'b0;
-    end else if (lookahead_tweak_pass) begin
-      line_hit_q <= line_next_hit;
+    end else begin
+      line_hit_q <= {ENTRIES{lookahead_tweak_pass}} & line_next_hit;
       tweak_hit_q <= |line_next_hit;
     end
   end
 
-  assign exit_tweak_select = {ENTRIES{exit_tweak_valid}} & line_hit_q;
+  assign exit_tweak_select = line_hit_q;
   assign exit_tweak_hit = tweak_hit_q;
 
   // Count free entries of each class

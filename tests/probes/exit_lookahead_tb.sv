@@ -74,6 +74,9 @@ module exit_lookahead_tb;
         mismatches++;
         fail($sformatf("cycle %0d: tweak of line %0d matches entries %b, table gives %b", cycle, exit_meta.line, u_bench.dut.u_active.line_hit_q, hit));
       end
+    end else if (u_bench.dut.u_active.line_hit_q !== '0) begin
+      mismatches++;
+      fail($sformatf("cycle %0d: entries %b matched with no tweak leaving", cycle, u_bench.dut.u_active.line_hit_q));
     end
     if (u_bench.dut.u_active.lookahead_tweak_pass && u_bench.dut.u_active.arrival_alloc && u_bench.dut.u_active.arrival_line == u_bench.dut.u_active.lookahead_line) begin
       taken_before_exit++;
