@@ -84,4 +84,5 @@ third-release,signoff run --release on the final database of the third pass at e
 next-trial-1,global route of the slew and skew fixes with the ten-stage trunk (repeaters beside the stacks),-397.6,-228977,-44.3,735,,17647,122352,next-pass-trial.rst
 next-trial-2,global route of the slew and skew fixes with the six-stage trunk of stack-side buffers,-381.9,-212454,-13.2,671,,17605,121890,next-pass-trial.rst
 next-trial-3,global route as next-trial-2 with placement's slew and load margins at 0 (comparison; the flow keeps the margins),-330.0,-178021,-26.7,681,,17372,119907,next-pass-trial.rst
-synth-lookahead,synthesis (exit look-up a cycle early),,,,,,,101696,exit-lookahead.rst
+synth-lookahead-a88be1f,synthesis (exit entry look-up a cycle early),,,,,,,101696,exit-lookahead.rst
+synth-lookahead-031afac,synthesis (exit entry and tweak match a cycle early),,,,,,,101762,exit-lookahead.rst

@@ -48,7 +48,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 325 ps at SS and 88 ps at TT (3,119 endpoints at SS). The worst paths run from the ring exit through the active-line table to the line buffer's write data, and the table's cells still lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so they spill to the edges (runs/channel-density.rst). The first two passes, four trial floorplans and three forms of the ECO did not cure it. The third pass's stack gap, balanced tree and swap-only ECO brought it from -848 to -325 ps (runs/third-pass.rst). The next floorplan has to be planned whole, with a one-rectangle fence for every unit group. Since release 1.0 the RTL looks up the leaving block's active-line entry one cycle before the exit, which takes the table read and its wire out of the exit cycle. That change has been synthesized but not yet placed (runs/exit-lookahead.rst).
+- Setup misses by 325 ps at SS and 88 ps at TT (3,119 endpoints at SS). The worst paths run from the ring exit through the active-line table to the line buffer's write data, and the table's cells still lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so they spill to the edges (runs/channel-density.rst). The first two passes, four trial floorplans and three forms of the ECO did not cure it. The third pass's stack gap, balanced tree and swap-only ECO brought it from -848 to -325 ps (runs/third-pass.rst). The next floorplan has to be planned whole, with a one-rectangle fence for every unit group. Since release 1.0 the RTL looks up the leaving block's active-line entry, and a leaving tweak's match to its entry, one cycle before the exit, which takes the table read and its wire out of the exit cycle. That change has been synthesized but not yet placed (runs/exit-lookahead.rst).
 - The port-register skew misses by 9 to 13 ps. The latest port registers are the heads of scan chains that start in the east channel, which `scan_in` reaches across the die, Main's stitch now starts every chain in the west groups as well, which has not yet been routed.
 - The clock report's own budgets are missed: register insertion 569 ps at SS against 480, register skew 157.5 ps against 100 (69.5 ps on the tree's estimate before routing), and 118.8 ps of slew at TT at the input of `clock_trunk_second`, whose trunk wire from the west has no repeater. Main's trunk is now cut into pieces of at most 45 um, and on global routes its worst piece, across the east stack, still reads 70.8 ps at TT.
 - 3,238 pins are over the slew limit and 2 hold buffers over the capacitance limit at SS. The ECO repairs no slew, because the buffers of `repair_design` were routed around the congestion and made setup worse (runs/eco-estimates.rst).
@@ -94,7 +94,7 @@ Other targets:
 | `make line-rate` | runs `test=workload` with a count of the ring's empty entry slots, gives the exact line rate of each phase and fails over 12.0 (outside CI, `SEEDS="1 2 3"` for more seeds) |
 | `make active-entries` | elaborates the RTL with 8, 9 and 10 general active-line entries, runs `test=workload` with the ring slot count on each, and fails unless 10 keep the write rate and 8 miss it (outside CI, about seven minutes) |
 | `make review-probes` | runs `test=read_latency` and `test=read_burst` with a monitor inside the RTL that counts the tweak exit offsets of `tweak_race` and the parked tweaks of `parked_tweaks_behind_writes`, and fails on an offset never reached or a tweak at a full holding register (outside CI) |
-| `make exit-lookahead` | runs every bench test with a monitor that compares the ring exit's registered look-up (mask, tag, key ID, write bit and flags) with the active-line table in each exit cycle, and fails on any difference (outside CI, about five minutes) |
+| `make exit-lookahead` | runs every bench test with a monitor that compares the ring exit's registered look-up (mask, tag, key ID, write bit, flags and a tweak's entry match) with the active-line table in each exit cycle, and fails on any difference (outside CI, about two minutes) |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `eco` sizes up slow clock drivers, repairs timing on the routed database and routes the changed nets, again after a pin-access stop |
