@@ -3,9 +3,7 @@
   "files": [
     "rtl/mee_pkg.sv",
     "rtl/mee_clock_gate.sv",
-    "rtl/mee_sram_256x128.sv",
-    "rtl/mee_sram_256x64.sv",
-    "rtl/mee_sram_64x256.sv",
+    "rtl/mee_sram.sv",
     "rtl/mee_sbox.sv",
     "rtl/mee_round_stage.sv",
     "rtl/mee_key_store.sv",

@@ -70,7 +70,7 @@ Units
      - ``mee_config``
      - key loading, key valid bits, drain, memory clear during reset
    * - wrappers
-     - ``mee_sram_256x128``, ``mee_sram_256x64``, ``mee_sram_64x256``, ``mee_clock_gate``
+     - ``mee_sram``, ``mee_clock_gate``
      - every macro and every clock gate sits behind a wrapper
 
 The ring

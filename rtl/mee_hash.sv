@@ -63,7 +63,7 @@ module mee_hash (
   // Read h^8 for word 0 down to h^1 for word 7, in the cycle the feed selects the word
   assign power_address = {select_key, 3'd7 - select_index};
 
-  mee_sram_256x64 u_hash_key (
+  mee_sram #(.WORDS(256), .BITS(64)) u_hash_key (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),

@@ -12,7 +12,7 @@ module mee_key_store (
 );
 
   // Give the port to configuration writes, which come only while the ring is drained or in reset
-  mee_sram_256x128 u_sram (
+  mee_sram #(.WORDS(256), .BITS(128)) u_sram (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),

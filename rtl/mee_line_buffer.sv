@@ -125,7 +125,7 @@ module mee_line_buffer (
     end
   end
 
-  mee_sram_64x256 u_line_lo (
+  mee_sram #(.WORDS(64), .BITS(256)) u_line_lo (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -136,7 +136,7 @@ module mee_line_buffer (
     .read_data(read_data[255:0])
   );
 
-  mee_sram_64x256 u_line_hi (
+  mee_sram #(.WORDS(64), .BITS(256)) u_line_hi (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),

@@ -31,7 +31,7 @@ module parts_tb;
     .exit_mask(exit_mask)
   );
 
-  mee_sram_64x256 u_sram (
+  mee_sram #(.WORDS(64), .BITS(256)) u_sram (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
