@@ -127,7 +127,7 @@ Every macro is single-port. The round-key and hash-key macros are written only w
 
 Round key ``r`` is numbered as in doc/interface.rst, section Configuration, so round key 0 of kind data-dec is the key that the equivalent inverse cipher adds first. A configuration packet writes round key 0 to the whitening macro, round keys 1 to 5 to stages 0 to 4 at lap 0, and round keys 6 to 10 to stages 0 to 4 at lap 1. The four round keys of one packet always land in four different macros. The ring's key write port has one data bus, so a packet is written one round key a cycle, in four cycles (three for group 2).
 
-The kit ships no working model of fakeram7_64x256, and the kit's fakeram models OR their writes. Each wrapper therefore has a simulation model of its own in tb/macros/, in which a write replaces the word.
+The kit ships no working model of fakeram7_64x256, and the kit's fakeram models OR their writes. The project's own model in tb/macros/, in which a write replaces the word, therefore stands under a shell of each macro's name.
 
 Cryptography
 ------------

@@ -24,15 +24,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
+model = ["tb/macros/fakeram_model.v", "tb/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
+model = ["tb/macros/fakeram_model.v", "tb/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.v"]
+model = ["tb/macros/fakeram_model.v", "tb/macros/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

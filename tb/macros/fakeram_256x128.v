@@ -1,44 +1,18 @@
-// Simulation model of fakeram_256x128
-module fakeram_256x128
-(
-   rd_out,
-   addr_in,
-   we_in,
-   wd_in,
-   clk,
-   ce_in
-);
-   parameter BITS = 128;
-   parameter WORD_DEPTH = 256;
-   parameter ADDR_WIDTH = 8;
+// Simulation shell of fakeram_256x128
 
-   output reg [BITS-1:0]    rd_out;
-   input  [ADDR_WIDTH-1:0]  addr_in;
-   input                    we_in;
-   input  [BITS-1:0]        wd_in;
-   input                    clk;
-   input                    ce_in;
+// Take the shared model unless the test names its own
+`ifndef FAKERAM_MODEL
+`define FAKERAM_MODEL fakeram_model
+`endif
 
-   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+   output [127:0]  rd_out;
+   input  [7:0]    addr_in;
+   input           we_in;
+   input  [127:0]  wd_in;
+   input           clk;
+   input           ce_in;
 
-   integer j;
-
-   always @(posedge clk)
-   begin
-      // Spoil the array on unknown controls
-      if (ce_in === 1'bx || (ce_in && ^{we_in, addr_in} === 1'bx))
-      begin
-         for (j = 0; j < WORD_DEPTH; j = j + 1)
-            mem[j] <= {BITS{1'bx}};
-         rd_out <= {BITS{1'bx}};
-      end
-      else if (ce_in)
-      begin
-         // Overwrite the word and read its old content
-         if (we_in)
-            mem[addr_in] <= wd_in;
-         rd_out <= mem[addr_in];
-      end
-   end
+   `FAKERAM_MODEL #(.BITS(128), .WORD_DEPTH(256), .ADDR_WIDTH(8)) array (rd_out, addr_in, we_in, wd_in, clk, ce_in);
 
 endmodule

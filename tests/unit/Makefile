@@ -6,9 +6,9 @@ CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 VERILATOR := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-SPECIFYIGN
 
 RTL_SBOX := rtl/mee_sbox.sv
-RTL_RING := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sbox.sv rtl/mee_round_stage.sv rtl/mee_sram.sv rtl/mee_key_store.sv rtl/mee_ring.sv tb/macros/fakeram_256x128.v
-RTL_HASH := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sram.sv rtl/mee_hash_feed.sv rtl/mee_hash.sv tb/macros/fakeram_256x64.v
-RTL_PARTS := rtl/mee_tweak.sv rtl/mee_sram.sv tb/macros/fakeram7_64x256.v
+RTL_RING := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sbox.sv rtl/mee_round_stage.sv rtl/mee_sram.sv rtl/mee_key_store.sv rtl/mee_ring.sv tb/macros/fakeram_model.v tb/macros/fakeram_256x128.v
+RTL_HASH := rtl/mee_pkg.sv rtl/mee_clock_gate.sv rtl/mee_sram.sv rtl/mee_hash_feed.sv rtl/mee_hash.sv tb/macros/fakeram_model.v tb/macros/fakeram_256x64.v
+RTL_PARTS := rtl/mee_tweak.sv rtl/mee_sram.sv tb/macros/fakeram_model.v tb/macros/fakeram7_64x256.v
 
 TESTS := sbox ring hash parts
 
