@@ -21,11 +21,11 @@ module capture_sram (rd_out, addr_in, we_in, wd_in, clk, ce_in);
    always @(posedge clk)
    begin
       // Count enables seen in scan mode
-      if (scan_capture_tb.scan_mode === 1'b1 && (ce_in !== 1'b0 || we_in !== 1'b0))
+      if (scan_tb.scan_mode === 1'b1 && (ce_in !== 1'b0 || we_in !== 1'b0))
       begin
-         if (scan_capture_tb.enabled_edges < scan_capture_tb.REPORT_LIMIT)
+         if (scan_tb.enabled_edges < scan_tb.REPORT_LIMIT)
             $display("scan_capture: %m enabled in scan mode at %0d ns (ce %b, we %b)", $time, ce_in, we_in);
-         scan_capture_tb.enabled_edges = scan_capture_tb.enabled_edges + 1;
+         scan_tb.enabled_edges = scan_tb.enabled_edges + 1;
       end
 
       // Note whether this edge reads on known controls
