@@ -1,5 +1,6 @@
 # Kintampo-MEE clock driver sizes for the ECO
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 set out $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
@@ -38,34 +39,18 @@ proc next_size {master} {
     return ""
 }
 
-# Find the drivers of the tree and the loads of each
-# The tree is walked from the clock port through buffers and clock gates.
-set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
-set pending [list $root]
-set seen {}
+# Find the drivers of the tree and the net of each
+# Only buffers and clock gates have a ladder, so inverters are left at their size.
+lassign [clock_tree_walk] nets loads
 set drivers {}
-while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    set name [get_full_name $net]
-    if {[dict exists $seen $name]} {
+foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_clock_gate] && ![get_property $cell is_buffer]} {
         continue
     }
-    dict set seen $name 1
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {![get_property $cell is_clock_gate] && ![get_property $cell is_buffer]} {
-            continue
-        }
-        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
-        set next [get_nets -quiet -of_objects $output]
-        if {$next ne "" && $next ne "NULL"} {
-            lappend drivers [list $cell $next]
-            lappend pending $next
-        }
+    set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+    if {$next ne "" && $next ne "NULL"} {
+        lappend drivers [list $cell $next]
     }
 }
 puts "eco: [llength $drivers] clock drivers"

@@ -81,7 +81,7 @@ $(FLOW_BUILD)/route.odb: $(call hashes,$(FLOW_BUILD)/grt.odb flow/route.tcl flow
 $(FLOW_BUILD)/eco.spef: $(call hashes,$(FLOW_BUILD)/route.odb flow/eco_extract.tcl flow/setup.tcl)
 	set -o pipefail; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log | $(PROGRESS)
 
-$(FLOW_BUILD)/eco_clock.txt: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FUNC_SDC) flow/eco_clock.tcl flow/libraries.tcl) $(call settings,eco_clock)
+$(FLOW_BUILD)/eco_clock.txt: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FUNC_SDC) flow/eco_clock.tcl flow/clock_tree.tcl flow/libraries.tcl) $(call settings,eco_clock)
 	set -o pipefail; $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_clock.log | $(PROGRESS)
 
 $(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_clock.txt $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)

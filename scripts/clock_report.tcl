@@ -1,5 +1,6 @@
 # Clock tree measurement of one corner and mode
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 set corner $::env(CLOCK_CORNER)
 set_thread_count 1
 
@@ -48,64 +49,38 @@ proc ps {pin property} {
     return [expr {$value * $to_ps}]
 }
 
-# Find the clock net at the port
-set port_term [[ord::get_db_block] findBTerm clk]
-if {$port_term eq "NULL" || [$port_term getNet] eq "NULL"} {
-    error "no clock net on port clk"
-}
-set root [get_nets [[$port_term getNet] getName]]
-puts "clock: root net [get_full_name $root]"
-
-# Trace the tree through buffers, inverters and clock gates
-# Every pin met on the way is kept with its class, so that slew is read at drivers and loads alike.
-set pending [list $root]
-set seen {}
+# Trace the tree and sort its pins by class
+# Every pin met on the way is kept, so that slew is read at drivers and loads alike.
+lassign [clock_tree_walk] nets loads
+puts "clock: root net [lindex $nets 0]"
 set registers {}
 set macros {}
 set tree_pins {}
 set gate_pins {}
 set others {}
-while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    set name [get_full_name $net]
-    if {[dict exists $seen $name]} {
+foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+        lappend macros $pin
         continue
     }
-    dict set seen $name 1
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-            lappend macros $pin
-            continue
-        }
-        if {[get_property $cell is_clock_gate]} {
-            set group gate_pins
-        } elseif {[get_property $pin is_register_clock]} {
-            lappend registers $pin
-            continue
-        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-            set group tree_pins
-        } else {
-            lappend others $pin
-            continue
-        }
-        lappend $group $pin
-        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            lappend $group $output
-
-            # Skip the open outputs of the tree's dummy loads
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ne "" && $next ne "NULL"} {
-                lappend pending $next
-            }
-        }
+    if {[get_property $cell is_clock_gate]} {
+        set group gate_pins
+    } elseif {[get_property $pin is_register_clock]} {
+        lappend registers $pin
+        continue
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set group tree_pins
+    } else {
+        lappend others $pin
+        continue
+    }
+    lappend $group $pin
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend $group $output
     }
 }
-puts "clock: [dict size $seen] nets, [llength $registers] register pins, [llength $macros] macro pins,\
+puts "clock: [llength $nets] nets, [llength $registers] register pins, [llength $macros] macro pins,\
     [llength $tree_pins] buffer pins, [llength $gate_pins] clock-gate pins, [llength $others] other loads"
 foreach pin [lrange $others 0 9] {
     puts "clock: other load [get_full_name $pin]"
