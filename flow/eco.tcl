@@ -202,10 +202,9 @@ puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict
 # The incremental route is allowed to end with overflow, which the detailed route then resolves, because the
 # routed database's own global route already carried some (GRT-0116 stopped the third pass's ECO here).
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
-estimate_parasitics -global_routing
-puts "eco: after the repair, [dict size $changed_nets] changed nets on their new global routes"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# Save for the detailed route
+# No timing is reported here. An estimate on the incremental routes leaves the unchanged nets without wire, and in
+# the fourth pass it read +99.7 ps of setup slack and no slew violation where the routed database had -426.7 ps and
+# 2,511 pins over. The final database is timed after the detailed route instead.
 write_db $out/eco_repair.odb
