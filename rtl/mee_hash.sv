@@ -64,7 +64,7 @@ module mee_hash (
   // Word 0 takes h^8 and word 7 takes h^1, read in the cycle that the feed selects the word.
   assign power_address = {select_key, 3'd7 - select_index};
 
-  mee_sram_256x64 u_hash_key (
+  mee_sram #(.WORDS(256), .BITS(64)) u_hash_key (
     .clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
