@@ -825,11 +825,11 @@ The registered copy differs from the table only if the entry changes at the edge
 * ``T`` is written once in an entry's life, from the shared bus, which carries a tweak leaving the ring, a parked tweak from the holding register or one read back from the line buffer. The same write sets the entry's tweak-ready flag. The feeder takes a line only after that flag is set, or in the cycle of a ring tweak's write, and a data block spends more than 20 cycles between the feeder and the exit. A write of ``T`` therefore never meets the look-up of its own line's data block. Tweak and tag blocks use no mask.
 * The tag and the key ID are stored when the entry is taken, a write's key ID one cycle later, and a write's computed tag when its tag block leaves. The first two come before the line's first data block enters, and the last after its final block has left.
 * The collected flag is set by the exit of block 3, and the checked and matched flags by the exit of the tag block. A read's block 3 and its tag can leave in adjacent cycles, in either order. When the block leaving in the look-up cycle belongs to the same entry, the register takes its update directly, and the matched flag then comes from that cycle's tag compare.
-* An entry is freed only after the last block of its line has left the ring, a read's at its registered release and a write's when its memory request is transferred, which follows its tag. An entry is taken only while it is free. No block in the ring can therefore name an entry that is freed or taken between the two cycles.
+* An entry is freed only after the last block of its line has left the ring, a read's at its registered release and a write's when its memory request is transferred, which follows its tag. An entry is taken only while it is free. A data or tag block therefore never names an entry that is freed or taken between the two cycles. A read's tweak block can, because it carries no entry of its own and takes the index that ``form_entry_q`` in ``mee_scheduler`` still holds from the block formed before it. Its registered copy can then differ from the table. A tweak exit uses none of the registered fields, because the answer, the plaintext read, the collector's hash request and a write's tag done (``answer_valid``, ``plain_read``, ``collector_request``, ``tagged_valid``) are decoded only for a data or tag block, and a parked tweak is written without the mask.
 * The tweak's match compares the pending-line index with the valid bit and line of every entry. A read can take its entry in the look-up cycle, one cycle before its tweak leaves, and the match then uses the arriving read's line for that entry, so the tweak loads the entry directly as it did before. A write takes its entry when its tweak is chosen, at least 24 cycles before the tweak leaves, and the entry of a line whose tweak is in the ring cannot be freed, so neither case needs a bypass. A read that takes its entry in the exit cycle itself still parks its tweak.
 * The registers are cleared in reset with their clock gate open, because the mask is derived from ``T``. A reset in the look-up cycle also clears the end rank, so nothing leaves in the next cycle. A reset that starts in the exit cycle finds the registered copy equal to the table, which is cleared only at the end of that cycle. Scan shifts these registers like any others, and the reset that must follow scan clears them.
 
-``make exit-lookahead`` runs every test of the bench with a monitor that compares the registered copy with the table in every exit. It fails when the bypass of the adjacent exit is forced off (``PLUSARGS=+probe_no_bypass``) and when the tweak's match ignores a read taking its entry in the look-up cycle (``PLUSARGS=+probe_no_arrival_match``).
+``make exit-lookahead`` runs every test of the bench with a monitor that compares the registered copy with the table in every exit and checks that those four outputs are low in every tweak exit. It fails when the bypass of the adjacent exit is forced off (``PLUSARGS=+probe_no_bypass``), when the tweak's match ignores a read taking its entry in the look-up cycle (``PLUSARGS=+probe_no_arrival_match``) and when ``tagged_valid`` is decoded from the registered write bit for any pass (``PLUSARGS=+probe_tweak_tagged``).
 
 Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 

@@ -24,6 +24,9 @@ module exit_lookahead_tb;
   longint mismatches = 0;
   longint tweak_exits = 0;
   longint taken_before_exit = 0;
+  longint stale_tweak_entries = 0;
+  longint stale_tweak_taken = 0;
+  longint stale_tweak_copies = 0;
   string failures [$];
 
   // Match against the table alone, for the bad-input switch
@@ -43,6 +46,10 @@ module exit_lookahead_tb;
       $display("probe: the tweak's line match ignores a read that takes its entry in the look-up cycle");
       force u_bench.dut.u_active.line_next_hit = table_hit;
     end
+    if ($test$plusargs("probe_tweak_tagged")) begin
+      $display("probe: a write's tag done is decoded from the registered write bit alone, for any pass");
+      force u_bench.dut.u_tag_check.tagged_valid = u_bench.dut.exit_valid && u_bench.dut.u_tag_check.exit_write_q;
+    end
   end
 
   // Multiply by alpha in GF(2^128)
@@ -60,6 +67,7 @@ module exit_lookahead_tb;
   pass_t previous_pass;
   logic [1:0] previous_block;
   logic [3:0] previous_entry;
+  logic [11:0] previous_entries_valid = '0;
   longint cycle = 0;
 
   always @(negedge clk) begin
@@ -73,6 +81,31 @@ module exit_lookahead_tb;
       if (u_bench.dut.u_active.line_hit_q !== hit || u_bench.dut.tweak_hit !== |hit) begin
         mismatches++;
         fail($sformatf("cycle %0d: tweak of line %0d matches entries %b, table gives %b", cycle, exit_meta.line, u_bench.dut.u_active.line_hit_q, hit));
+      end
+
+      // Keep the registered fields off a tweak's exit
+      // A read's tweak names the entry of the block formed before it, which can be taken or freed at the edge
+      // before the exit, so the registered copy is then stale and no output of this exit may use it.
+      if (u_bench.dut.u_tag_check.answer_valid !== 1'b0 || u_bench.dut.u_tag_check.plain_read !== 1'b0
+          || u_bench.dut.u_tag_check.collector_request !== 1'b0 || u_bench.dut.u_tag_check.tagged_valid !== 1'b0) begin
+        mismatches++;
+        fail($sformatf("cycle %0d: tweak exit of line %0d drives answer %b plain read %b collector %b tagged %b", cycle,
+          exit_meta.line, u_bench.dut.u_tag_check.answer_valid, u_bench.dut.u_tag_check.plain_read,
+          u_bench.dut.u_tag_check.collector_request, u_bench.dut.u_tag_check.tagged_valid));
+      end
+
+      // Count tweaks that name an entry taken or freed in the look-up cycle
+      if (previous_entries_valid[exit_meta.active] != u_bench.dut.u_active.valid_q[exit_meta.active]) begin
+        int entry;
+        entry = int'(exit_meta.active);
+        stale_tweak_entries++;
+        if (u_bench.dut.u_active.valid_q[entry]) stale_tweak_taken++;
+        if (mask_q !== u_bench.dut.u_active.tweak_q[entry] || tag_q !== u_bench.dut.u_active.tag_q[entry]
+            || key_q !== u_bench.dut.u_active.key_q[entry]
+            || write_q !== u_bench.dut.u_active.write_q[entry] || collected_q !== u_bench.dut.u_active.collected_q[entry]
+            || checked_q !== u_bench.dut.u_active.checked_q[entry] || matched_q !== u_bench.dut.u_active.matched_q[entry]) begin
+          stale_tweak_copies++;
+        end
       end
     end else if (u_bench.dut.u_active.line_hit_q !== '0) begin
       mismatches++;
@@ -116,6 +149,7 @@ module exit_lookahead_tb;
     previous_pass = exit_meta.pass;
     previous_block = exit_meta.block;
     previous_entry = exit_meta.active;
+    previous_entries_valid = u_bench.dut.u_active.valid_q;
   end
 
   // Report at the end of the run
@@ -123,6 +157,8 @@ module exit_lookahead_tb;
     $display("probe: %0d data exits and %0d tag exits compared, %0d mismatches", data_exits, tag_exits, mismatches);
     $display("probe: a line's tag right after its block 3 %0d times, block 3 right after the tag %0d times", tag_after_last, last_after_tag);
     $display("probe: %0d tweak exits matched, %0d of them to a read that took its entry in the look-up cycle", tweak_exits, taken_before_exit);
+    $display("probe: %0d tweak exits named an entry taken (%0d) or freed in the look-up cycle, %0d of them with a stale registered copy",
+      stale_tweak_entries, stale_tweak_taken, stale_tweak_copies);
     if (data_exits == 0) fail("no data block left the ring");
     if (failures.size() == 0) $display("PROBE PASS");
     else $display("PROBE FAIL: %0d errors", failures.size());
