@@ -86,3 +86,4 @@ next-trial-2,global route of the slew and skew fixes with the six-stage trunk of
 next-trial-3,global route as next-trial-2 with placement's slew and load margins at 0 (comparison; the flow keeps the margins),-330.0,-178021,-26.7,681,,17372,119907,next-pass-trial.rst
 synth-lookahead-a88be1f,synthesis (exit entry look-up a cycle early),,,,,,,101696,exit-lookahead.rst
 synth-lookahead-031afac,synthesis (exit entry and tweak match a cycle early),,,,,,,101762,exit-lookahead.rst
+lookahead-grt,global route before repair (exit look-up at 031afac merged with main at c1d6561),-329.7,-48872,-51.6,933,,17613,122150,exit-lookahead.rst
