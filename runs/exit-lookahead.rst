@@ -327,6 +327,20 @@ look-up can start from stage 3's end rank on lap 1, two cycles before the exit, 
 on the table's side and a bypass of the second earlier exit. Otherwise the table's select logic must be placed near
 the exit. Neither was tried.
 
+Scan shift
+----------
+
+``make scan-shift`` ran with ``SCAN_DATABASE`` set to a copy of the trial's ``place.odb`` in the build folder and
+passed in 8.4 minutes. The 16,075 flip-flops form 16 chains of 1,004 to 1,005, every chain shifts, and every secret
+register reads zero after reset, the exit's new registers included.
+
+.. code-block:: text
+
+   16075 flops traced in 16 chains of 1004 to 1005
+   scan_shift: u_tag_check/exit_mask_q[*                       128     0        0  exit mask of the leaving block
+   scan_shift: u_tag_check/exit_tag_q[*                         32     0        0  tag of the leaving line
+   scan_shift: PASS
+
 Not run
 -------
 
