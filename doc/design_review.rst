@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, and rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
+The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow, and rows R5-1 to R5-3 from a review of the ring exit's early look-up, which found no fault visible at the ports. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/.
 
@@ -194,3 +194,18 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - low
      - ``u_tweak_exit`` counted in the second channel. Since the tweak generator is flattened in synthesis (runs/tweak-flatten.rst), its cells carry no unit name and count among the cells shared by all channels.
      - The channel widths in the floorplan log.
+   * - R5-1
+     - The exit look-up's run record expected the look-up cycle near zero slack after wires. The old exit paths went from 226 to 369 ps of slack at synthesis to -282 to -382 ps on global routes, and the look-up cycle crosses to the same table cells, so a miss of about 150 to 350 ps was to be expected. The record also said that the remaining exit-cycle paths stay inside the exit logic and the line buffer, while the one to the write data of ``u_line_hi`` runs through ``u_mem_port``'s line-buffer grant.
+     - medium
+     - Both sentences of runs/exit-lookahead.rst corrected. The look-up path is not changed yet. Starting the look-up from stage 3's end rank on lap 1, two cycles before the exit, with the selected fields registered on the table's side and a bypass of the second earlier exit, or placing the table's select logic near the exit, are the next steps.
+     - The global route of the change in runs/exit-lookahead.rst, section Global route (look-up cycle at -244.7 ps, ``sbox_meta`` to ``exit_mask_q``).
+   * - R5-2
+     - The specification said that no block in the ring can name an entry that is freed or taken between the look-up and the exit. A read's tweak block carries the entry index that ``form_entry_q`` in ``mee_scheduler`` still holds from the block formed before it, and in ``test=workload`` 17 of 4,600 tweak exits named such an entry. The ports are unaffected, because a tweak exit reads none of the registered fields.
+     - low
+     - doc/spec.rst, section Pipeline detail, Ring exit, states the case and names the exit outputs that are decoded only for a data or tag block.
+     - ``make exit-lookahead`` checks that ``answer_valid``, ``plain_read``, ``collector_request`` and ``tagged_valid`` are low in every tweak exit of the twelve bench tests, where 37 tweak exits named such an entry and 15 had a stale registered copy. It failed at cycle 1,787 of ``test=workload`` with ``tagged_valid`` forced to follow the registered write bit (``PLUSARGS=+probe_tweak_tagged``).
+   * - R5-3
+     - doc/spec.rst, section Reset, listed the exit's mask register among the registers cleared in reset but not ``exit_tag_q``, which ``scripts/scan_shift`` treats as a secret register that must read zero after reset.
+     - low
+     - The exit's tag register is added to the list.
+     - ``make scan-shift`` on the placed database of the change's global-route trial passed, with all 128 bits of ``exit_mask_q`` and 32 of ``exit_tag_q`` at zero after reset (runs/exit-lookahead.rst, section Scan shift).
