@@ -305,11 +305,12 @@ endpoints) change in these classes, in ps:
    paths:     -1.7 ps  21 levels  u_ring -> u_mem_port  (u_ring/u_stage4/out_lap$_SDFF_PN0_/QN to u_mem_port/u_work_gate.u_icg_cluster45/ENA)
 
 The exit-cycle paths now start at the exit's lap bit or state instead of the active-line index, and the worst path
-into the table is the tag compare into ``matched_q``. The look-up cycle misses by 244.7 ps, inside the range that
-R5-1 predicted. Its path leaves stage 4 at x = 130 um, decodes the index in ``u_active``'s cells at the south edge
-(y = 14 um), selects the entry at the east edge (x = 251 um) and comes back 130 um west to ``exit_mask_q[91]`` at
-x = 118 um. The return alone takes 298 ps in ``place12001`` (BUFx24) and the NOR2 behind it. Cell positions here
-and below were read from the trial's ``grt.odb`` with OpenROAD.
+into the table is the tag compare into ``matched_q``. Neither log prints the exit-cycle path to ``u_line_hi`` in
+detail, so its course through ``u_mem_port``'s line-buffer grant was not traced here. The look-up cycle misses by
+244.7 ps, inside the range that R5-1 predicted. Its path leaves stage 4 at x = 130 um, decodes the index in
+``u_active``'s cells at the south edge (y = 14 um), selects the entry at the east edge (x = 251 um) and comes back
+130 um west to ``exit_mask_q[91]`` at x = 118 um. The return alone takes 298 ps in ``place12001`` (BUFx24) and the
+NOR2 behind it. Cell positions here and below were read from the trial's ``grt.odb`` with OpenROAD.
 
 The new worst path is a different placement of logic that the change does not touch. ``index_q`` lies at the west
 edge (x = 2.3 um) beside the pending-line table, and the address is selected in ``u_pending``'s cells there, but the
