@@ -87,3 +87,7 @@ next-trial-3,global route as next-trial-2 with placement's slew and load margins
 synth-lookahead-a88be1f,synthesis (exit entry look-up a cycle early),,,,,,,101696,exit-lookahead.rst
 synth-lookahead-031afac,synthesis (exit entry and tweak match a cycle early),,,,,,,101762,exit-lookahead.rst
 lookahead-grt,global route before repair (exit look-up at 031afac merged with main at c1d6561),-329.7,-48872,-51.6,933,,17613,122150,exit-lookahead.rst
+fourth-grt,global route after the tree of the fourth pass (46bd164; equal to next-trial-2),-381.9,-212454,-13.2,671,,17605,121890,fourth-pass.rst
+fourth-route,detailed route of the fourth pass (1 h 08 min; extracted before the ECO),-426.7,-348197,-13.6,,0,,,fourth-pass.rst
+fourth-eco-route,ECO detailed route of the fourth pass (two DRT-1231 stops; third attempt clean; 51 min),,,,,0,,,fourth-pass.rst
+fourth-signoff,make signoff of the fourth pass (SIGNOFF FAIL: clocks only from a stale pending row; slack; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-417.9,-194700,8.9,671,0,17464,122193,fourth-pass.rst

@@ -4,43 +4,43 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 ![Final database of the third sign-off pass](runs/third-pass.png)
 
-The picture shows the final database of the third sign-off pass, which is release 1.0, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/signoff-pass.png and runs/closure-eco.png.
+The picture shows the final database of the third sign-off pass, which is release 1.0, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/signoff-pass.png and runs/closure-eco.png, and the fourth pass's in runs/fourth-pass.png.
 
 The design is not signed off. Its figures come from the third `make signoff`, which ran on a clean clone of main. The clone was brought forward from commit 1743aca as the run went on, and its stages ran at the inputs of commit f6a9d2b, which are those of every later commit here (runs/third-pass.rst). The ECO's route, the final database, the views and the checks ran at commit 066e46b. Routing, DRC, LVS, hold at every corner in both modes, the clock-pin slew, IR drop, power, the bench, coverage, mutants and equivalence pass. Setup misses by 325 ps at SS, and the port-register skew, the slew limit, the line-rate goal, the planned size, the ring congestion and the clock report's budgets are open. The sign-off command gave SIGNOFF FAIL in that run only because the pending row of routing had nothing left under it. That row was removed at commit 416b254, and the release run on the same database gave SIGNOFF FAIL with slack, clocks, electrical rules and the line-rate goal failing (section Release).
 
-Main has since changed the flow for the next pass, after the release: every scan chain now also starts in the west, every tie pin gets its own tie cell, placement repairs slew and load with a margin for the routed wires, and the clock trunk is cut into pieces of at most 45 um. These changes were taken only through global route. There they cut the slew pins from 2,225 to 1,610 and the hold miss from -42.2 to -13.2 ps, but setup fell from -318.7 to -381.9 ps, or to -330.0 ps without the placement margin, and the count grew by 2,540 cells (runs/next-pass-trial.rst). A `make signoff` from main therefore no longer rebuilds release 1.0 exactly.
+A fourth `make signoff`, from a clean clone of commit 46bd164, took the flow changes made after the release to sign-off: every scan chain starts in the west, every tie pin has its own tie cell, placement repairs slew and load with a margin, and the clock trunk is built from buffers beside each stack. It met the port-register skew (46.0 ps at SS against 50) and the capacitance limit, cut the slew pins from 3,238 to 2,405 and the clock report's misses from 20 to 14, and kept hold and routing clean. Its setup was worse, -417.9 ps at SS, with 6 endpoints missing at FF, so release 1.0 stays the third pass (runs/fourth-pass.rst). Main has changed again since: the ring exit reads its active-line entry a cycle early, which on global routes took setup from -381.9 to -329.7 ps and its TNS from -212.5 to -48.9 ns, with more overflow and a larger hold miss (runs/exit-lookahead.rst). A `make signoff` from main therefore builds neither release 1.0 nor the fourth pass.
 
-RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed and three feeder and line-buffer changes, each have a run record with their reason.
+RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed, three feeder and line-buffer changes and the exit look-up, each have a run record with their reason.
 
 ## Targets
 
-The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The current column comes from the third pass's `make signoff` (stage inputs of f6a9d2b, checks at 066e46b; runs/third-pass.rst), except the crossing row, which `scripts/crossings.py` gave on that pass's placed database.
+The first-pass column comes from one `make signoff` on a clean clone of commit baa0231, brought to b38ca4d during its placement (runs/signoff-pass.rst). The release 1.0 column comes from the third pass's `make signoff` (stage inputs of f6a9d2b, checks at 066e46b; runs/third-pass.rst), and the last column from the fourth pass's `make signoff` at commit 46bd164 (runs/fourth-pass.rst). The crossing rows come from `scripts/crossings.py` on each pass's placed database.
 
-| Target | Required | First pass | Current | Check |
-| --- | --- | --- | --- | --- |
-| Line rate, mixed reads and writes | at most 12.0 cycles | 12.02 (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | `test=workload`, `make line-rate` |
-| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.00 and 12.00 | 12.000 and 12.000 from ring slots | `make line-rate` |
-| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | 38 | `test=read_latency` |
-| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | `mutants` |
-| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | at most 115,000 (planned) | 118,650 (missed) | 120,326 (missed) | `scripts/check_floorplan.py --size` |
-| Standard-cell utilization | 48% at RTL freeze | 48.5% | 49.1% in the frozen outline | `scripts/check_floorplan.py` |
-| Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 46% over the second stack, every region inside | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 8, 47.6% over 90% (missed) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 17,539 | 659 | global route |
-| Detailed route | no marker | 86,187 after one pass (missed) | none after the ECO | `routing` |
-| Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 3,305, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 53.7 ps at clock pins, 118.8 ps at a trunk buffer (missed) | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 59.0, 62.9 and 63.3 ps at SS, TT and FF (missed) | `clocks`, `make clock-report` |
-| Setup, func | no violation | -589.3 ps at SS (missed) | -325.3 ps at SS, -88.1 ps at TT, met at FF (missed) | `slack` |
-| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | met, worst +1.6 ps at FF | `slack` |
-| Slew, capacitance and fanout | no violation | 6,214 slew pins (missed) | 3,238 slew and 2 capacitance pins at SS (missed) | `electrical` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 0.73%, VSS 0.79% at 0 um, at most 0.80% at the others | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean (66,458 markers in stock classes) | `drc`, `lvs` |
-| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 106.5 mW, 53.7 mW in the macros | `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL in `make signoff` from a stale pending row; release run SIGNOFF FAIL on slack, clocks, electrical and goals (see Release) | `signoff run` |
+| Target | Required | First pass | Release 1.0 (third pass) | Fourth pass | Check |
+| --- | --- | --- | --- | --- | --- |
+| Line rate, mixed reads and writes | at most 12.0 cycles | 12.02 (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | `test=workload`, `make line-rate` |
+| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.00 and 12.00 | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
+| Read release (`bench_read_release_cycles`) | at most 40 cycles | 37 | 38 | 38 | `test=read_latency` |
+| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
+| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
+| Standard cells, final database | at most 115,000 (planned) | 118,650 (missed) | 120,326 (missed) | 122,193 (missed) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 48.5% | 49.1% in the frozen outline | 49.1% in the frozen outline | `scripts/check_floorplan.py` |
+| Macro stacks and strips | at most 60% of their tracks | 67% over the second stack | 46% over the second stack, every region inside | 48% over the second stack, every region inside | `scripts/crossings.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 192, 61.1% over 90% (missed) | overflow 8, 47.6% over 90% (missed) | overflow 7, 48.6% over 90% (missed) | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 17,539 | 659 | 671 | global route |
+| Detailed route | no marker | 86,187 after one pass (missed) | none after the ECO | none after the ECO | `routing` |
+| Hold buffers from the tree step | reported | 4,601, 96 at macro inputs | 3,305, none at macro inputs | 3,387, none at macro inputs | `flow/cts.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 480 ps (missed) | 53.7 ps at clock pins, 118.8 ps at a trunk buffer (missed) | 52.3 ps at clock pins, 74.5 ps at a trunk buffer (missed) | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 141 ps at SS (missed) | 59.0, 62.9 and 63.3 ps at SS, TT and FF (missed) | 46.0, 36.9 and 31.9 ps at SS, TT and FF | `clocks`, `make clock-report` |
+| Setup, func | no violation | -589.3 ps at SS (missed) | -325.3 ps at SS, -88.1 ps at TT, met at FF (missed) | -417.9 ps at SS, -201.8 ps at TT, -74.3 ps at FF (missed) | `slack` |
+| Hold at SS and FF, both modes | no violation | -183.3 ps (missed) | met, worst +1.6 ps at FF | met, worst +8.9 ps at FF | `slack` |
+| Slew, capacitance and fanout | no violation | 6,214 slew pins (missed) | 3,238 slew and 2 capacitance pins at SS (missed) | 2,405 slew pins at SS, no capacitance pin (missed) | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VSS 2.18% (missed) | VDD 0.73%, VSS 0.79% at 0 um, at most 0.80% at the others | VDD 0.86%, VSS 0.80% at 0 um, at most 0.83% at the others | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | 2,587 DRC markers, 3,135 shorts (missed) | clean (66,458 markers in stock classes) | clean (66,400 markers in stock classes) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 102.5 mW, 53.8 mW in the macros | 106.5 mW, 53.7 mW in the macros | 107.2 mW, 53.7 mW in the macros | `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL in `make signoff` from a stale pending row; release run SIGNOFF FAIL on slack, clocks, electrical and goals (see Release) | SIGNOFF FAIL: clocks only from a stale pending row; slack, electrical and goals open | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -48,13 +48,13 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 325 ps at SS and 88 ps at TT (3,119 endpoints at SS). The worst paths run from the ring exit through the active-line table to the line buffer's write data, and the table's cells still lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so they spill to the edges (runs/channel-density.rst). The first two passes, four trial floorplans and three forms of the ECO did not cure it. The third pass's stack gap, balanced tree and swap-only ECO brought it from -848 to -325 ps (runs/third-pass.rst). The next floorplan has to be planned whole, with a one-rectangle fence for every unit group. Since release 1.0 the RTL looks up the leaving block's active-line entry, and a leaving tweak's match to its entry, one cycle before the exit, which takes the table read and its wire out of the exit cycle. That change has been synthesized but not yet placed (runs/exit-lookahead.rst).
-- The port-register skew misses by 9 to 13 ps. The latest port registers are the heads of scan chains that start in the east channel, which `scan_in` reaches across the die, Main's stitch now starts every chain in the west groups as well, which has not yet been routed.
-- The clock report's own budgets are missed: register insertion 569 ps at SS against 480, register skew 157.5 ps against 100 (69.5 ps on the tree's estimate before routing), and 118.8 ps of slew at TT at the input of `clock_trunk_second`, whose trunk wire from the west has no repeater. Main's trunk is now cut into pieces of at most 45 um, and on global routes its worst piece, across the east stack, still reads 70.8 ps at TT.
-- 3,238 pins are over the slew limit and 2 hold buffers over the capacitance limit at SS. The ECO repairs no slew, because the buffers of `repair_design` were routed around the congestion and made setup worse (runs/eco-estimates.rst).
-- The ring and multiplier region has 8 overflow and 47.6% of its gcells over 90% on M2 to M5 after the tree.
+- Setup misses by 325 ps at SS and 88 ps at TT in release 1.0 (3,119 endpoints at SS), and by 418, 202 and 74 ps at SS, TT and FF in the fourth pass. The worst paths run from the ring exit through the active-line table to the line buffer's write data, and the table's cells still lie in two clumps at the west and east edges, two stacks apart. The placer keeps other cells out of the 40% round-stage fences, which leaves the second channel's own units over 90% dense, so they spill to the edges (runs/channel-density.rst). The first two passes, four trial floorplans and three forms of the ECO did not cure it. The third pass's stack gap, balanced tree and swap-only ECO brought it from -848 to -325 ps (runs/third-pass.rst), and the fourth pass's placement margin lost 93 ps of that (runs/fourth-pass.rst). Since then the RTL looks up the leaving block's active-line entry, and a leaving tweak's match to its entry, one cycle before the exit, which takes the table read and its wire out of the exit cycle. On global routes that took setup from -381.9 to -329.7 ps and TNS from -212.5 to -48.9 ns, and the look-up cycle itself now misses by 244.7 ps (runs/exit-lookahead.rst). It has not been routed. The next floorplan has to be planned whole, with a one-rectangle fence for every unit group.
+- The port-register skew is met in the fourth pass (46.0 ps at SS), since every scan chain now starts in the west. Release 1.0 misses it by 9 to 13 ps at the head of a chain that started in the east channel.
+- The clock report's own budgets are missed: in the fourth pass, register insertion 551 ps at SS against 480, register skew 116.9 ps against 100, and 74.5 ps of slew at TT at the input of `clock_trunk_5`, the trunk piece across the east stack (release 1.0: 569 ps, 157.5 ps and 118.8 ps at a trunk buffer with no repeater).
+- 2,405 pins are over the slew limit at SS in the fourth pass, none over the capacitance limit (release 1.0: 3,238 and 2). The `scan_en` tree that placement's repair builds carries 896 of them, at clock-gate and flop SE pins, and needs a distribution of its own. The ECO repairs no slew, because the buffers of `repair_design` were routed around the congestion and made setup worse (runs/eco-estimates.rst).
+- The ring and multiplier region has 7 overflow and 48.6% of its gcells over 90% on M2 to M5 after the tree in the fourth pass (8 and 47.6% in release 1.0).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
-- The final database holds 120,326 cells against the planned 115,000, since the plan counted neither the balance level's 2,684 delay buffers nor the hold buffers that it adds.
+- The final database holds 120,326 cells in release 1.0 and 122,193 in the fourth pass against the planned 115,000, since the plan counted neither the balance level's 2,684 to 2,952 delay buffers nor the hold buffers that it adds, and the fourth pass's placement margin adds about 2,000 buffers.
 - Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 - The synchronous reset has no designed distribution tree, and its worst path moved between -258 and -764 ps at global route from one placement to another (runs/stack-gap.rst).
@@ -104,7 +104,7 @@ Other targets:
 | `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
 | `make port-slack` | gives the worst path from or to each interface's ports at SS (setup) and FF (hold) on the final database with the views' SPEF |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (six hours or more; in the third pass the detailed route took 1 h 16 min and the ECO's route 46 min) |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (four to six hours; the fourth pass took 3 h 56 min, with 1 h 08 min of detailed route and 51 min of the ECO's route) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
 | `openroad -python -exit scripts/crossings.py DB` | counts the nets that cross each macro stack and strip of a placed database against their free tracks |
 | `python3 scripts/congestion_map.py` | maps the global router's overflow in 10 um squares |
