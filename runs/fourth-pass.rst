@@ -148,6 +148,12 @@ What was not done
 - No release run was made on this database. Release 1.0 stays the third pass, whose setup is better, and
   runs/signoff.csv keeps the release's recorded figures.
 - ``make port-slack`` was not run on this database.
-- The ``scan_en`` distribution and a higher layer for the trunk piece across the east stack were not tried.
+- The ``scan_en`` distribution and a higher layer for the trunk piece across the east stack were not tried. One
+  placement trial set a fanout limit of 24 for placement's ``repair_design`` on the netlist of main with the exit
+  look-up (a copy of the clone of runs/exit-lookahead.rst, from its grid, at 4 threads). The repair found 679
+  fanout violations and inserted 7,102 buffers against 4,083 without the limit, and setup after placement fell
+  from met to -9.8 ps at SS. A blanket limit therefore costs about 3,000 cells on a design that is already over its
+  planned size, and the ``scan_en`` net (16,342 terminals after the port buffer) needs a tree of its own instead.
+  Nothing of that trial was landed.
 
 The layout of the final database is in runs/fourth-pass.png, drawn by ``scripts/layout_picture.py``.

@@ -91,3 +91,4 @@ fourth-grt,global route after the tree of the fourth pass (46bd164; equal to nex
 fourth-route,detailed route of the fourth pass (1 h 08 min; extracted before the ECO),-426.7,-348197,-13.6,,0,,,fourth-pass.rst
 fourth-eco-route,ECO detailed route of the fourth pass (two DRT-1231 stops; third attempt clean; 51 min),,,,,0,,,fourth-pass.rst
 fourth-signoff,make signoff of the fourth pass (SIGNOFF FAIL: clocks only from a stale pending row; slack; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-417.9,-194700,8.9,671,0,17464,122193,fourth-pass.rst
+fanout-trial,placement with a fanout limit of 24 for repair_design (trial; 7102 buffers against 4083; not landed),-9.8,-27,,,,,,fourth-pass.rst
