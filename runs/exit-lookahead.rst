@@ -342,9 +342,24 @@ register reads zero after reset, the exit's new registers included.
    scan_shift: u_tag_check/exit_tag_q[*                         32     0        0  tag of the leaving line
    scan_shift: PASS
 
+Gate level
+----------
+
+The sign-off command's ``equiv`` and ``gatesim`` checks ran on the trial clone with ``files.odb`` pointed at its
+``grt.odb``, because the clone has no final database (``signoff run ... -D flow=DIR --only equiv`` and
+``--only gatesim``, each with its own ``--out``). A first run against the clone's own flow folder stopped with
+``error run: files.odb: there is no file .../final.odb``, as it must.
+
+.. code-block:: text
+
+   pass outputs 1124 of 1124 outputs proved equal to the synthesised netlist
+   pass registers 16075 of 16075 registers' next states proved equal to the synthesised netlist
+   pass macros 1439 of 1439 macro inputs proved equal to the synthesised netlist
+   gatesim pass 24 of 24 items (12 bench tests on the synthesized netlist and 12 on the netlist of grt.odb)
+
 Not run
 -------
 
 Repair, detailed route and sign-off timing were not run on the change, so every timing figure above rests on
-global routes. The port trace comparison is not part of the repository and was not run against a faulty build. The
-gate-level bench and the equivalence check were not run on the new netlist.
+global routes. The port trace comparison is not part of the repository and was not run against a faulty build.
+The gate-level runs and the equivalence check above used the globally routed netlist, not a final one.
