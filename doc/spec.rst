@@ -844,24 +844,24 @@ Pipeline detail
 
 Ring. A block offered to ``mee_ring`` passes an entry register and then a whitening register, which adds round key 0 as it arrives from the whitening macro, before stage 0. ``RING_LATENCY`` is therefore 22 cycles from acceptance to exit, one more than the whitening cycle and the 20 ranks alone would take, because the whitening key arrives too late to sit in front of the first S-box half. ``entry_ready`` is low exactly when the end rank of stage 3 holds a block on its first lap, which is the same as a block accepted ten cycles earlier. ShiftRows and InvShiftRows commute with the substitution, so each stage applies them at the S-box inputs, folded into the direction multiplexer. The S-box works in GF(2^4) modulo z^4+z+1 with the extension y^2+y+lambda, lambda = z^3+z, and its inner register holds the high nibble, the sum of both nibbles, the inverse of the norm and the direction. InvMixColumns is formed as MixColumns plus a correction term that is used only when decrypting.
 
-Ring exit. The exit reads the leaving block's active-line entry one cycle early. A block in the first rank of stage 4 on lap 1 always moves to the end rank at the next edge and leaves the ring in that cycle, so ``mee_ring`` shows that rank's metadata as ``lookahead_meta``. In the cycle before the exit the active-line table selects the entry named by its active-line index, ``u_tweak_exit`` forms ``T`` times alpha to the ``j`` from the entry's ``T`` and the block number, and ``mee_tag_check`` registers this mask with the entry's tag, key ID, write bit and collected, checked and matched flags. The table decodes that index into a one-hot register at the edge before, from stage 3's end rank (``next_lookahead_meta``), which moves into stage 4's first rank at every edge, so the select leaves a register and the decode stays out of the look-up cycle. In the exit cycle the block is only XORed with the registered mask and written to the collector or the line buffer, and a tag block is compared with the registered tag. A leaving tweak is matched to its entry by its pending-line index in the same look-up cycle, and the table registers the match for the tweak load and the park decision. The match is kept only when the named block is a tweak, so it is zero in every other exit cycle and loads ``T`` without the exit's own decode of the pass. The table read and the wire from the table's cells therefore take the cycle before the exit. The latency, the line rate and the read release are unchanged, and every output of the exit equals, in every cycle, what a read of the table in the exit cycle gives.
+Ring exit. The exit reads the leaving block's active-line entry one cycle early. A block in the first rank of stage 4 on lap 1 always moves to the end rank at the next edge and leaves the ring in that cycle, so ``mee_ring`` shows that rank's metadata as ``lookahead_meta``. In the cycle before the exit the active-line table selects the entry named by its active-line index, ``u_tweak_exit`` forms ``T`` times alpha to the ``j`` from the entry's ``T`` and the block number, and ``mee_tag_check`` registers this mask with the entry's tag, key ID, write bit and collected, checked and matched flags. The table decodes that index into a one-hot register at the edge before, from stage 3's end rank (``next_lookahead_meta``), which moves into stage 4's first rank at every edge, so the select leaves a register and the decode stays out of the look-up cycle. The entry's ``T`` is selected one cycle earlier still. The table decodes the active-line index of stage 3's first rank on lap 1 (``early_lookahead_meta``) at the edge before stage 3's end rank, selects that entry's ``T`` while the block is in the end rank and registers it beside its cells (``lookahead_tweak``), so that the look-up cycle holds only the mask and the wire to the exit. In the exit cycle the block is only XORed with the registered mask and written to the collector or the line buffer, and a tag block is compared with the registered tag. A leaving tweak is matched to its entry by its pending-line index in the same look-up cycle, and the table registers the match for the tweak load and the park decision. The match is kept only when the named block is a tweak, so it is zero in every other exit cycle and loads ``T`` without the exit's own decode of the pass. The table read and the wire from the table's cells therefore take the cycle before the exit. The latency, the line rate and the read release are unchanged, and every output of the exit equals, in every cycle, what a read of the table in the exit cycle gives.
 
 The registered copy differs from the table only if the entry changes at the edge between the two cycles. These are the cases:
 
-* ``T`` is written once in an entry's life, from the shared bus, which carries a tweak leaving the ring, a parked tweak from the holding register or one read back from the line buffer. The same write sets the entry's tweak-ready flag. The feeder takes a line only after that flag is set, or in the cycle of a ring tweak's write, and a data block spends more than 20 cycles between the feeder and the exit. A write of ``T`` therefore never meets the look-up of its own line's data block. Tweak and tag blocks use no mask.
+* ``T`` is written once in an entry's life, from the shared bus, which carries a tweak leaving the ring, a parked tweak from the holding register or one read back from the line buffer. The same write sets the entry's tweak-ready flag. The feeder takes a line only after that flag is set, or in the cycle of a ring tweak's write, and a data block spends more than 20 cycles between the feeder and the exit. A write of ``T`` therefore never meets the look-up of its own line's data block, which reads ``T`` two cycles before the exit. Tweak and tag blocks use no mask.
 * The tag and the key ID are stored when the entry is taken, a write's key ID one cycle later, and a write's computed tag when its tag block leaves. The first two come before the line's first data block enters, and the last after its final block has left.
 * The collected flag is set by the exit of block 3, and the checked and matched flags by the exit of the tag block. A read's block 3 and its tag can leave in adjacent cycles, in either order. When the block leaving in the look-up cycle belongs to the same entry, the register takes its update directly, and the matched flag then comes from that cycle's tag compare.
 * An entry is freed only after the last block of its line has left the ring, a read's at its registered release and a write's when its memory request is transferred, which follows its tag. An entry is taken only while it is free. A data or tag block therefore never names an entry that is freed or taken between the two cycles. A read's tweak block can, because it carries no entry of its own and takes the index that ``form_entry_q`` in ``mee_scheduler`` still holds from the block formed before it. Its registered copy can then differ from the table. A tweak exit uses none of the registered fields, because the answer, the plaintext read, the collector's hash request and a write's tag done (``answer_valid``, ``plain_read``, ``collector_request``, ``tagged_valid``) are decoded only for a data or tag block, and a parked tweak is written without the mask.
 * The tweak's match compares the pending-line index with the valid bit and line of every entry. A read can take its entry in the look-up cycle, one cycle before its tweak leaves, and the match then uses the arriving read's line for that entry, so the tweak loads the entry directly as it did before. A write takes its entry when its tweak is chosen, at least 24 cycles before the tweak leaves, and the entry of a line whose tweak is in the ring cannot be freed, so neither case needs a bypass. A read that takes its entry in the exit cycle itself still parks its tweak.
-* The registers are cleared in reset with their clock gate open, because the mask is derived from ``T``. A reset in the look-up cycle also clears the end rank, so nothing leaves in the next cycle. A reset that starts in the exit cycle finds the registered copy equal to the table, which is cleared only at the end of that cycle. The one-hot select register has no reset, because it is loaded at every edge and a look-up needs a valid first rank in stage 4, which a reset clears. Scan shifts these registers like any others, and the reset that must follow scan clears them.
+* The registers are cleared in reset with their clock gate open, because the mask is derived from ``T``. A reset in the look-up cycle also clears the end rank, so nothing leaves in the next cycle. A reset that starts in the exit cycle finds the registered copy equal to the table, which is cleared only at the end of that cycle. The registered ``T`` is cleared in reset in the same way. The one-hot select registers and the valid bit of the early select have no reset, because they are loaded at every edge and a look-up needs a valid first rank in stage 3 or 4, which a reset clears. Scan shifts these registers like any others, and the reset that must follow scan clears them.
 
-``make exit-lookahead`` runs every test of the bench with a monitor that compares the registered copy with the table in every exit and checks that those four outputs are low in every tweak exit. It fails when the bypass of the adjacent exit is forced off (``PLUSARGS=+probe_no_bypass``), when the tweak's match ignores a read taking its entry in the look-up cycle (``PLUSARGS=+probe_no_arrival_match``) and when ``tagged_valid`` is decoded from the registered write bit for any pass (``PLUSARGS=+probe_tweak_tagged``).
+``make exit-lookahead`` runs every test of the bench with a monitor that compares the registered copy with the table in every exit and checks that those four outputs are low in every tweak exit. It fails when the bypass of the adjacent exit is forced off (``PLUSARGS=+probe_no_bypass``), when the tweak's match ignores a read taking its entry in the look-up cycle (``PLUSARGS=+probe_no_arrival_match``), when ``T`` is selected from the look-up cycle's decode, a cycle late (``PLUSARGS=+probe_late_tweak``), and when ``tagged_valid`` is decoded from the registered write bit for any pass (``PLUSARGS=+probe_tweak_tagged``).
 
 Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 
 Line tables. The active-line table has ten general entries and two read entries. A write takes a general entry in acceptance order. The table is warned 32 cycles before a write reaches its promotion, so that a general entry is kept for it, and a promoted write's hash goes ahead of arriving reads. The feeder, hash and tag choices are registered, and a finishing hash or tweak counts in the same cycle's choices.
 
-Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
+Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. The response register loads in every cycle in which ``mem_rsp_ready`` is high, whether or not ``mem_rsp_valid`` is, so that the input port does not reach its clock gate's enable. Ready is high only when the register is empty or its held response leaves in that cycle (a held response waits only for the work register, and ready is low while both are full), and a valid bit beside the register marks the loads that hold a response. The work register likewise loads at every take of an arrival, also when the line goes straight to the line buffer, so that the line buffer's grant does not reach its gate either. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
 
 Read tweaks. Counted from the edge of the memory response (cycle 0), a read takes its active entry in cycle 1, or later while the memory port's work register is busy. A tweak that leaves the ring after the take cycle finds the entry and loads it directly from the ring exit. A tweak that leaves in the take cycle or earlier is parked, and its exit writes it to the low half of the line-buffer word at the read's index. The memory port learns of a park from the pending-line table's parked bit, which its look-up reads in cycle 0, from a park in cycle 0, which it registers, and from a park in the take cycle itself. The parked word is read back in the take cycle, or in the next cycle when the park is written in the take cycle, because the exit's write has the line-buffer port first. The tweak reaches the shared bus in the cycle after the read-back, and the ciphertext is written over the word in that cycle or later. The park write, the read-back and the ciphertext write of one word therefore come in that order and in three different cycles.
 

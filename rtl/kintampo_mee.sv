@@ -126,6 +126,8 @@ module kintampo_mee
   logic lookahead_valid;
   ring_meta_t lookahead_meta;
   ring_meta_t next_lookahead_meta;
+  logic early_lookahead_valid;
+  ring_meta_t early_lookahead_meta;
   logic line_buffer_exit_soon;
   logic line_buffer_exit_now;
   logic tweak_held;
@@ -522,6 +524,8 @@ module kintampo_mee
     .tag_key(tag_key),
     .tag_line(tag_line),
     .tag_write(tag_write),
+    .early_lookahead_valid(early_lookahead_valid),
+    .early_lookahead_entry(early_lookahead_meta.active),
     .next_lookahead_entry(next_lookahead_meta.active),
     .lookahead_tweak(lookahead_tweak),
     .lookahead_tag(lookahead_tag),
@@ -646,6 +650,8 @@ module kintampo_mee
     .lookahead_valid(lookahead_valid),
     .lookahead_meta(lookahead_meta),
     .next_lookahead_meta(next_lookahead_meta),
+    .early_lookahead_valid(early_lookahead_valid),
+    .early_lookahead_meta(early_lookahead_meta),
     .key_write(ring_key_write),
     .key_address(ring_key_address),
     .key_data(ring_key_data)

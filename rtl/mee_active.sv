@@ -87,6 +87,8 @@ module mee_active
   output logic tag_write,
 
   // Look-up for the block that leaves the ring next
+  input  logic early_lookahead_valid,
+  input  logic [3:0] early_lookahead_entry,
   input  logic [3:0] next_lookahead_entry,
   output logic [127:0] lookahead_tweak,
   output logic [31:0] lookahead_tag,
@@ -633,6 +635,38 @@ module mee_active
     lookahead_read <= decode(next_lookahead_entry);
   end
 
+  // Select the look-up's tweak a cycle ahead
+  // T is written once, before its line's data blocks enter the ring, so the copy taken while the block is in stage 3's
+  // end rank equals the entry at the exit. The copy is a tweak, so reset clears it. The index and its valid bit load
+  // at every edge, like the decode above.
+  logic early_valid_q;
+  logic [ENTRIES-1:0] early_read;
+  logic [127:0] early_tweak;
+  logic early_clk;
+
+  always_ff @(posedge clk) begin
+    early_valid_q <= early_lookahead_valid;
+    early_read <= decode(early_lookahead_entry);
+  end
+
+  always_comb begin
+    early_tweak = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      early_tweak = early_tweak | ({128{early_read[e]}} & tweak_q[e]);
+    end
+  end
+
+  mee_clock_gate u_early_gate (
+    .clk(clk),
+    .enable(early_valid_q || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    lookahead_tweak <= rst_n ? early_tweak : '0;
+  end
+
   always_comb begin
     feed_line = '0;
     feed_key = '0;
@@ -642,7 +676,6 @@ module mee_active
     tag_hash = '0;
     tag_key = '0;
     tag_line = '0;
-    lookahead_tweak = '0;
     lookahead_tag = '0;
     lookahead_key = '0;
     send_tag = '0;
@@ -655,7 +688,6 @@ module mee_active
       tag_hash = tag_hash | ({64{tag_read[e]}} & hash_q[e]);
       tag_key = tag_key | ({5{tag_read[e]}} & key_q[e]);
       tag_line = tag_line | ({6{tag_read[e]}} & line_q[e]);
-      lookahead_tweak = lookahead_tweak | ({128{lookahead_read[e]}} & tweak_q[e]);
       lookahead_tag = lookahead_tag | ({32{lookahead_read[e]}} & tag_q[e]);
       lookahead_key = lookahead_key | ({5{lookahead_read[e]}} & key_q[e]);
       send_tag = send_tag | ({32{send_hit[e]}} & tag_q[e]);

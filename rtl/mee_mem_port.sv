@@ -327,9 +327,12 @@ module mee_mem_port
   end
 
   // Response register
+  // The register loads in every cycle with mem_rsp_ready high, valid or not, which keeps the input port off the
+  // gate's enable. Ready is raised only when the register is empty or its arrival leaves in that cycle, and
+  // arrival_valid_q marks the loads that hold a response.
   mee_clock_gate u_response_gate (
     .clk(clk),
-    .enable(accept || !rst_n),
+    .enable(mem_rsp_ready || !rst_n),
     .scan_en(scan_en),
     .gated_clk(response_clk)
   );
@@ -347,9 +350,11 @@ module mee_mem_port
   end
 
   // Ciphertext waiting for the line buffer
+  // The register loads at every take, also when the line goes straight to the line buffer, so that the buffer's
+  // grant stays off the gate's enable. A take needs an empty work register.
   mee_clock_gate u_work_gate (
     .clk(clk),
-    .enable(to_work || !rst_n),
+    .enable(arrival_take || !rst_n),
     .scan_en(scan_en),
     .gated_clk(work_clk)
   );

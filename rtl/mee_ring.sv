@@ -14,6 +14,8 @@ module mee_ring (
   output logic lookahead_valid,
   output mee_pkg::ring_meta_t lookahead_meta,
   output mee_pkg::ring_meta_t next_lookahead_meta,
+  output logic early_lookahead_valid,
+  output mee_pkg::ring_meta_t early_lookahead_meta,
   input  logic [5:0] key_write,
   input  logic [7:0] key_address,
   input  logic [127:0] key_data
@@ -36,6 +38,8 @@ module mee_ring (
   logic key_read [5];
   logic [7:0] key_read_address [5];
   logic [127:0] round_key [5];
+  logic stage3_first_valid;
+  logic stage3_first_lap;
   logic stage4_first_valid;
   logic stage4_first_lap;
   logic rank_valid [5];
@@ -113,11 +117,29 @@ module mee_ring (
     end
   end
 
+  // Copy the entry select for each byte
+  // The whitening lies a stack away from stage 0, and one register with a buffer tree to 128 multiplexers missed
+  // setup. Each kept copy can be placed beside its byte's multiplexers.
+  logic [15:0] white_select;
+
+  for (genvar b = 0; b < 16; b++) begin : g_white_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        white_select[b] <= 1'b0;
+      end else begin
+        white_select[b] <= entry_held;
+      end
+    end
+  end
+
   // Feed stage 0 from the entry or from stage 4 on the first lap
   assign stage_valid[0] = white_valid | (rank_valid[4] & ~rank_lap[4]);
   assign stage_lap[0] = ~white_valid;
   assign stage_meta[0] = white_valid ? white_meta : rank_meta[4];
-  assign stage_state[0] = white_valid ? white_state : rank_state[4];
+
+  for (genvar b = 0; b < 16; b++) begin : g_entry_byte
+    assign stage_state[0][8 * b +: 8] = white_select[b] ? white_state[8 * b +: 8] : rank_state[4][8 * b +: 8];
+  end
 
   // Chain the other stages
   for (genvar s = 1; s < 5; s++) begin : g_chain
@@ -250,9 +272,9 @@ module mee_ring (
     .key_read(key_read[3]),
     .key_address(key_read_address[3]),
     .round_key(round_key[3]),
-    .first_valid(),
-    .first_lap(),
-    .first_meta(),
+    .first_valid(stage3_first_valid),
+    .first_lap(stage3_first_lap),
+    .first_meta(early_lookahead_meta),
     .out_valid(rank_valid[3]),
     .out_lap(rank_lap[3]),
     .out_meta(rank_meta[3]),
@@ -303,5 +325,9 @@ module mee_ring (
   // Name the block of the next look-up
   // Stage 3's end rank moves into stage 4's first rank at every edge, so on lap 1 it holds the next look-up's block.
   assign next_lookahead_meta = rank_meta[3];
+
+  // Name the block that leaves three cycles ahead
+  // The ring never stalls, so a block in stage 3's first rank on lap 1 leaves after stage 4's end rank.
+  assign early_lookahead_valid = stage3_first_valid & stage3_first_lap;
 
 endmodule

@@ -46,6 +46,10 @@ module exit_lookahead_tb;
       $display("probe: the tweak's line match ignores a read that takes its entry in the look-up cycle");
       force u_bench.dut.u_active.line_next_hit = table_hit;
     end
+    if ($test$plusargs("probe_late_tweak")) begin
+      $display("probe: the tweak is selected from the look-up cycle's decode, a cycle late");
+      force u_bench.dut.u_active.early_read = u_bench.dut.u_active.lookahead_read;
+    end
     if ($test$plusargs("probe_tweak_tagged")) begin
       $display("probe: a write's tag done is decoded from the registered write bit alone, for any pass");
       force u_bench.dut.u_tag_check.tagged_valid = u_bench.dut.exit_valid && u_bench.dut.u_tag_check.exit_write_q;
