@@ -284,7 +284,7 @@ The ordering rules and the scheduler pipeline were model-checked with Murphi bef
 Line tables
 -----------
 
-The pending-line table holds every line from acceptance until its mesh response is transferred. Its entries are flip-flops because every entry takes part in the fold compare.
+The pending-line table holds every line from acceptance until the cycle after its mesh response is transferred. The transfer is registered in the mesh port before it frees the entry, because ``mesh_rsp_ready`` arrives late in the cycle, and the entry's answer has already been taken, so nothing acts on it in that cycle. Its entries are flip-flops because every entry takes part in the fold compare.
 
 .. list-table:: Pending-line entry
    :header-rows: 1
@@ -896,5 +896,7 @@ Line-buffer port. The two line-buffer macros share one address and make one acce
 5. the ciphertext read of a write's memory request.
 
 The hash read goes ahead of arrivals because, while a promoted write waits for the hash, the tag check also keeps arriving reads off the hash. With arrivals first, a run of arrivals held the hash idle for 17 cycles and reads waiting for it filled the active-line table. The hash reads the buffer at most once in eight cycles, so an arrival loses at most one cycle in eight to it. A refused arrival only waits, which changes none of the parked-tweak rules of section Line tables.
+
+The line buffer selects the upper macro's write data from registers. Only a line's block 3 writes the upper macro at the ring exit, because a parked tweak enables the lower macro alone and a plaintext read writes nothing, and that block is named in stage 4's first rank a cycle ahead. Four kept copies of that select, one for every 64 bits, drive the upper data pins, so the exit's pass decode and the tag check's flags stay off them. ``make exit-lookahead`` compares the copies with the exit in every cycle out of reset and fails when the select is forced off (``PLUSARGS=+probe_high_select_off``).
 
 Feeder. The feeder holds one line with its ``T`` and gives the scheduler its four data blocks in order. It asks for the next line in every cycle in which only the last block of the current line is left. A load granted in the cycle that picks the last block replaces the line once that block has been formed. A load granted before the pick moves the last block, with its mask ``T`` times alpha cubed already applied, to a register of its own (``last_data_q`` in ``mee_scheduler``), and that block enters before block 0 of the new line. When the next line becomes ready only after the feeder has emptied, it is loaded at the same rank, and its block 0 can be picked in the cycle of the load straight from the line buffer's output. The load's grant never depends on the scheduler's pick, which keeps the pick off the other grants.

@@ -771,6 +771,7 @@ module kintampo_mee
     .exit_low_only(buffer_low_only),
     .exit_address(buffer_address),
     .exit_data(buffer_data),
+    .exit_last_next(lookahead_valid && lookahead_meta.pass == PASS_DATA && lookahead_meta.block == 2'd3),
     .mesh_valid(write_valid),
     .mesh_address(alloc_index),
     .mesh_data(request_data),

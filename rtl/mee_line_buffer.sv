@@ -15,6 +15,7 @@ module mee_line_buffer (
   input  logic exit_low_only,
   input  logic [5:0] exit_address,
   input  logic [511:0] exit_data,
+  input  logic exit_last_next,
 
   // Plaintext of an accepted write
   input  logic mesh_valid,
@@ -62,7 +63,7 @@ module mee_line_buffer (
   logic enable_high;
   logic write;
   logic [5:0] address;
-  logic [511:0] write_data;
+  logic [255:0] low_write_data;
 
   // Grant by fixed priority
   // Clear, ring exit and mesh accesses are never refused, because the mesh port lowers its ready a cycle ahead of
@@ -88,17 +89,17 @@ module mee_line_buffer (
     enable_high = 1'b1;
     write = 1'b1;
     address = clear_address;
-    write_data = '0;
+    low_write_data = '0;
     if (clear_valid) begin
       address = clear_address;
     end else if (exit_valid) begin
       enable_high = !exit_low_only;
       write = exit_write;
       address = exit_address;
-      write_data = exit_data;
+      low_write_data = exit_data[255:0];
     end else if (mesh_valid) begin
       address = mesh_address;
-      write_data = mesh_data;
+      low_write_data = mesh_data[255:0];
     end else if (feed_request || feed_early_request) begin
       write = 1'b0;
       address = feed_address;
@@ -112,7 +113,7 @@ module mee_line_buffer (
       enable_high = arrival_write;
       write = arrival_write;
       address = arrival_address;
-      write_data = arrival_data;
+      low_write_data = arrival_data[255:0];
     end else if (send_request) begin
       write = 1'b0;
       address = send_address;
@@ -123,6 +124,34 @@ module mee_line_buffer (
     end
   end
 
+  // Select the upper half's write data from registers
+  // Only a line's block 3 writes the upper macro at the exit, because a parked tweak enables the lower macro alone
+  // and a plaintext read writes nothing. That block is named in stage 4's first rank a cycle ahead, so kept copies
+  // of the select, one for every 64 bits, keep the exit's decode and the tag check's flags off the upper data pins.
+  // The copies load at every edge and hold no data.
+  logic [3:0] high_exit_select;
+  logic [255:0] high_write_data;
+
+  for (genvar w = 0; w < 4; w++) begin : g_high_select
+    (* keep *) always_ff @(posedge clk) begin
+      high_exit_select[w] <= exit_last_next;
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_high_data
+    always_comb begin
+      if (clear_valid) begin
+        high_write_data[64 * w +: 64] = '0;
+      end else if (high_exit_select[w]) begin
+        high_write_data[64 * w +: 64] = exit_data[256 + 64 * w +: 64];
+      end else if (mesh_valid) begin
+        high_write_data[64 * w +: 64] = mesh_data[256 + 64 * w +: 64];
+      end else begin
+        high_write_data[64 * w +: 64] = arrival_data[256 + 64 * w +: 64];
+      end
+    end
+  end
+
   mee_sram #(.WORDS(64), .BITS(256)) u_line_lo (
     .clk(clk),
     .scan_mode(scan_mode),
@@ -130,7 +159,7 @@ module mee_line_buffer (
     .enable(enable_low),
     .write(write),
     .address(address),
-    .write_data(write_data[255:0]),
+    .write_data(low_write_data),
     .read_data(read_data[255:0])
   );
 
@@ -141,7 +170,7 @@ module mee_line_buffer (
     .enable(enable_high),
     .write(write),
     .address(address),
-    .write_data(write_data[511:256]),
+    .write_data(high_write_data),
     .read_data(read_data[511:256])
   );
 

@@ -50,6 +50,10 @@ module exit_lookahead_tb;
       $display("probe: the tweak is selected from the look-up cycle's decode, a cycle late");
       force u_bench.dut.u_active.early_read = u_bench.dut.u_active.lookahead_read;
     end
+    if ($test$plusargs("probe_high_select_off")) begin
+      $display("probe: the upper half's write select never names the exit");
+      force u_bench.dut.u_line_buffer.exit_last_next = 1'b0;
+    end
     if ($test$plusargs("probe_tweak_tagged")) begin
       $display("probe: a write's tag done is decoded from the registered write bit alone, for any pass");
       force u_bench.dut.u_tag_check.tagged_valid = u_bench.dut.exit_valid && u_bench.dut.u_tag_check.exit_write_q;
@@ -73,9 +77,22 @@ module exit_lookahead_tb;
   logic [3:0] previous_entry;
   logic [11:0] previous_entries_valid = '0;
   longint cycle = 0;
+  longint high_selects = 0;
+  longint high_select_exits = 0;
 
   always @(negedge clk) begin
     cycle++;
+
+    // Compare the upper half's registered write select with the exit
+    // They may differ only in reset, when the end rank is cleared behind the prediction and the clear owns the port.
+    if (u_bench.dut.reset_q && !u_bench.dut.clear_valid) begin
+      high_selects++;
+      if (u_bench.dut.u_line_buffer.high_exit_select !== {4{u_bench.dut.u_tag_check.last_block}}) begin
+        fail($sformatf("cycle %0d: upper write select %b with block 3 leaving %b", cycle,
+          u_bench.dut.u_line_buffer.high_exit_select, u_bench.dut.u_tag_check.last_block));
+      end
+      if (u_bench.dut.u_tag_check.last_block) high_select_exits++;
+    end
 
     // Compare a leaving tweak's line match with the table
     if (u_bench.dut.tweak_valid) begin
@@ -163,7 +180,9 @@ module exit_lookahead_tb;
     $display("probe: %0d tweak exits matched, %0d of them to a read that took its entry in the look-up cycle", tweak_exits, taken_before_exit);
     $display("probe: %0d tweak exits named an entry taken (%0d) or freed in the look-up cycle, %0d of them with a stale registered copy",
       stale_tweak_entries, stale_tweak_taken, stale_tweak_copies);
+    $display("probe: upper write select compared in %0d cycles, %0d of them with block 3 leaving", high_selects, high_select_exits);
     if (data_exits == 0) fail("no data block left the ring");
+    if (high_select_exits == 0) fail("no block 3 left the ring out of reset");
     if (failures.size() == 0) $display("PROBE PASS");
     else $display("PROBE FAIL: %0d errors", failures.size());
   end
