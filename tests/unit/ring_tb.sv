@@ -25,6 +25,8 @@ module ring_tb;
   logic lookahead_valid;
   mee_pkg::ring_meta_t lookahead_meta;
   mee_pkg::ring_meta_t next_lookahead_meta;
+  logic early_lookahead_valid;
+  mee_pkg::ring_meta_t early_lookahead_meta;
   logic [5:0] key_write;
   logic [7:0] key_address;
   logic [127:0] key_data;
@@ -42,6 +44,9 @@ module ring_tb;
   mee_pkg::ring_meta_t announced_meta;
   int named = 0;
   mee_pkg::ring_meta_t named_meta;
+  int early_named = 0;
+  bit [1:0] early_valid_history = '0;
+  mee_pkg::ring_meta_t early_meta_history [2];
   logic [12:0] sbox_register [5][16];
 
   mee_ring u_ring (
@@ -59,6 +64,8 @@ module ring_tb;
     .lookahead_valid(lookahead_valid),
     .lookahead_meta(lookahead_meta),
     .next_lookahead_meta(next_lookahead_meta),
+    .early_lookahead_valid(early_lookahead_valid),
+    .early_lookahead_meta(early_lookahead_meta),
     .key_write(key_write),
     .key_address(key_address),
     .key_data(key_data)
@@ -152,10 +159,22 @@ module ring_tb;
         fail($sformatf("lookahead meta %h after next lookahead meta %h", lookahead_meta, named_meta));
       end
       if (lookahead_valid) named++;
+
+      // Check that two edges before named every look-up
+      checks++;
+      if (lookahead_valid !== early_valid_history[1]) begin
+        fail($sformatf("lookahead_valid %b two cycles after early lookahead valid %b", lookahead_valid, early_valid_history[1]));
+      end else if (lookahead_valid && lookahead_meta !== early_meta_history[1]) begin
+        fail($sformatf("lookahead meta %h two cycles after early lookahead meta %h", lookahead_meta, early_meta_history[1]));
+      end
+      if (lookahead_valid) early_named++;
     end
     announced_valid = rst_n && lookahead_valid;
     announced_meta = lookahead_meta;
     named_meta = next_lookahead_meta;
+    early_valid_history = {early_valid_history[0], rst_n && early_lookahead_valid};
+    early_meta_history[1] = early_meta_history[0];
+    early_meta_history[0] = early_lookahead_meta;
     cycle++;
   end
 
@@ -353,10 +372,10 @@ module ring_tb;
     if (pending.size() != 0) begin
       fail($sformatf("%0d blocks never left", pending.size()));
     end
-    if (named == 0) begin
+    if (named == 0 || early_named == 0) begin
       fail("no look-up was seen");
     end
-    $display("ring: %0d exits, %0d named a cycle ahead, %0d look-ups named an edge ahead, %0d checks, %0d errors", exits, announced, named, checks, errors);
+    $display("ring: %0d exits, %0d named a cycle ahead, %0d look-ups named an edge ahead and %0d two edges ahead, %0d checks, %0d errors", exits, announced, named, early_named, checks, errors);
     if (errors != 0) begin
       $fatal(1, "ring: FAIL");
     end
