@@ -284,7 +284,7 @@ The ordering rules and the scheduler pipeline were model-checked with Murphi bef
 Line tables
 -----------
 
-The pending-line table holds every line from acceptance until the cycle after its mesh response is transferred. The transfer is registered in the mesh port before it frees the entry, because ``mesh_rsp_ready`` arrives late in the cycle, and the entry's answer has already been taken, so nothing acts on it in that cycle. Its entries are flip-flops because every entry takes part in the fold compare.
+The pending-line table holds every line from acceptance until its mesh response is transferred. Its entries are flip-flops because every entry takes part in the fold compare.
 
 .. list-table:: Pending-line entry
    :header-rows: 1

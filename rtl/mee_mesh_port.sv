@@ -189,7 +189,6 @@ module mee_mesh_port
   // Response register
   logic response_clk;
   logic response_config_q;
-  logic [5:0] response_line;
   logic response_config;
   logic response_data;
 
@@ -225,30 +224,18 @@ module mee_mesh_port
       mesh_rsp_id <= '0;
       mesh_rsp_poison <= 1'b0;
       mesh_rsp_data <= '0;
-      response_line <= '0;
+      free_index <= '0;
     end else begin
       mesh_rsp_op <= response_config ? OP_CONFIG : response_op;
       mesh_rsp_id <= response_config ? request_id : response_mesh_id;
       mesh_rsp_poison <= response_config ? config_answer_poison : (stage_valid_q ? response_poison : release_poison);
       mesh_rsp_data <= response_data ? reply_line : '0;
-      response_line <= response_index;
+      free_index <= response_index;
     end
   end
 
-  // Free the entry a cycle after the transfer
-  // mesh_rsp_ready arrives late in the cycle, so the transfer is registered before it reaches the 64 entries and
-  // their count. The entry stays busy in that cycle, with its answer already taken.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_index <= '0;
-    end else begin
-      free_valid <= transfer && !response_config_q;
-      free_index <= response_line;
-    end
-  end
-
-  // Finish the packet
+  // Free the entry or finish the packet
+  assign free_valid = transfer && !response_config_q;
   assign config_answer_sent = transfer && response_config_q;
 
 endmodule

@@ -302,7 +302,11 @@ module mee_pending
   end
 
   // Pick the next free entry
+  // The release comes from the mesh port's transfer, late in the cycle, so it only selects between two counts.
   logic [LINES-1:0] taken;
+  logic [6:0] free_after_alloc;
+
+  assign free_after_alloc = free_count - 7'(alloc_valid);
 
   assign taken = busy_q | alloc_select;
 
@@ -312,7 +316,7 @@ module mee_pending
       free_count <= 7'(LINES);
     end else begin
       alloc_index <= encode(lowest(~taken));
-      free_count <= free_count - 7'(alloc_valid) + 7'(release_valid);
+      free_count <= release_valid ? free_after_alloc + 7'd1 : free_after_alloc;
     end
   end
 
