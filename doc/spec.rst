@@ -355,7 +355,7 @@ Reset
 
 While the registered reset is low, ``mee_config`` counts addresses round from wherever its counter stands and writes zeros to every word of the six round-key macros and the hash-key macro, and to every word of the two line buffers (their six address bits see each word four times). Each reset cycle gives one clear write, so 256 cycles clear every word, and the minimum reset length of doc/interface.rst, section Reset (260 cycles), leaves four to spare. The key macros' write port leaves registers in ``mee_config``, so their clear runs one cycle behind the registered reset, and its last write reaches the macros in the first cycle after the registered reset rises, when nothing reads them. The clear ends with the reset, however far the counter has gone, so a shorter reset leaves words uncleared and is not supported. The counter wraps instead of starting from zero, so any 256 consecutive reset cycles reach every word. A counter that had to start from zero, or finish before the ready outputs rise, would stay unknown after a power-up reset, because nothing before the reset gives it a known value.
 
-In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the exit's mask and tag registers, the key macros' write data registers, the arrival buffers, ``T`` and the tag in the active-line table, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so a reset of the minimum length shifts zeros through every stage.
+In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the exit's mask and tag registers, the key macros' write data registers, the arrival buffers, ``T`` and the tag in the active-line table, the table's holding register of a parked tweak and its registered ``T`` of the next exit, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so a reset of the minimum length shifts zeros through every stage.
 
 The generation bit of the memory id is inverted by every reset instead of cleared. A memory response whose generation or index matches no waiting read is accepted and dropped. One bit tells the current generation only from the one before, so every read issued before a reset must be answered or dropped by the controller before the next reset. doc/interface.rst states the interval between resets that this needs.
 
@@ -846,7 +846,7 @@ Ring. A block offered to ``mee_ring`` passes an entry register and then a whiten
 
 Ring exit. The exit reads the leaving block's active-line entry one cycle early. A block in the first rank of stage 4 on lap 1 always moves to the end rank at the next edge and leaves the ring in that cycle, so ``mee_ring`` shows that rank's metadata as ``lookahead_meta``. In the cycle before the exit the active-line table selects the entry named by its active-line index, ``u_tweak_exit`` forms ``T`` times alpha to the ``j`` from the entry's ``T`` and the block number, and ``mee_tag_check`` registers this mask with the entry's tag, key ID, write bit and collected, checked and matched flags. The table decodes that index into a one-hot register at the edge before, from stage 3's end rank (``next_lookahead_meta``), which moves into stage 4's first rank at every edge, so the select leaves a register and the decode stays out of the look-up cycle. The entry's ``T`` is selected one cycle earlier still. The table decodes the active-line index of stage 3's first rank on lap 1 (``early_lookahead_meta``) at the edge before stage 3's end rank, selects that entry's ``T`` while the block is in the end rank and registers it beside its cells (``lookahead_tweak``), so that the look-up cycle holds only the mask and the wire to the exit. In the exit cycle the block is only XORed with the registered mask and written to the collector or the line buffer, and a tag block is compared with the registered tag. A leaving tweak is matched to its entry by its pending-line index in the same look-up cycle, and the table registers the match for the tweak load and the park decision. The match is kept only when the named block is a tweak, so it is zero in every other exit cycle and loads ``T`` without the exit's own decode of the pass. The table read and the wire from the table's cells therefore take the cycle before the exit. The latency, the line rate and the read release are unchanged, and every output of the exit equals, in every cycle, what a read of the table in the exit cycle gives.
 
-The registered copy differs from the table only if the entry changes at the edge between the two cycles. These are the cases:
+The registered copy differs from the table only if the entry changes at an edge between the read and the exit, one edge for the tag, the key ID and the flags and two for ``T``. These are the cases:
 
 * ``T`` is written once in an entry's life, from the shared bus, which carries a tweak leaving the ring, a parked tweak from the holding register or one read back from the line buffer. The same write sets the entry's tweak-ready flag. The feeder takes a line only after that flag is set, or in the cycle of a ring tweak's write, and a data block spends more than 20 cycles between the feeder and the exit. A write of ``T`` therefore never meets the look-up of its own line's data block, which reads ``T`` two cycles before the exit. Tweak and tag blocks use no mask.
 * The tag and the key ID are stored when the entry is taken, a write's key ID one cycle later, and a write's computed tag when its tag block leaves. The first two come before the line's first data block enters, and the last after its final block has left.
@@ -897,6 +897,6 @@ Line-buffer port. The two line-buffer macros share one address and make one acce
 
 The hash read goes ahead of arrivals because, while a promoted write waits for the hash, the tag check also keeps arriving reads off the hash. With arrivals first, a run of arrivals held the hash idle for 17 cycles and reads waiting for it filled the active-line table. The hash reads the buffer at most once in eight cycles, so an arrival loses at most one cycle in eight to it. A refused arrival only waits, which changes none of the parked-tweak rules of section Line tables.
 
-The line buffer selects the upper macro's write data from registers. Only a line's block 3 writes the upper macro at the ring exit, because a parked tweak enables the lower macro alone and a plaintext read writes nothing, and that block is named in stage 4's first rank a cycle ahead. Four kept copies of that select, one for every 64 bits, drive the upper data pins, so the exit's pass decode and the tag check's flags stay off them. ``make exit-lookahead`` compares the copies with the exit in every cycle out of reset and fails when the select is forced off (``PLUSARGS=+probe_high_select_off``).
+The line buffer selects the upper macro's write data from registers. Only a line's block 3 writes the upper macro at the ring exit, because a parked tweak enables the lower macro alone and a plaintext read writes nothing, and that block is named in stage 4's first rank a cycle ahead. Four kept copies of that select, one for every 64 bits, drive the upper data pins, so the exit's pass decode and the tag check's flags stay off them. The copies load at every edge and have no reset. A reset that starts in the cycle of the prediction clears the end rank behind it, so the copies then name an exit that does not happen, but only in a cycle in which the memory clear, which comes first in the upper chain, owns the port. ``make exit-lookahead`` compares the copies with the exit in every cycle out of reset and fails when the select is forced off (``PLUSARGS=+probe_high_select_off``).
 
 Feeder. The feeder holds one line with its ``T`` and gives the scheduler its four data blocks in order. It asks for the next line in every cycle in which only the last block of the current line is left. A load granted in the cycle that picks the last block replaces the line once that block has been formed. A load granted before the pick moves the last block, with its mask ``T`` times alpha cubed already applied, to a register of its own (``last_data_q`` in ``mee_scheduler``), and that block enters before block 0 of the new line. When the next line becomes ready only after the feeder has emptied, it is loaded at the same rank, and its block 0 can be picked in the cycle of the load straight from the line buffer's output. The load's grant never depends on the scheduler's pick, which keeps the pick off the other grants.

@@ -32,6 +32,7 @@ module kintampo_mee_tb;
   bit [6:0] mem_rsp_id = 7'd0;
   bit [511:0] mem_rsp_data = 512'd0;
   bit [31:0] mem_rsp_tag = 32'd0;
+  bit [31:0] idle_word;
   bit scan_en = 1'b0;
   bit scan_mode = 1'b0;
   bit [15:0] scan_in = 16'd0;
@@ -122,6 +123,7 @@ module kintampo_mee_tb;
     end
 
     bench.drive_step();
+    idle_word = 32'(bench.cycle) * 32'h9e3779b9;
     mesh_req_valid <= bench.presenting;
     mesh_req_op <= bench.presented.op;
     mesh_req_id <= bench.presented.id;
@@ -131,9 +133,19 @@ module kintampo_mee_tb;
     mesh_rsp_ready <= bench.next_rsp_ready;
     mem_req_ready <= bench.next_mem_ready;
     mem_rsp_valid <= bench.replying;
-    mem_rsp_id <= bench.reply_now.id;
-    mem_rsp_data <= bench.reply_now.data;
-    mem_rsp_tag <= bench.reply_now.tag;
+
+    // Drive changing junk while no response is offered
+    // The link leaves the payload free then, so a register that takes it by mistake must show a wrong value. The
+    // junk comes from the cycle count, not the random stream, so every run keeps its stimulus.
+    if (bench.replying) begin
+      mem_rsp_id <= bench.reply_now.id;
+      mem_rsp_data <= bench.reply_now.data;
+      mem_rsp_tag <= bench.reply_now.tag;
+    end else begin
+      mem_rsp_id <= 7'(idle_word >> 9);
+      mem_rsp_data <= {16{idle_word}};
+      mem_rsp_tag <= ~idle_word;
+    end
   end
 
   // Timed steps, taken at falling edges
