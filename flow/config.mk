@@ -82,6 +82,14 @@ SCAN_ENABLE_LEAF_FANOUT := 30
 SCAN_ENABLE_LEAF_SPAN := 24
 SCAN_ENABLE_BRANCH_FANOUT := 16
 SCAN_ENABLE_SLEW := 130
+# The synchronous reset gets a tree of its own in the same stage, since placement's buffering of its 6,900 sinks
+# left up to 700 ps from the reset register to a clock gate's enable at global route. Each leaf buffer drives at
+# most 24 sinks within 20 um and each branch at most 8 drivers, and the buffers are sized up to 80 ps of load slew.
+RESET_SIZES := $(SCAN_ENABLE_SIZES)
+RESET_LEAF_FANOUT := 24
+RESET_LEAF_SPAN := 20
+RESET_BRANCH_FANOUT := 8
+RESET_SLEW := 80
 GRT_ITERATIONS := 10
 # Rounds of repair on the global routes. Each round repairs slew, setup and hold on the routed wires and routes the
 # changes again, and the next round sees the real wires of the nets that the last one changed. Two rounds took the

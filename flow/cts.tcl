@@ -689,6 +689,9 @@ report_clock_skew
 
 # Build the scan_en tree on the placed and cloned clock gates
 source $::env(FLOW_DIR)/scan_enable.tcl
+
+# Build the reset tree
+source $::env(FLOW_DIR)/reset_tree.tcl
 set cells_before_repair [llength [$block getInsts]]
 
 # Repair setup, then hold at both corners
