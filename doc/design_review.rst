@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow, rows R5-1 to R5-3 from a review of the ring exit's early look-up, which found no fault visible at the ports, rows R6-1 to R6-3 from a review of the look-up registers of the hash feed and the exit, which found none either, and rows R7-1 to R7-3 from a review of the registered key write port, which found none at the ports. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
+The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow, rows R5-1 to R5-3 from a review of the ring exit's early look-up, which found no fault visible at the ports, rows R6-1 to R6-3 from a review of the look-up registers of the hash feed and the exit, which found none either, rows R7-1 to R7-3 from a review of the registered key write port, which found none at the ports, and rows R8-1 to R8-5 and R9-1 to R9-4 from reviews of the timing changes of runs/setup-classes.rst (the exit's early tweak select, the stage 0 entry select copies, the memory port's gate enables, the upper line buffer's write select and a registered entry free), which found no functional fault. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/.
 
@@ -239,3 +239,48 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - low
      - Both comments corrected.
      - Reading of the two files.
+   * - R8-1
+     - The ring unit test left the two new outputs of ``mee_ring`` (``early_lookahead_valid``, ``early_lookahead_meta``) unconnected, and Verilator stopped its build on the missing pins, so ``make unit`` and ``make test`` failed.
+     - high
+     - The test connects both and checks that stage 3's first rank names every look-up two edges ahead.
+     - ``make unit`` (708 of 708 look-ups named two edges ahead). With stage 2's first rank named instead the check gave 1,041 errors.
+   * - R8-2
+     - Nothing checked that the registered ``T`` of the next exit (``u_active/lookahead_tweak``) is cleared in reset. With the reset term taken off its clock gate's enable, the last look-up's ``T`` survived every reset and the twelve bench tests and ``make exit-lookahead`` still passed.
+     - medium
+     - ``scripts/scan_shift`` lists the register, and the older holding register of a parked tweak (``held_tweak_q``), among the registers that must read zero after reset, and doc/spec.rst names both in section Reset.
+     - ``make scan-shift`` on the placed database of runs/setup-classes.rst (128 bits of each at zero after reset). The variant without the reset term was not built and run through it.
+   * - R8-3
+     - The bench held the last response's id, data and tag on the memory response link after the transfer, so a response register that loads in idle cycles read the same value again. A variant that also loads while ``mem_rsp_ready`` is low and no response is offered, and so overwrites a held response, passed five tests.
+     - medium
+     - The bench drives junk derived from the cycle count on the payload while ``mem_rsp_valid`` is low, which leaves every run's stimulus unchanged.
+     - ``test=workload``, ``read_latency``, ``read_burst``, ``random`` and ``backpressure`` all fail on that variant, and the twelve tests pass on the design.
+   * - R8-4
+     - The memory response register's clock gate now opens whenever ``mem_rsp_ready`` is high, in 37,148 of 59,727 cycles of ``test=workload`` against 1,286 loads before.
+     - low
+     - Accepted. The clock pins of the 551 flip-flops cost an estimated few tenths of a milliwatt at TT, more if the controller's idle payload toggles. The workload power of the sign-off passes before the change does not include it.
+     - The power check of the next ``make signoff``.
+   * - R8-5
+     - doc/spec.rst said that the exit's registered copy can differ from the table only at the edge between the look-up and the exit, which no longer holds for ``T``, read two edges before the exit.
+     - low
+     - The sentence now gives one edge for the tag, the key ID and the flags and two for ``T``.
+     - Reading of section Pipeline detail, Ring exit.
+   * - R9-1
+     - doc/spec.rst did not say that the four copies of the upper line buffer's write select have no reset. A reset that starts in the prediction cycle clears the end rank behind the prediction, so the copies then name an exit that does not happen.
+     - low
+     - The specification states it and why it is safe: in that cycle the registered reset is low and the memory clear, first in the upper chain, owns the port.
+     - ``make exit-lookahead`` compares the copies with the exit in every cycle out of reset, and fails with the select forced off (``PLUSARGS=+probe_high_select_off``).
+   * - R9-2
+     - The comment above ``register_free`` in ``mee_mesh_port`` said that ``mesh_rsp_ready`` reaches only the response register and the entry release, but it also reaches the configuration packet's state, ``request_valid`` and ``mesh_req_ready`` through ``config_answer_sent`` and ``packet_done``.
+     - low
+     - The comment names those paths.
+     - Reading of the file.
+   * - R9-3
+     - No test resets the engine in the cycle that predicts a block 3 or in that block's exit cycle, the only cycles in which the upper write select can differ from the exit.
+     - low
+     - Open. A directed case that waited for a block 3 in stage 3's end rank and reset there passed in the review's own copy of the bench, but it reads the ring's internal ranks and was not added to the bench, which is written from the specification alone.
+     - Not covered.
+   * - R9-4
+     - The review also found no fault in freeing a pending entry one cycle after its mesh response, which was tried for the ``mesh_rsp_ready`` setup paths.
+     - none
+     - Withdrawn for line rate, not for a fault: it left 14 empty ring slots over the default seed and seeds 1 to 3 against 3 before (runs/setup-classes.rst). The free count now selects its increment by the late release instead.
+     - ``make line-rate`` (12.001, 1 empty slot, as before the change).

@@ -118,3 +118,6 @@ seventh-grt,global route with two repair rounds of the seventh pass (ad04589 wit
 seventh-route,detailed route of the seventh pass (6 threads; 1 h 17 min; 3 M2 markers at the second stack's west edge after 64 passes),-218.3,-71504,-0.01,,3,,,seventh-pass.rst
 seventh-eco-route,ECO detailed route of the seventh pass (marker nets routed again; three DRT-1231 stops; fourth attempt left 1 M2 marker; 67 min),,,,,1,,,seventh-pass.rst
 seventh-signoff,make signoff of the seventh pass (SIGNOFF FAIL: routing on one M2 marker; slack; electrical; goals open; own checks size; congestion; line_rate; clock_report failed),-160.2,-7274,8.6,705,1,17564,122489,seventh-pass.rst
+main-33b0d8a-grt,make signoff of 33b0d8a from a clean clone at 8 route threads (stopped at the start of its detailed route for the timing changes; global route equal to grt-repair-2),-226.5,-13410,8.5,705,,17559,122447,setup-classes.rst
+setup-classes-1-grt,global route of 0246964 (exit tweak two cycles ahead; stage 0 select copies; memory port gate enables),-217.4,-11028,9.2,948,,17483,122201,setup-classes.rst
+setup-classes-2-grt,global route of daa76e7 (adds the upper line-buffer write select and the free count's late select),-150.1,-3844,8.2,875,,17523,123095,setup-classes.rst
