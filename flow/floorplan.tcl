@@ -296,6 +296,29 @@ foreach stack $stacks {
 }
 puts "floorplan: $pinches strips under $::env(PINCH_LIMIT) um at the stack ends get soft blockages"
 
+# Keep global placement out of the corner beside a narrow upper macro
+# The hash-key macro covers only the east half of its key pair, with its pins facing east, so the corner over the
+# west key macro lies on the far side of those pins. Global placement filled it with about 1,500 cells of the
+# multiplier, whose products then took the macro's read data round the macro (-150 ps at SS on global routes).
+foreach stack $stacks {
+    set west [find_macro fakeram_256x128 [lindex $stack 0]]
+    set upper_macro [find_macro {*}[lrange [lindex $stack 2] 0 1]]
+    set pair [$west getBBox]
+    set box [$upper_macro getBBox]
+    set gap_left [ord::dbu_to_microns [$pair xMin]]
+    set gap_right [ord::dbu_to_microns [$box xMin]]
+    if {[$upper_macro getOrient] ne "MY"} {
+        set gap_left [ord::dbu_to_microns [$box xMax]]
+        set gap_right [expr {[ord::dbu_to_microns [$pair xMin]] + $stack_width}]
+    }
+    if {$gap_right - $gap_left > 2 * $halo_x} {
+        create_blockage -region [list $gap_left [ord::dbu_to_microns [$box yMin]] $gap_right \
+            [ord::dbu_to_microns [$box yMax]]] -soft
+        puts [format "floorplan: corner beside %s from %.1f to %.1f um gets a soft blockage" \
+            [$upper_macro getName] $gap_left $gap_right]
+    }
+}
+
 # Thin the cells in front of the line-buffer pin faces
 # Each line buffer has its 256 read and 256 write pins on every M4 track of two 12.3 um spans, so their routes need
 # the vertical layers right at the face to fan out. The first global routes overflowed most in that column, and a
