@@ -357,6 +357,8 @@ While the registered reset is low, ``mee_config`` counts addresses round from wh
 
 In the same time every register that can hold a key, a tweak or plaintext is loaded with zeros: the ring ranks, the entry and whitening registers, the collector, the exit's mask and tag registers, the key macros' write data registers, the arrival buffers, ``T`` and the tag in the active-line table, the table's holding register of a parked tweak and its registered ``T`` of the next exit, and the data registers of both ports. Every key ID becomes not loaded, and the pending and active tables become free. No key or plaintext therefore survives a reset. The pending-line table's 254-stage write age line has no reset of its own. No write is queued while reset is low, so a reset of the minimum length shifts zeros through every stage.
 
+The registered reset reaches about 6,900 sinks, nearly all of them the reset gates of registers and the reset terms of clock-gate enables, through one inversion or none. ``flow/reset_tree.tcl`` builds its tree in the clock-tree step, after the ``scan_en`` tree and before that step's repair. It finds the reset register as the one register whose D pin takes ``rst_n`` through buffers alone, removes the buffers and inverters that placement put behind it, and records each sink with its polarity. Each channel then gets a tree for each polarity: leaf buffers (BUFx4) of at most 24 sinks within 20 um, and branches (BUFx8) of at most 8 drivers, up to one root. The root of the inverted sinks is an inverter (INVx8). A single trunk (BUFx16f, no piece longer than 45 um) carries the register's output from a buffer beside the register to the strip under the stacks and east along it, and each root is fed from the nearest trunk stop, with repeaters on a feed longer than 45 um. The buffers are sized up to 80 ps of load slew at SS on the placement estimate. Before the tree, the worst reset path took about 800 ps from the register to a clock gate's enable at the far side of the die.
+
 The generation bit of the memory id is inverted by every reset instead of cleared. A memory response whose generation or index matches no waiting read is accepted and dropped. One bit tells the current generation only from the one before, so every read issued before a reset must be answered or dropped by the controller before the next reset. doc/interface.rst states the interval between resets that this needs.
 
 Scan and test
@@ -621,7 +623,7 @@ The data pins of both links are centered on the second channel, where the line b
 Macro stacks
 ~~~~~~~~~~~~
 
-The round-key macros (16.72 x 84 um) stand in three back-to-back pairs, each 33.44 um wide. A line buffer (33.25 x 46.8 um) sits on each of the first two pairs and the hash-key macro (16.72 x 42 um) on the east half of the third, each 0.48 um (ten M4 tracks) above its pair (``STACK_GAP``). Abutted, the first data pin at the lower corner of each top macro met the key macro's top edge within the M4 spacing, and the router left that marker in every stack. A gap of 2.16 um took that height from the strips over and under the stacks, which carry every east-west route past a stack below M6, and quadrupled the global-route overflow. Each stack is therefore at most 33.44 x 131.28 um. The ring is folded across the stacks so that every link between stages crosses at most one stack, and the link from stage 4 to stage 0 stays inside one channel.
+The round-key macros (16.72 x 84 um) stand in three back-to-back pairs, each 33.44 um wide. A line buffer (33.25 x 46.8 um) sits on each of the first two pairs and the hash-key macro (16.72 x 42 um) on the east half of the third, each 0.48 um (ten M4 tracks) above its pair (``STACK_GAP``). Abutted, the first data pin at the lower corner of each top macro met the key macro's top edge within the M4 spacing, and the router left that marker in every stack. A gap of 2.16 um took that height from the strips over and under the stacks, which carry every east-west route past a stack below M6, and quadrupled the global-route overflow. Each stack is therefore at most 33.44 x 131.28 um. The hash-key macro leaves the corner over the west key macro of its pair free (16.72 x 42 um), on the far side of its east-facing pins. Global placement filled it with about 1,500 multiplier cells, whose products then took the macro's read data round the macro, so a soft blockage keeps global placement out of it and only legalization may spill cells into it (runs/reset-tree.rst). The ring is folded across the stacks so that every link between stages crosses at most one stack, and the link from stage 4 to stage 0 stays inside one channel.
 
 .. list-table::
    :header-rows: 1

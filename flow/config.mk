@@ -83,7 +83,7 @@ SCAN_ENABLE_LEAF_SPAN := 24
 SCAN_ENABLE_BRANCH_FANOUT := 16
 SCAN_ENABLE_SLEW := 130
 # The synchronous reset gets a tree of its own in the same stage, since placement's buffering of its 6,900 sinks
-# left up to 700 ps from the reset register to a clock gate's enable at global route. Each leaf buffer drives at
+# left about 800 ps from the reset register to a clock gate's enable at global route. Each leaf buffer drives at
 # most 24 sinks within 20 um and each branch at most 8 drivers, and the buffers are sized up to 80 ps of load slew.
 RESET_SIZES := $(SCAN_ENABLE_SIZES)
 RESET_LEAF_FANOUT := 24

@@ -121,3 +121,7 @@ seventh-signoff,make signoff of the seventh pass (SIGNOFF FAIL: routing on one M
 main-33b0d8a-grt,make signoff of 33b0d8a from a clean clone at 8 route threads (stopped at the start of its detailed route for the timing changes; global route equal to grt-repair-2),-226.5,-13410,8.5,705,,17559,122447,setup-classes.rst
 setup-classes-1-grt,global route of 0246964 (exit tweak two cycles ahead; stage 0 select copies; memory port gate enables),-217.4,-11028,9.2,948,,17483,122201,setup-classes.rst
 setup-classes-2-grt,global route of daa76e7 (adds the upper line-buffer write select and the free count's late select),-150.1,-3844,8.2,875,,17523,123095,setup-classes.rst
+reset-tree-1-grt,global route of a reset tree on the placement of daa76e7 (trunk over the stacks; roots fed straight from the trunk),-188.9,-6146,6.9,844,,,,reset-tree.rst
+reset-tree-2-grt,global route of the reset tree on the placement of daa76e7 (trunk under the stacks; repeaters on long root feeds),-198.9,-2526,9.5,793,,17562,123440,reset-tree.rst
+hash-corner-grt,global route with a soft blockage in the corner beside the hash-key macro,-152.3,-3031,8.8,725,,17573,123285,reset-tree.rst
+reset-corner-grt,global route of 4f245b3 (reset tree and the corner blockage),-135.9,-2545,8.5,739,,17589,123423,reset-tree.rst
