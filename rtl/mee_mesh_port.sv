@@ -151,7 +151,8 @@ module mee_mesh_port
   logic fast;
 
   // Wait for an empty response register
-  // This keeps mesh_rsp_ready off every path but the register and the entry release.
+  // This keeps mesh_rsp_ready off the response choice. It reaches the response register, the entry release and,
+  // through a configuration packet's answer, the packet state and mesh_req_ready.
   assign register_free = !mesh_rsp_valid;
 
   // Bypass the stage for a released read
