@@ -125,3 +125,4 @@ reset-tree-1-grt,global route of a reset tree on the placement of daa76e7 (trunk
 reset-tree-2-grt,global route of the reset tree on the placement of daa76e7 (trunk under the stacks; repeaters on long root feeds),-198.9,-2526,9.5,793,,17562,123440,reset-tree.rst
 hash-corner-grt,global route with a soft blockage in the corner beside the hash-key macro,-152.3,-3031,8.8,725,,17573,123285,reset-tree.rst
 reset-corner-grt,global route of 4f245b3 (reset tree and the corner blockage),-135.9,-2545,8.5,739,,17589,123423,reset-tree.rst
+eighth-route,detailed route of the eighth pass (6d2f8ed with the stages of setup-classes-2 to the global route; 8 threads; 2 h 49 min; no marker; figures from the ECO's extraction before its repair),-175.0,-19360,-4.03,,0,,,eighth-pass.rst

@@ -8,9 +8,11 @@ The picture shows the final database of the seventh sign-off pass, drawn by `scr
 
 The design is not signed off. Its latest figures come from the seventh `make signoff` (runs/seventh-pass.rst). It ran on a clone of main whose build folder took the stages up to the clock tree from the sixth pass, which main builds byte for byte, and it was brought to commit 5d22968 before its ECO route and to 316f7b0 before its checks. Its detailed routes ran at 6 threads instead of the configured 8. Hold at every corner in both modes, setup at TT and FF, the port-register skew, the clock-pin slew, the capacitance limit, IR drop at every offset to the chip's grid, DRC, LVS, power, the bench, coverage, mutants and equivalence pass. Setup misses by 160 ps at SS, and the slew limit, the line-rate goal, the planned size, the ring congestion and the clock report's budgets are open. The sign-off command gave SIGNOFF FAIL, with `routing` failing on one M2 spacing marker beside a key macro's output pin, which the ECO's route left after routing the net again, and slack, electrical rules and the line-rate goal open.
 
+Main has moved on since the seventh pass, and its latest changes have been measured on global routes and, in part, on a detailed route, but not yet by a complete `make signoff`. Five RTL changes remove the five worst setup classes of the seventh pass without changing a cycle at the ports (runs/setup-classes.rst), and two flow changes add a designed tree for the synchronous reset and keep placement out of the corner beside the hash-key macro (runs/reset-tree.rst). On global routes the three together take setup at SS from -226.5 to -135.9 ps, the TNS from -13.4 to -2.5 ns and the pins over the slew limit from 413 to 44. An eighth `make signoff`, of commit 6d2f8ed (the RTL changes without the two flow changes), routed with no marker and gave -175.0 ps and -19.4 ns at SS on its extracted parasitics ahead of the ECO, against -218.3 ps and -71.5 ns in the seventh pass, and it was still in its ECO when these figures were written (runs/eighth-pass.rst).
+
 The sixth pass (runs/sixth-pass.rst) is a clean `make signoff` of commit e5fd430. It routed the look-up registers, the registered key write port and the `scan_en` tree, met the port-register skew again (40.2 ps) and took setup at SS from -235 to -173 ps. The seventh adds the repair rounds of the global route (runs/grt-repair.rst), which took the setup TNS at SS from -43.2 to -7.3 ns and the pins over the slew limit from 1,199 to 661. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst). The fourth pass is in runs/fourth-pass.rst.
 
-RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed, three feeder and line-buffer changes, the exit look-up, the look-up registers and the registered key write port, each have a run record with their reason.
+RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze, the hash feed, three feeder and line-buffer changes, the exit look-up, the look-up registers, the registered key write port and the changes for the setup classes of the seventh pass, each have a run record with their reason.
 
 ## Targets
 
@@ -48,8 +50,8 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 160 ps at SS in the seventh pass (329 endpoints, 7.3 ns in all) and is met at TT and FF. Release 1.1 missed by 235 ps and release 1.0 by 325 ps at SS. The worst path runs from the exit mask's look-up in the active-line table to the exit's registered mask. The table lies in clumps at the west and east edges, two stacks from the ring exit, because the placer keeps other cells out of the 40% round-stage fences and the second channel's own units spill to the edges (runs/channel-density.rst). The repair rounds of the global route time that path's long net on its estimate and leave it (runs/grt-repair.rst), so the next floorplan has to be planned whole, with a one-rectangle fence for every unit group.
-- The seventh pass left one routing marker, M2 wire 13 nm from the west edge of `u_key_stage4` beside its output pin `read_key[48]`. The detailed route kept three such markers through its last 50 passes, and the ECO's route, which now routes the nets of the route's markers again, cleared two. The sixth pass, without the repair rounds, routed clean.
+- Setup misses by 160 ps at SS in the seventh pass (329 endpoints, 7.3 ns in all) and is met at TT and FF. Release 1.1 missed by 235 ps and release 1.0 by 325 ps at SS. The six worst classes of that pass (the exit mask's look-up, the memory response's gate enable, the stage 0 entry select, the upper line buffer's write data, the free count and the work register's gate enable) are removed by the RTL changes of runs/setup-classes.rst. On main's global routes the worst paths are now the scheduler's entry register (-135.9 ps) and the ring exit's state into the upper line buffer's write data (-107.2 ps), and no complete `make signoff` has measured main yet (runs/reset-tree.rst).
+- The seventh pass left one routing marker, M2 wire 13 nm from the west edge of `u_key_stage4` beside its output pin `read_key[48]`. The detailed route kept three such markers through its last 50 passes, and the ECO's route, which now routes the nets of the route's markers again, cleared two. The sixth pass, without the repair rounds, routed clean. The eighth pass's detailed route ended with no marker, after 36 passes.
 - The clock report's own budgets are missed: in the seventh pass, register insertion 522.9 ps at SS against 480 (and over at TT and FF), register skew 63.8 ps at FF against 60, and 62.9 ps of slew at TT at the clock input of a clone of the whitening gate against 60. The port-register skew, which release 1.1 missed, is met in the sixth and seventh passes (38.9 ps at SS in the seventh).
 - 661 pins are over the slew limit at SS in the seventh pass and none over the capacitance limit (sixth pass 1,199 and 1, release 1.1 2,223 and 0). No pin of the `scan_en` tree is over the limit. The worst, at 0.96 ns, is on a net from the west channel to the second that the global router took around the first stack, and the repair rounds' buffering, judged on the Steiner estimate, did not bring it under the limit (runs/grt-repair.rst). The ECO repairs no slew, because the buffers of `repair_design` were routed around the congestion and made setup worse (runs/eco-estimates.rst).
 - The ring and multiplier region has 15 overflow and 43.6% of its gcells over 90% on M2 to M5 after the repair rounds in the seventh pass (release 1.1: 21 and 48.3%, release 1.0: 8 and 47.6%).
@@ -57,7 +59,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The final database holds 122,489 cells in the seventh pass (release 1.1: 122,920, release 1.0: 120,326) against the planned 115,000, since the plan counted neither the balance level's 2,684 to 3,068 delay buffers nor the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
 - Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
-- The synchronous reset has no designed distribution tree, and its worst path moved between -258 and -764 ps at global route from one placement to another (runs/stack-gap.rst).
+- The synchronous reset now has a designed tree (doc/spec.rst, Reset), which took its worst path at global route from -49.9 to -6.6 ps (runs/reset-tree.rst). Before it the path moved between -258 and -764 ps from one placement to another (runs/stack-gap.rst). The tree has not yet been through a detailed route.
 
 ## Release
 
