@@ -50,10 +50,46 @@ On the routed and extracted database, ahead of the ECO:
      - 0
 
 The ECO's repair, judged on estimates for the nets it changed, reached -42.2 ps and -0.1 ns. Its route stopped
-once on DRT-1231 at the SE pin of ``u_pending/g_entry[33].fold[14]``, which the next attempt routes again.
+once on DRT-1231 at the SE pin of ``u_pending/g_entry[33].fold[14]``, routed that cell's nets again in its second
+attempt and ended with no marker.
+
+Final database
+--------------
+
+The sign-off command's own timing of the final database (its SS, TT and FF extractions, func mode) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database
+     - Seventh pass
+     - Eighth pass
+   * - setup at SS, TT and FF
+     - -160.2 ps, +18.4 ps, +102.2 ps
+     - -170.2 ps, -26.6 ps, +47.1 ps
+   * - worst hold
+     - +8.6 ps
+     - +9.3 ps (FF)
+   * - pins over the slew limit at SS
+     - 661
+     - 533
+   * - routing markers after the ECO
+     - 1
+     - 0
+
+The worst path at SS and at TT is the one that runs from the hash-key macro's read data into the multiplier's
+middle product (``u_hash/u_hash_key/g_macro.u_macro`` to ``u_hash/product_middle[40]``), whose cells global
+placement had put in the corner on the far side of the macro's pins. That is the class that the corner blockage of
+runs/reset-tree.rst removes on global routes, and it was at -150.1 ps on this pass's own global route. The six
+classes of runs/setup-classes.rst do not lead. The picture (runs/eighth-pass.png) is of the routed database before
+the ECO, drawn by ``scripts/layout_picture.py``.
+
+.. image:: eighth-pass.png
 
 Not run
 -------
 
-The pass was still in the ECO's second route attempt when this record was written, so there are no final or
-sign-off figures from it. They belong to the next record.
+The sign-off command was still running its checks when this record was written, so its verdict, TNS, port skew,
+clock report figures, IR, DRC and LVS are not in it. The project's own checks had reported by then: scan shift,
+scan capture, reset-x, views, power sources and floorplan passed, and size, congestion, line rate and the clock
+report failed, as in the seventh pass.
