@@ -86,10 +86,21 @@ the ECO, drawn by ``scripts/layout_picture.py``.
 
 .. image:: eighth-pass.png
 
+Sign-off
+--------
+
+The sign-off command gave SIGNOFF FAIL: 22 checks pass, and ``routing`` fails only because its pending row had
+nothing left under it (the row is now dropped). ``clocks`` fails on the clock-pin slew at TT, 68.2 ps against 60 at
+9 of 16,502 clock pins (worst ``u_pending/g_entry[27].address_high[23]``), which now has a pending row. ``slack``,
+``electrical`` and the line-rate goal are open.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kintampo_mee (not signed off): 22 passed; failed: routing, clocks; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 Not run
 -------
 
-The sign-off command was still running its checks when this record was written, so its verdict, TNS, port skew,
-clock report figures, IR, DRC and LVS are not in it. The project's own checks had reported by then: scan shift,
-scan capture, reset-x, views, power sources and floorplan passed, and size, congestion, line rate and the clock
-report failed, as in the seventh pass.
+The verdict came as this record was written, and the rest of the sign-off report (TNS, port skew, IR, DRC, LVS,
+power) was not read into it. The project's own checks for scan shift, scan capture, reset-x, views, power sources
+and floorplan passed, and size, congestion, line rate and the clock report failed, as in the seventh pass.
