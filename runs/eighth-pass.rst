@@ -98,9 +98,48 @@ nothing left under it (the row is now dropped). ``clocks`` fails on the clock-pi
 
    SIGNOFF FAIL kintampo_mee (not signed off): 22 passed; failed: routing, clocks; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Not run
--------
+Rest of the report
+------------------
 
-The verdict came as this record was written, and the rest of the sign-off report (TNS, port skew, IR, DRC, LVS,
-power) was not read into it. The project's own checks for scan shift, scan capture, reset-x, views, power sources
-and floorplan passed, and size, congestion, line rate and the clock report failed, as in the seventh pass.
+The rest of the sign-off report was read after the verdict. These figures are the command's own, from the same
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup TNS at SS and TT (func)
+     - -1.7 ns over 53 of 36,202 endpoints, -0.085 ns over 4
+   * - worst hold
+     - +26.6 ps at SS, +17.3 ps at TT, +9.3 ps at FF
+   * - port-register skew (func, limit 50 ps)
+     - 34.5 ps at SS, 28.7 ps at TT, 25.1 ps at FF
+   * - static IR drop (limit 2%)
+     - VDD 0.84% (5.89 mV), VSS 0.87% (6.11 mV)
+   * - DRC
+     - 0 violations beyond the stock block's classes, 258 rules run
+   * - LVS
+     - no short and no open over 119,758 nets, every port labelled
+   * - power on test=workload at TT
+     - 109.8 mW, of which 53.6 mW in the macros and 13.5 mW in the clock network
+   * - placed cells
+     - 117,270 standard cells
+
+The command counts only the register clock pins for the clock-pin slew. The project's clock report
+(``make clock-report``) also reads the clock gates and buffers, and gives 91.0 ps at TT at the clock input of
+``u_active/g_secret[8].u_tweak_gate.u_icg_cluster12``. That gate and 15 others hang on one spine tap
+(``clock_spine_third_0_1_1_1``, a BUFx24) whose loads spread over 30 by 56 um. Its routed net has 18.7 fF and
+3.5 kOhm in all, so the slew at the far gates is set by the wire's resistance and not by the buffer's drive.
+The clock report fails on 12 figures: register insertion 527.7, 407.8 and 339.0 ps at SS, TT and FF against 480,
+370 and 300, register skew 73.3 ps at FF against 60, and at TT the gate slew above and a sink slew of 68.2 ps, each
+once for both modes.
+
+Own checks
+----------
+
+The project's own checks for scan shift, scan capture, reset-x, views, power sources and floorplan passed. Size
+failed on 123,148 standard cells against the planned 115,000 (the command counts 117,270 without the physical-only
+cells). Congestion failed on the global route with region overflow 14 (M2 5, M4 9) and 11,618 of 26,692 ring and
+multiplier gcells (43.5%) over 90% on M2 to M5. The line rate failed at 12.001 cycles a line by ring slots, and the
+clock report on the 12 figures above.
