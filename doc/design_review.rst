@@ -257,7 +257,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R8-4
      - The memory response register's clock gate now opens whenever ``mem_rsp_ready`` is high, in 37,148 of 59,727 cycles of ``test=workload`` against 1,286 loads before.
      - low
-     - Accepted. The clock pins of the 551 flip-flops cost an estimated few tenths of a milliwatt at TT, more if the controller's idle payload toggles. The workload power of the sign-off passes before the change does not include it.
+     - Accepted. The clock pins of the 551 flip-flops cost an estimated few tenths of a milliwatt at TT, more if the controller's idle payload toggles. The eighth pass, which holds this and the four other changes of runs/setup-classes.rst, gave 109.8 mW in ``test=workload`` at TT against 106.8 mW in the seventh (sequential 10.7 against 9.5 mW). This change's own share was not separated.
      - The power check of the next ``make signoff``.
    * - R8-5
      - doc/spec.rst said that the exit's registered copy can differ from the table only at the edge between the look-up and the exit, which no longer holds for ``T``, read two edges before the exit.
