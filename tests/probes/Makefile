@@ -12,7 +12,11 @@ TESTS ?= read_latency read_burst
 # Bench runs for the exit lookahead, every test of the sign-off bench
 LOOKAHEAD_TESTS ?= known_answer workload read_latency poison ordering config_traffic read_burst backpressure write_starvation reset_traffic reset_stale random
 
-.PHONY: review-probes build exit-lookahead lookahead-build
+# Cycles of a block 3 in which the reset starts, and resets in each run
+RESET_TARGETS ?= prediction exit
+RESETS ?= 32
+
+.PHONY: review-probes build exit-lookahead lookahead-build reset-block3 reset-build
 
 # Run each test with the monitor bound in and judge both verdicts
 review-probes: build
@@ -65,3 +69,26 @@ lookahead-build: $(CELLS)
 	@echo "exit_lookahead: building the bench with the lookahead monitor"
 	@cd $(ROOT) && $(VERILATOR) --top-module exit_lookahead_tb --Mdir $(BUILD)/lookahead -Itb -Irtl tests/unit/cells.vlt $(CELLS) tb/macros/*.v $(SOURCES) \
 	  tests/probes/exit_lookahead_tb.sv > $(BUILD)/lookahead-build.log 2>&1 || { tail -n 40 $(BUILD)/lookahead-build.log; exit 1; }
+
+# Reset in the cycle that predicts a block 3 and in its exit cycle, then check traffic from the first edge
+reset-block3: reset-build
+	@passed=0; failed=0; \
+	for target in $(RESET_TARGETS); do \
+	  echo "reset_block3: target=$$target resets=$(RESETS)"; \
+	  $(BUILD)/reset/Vreset_block3_tb +target=$$target +resets=$(RESETS) $(PLUSARGS) > $(BUILD)/reset-$$target.log 2>&1; \
+	  grep "^probe:\|ERROR\|lands in" $(BUILD)/reset-$$target.log | head -n 40; \
+	  if grep -qx "BENCH PASS" $(BUILD)/reset-$$target.log && grep -qx "PROBE PASS" $(BUILD)/reset-$$target.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "reset_block3: target=$$target FAILED ($(BUILD)/reset-$$target.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+reset-build: $(CELLS)
+	@mkdir -p $(BUILD)
+	@echo "reset_block3: building the probe around the bench's models"
+	@cd $(ROOT) && $(VERILATOR) --top-module reset_block3_tb --Mdir $(BUILD)/reset -Itb -Irtl tests/unit/cells.vlt $(CELLS) tb/macros/*.v $(SOURCES) \
+	  tests/probes/reset_block3_tb.sv > $(BUILD)/reset-build.log 2>&1 || { tail -n 40 $(BUILD)/reset-build.log; exit 1; }
