@@ -6,7 +6,7 @@ CONFIG := signoff/kintampo_mee.toml
 VENV := build/venv
 PYTHON := $(VENV)/bin/python
 
-.PHONY: test model-test unit bench line-rate active-entries review-probes exit-lookahead model model-bugs early
+.PHONY: test model-test unit bench line-rate active-entries review-probes exit-lookahead reset-block3 model model-bugs early
 
 # Run what CI runs
 test: model-test unit bench ci-flow early
@@ -44,6 +44,10 @@ review-probes:
 # Compare the exit's early look-up with the active-line table
 exit-lookahead:
 	$(MAKE) -C tests/probes exit-lookahead
+
+# Reset in the cycle that predicts a block 3 and in its exit cycle
+reset-block3:
+	$(MAKE) -C tests/probes reset-block3
 
 # Check the ordering and pipeline models
 model:
