@@ -277,8 +277,8 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R9-3
      - No test resets the engine in the cycle that predicts a block 3 or in that block's exit cycle, the only cycles in which the upper write select can differ from the exit.
      - low
-     - Open. A directed case that waited for a block 3 in stage 3's end rank and reset there passed in the review's own copy of the bench, but it reads the ring's internal ranks and was not added to the bench, which is written from the specification alone.
-     - Not covered.
+     - No change to the RTL. The case reads the ring's internal ranks, so it is a review probe beside the bench, which is written from the specification alone, and it uses the bench's models to check the results.
+     - ``make reset-block3`` passes with the default seed. Each of its two runs holds 32 resets for 260 cycles, landed in the prediction cycle and in the exit cycle, and after each reset sends a write and a stale memory response at the third edge, the first that can take them. The two runs checked 1,661 and 1,658 responses, 1,100 and 1,091 mesh writes and 485 and 483 ciphertext arrivals at the line buffer ports, and the prediction run saw the select name a missing exit in 32 cycles, each under the clear. The probe fails with the select held at 1 over each reset (``PLUSARGS=+probe_hold_high_select``), with the exit ranked above the clear (``+probe_exit_over_clear``, exit run only) and with 40-cycle resets (``+probe_short_reset``).
    * - R9-4
      - The review also found no fault in freeing a pending entry one cycle after its mesh response, which was tried for the ``mesh_rsp_ready`` setup paths.
      - none
