@@ -473,6 +473,7 @@ module reset_block3_tb;
     $display("probe: %0d half-words checked for zero at %0d reset ends", buffer_words_checked, reset_ends_checked);
     if ((target == "prediction" ? prediction_landings : exit_landings) == 0) fail($sformatf("no reset landed in the %s cycle", target));
     else if ((target == "prediction" ? prediction_landings : exit_landings) < resets_done) fail($sformatf("only some resets landed in the %s cycle", target));
+    if (resets_done < resets_wanted) fail($sformatf("only %0d of %0d resets found a block 3 to land on", resets_done, resets_wanted));
     if (target == "prediction" && phantom_selects == 0) fail("no cycle had the select naming an exit that did not come");
     if (first_edge_writes == 0) fail("no write was taken at the first edge after a reset");
     if (first_edge_responses == 0) fail("no memory response was taken at the first edge after a reset");
