@@ -127,3 +127,4 @@ hash-corner-grt,global route with a soft blockage in the corner beside the hash-
 reset-corner-grt,global route of 4f245b3 (reset tree and the corner blockage),-135.9,-2545,8.5,739,,17589,123423,reset-tree.rst
 eighth-route,detailed route of the eighth pass (6d2f8ed with the stages of setup-classes-2 to the global route; 8 threads; 2 h 49 min; no marker; figures from the ECO's extraction before its repair),-175.0,-19360,-4.03,,0,,,eighth-pass.rst
 eighth-final,final database of the eighth pass (ECO route with no marker; figures from the sign-off command's timing reports; SIGNOFF FAIL on clocks and a stale routing row),-170.2,,9.3,,0,,,eighth-pass.rst
+clock-clusters-grt,global route of 4f245b3's placement with gated clusters of 16 registers within 16 um and spine taps within 40 um (withdrawn),-257.1,-9291,-16.4,4244,,18183,121812,clock-clusters.rst
