@@ -91,7 +91,7 @@ Clock slews were read on both global routes with global-route parasitics at SS, 
      - 135
 
 The register pins meet the limit, but each of the 931 new gates brings its own enable and test-enable nets, and
-the smaller clusters split each pending-line entry's registers over more leaves, whose differing arrivals cost
+the smaller clusters split each pending-line entry's registers over more leaves, whose differing arrivals most likely cost
 hold on the scan paths inside an entry (``u_pending/g_entry[6].address_high[20]`` to ``mesh_id[7]``, -16.4 ps).
 The worst setup path is the ring exit's state into the upper line buffer, the class that the RTL change of
 runs/setup-classes-2.rst removes. The gate inputs stay over the limit on the tap nets, so the tap span rule did
