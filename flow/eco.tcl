@@ -117,7 +117,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement
+
+# Free every cell when the changed cells find no room
+# Two clock gates sized up by eco_clock.tcl found no legal site among the locked cells of the ninth pass
+# (DPL-0036). The routed cells that legalization then moves are routed again below, as any moved cell is.
+if {[catch {detailed_placement} message]} {
+    puts "eco: detailed placement of the changed cells failed ($message), so every cell is freed"
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+}
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
