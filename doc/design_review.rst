@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow, rows R5-1 to R5-3 from a review of the ring exit's early look-up, which found no fault visible at the ports, rows R6-1 to R6-3 from a review of the look-up registers of the hash feed and the exit, which found none either, rows R7-1 to R7-3 from a review of the registered key write port, which found none at the ports, and rows R8-1 to R8-5 and R9-1 to R9-4 from reviews of the timing changes of runs/setup-classes.rst (the exit's early tweak select, the stage 0 entry select copies, the memory port's gate enables, the upper line buffer's write select and a registered entry free), which found no functional fault. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
+The plan was reviewed independently before design work, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed, and only faults that could be shown were reported. Rows DR-1 to DR-14 come from that review of the plan, rows R2-1 to R2-5 from a second reading of the plan and the requirements, rows R3-1 to R3-7 from a review of two later changes (ten general and two read-only active-line entries, and the active-line table's shared tweak bus with the unreset write age line), rows C-1 to C-4 from a review of the closure plan after the first full pass, rows R4-1 to R4-6 from a review of the hash feed and of the pins placed by data flow, rows R5-1 to R5-3 from a review of the ring exit's early look-up, which found no fault visible at the ports, rows R6-1 to R6-3 from a review of the look-up registers of the hash feed and the exit, which found none either, rows R7-1 to R7-3 from a review of the registered key write port, which found none at the ports, and rows R8-1 to R8-5 and R9-1 to R9-4 from reviews of the timing changes of runs/setup-classes.rst (the exit's early tweak select, the stage 0 entry select copies, the memory port's gate enables, the upper line buffer's write select and a registered entry free), which found no functional fault, and row R10-1 from the reset probe of row R9-3. Every fault of the first two reviews was fixed except DR-13 and DR-14, which give the reason for no change. Rows R3-1 to R3-7 are closed. In each of them the RTL already behaved correctly, the specification now states the rule as built, and a bench case or a recorded run covers it.
 
 Bench runs are named by their plusargs (``test=...``). The Murphi models are model/murphi/mee_messages.m and model/murphi/mee_pipeline.m, run by ``make model``. Flow figures are recorded in runs/.
 
@@ -284,3 +284,8 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
      - none
      - Withdrawn for line rate, not for a fault: it left 14 empty ring slots over the default seed and seeds 1 to 3 against 3 before (runs/setup-classes.rst). The free count now selects its increment by the late release instead.
      - ``make line-rate`` (12.001, 1 empty slot, as before the change).
+   * - R10-1
+     - The bench's reset tests load key IDs 1, 2 and 12, whose key words are among the first that the memory clear writes, so a clear that stopped early could pass them. With key IDs 1 and 2, 40-cycle resets passed every port check of the reset probe.
+     - low
+     - Open in the bench, which is written from the specification alone. The reset probe loads key IDs 6 and 29 instead.
+     - ``make reset-block3`` fails with 40-cycle resets (``PLUSARGS=+probe_short_reset``); no bench test covers it.
