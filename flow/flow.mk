@@ -93,17 +93,19 @@ $(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log | $(PROGRESS)
 
 # Detailed route of the ECO, again after each pin-access stop
-# A DRT-1231 stop names one pin of an unchanged cell. The cell is listed, and the next attempt routes all its nets
-# again. The list belongs to one repair, so the repair starts it afresh.
+# A DRT-1231 stop names one or more pins of unchanged cells. Every such cell is listed, and the next attempt routes
+# all its nets again. The list belongs to one repair, so the repair starts it afresh.
 $(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route.tcl flow/setup.tcl) $(call settings,eco)
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 		log=$(FLOW_BUILD)/logs/eco_route_$$attempt.log; \
 		echo "eco: detailed route, attempt $$attempt"; \
 		$(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && { $(PROGRESS) < $$log; exit 0; }; \
-		pin=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $$log | head -n 1 | cut -d ' ' -f 3); \
-		if [ -z "$$pin" ]; then $(PROGRESS) < $$log; echo "eco: detailed route failed (see $$log)"; exit 1; fi; \
-		echo "eco: $$pin has no access point; its cell is routed again"; \
-		echo "$${pin%/*}" >> $(FLOW_BUILD)/eco_access.txt; \
+		pins=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $$log | cut -d ' ' -f 3 | sort -u); \
+		if [ -z "$$pins" ]; then $(PROGRESS) < $$log; echo "eco: detailed route failed (see $$log)"; exit 1; fi; \
+		for pin in $$pins; do \
+			echo "eco: $$pin has no access point; its cell is routed again"; \
+			echo "$${pin%/*}" >> $(FLOW_BUILD)/eco_access.txt; \
+		done; \
 	done; \
 	echo "eco: detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
