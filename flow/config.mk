@@ -108,5 +108,6 @@ ROUTE_END_ITERATION := 63
 ECO_PASSES := 4
 # Clock drivers are sized up in the ECO until their loads are 10% under this slew at TT (ps)
 CLOCK_SLEW_LIMIT := 60
-# The ECO's detailed route is started again after each pin-access stop, up to this many times
-ECO_ROUTE_ATTEMPTS := 6
+# The ECO's detailed route is started again after each pin-access stop, up to this many times. The ninth pass
+# stopped on six pins in five attempts, each stop taking 2 to 8 minutes.
+ECO_ROUTE_ATTEMPTS := 10
