@@ -129,3 +129,4 @@ eighth-route,detailed route of the eighth pass (6d2f8ed with the stages of setup
 eighth-final,final database of the eighth pass (ECO route with no marker; figures from the sign-off command's timing reports; SIGNOFF FAIL on clocks and a stale routing row),-170.2,,9.3,,0,,,eighth-pass.rst
 clock-clusters-grt,global route of 4f245b3's placement with gated clusters of 16 registers within 16 um and spine taps within 40 um (withdrawn),-257.1,-9291,-16.4,4244,,18183,121812,clock-clusters.rst
 offered-tweak-grt,global route of the offered-T register and the line buffer's own exit mask (stopped on GRT-0013 in repair round 2; figures after round 1; not landed),-476.2,-54719,-19.1,628,,,,offered-tweak.rst
+ninth-route,detailed route of the ninth pass (efbd21e with the stages of reset-corner-grt to the global route; 8 threads; 1 h 01 min; no marker; figures from the ECO's extraction before its repair),-131.4,-22503,4.38,,0,,,ninth-pass.rst
