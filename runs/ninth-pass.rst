@@ -75,3 +75,63 @@ unchanged up to it. The repair moved or changed 173 cells and sent 492 nets to t
 on a pin without access points (DRT-1231) in each of its first five attempts, naming six pins in all, while the
 flow named one pin per attempt, so the flow now lists every pin that a stop names and allows ten attempts
 (303279b, afe5829).
+
+The sixth attempt of the ECO's route ended with no marker after 17 min, with 23 nets of the five listed cells
+routed again.
+
+Final database
+--------------
+
+The sign-off command's own timing of the final database (its SS, TT and FF extractions) and the project's checks
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database
+     - Eighth pass
+     - Ninth pass
+   * - setup at SS (func)
+     - -170.2 ps, 53 endpoints, -1.7 ns
+     - -78.2 ps, 105 endpoints, -2.9 ns
+   * - worst hold at SS, TT and FF (func)
+     - +26.6, +17.3 and +9.3 ps
+     - -53.1, -55.0 and -59.1 ps (32, 50 and 74 endpoints)
+   * - pins over the slew limit at SS, TT and FF
+     - 533, 264, 252
+     - 203, 82, 84
+   * - standard cells (``check_floorplan.py --size``)
+     - 123,148
+     - 123,478
+   * - ring and multiplier region on the global route
+     - overflow 14, 43.5% of gcells over 90%
+     - overflow 4, 41.6% of gcells over 90%
+   * - clock report at TT: worst slew at sinks, gates and buffers
+     - 68.2, 91.0 and 45.8 ps
+     - 209.0, 99.2 and 127.5 ps
+   * - clock report: register skew at SS, TT and FF
+     - 83.0, 77.6 and 73.3 ps
+     - 154.0, 121.0 and 106.4 ps
+
+The worst setup path runs from ``u_scheduler/form_valid_q`` to ``u_active/key_q[4]``, a class of main's global
+route at -47.6 ps. Hold now fails in both modes on paths from ``u_mesh_port/request_address`` into the address
+registers of pending-line entries (worst ``u_pending/g_entry[18].address_high[12]``), and the clock report's worst
+sink is in the same table (``u_pending/g_entry[48].address_high[10]``, 209.0 ps at TT) behind a gate clone whose
+output reads 99.2 ps. The eighth pass had neither. The ECO's fallback freed every cell for legalization, and the
+two clock gates that had no site were pending-entry gates, so the tree of that table was most likely moved and
+routed again by the ECO. That is not yet traced. ``make clock-report`` on the ECO's routed database against the
+routed database before it would show it.
+
+The picture (runs/ninth-pass.png) is of the final database, drawn by ``scripts/layout_picture.py``.
+
+.. image:: ninth-pass.png
+
+Own checks
+----------
+
+Scan shift, scan capture, reset-x, views, power sources and floorplan passed. Size failed on 123,478 standard
+cells against 115,000, congestion on region overflow 4 (M2 2, M4 2) and 10,695 of 25,709 gcells (41.6%) over 90%
+on M2 to M5, the line rate at 12.001 cycles a line by ring slots, and the clock report on 18 figures. Of the sign-off
+command's checks, IR, LVS, DRC, equivalence, the gate-level bench, the bench, coverage, mutants, power and the
+placement, grid and macro checks passed, and slack and electrical rules are open. The command's verdict had not come
+when this record was written.
