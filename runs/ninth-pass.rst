@@ -133,5 +133,12 @@ Scan shift, scan capture, reset-x, views, power sources and floorplan passed. Si
 cells against 115,000, congestion on region overflow 4 (M2 2, M4 2) and 10,695 of 25,709 gcells (41.6%) over 90%
 on M2 to M5, the line rate at 12.001 cycles a line by ring slots, and the clock report on 18 figures. Of the sign-off
 command's checks, IR, LVS, DRC, equivalence, the gate-level bench, the bench, coverage, mutants, power and the
-placement, grid and macro checks passed, and slack and electrical rules are open. The command's verdict had not come
-when this record was written.
+placement, grid and macro checks passed, and slack and electrical rules are open. The command gave SIGNOFF OPEN, with
+``routing`` passing and ``clocks`` open on a clock-pin slew of 209.0 ps at TT at 176 of 16,502 clock pins, all
+under pending rows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN kintampo_mee (not signed off): 23 passed; open: slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The port-register skew is met at 40.2, 29.2 and 24.7 ps at SS, TT and FF.

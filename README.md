@@ -8,7 +8,7 @@ The picture shows the final database of the seventh sign-off pass, drawn by `scr
 
 The design is not signed off. Its latest figures come from the seventh `make signoff` (runs/seventh-pass.rst). It ran on a clone of main whose build folder took the stages up to the clock tree from the sixth pass, which main builds byte for byte, and it was brought to commit 5d22968 before its ECO route and to 316f7b0 before its checks. Its detailed routes ran at 6 threads instead of the configured 8. Hold at every corner in both modes, setup at TT and FF, the port-register skew, the clock-pin slew, the capacitance limit, IR drop at every offset to the chip's grid, DRC, LVS, power, the bench, coverage, mutants and equivalence pass. Setup misses by 160 ps at SS, and the slew limit, the line-rate goal, the planned size, the ring congestion and the clock report's budgets are open. The sign-off command gave SIGNOFF FAIL, with `routing` failing on one M2 spacing marker beside a key macro's output pin, which the ECO's route left after routing the net again, and slack, electrical rules and the line-rate goal open.
 
-Main has moved on since the seventh pass, and its latest changes have been measured on global routes and, in part, on a detailed route, but not yet by a complete `make signoff`. Five RTL changes remove the five worst setup classes of the seventh pass without changing a cycle at the ports (runs/setup-classes.rst), and two flow changes add a designed tree for the synchronous reset and keep placement out of the corner beside the hash-key macro (runs/reset-tree.rst). On global routes the three together take setup at SS from -226.5 to -135.9 ps, the TNS from -13.4 to -2.5 ns and the pins over the slew limit from 413 to 44. An eighth `make signoff`, of commit 6d2f8ed (the RTL changes without the two flow changes), routed with no marker and gave -175.0 ps and -19.4 ns at SS on its extracted parasitics ahead of the ECO, against -218.3 ps and -71.5 ns in the seventh pass. Its final database has no routing marker, 533 pins over the slew limit (661 in the seventh) and setup -170.2 ps at SS and -26.6 ps at TT, both on the hash-key macro's read path that the later corner blockage removes on global routes. Its sign-off command gave SIGNOFF FAIL on `clocks` (clock-pin slew 68.2 ps at TT against 60 at 9 pins) and on a routing pending row with nothing left under it, now dropped, with slack, electrical rules and the line-rate goal open (runs/eighth-pass.rst). A ninth `make signoff`, of main with the reset tree and the corner blockage, routed with no marker in 1 h 01 min and gave -131.4 ps and -22.5 ns at SS with 182 slew pins ahead of the ECO (runs/ninth-pass.rst). Its ECO stopped on a legalization failure and on pins without access, both now handled by the flow, and the pass was resumed at the ECO. Its final database misses setup by 78.2 ps at SS (-170.2 ps in the eighth pass) with 203 slew pins, but fails hold by up to 59.1 ps on pending-entry address registers, whose clock pins reach 209 ps of slew at TT after the ECO's fallback legalization. Two more changes were tried on global routes and withdrawn: smaller clusters for the clock gates, which met the clock-pin slew at SS but raised the overflow from 739 to 4,244 (runs/clock-clusters.rst), and an early register of the offered line's T with a line-buffer copy of the exit mask, whose global route reached -476.2 ps and stopped on a router error (runs/offered-tweak.rst).
+Main has moved on since the seventh pass, and its latest changes have been measured on global routes and, in part, on a detailed route, but not yet by a complete `make signoff`. Five RTL changes remove the five worst setup classes of the seventh pass without changing a cycle at the ports (runs/setup-classes.rst), and two flow changes add a designed tree for the synchronous reset and keep placement out of the corner beside the hash-key macro (runs/reset-tree.rst). On global routes the three together take setup at SS from -226.5 to -135.9 ps, the TNS from -13.4 to -2.5 ns and the pins over the slew limit from 413 to 44. An eighth `make signoff`, of commit 6d2f8ed (the RTL changes without the two flow changes), routed with no marker and gave -175.0 ps and -19.4 ns at SS on its extracted parasitics ahead of the ECO, against -218.3 ps and -71.5 ns in the seventh pass. Its final database has no routing marker, 533 pins over the slew limit (661 in the seventh) and setup -170.2 ps at SS and -26.6 ps at TT, both on the hash-key macro's read path that the later corner blockage removes on global routes. Its sign-off command gave SIGNOFF FAIL on `clocks` (clock-pin slew 68.2 ps at TT against 60 at 9 pins) and on a routing pending row with nothing left under it, now dropped, with slack, electrical rules and the line-rate goal open (runs/eighth-pass.rst). A ninth `make signoff`, of main with the reset tree and the corner blockage, routed with no marker in 1 h 01 min and gave -131.4 ps and -22.5 ns at SS with 182 slew pins ahead of the ECO (runs/ninth-pass.rst). Its ECO stopped on a legalization failure and on pins without access, both now handled by the flow, and the pass was resumed at the ECO. Its final database misses setup by 78.2 ps at SS (-170.2 ps in the eighth pass) with 203 slew pins, but fails hold by up to 59.1 ps on pending-entry address registers, whose clock pins reach 209 ps of slew at TT after the ECO's fallback legalization. Its sign-off command gave SIGNOFF OPEN, with routing passing and slack, clocks, electrical rules and the line-rate goal open. Two more changes were tried on global routes and withdrawn: smaller clusters for the clock gates, which met the clock-pin slew at SS but raised the overflow from 739 to 4,244 (runs/clock-clusters.rst), and an early register of the offered line's T with a line-buffer copy of the exit mask, whose global route reached -476.2 ps and stopped on a router error (runs/offered-tweak.rst).
 
 The sixth pass (runs/sixth-pass.rst) is a clean `make signoff` of commit e5fd430. It routed the look-up registers, the registered key write port and the `scan_en` tree, met the port-register skew again (40.2 ps) and took setup at SS from -235 to -173 ps. The seventh adds the repair rounds of the global route (runs/grt-repair.rst), which took the setup TNS at SS from -43.2 to -7.3 ns and the pins over the slew limit from 1,199 to 661. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst). The fourth pass is in runs/fourth-pass.rst.
 
