@@ -118,17 +118,63 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Free every cell when the changed cells find no room
-# Two clock gates sized up by eco_clock.tcl found no legal site among the locked cells of the ninth pass
-# (DPL-0036). The routed cells that legalization then moves are routed again below, as any moved cell is.
-if {[catch {detailed_placement} message]} {
-    puts "eco: detailed placement of the changed cells failed ($message), so every cell is freed"
-    foreach inst $locked {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+# Legalize the changed cells
+# In the ninth pass two clock gates that had been sized up found no legal site among the locked cells (DPL-0036).
+# Freeing every cell then moved routed cells by up to 1.6 um, and the pending-table clock nets that were routed
+# again came out with up to four times their slew (runs/tenth-pass.rst). A resized cell that finds no site now goes
+# back to its old master and place. A new cell that finds none frees the locked cells within 5 um of it.
+proc failed_placements {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        return {}
     }
-    detailed_placement
+    set names {}
+    foreach {match name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $log] {
+        lappend names $name
+    }
+    if {[llength $names] == 0} {
+        error "eco: detailed placement failed ($message) and named no cell"
+    }
+    return $names
+}
+
+set reach [ord::microns_to_dbu 5.0]
+for {set attempt 1} {1} {incr attempt} {
+    set failed [failed_placements]
+    if {[llength $failed] == 0} {
+        break
+    }
+    if {$attempt == 3} {
+        error "eco: [llength $failed] cells still find no site after $attempt placements: $failed"
+    }
+    foreach name $failed {
+        set inst [$block findInst $name]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location orient
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            $inst setPlacementStatus LOCKED
+            puts "eco: $name finds no site, so it keeps $master"
+            continue
+        }
+        set box [$inst getBBox]
+        set freed 0
+        foreach other $locked {
+            if {[$other getPlacementStatus] ne "LOCKED"} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
+                    && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach} {
+                $other setPlacementStatus PLACED
+                incr freed
+            }
+        }
+        puts "eco: new cell $name finds no site, so $freed routed cells around it are freed"
+    }
 }
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -22,8 +22,6 @@ set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
 
 # Sizes in the order a driver steps through them
 set ladders {
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-        ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
         BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 }
@@ -39,13 +37,15 @@ proc next_size {master} {
     return ""
 }
 
-# Find the drivers of the tree and the net of each
-# Only buffers and clock gates have a ladder, so inverters are left at their size.
+# Find the buffers of the tree and the net of each
+# Clock gates are left at their size. In the ninth pass every pending-table gate that was sized up here came out of
+# the ECO's detailed route with a longer output wire than it had, and its worst load slew rose from 61 to 64 ps to
+# 131 to 167 ps at TT (runs/tenth-pass.rst). Inverters have no ladder.
 lassign [clock_tree_walk] nets loads
 set drivers {}
 foreach pin $loads {
     set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_clock_gate] && ![get_property $cell is_buffer]} {
+    if {![get_property $cell is_buffer]} {
         continue
     }
     set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
