@@ -70,10 +70,78 @@ puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 puts "eco: repair"
 global_route -start_incremental
 
+# Next drive strength of a cell's family
+# The family is the cell name without its strength (AND2x2, AND2x4 and AND2x6), at the same threshold voltage.
+proc next_drive {cell} {
+    set name [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(?:p(\d+))?[A-Za-z]*_ASAP7_75t_(\w+)$} $name match family whole fraction vt]} {
+        return ""
+    }
+    set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+    set best ""
+    foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set candidate_name [get_property $candidate name]
+        if {[get_property $candidate dont_use]
+                || ![regexp {^([A-Za-z0-9]+?)x(\d+)(?:p(\d+))?[A-Za-z]*_ASAP7_75t_} $candidate_name match other whole fraction]
+                || $other ne $family} {
+            continue
+        }
+        set candidate_strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+        if {$candidate_strength > $strength && ($best eq "" || $candidate_strength < $best_strength)} {
+            set best $candidate_name
+            set best_strength $candidate_strength
+        }
+    }
+    return $best
+}
+
+# Size up the slow drivers of slew violations
+# No buffer is added for slew, for the reason given at the setup repair below. A driver whose own output slew is at
+# least half the limit is stepped up in its family instead, and only its own nets are routed again. On the ninth
+# pass's routed database this took the pins over the limit from 182 to 83 with 44 cells (runs/tenth-pass.rst).
+for {set round 1} {$round <= 3} {incr round} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    set violators 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin_name limit]} {
+            continue
+        }
+        incr violators
+        set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[get_property $cell is_clock_gate] || [get_property $driver slew_max] < 0.5 * $limit} {
+                continue
+            }
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    if {$violators == 0 && [sta::max_slew_violation_count] > 0} {
+        error "eco: no slew violator read from the report of [sta::max_slew_violation_count]"
+    }
+    set stepped 0
+    dict for {name cell} $drivers {
+        set size [next_drive $cell]
+        if {$size ne ""} {
+            [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $size]
+            incr stepped
+        }
+    }
+    puts "eco: slew sizing round $round, [dict size $drivers] slow drivers, $stepped stepped up,\
+        [sta::max_slew_violation_count] slew violations"
+    if {$stepped == 0} {
+        break
+    }
+}
+
 # Repair setup by threshold-voltage swaps
 # A swap keeps the cell's outline and routes, so the repaired paths keep their extracted wires. Buffers that the
 # repair put on long nets were routed again around the congestion, and on the second pass's database one such net
-# went from 71 to 339 ps of wire delay (runs/eco-estimates.rst). The slew repair is left out for the same reason.
+# went from 71 to 339 ps of wire delay (runs/eco-estimates.rst).
 # The repair is held to a few passes over the violating endpoints, because on the first pass's routed database one
 # unbounded pass had not ended after 25 minutes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
