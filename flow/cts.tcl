@@ -688,6 +688,7 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Build the scan_en tree on the placed and cloned clock gates
+source $::env(FLOW_DIR)/buffer_tree.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 
 # Build the reset tree

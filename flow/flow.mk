@@ -70,7 +70,7 @@ $(FLOW_BUILD)/place.odb: $(call hashes,$(FLOW_BUILD)/pdn.odb $(FUNC_SDC) flow/pl
 	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log | $(PROGRESS)
 
 # Clock tree, with setup and hold repair
-$(FLOW_BUILD)/cts.odb: $(call hashes,$(FLOW_BUILD)/place.odb $(FUNC_SDC) flow/cts.tcl flow/scan_enable.tcl flow/reset_tree.tcl flow/paths.tcl flow/setup.tcl) $(call settings,cts)
+$(FLOW_BUILD)/cts.odb: $(call hashes,$(FLOW_BUILD)/place.odb $(FUNC_SDC) flow/cts.tcl flow/buffer_tree.tcl flow/scan_enable.tcl flow/reset_tree.tcl flow/paths.tcl flow/setup.tcl) $(call settings,cts)
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log | $(PROGRESS)
 
 # Global route and repair rounds

@@ -11,12 +11,6 @@ set reset_branch_master [$db findMaster BUFx8_ASAP7_75t_L]
 set reset_trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set reset_invert_master [$db findMaster INVx8_ASAP7_75t_L]
 
-# Add a net for a new driver of the tree
-proc reset_net {name} {
-    global block
-    return [odb::dbNet_create $block ${name}_net]
-}
-
 # Find the reset register
 # It is the one register whose D pin takes rst_n through buffers alone. The ready outputs take the pin through logic.
 set reset_register ""
@@ -92,48 +86,16 @@ puts "cts: reset from [$reset_register getName], [llength $reset_repeaters] repe
 set reset_drivers {}
 set reset_roots {}
 foreach polarity {0 1} {
-    set by_channel {}
-    set number 0
-    foreach cluster [clusters_by_channel [sink_list [dict get $reset_sinks $polarity]] $reset_leaf_fanout \
-        $reset_leaf_span 1] {
-        lassign $cluster channel sinks
-        lassign [centroid $sinks] x y
-        set name "reset_leaf_${polarity}_$number"
-        set buffer [add_cell $reset_leaf_master $name $x $y [dict create Y [reset_net $name]]]
-        foreach sink $sinks {
-            [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
-        }
-        lappend reset_drivers $buffer
-        dict lappend by_channel $channel [list [$buffer findITerm A] $x $y]
-        incr number
-    }
+    set by_channel [build_leaves [dict get $reset_sinks $polarity] $reset_leaf_master $reset_leaf_fanout \
+        $reset_leaf_span reset_leaf_$polarity reset_drivers]
     dict for {channel items} $by_channel {
-        set level 1
-        set span [expr {2 * $reset_leaf_span}]
-        while {$level == 1 || [llength $items] > 1} {
-            set next {}
-            set number 0
-            foreach cluster [split_sinks $items $reset_branch_fanout $span 1] {
-                lassign [centroid $cluster] x y
-                set name "reset_${polarity}_${channel}_${level}_$number"
-                set buffer [add_cell $reset_branch_master $name $x $y [dict create Y [reset_net $name]]]
-                foreach item $cluster {
-                    [lindex $item 0] connect [[$buffer findITerm Y] getNet]
-                }
-                lappend reset_drivers $buffer
-                lappend next [list [$buffer findITerm A] $x $y]
-                incr number
-            }
-            set items $next
-            set span [expr {2 * $span}]
-            incr level
-        }
-        set root [lindex $items 0]
+        lassign [build_branches $items $reset_branch_master $reset_branch_fanout $reset_leaf_span \
+            reset_${polarity}_$channel reset_drivers] root levels
         if {$polarity} {
             [[lindex $root 0] getInst] swapMaster $reset_invert_master
         }
         lappend reset_roots [list $channel $polarity {*}$root]
-        puts "cts: reset polarity $polarity channel $channel, [expr {$level - 1}] levels"
+        puts "cts: reset polarity $polarity channel $channel, [llength $levels] levels"
     }
 }
 
@@ -141,17 +103,8 @@ foreach polarity {0 1} {
 # Over a stack only M6 is left for horizontal wire, and the clock trunk runs at the clock pin's height, so the reset
 # runs in a strip like the scan_en trunk. A buffer stands beside the register, because its scan flop drives weakly,
 # and no piece of the trunk is longer than the trunk span.
-set stack_low [$core yMax]
-set stack_high [$core yMin]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set stack_low [expr {min($stack_low, [[$inst getBBox] yMin])}]
-        set stack_high [expr {max($stack_high, [[$inst getBBox] yMax])}]
-    }
-}
+lassign [stack_strips] low_strip high_strip
 lassign [centre [$reset_register getBBox]] register_x register_y
-set low_strip [expr {([$core yMin] + $stack_low) / 2}]
-set high_strip [expr {([$core yMax] + $stack_high) / 2}]
 set reset_strip_y [expr {abs($register_y - $low_strip) <= abs($register_y - $high_strip) ? $low_strip : $high_strip}]
 set reset_points [list [list $register_x $register_y]]
 set move [expr {(abs($reset_strip_y - $register_y) + $trunk_span - 1) / $trunk_span}]
@@ -161,16 +114,11 @@ for {set piece 1} {$piece <= $move} {incr piece} {
 foreach x [trunk_points $register_x $clearance $trunk_span] {
     lappend reset_points [list $x $reset_strip_y]
 }
-set reset_trunk {}
-set previous $reset_root_net
-foreach point $reset_points {
-    lassign $point x y
-    set name "reset_trunk_[llength $reset_trunk]"
-    set buffer [add_cell $reset_trunk_master $name $x $y [dict create A $previous Y [reset_net $name]]]
-    set previous [[$buffer findITerm Y] getNet]
-    lappend reset_drivers $buffer
-    lappend reset_trunk [list $previous $x $y]
-}
+set reset_trunk [add_chain $reset_trunk_master reset_trunk [list $reset_root_net $register_x $register_y] \
+    $reset_points reset_drivers]
+
+# Drop the register's output from the stops, so that it drives the first trunk buffer alone
+set reset_trunk [lrange $reset_trunk 1 end]
 puts "cts: reset trunk of [llength $reset_trunk] buffers, from the register at [format %.1f\
     [ord::dbu_to_microns $register_y]] um to the strip at [format %.1f [ord::dbu_to_microns $reset_strip_y]] um"
 
@@ -178,63 +126,23 @@ puts "cts: reset trunk of [llength $reset_trunk] buffers, from the register at [
 # A feed longer than the trunk span gets repeaters on the straight line, as the trunk does.
 foreach root $reset_roots {
     lassign $root channel polarity term root_x root_y
-    set best ""
-    set best_distance 0
-    foreach stop $reset_trunk {
-        lassign $stop net x y
-        set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    lassign [lindex $reset_trunk [lsearch -index 0 -exact $reset_trunk $best]] net stop_x stop_y
-    set pieces [expr {($best_distance + $trunk_span - 1) / $trunk_span}]
+    lassign [nearest_stop $reset_trunk $root_x $root_y] net stop_x stop_y distance
+    set pieces [expr {($distance + $trunk_span - 1) / $trunk_span}]
+    set feed_points {}
     for {set piece 1} {$piece < $pieces} {incr piece} {
-        set name "reset_${polarity}_${channel}_feed_$piece"
-        set x [expr {$stop_x + $piece * ($root_x - $stop_x) / $pieces}]
-        set y [expr {$stop_y + $piece * ($root_y - $stop_y) / $pieces}]
-        set buffer [add_cell $reset_trunk_master $name $x $y [dict create A $best Y [reset_net $name]]]
-        set best [[$buffer findITerm Y] getNet]
-        lappend reset_drivers $buffer
+        lappend feed_points [list [expr {$stop_x + $piece * ($root_x - $stop_x) / $pieces}] \
+            [expr {$stop_y + $piece * ($root_y - $stop_y) / $pieces}]]
     }
-    $term connect $best
+    set feed [add_chain $reset_trunk_master reset_${polarity}_${channel}_feed [list $net $stop_x $stop_y] \
+        $feed_points reset_drivers 1]
+    $term connect [lindex $feed end 0]
     puts [format "cts: reset polarity %d channel %s root fed from %s, %.1f um away through %d repeaters" $polarity \
-        $channel [$net getName] [ord::dbu_to_microns $best_distance] [expr {max($pieces - 1, 0)}]]
+        $channel [$net getName] [ord::dbu_to_microns $distance] [expr {max($pieces - 1, 0)}]]
 }
 
 # Size every buffer until its loads meet the target slew
 # The channel roots of the inverted sinks keep their inverter.
-proc reset_worst_slew {driver} {
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [[[$driver findITerm Y] getNet] getName]] -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
-for {set pass 1} {$pass <= 6} {incr pass} {
-    estimate_parasitics -placement
-    set raised 0
-    set worst 0.0
-    foreach driver $reset_drivers {
-        set slew [reset_worst_slew $driver]
-        set worst [expr {max($worst, $slew)}]
-        set index [lsearch -exact $reset_sizes [$driver getMaster]]
-        if {$slew > $reset_slew_target && $index >= 0 && $index + 1 < [llength $reset_sizes]} {
-            $driver swapMaster [lindex $reset_sizes $index+1]
-            incr raised
-        }
-    }
-    puts [format "cts: reset sizing pass %d, worst load slew %.1f ps, %d drivers sized up" $pass $worst $raised]
-    if {$raised == 0} {
-        break
-    }
-}
+size_drivers reset $reset_drivers $reset_sizes $reset_slew_target
 
 # Report the tree
-set masters {}
-foreach driver $reset_drivers {
-    dict incr masters [[$driver getMaster] getName]
-}
-puts "cts: reset tree of [llength $reset_drivers] drivers: [join [lmap {name count} $masters {format "%s %d" $name $count}] {, }]"
+report_tree reset $reset_drivers

@@ -20,17 +20,6 @@ set scan_leaf_master [scan_size BUFx4_ASAP7_75t_L]
 set scan_branch_master [scan_size BUFx8_ASAP7_75t_L]
 set scan_trunk_master [scan_size BUFx16f_ASAP7_75t_L]
 
-# Add a net for a new driver of the tree
-proc scan_net {name} {
-    global block
-    return [odb::dbNet_create $block ${name}_net]
-}
-
-# Tell whether an instance is a buffer
-proc is_buffer {inst} {
-    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
 # Find the port buffer
 set scan_port_net [[$block findBTerm scan_en] getNet]
 set port_loads [$scan_port_net getITerms]
@@ -88,67 +77,29 @@ if {[llength [$scan_root_net getBTerms]] > 0} {
 puts "cts: scan_en sinks [llength $scan_terms]: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
 
 # Drive each cluster of sinks from a leaf buffer
-# cts.tcl sources this file once the clock gates are cloned and placed, and its procs cut the clusters by channel
-# as for the clock leaves, except that each cut fills whole clusters.
 foreach term $scan_terms {
     $term disconnect
 }
 set scan_drivers {}
-set by_channel {}
-set number 0
-foreach cluster [clusters_by_channel [sink_list $scan_terms] $scan_leaf_fanout $scan_leaf_span 1] {
-    lassign $cluster channel sinks
-    lassign [centroid $sinks] x y
-    set name "scan_enable_leaf_$number"
-    set buffer [add_cell $scan_leaf_master $name $x $y [dict create Y [scan_net $name]]]
-    foreach sink $sinks {
-        [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
-    }
-    lappend scan_drivers $buffer
-    dict lappend by_channel $channel [list [$buffer findITerm A] $x $y]
-    incr number
-}
-puts "cts: scan_en leaf buffers $number"
+set by_channel [build_leaves $scan_terms $scan_leaf_master $scan_leaf_fanout $scan_leaf_span scan_enable_leaf \
+    scan_drivers]
+puts "cts: scan_en leaf buffers [llength $scan_drivers]"
 
 # Group the leaf buffers of each channel into branches
-# Each level takes at most the branch fanout within twice the span of the level below, and the single driver of
-# the last level is the channel root. In a trial on the fourth pass's clock-tree database, a root that drove a
-# whole channel at once reached 220 ps on the estimate even as BUFx24, because its wire ran the full height of the
-# stacks.
 set scan_roots {}
 dict for {channel items} $by_channel {
-    set level 1
-    set span [expr {2 * $scan_leaf_span}]
-    while {$level == 1 || [llength $items] > 1} {
-        set next {}
-        set number 0
-        foreach cluster [split_sinks $items $scan_branch_fanout $span 1] {
-            lassign [centroid $cluster] x y
-            set name "scan_enable_${channel}_${level}_$number"
-            set buffer [add_cell $scan_branch_master $name $x $y [dict create Y [scan_net $name]]]
-            foreach item $cluster {
-                [lindex $item 0] connect [[$buffer findITerm Y] getNet]
-            }
-            lappend scan_drivers $buffer
-            lappend next [list [$buffer findITerm A] $x $y]
-            incr number
-        }
-        puts "cts: scan_en channel $channel level $level, [llength $next] branches over [llength $items] drivers"
-        set items $next
-        set span [expr {2 * $span}]
-        incr level
+    lassign [build_branches $items $scan_branch_master $scan_branch_fanout $scan_leaf_span scan_enable_$channel \
+        scan_drivers] root levels
+    set level 0
+    foreach counts $levels {
+        lassign $counts branches below
+        puts "cts: scan_en channel $channel level [incr level], $branches branches over $below drivers"
     }
-    dict set scan_roots $channel [lindex $items 0]
+    dict set scan_roots $channel $root
 }
 
 # Find the strip under the macro stacks
-set stack_bottom [$core yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set stack_bottom [expr {min($stack_bottom, [[$inst getBBox] yMin])}]
-    }
-}
-set strip_y [expr {([$core yMin] + $stack_bottom) / 2}]
+set strip_y [lindex [stack_strips] 0]
 
 # Run the trunk down to the strip and east along it
 # Keep the trunk off the stacks and away from the clock trunk. Over a macro only M6 is left for horizontal wire, and
@@ -159,7 +110,6 @@ set strip_y [expr {([$core yMin] + $stack_bottom) / 2}]
 $scan_port_buffer swapMaster $scan_trunk_master
 lappend scan_drivers $scan_port_buffer
 lassign [centre [$scan_port_buffer getBBox]] port_x port_y
-set scan_trunk [list [list $scan_root_net $port_x $port_y]]
 set scan_points {}
 set drop [expr {($port_y - $strip_y + $trunk_span - 1) / $trunk_span}]
 for {set piece 1} {$piece <= $drop} {incr piece} {
@@ -168,71 +118,28 @@ for {set piece 1} {$piece <= $drop} {incr piece} {
 foreach x [trunk_points $port_x $clearance $trunk_span] {
     lappend scan_points [list $x $strip_y]
 }
-set previous $scan_root_net
-foreach point $scan_points {
-    lassign $point x y
-    set name "scan_enable_trunk_[expr {[llength $scan_trunk] - 1}]"
-    set buffer [add_cell $scan_trunk_master $name $x $y [dict create A $previous Y [scan_net $name]]]
-    set previous [[$buffer findITerm Y] getNet]
-    lappend scan_drivers $buffer
-    lappend scan_trunk [list $previous $x $y]
-}
+set scan_trunk [add_chain $scan_trunk_master scan_enable_trunk [list $scan_root_net $port_x $port_y] $scan_points \
+    scan_drivers]
 puts "cts: scan_en trunk of [llength $scan_points] buffers, [expr {max($drop, 0)}] down to the strip at\
     [format %.1f [ord::dbu_to_microns $strip_y]] um"
 
 # Feed each channel root from the nearest trunk stop
 dict for {channel root} $scan_roots {
     lassign $root term root_x root_y
-    set best ""
-    set best_distance 0
-    foreach stop $scan_trunk {
-        lassign $stop net x y
-        set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $term connect $best
-    puts [format "cts: scan_en channel %s root fed from %s, %.1f um away" $channel [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    lassign [nearest_stop $scan_trunk $root_x $root_y] net stop_x stop_y distance
+    $term connect $net
+    puts [format "cts: scan_en channel %s root fed from %s, %.1f um away" $channel [$net getName] \
+        [ord::dbu_to_microns $distance]]
 }
 
-# Size every driver until its loads meet the target slew
-# The target is read on the placement estimate, with room for the longer global routes.
-proc scan_worst_slew {driver} {
-    set worst 0.0
-    set net [get_nets [[[$driver findITerm Y] getNet] getName]]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
-for {set pass 1} {$pass <= 6} {incr pass} {
-    estimate_parasitics -placement
-    set raised 0
-    set worst 0.0
-    foreach driver $scan_drivers {
-        set slew [scan_worst_slew $driver]
-        set worst [expr {max($worst, $slew)}]
-        set index [lsearch -exact $scan_sizes [$driver getMaster]]
-        if {$slew > $scan_slew_target && $index + 1 < [llength $scan_sizes]} {
-            $driver swapMaster [lindex $scan_sizes $index+1]
-            incr raised
-        }
-    }
-    puts [format "cts: scan_en sizing pass %d, worst load slew %.1f ps, %d drivers sized up" $pass $worst $raised]
-    if {$raised == 0} {
-        break
-    }
-}
+# Size the drivers to the target slew
+size_drivers scan_en $scan_drivers $scan_sizes $scan_slew_target
 
 # Stop on a driver still over the target
 estimate_parasitics -placement
 set over 0
 foreach driver $scan_drivers {
-    set slew [scan_worst_slew $driver]
+    set slew [load_slew $driver]
     if {$slew > $scan_slew_target} {
         puts [format "cts: scan_en %s (%s) loads at %.1f ps" [$driver getName] [[$driver getMaster] getName] $slew]
         incr over
@@ -243,8 +150,4 @@ if {$over > 0} {
 }
 
 # Report the tree
-set masters {}
-foreach driver $scan_drivers {
-    dict incr masters [[$driver getMaster] getName]
-}
-puts "cts: scan_en tree of [llength $scan_drivers] drivers: [join [lmap {name count} $masters {format "%s %d" $name $count}] {, }]"
+report_tree scan_en $scan_drivers
