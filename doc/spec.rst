@@ -394,7 +394,7 @@ The trunk keeps off the macro stacks. Over a macro only M6 is left for horizonta
 
 Every driver is then sized up one step at a time, from BUFx2 to BUFx24, until the worst slew at its loads is under 130 ps at SS on the placement estimate (``SCAN_ENABLE_SLEW``). The step stops with an error if a driver is still over after six passes. The limit is the kit's 320 ps. On the fourth pass's extracted parasitics the slew of the ``scan_en`` nets was 1.6 times the estimate at the median and 2.3 times at the 90th percentile. The limit divided by 2.3 is 139 ps, which is rounded down to the target. An SE pin takes 1.05 fF on an SDFHx1 and 0.41 fF on an ICGx4, so a full leaf of flops carries about 32 fF of pins, which a BUFx4 drives to about 130 ps on the estimate.
 
-Nothing moves the sinks after the tree is built except legalization. The repair rounds of the global route buffer only nets over the limit, and the ECO repairs no slew, so the tree must meet the limit as it is built. ``make scan-enable-report`` walks the tree from the port and gives each level's buffers, their fanout and worst load slew, and the pins over the limit (by default on the global routes of ``build/flow/grt.odb``).
+Nothing moves the sinks after the tree is built except legalization. The repair rounds of the global route buffer only nets over the limit, and the ECO only sizes up a driver whose own output is slow, so the tree must meet the limit as it is built. ``make scan-enable-report`` walks the tree from the port and gives each level's buffers, their fanout and worst load slew, and the pins over the limit (by default on the global routes of ``build/flow/grt.odb``).
 
 In the shift mode ``scan_en`` counts from the mean clock arrival with a minimum input delay of 0, so each SE pin needs the tree's delay to cover its register's clock lateness, its hold time and the hold uncertainty. The shallowest path has five stages (the port buffer, three west branches and a leaf), and on global routes at FF the worst of these hold checks has 83.9 ps of slack (run ``strip-grt`` of runs/scan-enable-tree.rst).
 
