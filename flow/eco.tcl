@@ -66,10 +66,6 @@ report_worst_slack -min
 report_tns
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-# Repair on the extracted parasitics
-puts "eco: repair"
-global_route -start_incremental
-
 # Next drive strength of a cell's family
 # The family is the cell name without its strength (AND2x2, AND2x4 and AND2x6), at the same threshold voltage.
 proc next_drive {cell} {
@@ -99,6 +95,8 @@ proc next_drive {cell} {
 # No buffer is added for slew, for the reason given at the setup repair below. A driver whose own output slew is at
 # least half the limit is stepped up in its family instead, and only its own nets are routed again. On the ninth
 # pass's routed database this took the pins over the limit from 182 to 83 with 44 cells (runs/tenth-pass.rst).
+# The parasitics are read again after each round, because the repair stops on EST-0104 (inconsistent parasitics
+# state) after a size change on nets that carry the SPEF.
 for {set round 1} {$round <= 3} {incr round} {
     with_output_to_variable report {report_check_types -max_slew -violators}
     set drivers [dict create]
@@ -131,12 +129,20 @@ for {set round 1} {$round <= 3} {incr round} {
             incr stepped
         }
     }
-    puts "eco: slew sizing round $round, [dict size $drivers] slow drivers, $stepped stepped up,\
-        [sta::max_slew_violation_count] slew violations"
     if {$stepped == 0} {
         break
     }
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $out/eco.spef
+    }
+    puts "eco: slew sizing round $round, [dict size $drivers] slow drivers, $stepped stepped up,\
+        [sta::max_slew_violation_count] slew violations"
 }
+
+# Repair on the extracted parasitics
+puts "eco: repair"
+global_route -start_incremental
 
 # Repair setup by threshold-voltage swaps
 # A swap keeps the cell's outline and routes, so the repaired paths keep their extracted wires. Buffers that the
