@@ -58,6 +58,10 @@ CLOCK_LEAF_GATE := ICGx4_ASAP7_75t_L
 CLOCK_LEAF_FANOUT := 24
 CLOCK_LEAF_SPAN := 24
 CLOCK_TAP_FANOUT := 20
+# Every gate and buffer of the tree is sized up until its loads are under this slew (ps) at SS on the placement
+# estimate. The limit is 60 ps at TT, and on the ninth pass's routes the clusters of the pending-line table read 0.9
+# to 1.0 times their estimate at SS.
+CLOCK_DRIVER_SLEW := 60
 CLOCK_MACRO_LEVEL := 2
 CLOCK_PORT_LEVEL := 1
 # A BUFx4 trim stage adds about 28 ps at SS in front of a channel root, and the stage that drives the root is then

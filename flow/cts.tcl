@@ -2,6 +2,7 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/paths.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 load_stage place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -460,6 +461,38 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach pin [get_pins clock_trunk_*/A] {
     puts [format "cts: %s slew %.1f ps at SS" [get_full_name $pin] [get_property $pin slew_max]]
+}
+
+# Size up the slow drivers of the tree
+# A gate or buffer whose loads see more than CLOCK_DRIVER_SLEW at SS on the placement estimate steps up its ladder,
+# before the trim and the balance level measure arrivals. On the ninth pass's clock-tree database this rule marks 62
+# gates and 3 spine taps, among them 18 of the 19 gates and all 3 taps whose loads were over 54 ps at TT on the routed
+# wires. The ECO cannot size them later, because a gate that it sizes gets its nets routed again through the
+# congestion (runs/tenth-pass.rst).
+lassign [clock_tree_walk] clock_nets clock_loads
+set slow_drivers [clock_drivers $clock_loads]
+set driver_slew $::env(CLOCK_DRIVER_SLEW)
+for {set round 1} {$round <= 4} {incr round} {
+    set stepped 0
+    set worst 0.0
+    foreach driver $slow_drivers {
+        lassign $driver cell net
+        set slew [clock_load_slew $net]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $driver_slew} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set size [next_clock_size [[$inst getMaster] getName]]
+        if {$size ne ""} {
+            $inst swapMaster [$db findMaster $size]
+            incr stepped
+        }
+    }
+    puts [format "cts: driver sizing round %d, worst load slew %.1f ps at SS, %d stepped up" $round $worst $stepped]
+    if {$stepped == 0} {
+        break
+    }
 }
 
 # Trim the channels to one arrival

@@ -18,24 +18,6 @@ read_spef $out/eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set db [ord::get_db]
-set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
-
-# Sizes in the order a driver steps through them
-set ladders {
-    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-}
-
-proc next_size {master} {
-    global ladders
-    foreach ladder $ladders {
-        set index [lsearch -exact $ladder $master]
-        if {$index >= 0 && $index < [llength $ladder] - 1} {
-            return [lindex $ladder [expr {$index + 1}]]
-        }
-    }
-    return ""
-}
 
 # Find the buffers of the tree and the net of each
 # Clock gates are left at their size. In the ninth pass every pending-table gate that was sized up here came out of
@@ -43,29 +25,12 @@ proc next_size {master} {
 # 131 to 167 ps at TT (runs/tenth-pass.rst). Inverters have no ladder.
 lassign [clock_tree_walk] nets loads
 set drivers {}
-foreach pin $loads {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_buffer]} {
-        continue
-    }
-    set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
-    if {$next ne "" && $next ne "NULL"} {
-        lappend drivers [list $cell $next]
+foreach driver [clock_drivers $loads] {
+    if {[get_property [lindex $driver 0] is_buffer]} {
+        lappend drivers $driver
     }
 }
-puts "eco: [llength $drivers] clock drivers"
-
-# Worst slew at the loads of a driver's net
-proc load_slew {net} {
-    global to_ps
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin direction] eq "input"} {
-            set worst [expr {max($worst, [get_property $pin slew_max] * $to_ps)}]
-        }
-    }
-    return $worst
-}
+puts "eco: [llength $drivers] clock buffers"
 
 # Step up each driver whose loads are over the target
 # The target keeps 10% under the 60 ps limit, because the ECO's routing moves the wires of every resized driver.
@@ -77,14 +42,14 @@ for {set round 1} {$round <= 4} {incr round} {
     set worst 0.0
     foreach driver $drivers {
         lassign $driver cell net
-        set slew [load_slew $net]
+        set slew [clock_load_slew $net]
         set worst [expr {max($worst, $slew)}]
         if {$slew <= $target} {
             continue
         }
         incr over
         set inst [sta::sta_to_db_inst $cell]
-        set size [next_size [[$inst getMaster] getName]]
+        set size [next_clock_size [[$inst getMaster] getName]]
         if {$size ne ""} {
             $inst swapMaster [$db findMaster $size]
             dict set sizes [$inst getName] $size
