@@ -467,7 +467,7 @@ foreach pin [get_pins clock_trunk_*/A] {
 # A gate or buffer whose loads see more than CLOCK_DRIVER_SLEW at SS on the placement estimate steps up its ladder,
 # before the trim and the balance level measure arrivals. On the ninth pass's clock-tree database this rule marks 62
 # gates and 3 spine taps, among them 18 of the 19 gates and all 3 taps whose loads were over 54 ps at TT on the routed
-# wires. The ECO cannot size them later, because a gate that it sizes gets its nets routed again through the
+# wires. The ECO leaves gates alone, because a gate that it sizes gets its nets routed again through the
 # congestion (runs/tenth-pass.rst).
 lassign [clock_tree_walk] clock_nets clock_loads
 set slow_drivers [clock_drivers $clock_loads]

@@ -20,9 +20,9 @@ read_sdc $::env(FUNC_SDC)
 set db [ord::get_db]
 
 # Find the buffers of the tree and the net of each
-# Clock gates are left at their size. In the ninth pass every pending-table gate that was sized up here came out of
-# the ECO's detailed route with a longer output wire than it had, and its worst load slew rose from 61 to 64 ps to
-# 131 to 167 ps at TT (runs/tenth-pass.rst). Inverters have no ladder.
+# Clock gates are left at their size. In the ninth pass 11 of the 17 pending-table gates that were sized up here came
+# out of the ECO's detailed route with longer output wires, and the worst load slew of one rose from 54 to 173 ps at
+# TT (runs/tenth-pass.rst). The tree step sizes the gates instead. Inverters have no ladder.
 lassign [clock_tree_walk] nets loads
 set drivers {}
 foreach driver [clock_drivers $loads] {

@@ -1,9 +1,10 @@
 Clock driver sizing in the tree step
 ====================================
 
-The ninth pass showed that the clock-pin slew cannot be repaired in the ECO. Every pending-table gate that
-``eco_clock.tcl`` sized up there had its nets routed again through the congested table, and came out slower than
-before (runs/tenth-pass.rst). The tree step now sizes its own drivers instead, while nothing is routed yet.
+The ninth pass showed that the ECO is the wrong place to size clock gates. Of the 17 pending-table gates that
+``eco_clock.tcl`` sized up there, whose nets were then routed again through the congested table, 11 came out slower
+than before and 6 faster, and the worst load slew went from 66.6 to 173.1 ps at TT (runs/tenth-pass.rst). The tree
+step now sizes its own drivers instead, while nothing is routed yet.
 
 Cause
 -----

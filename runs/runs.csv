@@ -132,3 +132,4 @@ offered-tweak-grt,global route of the offered-T register and the line buffer's o
 ninth-route,detailed route of the ninth pass (efbd21e with the stages of reset-corner-grt to the global route; 8 threads; 1 h 01 min; no marker; figures from the ECO's extraction before its repair),-131.4,-22503,4.38,,0,,,ninth-pass.rst
 ninth-final,final database of the ninth pass (ECO route with no marker after six attempts; figures from the sign-off command's timing reports; SIGNOFF OPEN),-78.2,-2931,-59.1,739,0,17599,123478,ninth-pass.rst
 driver-sizing-grt,global route of the ninth pass's placement with the clock gates and buffers sized in the tree step (77cb82f; 6 threads; clock pins over 60 ps at TT 16 against 38),-158.7,-2545,9.1,765,,17600,,clock-driver-sizing.rst
+tenth-final,final database of the tenth pass (ninth-route through the ECO of c489c09: gates not sized and no fallback that frees every cell; ECO route with no marker at its fourth attempt; SIGNOFF OPEN),-72.0,-2303,-0.09,739,0,17597,123477,tenth-pass.rst
