@@ -133,3 +133,4 @@ ninth-route,detailed route of the ninth pass (efbd21e with the stages of reset-c
 ninth-final,final database of the ninth pass (ECO route with no marker after six attempts; figures from the sign-off command's timing reports; SIGNOFF OPEN),-78.2,-2931,-59.1,739,0,17599,123478,ninth-pass.rst
 driver-sizing-grt,global route of the ninth pass's placement with the clock gates and buffers sized in the tree step (77cb82f; 6 threads; clock pins over 60 ps at TT 16 against 38),-158.7,-2545,9.1,765,,17600,,clock-driver-sizing.rst
 tenth-final,final database of the tenth pass (ninth-route through the ECO of c489c09: gates not sized and no fallback that frees every cell; ECO route with no marker at its fourth attempt; SIGNOFF OPEN),-72.0,-2303,-0.09,739,0,17597,123477,tenth-pass.rst
+eleventh-final,final database of the eleventh pass (ninth-route through the ECO of c05d663 with slew sizing; ECO route with no marker at its fourth attempt; SIGNOFF OPEN),-55.7,-1750,-0.74,739,0,17598,123477,tenth-pass.rst

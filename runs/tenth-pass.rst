@@ -139,3 +139,79 @@ rate (12.001) and the clock report failed.
 .. image:: tenth-pass.png
 
 The picture is of the tenth pass's final database, drawn by ``scripts/layout_picture.py``.
+
+Eleventh pass
+-------------
+
+The eleventh pass adds the ECO's slew sizing. Its first start stopped in the setup repair on EST-0104 after the
+sizing, and it ran again at c05d663, which reads the parasitics again after each round:
+
+.. code-block:: text
+
+   eco: slew sizing round 1, 45 slow drivers, 43 stepped up, 84 slew violations
+   eco: slew sizing round 2, 3 slow drivers, 1 stepped up, 83 slew violations
+   eco: 551 cells swapped to another threshold voltage in place, 76 connected anew in place
+   eco: 149 cells added, resized or moved, 0 removed, 412 nets to route again
+
+Legalization placed every changed cell without a fallback, and the ECO's route stopped on the same five pins
+without access as in the tenth pass, in the same order, and ended with no marker at its fourth attempt after
+14 min 15 s.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kintampo_mee (not signed off): 23 passed; open: slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database
+     - Tenth pass
+     - Eleventh pass
+   * - setup at SS (func)
+     - -72.0 ps, 129 endpoints, -2.3 ns
+     - -55.7 ps, 118 endpoints, -1.75 ns
+   * - worst hold at SS and FF, func
+     - +25.5 and +8.4 ps
+     - +25.6 and +7.7 ps
+   * - worst hold, shift at FF
+     - -0.09 ps (one endpoint)
+     - -0.74 ps (the same endpoint)
+   * - pins over the slew limit at SS, TT and FF
+     - 170, 60, 63
+     - 70, 55, 56
+   * - clock-pin slew at TT
+     - 66.6 ps, 38 pins over 60
+     - 66.5 ps, 39 pins over 60
+   * - register insertion and skew at SS
+     - 509.4 and 89.0 ps
+     - 508.8 and 88.4 ps
+   * - register skew at FF
+     - 61.5 ps
+     - 61.6 ps
+   * - clock report figures over their budgets
+     - 12
+     - 12
+   * - port-register skew at SS
+     - 39.8 ps
+     - 39.8 ps
+   * - standard cells
+     - 123,477
+     - 123,477
+   * - power, static IR drop at 0 um
+     - 108.7 mW, 1.01%
+     - 108.7 mW, 1.01%
+   * - DRC markers, all in stock classes
+     - 68,569
+     - 68,460
+
+The worst setup path is now ``u_scheduler/loading_entry_q[3]`` to ``u_scheduler/entry_state[41]``, the class that
+led the routed database before either ECO. The worst slew pin is still ``u_tag_check/_4094_/A`` (0.83 ns at SS),
+behind a driver that is fast and a wire that is long. The shift hold miss is on the port path
+``mem_rsp_tag[26]`` to ``u_mem_port/arrival_tag[26]`` (an input buffer and an AND2 in front of the register), which
+the ECO's shift repair read at +10 ps. It was not traced. The sign-off command refers the port's input delay to the
+clock pin of the register nearest the mean arrival (``u_config/ring_key_data[23]``), which the ECO's session does
+not see in the same place after the route. Every other check gave the tenth pass's result.
+
+.. image:: eleventh-pass.png
+
+The picture is of the eleventh pass's final database. No ``signoff run --release`` was made on either database.
