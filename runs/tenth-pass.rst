@@ -208,9 +208,9 @@ The worst setup path is now ``u_scheduler/loading_entry_q[3]`` to ``u_scheduler/
 led the routed database before either ECO. The worst slew pin is still ``u_tag_check/_4094_/A`` (0.83 ns at SS),
 behind a driver that is fast and a wire that is long. The shift hold miss is on the port path
 ``mem_rsp_tag[26]`` to ``u_mem_port/arrival_tag[26]`` (an input buffer and an AND2 in front of the register), which
-the ECO's shift repair read at +10 ps. It was not traced. The sign-off command refers the port's input delay to the
-clock pin of the register nearest the mean arrival (``u_config/ring_key_data[23]``), which the ECO's session does
-not see in the same place after the route. Every other check gave the tenth pass's result.
+the ECO's shift repair left at +10 ps or more on its estimates. It was not traced. The sign-off command refers the
+port's input delay to the clock pin of the register nearest the mean arrival (``u_config/ring_key_data[23]`` in
+this database), and whether the ECO's session chose the same register was not checked. Every other check gave the tenth pass's result.
 
 .. image:: eleventh-pass.png
 
