@@ -134,3 +134,4 @@ ninth-final,final database of the ninth pass (ECO route with no marker after six
 driver-sizing-grt,global route of the ninth pass's placement with the clock gates and buffers sized in the tree step (77cb82f; 6 threads; clock pins over 60 ps at TT 16 against 38),-158.7,-2545,9.1,765,,17600,,clock-driver-sizing.rst
 tenth-final,final database of the tenth pass (ninth-route through the ECO of c489c09: gates not sized and no fallback that frees every cell; ECO route with no marker at its fourth attempt; SIGNOFF OPEN),-72.0,-2303,-0.09,739,0,17597,123477,tenth-pass.rst
 eleventh-final,final database of the eleventh pass (ninth-route through the ECO of c05d663 with slew sizing; ECO route with no marker at its fourth attempt; SIGNOFF OPEN),-55.7,-1750,-0.74,739,0,17598,123477,tenth-pass.rst
+twelfth-route,detailed route of the twelfth pass (3608751 with the tree step and global route of driver-sizing-grt; 8 threads; 57 min 55 s; no marker; figures from the ECO's extraction before its repair; clock nets over 60 ps at TT 3 against 10),-157.7,-15896,3.84,765,0,,,twelfth-pass.rst
