@@ -8,7 +8,7 @@ The picture shows the final database of the eleventh sign-off pass, drawn by `sc
 
 The design is not signed off. Its latest figures come from the eleventh `make signoff` (runs/tenth-pass.rst). It ran on a clone of main at commit c05d663 whose build folder took the ninth pass's stages up to the detailed route, so it started at the ECO. The ninth pass (runs/ninth-pass.rst) was the first routed measure of main's RTL with the reset tree and the corner blockage, and its detailed route ended with no marker in 1 h 01 min. Its ECO sized up clock gates in the crowded pending-line table, and when two of them found no site it freed every cell for legalization, so the table's clock nets were routed again and came out with up to 209 ps of slew, which failed hold by 59 ps. The tenth pass's ECO leaves gates at their size and moves no routed cell that it has not changed, and the eleventh's also sizes up the slow drivers of slew violations. In the eleventh pass hold is met in the functional mode at every corner and misses by 0.74 ps at one port path in the shift mode, setup misses by 55.7 ps at SS, 70 pins are over the slew limit at SS (203 in the ninth pass) and the clock-pin slew is 66.5 ps at 39 pins (209.0 ps at 176). The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches, coverage and mutants passing and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail.
 
-Main has moved on since the eleventh pass in one flow change: the tree step sizes its own clock gates and buffers, which on the global routes took the clock pins over 60 ps at TT from 38 to 16 (runs/clock-driver-sizing.rst). A twelfth `make signoff` with it was started from that trial's global route and had not ended when these figures were written. Two earlier trials were measured on global routes and withdrawn: smaller clusters for the clock gates (runs/clock-clusters.rst) and an early register of the offered line's T (runs/offered-tweak.rst).
+Main has moved on since the eleventh pass in one flow change: the tree step sizes its own clock gates and buffers, which on the global routes took the clock pins over 60 ps at TT from 38 to 16 (runs/clock-driver-sizing.rst). A twelfth `make signoff` with it, started from that trial's global route, routed with no marker in 58 min. On its routed database before the ECO no gate's registers are over 54 ps at TT and only three spine taps are over 60 ps (ten clock nets in the ninth pass). Its ECO and sign-off had not ended when these figures were written (runs/twelfth-pass.rst). Two earlier trials were measured on global routes and withdrawn: smaller clusters for the clock gates (runs/clock-clusters.rst) and an early register of the offered line's T (runs/offered-tweak.rst).
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
@@ -51,7 +51,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 - Setup misses by 55.7 ps at SS in the eleventh pass (118 endpoints, 1.75 ns in all), on `u_scheduler/loading_entry_q[3]` to `u_scheduler/entry_state[41]`, and is met at TT and FF. Release 1.1 missed by 235 ps.
 - Hold misses by 0.74 ps in the shift mode at FF at one input-port path (`mem_rsp_tag[26]` to `u_mem_port/arrival_tag[26]`) in the eleventh pass (0.09 ps in the tenth). The ninth pass missed by 59.1 ps after its ECO (runs/ninth-pass.rst).
-- The clock-pin slew at TT is 66.5 ps against 60 at 39 register pins of pending-table and active-table clusters. The tree step now sizes those gates (runs/clock-driver-sizing.rst), which has been measured on global routes only.
+- The clock-pin slew at TT is 66.5 ps against 60 at 39 register pins of pending-table and active-table clusters. The tree step now sizes those gates (runs/clock-driver-sizing.rst), and on the twelfth pass's routed database before its ECO every gate's registers are under 54 ps at TT, while three spine taps at BUFx24 still read 63.5 to 65.4 ps at the clock inputs of their gates (runs/twelfth-pass.rst).
 - The clock report's own budgets are missed at 12 figures in the eleventh pass: register insertion 508.8 ps at SS against 480 (380.0 at TT against 370, 315.8 at FF against 300), register skew 61.6 ps at FF against 60, and the slews at TT. The port-register skew is met.
 - 70 pins are over the slew limit at SS in the eleventh pass and none over the capacitance limit. The worst, at 0.83 ns, is at `u_tag_check/_4094_/A`. The ECO sizes up slow drivers, and the rest are long wires behind fast drivers that would need buffers, which the ECO does not add because they were routed around the congestion (runs/eco-estimates.rst).
 - The ring and multiplier region has 4 overflow and 41.6% of its gcells over 90% on M2 to M5 on the ninth pass's global route (release 1.1: 21 and 48.3%).
