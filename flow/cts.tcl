@@ -469,13 +469,51 @@ foreach pin [get_pins clock_trunk_*/A] {
 # gates and 3 spine taps, among them 18 of the 19 gates and all 3 taps whose loads were over 54 ps at TT on the routed
 # wires. The ECO leaves gates alone, because a gate that it sizes gets its nets routed again through the
 # congestion (runs/tenth-pass.rst).
-lassign [clock_tree_walk] clock_nets clock_loads
-set slow_drivers [clock_drivers $clock_loads]
 set driver_slew $::env(CLOCK_DRIVER_SLEW)
-for {set round 1} {$round <= 4} {incr round} {
+
+# Split a spine buffer's loads with a twin on the same net
+# A spine buffer at BUFx24 whose loads are still over CLOCK_DRIVER_SLEW drives too much wire for any size. In the
+# twelfth pass three taps, each with 15 to 19 loads over up to 37 by 61 um, read 63.5 to 65.4 ps at TT on routed
+# wires (runs/twelfth-pass.rst). Its loads are halved across their longer side, and a twin of the same size on the
+# same net above takes one half, so both halves keep the tap's depth.
+proc split_spine {inst} {
+    global block
+    set net [[$inst findITerm Y] getNet]
+    set items {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [centre [[$term getInst] getBBox]] x y
+            lappend items [list $term $x $y]
+        }
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    set lower [lrange $sorted 0 $half-1]
+    set upper [lrange $sorted $half end]
+
+    set name "[$inst getName]_twin"
+    set twin_net [add_net $name]
+    lassign [centroid $upper] x y
+    add_cell [$inst getMaster] $name $x $y [dict create A [[$inst findITerm A] getNet] Y $twin_net]
+    foreach item $upper {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $twin_net
+    }
+    lassign [centroid $lower] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    puts "cts: [$inst getName] split, [llength $lower] and [llength $upper] loads"
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+    lassign [clock_tree_walk] clock_nets clock_loads
     set stepped 0
+    set split 0
     set worst 0.0
-    foreach driver $slow_drivers {
+    foreach driver [clock_drivers $clock_loads] {
         lassign $driver cell net
         set slew [clock_load_slew $net]
         set worst [expr {max($worst, $slew)}]
@@ -487,11 +525,18 @@ for {set round 1} {$round <= 4} {incr round} {
         if {$size ne ""} {
             $inst swapMaster [$db findMaster $size]
             incr stepped
+        } elseif {[string match clock_spine_* [$inst getName]]} {
+            split_spine $inst
+            incr split
         }
     }
-    puts [format "cts: driver sizing round %d, worst load slew %.1f ps at SS, %d stepped up" $round $worst $stepped]
-    if {$stepped == 0} {
+    puts [format "cts: driver sizing round %d, worst load slew %.1f ps at SS, %d stepped up, %d split" \
+        $round $worst $stepped $split]
+    if {$stepped == 0 && $split == 0} {
         break
+    }
+    if {$split > 0} {
+        estimate_parasitics -placement
     }
 }
 
