@@ -140,6 +140,55 @@ for {set round 1} {$round <= 3} {incr round} {
         [sta::max_slew_violation_count] slew violations"
 }
 
+# Buffer the long wires of the remaining slew violations
+# What is left behind a fast driver is set by the wire. In the eleventh pass the worst pin, at 0.83 ns, was one of
+# three loads of a BUFx5 (103 ps of its own slew) spread over 56 by 82 um. One buffer midway between the driver and
+# the loads over the limit takes those loads, so each half carries half the wire. Setup repair adds no buffer, for the
+# reason given there, but these nets are already long and are routed again in any case.
+with_output_to_variable report {report_check_types -max_slew -violators}
+set slow_loads [dict create]
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin_name limit]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $driver slew_max] >= 0.5 * $limit} {
+        continue
+    }
+    dict lappend slow_loads [get_full_name $net] $pin
+}
+set wire_buffers 0
+dict for {net_name pins} $slow_loads {
+    set net [get_nets $net_name]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / [llength $pins]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / [llength $pins]) / 2}]]
+    set net_option [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L {*}$net_option -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_wire_ -net_name eco_wire_net_
+    incr wire_buffers
+}
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $out/eco.spef
+}
+puts "eco: $wire_buffers wire buffers, [sta::max_slew_violation_count] slew violations on the placement estimate of their nets"
+
 # Repair on the extracted parasitics
 puts "eco: repair"
 global_route -start_incremental
@@ -152,7 +201,18 @@ global_route -start_incremental
 # unbounded pass had not ended after 25 minutes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
 
+# Time the input ports' hold earlier for the repair
+# A route that the ECO changes beside a port's input wire can take its coupling away. In the eleventh pass a
+# neighbour of mem_rsp_tag[26] was routed again, the port net lost 7 fF of its 22 fF, and its path came out 11 ps
+# faster than the repair had timed it, 0.74 ps short of hold in shift (runs/thirteenth-pass.rst). The repair
+# therefore times the inputs' minimum delay PORT_HOLD_MARGIN under the constraints, which sign-off reads unchanged.
+# The SDC's own reference pin is kept, so the delay is replaced in place.
+proc tighten_port_hold {} {
+    set_input_delay {*}$::outside -min -add_delay [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+}
+
 # Repair hold with the kit's hold buffers
+tighten_port_hold
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 
@@ -162,6 +222,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 # and the functional ones are read back afterwards.
 test_controls free
 read_sdc $::env(SHIFT_SDC)
+tighten_port_hold
 puts "eco: hold in shift mode"
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
