@@ -394,7 +394,7 @@ The trunk keeps off the macro stacks. Over a macro only M6 is left for horizonta
 
 Every driver is then sized up one step at a time, from BUFx2 to BUFx24, until the worst slew at its loads is under 130 ps at SS on the placement estimate (``SCAN_ENABLE_SLEW``). The step stops with an error if a driver is still over after six passes. The limit is the kit's 320 ps. On the fourth pass's extracted parasitics the slew of the ``scan_en`` nets was 1.6 times the estimate at the median and 2.3 times at the 90th percentile. The limit divided by 2.3 is 139 ps, which is rounded down to the target. An SE pin takes 1.05 fF on an SDFHx1 and 0.41 fF on an ICGx4, so a full leaf of flops carries about 32 fF of pins, which a BUFx4 drives to about 130 ps on the estimate.
 
-Nothing moves the sinks after the tree is built except legalization. The repair rounds of the global route buffer only nets over the limit, and the ECO only sizes up a driver whose own output is slow, so the tree must meet the limit as it is built. ``make scan-enable-report`` walks the tree from the port and gives each level's buffers, their fanout and worst load slew, and the pins over the limit (by default on the global routes of ``build/flow/grt.odb``).
+Nothing moves the sinks after the tree is built except legalization. The repair rounds of the global route buffer only nets over the limit, and the ECO only sizes up a driver whose own output is slow or puts one buffer midway along a long wire, so the tree must meet the limit as it is built. ``make scan-enable-report`` walks the tree from the port and gives each level's buffers, their fanout and worst load slew, and the pins over the limit (by default on the global routes of ``build/flow/grt.odb``).
 
 In the shift mode ``scan_en`` counts from the mean clock arrival with a minimum input delay of 0, so each SE pin needs the tree's delay to cover its register's clock lateness, its hold time and the hold uncertainty. The shallowest path has five stages (the port buffer, three west branches and a leaf), and on global routes at FF the worst of these hold checks has 83.9 ps of slack (run ``strip-grt`` of runs/scan-enable-tree.rst).
 
@@ -446,7 +446,7 @@ Clock tree
    * - leaf
      - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 24 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
 
-Once the tree is connected, and before the trim, every gate and buffer of the tree whose loads read more than 60 ps at SS on the placement estimate (``CLOCK_DRIVER_SLEW``) is stepped up one size at a time, a gate up to ICGx8DC and a buffer up to BUFx24. On the ninth pass's routed wires the pending-line table's clusters read 0.9 to 1.0 times their estimate at SS at TT, so this keeps them under the 60 ps limit at TT. The ECO leaves the gates alone, because the nets of a gate that it sizes are routed again through the congested table, and in the ninth pass 11 of the 17 gates that it sized came out slower (runs/clock-driver-sizing.rst).
+Once the tree is connected, and before the trim, every gate and buffer of the tree whose loads read more than 60 ps at SS on the placement estimate (``CLOCK_DRIVER_SLEW``) is stepped up one size at a time, a gate up to ICGx8DC and a buffer up to BUFx24. On the ninth pass's routed wires the pending-line table's clusters read 0.9 to 1.0 times their estimate at SS at TT, so this keeps them under the 60 ps limit at TT. The ECO leaves the gates alone, because the nets of a gate that it sizes are routed again through the congested table, and in the ninth pass 11 of the 17 gates that it sized came out slower (runs/clock-driver-sizing.rst). A spine buffer that is still over at BUFx24 is split instead. Its loads are halved across their longer side, and a second BUFx24 on the same net above takes one half, so both halves keep the tap's depth. In the twelfth pass three taps with 15 to 19 loads over up to 37 by 61 um read 63.5 to 65.4 ps at TT on routed wires (runs/twelfth-pass.rst).
 
 The trim only evens out the channel means. Inside a channel the leaf drivers still differ by their load (an ICGx4 takes about 30 ps at SS with up to five registers and about 50 ps with 18 or more), by the wire from their tap and by the spine depth, which is four to six levels depending on the channel. The balance level removes most of that spread. After the trim the mean late arrival of each driver's registers at SS and their mean early arrival at FF are measured with parasitics estimated from placement. The target at each corner is the arrival that 90% of the drivers reach, counting all but the input-port clusters, so the heaviest clusters (the tweak registers of the active-line table) stay a little late rather than delay every other cluster. One buffer is first put in front of the earliest driver to measure its delay at both corners. Each driver then gets the whole number of buffers whose larger error, taken as a fraction of the skew budget at SS (100 ps) and at FF (60 ps), is least. A second pass against the same targets makes up what the first fell short by.
 
