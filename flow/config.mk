@@ -110,6 +110,8 @@ ROUTE_END_ITERATION := 63
 
 # Timing ECO on the routed database
 ECO_PASSES := 4
+# Rounds of setup repair, each on the extracted parasitics again
+ECO_SETUP_ROUNDS := 3
 # The ECO repairs the hold of input ports this much (ps) beyond HOLD_MARGIN
 PORT_HOLD_MARGIN := 10
 # Clock drivers are sized up in the ECO until their loads are 10% under this slew at TT (ps)

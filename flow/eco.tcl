@@ -199,7 +199,20 @@ global_route -start_incremental
 # went from 71 to 339 ps of wire delay (runs/eco-estimates.rst).
 # The repair is held to a few passes over the violating endpoints, because on the first pass's routed database one
 # unbounded pass had not ended after 25 minutes.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
+# The repair estimates the nets of the cells that it swaps from placement, so it judges its later swaps on wires
+# shorter than the routed ones. In the twelfth pass it read -25.7 ps after the repair, and sign-off then read
+# -143.7 ps on nets that the ECO had not routed again (runs/twelfth-pass.rst). A swap changes no route, so the
+# extracted parasitics are read again after each round, and the next round starts from the routed slack.
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $out/eco.spef
+    }
+    puts "eco: setup round $round, with the extracted parasitics read again"
+    report_worst_slack -max
+    report_tns
+}
 
 # Time the input ports' hold earlier for the repair
 # A route that the ECO changes beside a port's input wire can take its coupling away. In the eleventh pass a
