@@ -125,9 +125,9 @@ its pending row had nothing left under it:
    * - standard cells
      - 123,477
      - 123,534
-   * - IR drop at the 0 um alignment
-     - 1.01%
-     - 1.02%
+   * - IR drop, worst rail, offsets 0 to 15 um
+     - 1.01% at 0 um, at most 1.09%
+     - 1.02% at 0 um, at most 1.10%
    * - power in the sustained workload
      - 108.7 mW
      - 108.7 mW
@@ -153,8 +153,10 @@ placement, so it judges its later swaps on wires shorter than the routed ones. W
 same repair on this routed database reported +0.70 ps at its end, and -59.5 ps once the extracted parasitics were
 read again (run ``eco-rounds-test``). The ECO now reads them again after each round of setup repair.
 
-Not checked
------------
+IR at the 15 um offset
+----------------------
 
 The IR run at the 15 um offset of ``make ir-offsets`` stopped when the disk filled during the pass (its activity
-simulation failed to compile), and was run again alone afterwards. The 5 and 10 um offsets passed, at most 1.10%.
+simulation failed to compile). It was run again alone in the same clone (``make ir-offsets IR_OFFSETS=15``) and
+passed with VDD at 1.09% and VSS at 0.91%. At the 5 and 10 um offsets the worst rail read 1.06% and 1.10%, and at
+0 um 1.02% (VDD) and 0.84% (VSS).
