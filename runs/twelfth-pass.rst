@@ -151,7 +151,9 @@ long net carries 46.5 fF in the extraction of the routed database and 46.4 fF in
 nets differ as little. The repair itself is at fault. It estimates the nets of every cell that it swaps from
 placement, so it judges its later swaps on wires shorter than the routed ones. With the ECO's wire buffers in, the
 same repair on this routed database reported +0.70 ps at its end, and -59.5 ps once the extracted parasitics were
-read again (run ``eco-rounds-test``). The ECO now reads them again after each round of setup repair.
+read again (run ``eco-rounds-test``). The ECO now reads them again after each round of setup repair, and in the
+same run three rounds gave -59.5, -27.1 and -8.3 ps on the extracted wires (TNS -3.69, -0.50 and -0.08 ns), with
+hold repaired to +10.0 ps on the estimate.
 
 IR at the 15 um offset
 ----------------------
