@@ -89,12 +89,15 @@ $(FLOW_BUILD)/eco_clock.txt: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)
 	set -o pipefail; $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_clock.log | $(PROGRESS)
 
 $(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/eco_clock.txt $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco)
-	@rm -f $(FLOW_BUILD)/eco_access.txt
+	@md5sum < $(FLOW_BUILD)/route.odb | cmp -s - $(FLOW_BUILD)/eco_access.route || \
+		{ rm -f $(FLOW_BUILD)/eco_access.txt; md5sum < $(FLOW_BUILD)/route.odb > $(FLOW_BUILD)/eco_access.route; }
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log | $(PROGRESS)
 
 # Detailed route of the ECO, again after each pin-access stop
 # A DRT-1231 stop names one or more pins of unchanged cells. Every such cell is listed, and the next attempt routes
-# all its nets again. The list belongs to one repair, so the repair starts it afresh.
+# all its nets again. The list is kept for a repair on the same routed database, since the twelfth pass's database
+# stopped on the same two cells in the same order under two different repairs. It is started afresh when the routed
+# database changes.
 $(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route.tcl flow/setup.tcl) $(call settings,eco)
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 		log=$(FLOW_BUILD)/logs/eco_route_$$attempt.log; \
