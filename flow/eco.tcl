@@ -140,6 +140,11 @@ for {set round 1} {$round <= 3} {incr round} {
         [sta::max_slew_violation_count] slew violations"
 }
 
+# Start the incremental global route
+# The router gives guides only to the nets that change after this point. In the first run with wire buffers they
+# were put in before it, and 9 of their 30 output nets reached the final database unrouted (runs/thirteenth-pass.rst).
+global_route -start_incremental
+
 # Buffer the long wires of the remaining slew violations
 # What is left behind a fast driver is set by the wire. In the eleventh pass the worst pin, at 0.83 ns, was one of
 # three loads of a BUFx5 (103 ps of its own slew) spread over 56 by 82 um. One buffer midway between the driver and
@@ -191,7 +196,6 @@ puts "eco: $wire_buffers wire buffers, [sta::max_slew_violation_count] slew viol
 
 # Repair on the extracted parasitics
 puts "eco: repair"
-global_route -start_incremental
 
 # Repair setup by threshold-voltage swaps
 # A swap keeps the cell's outline and routes, so the repaired paths keep their extracted wires. Buffers that the
@@ -408,6 +412,18 @@ puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict
 # The incremental route is allowed to end with overflow, which the detailed route then resolves, because the
 # routed database's own global route already carried some (GRT-0116 stopped the third pass's ECO here).
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+
+# Check that every net to route again has guides
+# The detailed route leaves a net without guides open and reports no marker on it.
+set unguided {}
+foreach net [dict values $changed_nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets to route again have no global route: [lrange $unguided 0 9]"
+}
 
 # Save for the detailed route
 # No timing is reported here. An estimate on the incremental routes leaves the unchanged nets without wire, and in
