@@ -137,3 +137,6 @@ eleventh-final,final database of the eleventh pass (ninth-route through the ECO 
 twelfth-route,detailed route of the twelfth pass (3608751 with the tree step and global route of driver-sizing-grt; 8 threads; 57 min 55 s; no marker; figures from the ECO's extraction before its repair; clock nets over 60 ps at TT 3 against 10),-157.7,-15896,3.84,765,0,,,twelfth-pass.rst
 twelfth-final,final database of the twelfth pass (twelfth-route through the ECO of 3608751; ECO route with no marker in one attempt after a stop; SIGNOFF FAIL only on the clocks pending row left with nothing under it),-143.7,-2278,5.9,765,0,17438,123534,twelfth-pass.rst
 eco-rounds-test,ECO repair on twelfth-route with wire buffers and setup rounds (d0ff301 in a scratch folder; 4 threads; no route): the first round's repair ends at +0.70 ps on its own estimate and -59.5 ps with the extraction read again; -27.1 and -8.3 ps after the second and third rounds; 399 cells added or moved and 844 nets to route,-8.3,-85,10.04,,,,,twelfth-pass.rst
+fourteenth-first,first ECO with wire buffers on twelfth-route (54e9d69; buffers put in before the incremental global route): 9 buffer nets without guides left open after a route with no marker; parasitics and lvs FAIL; stopped during sign-off,,,,,0,,,thirteenth-pass.rst
+thirteenth-grt,global route of the thirteenth pass (a1a1edc: spine split; 2 taps split) after the repair rounds,-69.8,-3824,1.36,707,,,,thirteenth-pass.rst
+thirteenth-route,detailed route of the thirteenth pass (8 threads; 52 min 34 s; no marker),,,,707,0,,,thirteenth-pass.rst
