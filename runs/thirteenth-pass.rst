@@ -90,6 +90,7 @@ with no marker, and sign-off found the nets open in the fourteenth pass's first 
    FAIL  lvs          6 of 7 items passed, 776 s
            fail opens: 9 of 120399 nets open: u_active/eco_wire_net_25048 (u_active/eco_wire_25049/Y on M1 at 174.782 107.154 um does not reach u_active/_12112_/A), ...
 
-Both passes were stopped there, and their timing, which treats the open nets as ideal, is not used. The ECO now
+The fourteenth pass was stopped there, and the thirteenth, whose ECO had the same fault, during its ECO route. The
+first run's timing, which treats the open nets as ideal, is not used. The ECO now
 starts the incremental route before the wire buffers, and stops when a net that it routes again has no guides.
 That check, run on the failed repair's database, names the same 9 nets.
