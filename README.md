@@ -2,21 +2,21 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Final database of the eleventh sign-off pass](runs/eleventh-pass.png)
+![Final database of the thirteenth sign-off pass](runs/thirteenth-pass.png)
 
-The picture shows the final database of the eleventh sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/ninth-pass.png).
+The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
 
-The design is not signed off. Its latest figures come from the eleventh `make signoff` (runs/tenth-pass.rst). It ran on a clone of main at commit c05d663 whose build folder took the ninth pass's stages up to the detailed route, so it started at the ECO. The ninth pass (runs/ninth-pass.rst) was the first routed measure of main's RTL with the reset tree and the corner blockage, and its detailed route ended with no marker in 1 h 01 min. Its ECO sized up clock gates in the crowded pending-line table, and when two of them found no site it freed every cell for legalization, so the table's clock nets were routed again and came out with up to 209 ps of slew, which failed hold by 59 ps. The tenth pass's ECO leaves gates at their size and moves no routed cell that it has not changed, and the eleventh's also sizes up the slow drivers of slew violations. In the eleventh pass hold is met in the functional mode at every corner and misses by 0.74 ps at one port path in the shift mode, setup misses by 55.7 ps at SS, 70 pins are over the slew limit at SS (203 in the ninth pass) and the clock-pin slew is 66.5 ps at 39 pins (209.0 ps at 176). The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches, coverage and mutants passing and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail.
+The design is not signed off. Its latest figures come from the thirteenth `make signoff` (runs/thirteenth-pass.rst), which ran on a clone of main whose build folder took the synthesis, floorplan, grid and placement stages of the twelfth pass. Its tree step, global route and detailed route ran at commit a1a1edc, and its ECO and sign-off at be3af4d, whose flow files are main's. The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches, coverage and mutants passing and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail.
 
-Main has moved on since the eleventh pass in one flow change: the tree step sizes its own clock gates and buffers, which on the global routes took the clock pins over 60 ps at TT from 38 to 16 (runs/clock-driver-sizing.rst). A twelfth `make signoff` with it, started from that trial's global route, routed with no marker in 58 min. On its routed database before the ECO no gate's registers are over 54 ps at TT and only three spine taps are over 60 ps (ten clock nets in the ninth pass). Its ECO and sign-off had not ended when these figures were written (runs/twelfth-pass.rst). Two earlier trials were measured on global routes and withdrawn: smaller clusters for the clock gates (runs/clock-clusters.rst) and an early register of the offered line's T (runs/offered-tweak.rst).
+The thirteenth pass's ECO puts a buffer midway along each long wire that is still over the slew limit behind a fast driver, repairs setup in three rounds with the extracted parasitics read again after each, and repairs input-port hold with 10 ps more margin. Setup misses by 48.0 ps at SS (0.99 ns in all, the smallest miss of any pass), 4 pins are over the slew limit (144 in the twelfth pass) and no input port misses hold, while one S-box scan link misses hold by 1.8 ps at FF. Its clock tree is worse than the twelfth pass's: 4 register clock pins read up to 90.1 ps at TT, behind a pending-line gate whose clock route is slow and a spine buffer that the ECO sized up and routed again. The twelfth pass (runs/twelfth-pass.rst) had the same tree step without the spine split and the earlier ECO, and met every clocks item (53.1 ps at TT) and hold, with setup at -143.7 ps and 144 slew pins. A fourteenth pass, the twelfth pass's routed database through the new ECO, was stopped for lack of memory in its route and has no final figures.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The ninth-pass column comes from a `make signoff` of commit efbd21e whose build folder took the stages up to the global route from a trial with the same flow inputs, brought to d5b7873 before its ECO (runs/ninth-pass.rst). The tenth and eleventh columns come from the ninth pass's routed database through the ECO of commits c489c09 and c05d663 and the whole sign-off again (runs/tenth-pass.rst). Earlier passes are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the ninth, tenth and eleventh passes share their placement and global route.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The eleventh column comes from the ninth pass's routed database through the ECO of commit c05d663 (runs/tenth-pass.rst), the twelfth from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). Earlier passes are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the eleventh to thirteenth passes share their placement.
 
-| Target | Required | Release 1.1 (fifth pass) | Ninth pass | Tenth pass | Eleventh pass | Check |
+| Target | Required | Release 1.1 (fifth pass) | Eleventh pass | Twelfth pass | Thirteenth pass | Check |
 | --- | --- | --- | --- | --- | --- | --- |
 | Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | `test=workload`, `make line-rate` |
 | Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
@@ -25,23 +25,23 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
 | Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | at most 115,000 (planned) | 122,920 (missed) | 123,478 (missed) | 123,477 (missed) | 123,477 (missed) | `scripts/check_floorplan.py --size` |
+| Standard cells, final database | at most 115,000 (planned) | 122,920 (missed) | 123,477 (missed) | 123,534 (missed) | 123,854 (missed) | `scripts/check_floorplan.py --size` |
 | Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 4, 41.6% over 90% (missed) | overflow 4, 41.6% over 90% (missed) | overflow 4, 41.6% over 90% (missed) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 933 | 739 after the repair rounds | 739 after the repair rounds | 739 after the repair rounds | global route |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 4, 41.6% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 933 | 739 after the repair rounds | 765 after the repair rounds | 707 after the repair rounds | global route |
 | Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | none after the ECO | `routing` |
-| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,567, none at macro inputs | 3,567, none at macro inputs | 3,567, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 209.0 ps at 176 clock pins (missed) | 66.6 ps at 38 clock pins, 65.6 ps at a gate (missed) | 66.5 ps at 39 clock pins, 66.6 ps at a gate (missed) | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 40.2, 29.2 and 24.7 ps at SS, TT and FF | 39.8, 28.5 and 24.1 ps at SS, TT and FF | 39.8, 28.6 and 24.2 ps at SS, TT and FF | `clocks`, `make clock-report` |
-| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -78.2 ps at SS (missed), met at TT (+117.9 ps) and FF | -72.0 ps at SS (missed), met at TT (+118.4 ps) and FF | -55.7 ps at SS (missed), met at TT (+117.7 ps) and FF | `slack` |
-| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | -53.1 ps at SS and -59.1 ps at FF (missed) | met in func (+8.4 ps at FF), -0.09 ps at one shift port path at FF (missed) | met in func (+7.7 ps at FF), -0.74 ps at one shift port path at FF (missed) | `slack` |
-| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 203 slew pins at SS, no capacitance pin (missed) | 170 slew pins at SS, no capacitance pin (missed) | 70 slew pins at SS, no capacitance pin (missed) | `electrical` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.01%, VSS 0.84% at 0 um, at most 1.09% at the others | VDD 1.01%, VSS 0.84% at 0 um, at most 1.09% at the others | VDD 1.01%, VSS 0.84% at 0 um, at most 1.09% at the others | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (69,322 markers in stock classes) | clean (68,569 markers in stock classes) | clean (68,460 markers in stock classes) | `drc`, `lvs` |
-| Power in the sustained workload | reported | 106.7 mW | 108.8 mW | 108.7 mW | 108.7 mW | `power` |
-| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 18 figures over (missed) | 12 figures over (missed) | 12 figures over (missed) | `make clock-report` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF OPEN, with slack, clocks, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | `signoff run` |
+| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,567, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | `flow/cts.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 66.5 ps at 39 clock pins, 66.6 ps at a gate (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 39.8, 28.6 and 24.2 ps at SS, TT and FF | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | `clocks`, `make clock-report` |
+| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -55.7 ps at SS (missed), met at TT (+117.7 ps) and FF | -143.7 ps at SS (missed), met at TT (+90.7 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | `slack` |
+| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | met in func (+7.7 ps at FF), -0.74 ps at one shift port path at FF (missed) | met, worst +5.9 ps at FF in shift | -1.8 ps at FF at one S-box scan link in both modes (missed) | `slack` |
+| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 70 slew pins at SS, no capacitance pin (missed) | 144 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.01%, VSS 0.84% at 0 um, at most 1.09% at the others | VDD 1.02%, VSS 0.84% at 0 um, at most 1.10% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (68,460 markers in stock classes) | clean (68,421 markers in stock classes) | clean (69,115 markers in stock classes) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | 108.7 mW | 108.7 mW | `power` |
+| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 12 figures over (missed) | 12 figures over (missed) | 18 figures over (missed) | `make clock-report` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF OPEN, with slack, clocks, electrical and goals open | SIGNOFF FAIL, only on the clocks pending row left with nothing under it; slack, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -49,15 +49,16 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 55.7 ps at SS in the eleventh pass (118 endpoints, 1.75 ns in all), on `u_scheduler/loading_entry_q[3]` to `u_scheduler/entry_state[41]`, and is met at TT and FF. Release 1.1 missed by 235 ps.
-- Hold misses by 0.74 ps in the shift mode at FF at one input-port path (`mem_rsp_tag[26]` to `u_mem_port/arrival_tag[26]`) in the eleventh pass (0.09 ps in the tenth). The ninth pass missed by 59.1 ps after its ECO (runs/ninth-pass.rst).
-- The clock-pin slew at TT is 66.5 ps against 60 at 39 register pins of pending-table and active-table clusters. The tree step now sizes those gates (runs/clock-driver-sizing.rst), and on the twelfth pass's routed database before its ECO every gate's registers are under 54 ps at TT, while three spine taps at BUFx24 still read 63.5 to 65.4 ps at the clock inputs of their gates (runs/twelfth-pass.rst).
-- The clock report's own budgets are missed at 12 figures in the eleventh pass: register insertion 508.8 ps at SS against 480 (380.0 at TT against 370, 315.8 at FF against 300), register skew 61.6 ps at FF against 60, and the slews at TT. The port-register skew is met.
-- 70 pins are over the slew limit at SS in the eleventh pass and none over the capacitance limit. The worst, at 0.83 ns, is at `u_tag_check/_4094_/A`. The ECO sizes up slow drivers, and the rest are long wires behind fast drivers that would need buffers, which the ECO does not add because they were routed around the congestion (runs/eco-estimates.rst).
-- The ring and multiplier region has 4 overflow and 41.6% of its gcells over 90% on M2 to M5 on the ninth pass's global route (release 1.1: 21 and 48.3%).
+- Setup misses by 48.0 ps at SS in the thirteenth pass (80 endpoints, 0.99 ns in all), on `u_scheduler/loading_entry_q[2]` to `u_scheduler/entry_state[51]`, and is met at TT and FF. The scheduler's logic on that path lies along the south strip from x = 25 to 247 um (runs/twelfth-pass.rst). Release 1.1 missed by 235 ps.
+- Hold misses by 1.8 ps at FF in both modes at one S-box scan link (`u_ring/u_stage0/g_column[2].g_row[3].u_sbox/sum_q[3]` to `sum_q[2]`) in the thirteenth pass. It was not traced. The twelfth pass met hold.
+- The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins in the thirteenth pass, behind a pending-line gate whose clock route is slow and behind a spine buffer that the ECO sized up and routed again. The twelfth pass, without the spine split, met it (53.1 ps). The ECO still sizes spine buffers, which this pass shows to be harmful, and no pass has yet combined the twelfth pass's clocks with the new ECO (runs/thirteenth-pass.rst).
+- The clock report's own budgets are missed at 18 figures in the thirteenth pass: register insertion 532.8 ps at SS against 480 (414.3 at TT, 346.7 at FF), register skew 108.9, 99.3 and 93.0 ps against 100, 80 and 60, and the slews at TT. The twelfth pass missed 12 figures. The port-register skew is met.
+- 4 pins are over the slew limit at SS in the thirteenth pass (worst 0.41 ns at `place12226/A`) and none over the capacitance limit, after the ECO's wire buffers.
+- The ring and multiplier region has 6 overflow and 39.7% of its gcells over 90% on M2 to M5 on the thirteenth pass's global route (release 1.1: 21 and 48.3%).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
-- The final database holds 123,477 cells against the planned 115,000, since the plan counted neither the balance level's delay buffers nor the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
-- The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared, four attempts in the tenth and eleventh passes.
+- The final database holds 123,854 cells against the planned 115,000, since the plan counted neither the balance level's delay buffers nor the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
+- The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared, three attempts in the thirteenth pass. The list of such cells is now kept while the routed database is unchanged.
+- No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 - Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 
@@ -67,7 +68,7 @@ Release 1.1 is the final database of the fifth sign-off pass, built by `make sig
 
 Release 1.0 was the final database of the third sign-off pass (stage inputs of commit f6a9d2b, checks at 066e46b), and `make signoff` rebuilds it from commit 31eb329. Its release run gave SIGNOFF FAIL with slack, clocks, electrical rules and the line-rate goal failing (runs/third-pass.rst).
 
-`make views` writes the hand-off views from the final database into `build/views`, and `scripts/check_views.py` reads them back. Both ran and passed in the fifth, tenth and eleventh passes.
+`make views` writes the hand-off views from the final database into `build/views`, and `scripts/check_views.py` reads them back. Both ran and passed in the fifth and the tenth to thirteenth passes.
 
 | View | Files |
 | --- | --- |
