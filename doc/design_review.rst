@@ -187,7 +187,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R4-5
      - With memory answering sooner than 13 cycles after the request, the read's tweak is not finished when its data arrives, and the release takes 40 cycles at 12 and 50 at 2.
      - low
-     - The specification states the bound for reads whose data arrives 13 cycles or more after the request. A DDR5 channel at 1.0 GHz answers far later.
+     - The specification states the bound for reads whose memory response is transferred 14 cycles or more after the memory request. A DDR5 channel at 1.0 GHz answers far later.
      - Case ``response_at_tweak_exit`` of ``test=read_latency`` reads a good and a poisoned line alone at every memory latency from 2 to 30 cycles, checks each plaintext and tag verdict against the model, and fails a release over 40 cycles from latency 13 on. In ``signoff run --only bench`` every read was released in 38 cycles at latencies 13 to 30, in at most 40 at 12 and in at most 50 at 2. A copy of the bench that applied the limit from latency 11 failed on a release of 41 cycles.
    * - R4-6
      - The channel widths still counted the ring exit's tweak logic (``u_tweak_exit``) in the west channel, though every connection of it is in the second.

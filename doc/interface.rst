@@ -249,7 +249,7 @@ A configuration packet (op 2) carries a command in ``mesh_req_addr[5:0]`` and it
 
 Round key ``r`` of kinds data-enc, tweak and mac is the FIPS 197 key schedule word group ``w[4r..4r+3]``, with ``w[4r]`` in bits 31:0. Round key ``r`` of kind data-dec is the key that the equivalent inverse cipher (FIPS 197, section 5.3.5) adds at step ``r``. That is round key 10 of the schedule for ``r = 0``, InvMixColumns of round key ``10-r`` for ``r`` = 1 to 9, and round key 0 for ``r = 10``. Word 3 of group 2 is ignored. Round key 0 of an AES-128 key is the key itself, so key byte 0 lies in bits 7:0 of round key 0.
 
-A configuration packet waits until no line is in flight, which means that every earlier read has been answered and every earlier write has been transferred to memory. It is then applied and answered with op 2. No request is accepted after a configuration packet until it has been answered. The engine therefore never encrypts one line with a mix of old and new keys.
+A configuration packet waits until no line is in flight, which means that every earlier read has been answered and every earlier write has been transferred to memory. It is then applied and answered with op 2. No request is accepted after a configuration packet until it has been answered. The next request is taken at the earliest at the edge after the answer's transfer. The engine therefore never encrypts one line with a mix of old and new keys.
 
 A round-key or hash-key packet marks the key ID not loaded. Commit marks it loaded, and revoke marks it not loaded. A key ID is therefore loaded only after its last commit, and you must send all thirteen round-key and hash-key packets of a key ID before its commit. The engine does not count the packets. A round-key packet with group 3 writes nothing, is answered with op 2 and ``mesh_rsp_poison`` set, and leaves the loaded state as it was. The engine takes the hash-key powers as given and does not check that they are powers of one ``h``. A commit with no key packets since the last reset marks the key ID loaded with all-zero keys.
 
@@ -263,11 +263,11 @@ A request with op 3 has no effect and is answered with op 3 and ``mesh_rsp_poiso
 Capacity and back-pressure
 --------------------------
 
-The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 64 are in use, while a configuration packet waits, and in reset. It is also low for one cycle ahead of each ring exit that may write the line buffer, so that the line of a write never meets one. Responses on the mesh are returned in any order, and you match them by ``mesh_rsp_id``. The engine does not read ``mesh_req_id`` and accepts repeated IDs.
+The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 64 are in use, while a configuration packet waits, and in reset. It is also low for one cycle ahead of each ring exit that may write the line buffer, so that the line of a write never meets one. A read, a write or an op 3 request holds one of the 64 places from its acceptance until its response is transferred, also under a key ID that is not loaded. A configuration packet holds none. Responses on the mesh are returned in any order, and you match them by ``mesh_rsp_id``. The engine does not read ``mesh_req_id`` and accepts repeated IDs.
 
 Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line. While ``mem_req_ready`` is low, an offered memory response is taken within 200 cycles, because the lines that wait for ``mem_req_ready`` never hold the two places that are kept for arriving lines.
 
-A write that waits for the ring is taken ahead of all reads once it has waited 256 cycles, so no stream of reads starves it. With ``mem_req_ready`` high and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
+A write that waits for the ring is taken ahead of all reads once it has waited 256 cycles, so no stream of reads starves it. With ``mem_req_ready`` high and no older write and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
 
 Ordering
 --------
@@ -298,14 +298,14 @@ The engine sends requests to memory in the order in which it accepted them where
 
 Requests to different lines may reach memory and be answered in any order. The engine keeps order by a 16-bit fold of the line address, so two different lines can also be held in order. That only delays the later request.
 
-A memory response matches a waiting read only if ``mem_rsp_id`` names a pending line that is a read sent to memory in the current generation and not yet answered. Any other memory response is accepted and dropped.
+A memory response matches a waiting read only if ``mem_rsp_id`` names a pending line that is a read sent to memory in the current generation whose response has not yet been taken. Any other memory response is accepted and dropped.
 
 Reset
 -----
 
-``rst_n`` is sampled at the rising edge of ``clk``. The ready outputs (``mesh_req_ready``, ``mem_rsp_ready``) are cleared at the first edge that samples ``rst_n`` low. A request transferred at that same edge is lost, as are all lines in flight, and no response is given for any of them. ``mesh_rsp_valid`` and ``mem_req_valid`` are low from the second edge that samples ``rst_n`` low.
+``rst_n`` is sampled at the rising edge of ``clk``. The ready outputs (``mesh_req_ready``, ``mem_rsp_ready``) are cleared at the first edge that samples ``rst_n`` low. A request transferred at that same edge is lost and gets no response. ``mesh_rsp_valid`` and ``mem_req_valid`` are low from the second edge that samples ``rst_n`` low. A mesh response or memory request transferred at the first or second edge that samples ``rst_n`` low is complete: the response answers its request, and a write so transferred is in memory. Lines still in flight after those edges are lost.
 
-While ``rst_n`` is low the engine writes zeros to every word of its key, hash-key and line-buffer memories and to every register that can hold a key, a tweak or plaintext. Every key ID is then not loaded. The clear takes 260 cycles, so ``rst_n`` must be low for at least 260 consecutive cycles. The ready outputs can be set again at the second edge that samples ``rst_n`` high, so the first transfer after a reset can come at the third. The engine does not count the length of a reset, because at power-up its counter starts from an unknown value and only the reset itself makes the rest of the logic known. A shorter reset is not supported: it can leave words of the memories uncleared.
+While ``rst_n`` is low the engine writes zeros to every word of its key, hash-key and line-buffer memories and to every register that can hold a key, a tweak or plaintext. Every key ID is then not loaded. The clear takes 260 cycles, so ``rst_n`` must be low for at least 260 consecutive cycles. Both ready outputs are set at the second edge that samples ``rst_n`` high, so a request or memory response offered from the first cycle after the reset is taken at the third. The engine does not count the length of a reset, because at power-up its counter starts from an unknown value and only the reset itself makes the rest of the logic known. A shorter reset is not supported: it can leave words of the memories uncleared.
 
 Each reset inverts the generation bit of ``mem_req_id``. A memory response issued before a reset therefore matches no read after it and is dropped. This holds for responses from the one reset before, so the controller must answer or drop every read within the interval between two resets. With resets at least 1,000 cycles apart you meet that with any controller whose read latency is below 1,000 cycles.
 

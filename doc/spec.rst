@@ -235,19 +235,23 @@ The read-release time is counted from the edge at which the memory response is t
 
 The data blocks leave the ring by cycle 31, well before the tag. Two cycles of the bound remain. The hash feed's word register is the cycle that the stream added (37 before it).
 
-The tweak starts when the read is accepted and takes 22 cycles in the ring, so the bound holds only when memory answers late enough for the tweak to finish first. The memory model of ``test=read_latency`` gave these release times:
+The tweak starts when the read is accepted and takes 22 cycles in the ring, so the bound holds only when the memory response is transferred 14 cycles or more after the memory request, late enough for the tweak to finish first. The memory model of ``test=read_latency`` gave these release times:
 
 .. list-table::
    :header-rows: 1
 
-   * - Data arrives after the request (cycles)
+   * - Memory request transfer to memory response transfer (edges, cycles)
      - Read release (cycles)
-   * - 13 or more
+   * - 14 or more
      - at most 38
+   * - 13
+     - 40
    * - 12
-     - at most 40
+     - 41
    * - 2
-     - 50
+     - 51
+   * - 1
+     - 52
 
 A DDR5 channel answers far later than 13 cycles at 1.0 GHz, so no case of the target is missed in operation, but the bound is stated for that condition.
 

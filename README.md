@@ -59,7 +59,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The final database holds 123,854 cells against the planned 115,000, since the plan counted neither the balance level's delay buffers nor the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
 - The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared, three attempts in the thirteenth pass. The list of such cells is now kept while the routed database is unchanged.
 - No release has been made since release 1.1, and doc/integration.rst still gives its figures.
-- Read release is 38 cycles for reads whose data arrives 13 cycles or more after the request, and longer for faster memory (doc/spec.rst, Read release).
+- Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
 
 ## Release
