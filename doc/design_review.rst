@@ -97,7 +97,7 @@ Bench runs are named by their plusargs (``test=...``). The Murphi models are mod
    * - R2-3
      - A continuous stream of reads starves a write, because a write's tweak is the last class.
      - medium
-     - A write whose tweak has waited 256 cycles is promoted above every class.
+     - A write whose tweak has waited 160 cycles is promoted above every class, and the active-line table then serves every line in entry order.
      - ``test=write_starvation``, mee_pipeline.m.
    * - R2-4
      - At capture after shift, ``scan_en`` had just forced the macro enables low and their read data was unknown, so the end ranks captured X and half of every round stage was untestable. The scanned state could also write the macros.

@@ -265,9 +265,9 @@ Capacity and back-pressure
 
 The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 64 are in use, while a configuration packet waits, and in reset. It is also low for one cycle ahead of each ring exit that may write the line buffer, so that the line of a write never meets one. A read, a write or an op 3 request holds one of the 64 places from its acceptance until its response is transferred, also under a key ID that is not loaded. A configuration packet holds none. Responses on the mesh are returned in any order, and you match them by ``mesh_rsp_id``. The engine does not read ``mesh_req_id`` and accepts repeated IDs.
 
-Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line. While ``mem_req_ready`` is low, an offered memory response is taken within 200 cycles, because the lines that wait for ``mem_req_ready`` never hold the two places that are kept for arriving lines.
+Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line. While ``mem_req_ready`` is low, an offered memory response is taken within 200 cycles, because the lines that wait for ``mem_req_ready`` never hold the two places that are kept for arriving lines. With ``mem_req_ready`` high, an offered memory response is taken within 400 cycles, and with ``mesh_rsp_ready`` high a read is answered within 400 cycles of the transfer of its memory response, for any mix of reads and writes.
 
-A write that waits for the ring is taken ahead of all reads once it has waited 256 cycles, so no stream of reads starves it. With ``mem_req_ready`` high and no older write and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
+A write that waits for the ring is taken ahead of all reads once it has waited 160 cycles, so no stream of reads starves it. Reads and writes that the engine has started are then finished in the order in which they were started, so no stream of writes starves a read either. With ``mem_req_ready`` high and no older write and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
 
 Ordering
 --------
@@ -298,7 +298,7 @@ The engine sends requests to memory in the order in which it accepted them where
 
 Requests to different lines may reach memory and be answered in any order. The engine keeps order by a 16-bit fold of the line address, so two different lines can also be held in order. That only delays the later request.
 
-A memory response matches a waiting read only if ``mem_rsp_id`` names a pending line that is a read sent to memory in the current generation whose response has not yet been taken. Any other memory response is accepted and dropped.
+A memory response matches a waiting read only if ``mem_rsp_id`` names a pending line that is a read whose memory request has been transferred in the current generation and whose response has not yet been taken. A response offered before its read's request has been transferred is dropped. Any other memory response is accepted and dropped.
 
 Reset
 -----

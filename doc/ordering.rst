@@ -41,7 +41,7 @@ The plan leaves the following choices open. The models were written with them, a
 11. A read's tag slot is reserved at the acceptance of its memory response only when no other line has work. A line has no work when it is free or when it is a read at memory with T parked. The reserved slot is the one that reaches stage 0 thirteen cycles later. No block enters a reserved slot, and any block in it at the time of the reservation leaves by then. Under load the tag takes the next free slot in its priority class. The RTL keeps this rule without a reservation register. In an uncontended read the second laps of the data blocks never meet the slot in which the tag enters (doc/spec.rst, sections Scheduler and Pipeline detail).
 12. Once the first data block of a line has entered, no other line's data block enters until its fourth has. Tweaks and tags may enter in between.
 13. The hash unit starts the oldest waiting line, one every eight cycles. A read's hash starts in the cycle after its response is accepted.
-14. A write's tweak that has waited the promotion bound (256 cycles in the RTL) takes the next free slot that is not reserved, ahead of every class.
+14. A write's tweak that has waited the promotion bound (160 cycles in the RTL) takes the next free slot that is not reserved, ahead of every class.
 
 Message model
 -------------
@@ -179,7 +179,7 @@ Each counterexample below is a directed test for the testbench, with the outcome
      - The write is answered with ``mesh_rsp_poison`` set and no memory request is seen. Seeded fault: writes do not test the key valid bit.
    * - ``write_under_read_stream``
      - Load a key. Send one write among a continuous stream of reads to distinct lines, with a memory latency of about 20 cycles, for 2,000 cycles.
-     - The write reaches memory within 256 cycles plus one ring time (about 300 cycles) of its tweak first waiting. Seeded fault: no promotion.
+     - The write reaches memory within the write bound of doc/interface.rst, 400 cycles of its acceptance. Seeded fault: no promotion.
    * - ``response_at_tweak_exit``
      - Load a key. Send single reads with the memory latency swept from 2 to 30 cycles, so that one response arrives in the cycle its tweak leaves the ring.
      - Every read returns correct plaintext. Seeded fault: the exit picks the line buffer from the state at the start of the cycle while the response is taken first, so T is lost.

@@ -266,7 +266,7 @@ The scheduler chooses each block two cycles before it enters the ring and forms 
 4. a data block,
 5. a write's tweak.
 
-Within each class the oldest line goes first. Tweaks go in acceptance order through links held in the pending-line table. Tags, data and the hash unit's lines go in the age order of the active-line entries, with a promoted write's line first. A read's tweak comes first because its ciphertext may otherwise arrive with no ``T`` to decrypt it. A write's tweak is last because writes are posted and have no latency bound, and the promotion keeps a stream of reads from starving it.
+Within each class the oldest line goes first. Tweaks go in acceptance order through links held in the pending-line table. Tags, data and the hash unit's lines go in the age order of the active-line entries, whatever their kind. The promotion moves only a write's tweak, and with it the write's entry, ahead of the reads. Once in the table a promoted write waits for the older lines like any other line, so a stream of promoted writes cannot starve a read that holds an entry. A read's tweak comes first because its ciphertext may otherwise arrive with no ``T`` to decrypt it. A write's tweak is last because writes are posted and have no latency bound, and the promotion keeps a stream of reads from starving it.
 
 The four data blocks of a line enter in order, with no data block of another line between them. Tweak and tag blocks may enter between them. Because blocks leave in entry order, one 512-bit collector at the exit assembles each line.
 
@@ -341,7 +341,13 @@ The table has ten general entries and two entries that only read responses can t
 
 ``mem_rsp_ready`` is a register, computed from the state of the cycle before. It is high when the memory clear of the reset has finished, the memory port's response register and work register will not both be full, and the active-line table has enough entries left after that cycle's own allocations, which is two if the response register will be full and one otherwise. From 32 cycles before a write's promotion only the read entries count, so that a general entry stays free for the promoted write. A response held in the response register, and one that may transfer in the current cycle, count as claims, and writes may not take the general entries that the read entries leave the claims short of.
 
-While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 38-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to the bound of doc/interface.rst, section Capacity and back-pressure, in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 104 to 113 cycles over seeds 1 to 5. With ``mem_req_ready`` high and the engine saturated, promoted writes go ahead of waiting reads, and a response can wait much longer. In ``test=workload`` one waited 870 cycles (953 over seeds 2 to 7). Every run fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
+While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 38-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to the bound of doc/interface.rst, section Capacity and back-pressure, in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 104 to 113 cycles over seeds 1 to 5. The bounds with ``mem_req_ready`` high follow from the age order of the table, which holds at most eleven lines older than any line in it. Each older line needs at most 12 cycles of the ring.
+
+* A write's tweak is promoted 160 cycles after the write's acceptance. From 32 cycles before that, arrivals take only the read entries, so a general entry is free, and the tweak takes the next free slot. In the table the write waits for at most the eleven older lines, about 132 cycles, and then needs about 72 cycles to reach memory (94 cycles uncontended, less the tweak's 22). It therefore reaches memory within about 365 cycles of its acceptance, against 400.
+* A read takes its entry within two cycles of its memory response's transfer. Its tweak waits at most for the tweaks of the 63 older reads and of the promoted writes that the ten general entries let in, about 150 cycles, and then takes 22 cycles in the ring. In the table the read waits for at most the eleven older lines, about 132 cycles, and then needs the 38 cycles of section Read release. The sum, about 340 cycles, bounds its answer, against 400.
+* An offered memory response waits until the memory port's work register hands its line to the table. Both read entries hold reads that took them before the offer, and each frees at its read's release, within the bound above. The offered response is therefore taken within about 340 cycles, against 400.
+
+Over the twelve bench runs the longest waits were 132 cycles for an offered memory response and 231 cycles from a memory response to its read's answer, and ``test=write_starvation`` gave 324 and 345 cycles for a write in a stream of reads. Every run also fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
 
 Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak is read from the line buffer in one cycle and reaches the bus in the next. If a ring tweak takes the bus in that cycle, the parked tweak waits in a holding register, which shows full from the following cycle until the first cycle without a ring tweak, when it loads its entry. The line buffer refuses a parked-tweak read while the register is full. Two parked-tweak reads are at least two cycles apart, because the memory port's work register takes the next arrival only after writing the ciphertext of the last, at the earliest in the cycle after its read. A read that could meet a full register therefore comes no earlier than the cycle in which the register shows full, and is refused, so no parked tweak is lost. In ``test=read_burst`` the parked-tweak reads of one release came 2 to 74 cycles apart, and one parked tweak waited 10 cycles behind ten write tweaks (``make review-probes``). The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
 
@@ -867,9 +873,9 @@ The registered copy differs from the table only if the entry changes at an edge 
 
 Hash. The tag check chooses the hash's line by request, not by grant, and ``mee_hash_feed`` registers that choice with the line. The pending-line look-up is made from the registered index in the next cycle, so the ring exit's metadata reaches only the feed's input registers. Every signal from the feed to the multiplier leaves a register. The word and ``A`` cross the second and third stacks in front of the products and the accumulator, and the key ID and the counter in front of the hash-key macro's address pins. That crossing is 118 nets (64 word bits, 45 bits of ``A`` that are not constant, 5 of the key ID, 3 of the counter and its valid bit) in place of the 512-bit line.
 
-Line tables. The active-line table has ten general entries and two read entries. A write takes a general entry in acceptance order. The table is warned 32 cycles before a write reaches its promotion, so that a general entry is kept for it, and a promoted write's hash goes ahead of arriving reads. The feeder, hash and tag choices are registered, and a finishing hash or tweak counts in the same cycle's choices.
+Line tables. The active-line table has ten general entries and two read entries. A write takes a general entry in acceptance order. The table is warned 32 cycles before a write reaches its promotion, so that a general entry is kept for it. The feeder, hash and tag choices take the oldest entry that asks, and a line waiting in the line buffer for the hash goes ahead of an arriving read, because it holds an older entry. The feeder, hash and tag choices are registered, and a finishing hash or tweak counts in the same cycle's choices.
 
-Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. The response register loads in every cycle in which ``mem_rsp_ready`` is high, whether or not ``mem_rsp_valid`` is, so that the input port does not reach its clock gate's enable. Ready is high only when the register is empty or its held response leaves in that cycle (a held response waits only for the work register, and ready is low while both are full), and a valid bit beside the register marks the loads that hold a response. The work register likewise loads at every take of an arrival, also when the line goes straight to the line buffer, so that the line buffer's grant does not reach its gate either. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
+Memory port. An arriving memory response looks up only its match and parked bits from the incoming id. A read matches from the edge at which its memory request is transferred, not from the memory port's take of the request, so a response that names a read still in the port's registers is dropped. The key and address are taken from the registered id a cycle later, so no input port feeds a deep look-up. The response register loads in every cycle in which ``mem_rsp_ready`` is high, whether or not ``mem_rsp_valid`` is, so that the input port does not reach its clock gate's enable. Ready is high only when the register is empty or its held response leaves in that cycle (a held response waits only for the work register, and ready is low while both are full), and a valid bit beside the register marks the loads that hold a response. The work register likewise loads at every take of an arrival, also when the line goes straight to the line buffer, so that the line buffer's grant does not reach its gate either. A write's memory request takes its key and address from the pending-line table's look-up while its ciphertext is read from the line buffer. The ready outputs are computed from registered state only.
 
 Read tweaks. Counted from the edge of the memory response (cycle 0), a read takes its active entry in cycle 1, or later while the memory port's work register is busy. A tweak that leaves the ring after the take cycle finds the entry and loads it directly from the ring exit. A tweak that leaves in the take cycle or earlier is parked, and its exit writes it to the low half of the line-buffer word at the read's index. The memory port learns of a park from the pending-line table's parked bit, which its look-up reads in cycle 0, from a park in cycle 0, which it registers, and from a park in the take cycle itself. The parked word is read back in the take cycle, or in the next cycle when the park is written in the take cycle, because the exit's write has the line-buffer port first. The tweak reaches the shared bus in the cycle after the read-back, and the ciphertext is written over the word in that cycle or later. The park write, the read-back and the ciphertext write of one word therefore come in that order and in three different cycles.
 
@@ -903,7 +909,7 @@ Line-buffer port. The two line-buffer macros share one address and make one acce
 4. an arriving read's parked-tweak read or ciphertext write,
 5. the ciphertext read of a write's memory request.
 
-The hash read goes ahead of arrivals because, while a promoted write waits for the hash, the tag check also keeps arriving reads off the hash. With arrivals first, a run of arrivals held the hash idle for 17 cycles and reads waiting for it filled the active-line table. The hash reads the buffer at most once in eight cycles, so an arrival loses at most one cycle in eight to it. A refused arrival only waits, which changes none of the parked-tweak rules of section Line tables.
+The hash read goes ahead of arrivals because, while a line waits for the hash, the tag check also keeps arriving reads off the hash. With arrivals first, a run of arrivals held the hash idle for 17 cycles and reads waiting for it filled the active-line table. The hash reads the buffer at most once in eight cycles, so an arrival loses at most one cycle in eight to it. A refused arrival only waits, which changes none of the parked-tweak rules of section Line tables.
 
 The line buffer selects the upper macro's write data from registers. Only a line's block 3 writes the upper macro at the ring exit, because a parked tweak enables the lower macro alone and a plaintext read writes nothing, and that block is named in stage 4's first rank a cycle ahead. Four kept copies of that select, one for every 64 bits, drive the upper data pins, so the exit's pass decode and the tag check's flags stay off them. The copies load at every edge and have no reset. A reset that starts in the cycle of the prediction clears the end rank behind it, so the copies then name an exit that does not happen, but only in a cycle in which the memory clear, which comes first in the upper chain, owns the port. ``make exit-lookahead`` compares the copies with the exit in every cycle out of reset and fails when the select is forced off (``PLUSARGS=+probe_high_select_off``).
 

@@ -152,7 +152,6 @@ module kintampo_mee
   logic write_room;
   logic [3:0] write_entry;
   logic write_alloc;
-  logic write_promoted;
   logic [5:0] write_line;
   logic write_info_valid;
   logic [3:0] write_info_entry;
@@ -183,7 +182,6 @@ module kintampo_mee
   logic [4:0] tag_key;
   logic [5:0] tag_line;
   logic [3:0] exit_entry;
-  logic waiting_urgent;
   logic [127:0] lookahead_tweak;
   logic [127:0] lookahead_mask;
   logic [31:0] lookahead_tag;
@@ -352,6 +350,8 @@ module kintampo_mee
     .send_index(send_index),
     .send_write(send_write),
     .send_take(send_take),
+    .transfer_valid(mem_req_valid && mem_req_ready),
+    .transfer_index(mem_req_id[5:0]),
     .tagged_valid(tagged_valid),
     .tagged_index(tagged_index),
     .read_answer_valid(release_valid),
@@ -487,7 +487,6 @@ module kintampo_mee
     .write_room(write_room),
     .write_entry(write_entry),
     .write_alloc(write_alloc),
-    .write_promoted(write_promoted),
     .write_line(write_line),
     .write_info_valid(write_info_valid),
     .write_info_entry(write_info_entry),
@@ -506,7 +505,6 @@ module kintampo_mee
     .feed_tweak(feed_tweak),
     .hash_valid(waiting_valid),
     .hash_entry(waiting_entry),
-    .hash_urgent(waiting_urgent),
     .hash_line(waiting_line),
     .hash_start(active_hash_start),
     .hash_start_entry(active_hash_entry),
@@ -570,7 +568,6 @@ module kintampo_mee
     .write_room(write_room),
     .write_entry(write_entry),
     .write_alloc(write_alloc),
-    .write_promoted(write_promoted),
     .write_line(write_line),
     .lookup_busy(lookup_busy),
     .lookup_index(schedule_lookup_index),
@@ -710,7 +707,6 @@ module kintampo_mee
     .arrival_data(arrival_line),
     .waiting_valid(waiting_valid),
     .waiting_entry(waiting_entry),
-    .waiting_urgent(waiting_urgent),
     .waiting_line(waiting_line),
     .waiting_request(waiting_request),
     .waiting_address(waiting_address),

@@ -36,7 +36,6 @@ module mee_active
   output logic write_room,
   output logic [3:0] write_entry,
   input  logic write_alloc,
-  input  logic write_promoted,
   input  logic [5:0] write_line,
 
   // Key of a write, a cycle after its entry
@@ -63,7 +62,6 @@ module mee_active
   // Hash start from the line buffer
   output logic hash_valid,
   output logic [3:0] hash_entry,
-  output logic hash_urgent,
   output logic [5:0] hash_line,
   input  logic hash_start,
   input  logic [3:0] hash_start_entry,
@@ -125,7 +123,6 @@ module mee_active
   // Line fields
   logic [ENTRIES-1:0] valid_q;
   logic [ENTRIES-1:0] write_q;
-  logic [ENTRIES-1:0] urgent_q;
   logic [5:0] line_q [ENTRIES];
   logic [4:0] key_q [ENTRIES];
 
@@ -288,7 +285,6 @@ module mee_active
     if (!rst_n) begin
       valid_q <= '0;
       write_q <= '0;
-      urgent_q <= '0;
       data_in_q <= '0;
       tweak_ready_q <= '0;
       fed_q <= '0;
@@ -304,7 +300,6 @@ module mee_active
         if (arrival_select[e]) begin
           valid_q[e] <= 1'b1;
           write_q[e] <= 1'b0;
-          urgent_q[e] <= 1'b0;
           data_in_q[e] <= arrival_done_select[e];
           tweak_ready_q[e] <= 1'b0;
           fed_q[e] <= 1'b0;
@@ -318,7 +313,6 @@ module mee_active
         end else if (write_select[e]) begin
           valid_q[e] <= 1'b1;
           write_q[e] <= 1'b1;
-          urgent_q[e] <= write_promoted;
           data_in_q[e] <= 1'b1;
           tweak_ready_q[e] <= 1'b0;
           fed_q[e] <= 1'b0;
@@ -520,11 +514,9 @@ module mee_active
     assign tag_q[e] = tag;
   end
 
-  // Pick the oldest request, promoted writes first
-  function automatic logic [4:0] first(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] urgent, input logic [ENTRIES-1:0] order [ENTRIES]);
-    return oldest((|(request & urgent)) ? request & urgent : request, order);
-  endfunction
-
+  // Pick the oldest request
+  // Promotion only decides when a write takes its entry. Once in the table every line is served in entry order, so a
+  // stream of promoted writes cannot pass a read that took its entry before them.
   function automatic logic [4:0] oldest(input logic [ENTRIES-1:0] request, input logic [ENTRIES-1:0] order [ENTRIES]);
     logic [4:0] choice;
     logic beaten;
@@ -556,7 +548,7 @@ module mee_active
   logic [3:0] tag_entry_q;
 
   assign feed_request = valid_q & data_in_q & (tweak_ready_q | exit_tweak_select) & ~fed_q & (write_q | hashed_q);
-  assign feed_choice = first(feed_request, urgent_q, age);
+  assign feed_choice = oldest(feed_request, age);
   assign feed_valid = feed_valid_q;
   assign feed_entry = feed_entry_q;
 
@@ -565,7 +557,7 @@ module mee_active
   logic [4:0] hash_choice;
 
   assign hash_request = valid_q & hash_wait_q & (data_in_q & ~write_q | collected_q & write_q);
-  assign hash_choice = first(hash_request, urgent_q, age);
+  assign hash_choice = oldest(hash_request, age);
   assign hash_valid = hash_valid_q;
   assign hash_entry = hash_entry_q;
 
@@ -574,7 +566,7 @@ module mee_active
   logic [4:0] tag_choice;
 
   assign tag_request = valid_q & (hash_ready_q | hash_done_select) & ~tag_started_q;
-  assign tag_choice = first(tag_request, urgent_q, age);
+  assign tag_choice = oldest(tag_request, age);
   assign tag_valid = tag_valid_q;
   assign tag_entry = tag_entry_q;
 
@@ -695,7 +687,6 @@ module mee_active
   end
 
   assign feed_write = |(feed_read & write_q);
-  assign hash_urgent = |(hash_read & urgent_q);
   assign tag_write = |(tag_read & write_q);
   assign lookahead_write = |(lookahead_read & write_q);
   assign lookahead_collected = |(lookahead_read & collected_q);

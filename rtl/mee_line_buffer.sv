@@ -70,8 +70,8 @@ module mee_line_buffer (
   // every ring exit that may use the port. The response read yields to the exit that the scheduler predicts
   // (exit_expected), a superset of the real one, to keep the exit's own look-ups off the response choice.
   // The feeder's early load ranks with its normal load, since a load that comes too late leaves a ring slot empty.
-  // The hash read ranks above arrivals because a promoted write's hash read also keeps arriving reads off the hash,
-  // and a run of arrivals ahead of it left the hash idle for 17 cycles.
+  // The hash read ranks above arrivals because a waiting line's hash read also keeps arriving reads off the hash, and
+  // a run of arrivals ahead of it left the hash idle for 17 cycles.
   assign fixed_busy = clear_valid || exit_valid || mesh_valid;
   assign feed_grant = feed_request && !fixed_busy;
   assign feed_early_grant = feed_early_request && !fixed_busy;

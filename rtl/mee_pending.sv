@@ -55,6 +55,10 @@ module mee_pending
   output logic send_write,
   input  logic send_take,
 
+  // Request transferred on the memory link
+  input  logic transfer_valid,
+  input  logic [5:0] transfer_index,
+
   // Write tag finished
   input  logic tagged_valid,
   input  logic [5:0] tagged_index,
@@ -90,7 +94,7 @@ module mee_pending
   output logic drained
 );
 
-  localparam int WRITE_WAIT = 256;
+  localparam int WRITE_WAIT = 160;
 
   // Line fields, written once at allocation
   logic [1:0] op_q [LINES];
@@ -104,6 +108,7 @@ module mee_pending
   // Line state
   logic [LINES-1:0] busy_q;
   logic [LINES-1:0] sent_q;
+  logic [LINES-1:0] transferred_q;
   logic [LINES-1:0] arrived_q;
   logic [LINES-1:0] parked_q;
   logic [LINES-1:0] tagged_q;
@@ -121,6 +126,7 @@ module mee_pending
 
   logic [LINES-1:0] alloc_select;
   logic [LINES-1:0] send_select;
+  logic [LINES-1:0] transfer_select;
   logic [LINES-1:0] successor_select;
   logic [LINES-1:0] park_select;
   logic [LINES-1:0] tagged_select;
@@ -181,6 +187,7 @@ module mee_pending
   assign has_successor = |(send_line & has_successor_q);
   assign alloc_select = {LINES{alloc_valid}} & decode(alloc_index);
   assign send_select = {LINES{send_take}} & send_line;
+  assign transfer_select = {LINES{transfer_valid}} & decode(transfer_index);
   assign successor_select = {LINES{send_take && has_successor}} & decode(successor);
   assign park_select = {LINES{park_valid}} & decode(park_index);
   assign tagged_select = {LINES{tagged_valid}} & decode(tagged_index);
@@ -242,6 +249,7 @@ module mee_pending
     if (!rst_n) begin
       busy_q <= '0;
       sent_q <= '0;
+      transferred_q <= '0;
       arrived_q <= '0;
       parked_q <= '0;
       tagged_q <= '0;
@@ -255,6 +263,7 @@ module mee_pending
         if (alloc_select[e]) begin
           busy_q[e] <= 1'b1;
           sent_q[e] <= !alloc_work;
+          transferred_q[e] <= !alloc_work;
           arrived_q[e] <= !alloc_work;
           parked_q[e] <= 1'b0;
           tagged_q[e] <= 1'b0;
@@ -269,6 +278,9 @@ module mee_pending
           end
           if (send_select[e]) begin
             sent_q[e] <= 1'b1;
+          end
+          if (transfer_select[e]) begin
+            transferred_q[e] <= 1'b1;
           end
           if (arrival_select[e]) begin
             arrived_q[e] <= 1'b1;
@@ -412,7 +424,7 @@ module mee_pending
   assign write_tweak_index = write_head_q;
 
   // Age the queued writes
-  // A token enters the delay line with each queued write and leaves it when the write has waited 256 cycles since its
+  // A token enters the delay line with each queued write and leaves it when the write has waited 160 cycles since its
   // acceptance (two of them in the request register and the count). Writes leave the queue in order, so the head
   // has waited that long when some token has left for a write that is still queued. A second tap 32 cycles earlier
   // warns the active-line table, which then keeps its general entries for the write.
@@ -447,7 +459,7 @@ module mee_pending
   endfunction
 
   // Shift the delay line without a reset
-  // No write is queued in reset, so the 260-cycle minimum reset shifts zeros through all 254 stages.
+  // No write is queued in reset, so the 260-cycle minimum reset shifts zeros through all 158 stages.
   always_ff @(posedge clk) begin
     write_age_q <= {write_age_q[AGE_LINE-2:0], alloc_write};
   end
@@ -503,11 +515,13 @@ module mee_pending
   assign hash_address = hash_fields[39:0];
 
   // Match a memory response to a waiting read
+  // A read matches only after its request has left on the memory link. A response that names a read still in the
+  // memory port's registers is dropped.
   logic [LINES-1:0] arrival_line;
   logic [LINES-1:0] arrival_take_line;
 
   assign arrival_line = decode(arrival_index);
-  assign arrival_match = |(arrival_line & busy_q & read_line & sent_q & ~arrived_q);
+  assign arrival_match = |(arrival_line & busy_q & read_line & transferred_q & ~arrived_q);
   assign arrival_parked = |(arrival_line & parked_q);
   assign arrival_take_line = decode(arrival_take_index);
 

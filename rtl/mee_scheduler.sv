@@ -29,7 +29,6 @@ module mee_scheduler
   input  logic write_room,
   input  logic [3:0] write_entry,
   output logic write_alloc,
-  output logic write_promoted,
   output logic [5:0] write_line,
 
   // Shared look-up of key and address
@@ -175,7 +174,6 @@ module mee_scheduler
   assign read_tweak_pop = pick_read;
   assign write_tweak_pop = pick_promoted || pick_write;
   assign write_alloc = write_tweak_pop;
-  assign write_promoted = pick_promoted;
   assign write_line = write_tweak_index;
   assign tag_take = pick_tag;
   assign tag_take_entry = tag_choice;

@@ -69,7 +69,6 @@ module mee_tag_check
   input  logic [511:0] arrival_data,
   input  logic waiting_valid,
   input  logic [3:0] waiting_entry,
-  input  logic waiting_urgent,
   input  logic [5:0] waiting_line,
   output logic waiting_request,
   output logic [5:0] waiting_address,
@@ -221,18 +220,18 @@ module mee_tag_check
   end
 
   // Feed the hash
-  // A line read back for the hash comes first, then an arriving read, then a collected write.
+  // A line read back for the hash comes first. A line waiting in the line buffer holds its active-line entry, so it is
+  // older than an arriving read and goes ahead of it. An arriving read goes ahead of a collected write, which then
+  // waits in the line buffer.
   logic reading_q;
   logic [3:0] reading_entry_q;
   logic [5:0] reading_line_q;
   logic collector_request;
   logic collector_grant;
 
-  // Put an urgent waiting line first
-  // A promoted write's line waiting in the line buffer goes ahead of an arriving read.
   assign collector_request = last_block && exit_write_q;
   assign collector_grant = collector_request && hash_ready && !reading_q && !arrival_hash_request;
-  assign waiting_request = waiting_valid && hash_ready && !reading_q && !collector_request && (waiting_urgent || !arrival_hash_request);
+  assign waiting_request = waiting_valid && hash_ready && !reading_q && !collector_request;
   assign arrival_hash_grant = arrival_hash_request && hash_ready && !reading_q && !waiting_request;
   assign waiting_address = waiting_line;
 
