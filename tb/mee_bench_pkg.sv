@@ -58,6 +58,8 @@ package mee_bench_pkg;
   localparam int OFFER_WAIT_LIMIT = 1500;
   localparam int ANSWER_LIMIT = 2000;
   localparam int STALLED_OFFER_WAIT_LIMIT = 200;
+  localparam int READ_ANSWER_LIMIT = 250;
+  localparam int MEM_RSP_WAIT_LIMIT = 400;
   localparam int TWEAK_RACE_ANSWER_LIMIT = 80;
   localparam int ERROR_LIMIT = 12;
 
@@ -193,6 +195,10 @@ package mee_bench_pkg;
     bit answer_late [int];
     int offer_wait = 0;
     int longest_offer_wait = 0;
+
+    // Writes held to the write bound, with their wait for memory once sent
+    bit watch_writes = 1'b0;
+    longint watched_write_wait [int];
 
     // Previous-cycle link values for the stability checks
     bit rsp_valid_d1 = 1'b0;
@@ -364,6 +370,24 @@ package mee_bench_pkg;
       end
     endfunction
 
+    function int unsent_writes();
+      int count = 0;
+      foreach (unsent[i]) if (requests[unsent[i]].op == 2'd1) count++;
+      return count;
+    endfunction
+
+    function int send_queue_writes();
+      int count = int'(presenting && presented.op == 2'd1);
+      foreach (send_queue[i]) if (send_queue[i].op == 2'd1) count++;
+      return count;
+    endfunction
+
+    // A write qualifies for the write bound when no older request of its fold is unsent
+    function bit write_path_clear(bit [39:0] address);
+      foreach (unsent[i]) if (fold(requests[unsent[i]].address) == fold(address)) return 1'b0;
+      return 1'b1;
+    endfunction
+
     // Mesh request accepted
     function void take_request(bit first_low);
       stimulus_t s = presented;
@@ -419,6 +443,7 @@ package mee_bench_pkg;
         end
         default: r.rsp_poison = 1'b1;
       endcase
+      if (watch_writes && r.op == 2'd1 && r.holds_line && write_path_clear(r.address)) watched_write_wait[r.seq] = -1;
       requests[r.seq] = r;
       waiting.push_back(r.seq);
       if (r.holds_line) begin
@@ -587,6 +612,7 @@ package mee_bench_pkg;
           open_lines.delete(seq);
           memory_writes_checked++;
           last_write_cycles = cycle - u.accept_cycle;
+          if (watched_write_wait.exists(seq)) watched_write_wait[seq] = last_write_cycles;
           if (replies.size() > 0 || replying) writes_with_reads_out++;
         end
       end else begin
