@@ -733,6 +733,95 @@ module kintampo_mee_tb;
     bench.rsp_ready_pct = 100;
     foreach (pool[i]) bench.send_read(pool[i], 5'd3);
     wait_quiet(1000);
+
+    early_response_offered(x);
+    early_response_behind_write(x);
+  endtask
+
+  // Wait for a request on the memory link that mem_req_ready holds
+  task automatic wait_memory_offer(bit write, bit [39:0] address, int limit);
+    longint start = bench.cycle;
+    while (!(mem_req_valid && mem_req_write == write && mem_req_addr == address)) begin
+      wait_cycles(1);
+      if (bench.cycle - start > limit) begin
+        bench.fail($sformatf("no memory %s of %010x offered within %0d cycles; the case is not covered", write ? "write" : "read", address, limit));
+        bench.end_run();
+      end
+    end
+  endtask
+
+  // Offer a memory response with noise for its data and tag, and wait until it is taken
+  task automatic offer_noise_response(bit [6:0] id);
+    reply_t r;
+    r.seq = -1;
+    r.id = id;
+    r.data = bench.random_line();
+    r.tag = bench.random32();
+    r.due = bench.cycle;
+    r.epoch = bench.epoch;
+    bench.replies.push_back(r);
+  endtask
+
+  task automatic wait_replies_taken(int limit);
+    longint start = bench.cycle;
+    while (bench.replies.size() != 0 || bench.replying) begin
+      wait_cycles(1);
+      if (bench.cycle - start > limit) begin
+        bench.fail($sformatf("%0d memory responses not taken within %0d cycles while mem_req_ready was low", bench.replies.size() + int'(bench.replying), limit));
+        bench.end_run();
+      end
+    end
+  endtask
+
+  // Hold a read that an early response named until its memory request is transferred and answered
+  task automatic check_early_read(int seq, bit [39:0] address, string label, string named);
+    bit answered_early;
+    wait_cycles(80);
+    answered_early = !(seq inside {bench.waiting});
+    if (answered_early) bench.fail($sformatf("%s: read seq %0d of %010x was answered before its memory request was transferred, after a response naming %s", label, seq, address, named));
+    bench.mem_ready_pct = 100;
+    while (bench.unsent.size() != 0 || bench.replies.size() != 0 || bench.replying) wait_cycles(1);
+    wait_quiet(1000);
+    if (!answered_early && !bench.release_of.exists(seq)) bench.fail($sformatf("%s: read seq %0d of %010x was not answered from the response to its memory request", label, seq, address));
+    else if (!answered_early) bench.note($sformatf("%s: early response dropped, read answered %0d cycles after its own memory response", label, bench.release_of[seq]));
+  endtask
+
+  // A response names a read that the engine offers on the memory link but mem_req_ready holds
+  task automatic early_response_offered(bit [39:0] x);
+    int seq;
+    bit [6:0] id;
+    progress("early_response_offered: a memory response names a read held by mem_req_ready");
+    bench.mem_latency_min = 30;
+    bench.mem_latency_max = 30;
+    bench.mem_out_of_order = 1'b0;
+    bench.send_write(x, 5'd3, bench.random_line());
+    wait_quiet(1000);
+    bench.mem_ready_pct = 0;
+    wait_cycles(2);
+    seq = bench.next_seq;
+    bench.send_read(x, 5'd3);
+    wait_memory_offer(1'b0, x, 200);
+    id = mem_req_id;
+    offer_noise_response(id);
+    wait_replies_taken(300);
+    check_early_read(seq, x, "early_response_offered", $sformatf("memory id %02x", id));
+  endtask
+
+  // Responses name every pending-line index while a read waits behind a write of its line
+  // The read's index is not seen at the ports before its transfer, so every index of the generation is named.
+  task automatic early_response_behind_write(bit [39:0] x);
+    int seq;
+    progress("early_response_behind_write: write x and read x with mem_req_ready low, responses for all 64 indices");
+    bench.mem_ready_pct = 0;
+    wait_cycles(2);
+    seq = bench.next_seq + 1;
+    bench.send_write(x, 5'd3, bench.random_line());
+    bench.send_read(x, 5'd3);
+    wait_memory_offer(1'b1, x, 200);
+    wait_cycles(10);
+    for (int i = 0; i < 64; i++) offer_noise_response({bench.current_generation, 6'(i)});
+    wait_replies_taken(600);
+    check_early_read(seq, x, "early_response_behind_write", $sformatf("every index of generation %0d", bench.current_generation));
   endtask
 
   // Configuration packets mixed into traffic
@@ -980,6 +1069,54 @@ module kintampo_mee_tb;
     if (bench.writes_with_reads_out < 8) bench.fail("fewer than eight writes reached memory with reads outstanding");
 
     responses_held_write();
+    stall_near_promotion();
+  endtask
+
+  // Stall memory requests as writes near their promotion and a burst of read responses arrives
+  // The held reads get a latency that never comes due, so that their responses can be released together while a
+  // read stream at the normal latency keeps the ring busy and the writes wait for it.
+  task automatic stall_near_promotion();
+    int writes = 10;
+    int delay = 150;
+    int held = 14;
+    int stream = 80;
+    int stall = 800;
+    int earlier = bench.longest_offer_wait;
+    int last_write;
+    progress($sformatf("stall_near_promotion: %0d reads held at memory, %0d writes, %0d reads, mem_req_ready low and the held responses offered %0d cycles after the last write",
+                       held, writes, stream, delay));
+    bench.mem_coupled = 1'b0;
+    bench.mem_out_of_order = 1'b1;
+    bench.rsp_ready_pct = 100;
+    bench.mem_ready_pct = 100;
+    bench.mem_latency_min = 100000;
+    bench.mem_latency_max = 100000;
+    for (int n = 0; n < held; n++) bench.send_read(bench.written_lines[n], bench.written_key[bench.written_lines[n]]);
+    wait_sent(20);
+
+    // Queue the writes and the read stream behind them
+    bench.mem_latency_min = 20;
+    bench.mem_latency_max = 40;
+    bench.longest_offer_wait = 0;
+    last_write = bench.next_seq + writes - 1;
+    for (int n = 0; n < writes; n++) bench.send_write(bench.random_address(), 5'd1, bench.random_line());
+    for (int n = 0; n < stream; n++) begin
+      bit [39:0] address = bench.written_lines[bench.random_range(held, bench.written_lines.size() - 1)];
+      bench.send_read(address, bench.written_key[address]);
+    end
+    while (bench.next_seq <= last_write) wait_cycles(1);
+    wait_cycles(delay);
+
+    // Stall memory requests and release the held responses
+    bench.mem_ready_pct = 0;
+    foreach (bench.replies[i]) if (bench.replies[i].due > bench.cycle + 1000) bench.replies[i].due = bench.cycle;
+    wait_cycles(stall);
+    bench.note($sformatf("stall_near_promotion: memory responses taken within %0d cycles of their offer while mem_req_ready was low", bench.longest_offer_wait));
+    if (bench.longest_offer_wait > STALLED_OFFER_WAIT_LIMIT) bench.fail($sformatf("stall_near_promotion: a memory response waited %0d cycles while mem_req_ready was low, more than %0d",
+                                                                                bench.longest_offer_wait, STALLED_OFFER_WAIT_LIMIT));
+    bench.mem_ready_pct = 100;
+    wait_quiet(8000);
+    if (earlier > bench.longest_offer_wait) bench.longest_offer_wait = earlier;
   endtask
 
   // Reads answered but held by mesh_rsp_ready must not keep a later write from memory
@@ -1066,6 +1203,134 @@ module kintampo_mee_tb;
     bench.mem_latency_max = 22;
     progress("write_under_read_stream: 2,000 cycles of reads with a memory latency of about 20, one write after the first 100");
     stream_with_write(lines, target, 170, 100);
+
+    reads_in_write_stream(lines);
+    write_bound_under_reads(lines);
+  endtask
+
+  // Reads in a stream of writes at the full rate
+  // Once the 64 pending lines are full every write has waited past its promotion, and a read must still be fed
+  // while the writes go on.
+  task automatic reads_in_write_stream(bit [39:0] lines [$]);
+    int stream_total = 150;
+    int stream_first = 80;
+    int stream_every = 25;
+    int expected = 0;
+    int first_seq;
+    int earlier = bench.longest_offer_wait;
+    int reads = 0;
+    int late = 0;
+    int worst = 0;
+    int worst_seq = -1;
+    progress("reads_in_write_stream: writes under key IDs 8 and 9 offered in every cycle, with a few reads among them");
+    bench.load_key(5'd9, bench.random_material());
+    wait_quiet(4000);
+    bench.mem_latency_min = 40;
+    bench.mem_latency_max = 40;
+    bench.mem_out_of_order = 1'b0;
+    bench.mem_ready_pct = 100;
+    bench.rsp_ready_pct = 100;
+    bench.longest_offer_wait = 0;
+    first_seq = bench.next_seq;
+    for (int n = 1; n <= stream_total; n++) begin
+      if (n >= stream_first && (n - stream_first) % stream_every == 0) expected++;
+      if (n >= stream_first && (n - stream_first) % stream_every == 0) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+      else bench.send_write(bench.random_address(), bench.chance(50) ? 5'd8 : 5'd9, bench.random_line());
+    end
+    while (bench.send_queue.size() != 0 || bench.presenting) begin
+      wait_cycles(1);
+      if (bench.cycle % 1000 == 0) progress($sformatf("%0d requests left in the write stream", bench.send_queue.size()));
+    end
+    wait_quiet(8000);
+
+    // Compare each read's answer with its bound
+    foreach (bench.release_of[seq]) begin
+      if (seq < first_seq) continue;
+      bench.note($sformatf("reads_in_write_stream: read seq %0d answered %0d cycles after its memory response", seq, bench.release_of[seq]));
+      reads++;
+      if (bench.release_of[seq] > READ_ANSWER_LIMIT) late++;
+      if (bench.release_of[seq] > worst) begin
+        worst = bench.release_of[seq];
+        worst_seq = seq;
+      end
+    end
+    bench.note($sformatf("reads_in_write_stream: %0d reads answered at most %0d cycles after their memory responses, responses waited at most %0d cycles for mem_rsp_ready",
+                         reads, worst, bench.longest_offer_wait));
+    if (reads < expected) bench.fail($sformatf("only %0d of the %0d reads in the write stream were answered correctly", reads, expected));
+    if (late > 0) bench.fail($sformatf("reads_in_write_stream: %0d of %0d reads answered later than %0d cycles after their memory responses, read seq %0d after %0d cycles",
+                                       late, reads, READ_ANSWER_LIMIT, worst_seq, worst));
+    if (bench.longest_offer_wait > MEM_RSP_WAIT_LIMIT) bench.fail($sformatf("reads_in_write_stream: a memory response waited %0d cycles for mem_rsp_ready with mem_req_ready high, more than %0d",
+                                                                         bench.longest_offer_wait, MEM_RSP_WAIT_LIMIT));
+    if (earlier > bench.longest_offer_wait) bench.longest_offer_wait = earlier;
+  endtask
+
+  // Writes spaced 420 to 720 cycles apart in a stream of reads offered in every cycle
+  // The read stream goes on until the last write reaches memory, since the bound holds however many reads arrive.
+  task automatic spaced_writes(bit [39:0] lines [$], int writes, int latency_min, int latency_max, int rsp_ready_pct);
+    longint next_write = bench.cycle + bench.random_range(420, 720);
+    int queued = 0;
+    bench.mem_latency_min = latency_min;
+    bench.mem_latency_max = latency_max;
+    bench.rsp_ready_pct = rsp_ready_pct;
+    while (queued < writes || bench.unsent_writes() > 0 || bench.send_queue_writes() > 0) begin
+      if (bench.send_queue.size() < 2) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+      if (queued < writes && bench.cycle >= next_write) begin
+        bench.send_write(bench.random_address(), 5'd8, bench.random_line());
+        queued++;
+        next_write = bench.cycle + bench.random_range(420, 720);
+      end
+      wait_cycles(1);
+      if (bench.cycle % 2000 == 0) progress($sformatf("%0d of %0d spaced writes queued", queued, writes));
+    end
+    bench.send_queue.delete();
+    bench.rsp_ready_pct = 100;
+    wait_quiet(8000);
+  endtask
+
+  // Check every qualifying write against the write bound
+  task automatic check_watched_writes(string label);
+    int over = 0;
+    longint worst = 0;
+    int worst_seq = -1;
+    foreach (bench.watched_write_wait[seq]) begin
+      bench.note($sformatf("%s: write seq %0d reached memory %0d cycles after acceptance", label, seq, bench.watched_write_wait[seq]));
+      if (bench.watched_write_wait[seq] > WRITE_BOUND) over++;
+      if (bench.watched_write_wait[seq] > worst) begin
+        worst = bench.watched_write_wait[seq];
+        worst_seq = seq;
+      end
+    end
+    bench.note($sformatf("%s: %0d qualifying writes reached memory at most %0d cycles after acceptance", label, bench.watched_write_wait.num(), worst));
+    if (bench.watched_write_wait.num() == 0) bench.fail($sformatf("%s: no write qualified for the write bound; the case is not covered", label));
+    if (over > 0) bench.fail($sformatf("%s: %0d of %0d qualifying writes reached memory later than %0d cycles after acceptance, write seq %0d after %0d cycles",
+                                       label, over, bench.watched_write_wait.num(), WRITE_BOUND, worst_seq, worst));
+    bench.watched_write_wait.delete();
+  endtask
+
+  // Writes whose tweaks may enter the ring just before their promotion
+  task automatic write_bound_under_reads(bit [39:0] lines [$]);
+    int spaced = 4;
+    int mix = 600;
+    bench.mem_out_of_order = 1'b1;
+    bench.watch_writes = 1'b1;
+    progress("write_bound_under_reads: reads in every cycle, memory latency 20 to 200, one write every 420 to 720 cycles");
+    spaced_writes(lines, spaced, 20, 200, 100);
+    check_watched_writes("spaced writes, latency 20 to 200");
+    progress("write_bound_under_reads: reads in every cycle, memory latency 1 to 4, mesh_rsp_ready high 30% of cycles");
+    spaced_writes(lines, spaced, 1, 4, 30);
+    check_watched_writes("spaced writes, latency 1 to 4");
+
+    progress("write_bound_under_reads: 90% reads and 10% writes in every cycle, memory latency 40");
+    bench.mem_latency_min = 40;
+    bench.mem_latency_max = 40;
+    bench.mem_out_of_order = 1'b0;
+    for (int n = 0; n < mix; n++) begin
+      if (bench.chance(10)) bench.send_write(bench.random_address(), 5'd8, bench.random_line());
+      else bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+    end
+    wait_quiet(12000);
+    check_watched_writes("90% reads and 10% writes");
+    bench.watch_writes = 1'b0;
   endtask
 
   // Reset cases: keys lost, traffic after reload
