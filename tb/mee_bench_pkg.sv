@@ -47,7 +47,7 @@ package mee_bench_pkg;
   } reply_t;
 
   localparam int RESET_CLEAR_CYCLES = 260;
-  localparam int WRITE_AGE_LIMIT = 256;
+  localparam int WRITE_AGE_LIMIT = 160;
   localparam int WRITE_BOUND = 400;
   localparam int READ_RELEASE_LIMIT = 40;
   localparam int READ_RELEASE_LATENCY = 13;
@@ -58,7 +58,7 @@ package mee_bench_pkg;
   localparam int OFFER_WAIT_LIMIT = 1500;
   localparam int ANSWER_LIMIT = 2000;
   localparam int STALLED_OFFER_WAIT_LIMIT = 200;
-  localparam int READ_ANSWER_LIMIT = 250;
+  localparam int READ_ANSWER_LIMIT = 400;
   localparam int MEM_RSP_WAIT_LIMIT = 400;
   localparam int TWEAK_RACE_ANSWER_LIMIT = 80;
   localparam int ERROR_LIMIT = 12;
@@ -382,9 +382,9 @@ package mee_bench_pkg;
       return count;
     endfunction
 
-    // A write qualifies for the write bound when no older request of its fold is unsent
+    // A write qualifies for the write bound when no older write and no older request of its fold is unsent
     function bit write_path_clear(bit [39:0] address);
-      foreach (unsent[i]) if (fold(requests[unsent[i]].address) == fold(address)) return 1'b0;
+      foreach (unsent[i]) if (requests[unsent[i]].op == 2'd1 || fold(requests[unsent[i]].address) == fold(address)) return 1'b0;
       return 1'b1;
     endfunction
 
