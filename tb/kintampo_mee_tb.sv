@@ -1070,6 +1070,7 @@ module kintampo_mee_tb;
 
     responses_held_write();
     stall_near_promotion();
+    stall_behind_promoted_writes(10, 16, 220, 20);
   endtask
 
   // Stall memory requests as writes near their promotion and a burst of read responses arrives
@@ -1118,6 +1119,64 @@ module kintampo_mee_tb;
     wait_quiet(8000);
     if (earlier > bench.longest_offer_wait) bench.longest_offer_wait = earlier;
   endtask
+
+  // Stall memory requests while promoted writes wait for entries held by reads
+  // A read stream at every cycle keeps the ring full, so the queued writes get no ring slot before their promotion.
+  // Memory requests then stop and the held read responses are released, so that reads fill the active-line table
+  // as the writes are promoted and each freed general entry goes to a promoted write.
+  task automatic stall_behind_promoted_writes(int held, int writes, int delay, int latency);
+    int stall = 800;
+    int earlier = bench.longest_offer_wait;
+    int first_write = -1;
+    longint accepted;
+    progress($sformatf("stall_behind_promoted_writes: %0d reads held at memory, %0d writes in a read stream, mem_req_ready low and the held responses offered %0d cycles after the first write",
+                       held, writes, delay));
+    bench.mem_coupled = 1'b0;
+    bench.mem_out_of_order = 1'b1;
+    bench.rsp_ready_pct = 100;
+    bench.mem_ready_pct = 100;
+    bench.mem_latency_min = 100000;
+    bench.mem_latency_max = 100000;
+    for (int n = 0; n < held; n++) bench.send_read(bench.written_lines[n], bench.written_key[bench.written_lines[n]]);
+    wait_sent(20);
+
+    // Fill the engine with reads
+    bench.mem_latency_min = latency;
+    bench.mem_latency_max = latency;
+    bench.longest_offer_wait = 0;
+    repeat (600) begin
+      if (bench.send_queue.size() < 2) send_stream_read(held);
+      wait_cycles(1);
+    end
+
+    // Queue the writes in the read stream
+    while (bench.send_queue.size() != 0 || bench.presenting) wait_cycles(1);
+    first_write = bench.next_seq;
+    for (int n = 0; n < writes; n++) bench.send_write(bench.random_address(), 5'd1, bench.random_line());
+    while (bench.next_seq <= first_write) wait_cycles(1);
+    accepted = bench.requests[first_write].accept_cycle;
+    while (bench.cycle < accepted + delay) begin
+      if (bench.send_queue.size() < 2) send_stream_read(held);
+      wait_cycles(1);
+    end
+
+    // Stall memory requests and release the held responses
+    bench.mem_ready_pct = 0;
+    foreach (bench.replies[i]) if (bench.replies[i].due > bench.cycle + 1000) bench.replies[i].due = bench.cycle;
+    wait_cycles(stall);
+    bench.note($sformatf("stall_behind_promoted_writes: memory responses taken within %0d cycles of their offer while mem_req_ready was low", bench.longest_offer_wait));
+    if (bench.longest_offer_wait > STALLED_OFFER_WAIT_LIMIT) bench.fail($sformatf("stall_behind_promoted_writes: a memory response waited %0d cycles while mem_req_ready was low, more than %0d",
+                                                                                bench.longest_offer_wait, STALLED_OFFER_WAIT_LIMIT));
+    bench.send_queue.delete();
+    bench.mem_ready_pct = 100;
+    wait_quiet(8000);
+    if (earlier > bench.longest_offer_wait) bench.longest_offer_wait = earlier;
+  endtask
+
+  function automatic void send_stream_read(int held);
+    bit [39:0] address = bench.written_lines[bench.random_range(held, bench.written_lines.size() - 1)];
+    bench.send_read(address, bench.written_key[address]);
+  endfunction
 
   // Reads answered but held by mesh_rsp_ready must not keep a later write from memory
   // A read gives up its active-line entry at its release, not at its mesh response, so sixteen answered reads
@@ -1206,6 +1265,7 @@ module kintampo_mee_tb;
 
     reads_in_write_stream(lines);
     write_bound_under_reads(lines);
+    write_before_promotion(lines, 20);
   endtask
 
   // Reads in a stream of writes at the full rate
@@ -1332,6 +1392,66 @@ module kintampo_mee_tb;
     check_watched_writes("90% reads and 10% writes");
     bench.watch_writes = 1'b0;
   endtask
+
+  // Writes whose tweaks take a ring slot shortly before their promotion
+  // In each trial the read stream and the memory responses pause for a few cycles, so that the active-line table
+  // drains and a ring slot is left for a write tweak late in its wait, at about 250 cycles. The write then waits
+  // behind the reads that arrive after the pause. Which pause leaves the slot at that age depends on the exact state
+  // of the table, so twelve pauses are tried.
+  task automatic write_before_promotion(bit [39:0] lines [$], int latency);
+    int pause_start [12] = '{180, 180, 180, 180, 180, 180, 172, 172, 172, 164, 164, 164};
+    int pause_end [12] = '{215, 217, 219, 221, 223, 225, 217, 221, 225, 217, 221, 225};
+    progress($sformatf("write_before_promotion: reads in every cycle at memory latency %0d, one write at a time, reads and memory responses paused from the write's 164th to 180th cycle until its 215th to 225th",
+                       latency));
+    bench.mem_latency_min = latency;
+    bench.mem_latency_max = latency;
+    bench.mem_out_of_order = 1'b0;
+    bench.mem_ready_pct = 100;
+    bench.rsp_ready_pct = 100;
+    bench.watch_writes = 1'b1;
+    foreach (pause_start[t]) begin
+      bit [39:0] address;
+      int seq = -1;
+      longint accepted;
+
+      // Fill the engine with reads
+      repeat (t == 0 ? 800 : 300) begin
+        if (bench.send_queue.size() < 2) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+        wait_cycles(1);
+      end
+
+      // Offer a write with a fold that no read uses
+      do address = bench.random_address();
+      while (lines_share_fold(lines, address));
+      bench.send_write(address, 5'd8, bench.random_line());
+      while (seq < 0) begin
+        if (bench.send_queue.size() < 2) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+        wait_cycles(1);
+        foreach (bench.unsent[i]) if (bench.requests[bench.unsent[i]].op == 2'd1) seq = bench.unsent[i];
+      end
+      accepted = bench.requests[seq].accept_cycle;
+
+      // Pause reads and responses, then keep reads coming until the write leaves
+      while (bench.requests.exists(seq) && !bench.requests[seq].sent) begin
+        longint age = bench.cycle - accepted;
+        bench.mem_hold = age >= pause_start[t] && age < pause_end[t];
+        if (!bench.mem_hold && bench.send_queue.size() < 2) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+        wait_cycles(1);
+      end
+      bench.mem_hold = 1'b0;
+      bench.note($sformatf("write_before_promotion: pause %0d to %0d, write seq %0d reached memory %0d cycles after acceptance",
+                           pause_start[t], pause_end[t], seq, bench.cycle - accepted));
+    end
+    bench.send_queue.delete();
+    wait_quiet(8000);
+    check_watched_writes("write_before_promotion");
+    bench.watch_writes = 1'b0;
+  endtask
+
+  function automatic bit lines_share_fold(bit [39:0] lines [$], bit [39:0] address);
+    foreach (lines[i]) if (bench.fold(lines[i]) == bench.fold(address)) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Reset cases: keys lost, traffic after reload
   task automatic check_keys_gone();
