@@ -347,7 +347,7 @@ While ``mem_req_ready`` is low no write can leave, so writes hold at most the te
 * A read takes its entry within two cycles of its memory response's transfer. Its tweak waits at most for the tweaks of the 63 older reads and of the promoted writes that the ten general entries let in, about 150 cycles, and then takes 22 cycles in the ring. In the table the read waits for at most the eleven older lines, about 132 cycles, and then needs the 38 cycles of section Read release. The sum, about 340 cycles, bounds its answer, against 400.
 * An offered memory response waits until the memory port's work register hands its line to the table. Both read entries hold reads that took them before the offer, and each frees at its read's release, within the bound above. The offered response is therefore taken within about 340 cycles, against 400.
 
-Over the twelve bench runs the longest waits were 132 cycles for an offered memory response and 231 cycles from a memory response to its read's answer, and ``test=write_starvation`` gave 324 and 345 cycles for a write in a stream of reads. Every run also fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
+Over the bench runs the longest wait of an offered memory response was 126 cycles outside the stalls of ``test=backpressure`` (180 within them), and the longest answer came 231 cycles after its memory response. In ``test=write_starvation`` no write took more than 345 cycles to reach memory. Every run also fails on a memory response that waits more than 1,500 cycles, which is a check against a hang and not a derived bound.
 
 Every entry loads ``T`` from one shared bus. A tweak leaving the ring takes the bus first. A parked tweak is read from the line buffer in one cycle and reaches the bus in the next. If a ring tweak takes the bus in that cycle, the parked tweak waits in a holding register, which shows full from the following cycle until the first cycle without a ring tweak, when it loads its entry. The line buffer refuses a parked-tweak read while the register is full. Two parked-tweak reads are at least two cycles apart, because the memory port's work register takes the next arrival only after writing the ciphertext of the last, at the earliest in the cycle after its read. A read that could meet a full register therefore comes no earlier than the cycle in which the register shows full, and is refused, so no parked tweak is lost. In ``test=read_burst`` the parked-tweak reads of one release came 2 to 74 cycles apart, and one parked tweak waited 10 cycles behind ten write tweaks (``make review-probes``). The tweak, the hash and the tag of each entry have their own clock gates, and the age order of the entries is kept as one bit for each pair.
 
