@@ -280,6 +280,7 @@ module kintampo_mee_tb;
     int warm = 200;
     int saturated;
     real interval;
+    int lines;
     progress("loading 12 key IDs");
     for (int k = 0; k < 12; k++) bench.load_key(5'((k * 7 + 3) % 32), bench.random_material());
     wait_quiet(8000);
@@ -316,13 +317,31 @@ module kintampo_mee_tb;
 
     // Measure the other ends of the mix
     progress("reads alone at full load");
-    stream_interval(600, 100, "reads", interval);
+    stream_interval(600, 100, "reads", interval, lines);
     $display("FIGURE read_line_interval_cycles %0.2f", interval);
     progress("writes alone at full load");
-    stream_interval(600, 0, "writes", interval);
+    stream_interval(600, 0, "writes", interval, lines);
     $display("FIGURE write_line_interval_cycles %0.2f", interval);
 
+    writes_with_few_reads();
     writes_under_stalls();
+  endtask
+
+  // Writes with one read in ten over a long window
+  // Writes then hold every general entry, so an entry slot that the feeder's load misses stays empty, as no tweak
+  // can take it. The long window brings the error of four partly done lines down to about 0.017 cycles a line.
+  task automatic writes_with_few_reads();
+    real interval;
+    int lines;
+    real window_error;
+    progress("writes_with_few_reads: 3000 requests at full load, one read in ten");
+    stream_interval(3000, 10, "writes with few reads", interval, lines);
+    window_error = LINE_INTERVAL_LIMIT * real'(WINDOW_PARTIAL_LINES) / real'(lines);
+    bench.note($sformatf("writes_with_few_reads: line interval %0.3f cycles over %0d lines, window error %0.3f", interval, lines, window_error));
+    if (interval > LINE_INTERVAL_LIMIT + window_error) begin
+      bench.fail($sformatf("writes_with_few_reads: line interval %0.3f cycles over %0d lines, more than %0.1f plus the window error of %0.3f",
+                           interval, lines, LINE_INTERVAL_LIMIT, window_error));
+    end
   endtask
 
   // Writes alone while mem_req_ready is low for a fixed part of every period
@@ -332,11 +351,12 @@ module kintampo_mee_tb;
     int period [5] = '{24, 120, 240, 240, 240};
     int low [5] = '{12, 24, 24, 48, 96};
     real interval;
+    int lines;
     foreach (period[p]) begin
       progress($sformatf("write_rate_under_stalls: writes alone, mem_req_ready low %0d of every %0d cycles", low[p], period[p]));
       bench.mem_ready_period = period[p];
       bench.mem_ready_low = low[p];
-      stream_interval(400, 0, "", interval);
+      stream_interval(400, 0, "", interval, lines);
       bench.note($sformatf("write line interval %0.2f cycles with mem_req_ready low %0d of every %0d cycles", interval, low[p], period[p]));
       if (low[p] <= STALL_FREE_LOW && interval > LINE_INTERVAL_LIMIT + LINE_INTERVAL_WINDOW) begin
         bench.fail($sformatf("writes lost the line rate (%0.2f cycles) with mem_req_ready low for only %0d cycles at a time", interval, low[p]));
@@ -346,7 +366,7 @@ module kintampo_mee_tb;
   endtask
 
   // Line interval of one read share at full load, after the first 100 completions
-  task automatic stream_interval(int total, int read_pct, string phase, output real interval);
+  task automatic stream_interval(int total, int read_pct, string phase, output real interval, output int lines);
     int warm = 100;
     int saturated;
     bench.completion_cycles.delete();
@@ -363,7 +383,8 @@ module kintampo_mee_tb;
     saturated = bench.completion_cycles.size();
     wait_quiet(20000);
     set_phase("");
-    interval = real'(bench.completion_cycles[saturated - 1] - bench.completion_cycles[warm]) / real'(saturated - 1 - warm);
+    lines = saturated - 1 - warm;
+    interval = real'(bench.completion_cycles[saturated - 1] - bench.completion_cycles[warm]) / real'(lines);
     bench.note($sformatf("line interval %0.2f cycles over completions %0d to %0d", interval, warm, saturated - 1));
   endtask
 
@@ -1226,7 +1247,8 @@ module kintampo_mee_tb;
       bench.note($sformatf("write reached memory %0d cycles after acceptance with %0d reads queued", waited, bench.send_queue.size()));
       if (waited > WRITE_BOUND) bench.fail($sformatf("write took %0d cycles to reach memory, more than %0d", waited, WRITE_BOUND));
       // Reads keep every ring slot busy, and a write's tweak is last in priority until it has waited its bound
-      if (waited < WRITE_AGE_LIMIT) bench.fail($sformatf("write reached memory %0d cycles after acceptance, before its tweak could be promoted at %0d", waited, WRITE_AGE_LIMIT));
+      if (waited < WRITE_PROMOTED_EARLIEST) bench.fail($sformatf("write reached memory %0d cycles after acceptance, earlier than %0d, so its tweak was taken before its promotion at %0d",
+                                                               waited, WRITE_PROMOTED_EARLIEST, WRITE_AGE_LIMIT));
       if (bench.send_queue.size() == 0) bench.fail("the read stream ended before the write reached memory; the case is not covered");
     end
     wait_quiet(12000);
@@ -1413,6 +1435,7 @@ module kintampo_mee_tb;
       bit [39:0] address;
       int seq = -1;
       longint accepted;
+      longint waited;
 
       // Fill the engine with reads
       repeat (t == 0 ? 800 : 300) begin
@@ -1439,8 +1462,16 @@ module kintampo_mee_tb;
         wait_cycles(1);
       end
       bench.mem_hold = 1'b0;
+      waited = bench.cycle - accepted;
       bench.note($sformatf("write_before_promotion: pause %0d to %0d, write seq %0d reached memory %0d cycles after acceptance",
-                           pause_start[t], pause_end[t], seq, bench.cycle - accepted));
+                           pause_start[t], pause_end[t], seq, waited));
+
+      // Check that the write waited for its promotion
+      // Reads fill every ring slot until the pause, which starts after the promotion.
+      if (waited < WRITE_PROMOTED_EARLIEST) begin
+        bench.fail($sformatf("write_before_promotion: write seq %0d reached memory %0d cycles after acceptance, earlier than %0d, so its tweak was taken before its promotion at %0d",
+                             seq, waited, WRITE_PROMOTED_EARLIEST, WRITE_AGE_LIMIT));
+      end
     end
     bench.send_queue.delete();
     wait_quiet(8000);
@@ -1754,7 +1785,7 @@ module kintampo_mee_tb;
     rst_n = 1'b0;
     case (bench.test_name)
       "known_answer": bench.cycle_limit = 20000;
-      "workload": bench.cycle_limit = 80000;
+      "workload": bench.cycle_limit = 120000;
       "read_latency": bench.cycle_limit = 24000;
       "poison": bench.cycle_limit = 12000;
       "ordering": bench.cycle_limit = 30000;

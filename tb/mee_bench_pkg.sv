@@ -55,6 +55,7 @@ package mee_bench_pkg;
   localparam int STALL_FREE_LOW = 24;
   localparam real LINE_INTERVAL_LIMIT = 12.0;
   localparam real LINE_INTERVAL_WINDOW = 0.15;
+  localparam int WINDOW_PARTIAL_LINES = 4;
   localparam int OFFER_WAIT_LIMIT = 1500;
   localparam int ANSWER_LIMIT = 2000;
   localparam int STALLED_OFFER_WAIT_LIMIT = 200;
@@ -62,6 +63,11 @@ package mee_bench_pkg;
   localparam int MEM_RSP_WAIT_LIMIT = 400;
   localparam int TWEAK_RACE_ANSWER_LIMIT = 80;
   localparam int ERROR_LIMIT = 12;
+  localparam int RING_PASS_CYCLES = 22;
+
+  // Earliest arrival at memory of a write held back until its promotion
+  // Its tweak, its data and its tag each pass the ring once, and each pass needs the one before it.
+  localparam int WRITE_PROMOTED_EARLIEST = WRITE_AGE_LIMIT + 3 * RING_PASS_CYCLES;
 
   // Known-answer keys and lines
   localparam block_t KAT_DATA_KEY = 128'h27182818284590452353602874713526;
