@@ -1,0 +1,81 @@
+Fifteenth sign-off pass
+=======================
+
+The fifteenth ``make signoff`` is the first layout of the RTL with the port mend of runs/port-priority.rst (commit
+67c43c9). It ran from an empty build folder with the flow files of the thirteenth pass. It was stopped in its
+detailed route, which had not converged after three of its iterations, so it has no final database and no sign-off
+figures.
+
+Synthesis to global route
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Thirteenth pass
+     - Fifteenth pass
+   * - synthesized standard cells
+     - 100,348 (frozen netlist)
+     - 102,430
+   * - standard-cell utilization at the floorplan
+     - 50.1%
+     - 49.3%
+   * - delay buffers of the balance level, hold buffers of the tree step
+     - 2,489 and 3,548
+     - 1,671 and 3,330
+   * - setup WNS and TNS at SS after the global-route repair rounds
+     - -69.8 ps, -3.82 ns
+     - -91.2 ps, -32.3 ns
+   * - worst hold after the global-route repair rounds
+     - +1.36 ps
+     - -3.08 ps
+   * - pins over the slew limit after the repair rounds
+     - 76
+     - 86
+   * - total global-route overflow after the repair rounds
+     - 707
+     - 1,513 (274 before them)
+   * - ring and multiplier region (``scripts/congestion.py``)
+     - overflow 6, 39.7% of gcells over 90%
+     - overflow 10, 40.67% of gcells over 90%
+
+The tree step sized its drivers in four rounds and split no spine buffer::
+
+   cts: driver sizing round 1, worst load slew 78.7 ps at SS, 87 stepped up, 0 split
+   cts: driver sizing round 2, worst load slew 65.9 ps at SS, 48 stepped up, 0 split
+   cts: driver sizing round 3, worst load slew 71.3 ps at SS, 1 stepped up, 0 split
+   cts: driver sizing round 4, worst load slew 60.0 ps at SS, 0 stepped up, 0 split
+
+Detailed route
+--------------
+
+The thirteenth pass's detailed route ended with no marker after 52 min 34 s at 8 threads. This one started from
+four times the global-route overflow and converged slowly::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 80233.
+   [INFO DRT-0267] cpu time = 04:24:52, elapsed time = 00:34:29, memory = 18924.41 (MB), peak = 19550.01 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 24858.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 22193.
+
+Each iteration took 31 to 37 minutes, and the third had reached 40% after 8 minutes when the run was stopped. At
+that rate the route, the ECO and sign-off would have needed several more hours.
+
+Diagnosis and next step
+-----------------------
+
+The netlist differs from the frozen one by the mend, which takes out the urgent bits and shortens the write age
+line from 254 to 158 stages, and by a synthesis 2,082 cells larger. The global-route overflow after the repair rounds
+grew from 274 to 1,513, so the repair rounds themselves added most of it, while the region figures changed little.
+The paths and the congestion map of this run were not read in detail, so the cause of the larger overflow is not
+known. The next pass starts from this run's global route (``build/flow/grt.odb`` of a clone at commit 67c43c9) and
+reads the overflow map and the repair rounds' added buffers before it routes again.
+
+Not checked
+-----------
+
+No final database was made, so none of the sign-off checks, the layout picture or the views ran on the mended RTL.
+The README keeps the figures of the thirteenth pass, which is the unmended RTL.
