@@ -176,7 +176,7 @@ Each of the three phases starts and ends with the engine idle and has one steady
 
 The bench sees only the ports, so ``FIGURE line_interval_cycles`` and the read and write figures divide the cycles between two completions in the window by the lines completed between them. Lines are partly done at both ends of the window, so these figures carry a window error. Over the default seed and seeds 1 to 70 the mixed figure read 11.97 to 12.04, while the ring slots gave 12.000 to 12.035.
 
-A further phase offers one read in ten at full load (3,000 requests, 2,835 lines in its window) and fails above 12.0 cycles a line plus the window error of four partly done lines (0.017). With writes holding every general entry, a feeder load that comes late leaves its slot empty, because no tweak can take it, so this phase shows the loss of the feeder's early load at the ports. It reads 12.001.
+A further phase offers one read in ten at full load (3,000 requests, 2,835 lines in its window) and fails above 12.0 cycles a line plus the window error of four partly done lines (0.017). With writes holding every general entry, a feeder load that comes late leaves its slot empty, because no tweak can take it, so this phase shows the loss of the feeder's early load at the ports. The ring slots give 12.002 there (5 empty slots in 34,026 window cycles).
 
 ``make line-rate`` gives the exact figure. It runs ``test=workload`` in ``tests/line_rate/line_rate_tb.sv``, which contains the bench and observes ``u_ring.u_stage0.in_valid``, the valid bit at the input of stage 0. That input is the ring's only entry slot. In each cycle it carries the block leaving the whitening register or the first-lap block leaving the end rank of stage 4, and never both, because ``entry_ready`` refuses a new block when a first-lap block will arrive with it. Every block therefore holds the slot in exactly two cycles, and every line that reaches the ring holds it in exactly 12 (the workload sends no request under a key ID that is not loaded). If ``E`` of the ``W`` window cycles are empty, the ring has done ``(W - E) / 12`` lines of work in the window, and the rate is ``12 W / (W - E)`` cycles a line with no window error. The slot count stays outside the sign-off bench, because sign-off does not accept a bench that reaches inside the design, and the flat final netlist of the gate-level runs has no ``u_ring``.
 

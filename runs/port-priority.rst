@@ -117,7 +117,9 @@ Bench runs with ``+seed=1``, Verilator, before and after the mend. The line-rate
 
 The read release is unchanged. The mixed line rate stays at the figure of runs/line-rate.rst over seeds 11 to 40,
 and the default seed loses one more slot to the same cause, a feeder load that loses the line-buffer port in both
-cycles of its window. Reads alone and writes alone stay at 12.000.
+cycles of its window. Reads alone and writes alone stay at 12.000. A phase with one read in ten, added to
+``test=workload`` so that the bench sees a lost early load of the feeder, gives 12.002 by the slot count (5 empty
+slots in 34,026 window cycles).
 
 Not checked
 -----------

@@ -6,42 +6,44 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
 
-The design is not signed off. Its latest figures come from the thirteenth `make signoff` (runs/thirteenth-pass.rst), which ran on a clone of main whose build folder took the synthesis, floorplan, grid and placement stages of the twelfth pass. Its tree step, global route and detailed route ran at commit a1a1edc, and its ECO and sign-off at be3af4d, whose flow files are main's. The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches, coverage and mutants passing and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail.
+The design is not signed off. Its latest sign-off figures come from the thirteenth `make signoff` (runs/thirteenth-pass.rst), which ran on a clone of main whose build folder took the synthesis, floorplan, grid and placement stages of the twelfth pass. Its tree step, global route and detailed route ran at commit a1a1edc, and its ECO and sign-off at be3af4d, whose flow files are main's. The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches, coverage and mutants passing and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail.
 
 The thirteenth pass's ECO puts a buffer midway along each long wire that is still over the slew limit behind a fast driver, repairs setup in three rounds with the extracted parasitics read again after each, and repairs input-port hold with 10 ps more margin. Setup misses by 48.0 ps at SS (0.99 ns in all, the smallest miss of any pass), 4 pins are over the slew limit (144 in the twelfth pass) and no input port misses hold, while one S-box scan link misses hold by 1.8 ps at FF. Its clock tree is worse than the twelfth pass's: 4 register clock pins read up to 90.1 ps at TT, behind a pending-line gate whose clock route is slow and a spine buffer that the ECO sized up and routed again. The twelfth pass (runs/twelfth-pass.rst) had the same tree step without the spine split and the earlier ECO, and met every clocks item (53.1 ps at TT) and hold, with setup at -143.7 ps and 144 slew pins. A fourteenth pass, the twelfth pass's routed database through the new ECO, was stopped for lack of memory in its route and has no final figures.
+
+The thirteenth pass laid out the RTL before its latest change, which mends four faults at the ports (runs/port-priority.rst). The active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The read release stays at 38 cycles. The mixed line rate by the exact count of empty ring slots is 12.002 cycles a line in the default run (12.001 before the change) and 12.0010 over seeds 11 to 40 (12.0011), and the bench figure is 12.02 (12.04). The mended RTL has not been laid out to a final database. Its first pass, the fifteenth (runs/fifteenth-pass.rst, commit 67c43c9 from an empty build folder), reached 1,513 global-route overflow after the repair rounds, against 707 in the thirteenth, and was stopped in a detailed route that had not converged. Layout, timing, power and the hand-off views of the mended RTL are therefore open, and the thirteenth pass's figures below are those of the unmended RTL.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The eleventh column comes from the ninth pass's routed database through the ECO of commit c05d663 (runs/tenth-pass.rst), the twelfth from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). Earlier passes are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the eleventh to thirteenth passes share their placement.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the mended RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit 594c18e, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout figures from the fifteenth pass, which stopped in detailed route. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
 
-| Target | Required | Release 1.1 (fifth pass) | Eleventh pass | Twelfth pass | Thirteenth pass | Check |
+| Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Mended RTL (fifteenth pass) | Check |
 | --- | --- | --- | --- | --- | --- | --- |
-| Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | `test=workload`, `make line-rate` |
+| Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.02 bench figure, 12.002 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
 | Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
 | Read release (`bench_read_release_cycles`) | at most 40 cycles | 38 | 38 | 38 | 38 | `test=read_latency` |
-| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | `bench`, `gatesim` |
+| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15 on RTL, netlists not simulated (no final database) | `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
-| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,477 (missed against both) | 123,534 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | `scripts/check_floorplan.py --size` |
-| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | `scripts/check_floorplan.py` |
-| Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 4, 41.6% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 933 | 739 after the repair rounds | 765 after the repair rounds | 707 after the repair rounds | global route |
-| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | none after the ECO | `routing` |
-| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,567, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 66.5 ps at 39 clock pins, 66.6 ps at a gate (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 39.8, 28.6 and 24.2 ps at SS, TT and FF | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | `clocks`, `make clock-report` |
-| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -55.7 ps at SS (missed), met at TT (+117.7 ps) and FF | -143.7 ps at SS (missed), met at TT (+90.7 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | `slack` |
-| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | met in func (+7.7 ps at FF), -0.74 ps at one shift port path at FF (missed) | met, worst +5.9 ps at FF in shift | -1.8 ps at FF at one S-box scan link in both modes (missed) | `slack` |
-| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 70 slew pins at SS, no capacitance pin (missed) | 144 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | `electrical` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.01%, VSS 0.84% at 0 um, at most 1.09% at the others | VDD 1.02%, VSS 0.84% at 0 um, at most 1.10% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (68,460 markers in stock classes) | clean (68,421 markers in stock classes) | clean (69,115 markers in stock classes) | `drc`, `lvs` |
-| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | 108.7 mW | 108.7 mW | `power` |
-| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 12 figures over (missed) | 12 figures over (missed) | 18 figures over (missed) | `make clock-report` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF OPEN, with slack, clocks, electrical and goals open | SIGNOFF FAIL, only on the clocks pending row left with nothing under it; slack, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | `signoff run` |
+| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 outline, no final database | `goals`, `scripts/check_floorplan.py` |
+| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,534 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,430 at synthesis) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 49.3% at the floorplan | `scripts/check_floorplan.py` |
+| Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 10, 40.7% over 90% (missed) | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 1,513 after the repair rounds | global route |
+| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | stopped, 22,193 violations after three iterations | `routing` |
+| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,330, none at macro inputs | `flow/cts.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
+| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -143.7 ps at SS (missed), met at TT (+90.7 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | not reached | `slack` |
+| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | met, worst +5.9 ps at FF in shift | -1.8 ps at FF at one S-box scan link in both modes (missed) | not reached | `slack` |
+| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 144 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | not reached | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.02%, VSS 0.84% at 0 um, at most 1.10% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | not reached | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (68,421 markers in stock classes) | clean (69,115 markers in stock classes) | not reached | `drc`, `lvs` |
+| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | 108.7 mW | not reached | `power` |
+| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 12 figures over (missed) | 18 figures over (missed) | not reached | `make clock-report` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF FAIL, only on the clocks pending row left with nothing under it; slack, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | not reached | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -55,12 +57,14 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The clock report's own budgets are missed at 18 figures in the thirteenth pass: register insertion 532.8 ps at SS against 480 (414.3 at TT, 346.7 at FF), register skew 108.9, 99.3 and 93.0 ps against 100, 80 and 60, and the slews at TT. The twelfth pass missed 12 figures. The port-register skew is met.
 - 4 pins are over the slew limit at SS in the thirteenth pass (worst 0.41 ns at `place12226/A`) and none over the capacitance limit, after the ECO's wire buffers.
 - The ring and multiplier region has 6 overflow and 39.7% of its gcells over 90% on M2 to M5 on the thirteenth pass's global route (release 1.1: 21 and 48.3%).
-- The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
+- The mixed line rate is 12.002 cycles a line by the exact count of empty ring slots (12.0010 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run two feeder loads lose the line-buffer port in both cycles of their window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
 - The final database holds 123,854 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
 - The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared, three attempts in the thirteenth pass. The list of such cells is now kept while the routed database is unchanged.
 - No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
+- The mended RTL has no final database. Its first pass stopped in a detailed route that had not converged after three iterations, from 1,513 global-route overflow after the repair rounds (runs/fifteenth-pass.rst). The cause of the larger overflow has not been found.
+- Two bench phases show their faults only narrowly on the unmended RTL: `write_before_promotion` goes over the write bound in one of its twelve trials (419 cycles), and the bounds with `mem_req_ready` high (400 cycles for an offered memory response and for a read's answer) are checked only in `reads_in_write_stream` (runs/port-priority.rst).
 
 ## Release
 
