@@ -47,6 +47,17 @@ The tree step sized its drivers in four rounds and split no spine buffer::
    cts: driver sizing round 3, worst load slew 71.3 ps at SS, 1 stepped up, 0 split
    cts: driver sizing round 4, worst load slew 60.0 ps at SS, 0 stepped up, 0 split
 
+The worst setup paths after the repair rounds start at the active-line table's valid bits (the flow's own report
+of the worst path of each unit pair)::
+
+   paths:    -91.2 ps  21 levels  u_active -> u_mem_port  (u_active/valid_q[5]$_SDFFE_PN0P_/QN to u_mem_port/mem_rsp_ready$_SDFF_PN0_/D)
+   paths:    -86.8 ps  22 levels  u_active -> u_active  (u_active/valid_q[5]$_SDFFE_PN0P_/QN to u_active/tag_started_q[2]$_SDFFE_PP0P_/D)
+   paths:    -67.9 ps  22 levels  u_active -> u_pending  (u_active/valid_q[5]$_SDFFE_PN0P_/QN to u_pending/read_count_q[5]$_SDFF_PN0_/D)
+
+In the thirteenth pass the worst path ran from the scheduler's ``loading_entry_q`` to its ``entry_state``
+(runs/thirteenth-pass.rst). Whether the mend deepened the valid bits' cone or the new placement lengthened it has not
+been checked.
+
 Detailed route
 --------------
 
