@@ -54,7 +54,7 @@ of the worst path of each unit pair)::
    paths:    -86.8 ps  22 levels  u_active -> u_active  (u_active/valid_q[5]$_SDFFE_PN0P_/QN to u_active/tag_started_q[2]$_SDFFE_PP0P_/D)
    paths:    -67.9 ps  22 levels  u_active -> u_pending  (u_active/valid_q[5]$_SDFFE_PN0P_/QN to u_pending/read_count_q[5]$_SDFF_PN0_/D)
 
-In the thirteenth pass the worst path ran from the scheduler's ``loading_entry_q`` to its ``entry_state``
+In the thirteenth pass's final database the worst path ran from the scheduler's ``loading_entry_q`` to its ``entry_state``
 (runs/thirteenth-pass.rst). Whether the mend deepened the valid bits' cone or the new placement lengthened it has not
 been checked.
 
