@@ -82,14 +82,17 @@ The netlist differs from the frozen one by the mend, which takes out the urgent 
 line from 254 to 158 stages, and by a synthesis 2,082 cells larger. The global-route overflow grew from 274 before
 the repair rounds to 1,513 after them, so the rounds themselves added most of it.
 
-The rounds added 3,252 instances (121,107 in the tree step's database, 124,359 after them), and 1,966 of them are
-hold buffers: the worst hold at SS and FF was -27.7 ps before the rounds. The congestion report puts 1,016 of its
+The rounds added 3,252 instances (121,107 in the tree step's database, 124,359 after them), and 3,125 of them are
+hold buffers (1,966 at the top level, 541 inside ``u_mem_port``, 499 inside ``u_mesh_port``, 119 in ``u_config`` and
+the hash-key wrapper): the worst hold at SS and FF was -27.7 ps before the rounds. Of the hold buffers, 842 stand within
+14 um of the north edge and 882 within 40 um of the south edge, between x = 0 and 160 um, beside the port
+registers. The congestion report puts 1,016 of its
 1,035 overflowing gcells on horizontal tracks, most of them in the strip north of the macro stacks between x = 40
 and 80 um (553 of the 1,466 overflow that the report lists) and in the south strip between x = 60 and 100 um (519). The north strip holds
 the mesh port's input registers, and the rounds added 612 buffers there (BUFx2 from 847 to 1,459 between x = 30 and
 90 um). The hold repair of the global route at the mesh inputs is therefore the first suspect. The next pass starts
 from this run's tree step (``build/flow/cts.odb`` of a clone at commit 67c43c9), finds which paths miss hold
-by up to 28 ps after the tree and where the 1,966 buffers went, and judges the fix at global route before it routes
+by up to 28 ps after the tree and why the port registers' paths need 3,125 buffers, and judges the fix at global route before it routes
 again.
 
 Not checked
