@@ -74,6 +74,14 @@ for {set round 1} {$round <= $::env(GRT_REPAIR)} {incr round} {
 }
 file delete {*}[glob -nocomplain $out/grt_routes_*.spef]
 
+# Route the whole design again
+# The incremental route of a round fits the changed nets around the routes that are already there. In the fifteenth
+# pass the last round's 3,142 hold buffers took the overflow from 291 to 1,513 that way, and a full route of the same
+# netlist gave 542 (runs/sixteenth-pass.rst). The detailed route follows these guides.
+puts "grt: full route after the repair rounds"
+global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $::env(GRT_ITERATIONS)
+
 # Report timing at both corners on the final routes
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -corner SS
