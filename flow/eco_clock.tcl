@@ -23,10 +23,15 @@ set db [ord::get_db]
 # Clock gates are left at their size. In the ninth pass 11 of the 17 pending-table gates that were sized up here came
 # out of the ECO's detailed route with longer output wires, and the worst load slew of one rose from 54 to 173 ps at
 # TT (runs/tenth-pass.rst). The tree step sizes the gates instead. Inverters have no ladder.
+# Trunk and spine buffers are left at their size as well. In the thirteenth pass a spine tap at 70.4 ps was sized up
+# here and routed again, and its gates then read 102.0 ps (runs/thirteenth-pass.rst). The tree step sizes and
+# splits them on the placement estimate.
 lassign [clock_tree_walk] nets loads
 set drivers {}
 foreach driver [clock_drivers $loads] {
-    if {[get_property [lindex $driver 0] is_buffer]} {
+    set cell [lindex $driver 0]
+    if {[get_property $cell is_buffer] && ![string match {clock_spine*} [get_full_name $cell]] &&
+        ![string match {clock_trunk*} [get_full_name $cell]]} {
         lappend drivers $driver
     }
 }
