@@ -202,6 +202,18 @@ package mee_bench_pkg;
     int offer_wait = 0;
     int longest_offer_wait = 0;
 
+    // Waits held to the bounds that need mem_req_ready high
+    bit offer_open = 1'b0;
+    longint offer_start = 0;
+    bit offer_late = 1'b0;
+    longint mem_ready_low_cycle = -1;
+    longint answer_ready_low_cycle = -1;
+    int ready_offers = 0;
+    int longest_ready_offer_wait = 0;
+    int ready_reads = 0;
+    int longest_ready_answer = 0;
+    bit ready_answer_late [int];
+
     // Writes held to the write bound, with their wait for memory once sent
     bit watch_writes = 1'b0;
     longint watched_write_wait [int];
@@ -309,6 +321,10 @@ package mee_bench_pkg;
       note($sformatf("%0d responses checked, %0d lines completed, %0d memory writes and %0d memory reads checked, %0d memory replies, %0d requests lost in reset",
                      responses_checked, lines_completed, memory_writes_checked, memory_reads_checked, memory_replies, lost_requests));
       note($sformatf("longest wait of an offered memory response %0d cycles, longest read answer %0d cycles after its memory response", longest_offer_wait, longest_answer));
+      note($sformatf("with mem_req_ready high throughout, %0d offered memory responses waited at most %0d cycles (limit %0d)",
+                     ready_offers, longest_ready_offer_wait, MEM_RSP_WAIT_LIMIT));
+      note($sformatf("with mem_req_ready and mesh_rsp_ready high throughout, %0d reads were answered at most %0d cycles after their memory responses (limit %0d)",
+                     ready_reads, longest_ready_answer, READ_ANSWER_LIMIT));
       if (errors == 0 && waiting.size() == 0 && send_queue.size() == 0 && !presenting) begin
         $display("BENCH PASS");
       end else begin
@@ -556,6 +572,10 @@ package mee_bench_pkg;
           else begin
             release_cycles.push_back(int'(cycle - r.memory_answer_cycle));
             release_of[seq] = int'(cycle - r.memory_answer_cycle);
+            if (answer_ready_low_cycle <= r.memory_answer_cycle) begin
+              ready_reads++;
+              if (release_of[seq] > longest_ready_answer) longest_ready_answer = release_of[seq];
+            end
           end
           open_lines.delete(seq);
         end
@@ -755,6 +775,47 @@ package mee_bench_pkg;
       end
     endfunction
 
+    // Hold memory responses and read answers to the bounds with mem_req_ready high
+    // A wait counts only if the named readies were sampled high at every edge of it, from the first edge of the offer
+    // (or the first edge after the memory response's transfer) up to the edge by which the bound wants the transfer.
+    // A reset ends an offer's wait, and a read in flight at a reset is lost, so neither spans a reset.
+    function void check_ready_bounds(bit memrsp_fire);
+      // Offered memory response
+      if (port.rst_n && port.mem_rsp_valid) begin
+        if (!offer_open) begin
+          offer_open = 1'b1;
+          offer_start = cycle;
+          offer_late = 1'b0;
+        end
+        if (mem_ready_low_cycle < offer_start) begin
+          int waited = int'(cycle - offer_start) + int'(!memrsp_fire);
+          if (waited > longest_ready_offer_wait) longest_ready_offer_wait = waited;
+          if (memrsp_fire) ready_offers++;
+          if (waited > MEM_RSP_WAIT_LIMIT && !offer_late) begin
+            offer_late = 1'b1;
+            fail($sformatf("memory response id %02x offered from cycle %0d not taken within %0d cycles with mem_req_ready high throughout",
+                           reply_now.id, offer_start, MEM_RSP_WAIT_LIMIT));
+          end
+        end
+        if (memrsp_fire) offer_open = 1'b0;
+      end else begin
+        offer_open = 1'b0;
+      end
+
+      // Read answer after its memory response
+      foreach (waiting[i]) begin
+        request_t r = requests[waiting[i]];
+        int age;
+        if (r.op != 2'd0 || !r.memory_answered || answer_ready_low_cycle > r.memory_answer_cycle) continue;
+        age = int'(cycle - r.memory_answer_cycle);
+        if (age >= READ_ANSWER_LIMIT && !ready_answer_late.exists(r.seq)) begin
+          ready_answer_late[r.seq] = 1'b1;
+          fail($sformatf("read seq %0d of %010x not answered within %0d cycles of its memory response at cycle %0d with mem_req_ready and mesh_rsp_ready high throughout",
+                         r.seq, r.address, READ_ANSWER_LIMIT, r.memory_answer_cycle));
+        end
+      end
+    endfunction
+
     // Check the ports at a rising edge and update the models
     function void edge_step(port_sample_t sample);
       bit reset_low;
@@ -772,6 +833,10 @@ package mee_bench_pkg;
       memrsp_fire = port.mem_rsp_valid && port.mem_rsp_ready;
       cycle++;
 
+      // Note the last edge with each ready low
+      if (!port.mem_req_ready) mem_ready_low_cycle = cycle;
+      if (!port.mem_req_ready || !port.mesh_rsp_ready) answer_ready_low_cycle = cycle;
+
       if (checking) begin
         check_levels();
         if (req_fire) take_request(first_low);
@@ -786,6 +851,7 @@ package mee_bench_pkg;
       end
       if (memrsp_fire) take_memory_response();
       if (checking) check_progress(memrsp_fire);
+      if (checking) check_ready_bounds(memrsp_fire);
 
       // Reset bookkeeping
       if (first_low) begin
