@@ -1473,10 +1473,60 @@ module kintampo_mee_tb;
                              seq, waited, WRITE_PROMOTED_EARLIEST, WRITE_AGE_LIMIT));
       end
     end
+
+    after_drain(lines);
     bench.send_queue.delete();
     wait_quiet(8000);
     check_watched_writes("write_before_promotion");
     bench.watch_writes = 1'b0;
+  endtask
+
+  // Writes that would find a ring slot only as the engine drains
+  // Reads are kept to 24 waiting until the write's 140th cycle and then stop, with their memory responses held, so
+  // that the active-line table drains over about a hundred cycles. A write promoted at 160 cycles is in the table
+  // before the drain ends. A write whose promotion comes later takes a slot only as the table empties, about 240
+  // cycles after acceptance, and then meets the reads that arrive in every cycle once the pause ends.
+  task automatic after_drain(bit [39:0] lines [$]);
+    int waiting_limit = 24;
+    int drain_start = 140;
+    int drain_end [4] = '{290, 295, 300, 305};
+    progress($sformatf("write_before_promotion: at most %0d requests waiting, reads and memory responses paused from the write's %0dth cycle until its %0dth to %0dth, then reads in every cycle",
+                       waiting_limit, drain_start, drain_end[0], drain_end[3]));
+    foreach (drain_end[t]) begin
+      bit [39:0] address;
+      int seq = -1;
+      longint accepted;
+
+      // Fill the engine with a limited number of reads
+      repeat (300) begin
+        if (bench.send_queue.size() < 2 && bench.waiting.size() < waiting_limit) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+        wait_cycles(1);
+      end
+
+      // Offer a write with a fold that no read uses
+      do address = bench.random_address();
+      while (lines_share_fold(lines, address));
+      bench.send_write(address, 5'd8, bench.random_line());
+      while (seq < 0) begin
+        if (bench.send_queue.size() < 2 && bench.waiting.size() < waiting_limit) bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+        wait_cycles(1);
+        foreach (bench.unsent[i]) if (bench.requests[bench.unsent[i]].op == 2'd1) seq = bench.unsent[i];
+      end
+      accepted = bench.requests[seq].accept_cycle;
+
+      // Drain the engine, then offer reads in every cycle until the write leaves
+      while (bench.requests.exists(seq) && !bench.requests[seq].sent) begin
+        longint age = bench.cycle - accepted;
+        bench.mem_hold = age >= drain_start && age < drain_end[t];
+        if (!bench.mem_hold && bench.send_queue.size() < 2 && (age >= drain_end[t] || bench.waiting.size() < waiting_limit)) begin
+          bench.send_read(lines[bench.random_range(0, lines.size() - 1)], 5'd8);
+        end
+        wait_cycles(1);
+      end
+      bench.mem_hold = 1'b0;
+      bench.note($sformatf("write_before_promotion: drain %0d to %0d, write seq %0d reached memory %0d cycles after acceptance",
+                           drain_start, drain_end[t], seq, bench.cycle - accepted));
+    end
   endtask
 
   function automatic bit lines_share_fold(bit [39:0] lines [$], bit [39:0] address);
@@ -1792,7 +1842,7 @@ module kintampo_mee_tb;
       "config_traffic": bench.cycle_limit = 30000;
       "read_burst": bench.cycle_limit = 20000;
       "backpressure": bench.cycle_limit = 40000;
-      "write_starvation": bench.cycle_limit = 40000;
+      "write_starvation": bench.cycle_limit = 44000;
       "reset_traffic": bench.cycle_limit = 30000;
       "reset_stale": bench.cycle_limit = 24000;
       "random": bench.cycle_limit = 60000;
