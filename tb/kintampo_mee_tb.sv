@@ -1474,7 +1474,14 @@ module kintampo_mee_tb;
       end
     end
 
-    after_drain(lines);
+    after_drain(lines, 140, '{290, 295, 300, 305});
+
+    // Drain from the 150th cycle
+    // The write is tagged just as the reads resume, and the new reads take pending-line indices just ahead of the
+    // send pointer. If memory sends are chosen by round robin alone, a write behind the pointer waits for it to come
+    // round.
+    after_drain(lines, 150, '{250, 255, 260, 265, 270, 275, 280, 285, 290, 295});
+
     bench.send_queue.delete();
     wait_quiet(8000);
     check_watched_writes("write_before_promotion");
@@ -1482,20 +1489,19 @@ module kintampo_mee_tb;
   endtask
 
   // Writes that would find a ring slot only as the engine drains
-  // Reads are kept to 24 waiting until the write's 140th cycle and then stop, with their memory responses held, so
-  // that the active-line table drains over about a hundred cycles. A write promoted at 160 cycles is in the table
+  // Reads are kept to 24 waiting until the drain starts and then stop, with their memory responses held, so that
+  // the active-line table drains over about a hundred cycles. A write promoted at 160 cycles is in the table
   // before the drain ends. A write whose promotion comes later takes a slot only as the table empties, about 240
   // cycles after acceptance, and then meets the reads that arrive in every cycle once the pause ends.
-  task automatic after_drain(bit [39:0] lines [$]);
+  task automatic after_drain(bit [39:0] lines [$], int drain_start, int drain_end [$]);
     int waiting_limit = 24;
-    int drain_start = 140;
-    int drain_end [4] = '{290, 295, 300, 305};
     progress($sformatf("write_before_promotion: at most %0d requests waiting, reads and memory responses paused from the write's %0dth cycle until its %0dth to %0dth, then reads in every cycle",
-                       waiting_limit, drain_start, drain_end[0], drain_end[3]));
+                       waiting_limit, drain_start, drain_end[0], drain_end[drain_end.size() - 1]));
     foreach (drain_end[t]) begin
       bit [39:0] address;
       int seq = -1;
       longint accepted;
+      longint waited;
 
       // Fill the engine with a limited number of reads
       repeat (300) begin
@@ -1524,8 +1530,21 @@ module kintampo_mee_tb;
         wait_cycles(1);
       end
       bench.mem_hold = 1'b0;
+      waited = bench.cycle - accepted;
       bench.note($sformatf("write_before_promotion: drain %0d to %0d, write seq %0d reached memory %0d cycles after acceptance",
-                           drain_start, drain_end[t], seq, bench.cycle - accepted));
+                           drain_start, drain_end[t], seq, waited));
+
+      // Hold the write to the write bound
+      if (!bench.watched_write_wait.exists(seq)) begin
+        bench.fail($sformatf("write_before_promotion: drain %0d to %0d, write seq %0d was accepted behind an older write or a request of its fold, so the write bound is not covered",
+                             drain_start, drain_end[t], seq));
+      end else if (bench.mem_ready_low_cycle >= accepted) begin
+        bench.fail($sformatf("write_before_promotion: drain %0d to %0d, mem_req_ready fell at cycle %0d while write seq %0d waited, so the write bound is not covered",
+                             drain_start, drain_end[t], bench.mem_ready_low_cycle, seq));
+      end else if (waited > WRITE_BOUND) begin
+        bench.fail($sformatf("write_before_promotion: drain %0d to %0d, write seq %0d reached memory %0d cycles after acceptance with mem_req_ready high, later than %0d",
+                             drain_start, drain_end[t], seq, waited, WRITE_BOUND));
+      end
     end
   endtask
 
@@ -1842,7 +1861,7 @@ module kintampo_mee_tb;
       "config_traffic": bench.cycle_limit = 30000;
       "read_burst": bench.cycle_limit = 20000;
       "backpressure": bench.cycle_limit = 40000;
-      "write_starvation": bench.cycle_limit = 44000;
+      "write_starvation": bench.cycle_limit = 50000;
       "reset_traffic": bench.cycle_limit = 30000;
       "reset_stale": bench.cycle_limit = 24000;
       "random": bench.cycle_limit = 60000;
