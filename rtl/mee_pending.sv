@@ -544,7 +544,11 @@ module mee_pending
   // Choose the next request for memory
   // The choice is made from the registered state and not in a cycle that takes the previous one, so it cannot name
   // a request already taken.
+  // A tagged write goes ahead of every read. Reads that arrive in every cycle take rising indices just ahead of the
+  // round-robin pointer, and a write behind it would otherwise wait for the pointer to wrap, 150 cycles or more.
+  // Writes are tagged no faster than the ring's line rate, so the reads keep nearly every send cycle.
   logic [LINES-1:0] send_choice;
+  logic [LINES-1:0] write_request;
   logic [5:0] send_last_q;
 
   always_comb begin
@@ -553,7 +557,8 @@ module mee_pending
     end
   end
 
-  assign send_choice = round_robin(send_request, send_last_q);
+  assign write_request = send_request & write_line;
+  assign send_choice = (|write_request) ? round_robin(write_request, send_last_q) : round_robin(send_request, send_last_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
