@@ -345,7 +345,7 @@ The table has ten general entries and two entries that only read responses can t
 
 While ``mem_req_ready`` is low no write can leave, so writes hold at most the ten general entries and every arriving read takes a read entry. A read entry then frees within the ring and hash work of the older writes, at most ten lines or about 120 cycles, plus the 38-cycle read release, so an offered memory response waits at most about 160 cycles. ``test=backpressure`` holds this wait to the bound of doc/interface.rst, section Capacity and back-pressure, in a stall that starts just after six reads reach memory behind ten writes still in the ring, and measured 104 to 113 cycles over seeds 1 to 5. The bounds with ``mem_req_ready`` high follow from the age order of the table, which holds at most eleven lines older than any line in it. Each older line needs at most 12 cycles of the ring.
 
-* A write's tweak is promoted 160 cycles after the write's acceptance. From 32 cycles before that, arrivals take only the read entries, so a general entry is free, and the tweak takes the next free slot. In the table the write waits for at most the eleven older lines, about 132 cycles, and then needs about 72 cycles to reach memory (94 cycles uncontended, less the tweak's 22), because a tagged write is sent ahead of every read. It therefore reaches memory within about 365 cycles of its acceptance, against 400.
+* A write's tweak is promoted 160 cycles after the write's acceptance. From 32 cycles before that, arrivals take only the read entries, so a general entry is free, and the tweak takes the next free slot. In the table the write waits for at most the eleven older lines, about 132 cycles, and then needs about 72 cycles to reach memory (94 cycles uncontended, less the tweak's 22), because a tagged write is sent ahead of every read. It therefore reaches memory within about 365 cycles of its acceptance, against 400. This sum leaves out the tweaks of reads that arrive while the write waits in the table, which go ahead of its tag pass. After the engine drains and reads then arrive in every cycle, they fill the 64 places and their tweaks hold the write's tag pass back. The drain trials of ``test=write_starvation`` measure up to 389 cycles, so the margin to 400 rests on measurement and is small.
 * A read takes its entry within two cycles of its memory response's transfer. Its tweak waits at most for the tweaks of the 63 older reads and of the promoted writes that the ten general entries let in, about 150 cycles, and then takes 22 cycles in the ring. In the table the read waits for at most the eleven older lines, about 132 cycles, and then needs the 38 cycles of section Read release. The sum, about 340 cycles, bounds its answer, against 400.
 * An offered memory response waits until the memory port's work register hands its line to the table. Both read entries hold reads that took them before the offer, and each frees at its read's release, within the bound above. The offered response is therefore taken within about 340 cycles, against 400.
 

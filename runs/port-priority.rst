@@ -41,29 +41,14 @@ Each case has a directed phase in the bench, which fails on the unmended RTL and
    [36146] write_starvation: ERROR write_before_promotion: 1 of 12 qualifying writes reached memory later than 400 cycles after acceptance, write seq 2309 after 419 cycles
    [23234] backpressure: ERROR stall_behind_promoted_writes: a memory response waited 219 cycles while mem_req_ready was low, more than 200
 
-The case of ``write_before_promotion`` is narrow. Each of its twelve writes pauses the read stream over a fixed
-window of the write's age so that a ring slot opens just before the promotion, and only one of the twelve went over
-the bound on the unmended RTL (the others gave 373 to 387 cycles). A change to the bench's timing can therefore hide
-the fault again. On the mended RTL the twelve give at most 337 cycles, and ``stall_behind_promoted_writes`` gives 84.
-
-Mend
-----
-
-The three choices of the active-line table now take the oldest entry that asks, whatever its kind, and the table
-has no urgent bit. A line waiting in the line buffer for the hash goes ahead of an arriving read, because it holds an
-older entry. Promotion therefore moves only a write's tweak, and with it the write's entry, ahead of the reads.
-
-Entry order alone broke the write bound. With promotion still at 256 cycles, ``test=write_starvation`` gave::
-
-   [2819] write_starvation: ERROR write took 417 cycles to reach memory, more than 400
-   [9546] write_starvation: ERROR write took 413 cycles to reach memory, more than 400
-
-A promoted write waits in the table for up to eleven older lines, about 132 cycles, before it is fed, and then
-needs about 72 cycles to reach memory. Trials at 192 and 160 cycles gave 357 and 353, and 324 and 345. The
-promotion now comes at 160 cycles, which bounds the write at about 365 cycles (doc/spec.rst, Line tables).
-
-The pending-line table sets a transferred bit at the transfer of each request on the memory link, and the match of
-a memory response uses it.
+The case of ``write_before_promotion`` was narrow at first. Each of its twelve writes pauses the read stream over a
+fixed window of the write's age so that a ring slot opens just before the promotion, and only one of the twelve went
+over the bound on the unmended RTL (the others gave 373 to 387 cycles). In the eleven that passed, the tweak was
+taken at an age of 255 to 260 cycles, already promoted, and only the pause ending at 217 opened a slot at 254. Four
+drain trials now follow the twelve: the engine is drained from the write's 140th cycle to its 290th to 305th, and reads
+then arrive in every cycle. On the unmended RTL the write's tweak enters unpromoted at an age of 225 to 245 in every
+one of them, and all four miss the bound (448 to 471 cycles). On the mended RTL the twelve give at most 337 cycles,
+the four 275 to 283, and ``stall_behind_promoted_writes`` gives 84.
 
 Results
 -------
@@ -121,9 +106,40 @@ cycles of its window. Reads alone and writes alone stay at 12.000. A phase with 
 ``test=workload`` so that the bench sees a lost early load of the feeder, gives 12.002 by the slot count (5 empty
 slots in 34,026 window cycles).
 
+Memory send order
+-----------------
+
+The drain trials showed a fifth fault, in the mended RTL. With the engine drained from a write's 150th cycle and
+reads then offered in every cycle, a promoted write that was tagged at its 299th cycle reached memory 461 cycles after
+its acceptance, in a copy of the bench with the earlier phases left out. The pending-line table chose its memory sends
+round-robin by index. The arriving reads took the indices just ahead of the pointer, so the pointer kept to them and
+reached the write only when it wrapped, about 150 cycles later. The table now sends a tagged write ahead of every read
+(commit d7bf1d6). Ten drain trials from the 150th cycle, with pause ends of 250 to 295, went into the bench::
+
+   [38701] write_starvation: ERROR write_before_promotion: drain 150 to 255, write seq 3134 reached memory 403 cycles after acceptance with mem_req_ready high, later than 400
+   [39430] write_starvation: ERROR write_before_promotion: drain 150 to 260, write seq 3191 reached memory 427 cycles after acceptance with mem_req_ready high, later than 400
+   [40155] write_starvation: ERROR write_before_promotion: drain 150 to 265, write seq 3249 reached memory 423 cycles after acceptance with mem_req_ready high, later than 400
+
+These are the lines of the RTL before the send change. After it, the ten give 281 to 389 cycles, and the 26 watched
+writes of ``write_before_promotion`` reach memory within 389 cycles. The trials depend on everything that the run did
+before them, and in the bench the trace's 461 cycles came out as 427. The 389 cycles are left by the write's tag pass:
+tweaks of the arriving reads go ahead of it until the 64 places are full. A probe of 168 such trials (drain from the
+145th, 150th or 155th cycle, pause ends 245 to 300), not kept in the bench, gave at most 396 cycles, so the write
+bound holds there by 4 cycles. In some trials the tagged write also waited 26 to 41 cycles with no memory send at
+all. Neither wait was traced further.
+
+The bench also holds every run, not only ``reads_in_write_stream``, to the two bounds with ``mem_req_ready`` high: an
+offered memory response must be taken within 400 cycles where ``mem_req_ready`` was high through the whole wait, and a
+read must be answered within 400 cycles of its memory response where ``mem_req_ready`` and ``mesh_rsp_ready`` were
+high through the whole wait. On the unmended RTL this fails in ``test=workload`` (a read unanswered 400 cycles after
+its memory response, and a response offered for 400 cycles), ``test=backpressure`` and ``test=write_starvation``.
+On the current RTL the longest such waits are 126 cycles for a response (``test=config_traffic``) and 235 for an
+answer (``test=write_starvation``).
+
 Not checked
 -----------
 
-The bounds with ``mem_req_ready`` high (400 cycles for an offered memory response and for a read's answer after its
-memory response) are derived in doc/spec.rst and checked only in ``reads_in_write_stream``. The other runs print
-their longest waits and fail only beyond 1,500 cycles.
+The write bound rests on the bench's trials and the probe, with 11 and 4 cycles to spare, and is not derived
+(doc/spec.rst, Line tables). The wait of a tagged write with no memory send, and the hold of its tag pass behind read
+tweaks, were not traced. In ``test=random`` both readies run at 70%, so no wait qualifies for the two bounds with
+``mem_req_ready`` high and the monitor checks nothing there.
