@@ -128,6 +128,34 @@ tweaks of the arriving reads go ahead of it until the 64 places are full. A prob
 bound holds there by 4 cycles. In some trials the tagged write also waited 26 to 41 cycles with no memory send at
 all. Neither wait was traced further.
 
+The send change moves the line rate only within the spread of the slot count, and the read release stays at 38
+cycles (bench with ``+seed=1``, ``make line-rate`` and ``make -C tests/slot_trace trace``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Port mend (67c43c9)
+     - Send change (d7bf1d6)
+   * - ``line_interval_cycles``, default seed
+     - 12.02
+     - 12.01
+   * - Mixed line rate from ring slots, default seed
+     - 12.002 (2 empty slots)
+     - 12.001 (1 empty slot)
+   * - Mixed line rate from empty slots, seeds 11 to 40
+     - 12.0010
+     - 12.0015 (1.7 empty slots a run)
+   * - Phase with one read in ten, from ring slots
+     - 12.002 (5 empty slots)
+     - 12.002 (5 empty slots)
+   * - Reads alone and writes alone
+     - 12.000 and 12.000
+     - 12.000 and 12.000
+   * - ``read_release_cycles``
+     - 38
+     - 38
+
 The bench also holds every run, not only ``reads_in_write_stream``, to the two bounds with ``mem_req_ready`` high: an
 offered memory response must be taken within 400 cycles where ``mem_req_ready`` was high through the whole wait, and a
 read must be answered within 400 cycles of its memory response where ``mem_req_ready`` and ``mesh_rsp_ready`` were
