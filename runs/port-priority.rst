@@ -128,7 +128,7 @@ tweaks of the arriving reads go ahead of it until the 64 places are full. A prob
 bound holds there by 4 cycles. In some trials the tagged write also waited 26 to 41 cycles with no memory send at
 all. Neither wait was traced further.
 
-The send change moves the line rate only within the spread of the slot count, and the read release stays at 38
+The send change moves the line rate by less than one empty slot a run, and the read release stays at 38
 cycles (bench with ``+seed=1``, ``make line-rate`` and ``make -C tests/slot_trace trace``):
 
 .. list-table::
