@@ -476,7 +476,8 @@ set driver_slew $::env(CLOCK_DRIVER_SLEW)
 # twelfth pass three taps, each with 15 to 19 loads over up to 37 by 61 um, read 63.5 to 65.4 ps at TT on routed
 # wires (runs/twelfth-pass.rst). Its loads are halved across their longer side, and a twin of the same size on the
 # same net above takes one half, so both halves keep the tap's depth.
-proc split_driver {inst twin_net} {
+proc split_spine {inst} {
+    global block
     set net [[$inst findITerm Y] getNet]
     set items {}
     foreach term [$net getITerms] {
@@ -495,8 +496,9 @@ proc split_driver {inst twin_net} {
     set upper [lrange $sorted $half end]
 
     set name "[$inst getName]_twin"
+    set twin_net [add_net $name]
     lassign [centroid $upper] x y
-    set twin [add_cell [$inst getMaster] $name $x $y [dict create A [[$inst findITerm A] getNet] Y $twin_net]]
+    add_cell [$inst getMaster] $name $x $y [dict create A [[$inst findITerm A] getNet] Y $twin_net]
     foreach item $upper {
         [lindex $item 0] disconnect
         [lindex $item 0] connect $twin_net
@@ -504,11 +506,6 @@ proc split_driver {inst twin_net} {
     lassign [centroid $lower] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     puts "cts: [$inst getName] split, [llength $lower] and [llength $upper] loads"
-    return $twin
-}
-
-proc split_spine {inst} {
-    split_driver $inst [add_net "[$inst getName]_twin"]
 }
 
 for {set round 1} {$round <= 6} {incr round} {

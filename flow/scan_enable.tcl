@@ -135,20 +135,6 @@ dict for {channel root} $scan_roots {
 # Size the drivers to the target slew
 size_drivers scan_en $scan_drivers $scan_sizes $scan_slew_target
 
-# Split a driver that is still over the target at the largest size
-# In the seventeenth pass one leaf read 133.2 ps at BUFx24 against 130. Its loads are halved across their longer side
-# with a twin on the same input, and both are sized again.
-set split {}
-foreach driver $scan_drivers {
-    if {[load_slew $driver] > $scan_slew_target && [$driver getMaster] eq [lindex $scan_sizes end]} {
-        lappend split [split_driver $driver [tree_net "[$driver getName]_twin"]]
-    }
-}
-if {[llength $split] > 0} {
-    lappend scan_drivers {*}$split
-    size_drivers scan_en $scan_drivers $scan_sizes $scan_slew_target
-}
-
 # Stop on a driver still over the target
 estimate_parasitics -placement
 set over 0
