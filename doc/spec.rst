@@ -458,7 +458,7 @@ Clock tree
    * - leaf
      - The registers of each clock gate, and the ungated registers, are split by channel and then halved until a cluster holds at most 24 registers within 24 um. Every cluster of a gate has a gate of its own (ICGx4, LVT) at the cluster's centroid, with the original's enable and test enable. The first cluster keeps the original instance, and the others are clones named ``<gate>_clusterN``. An ungated cluster has a BUFx8 leaf buffer.
 
-Once the tree is connected, and before the trim, every gate and buffer of the tree whose loads read more than 60 ps at SS on the placement estimate (``CLOCK_DRIVER_SLEW``) is stepped up one size at a time, a gate up to ICGx8DC and a buffer up to BUFx24. On the ninth pass's routed wires the pending-line table's clusters read 0.9 to 1.0 times their estimate at SS at TT, so this keeps them under the 60 ps limit at TT. The ECO leaves the gates alone, because the nets of a gate that it sizes are routed again through the congested table, and in the ninth pass 11 of the 17 gates that it sized came out slower (runs/clock-driver-sizing.rst). A spine buffer that is still over at BUFx24 is split instead. Its loads are halved across their longer side, and a second BUFx24 on the same net above takes one half, so both halves keep the tap's depth. In the twelfth pass three taps with 15 to 19 loads over up to 37 by 61 um read 63.5 to 65.4 ps at TT on routed wires (runs/twelfth-pass.rst).
+Once the tree is connected, and before the trim, every gate and buffer of the tree whose loads read more than 60 ps at SS on the placement estimate (``CLOCK_DRIVER_SLEW``) is stepped up one size at a time, a gate up to ICGx8DC and a buffer up to BUFx24. On the ninth pass's routed wires the pending-line table's clusters read 0.9 to 1.0 times their estimate at SS at TT, so this keeps them under the 60 ps limit at TT. The ECO leaves the gates alone, because the nets of a gate that it sizes are routed again through the congested table, and in the ninth pass 11 of the 17 gates that it sized came out slower (runs/clock-driver-sizing.rst). It leaves the trunk and spine buffers alone for the same reason, since in the thirteenth pass a spine tap that it sized read 102.0 ps at TT at its gates, against 70.4 ps before (runs/thirteenth-pass.rst). A spine buffer that is still over at BUFx24 is split instead. Its loads are halved across their longer side, and a second BUFx24 on the same net above takes one half, so both halves keep the tap's depth. In the twelfth pass three taps with 15 to 19 loads over up to 37 by 61 um read 63.5 to 65.4 ps at TT on routed wires (runs/twelfth-pass.rst).
 
 The trim only evens out the channel means. Inside a channel the leaf drivers still differ by their load (an ICGx4 takes about 30 ps at SS with up to five registers and about 50 ps with 18 or more), by the wire from their tap and by the spine depth, which is four to six levels depending on the channel. The balance level removes most of that spread. After the trim the mean late arrival of each driver's registers at SS and their mean early arrival at FF are measured with parasitics estimated from placement. The target at each corner is the arrival that 90% of the drivers reach, counting all but the input-port clusters, so the heaviest clusters (the tweak registers of the active-line table) stay a little late rather than delay every other cluster. One buffer is first put in front of the earliest driver to measure its delay at both corners. Each driver then gets the whole number of buffers whose larger error, taken as a fraction of the skew budget at SS (100 ps) and at FF (60 ps), is least. A second pass against the same targets makes up what the first fell short by.
 

@@ -144,3 +144,5 @@ thirteenth-final,final database of the thirteenth pass (thirteenth-route through
 fourteenth-route,ECO of be3af4d on twelfth-route: repair -8.3 ps after three rounds on the extraction; its route killed for lack of memory after 5 min while the thirteenth sign-off ran,,,,,,,,thirteenth-pass.rst
 fifteenth-grt,global route of the fifteenth pass (67c43c9: port mend; from an empty build folder) after the repair rounds,-91.2,-32346,-3.08,1513,,,,fifteenth-pass.rst
 fifteenth-route,detailed route of the fifteenth pass (8 threads; stopped in its fourth iteration after 2 h 6 min with 22193 violations after the third),,,,1513,22193,,,fifteenth-pass.rst
+sixteenth-grt,global route of the sixteenth pass (65b7c0c: full route after the repair rounds; from the fifteenth pass's tree step),-121.8,-18674,-6.39,542,,,,sixteenth-pass.rst
+seventeenth-cts,tree step of the seventeenth pass (d7bf1d6: memory send change; from an empty build folder): stopped at its scan_en check with one leaf at 133.2 ps against 130,,,,,,,,sixteenth-pass.rst

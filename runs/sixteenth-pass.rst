@@ -1,5 +1,5 @@
-Sixteenth sign-off pass
-=======================
+Sixteenth and seventeenth passes
+================================
 
 The sixteenth pass lays out the mended RTL of runs/port-priority.rst (commit 67c43c9) again. Its synthesis,
 floorplan, placement and tree step are those of the fifteenth pass, which stopped in a detailed route that did not
@@ -102,5 +102,76 @@ fifteenth pass exactly, to 1,513 overflow and 3,142 hold buffers, and the full r
      - -3.08 ps
      - -6.39 ps
 
-On the full route the worst setup path is 30.6 ps worse and the total miss 13.6 ns smaller. Setup and hold are left
+``scripts/congestion.py`` on the new database gives 1 overflow in the ring and multiplier region (on M6) and 41.08% of
+its gcells over 90% on M2 to M5, against 10 and 40.67% in the fifteenth pass. On the full route the worst setup path is 30.6 ps worse and the total miss 13.6 ns smaller. Setup and hold are left
 to the ECO on the extracted parasitics.
+
+Detailed route
+--------------
+
+The detailed route ran at 8 threads from the new guides. Its first three iterations took as long as the fifteenth
+pass's, from somewhat fewer violations, and from the fourth the count fell quickly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after
+     - Fifteenth pass
+     - Sixteenth pass
+   * - iteration 0
+     - 80,233
+     - 73,400
+   * - iteration 1
+     - 24,858
+     - 18,593
+   * - iteration 2
+     - 22,193
+     - 16,831
+   * - iteration 3
+     - stopped
+     - 2,076
+   * - iteration 6
+     -
+     - 477
+   * - iteration 10
+     -
+     - 270
+   * - iteration 13
+     -
+     - 64
+
+Pin access took 18 minutes, the first three iterations 30 to 37 minutes each, and the later ones 2 to 10 minutes. The
+route was still running, at 64 violations after its thirteenth iteration, when the runs of this pass were ended, so
+the ECO and sign-off did not run.
+
+The full route removed the overflow that the incremental route had added, and the detailed route then came close
+to converging. The hold buffers themselves stay: about 2,400 on the output paths of the two links, in the strips
+beside the port pins. An output path needs hold delay where its register's clock arrives early against the mean
+arrival that the port budgets count from, and the register arrivals were not measured one by one. Clocking the output
+registers of ``mesh_rsp_data`` and ``mem_req_data`` later at the tree step, with their setup checked, is the next
+change to try.
+
+Seventeenth pass
+----------------
+
+The seventeenth pass is the current RTL (commit d7bf1d6, with the memory send change of runs/port-priority.rst) from
+an empty build folder. Synthesis gave 102,989 standard cells (102,430 in the fifteenth pass), and the floorplan 49.5%
+standard-cell utilization. The tree step cloned its clock gates into 1,945 gated clusters (1,608) and split three
+spine taps. It then stopped at its own check of the scan_en tree::
+
+   cts: scan_en sizing pass 6, worst load slew 133.2 ps, 0 drivers sized up
+   cts: scan_en scan_enable_leaf_372 (BUFx24_ASAP7_75t_L) loads at 133.2 ps
+   Error: cts.tcl, 770 cts: scan_en has 1 drivers over the target of 130 ps
+
+The leaf drives 30 scan-enable pins of ``u_hash``, ``u_pending`` and ``u_ring`` registers within 17 by 15 um near
+the north-east corner, and its input slew is 40 ps. Its load slew stayed at 133.2 ps while it was sized from BUFx6f
+to BUFx24. A trial that split its loads between two BUFx24 on the same input left both halves at 132.3 and 133.2 ps,
+so the trial was taken out again. Why a large buffer with short wires gives that slew on the placement estimate was
+not found. Until it is, ``make`` stops at the tree step on the current RTL, and the current RTL has no layout past
+placement.
+
+Not checked
+-----------
+
+No final database was made in either pass, so none of the sign-off checks, the layout picture or the views ran on
+the changed RTL. The timing of the full route was not repaired on the global routes, and the ECO did not run.

@@ -10,30 +10,32 @@ The design is not signed off. Its latest sign-off figures come from the thirteen
 
 The thirteenth pass's ECO puts a buffer midway along each long wire that is still over the slew limit behind a fast driver, repairs setup in three rounds with the extracted parasitics read again after each, and repairs input-port hold with 10 ps more margin. Setup misses by 48.0 ps at SS (0.99 ns in all, the smallest miss of any pass), 4 pins are over the slew limit (144 in the twelfth pass) and no input port misses hold, while one S-box scan link misses hold by 1.8 ps at FF. Its clock tree is worse than the twelfth pass's: 4 register clock pins read up to 90.1 ps at TT, behind a pending-line gate whose clock route is slow and a spine buffer that the ECO sized up and routed again. The twelfth pass (runs/twelfth-pass.rst) had the same tree step without the spine split and the earlier ECO, and met every clocks item (53.1 ps at TT) and hold, with setup at -143.7 ps and 144 slew pins. A fourteenth pass, the twelfth pass's routed database through the new ECO, was stopped for lack of memory in its route and has no final figures.
 
-The thirteenth pass laid out the RTL before its latest change, which mends four faults at the ports (runs/port-priority.rst). The active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The read release stays at 38 cycles. The mixed line rate by the exact count of empty ring slots is 12.002 cycles a line in the default run (12.001 before the change) and 12.0010 over seeds 11 to 40 (12.0011), and the bench figure is 12.02 (12.04). The mended RTL has not been laid out to a final database. Its first pass, the fifteenth (runs/fifteenth-pass.rst, commit 67c43c9 from an empty build folder), reached 1,513 global-route overflow after the repair rounds, against 707 in the thirteenth, and was stopped in a detailed route that had not converged. Layout, timing, power and the hand-off views of the mended RTL are therefore open, and the thirteenth pass's figures below are those of the unmended RTL.
+The thirteenth pass laid out the RTL before its two latest changes. The first mends four faults at the ports (runs/port-priority.rst): the active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The second sends a tagged write to memory ahead of every read, because reads arriving in every cycle kept a promoted write from memory for up to 427 cycles in the bench (runs/port-priority.rst, Memory send order). With both, the read release stays at 38 cycles, and the mixed line rate by the exact count of empty ring slots is 12.001 cycles a line in the default run and 12.0015 over seeds 11 to 40 (12.001 and 12.0011 before the changes), with a bench figure of 12.01 (12.04). The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
+
+Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst). The global route of the fifteenth ended at 1,513 overflow, most of it from the incremental route of 3,142 hold buffers on the output paths of the two links, and the global-route stage now routes the whole design again after its repair rounds, which gives 542 on the same netlist. The sixteenth pass's detailed route converged slowly, and was at 64 violations after 13 iterations (against 22,193 after 3 in the fifteenth) when its runs were ended, before the ECO and sign-off. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree, where one leaf reads 133.2 ps against 130 at any size, so `make` does not yet build the current RTL past placement.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the mended RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit 594c18e, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout figures from the fifteenth pass, which stopped in detailed route. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the current RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the sixteenth pass, which laid out the port mend without the send change and stopped in detailed route, and the seventeenth, which laid out the current RTL to the tree step. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
 
-| Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Mended RTL (fifteenth pass) | Check |
+| Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Current RTL (sixteenth and seventeenth passes) | Check |
 | --- | --- | --- | --- | --- | --- | --- |
-| Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.02 bench figure, 12.002 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
+| Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.01 bench figure, 12.001 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
 | Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
 | Read release (`bench_read_release_cycles`) | at most 40 cycles | 38 | 38 | 38 | 38 | `test=read_latency` |
 | Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15 on RTL, netlists not simulated (no final database) | `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
 | Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 outline, no final database | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,534 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,430 at synthesis) | `scripts/check_floorplan.py --size` |
-| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 49.3% at the floorplan | `scripts/check_floorplan.py` |
+| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,534 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,989 at synthesis) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 10, 40.7% over 90% (missed) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 1,513 after the repair rounds | global route |
-| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | stopped, 22,193 violations after three iterations | `routing` |
-| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,330, none at macro inputs | `flow/cts.tcl` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1, 41.1% over 90% (missed; sixteenth pass, port mend only) | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 542 after the repair rounds and a full route (sixteenth pass, port mend only) | global route |
+| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | 64 violations after 13 iterations, unfinished (sixteenth pass, port mend only) | `routing` |
+| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,330, none at macro inputs (sixteenth pass); the seventeenth stopped before hold repair | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
 | Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -143.7 ps at SS (missed), met at TT (+90.7 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | not reached | `slack` |
@@ -53,18 +55,19 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 - Setup misses by 48.0 ps at SS in the thirteenth pass (80 endpoints, 0.99 ns in all), on `u_scheduler/loading_entry_q[2]` to `u_scheduler/entry_state[51]`, and is met at TT and FF. The scheduler's logic on that path lies along the south strip from x = 25 to 247 um (runs/twelfth-pass.rst). Release 1.1 missed by 235 ps.
 - Hold misses by 1.8 ps at FF in both modes at one S-box scan link (`u_ring/u_stage0/g_column[2].g_row[3].u_sbox/sum_q[3]` to `sum_q[2]`) in the thirteenth pass. It was not traced. The twelfth pass met hold.
-- The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins in the thirteenth pass, behind a pending-line gate whose clock route is slow and behind a spine buffer that the ECO sized up and routed again. The twelfth pass, without the spine split, met it (53.1 ps). The ECO still sizes spine buffers, which this pass shows to be harmful, and no pass has yet combined the twelfth pass's clocks with the new ECO (runs/thirteenth-pass.rst).
+- The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins in the thirteenth pass, behind a pending-line gate whose clock route is slow and behind a spine buffer that the ECO sized up and routed again. The twelfth pass, without the spine split, met it (53.1 ps). The ECO now leaves trunk and spine buffers at their size, which no pass has yet run, and no pass has yet combined the twelfth pass's clocks with the new ECO (runs/thirteenth-pass.rst).
 - The clock report's own budgets are missed at 18 figures in the thirteenth pass: register insertion 532.8 ps at SS against 480 (414.3 at TT, 346.7 at FF), register skew 108.9, 99.3 and 93.0 ps against 100, 80 and 60, and the slews at TT. The twelfth pass missed 12 figures. The port-register skew is met.
 - 4 pins are over the slew limit at SS in the thirteenth pass (worst 0.41 ns at `place12226/A`) and none over the capacitance limit, after the ECO's wire buffers.
 - The ring and multiplier region has 6 overflow and 39.7% of its gcells over 90% on M2 to M5 on the thirteenth pass's global route (release 1.1: 21 and 48.3%).
-- The mixed line rate is 12.002 cycles a line by the exact count of empty ring slots (12.0010 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run two feeder loads lose the line-buffer port in both cycles of their window. Three changes took the loss from 14.2 slots a run to about one, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
+- The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots (12.0015 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one or two, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
 - The final database holds 123,854 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
 - The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared, three attempts in the thirteenth pass. The list of such cells is now kept while the routed database is unchanged.
 - No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
-- The mended RTL has no final database. Its first pass stopped in a detailed route that had not converged after three iterations, from 1,513 global-route overflow after the repair rounds (runs/fifteenth-pass.rst). The cause of the larger overflow has not been found.
-- Two bench phases show their faults only narrowly on the unmended RTL: `write_before_promotion` goes over the write bound in one of its twelve trials (419 cycles), and the bounds with `mem_req_ready` high (400 cycles for an offered memory response and for a read's answer) are checked only in `reads_in_write_stream` (runs/port-priority.rst).
+- The current RTL has no final database. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow after a full route, and its detailed route was at 64 violations after 13 iterations, unfinished, with about 2,400 hold buffers on the output paths of the two links in the strips beside the port pins (runs/sixteenth-pass.rst). No ECO or sign-off ran on it. The seventeenth pass, the current RTL, stopped in the tree step: one scan_en leaf near the north-east corner reads 133.2 ps against the tree's own target of 130 ps at every size from BUFx6f to BUFx24, and after a split of its loads, and the cause has not been found. `make` therefore does not yet build the current RTL past placement.
+- The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
+- The drain trials that catch the send-order fault depend on the run's earlier phases: in the committed bench three of ten go over the bound on the RTL before the send change, where a trace copy had shown 461 cycles. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
 
 ## Release
 
@@ -107,7 +110,7 @@ Other targets:
 | `make reset-block3` | resets the engine 32 times in the cycle that predicts a data block 3 and 32 times in that block's exit cycle, each held for the minimum length of 260 cycles, then sends a write and a stale memory response at the first edge that takes them and checks every result with the testbench's models, the line buffer's write ports in every cycle and its contents as each reset ends (outside CI, a few seconds after the build); it fails if no reset lands in its cycle |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `grt` repairs on the global routes in `GRT_REPAIR` rounds; `eco` sizes up slow clock buffers and the slow drivers of slew violations, buffers the long wires of the rest, repairs timing (input-port hold with a further margin) on the routed database and routes the changed nets, again after a pin-access stop |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `grt` repairs on the global routes in `GRT_REPAIR` rounds and then routes the whole design again; `eco` sizes up slow leaf clock buffers and the slow drivers of slew violations, buffers the long wires of the rest, repairs timing (input-port hold with a further margin) on the routed database and routes the changed nets, again after a pin-access stop |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without taps and fill, and both SDC files (doc/integration.rst) |
 | `make ir-offsets` | runs the sign-off command's ir check with the feed points of the 5, 10 and 15 um offsets to the chip's M8 grid |
