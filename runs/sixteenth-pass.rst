@@ -139,10 +139,16 @@ pass's, from somewhat fewer violations, and from the fourth the count fell quick
    * - iteration 13
      -
      - 64
+   * - iteration 20
+     -
+     - 13
+   * - iteration 24
+     -
+     - 6
 
-Pin access took 18 minutes, the first three iterations 30 to 37 minutes each, and the later ones 2 to 10 minutes. The
-route was still running, at 64 violations after its thirteenth iteration, when the runs of this pass were ended, so
-the ECO and sign-off did not run.
+Pin access took 18 minutes, the first three iterations 30 to 37 minutes each, and the later ones 2 to 10 minutes each. The
+route was still running, at 6 violations after its 24th iteration, when the runs of this pass were ended, so the
+ECO and sign-off did not run.
 
 The full route removed the overflow that the incremental route had added, and the detailed route then came close
 to converging. The hold buffers themselves stay: about 2,400 on the output paths of the two links, in the strips
