@@ -146,4 +146,4 @@ fifteenth-grt,global route of the fifteenth pass (67c43c9: port mend; from an em
 fifteenth-route,detailed route of the fifteenth pass (8 threads; stopped in its fourth iteration after 2 h 6 min with 22193 violations after the third),,,,1513,22193,,,fifteenth-pass.rst
 sixteenth-grt,global route of the sixteenth pass (65b7c0c: full route after the repair rounds; from the fifteenth pass's tree step),-121.8,-18674,-6.39,542,,,,sixteenth-pass.rst
 seventeenth-cts,tree step of the seventeenth pass (d7bf1d6: memory send change; from an empty build folder): stopped at its scan_en check with one leaf at 133.2 ps against 130,,,,,,,,sixteenth-pass.rst
-sixteenth-route,detailed route of the sixteenth pass (8 threads; ended unfinished after 3 h 25 min at 6 violations after its 24th iteration; 16831 after the 2nd),,,,542,6,,,sixteenth-pass.rst
+sixteenth-route,detailed route of the sixteenth pass (8 threads; ended unfinished after 3 h 40 min at 3 violations after its 35th iteration; 16831 after the 2nd),,,,542,3,,,sixteenth-pass.rst

@@ -145,9 +145,12 @@ pass's, from somewhat fewer violations, and from the fourth the count fell quick
    * - iteration 24
      -
      - 6
+   * - iteration 35
+     -
+     - 3
 
 Pin access took 18 minutes, the first three iterations 30 to 37 minutes each, and the later ones 2 to 10 minutes each. The
-route was still running, at 6 violations after its 24th iteration, when the runs of this pass were ended, so the
+route was still running, at 3 violations after its 35th iteration, when the runs of this pass were ended, so the
 ECO and sign-off did not run.
 
 The full route removed the overflow that the incremental route had added, and the detailed route then came close
