@@ -267,7 +267,7 @@ The engine holds up to 64 lines in flight. ``mesh_req_ready`` is low while all 6
 
 Low ``mesh_rsp_ready`` stalls the engine's responses but never its memory traffic for lines already accepted, until the lines waiting to answer fill the engine. Low ``mem_req_ready`` stalls writes and reads to memory, and never blocks the acceptance of memory responses. ``mem_rsp_ready`` may fall while the engine has no free place for an arriving line. While ``mem_req_ready`` is low, an offered memory response is taken within 200 cycles, because the lines that wait for ``mem_req_ready`` never hold the two places that are kept for arriving lines. With ``mem_req_ready`` high, an offered memory response is taken within 400 cycles, and with ``mesh_rsp_ready`` high a read is answered within 400 cycles of the transfer of its memory response, for any mix of reads and writes.
 
-A write that waits for the ring is taken ahead of all reads once it has waited 160 cycles, so no stream of reads starves it. Reads and writes that the engine has started are then finished in the order in which they were started, so no stream of writes starves a read either. With ``mem_req_ready`` high and no older write and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
+A write that waits for the ring is taken ahead of all reads once it has waited 160 cycles, so no stream of reads starves it. The read bounds of the paragraph above hold under any stream of writes, so no stream of writes starves a read. With ``mem_req_ready`` high and no older write and no older request of an equal fold waiting, a write is transferred to memory within 400 cycles of its acceptance, however many reads arrive.
 
 Ordering
 --------
