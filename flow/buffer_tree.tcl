@@ -127,13 +127,10 @@ proc load_slew {driver} {
 
 # Size every driver until its loads meet the target slew
 # The target is read on the placement estimate, with room for the longer global routes. A driver whose master is
-# not in the list keeps it. Delays are found again in full before each pass, because the incremental update left
-# the slews of a scan_en leaf at its first size through five resizes (133.2 ps read at BUFx24, where a new session
-# reads 40.4 ps). Case analysis holds these trees constant in the functional mode.
+# not in the list keeps it.
 proc size_drivers {label drivers sizes target} {
     for {set pass 1} {$pass <= 6} {incr pass} {
         estimate_parasitics -placement
-        sta::delays_invalid
         set raised 0
         set worst 0.0
         foreach driver $drivers {

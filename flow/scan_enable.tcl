@@ -137,7 +137,6 @@ size_drivers scan_en $scan_drivers $scan_sizes $scan_slew_target
 
 # Stop on a driver still over the target
 estimate_parasitics -placement
-sta::delays_invalid
 set over 0
 foreach driver $scan_drivers {
     set slew [load_slew $driver]
