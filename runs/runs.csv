@@ -147,3 +147,4 @@ fifteenth-route,detailed route of the fifteenth pass (8 threads; stopped in its 
 sixteenth-grt,global route of the sixteenth pass (65b7c0c: full route after the repair rounds; from the fifteenth pass's tree step),-121.8,-18674,-6.39,542,,,,sixteenth-pass.rst
 seventeenth-cts,tree step of the seventeenth pass (d7bf1d6: memory send change; from an empty build folder): stopped at its scan_en check with one leaf at 133.2 ps against 130,,,,,,,,sixteenth-pass.rst
 sixteenth-route,detailed route of the sixteenth pass (8 threads; ended unfinished after 3 h 40 min at 3 violations after its 35th iteration; 16831 after the 2nd),,,,542,3,,,sixteenth-pass.rst
+seventeenth-cts-2,tree step of the seventeenth pass again (c7fbc89: full delay update before each buffer-tree slew read): stopped at its scan_en check with the same leaf at 133.2 ps,,,,,,,,sixteenth-pass.rst

@@ -175,9 +175,38 @@ spine taps. It then stopped at its own check of the scan_en tree::
 The leaf drives 30 scan-enable pins of ``u_hash``, ``u_pending`` and ``u_ring`` registers within 17 by 15 um near
 the north-east corner, and its input slew is 40 ps. Its load slew stayed at 133.2 ps while it was sized from BUFx6f
 to BUFx24. A trial that split its loads between two BUFx24 on the same input left both halves at 132.3 and 133.2 ps,
-so the trial was taken out again. Why a large buffer with short wires gives that slew on the placement estimate was
-not found. Until it is, ``make`` stops at the tree step on the current RTL, and the current RTL has no layout past
-placement.
+so the trial was taken out again.
+
+The reading is stale. A database written just before the check and read into a new session gives the leaf these
+figures on the same placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Size
+     - Load slew (ps)
+   * - tree step, every sizing pass
+     - BUFx6f to BUFx24
+     - 133.2
+   * - new session
+     - BUFx24
+     - 40.4
+   * - new session, leaf set back
+     - BUFx4
+     - 133.3
+   * - new session, leaf set back
+     - BUFx6f
+     - 92.5
+
+So the tree step kept reading the slews of the leaf's first size. The new session also reads a second leaf
+(``scan_enable_leaf_444``, BUFx4) at 130.1 ps, over the target, which the tree step had read under it. A run that
+called ``sta::delays_invalid`` once after the check read 40.4 ps for the first leaf. A run that called it before
+every read in the sizing loop and the check (commit c7fbc89, taken out in 08d7f66) still read 133.2 ps, so a full
+delay update alone is not the cure, and the cause in the live session was not found. The scan_en tree is held
+constant by the functional case analysis while it is sized, and the next trial is to size it with the test
+controls freed. Until then ``make`` stops at the tree step on the current RTL, and the current RTL has no layout
+past placement.
 
 Not checked
 -----------

@@ -12,7 +12,7 @@ The thirteenth pass's ECO puts a buffer midway along each long wire that is stil
 
 The thirteenth pass laid out the RTL before its two latest changes. The first mends four faults at the ports (runs/port-priority.rst): the active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The second sends a tagged write to memory ahead of every read, because reads arriving in every cycle kept a promoted write from memory for up to 427 cycles in the bench (runs/port-priority.rst, Memory send order). With both, the read release stays at 38 cycles, and the mixed line rate by the exact count of empty ring slots is 12.001 cycles a line in the default run and 12.0015 over seeds 11 to 40 (12.001 and 12.0011 before the changes), with a bench figure of 12.01 (12.04). The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
 
-Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst). The global route of the fifteenth ended at 1,513 overflow, most of it from the incremental route of 3,142 hold buffers on the output paths of the two links, and the global-route stage now routes the whole design again after its repair rounds, which gives 542 on the same netlist. The sixteenth pass's detailed route came down slowly, and was at 3 violations after 35 iterations (against 22,193 after 3 in the fifteenth) when its runs were ended, before the ECO and sign-off. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree, where one leaf reads 133.2 ps against 130 at any size, so `make` does not yet build the current RTL past placement.
+Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst). The global route of the fifteenth ended at 1,513 overflow, most of it from the incremental route of 3,142 hold buffers on the output paths of the two links, and the global-route stage now routes the whole design again after its repair rounds, which gives 542 on the same netlist. The sixteenth pass's detailed route came down slowly, and was at 3 violations after 35 iterations (against 22,193 after 3 in the fifteenth) when its runs were ended, before the ECO and sign-off. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree, where one leaf reads 133.2 ps against 130 at any size. That reading is stale, since a new session reads the same leaf at 40.4 ps, but its cause in the tree step is not found, so `make` does not yet build the current RTL past placement.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
@@ -65,7 +65,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
-- The current RTL has no final database. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow after a full route, and its detailed route was at 3 violations after 35 iterations, unfinished, with about 2,400 hold buffers on the output paths of the two links in the strips beside the port pins (runs/sixteenth-pass.rst). No ECO or sign-off ran on it. The seventeenth pass, the current RTL, stopped in the tree step: one scan_en leaf near the north-east corner reads 133.2 ps against the tree's own target of 130 ps at every size from BUFx6f to BUFx24, and after a split of its loads, and the cause has not been found. `make` therefore does not yet build the current RTL past placement.
+- The current RTL has no final database. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow after a full route, and its detailed route was at 3 violations after 35 iterations, unfinished, with about 2,400 hold buffers on the output paths of the two links in the strips beside the port pins (runs/sixteenth-pass.rst). No ECO or sign-off ran on it. The seventeenth pass, the current RTL, stopped in the tree step: one scan_en leaf near the north-east corner reads 133.2 ps against the tree's own target of 130 ps at every size from BUFx6f to BUFx24, and after a split of its loads. A new session reads the same database at 40.4 ps, so the tree step reads stale slews, and a full delay update before each read did not change that (runs/sixteenth-pass.rst). The cause has not been found. `make` therefore does not yet build the current RTL past placement.
 - The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
 - The drain trials that catch the send-order fault depend on the run's earlier phases: in the committed bench three of ten go over the bound on the RTL before the send change, where a trace copy had shown 461 cycles. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
 
