@@ -125,12 +125,23 @@ proc load_slew {driver} {
     return $worst
 }
 
+# Find the delays and slews again on a new timing graph
+# After the odb edits of these trees, the timing graph kept a stale slew at the output of a resized driver. In a
+# tree step on the seventeenth pass's placement, scan_enable_leaf_372/Y read 131.6 ps as BUFx24 and its loads
+# 133.2 ps through every sizing pass, while report_dcalc of the same arc gave 32.1 ps. Neither freeing the test
+# controls nor sta::delays_invalid changed the reading, and a new graph (sta::network_changed_non_sdc, which keeps
+# the constraints) did. Every slew that sizes or checks a tree is therefore read after one.
+proc fresh_timing {} {
+    sta::network_changed_non_sdc
+    estimate_parasitics -placement
+}
+
 # Size every driver until its loads meet the target slew
 # The target is read on the placement estimate, with room for the longer global routes. A driver whose master is
 # not in the list keeps it.
 proc size_drivers {label drivers sizes target} {
     for {set pass 1} {$pass <= 6} {incr pass} {
-        estimate_parasitics -placement
+        fresh_timing
         set raised 0
         set worst 0.0
         foreach driver $drivers {

@@ -136,7 +136,7 @@ dict for {channel root} $scan_roots {
 size_drivers scan_en $scan_drivers $scan_sizes $scan_slew_target
 
 # Stop on a driver still over the target
-estimate_parasitics -placement
+fresh_timing
 set over 0
 foreach driver $scan_drivers {
     set slew [load_slew $driver]
