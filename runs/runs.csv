@@ -140,7 +140,7 @@ eco-rounds-test,ECO repair on twelfth-route with wire buffers and setup rounds (
 fourteenth-first,first ECO with wire buffers on twelfth-route (54e9d69; buffers put in before the incremental global route): 9 buffer nets without guides left open after a route with no marker; parasitics and lvs FAIL; stopped during sign-off,,,,,0,,,thirteenth-pass.rst
 thirteenth-grt,global route of the thirteenth pass (a1a1edc: spine split; 2 taps split) after the repair rounds,-69.8,-3824,1.36,707,,,,thirteenth-pass.rst
 thirteenth-route,detailed route of the thirteenth pass (8 threads; 52 min 34 s; no marker),,,,707,0,,,thirteenth-pass.rst
-thirteenth-final,final database of the thirteenth pass (thirteenth-route through the ECO of be3af4d: wire buffers, setup rounds, port hold margin; ECO route with no marker at its third attempt),-48.0,-992,-1.8,707,0,17636,123854,thirteenth-pass.rst
+thirteenth-final,"final database of the thirteenth pass (thirteenth-route through the ECO of be3af4d: wire buffers, setup rounds, port hold margin; ECO route with no marker at its third attempt)",-48.0,-992,-1.8,707,0,17636,123854,thirteenth-pass.rst
 fourteenth-route,ECO of be3af4d on twelfth-route: repair -8.3 ps after three rounds on the extraction; its route killed for lack of memory after 5 min while the thirteenth sign-off ran,,,,,,,,thirteenth-pass.rst
 fifteenth-grt,global route of the fifteenth pass (67c43c9: port mend; from an empty build folder) after the repair rounds,-91.2,-32346,-3.08,1513,,,,fifteenth-pass.rst
 fifteenth-route,detailed route of the fifteenth pass (8 threads; stopped in its fourth iteration after 2 h 6 min with 22193 violations after the third),,,,1513,22193,,,fifteenth-pass.rst
