@@ -134,6 +134,30 @@ proc is_early {inst} {
     return [dict exists $early_registers [string map {\\ {}} [$inst getName]]]
 }
 
+# Find the registers that launch straight to an output port
+# Output budgets also count from the mean arrival with a minimum delay of 0, so a register clocked at or before the
+# mean that drives a port through little more than its output buffer needs hold delay on the port path. In the
+# sixteenth pass about 2,400 of the global route's 3,142 hold buffers stood on the output paths of mesh_rsp_data and
+# mem_req_data, in the strips beside the port pins. On ideal clocks the output paths have 30 to 50 ps of hold slack
+# at FF (the register, an inverter and the port buffer), which the derates on unshared clock paths nearly take up.
+# Those under 60 ps are balanced one delay buffer after the others, which their outputs can spare: the output
+# budgets leave 500 to 600 ps of the period.
+set late_registers {}
+set paths [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 60]
+foreach path $paths {
+    set register [file dirname [get_full_name [get_property $path startpoint]]]
+    if {$register ne "."} {
+        dict set late_registers $register 1
+    }
+}
+puts "cts: [dict size $late_registers] registers launch to output ports with little hold slack"
+
+# Tell whether a register launches to an output port
+proc is_late {inst} {
+    global late_registers
+    return [dict exists $late_registers [string map {\\ {}} [$inst getName]]]
+}
+
 # Collect the root clock's sinks
 # A gate is any cell on the root net with a GCLK output. Every load behind a gate must be a register.
 set root_net [[$block findBTerm clk] getNet]
@@ -184,13 +208,21 @@ proc split_sinks {sinks fanout span {fill 0}} {
         [split_sinks [lrange $sorted $half end] $fanout $span $fill]]
 }
 
-# Mark input-port clusters early
+# Give a cluster its lead over the others
+# A cluster whose registers are mostly input-port captures leads by one delay buffer (1), one whose registers are
+# mostly output-port launches lags by one (-1), and any other has none (0).
 proc early_cluster {sinks} {
-    set count 0
+    set early 0
+    set late 0
     foreach sink $sinks {
-        incr count [is_early [[lindex $sink 0] getInst]]
+        set inst [[lindex $sink 0] getInst]
+        incr early [is_early $inst]
+        incr late [is_late $inst]
     }
-    return [expr {2 * $count > [llength $sinks]}]
+    if {2 * $early > [llength $sinks]} {
+        return 1
+    }
+    return [expr {2 * $late > [llength $sinks] ? -1 : 0}]
 }
 
 # Split sinks by channel, then into clusters
@@ -336,7 +368,7 @@ foreach channel $channel_names {
 # Move the early clusters up the spine
 set early_drivers 0
 foreach driver $drivers {
-    if {![lindex $driver 4]} {
+    if {[lindex $driver 4] != 1} {
         continue
     }
     set term [lindex $driver 0]
@@ -553,8 +585,8 @@ proc channel_arrivals {} {
     set sums {}
     set counts {}
     foreach driver $drivers {
-        lassign $driver term x y channel early
-        if {$early} {
+        lassign $driver term x y channel lead
+        if {$lead != 0} {
             continue
         }
         set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
@@ -621,7 +653,8 @@ foreach channel $channel_names {
 # registers spread over about 70 ps at SS after the channels are trimmed. Each early driver gets BUFx2 delay buffers
 # in front of its clock input. The target is the arrival that 90% of the drivers reach, so the heaviest clusters stay
 # a little late instead of raising every other cluster to their arrival. The input-port clusters are balanced to one
-# delay buffer ahead of the others, which keeps them early for hold and inside the port window.
+# delay buffer ahead of the others and the output-port clusters to one behind, which keeps both inside the port
+# window and gives their port paths hold slack.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delays 0
 
@@ -655,7 +688,7 @@ proc driver_arrivals {} {
 # Print the spread of the leaf drivers at both corners
 proc report_drivers {label arrivals} {
     global drivers
-    foreach group {0 1} {
+    foreach group {0 1 -1} {
         set slow {}
         set fast {}
         foreach driver $drivers arrival $arrivals {
@@ -668,7 +701,7 @@ proc report_drivers {label arrivals} {
             continue
         }
         puts [format "cts: %s, %s leaf drivers %d, SS %.1f to %.1f ps, FF %.1f to %.1f ps" $label \
-            [expr {$group ? "input-port" : "other"}] [llength $slow] [tcl::mathfunc::min {*}$slow] \
+            [dict get {0 other 1 input-port -1 output-port} $group] [llength $slow] [tcl::mathfunc::min {*}$slow] \
             [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
     }
 }
@@ -690,7 +723,7 @@ proc target_arrivals {arrivals} {
     set slow {}
     set fast {}
     foreach driver $drivers arrival $arrivals {
-        if {![lindex $driver 4]} {
+        if {[lindex $driver 4] == 0} {
             lappend slow [lindex $arrival 0]
             lappend fast [lindex $arrival 1]
         }
