@@ -148,3 +148,11 @@ sixteenth-grt,global route of the sixteenth pass (65b7c0c: full route after the 
 seventeenth-cts,tree step of the seventeenth pass (d7bf1d6: memory send change; from an empty build folder): stopped at its scan_en check with one leaf at 133.2 ps against 130,,,,,,,,sixteenth-pass.rst
 sixteenth-route,detailed route of the sixteenth pass (8 threads; ended unfinished after 3 h 40 min at 3 violations after its 35th iteration; 16831 after the 2nd),,,,542,3,,,sixteenth-pass.rst
 seventeenth-cts-2,tree step of the seventeenth pass again (c7fbc89: full delay update before each buffer-tree slew read): stopped at its scan_en check with the same leaf at 133.2 ps,,,,,,,,sixteenth-pass.rst
+eighteenth-cts-main,tree step of the seventeenth pass's placement (63f2532: timing graph renewed before every buffer-tree slew read; 6 threads); scan_en tree 129.6 ps,-11.82,-91,4.82,,,29830,,eighteenth-pass.rst
+eighteenth-cts,tree step of the seventeenth pass's placement (5cd55e8: output-port clusters one delay buffer late; 6 threads),-11.82,-89,4.82,,,29846,,eighteenth-pass.rst
+eighteenth-grt-main,global route of eighteenth-cts-main (3fc2ac9: repair rounds and full route),-155.0,-77753,-2.12,284,,29929,,eighteenth-pass.rst
+eighteenth-grt-late,global route of eighteenth-cts (3fc2ac9 flow files with the late output-port clusters),-239.7,-245488,-16.3,272,,29898,,eighteenth-pass.rst
+eighteenth-grt-main-trim,global route of eighteenth-cts-main with the channel trim after the first and the full route (the stage of 1b05f55 without its last repair round),-282.9,-127902,-1.73,348,,29938,,eighteenth-pass.rst
+eighteenth-grt-late-trim,global route of eighteenth-cts with the channel trim after the first and the full route (the stage of 1b05f55 without its last repair round),-204.4,-78047,-22.9,271,,29899,,eighteenth-pass.rst
+eighteenth-grt,global route of eighteenth-cts (1b05f55: channel trim and a last repair round after the full route),-178.2,-31569,4.23,441,,29947,,eighteenth-pass.rst
+eighteenth-grt-trial,last repair round on eighteenth-grt-late-trim in a separate session after a new full route (4 threads),-186.0,-42519,4.48,363,,29928,,eighteenth-pass.rst
