@@ -12,15 +12,15 @@ The thirteenth pass's ECO puts a buffer midway along each long wire that is stil
 
 The thirteenth pass laid out the RTL before its two latest changes. The first mends four faults at the ports (runs/port-priority.rst): the active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The second sends a tagged write to memory ahead of every read, because reads arriving in every cycle kept a promoted write from memory for up to 427 cycles in the bench (runs/port-priority.rst, Memory send order). With both, the read release stays at 38 cycles, and the mixed line rate by the exact count of empty ring slots is 12.001 cycles a line in the default run and 12.0015 over seeds 11 to 40 (12.001 and 12.0011 before the changes), with a bench figure of 12.01 (12.04). The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
 
-Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst). The global route of the fifteenth ended at 1,513 overflow, most of it from the incremental route of 3,142 hold buffers on the output paths of the two links, and the global-route stage now routes the whole design again after its repair rounds, which gives 542 on the same netlist. The sixteenth pass's detailed route came down slowly, and was at 3 violations after 35 iterations (against 22,193 after 3 in the fifteenth) when its runs were ended, before the ECO and sign-off. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree, where one leaf reads 133.2 ps against 130 at any size. That reading is stale, since a new session reads the same leaf at 40.4 ps, but its cause in the tree step is not found, so `make` does not yet build the current RTL past placement.
+Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst), and the sixteenth pass's detailed route was at 3 violations after 35 iterations when its runs were ended. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree on a stale slew reading. The tree step now renews the timing graph before each slew read and passes that check (scan_en at 129.6 ps against 130). The eighteenth pass (runs/eighteenth-pass.rst) took the current RTL from the seventeenth pass's placement through the tree step and the global route. Its tree step clocks the output-port registers one delay buffer late, which took the hold buffers of the global route's second repair round from 995 to 375. Its global route trims the four clock channels again on its own routes, where they had spread over 45 ps of median arrival, and repairs once more after the full route. The stage ends at 441 overflow, -178.2 ps worst setup slack and -31.6 ns in all at SS, and +4.2 ps hold. No detailed route, ECO or sign-off of the current RTL has finished.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the current RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the sixteenth pass, which laid out the port mend without the send change and stopped in detailed route, and the seventeenth, which laid out the current RTL to the tree step. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the current RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the sixteenth pass, which laid out the port mend without the send change and stopped in detailed route, and the eighteenth, which laid out the current RTL through the global route at commit 1b05f55. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
 
-| Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Current RTL (sixteenth and seventeenth passes) | Check |
+| Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Current RTL (sixteenth and eighteenth passes) | Check |
 | --- | --- | --- | --- | --- | --- | --- |
 | Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.01 bench figure, 12.001 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
 | Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
@@ -33,9 +33,9 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1, 41.1% over 90% (missed; sixteenth pass, port mend only) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 542 after the repair rounds and a full route (sixteenth pass, port mend only) | global route |
+| Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round (eighteenth pass) | global route |
 | Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | 3 violations after 35 iterations, unfinished (sixteenth pass, port mend only) | `routing` |
-| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,330, none at macro inputs (sixteenth pass); the seventeenth stopped before hold repair | `flow/cts.tcl` |
+| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,329 (eighteenth pass, not traced to their pins) | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
 | Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -143.7 ps at SS (missed), met at TT (+90.7 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | not reached | `slack` |
@@ -65,7 +65,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
-- The current RTL has no final database. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow after a full route, and its detailed route was at 3 violations after 35 iterations, unfinished, with about 2,400 hold buffers on the output paths of the two links in the strips beside the port pins (runs/sixteenth-pass.rst). No ECO or sign-off ran on it. The seventeenth pass, the current RTL, stopped in the tree step: one scan_en leaf near the north-east corner reads 133.2 ps against the tree's own target of 130 ps at every size from BUFx6f to BUFx24, and after a split of its loads. A new session reads the same database at 40.4 ps, so the tree step reads stale slews, and a full delay update before each read did not change that (runs/sixteenth-pass.rst). The cause has not been found. `make` therefore does not yet build the current RTL past placement.
+- The current RTL has no final database. The eighteenth pass's global route ends at 441 overflow (M4 176, M6 161), with setup missed by 178.2 ps and 31.6 ns in all at SS on long cross-die wires, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps (runs/eighteenth-pass.rst). The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps. No detailed route, ECO or sign-off of the current RTL has finished. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow and was at 3 violations after 35 iterations of its detailed route when its runs were ended (runs/sixteenth-pass.rst).
 - The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
 - The drain trials that catch the send-order fault depend on the run's earlier phases: in the committed bench three of ten go over the bound on the RTL before the send change, where a trace copy had shown 461 cycles. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
 
@@ -110,7 +110,7 @@ Other targets:
 | `make reset-block3` | resets the engine 32 times in the cycle that predicts a data block 3 and 32 times in that block's exit cycle, each held for the minimum length of 260 cycles, then sends a write and a stale memory response at the first edge that takes them and checks every result with the testbench's models, the line buffer's write ports in every cycle and its contents as each reset ends (outside CI, a few seconds after the build); it fails if no reset lands in its cycle |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `grt` repairs on the global routes in `GRT_REPAIR` rounds and then routes the whole design again; `eco` sizes up slow leaf clock buffers and the slow drivers of slew violations, buffers the long wires of the rest, repairs timing (input-port hold with a further margin) on the routed database and routes the changed nets, again after a pin-access stop |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `grt` trims the clock channels to one arrival on the global routes, repairs on them in `GRT_REPAIR` rounds, routes the whole design again, trims the channels again and repairs once more; `eco` sizes up slow leaf clock buffers and the slow drivers of slew violations, buffers the long wires of the rest, repairs timing (input-port hold with a further margin) on the routed database and routes the changed nets, again after a pin-access stop |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without taps and fill, and both SDC files (doc/integration.rst) |
 | `make ir-offsets` | runs the sign-off command's ir check with the feed points of the 5, 10 and 15 um offsets to the chip's M8 grid |
