@@ -192,5 +192,10 @@ the last long-wire buffer drives 54.2 fF to the AND2 in front of the register, 2
 separate session, after a new full route of the same database, ended at -186.0 ps, -42.5 ns and 363 overflow, on a
 path from ``u_ring/u_stage4/out_state[87]`` to an S-box register of ``u_ring/u_stage0``, where the ring's last
 stage feeds its first. The last of the misses are left to the ECO on the extracted parasitics.
+
+The 128 ``u_tag_check/exit_mask_q`` registers are placed across the whole width of the die (x from 37 to 252 um for
+80% of them, y from 61 to 120 um), near the loads that they serve, while the ring's last stage that feeds them lies
+at x = 108 to 130 um. ``scripts/congestion.py`` on the stage's database gives the ring and multiplier region 1
+overflow and 45.60% of its gcells over 90% on M2 to M5 (41.08% in the sixteenth pass).
 The overflow is 441 (M4 176, M6 161, M2 68), 170 more than the full route's, from the 491 hold buffers of the last
 round.

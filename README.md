@@ -32,7 +32,7 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,534 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,989 at synthesis) | `scripts/check_floorplan.py --size` |
 | Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1, 41.1% over 90% (missed; sixteenth pass, port mend only) | `scripts/congestion.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1, 45.6% over 90% (missed; eighteenth pass, global route) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round (eighteenth pass) | global route |
 | Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | 3 violations after 35 iterations, unfinished (sixteenth pass, port mend only) | `routing` |
 | Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,329 (eighteenth pass, not traced to their pins) | `flow/cts.tcl` |
