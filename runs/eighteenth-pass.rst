@@ -199,3 +199,49 @@ at x = 108 to 130 um. ``scripts/congestion.py`` on the stage's database gives th
 overflow and 45.60% of its gcells over 90% on M2 to M5 (41.08% in the sixteenth pass).
 The overflow is 441 (M4 176, M6 161, M2 68), 170 more than the full route's, from the 491 hold buffers of the last
 round.
+
+Detailed route
+--------------
+
+The detailed route started from the global route of commit 1b05f55, at 441 overflow and -178.2 ps, in the second
+clone at 8 threads. The earlier passes of the current RTL's port mend had not finished a route, and this one was
+started to see whether fewer hold buffers on the port paths let it converge. It did, in 2 h 18 min with 15 min of pin
+access, much faster than the sixteenth pass from its 542 overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Eighteenth pass
+     - Sixteenth pass
+   * - 0
+     - 70,665
+     - 73,400
+   * - 1
+     - 19,366
+     - 18,593
+   * - 2
+     - 16,751
+     - 16,831
+   * - 3
+     - 1,573
+     - 2,076 (stopped)
+   * - 4
+     - 237
+     - 
+   * - 5
+     - 76
+     - 
+   * - 6 to 8
+     - 35, 33, 33
+     - 
+   * - 9 to 15
+     - 1
+     - 
+   * - 16
+     - 0
+     - 3 after the 35th
+
+The first three iterations took 34, 36 and 29 minutes and the rest under 12 minutes each. The routed design has
+1,491,663 um of wire and 1,649,564 vias. On the ECO's extraction, before its repair, setup misses by 228.0 ps and
+90.9 ns in all at SS, hold is met (+3.36 ps), and 428 pins are over the slew limit.
