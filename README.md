@@ -12,13 +12,13 @@ The thirteenth pass's ECO puts a buffer midway along each long wire that is stil
 
 The thirteenth pass laid out the RTL before its two latest changes. The first mends four faults at the ports (runs/port-priority.rst): the active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The second sends a tagged write to memory ahead of every read, because reads arriving in every cycle kept a promoted write from memory for up to 427 cycles in the bench (runs/port-priority.rst, Memory send order). With both, the read release stays at 38 cycles, and the mixed line rate by the exact count of empty ring slots is 12.001 cycles a line in the default run and 12.0015 over seeds 11 to 40 (12.001 and 12.0011 before the changes), with a bench figure of 12.01 (12.04). The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
 
-Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst), and the sixteenth pass's detailed route was at 3 violations after 35 iterations when its runs were ended. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree on a stale slew reading. The tree step now renews the timing graph before each slew read and passes that check (scan_en at 129.6 ps against 130). The eighteenth pass (runs/eighteenth-pass.rst) took the current RTL from the seventeenth pass's placement through the tree step and the global route. Its tree step clocks the output-port registers one delay buffer late, which took the hold buffers of the global route's second repair round from 995 to 375. Its global route trims the four clock channels again on its own routes, where they had spread over 45 ps of median arrival, and repairs once more after the full route. The stage ends at 441 overflow, -178.2 ps worst setup slack and -31.6 ns in all at SS, and +4.2 ps hold. No detailed route, ECO or sign-off of the current RTL has finished.
+Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst), and the sixteenth pass's detailed route was at 3 violations after 35 iterations when its runs were ended. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree on a stale slew reading. The tree step now renews the timing graph before each slew read and passes that check (scan_en at 129.6 ps against 130). The eighteenth pass (runs/eighteenth-pass.rst) took the current RTL from the seventeenth pass's placement through the tree step and the global route. Its tree step clocks the output-port registers one delay buffer late, which took the hold buffers of the global route's second repair round from 995 to 375. Its global route trims the four clock channels again on its own routes, where they had spread over 45 ps of median arrival, and repairs once more after the full route. The stage ends at 441 overflow, -178.2 ps worst setup slack and -31.6 ns in all at SS, and +4.2 ps hold. The detailed route then reached no marker in 16 iterations (2 h 18 min), and on its extraction setup misses by 228.0 ps at SS and hold is met. No ECO or sign-off of the current RTL has finished.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the current RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the sixteenth pass, which laid out the port mend without the send change and stopped in detailed route, and the eighteenth, which laid out the current RTL through the global route at commit 1b05f55. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the current RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the sixteenth pass, which laid out the port mend without the send change and stopped in detailed route, and the eighteenth, which laid out the current RTL through the detailed route at commit 1b05f55. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
 
 | Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Current RTL (sixteenth and eighteenth passes) | Check |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -34,7 +34,7 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1, 45.6% over 90% (missed; eighteenth pass, global route) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round (eighteenth pass) | global route |
-| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | 3 violations after 35 iterations, unfinished (sixteenth pass, port mend only) | `routing` |
+| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | no marker after 16 iterations, before the ECO (eighteenth pass) | `routing` |
 | Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,329 (eighteenth pass, not traced to their pins) | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
@@ -65,7 +65,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
-- The current RTL has no final database. The eighteenth pass's global route ends at 441 overflow (M4 176, M6 161), with setup missed by 178.2 ps and 31.6 ns in all at SS on long cross-die wires, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps (runs/eighteenth-pass.rst). The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps. No detailed route, ECO or sign-off of the current RTL has finished. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow and was at 3 violations after 35 iterations of its detailed route when its runs were ended (runs/sixteenth-pass.rst).
+- The current RTL has no final database. The eighteenth pass's global route ends at 441 overflow (M4 176, M6 161), with setup missed by 178.2 ps and 31.6 ns in all at SS on long cross-die wires, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps (runs/eighteenth-pass.rst). The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps. The detailed route reached no marker, and no ECO or sign-off of the current RTL has finished. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow and was at 3 violations after 35 iterations of its detailed route when its runs were ended (runs/sixteenth-pass.rst).
 - The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
 - The drain trials that catch the send-order fault depend on the run's earlier phases: in the committed bench three of ten go over the bound on the RTL before the send change, where a trace copy had shown 461 cycles. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
 
