@@ -245,3 +245,34 @@ access, much faster than the sixteenth pass from its 542 overflow:
 The first three iterations took 34, 36 and 29 minutes and the rest under 12 minutes each. The routed design has
 1,491,663 um of wire and 1,649,564 vias. On the ECO's extraction, before its repair, setup misses by 228.0 ps and
 90.9 ns in all at SS, hold is met (+3.36 ps), and 428 pins are over the slew limit.
+
+ECO
+---
+
+The ECO of main ran on the routed database as the first step of ``make signoff`` in the second clone. No clock
+driver was over its slew limit. It sized up 66 slow drivers and put 55 buffers on long wires, and its three setup
+rounds, each on the extraction read again, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - Worst setup at SS
+     - Total setup miss
+   * - before the repair
+     - -228.0 ps
+     - -90.9 ns
+   * - setup round 1
+     - -97.1 ps
+     - -19.5 ns
+   * - setup round 2
+     - -74.5 ps
+     - -11.4 ns
+   * - setup round 3
+     - -59.5 ps
+     - -7.2 ns
+
+Hold ended at +10.0 ps in both modes on the ECO's own estimate. The ECO changed 323 cells, swapped 678 to another
+threshold voltage in place, and routed 691 nets again. Its first route stopped on a scan input without an access
+point (``u_pending/g_entry[5].key[2]``), whose cell was routed again in a second attempt, as in the thirteenth
+pass.
