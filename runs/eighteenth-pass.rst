@@ -274,5 +274,13 @@ rounds, each on the extraction read again, gave:
 
 Hold ended at +10.0 ps in both modes on the ECO's own estimate. The ECO changed 323 cells, swapped 678 to another
 threshold voltage in place, and routed 691 nets again. Its first route stopped on a scan input without an access
-point (``u_pending/g_entry[5].key[2]``), whose cell was routed again in a second attempt, as in the thirteenth
-pass.
+point (``u_pending/g_entry[5].key[2]``) and its second on a scan enable (``u_mem_port/arrival_line[213]``), and each
+cell was routed again in the next attempt, as in the thirteenth pass. The third attempt was still running when the
+session's runs were stopped, so the ECO has no routed figures, and ``make signoff`` did not reach the sign-off
+command.
+
+Not checked
+-----------
+
+No final database was made, so none of the sign-off checks, the layout picture, the clock report or the views ran on
+the current RTL. The hold buffers of the tree step and the global route were not traced to their pins.

@@ -12,7 +12,7 @@ The thirteenth pass's ECO puts a buffer midway along each long wire that is stil
 
 The thirteenth pass laid out the RTL before its two latest changes. The first mends four faults at the ports (runs/port-priority.rst): the active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The second sends a tagged write to memory ahead of every read, because reads arriving in every cycle kept a promoted write from memory for up to 427 cycles in the bench (runs/port-priority.rst, Memory send order). With both, the read release stays at 38 cycles, and the mixed line rate by the exact count of empty ring slots is 12.001 cycles a line in the default run and 12.0015 over seeds 11 to 40 (12.001 and 12.0011 before the changes), with a bench figure of 12.01 (12.04). The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
 
-Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst), and the sixteenth pass's detailed route was at 3 violations after 35 iterations when its runs were ended. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree on a stale slew reading. The tree step now renews the timing graph before each slew read and passes that check (scan_en at 129.6 ps against 130). The eighteenth pass (runs/eighteenth-pass.rst) took the current RTL from the seventeenth pass's placement through the tree step and the global route. Its tree step clocks the output-port registers one delay buffer late, which took the hold buffers of the global route's second repair round from 995 to 375. Its global route trims the four clock channels again on its own routes, where they had spread over 45 ps of median arrival, and repairs once more after the full route. The stage ends at 441 overflow, -178.2 ps worst setup slack and -31.6 ns in all at SS, and +4.2 ps hold. The detailed route then reached no marker in 16 iterations (2 h 18 min), and on its extraction setup misses by 228.0 ps at SS and hold is met. No ECO or sign-off of the current RTL has finished.
+Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst), and the sixteenth pass's detailed route was at 3 violations after 35 iterations when its runs were ended. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree on a stale slew reading. The tree step now renews the timing graph before each slew read and passes that check (scan_en at 129.6 ps against 130). The eighteenth pass (runs/eighteenth-pass.rst) took the current RTL from the seventeenth pass's placement through the tree step and the global route. Its tree step clocks the output-port registers one delay buffer late, which took the hold buffers of the global route's second repair round from 995 to 375. Its global route trims the four clock channels again on its own routes, where they had spread over 45 ps of median arrival, and repairs once more after the full route. The stage ends at 441 overflow, -178.2 ps worst setup slack and -31.6 ns in all at SS, and +4.2 ps hold. The detailed route then reached no marker in 16 iterations (2 h 18 min), and on its extraction setup misses by 228.0 ps at SS and hold is met. The ECO's repair brought setup to -59.5 ps and 7.2 ns in all on the extraction, and its route of the changed nets, in its third attempt after two pin-access stops, was ended unfinished with the sign-off run, so no ECO or sign-off of the current RTL has finished.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
