@@ -1,0 +1,35 @@
+Nineteenth pass
+===============
+
+The nineteenth pass lays out the current RTL (commit d7bf1d6) with ``make`` from an empty build folder, in a clone of
+main at commit 5dff91a, whose flow files are those of commit 1b05f55. It ran on a new machine of the same kind, at 6
+threads for every stage but the detailed route (8 threads). It is the first pass of the current RTL since the
+seventeenth to start from synthesis, and it replaces the eighteenth pass, whose ECO route was ended unfinished.
+
+Synthesis to the tree step
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     - 102,989 standard cells, 16,458 flops, 259 clock gates, 25.0% SLVT
+   * - floorplan and power grid
+     - 2 min
+     - 9 macros legal
+   * - placement
+     - 7 min
+     - worst setup -3.95 ps, total -10.9 ps, 28,488 um2
+   * - tree step
+     - 22 min
+     - 2,293 delay buffers, 3,329 hold buffers (none in front of macro inputs), worst setup -11.82 ps, total
+       -88.6 ps, worst hold +4.82 ps, 29,846 um2
+
+The tree step gives the figures of the eighteenth pass's tree step (``eighteenth-cts``) to the last digit, with the
+same scan_en tree (691 drivers, 129.6 ps) and reset tree (515 drivers). That pass started from the seventeenth pass's
+placement on the earlier machine, so synthesis, placement and the tree step repeat exactly on the new machine at the
+same thread count.

@@ -4,48 +4,51 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 ![Final database of the thirteenth sign-off pass](runs/thirteenth-pass.png)
 
-The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
+The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py` (the RTL before the mend): the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
 
-The design is not signed off. Its latest sign-off figures come from the thirteenth `make signoff` (runs/thirteenth-pass.rst), which ran on a clone of main whose build folder took the synthesis, floorplan, grid and placement stages of the twelfth pass. Its tree step, global route and detailed route ran at commit a1a1edc, and its ECO and sign-off at be3af4d, whose flow files are main's. The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches, coverage and mutants passing and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail.
+The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make` from an empty build folder with the flow files of commit 1b05f55, which are main's. The pass has finished its tree step and is in the global route, so the current RTL has no final database, sign-off or hand-off views yet.
 
-The thirteenth pass's ECO puts a buffer midway along each long wire that is still over the slew limit behind a fast driver, repairs setup in three rounds with the extracted parasitics read again after each, and repairs input-port hold with 10 ps more margin. Setup misses by 48.0 ps at SS (0.99 ns in all, the smallest miss of any pass), 4 pins are over the slew limit (144 in the twelfth pass) and no input port misses hold, while one S-box scan link misses hold by 1.8 ps at FF. Its clock tree is worse than the twelfth pass's: 4 register clock pins read up to 90.1 ps at TT, behind a pending-line gate whose clock route is slow and a spine buffer that the ECO sized up and routed again. The twelfth pass (runs/twelfth-pass.rst) had the same tree step without the spine split and the earlier ECO, and met every clocks item (53.1 ps at TT) and hold, with setup at -143.7 ps and 144 slew pins. A fourteenth pass, the twelfth pass's routed database through the new ECO, was stopped for lack of memory in its route and has no final figures.
+The last finished layout is the thirteenth pass (runs/thirteenth-pass.rst), whose tree step and routes ran at commit a1a1edc and whose ECO and sign-off ran at be3af4d. It gave SIGNOFF OPEN, with slack, clocks, electrical rules and the line-rate goal open. That database, release 1.1 and every hand-off view made so far hold the RTL before the mend, which has four faults at the ports:
 
-The thirteenth pass laid out the RTL before its two latest changes. The first mends four faults at the ports (runs/port-priority.rst): the active-line table now serves its lines in entry order, a waiting write is promoted after 160 cycles instead of 256, and a memory response matches a read only once the read's request has been transferred. The second sends a tagged write to memory ahead of every read, because reads arriving in every cycle kept a promoted write from memory for up to 427 cycles in the bench (runs/port-priority.rst, Memory send order). With both, the read release stays at 38 cycles, and the mixed line rate by the exact count of empty ring slots is 12.001 cycles a line in the default run and 12.0015 over seeds 11 to 40 (12.001 and 12.0011 before the changes), with a bench figure of 12.01 (12.04). The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
+- A read among writes offered in every cycle at the full line rate is not answered until the writes stop.
+- A write can reach memory up to 480 cycles after its acceptance, against 400.
+- While `mem_req_ready` is low, an offered memory response can wait 246 cycles, against 200.
+- A memory response that names a read whose request has not yet been transferred to memory is taken for that read, and the read is answered with poison.
 
-Neither change has a final database, so layout, timing, power and the hand-off views of the current RTL are open, and the thirteenth pass's figures below are those of the unmended RTL. The fifteenth and sixteenth passes laid out the port mend (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst), and the sixteenth pass's detailed route was at 3 violations after 35 iterations when its runs were ended. The seventeenth pass, the current RTL from an empty build folder, stopped in the tree step at its own check of the scan_en tree on a stale slew reading. The tree step now renews the timing graph before each slew read and passes that check (scan_en at 129.6 ps against 130). The eighteenth pass (runs/eighteenth-pass.rst) took the current RTL from the seventeenth pass's placement through the tree step and the global route. Its tree step clocks the output-port registers one delay buffer late, which took the hold buffers of the global route's second repair round from 995 to 375. Its global route trims the four clock channels again on its own routes, where they had spread over 45 ps of median arrival, and repairs once more after the full route. The stage ends at 441 overflow, -178.2 ps worst setup slack and -31.6 ns in all at SS, and +4.2 ps hold. The detailed route then reached no marker in 16 iterations (2 h 18 min), and on its extraction setup misses by 228.0 ps at SS and hold is met. The ECO's repair brought setup to -59.5 ps and 7.2 ns in all on the extraction, and its route of the changed nets, in its third attempt after two pin-access stops, was ended unfinished with the sign-off run, so no ECO or sign-off of the current RTL has finished.
+The mended RTL serves the active-line table in entry order, promotes a waiting write after 160 cycles instead of 256, matches a memory response only to a read whose request has been transferred, and sends a tagged write to memory ahead of every read. The testbench has a directed case for each fault, and each fails on the RTL before the mend. The read release stays at 38 cycles. The mixed line rate is 12.01 cycles a line in the bench and 12.001 by the count of empty ring slots (12.0015 over seeds 11 to 40), against 12.04 and 12.001 (12.0011) before the mend. The write bound of 400 cycles is met in the bench with 11 cycles to spare, and is not derived.
 
 RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um (45,351 um2) that 48% standard-cell utilization of the frozen netlist gives at 3:2. The outline has stayed fixed since. The RTL changes after freeze each have a run record with their reason. Release 1.0 was the third pass (runs/third-pass.rst) and release 1.1 the fifth (runs/fifth-pass.rst).
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst). The twelfth column comes from commit 3608751 from the tree step on (runs/twelfth-pass.rst), and the thirteenth as given above (runs/thirteenth-pass.rst). The last column gives the current RTL: its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are those of main, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the sixteenth pass, which laid out the port mend without the send change and stopped in detailed route, and the eighteenth, which laid out the current RTL through the detailed route at commit 1b05f55. Earlier passes, the eleventh among them, are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database, and the twelfth and thirteenth passes share their placement.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst) and the thirteenth pass's as given above. Both hold the RTL before the mend. The last column gives the current RTL. Its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are main's, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the nineteenth pass. Earlier passes are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database.
 
-| Target | Required | Release 1.1 (fifth pass) | Twelfth pass | Thirteenth pass | Current RTL (sixteenth and eighteenth passes) | Check |
-| --- | --- | --- | --- | --- | --- | --- |
-| Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.01 bench figure, 12.001 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
-| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
-| Read release (`bench_read_release_cycles`) | at most 40 cycles | 38 | 38 | 38 | 38 | `test=read_latency` |
-| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15 on RTL, netlists not simulated (no final database) | `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
-| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 outline, no final database | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,534 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,989 at synthesis) | `scripts/check_floorplan.py --size` |
-| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
-| Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 7, 39.5% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1, 45.6% over 90% (missed; eighteenth pass, global route) | `scripts/congestion.py` |
-| Global-route overflow after the tree | none | 933 | 765 after the repair rounds | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round (eighteenth pass) | global route |
-| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO | no marker after 16 iterations, before the ECO (eighteenth pass) | `routing` |
-| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,558, none at macro inputs | 3,548, none at macro inputs | 3,329 (eighteenth pass, not traced to their pins) | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 53.1 ps at clock pins, 65.0 ps at a leaf buffer behind a spine tap (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.5, 29.7 and 23.2 ps at SS, TT and FF | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
-| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -143.7 ps at SS (missed), met at TT (+90.7 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | not reached | `slack` |
-| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | met, worst +5.9 ps at FF in shift | -1.8 ps at FF at one S-box scan link in both modes (missed) | not reached | `slack` |
-| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 144 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | not reached | `electrical` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.02%, VSS 0.84% at 0 um, at most 1.10% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | not reached | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (68,421 markers in stock classes) | clean (69,115 markers in stock classes) | not reached | `drc`, `lvs` |
-| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | 108.7 mW | not reached | `power` |
-| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 12 figures over (missed) | 18 figures over (missed) | not reached | `make clock-report` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF FAIL, only on the clocks pending row left with nothing under it; slack, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | not reached | `signoff run` |
+| Target | Required | Release 1.1 (fifth pass) | Thirteenth pass | Current RTL (nineteenth pass) | Check |
+| --- | --- | --- | --- | --- | --- |
+| Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.01 bench figure, 12.001 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
+| Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
+| Read release (`bench_read_release_cycles`) | at most 40 cycles | 38 | 38 | 38 | `test=read_latency` |
+| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15 on RTL, netlists not simulated (no final database) | `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
+| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 outline, no final database | `goals`, `scripts/check_floorplan.py` |
+| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,989 at synthesis) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
+| Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | not reached | `scripts/congestion.py` |
+| Global-route overflow after the tree | none | 933 | 707 after the repair rounds | not reached | global route |
+| Detailed route | no marker | none after the ECO | none after the ECO | not reached | `routing` |
+| Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,548, none at macro inputs | 3,329, none at macro inputs | `flow/cts.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
+| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | not reached | `slack` |
+| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | -1.8 ps at FF at one S-box scan link in both modes (missed) | not reached | `slack` |
+| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | not reached | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | not reached | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (69,115 markers in stock classes) | not reached | `drc`, `lvs` |
+| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | not reached | `power` |
+| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 18 figures over (missed) | not reached | `make clock-report` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF OPEN, with slack, clocks, electrical and goals open | not reached | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -53,25 +56,22 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 48.0 ps at SS in the thirteenth pass (80 endpoints, 0.99 ns in all), on `u_scheduler/loading_entry_q[2]` to `u_scheduler/entry_state[51]`, and is met at TT and FF. The scheduler's logic on that path lies along the south strip from x = 25 to 247 um (runs/twelfth-pass.rst). Release 1.1 missed by 235 ps.
-- Hold misses by 1.8 ps at FF in both modes at one S-box scan link (`u_ring/u_stage0/g_column[2].g_row[3].u_sbox/sum_q[3]` to `sum_q[2]`) in the thirteenth pass. It was not traced. The twelfth pass met hold.
-- The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins in the thirteenth pass, behind a pending-line gate whose clock route is slow and behind a spine buffer that the ECO sized up and routed again. The twelfth pass, without the spine split, met it (53.1 ps). The ECO now leaves trunk and spine buffers at their size, which no pass has yet run, and no pass has yet combined the twelfth pass's clocks with the new ECO (runs/thirteenth-pass.rst).
-- The clock report's own budgets are missed at 18 figures in the thirteenth pass: register insertion 532.8 ps at SS against 480 (414.3 at TT, 346.7 at FF), register skew 108.9, 99.3 and 93.0 ps against 100, 80 and 60, and the slews at TT. The twelfth pass missed 12 figures. The port-register skew is met.
-- 4 pins are over the slew limit at SS in the thirteenth pass (worst 0.41 ns at `place12226/A`) and none over the capacitance limit, after the ECO's wire buffers.
-- The ring and multiplier region has 6 overflow and 39.7% of its gcells over 90% on M2 to M5 on the thirteenth pass's global route (release 1.1: 21 and 48.3%).
-- The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots (12.0015 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run one feeder load loses the line-buffer port in both cycles of its window. Three changes took the loss from 14.2 slots a run to about one or two, and the goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
-- The final database holds 123,854 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
-- The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared, three attempts in the thirteenth pass. The list of such cells is now kept while the routed database is unchanged.
-- No release has been made since release 1.1, and doc/integration.rst still gives its figures.
+- The current RTL has no final database while the nineteenth pass runs. The eighteenth pass, with the same stage inputs, reached a detailed route with no marker, and its ECO repaired setup on the extraction from -228.0 to -59.5 ps at SS before its route was ended unfinished (runs/eighteenth-pass.rst).
+- On the thirteenth pass's final database, setup misses by 48.0 ps at SS (80 endpoints, 0.99 ns in all) and is met at TT and FF. Hold misses by 1.8 ps at FF in both modes at one S-box scan link. The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins, the clock report's own budgets are missed at 18 figures, and 4 pins are over the slew limit at SS (runs/thirteenth-pass.rst).
+- Setup at the global route is set by long wires across the die, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps. The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps (runs/eighteenth-pass.rst).
+- The ring and multiplier region has overflow on every global route so far (1 overflow and 45.6% of its gcells over 90% on M2 to M5 in the eighteenth pass, 6 and 39.7% in the thirteenth, 21 and 48.3% in release 1.1).
+- The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots (12.0015 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run one feeder load loses the line-buffer port in both cycles of its window. The goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
+- The thirteenth pass's final database holds 123,854 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
+- The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared. The list of such cells is kept while the routed database is unchanged.
+- The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
+- The drain trials that catch the send-order fault depend on the run's earlier phases: in the bench three of ten go over the bound on the RTL before the send change. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
 - Two mutants survive: a round-key macro enable stuck high, and the upper line-buffer macro enabled during a parked-tweak read. No port can show either one.
-- The current RTL has no final database. The eighteenth pass's global route ends at 441 overflow (M4 176, M6 161), with setup missed by 178.2 ps and 31.6 ns in all at SS on long cross-die wires, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps (runs/eighteenth-pass.rst). The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps. The detailed route reached no marker, and no ECO or sign-off of the current RTL has finished. The sixteenth pass, the port mend without the send change, reached 542 global-route overflow and was at 3 violations after 35 iterations of its detailed route when its runs were ended (runs/sixteenth-pass.rst).
-- The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
-- The drain trials that catch the send-order fault depend on the run's earlier phases: in the committed bench three of ten go over the bound on the RTL before the send change, where a trace copy had shown 461 cycles. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
+- No release has been made since release 1.1, and doc/integration.rst still gives its figures.
 
 ## Release
 
-Release 1.1 is the final database of the fifth sign-off pass, built by `make signoff` from commit 12621c2. The release run, `signoff run signoff/kintampo_mee.toml --release` on that database in the pass's clone at commit 12621c2, gave SIGNOFF FAIL: 24 checks pass, routing, DRC, LVS, IR and the record among them, and slack, clocks, electrical rules and the line-rate goal fail. The block is not signed off. doc/integration.rst gives the figures that chip integration needs, from this release except where it says otherwise. Later passes have better figures but were not released.
+Release 1.1 is the final database of the fifth sign-off pass, built by `make signoff` from commit 12621c2. The release run, `signoff run signoff/kintampo_mee.toml --release` on that database in the pass's clone at commit 12621c2, gave SIGNOFF FAIL: 24 checks pass, routing, DRC, LVS, IR and the record among them, and slack, clocks, electrical rules and the line-rate goal fail. The block is not signed off, and it holds the RTL before the mend, with the four faults above. doc/integration.rst gives the figures that chip integration needs, from this release except where it says otherwise. Later passes have better figures but were not released.
 
 Release 1.0 was the final database of the third sign-off pass (stage inputs of commit f6a9d2b, checks at 066e46b), and `make signoff` rebuilds it from commit 31eb329. Its release run gave SIGNOFF FAIL with slack, clocks, electrical rules and the line-rate goal failing (runs/third-pass.rst).
 
