@@ -33,3 +33,36 @@ The tree step gives the figures of the eighteenth pass's tree step (``eighteenth
 same scan_en tree (691 drivers, 129.6 ps) and reset tree (515 drivers). That pass started from the seventeenth pass's
 placement on the earlier machine, so synthesis, placement and the tree step repeat exactly on the new machine at the
 same thread count.
+
+Global route
+------------
+
+The global route took 52 minutes and gave the eighteenth pass's figures at every step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst setup at SS
+     - Total setup miss
+     - Worst hold
+   * - first route, after the channel trim (3 buffers)
+     - -293.8 ps
+     - -176.1 ns
+     - -10.7 ps
+   * - repair round 1
+     - -152.7 ps
+     - -72.6 ns
+     - -10.7 ps
+   * - repair round 2
+     - -115.4 ps
+     - -48.8 ns
+     - +5.08 ps
+   * - full route, channel trim (1 buffer) and last repair round
+     - -178.2 ps
+     - -31.6 ns
+     - +4.23 ps
+
+The channel sink medians at SS were 490.1 to 512.0 ps after the first route and its trim, and 573.7 to 589.9 ps after
+the full route and its trim. The stage ends at 441 overflow, with 252 pins over the slew limit on the global routes
+and 29,947 um2 of standard cells.
