@@ -66,3 +66,6 @@ The global route took 52 minutes and gave the eighteenth pass's figures at every
 The channel sink medians at SS were 490.1 to 512.0 ps after the first route and its trim, and 573.7 to 589.9 ps after
 the full route and its trim. The stage ends at 441 overflow, with 252 pins over the slew limit on the global routes
 and 29,947 um2 of standard cells.
+
+``scripts/congestion.py`` on the stage's database gives the ring and multiplier region 1 overflow (M4) and 45.60% of
+its gcells over 90% on M2 to M5 (11,712 of 25,686), as in the eighteenth pass.

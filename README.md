@@ -35,7 +35,7 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,989 at synthesis) | `scripts/check_floorplan.py --size` |
 | Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
-| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | not reached | `scripts/congestion.py` |
+| Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1 (M4), 45.6% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 933 | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round | global route |
 | Detailed route | no marker | none after the ECO | none after the ECO | not reached | `routing` |
 | Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,548, none at macro inputs | 3,329, none at macro inputs | `flow/cts.tcl` |
@@ -59,7 +59,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The current RTL has no final database while the nineteenth pass runs. The eighteenth pass, with the same stage inputs, reached a detailed route with no marker, and its ECO repaired setup on the extraction from -228.0 to -59.5 ps at SS before its route was ended unfinished (runs/eighteenth-pass.rst).
 - On the thirteenth pass's final database, setup misses by 48.0 ps at SS (80 endpoints, 0.99 ns in all) and is met at TT and FF. Hold misses by 1.8 ps at FF in both modes at one S-box scan link. The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins, the clock report's own budgets are missed at 18 figures, and 4 pins are over the slew limit at SS (runs/thirteenth-pass.rst).
 - Setup at the global route is set by long wires across the die, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps. The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps (runs/eighteenth-pass.rst).
-- The ring and multiplier region has overflow on every global route so far (1 overflow and 45.6% of its gcells over 90% on M2 to M5 in the eighteenth pass, 6 and 39.7% in the thirteenth, 21 and 48.3% in release 1.1).
+- The ring and multiplier region has overflow on every global route so far (1 overflow and 45.6% of its gcells over 90% on M2 to M5 in the nineteenth pass, 6 and 39.7% in the thirteenth, 21 and 48.3% in release 1.1).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots (12.0015 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run one feeder load loses the line-buffer port in both cycles of its window. The goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
 - The thirteenth pass's final database holds 123,854 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
 - The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared. The list of such cells is kept while the routed database is unchanged.
