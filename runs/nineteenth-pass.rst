@@ -69,3 +69,12 @@ and 29,947 um2 of standard cells.
 
 ``scripts/congestion.py`` on the stage's database gives the ring and multiplier region 1 overflow (M4) and 45.60% of
 its gcells over 90% on M2 to M5 (11,712 of 25,686), as in the eighteenth pass.
+
+Detailed route
+--------------
+
+The detailed route at 8 threads reached no marker after its 16th iteration, with the eighteenth pass's marker counts
+(70,665, 19,366, 16,751, 1,573, 237, 76, 35, 33 and 33, then 1 until the last). On the new machine it took 59
+minutes, against 2 h 18 min, with a peak of 20.6 GB. The routed design has 1,649,564 vias, as in the eighteenth pass.
+On the ECO's extraction, before its repair, setup misses by 228.0 ps and 90.9 ns in all at SS, hold is met (+3.36
+ps), and 428 pins are over the slew limit, again the eighteenth pass's figures.

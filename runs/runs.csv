@@ -160,3 +160,4 @@ eighteenth-route,detailed route of the eighteenth pass (8 threads; 2 h 18 min; n
 nineteenth-place,placement of the current RTL from an empty build folder (5dff91a; flow files of 1b05f55; new machine; 6 threads),-3.95,-11,,,,28488,,nineteenth-pass.rst
 nineteenth-cts,tree step of nineteenth-place (the figures of eighteenth-cts to the last digit),-11.82,-89,4.82,,,29846,,nineteenth-pass.rst
 nineteenth-grt,global route of nineteenth-cts (the figures of eighteenth-grt at every step; 52 min),-178.2,-31569,4.23,441,,29947,,nineteenth-pass.rst
+nineteenth-route,detailed route of nineteenth-grt (8 threads; 59 min; no marker after the 16th iteration; figures from the ECO extraction before its repair; 428 slew pins),-228.0,-90936,3.36,441,0,,,nineteenth-pass.rst

@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py` (the RTL before the mend): the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
 
-The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make` from an empty build folder with the flow files of commit 1b05f55, which are main's. The pass has repeated the eighteenth pass exactly through its global route (441 overflow, -178.2 ps worst setup at SS) and is in the detailed route, so the current RTL has no final database, sign-off or hand-off views yet.
+The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make` from an empty build folder with the flow files of commit 1b05f55, which are main's. The pass has repeated the eighteenth pass exactly through its global route (441 overflow, -178.2 ps worst setup at SS) and through a detailed route with no marker, and is in its ECO, so the current RTL has no final database, sign-off or hand-off views yet.
 
 The last finished layout is the thirteenth pass (runs/thirteenth-pass.rst), whose tree step and routes ran at commit a1a1edc and whose ECO and sign-off ran at be3af4d. It gave SIGNOFF OPEN, with slack, clocks, electrical rules and the line-rate goal open. That database, release 1.1 and every hand-off view made so far hold the RTL before the mend, which has four faults at the ports:
 
@@ -37,7 +37,7 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1 (M4), 45.6% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 933 | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round | global route |
-| Detailed route | no marker | none after the ECO | none after the ECO | not reached | `routing` |
+| Detailed route | no marker | none after the ECO | none after the ECO | no marker after 16 iterations, before the ECO | `routing` |
 | Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,548, none at macro inputs | 3,329, none at macro inputs | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
