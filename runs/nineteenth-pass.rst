@@ -78,3 +78,39 @@ The detailed route at 8 threads reached no marker after its 16th iteration, with
 minutes, against 2 h 18 min, with a peak of 20.6 GB. The routed design has 1,649,564 vias, as in the eighteenth pass.
 On the ECO's extraction, before its repair, setup misses by 228.0 ps and 90.9 ns in all at SS, hold is met (+3.36
 ps), and 428 pins are over the slew limit, again the eighteenth pass's figures.
+
+ECO
+---
+
+The ECO of main took 20 minutes to its route and repeated the eighteenth pass's repair: no clock driver over its
+slew limit, 66 slow drivers sized up, 55 buffers on long wires, and three setup rounds on the extraction read again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - Worst setup at SS
+     - Total setup miss
+   * - before the repair
+     - -228.0 ps
+     - -90.9 ns
+   * - setup round 1
+     - -97.1 ps
+     - -19.5 ns
+   * - setup round 2
+     - -74.5 ps
+     - -11.4 ns
+   * - setup round 3
+     - -59.5 ps
+     - -7.2 ns
+
+Hold ended at +10.0 ps in func and +7.3 ps in shift on the ECO's own estimate. It changed 323 cells, swapped 678 to
+another threshold voltage in place, and routed 691 nets again. The route stopped on pins without an access point in
+its first three attempts, each after 14 to 17 minutes, on the first two cells of the eighteenth pass and then on a
+third:
+
+.. code-block:: text
+
+   eco: u_pending/g_entry\[5\].key\[2\]$_DFF_P_/SI has no access point; its cell is routed again
+   eco: u_mem_port/arrival_line\[213\]$_SDFF_PN0_/SE has no access point; its cell is routed again
+   eco: u_pending/g_entry\[53\].fold\[11\]$_DFF_P_/SE has no access point; its cell is routed again
