@@ -114,3 +114,18 @@ third:
    eco: u_pending/g_entry\[5\].key\[2\]$_DFF_P_/SI has no access point; its cell is routed again
    eco: u_mem_port/arrival_line\[213\]$_SDFF_PN0_/SE has no access point; its cell is routed again
    eco: u_pending/g_entry\[53\].fold\[11\]$_DFF_P_/SE has no access point; its cell is routed again
+   eco: u_pending/g_entry\[31\].fold\[15\]$_DFF_P_/D has no access point; its cell is routed again
+
+The fourth attempt passed pin access and stopped in its routing iterations, at 403 markers, after 37 minutes. A probe
+of the routed database and the ECO's repaired database shows all four cells unchanged by the ECO (the same SDFHx1
+master, place and orientation, with every net still wired), so the stops come from the router's pin access beside
+the nets that the ECO cleared, not from a change of the cells themselves.
+
+The fifth attempt cleared 20 more nets for the four cells and routed clean after 12 iterations in 23 minutes
+(25,576, 3,691, 2,387, 356, 62, 15, 10, 10, then 1 until the last, at a peak of 20.8 GB). The ECO took 2 h 5 min in
+all, 1 h 45 min of it in the five route attempts. ``make final`` then placed 519,086 instances with fill, and the GDS
+check passed.
+
+The final database, drawn by ``scripts/layout_picture.py``:
+
+.. image:: nineteenth-pass.png
