@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py` (the RTL before the mend): the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
 
-The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make` from an empty build folder with the flow files of commit 1b05f55, which are main's. The pass has repeated the eighteenth pass exactly through its global route (441 overflow, -178.2 ps worst setup at SS) and through a detailed route with no marker, and is in its ECO, so the current RTL has no final database, sign-off or hand-off views yet.
+The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make` from an empty build folder with the flow files of commit 1b05f55, which are main's. The pass repeated the eighteenth pass exactly through its global route (441 overflow, -178.2 ps worst setup at SS) and its detailed route (no marker). Its ECO repaired setup on the extraction to -59.5 ps at SS and routed clean in its fifth attempt, and the final database and GDS were written. No sign-off run of that database has finished, so the current RTL has no sign-off or hand-off views yet.
 
 The last finished layout is the thirteenth pass (runs/thirteenth-pass.rst), whose tree step and routes ran at commit a1a1edc and whose ECO and sign-off ran at be3af4d. It gave SIGNOFF OPEN, with slack, clocks, electrical rules and the line-rate goal open. That database, release 1.1 and every hand-off view made so far hold the RTL before the mend, which has four faults at the ports:
 
@@ -37,7 +37,7 @@ The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-p
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1 (M4), 45.6% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 933 | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round | global route |
-| Detailed route | no marker | none after the ECO | none after the ECO | no marker after 16 iterations, before the ECO | `routing` |
+| Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO (no marker after 16 iterations before it) | `routing` |
 | Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,548, none at macro inputs | 3,329, none at macro inputs | `flow/cts.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
 | Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
@@ -56,7 +56,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The current RTL has no final database while the nineteenth pass runs. The eighteenth pass, with the same stage inputs, reached a detailed route with no marker, and its ECO repaired setup on the extraction from -228.0 to -59.5 ps at SS before its route was ended unfinished (runs/eighteenth-pass.rst).
+- The nineteenth pass's final database of the current RTL has no finished sign-off run. Its ECO repaired setup on the extraction from -228.0 to -59.5 ps at SS (7.2 ns in all), so setup is expected to stay open (runs/nineteenth-pass.rst).
 - On the thirteenth pass's final database, setup misses by 48.0 ps at SS (80 endpoints, 0.99 ns in all) and is met at TT and FF. Hold misses by 1.8 ps at FF in both modes at one S-box scan link. The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins, the clock report's own budgets are missed at 18 figures, and 4 pins are over the slew limit at SS (runs/thirteenth-pass.rst).
 - Setup at the global route is set by long wires across the die, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps. The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps (runs/eighteenth-pass.rst).
 - The ring and multiplier region has overflow on every global route so far (1 overflow and 45.6% of its gcells over 90% on M2 to M5 in the nineteenth pass, 6 and 39.7% in the thirteenth, 21 and 48.3% in release 1.1).
