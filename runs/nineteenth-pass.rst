@@ -129,3 +129,67 @@ check passed.
 The final database, drawn by ``scripts/layout_picture.py``:
 
 .. image:: nineteenth-pass.png
+
+Sign-off
+--------
+
+``make signoff`` then ran the sign-off command and the project's own checks on the final database, at commit
+c5c1485 with ``SIGNOFF_THREADS=10``, in 48 minutes with the final database and GDS. The command gave::
+
+   SIGNOFF OPEN kintampo_mee (not signed off): 23 passed; open: slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Nineteenth pass
+     - Thirteenth pass (RTL before the mend)
+   * - setup at SS, TT and FF
+     - -118.6 ps (560 endpoints, 9.36 ns), +51.3 ps, +128.5 ps
+     - -48.0 ps (80 endpoints, 0.99 ns), +116.5 ps, met
+   * - worst hold, both modes
+     - +9.7 ps at FF
+     - -1.8 ps at FF
+   * - clock-pin slew at TT
+     - 67.9 ps at 2 pins
+     - 90.1 ps at 4 pins
+   * - port-register skew at SS, TT and FF
+     - 47.9, 36.0 and 33.1 ps
+     - 42.3, 38.5 and 37.4 ps
+   * - pins over the slew limit at SS
+     - 7 (worst 0.36 ns)
+     - 4 (worst 0.41 ns)
+   * - static IR drop at 0 um, worst of 5 to 15 um
+     - VDD 1.01%, VSS 1.02%, 1.09%
+     - VDD 1.04%, VSS 0.85%, 1.12%
+   * - power in the workload
+     - 111.3 mW
+     - 108.7 mW
+   * - standard cells (own check)
+     - 124,151
+     - 123,854
+   * - DRC markers in stock classes
+     - 69,826
+     - 69,115
+   * - clock report figures over budget
+     - 14
+     - 18
+
+The benches pass on RTL and on both netlists (15 of 15, 24 of 24 gate-level items), with the line rate at 12.01
+cycles and the read release at 38. Coverage is 100% of lines and branches, and 29 of 30 mutants and 19 of 20 in
+control are caught. Routing, DRC, LVS, IR, power, equivalence and crossings pass. Of the project's own checks, the
+scan shift, reset, scan capture, floorplan, view and IR-offset checks pass, and the size (124,151 cells against
+115,000), congestion, line-rate (12.001 from ring slots) and clock-report checks fail. The run wrote its figures to
+runs/signoff.csv.
+
+The worst setup path runs from ``mem_rsp_id[4]`` through ``hold25706`` (HB4xp67, 156 ps), which the ECO put at the
+port for the input-port hold margin, and through the pending-line table's match logic to ``u_mem_port/match_q``. Its
+input delay is taken from the mean port-register clock arrival (575 ps at SS) and the capture register is clocked at
+506 ps. The ECO's own estimate after its repair was -59.5 ps, so the extraction of the routed ECO differs from it by
+59 ps at the worst endpoint. Neither was traced further.
+
+Not checked
+-----------
+
+The 560 setup endpoints were not grouped by cause, and the hold buffers of the tree step, the global route and the
+ECO were not traced to their pins. No release run was made of this database.

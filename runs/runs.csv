@@ -162,3 +162,4 @@ nineteenth-cts,tree step of nineteenth-place (the figures of eighteenth-cts to t
 nineteenth-grt,global route of nineteenth-cts (the figures of eighteenth-grt at every step; 52 min),-178.2,-31569,4.23,441,,29947,,nineteenth-pass.rst
 nineteenth-route,detailed route of nineteenth-grt (8 threads; 59 min; no marker after the 16th iteration; figures from the ECO extraction before its repair; 428 slew pins),-228.0,-90936,3.36,441,0,,,nineteenth-pass.rst
 nineteenth-eco,ECO of nineteenth-route (the repair of the eighteenth pass; routed clean in its fifth attempt after four pin-access stops; setup from the repair estimate on the extraction),-59.5,-7212,10.0,,0,,,nineteenth-pass.rst
+nineteenth-final,final database of the nineteenth pass (make signoff at c5c1485: SIGNOFF OPEN; 124151 cells; 7 slew pins at SS; clock-pin slew 67.9 ps at TT),-118.6,-9360,9.7,441,0,17562,124151,nineteenth-pass.rst

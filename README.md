@@ -2,13 +2,13 @@
 
 Kintampo-MEE is a memory encryption engine with integrity protection, built as one flat hard macro (`kintampo_mee`) on the ASAP7 kit at 1.0 GHz. It sits between a mesh stop and one DDR5 channel controller. Every 64-byte line is encrypted with XTS-AES-128 under one of 32 key IDs and carries a 32-bit tag in the controller's sideband bits. Read data is released only when its tag matches, and a mismatch is answered with poison. Five AES round stages in a ring, shared by the tweak, data and tag passes, give a line every 12 cycles. Nine SRAM macros hold the round keys, the hash-key powers and 64 pending lines.
 
-![Final database of the thirteenth sign-off pass](runs/thirteenth-pass.png)
+![Final database of the nineteenth sign-off pass](runs/nineteenth-pass.png)
 
-The picture shows the final database of the thirteenth sign-off pass, drawn by `scripts/layout_picture.py` (the RTL before the mend): the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/eleventh-pass.png).
+The picture shows the final database of the nineteenth sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/thirteenth-pass.png).
 
-The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make` from an empty build folder with the flow files of commit 1b05f55, which are main's. The pass repeated the eighteenth pass exactly through its global route (441 overflow, -178.2 ps worst setup at SS) and its detailed route (no marker). Its ECO repaired setup on the extraction to -59.5 ps at SS and routed clean in its fifth attempt, and the final database and GDS were written. No sign-off run of that database has finished, so the current RTL has no sign-off or hand-off views yet.
+The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make signoff` from an empty build folder with the flow files of commit 1b05f55, which are main's, and signed off at commit c5c1485. The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches on RTL and both netlists, coverage and mutants passing, and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail, and its scan, reset, floorplan, view and IR-offset checks pass. Setup misses by 118.6 ps at SS on an input-port path, hold is met at every corner, 2 clock pins read 67.9 ps at TT against 60, and 7 pins are over the slew limit at SS.
 
-The last finished layout is the thirteenth pass (runs/thirteenth-pass.rst), whose tree step and routes ran at commit a1a1edc and whose ECO and sign-off ran at be3af4d. It gave SIGNOFF OPEN, with slack, clocks, electrical rules and the line-rate goal open. That database, release 1.1 and every hand-off view made so far hold the RTL before the mend, which has four faults at the ports:
+The thirteenth pass (runs/thirteenth-pass.rst), the last layout before it, ran its tree step and routes at commit a1a1edc and its ECO and sign-off at be3af4d, and gave SIGNOFF OPEN with the same four checks open. That database, release 1.1 and every hand-off view made before the nineteenth pass hold the RTL before the mend, which has four faults at the ports:
 
 - A read among writes offered in every cycle at the full line rate is not answered until the writes stop.
 - A write can reach memory up to 480 cycles after its acceptance, against 400.
@@ -21,34 +21,34 @@ RTL freeze is declared at commit a8e2878, with the outline of 260.82 x 173.88 um
 
 ## Targets
 
-The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst) and the thirteenth pass's as given above. Both hold the RTL before the mend. The last column gives the current RTL. Its bench, coverage and mutant figures come from `signoff run signoff/kintampo_mee.toml --only lock,design,bench,coverage,mutants` at commit bc9d334, whose RTL and bench are main's, its line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL, and its layout rows from the nineteenth pass. Earlier passes are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database.
+The release 1.1 column comes from the fifth pass at commit 12621c2 (runs/fifth-pass.rst) and the thirteenth pass's as given above. Both hold the RTL before the mend. The last column gives the current RTL from the nineteenth pass's `make signoff` at commit c5c1485, and its slot-count line-rate figures from `make line-rate` and `make -C tests/slot_trace trace` on the same RTL. Earlier passes are in runs/. The crossing rows come from `scripts/crossings.py` on the placed database.
 
 | Target | Required | Release 1.1 (fifth pass) | Thirteenth pass | Current RTL (nineteenth pass) | Check |
 | --- | --- | --- | --- | --- | --- |
 | Line rate, mixed reads and writes | at most 12.0 cycles | 12.04 bench figure, 12.001 from ring slots (missed) | 12.04 bench figure, 12.001 from ring slots (missed) | 12.01 bench figure, 12.001 from ring slots, 12.002 with one read in ten (missed) | `test=workload`, `make line-rate` |
 | Line rate, reads alone and writes alone | at most 12.0 cycles | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | 12.000 and 12.000 from ring slots | `make line-rate` |
 | Read release (`bench_read_release_cycles`) | at most 40 cycles | 38 | 38 | 38 | `test=read_latency` |
-| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15 on RTL, netlists not simulated (no final database) | `bench`, `gatesim` |
+| Testbench on RTL and on the routed netlist | every run passes | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | 15 of 15, 24 of 24 gate-level items | `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | `mutants` |
-| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 outline, no final database | `goals`, `scripts/check_floorplan.py` |
-| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | no final database (102,989 at synthesis) | `scripts/check_floorplan.py --size` |
-| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 49.5% at the floorplan | `scripts/check_floorplan.py` |
+| Die area (locked) | at most 45,351.4 um2 | 45,351 um2 | 45,351 um2 | 45,351 um2 | `goals`, `scripts/check_floorplan.py` |
+| Standard cells, final database | about 50,000 placed cells (requirements); at most 115,000 in the plan, which the own check uses | 122,920 (missed against both) | 123,854 (missed against both, 2.5 times the requirements' figure) | 124,151 (missed against both) | `scripts/check_floorplan.py --size` |
+| Standard-cell utilization | 48% at RTL freeze | 49.4% in the frozen outline | 50.1% in the frozen outline | 50.0% in the frozen outline | `scripts/check_floorplan.py` |
 | Macro stacks and strips | at most 60% of their tracks | 49% over the second stack, every region inside | 35% over the second stack, every region inside | not measured | `scripts/crossings.py` |
 | Ring and multiplier congestion | no overflow, no gcell over 90% on M2 to M5 | overflow 21, 48.3% over 90% (missed) | overflow 6, 39.7% over 90% (missed) | overflow 1 (M4), 45.6% over 90% (missed) | `scripts/congestion.py` |
 | Global-route overflow after the tree | none | 933 | 707 after the repair rounds | 441 after the repair rounds, a full route and a last repair round | global route |
 | Detailed route | no marker | none after the ECO | none after the ECO | none after the ECO (no marker after 16 iterations before it) | `routing` |
 | Hold buffers from the tree step | reported | 3,101, none at macro inputs | 3,548, none at macro inputs | 3,329, none at macro inputs | `flow/cts.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | not reached | `clocks`, `make clock-report` |
-| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.3, 38.5 and 37.4 ps at SS, TT and FF | not reached | `clocks`, `make clock-report` |
-| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | not reached | `slack` |
-| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | -1.8 ps at FF at one S-box scan link in both modes (missed) | not reached | `slack` |
-| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | not reached | `electrical` |
-| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | not reached | `ir`, `make ir-offsets` |
-| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (69,115 markers in stock classes) | not reached | `drc`, `lvs` |
-| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | not reached | `power` |
-| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 18 figures over (missed) | not reached | `make clock-report` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF OPEN, with slack, clocks, electrical and goals open | not reached | `signoff run` |
+| Clock-pin slew at TT | at most 60 ps | 52.4 ps at clock pins, 86.6 ps at a trunk buffer (missed) | 90.1 ps at 4 clock pins, 102.0 ps at a gate (missed) | 67.9 ps at 2 clock pins, 136.3 ps at a trunk buffer (missed) | `clocks`, `make clock-report` |
+| Port-register skew, every corner | at most 50 ps | 54.8, 56.8 and 56.2 ps at SS, TT and FF (missed) | 42.3, 38.5 and 37.4 ps at SS, TT and FF | 47.9, 36.0 and 33.1 ps at SS, TT and FF | `clocks`, `make clock-report` |
+| Setup, func | no violation | -234.8 ps at SS (missed), met at TT (+5.5 ps) and FF | -48.0 ps at SS (missed), met at TT (+116.5 ps) and FF | -118.6 ps at SS (missed), met at TT (+51.3 ps) and FF | `slack` |
+| Hold at SS and FF, both modes | no violation | met, worst +9.1 ps at FF | -1.8 ps at FF at one S-box scan link in both modes (missed) | met, worst +9.7 ps at FF | `slack` |
+| Slew, capacitance and fanout | no violation | 2,223 slew pins at SS, no capacitance pin (missed) | 4 slew pins at SS, no capacitance pin (missed) | 7 slew pins at SS, no capacitance pin (missed) | `electrical` |
+| Static IR drop, offsets 0 to 15 um to the M8 grid | at most 2% per rail | VDD 0.78%, VSS 0.94% at 0 um, at most 0.97% at the others | VDD 1.04%, VSS 0.85% at 0 um, at most 1.12% at the others | VDD 1.01%, VSS 1.02% at 0 um, at most 1.09% at the others | `ir`, `make ir-offsets` |
+| DRC and LVS | no class of error beyond a stock block's | clean (68,430 markers in stock classes) | clean (69,115 markers in stock classes) | clean (69,826 markers in stock classes) | `drc`, `lvs` |
+| Power in the sustained workload | reported | 106.7 mW | 108.7 mW | 111.3 mW | `power` |
+| Clock report budgets | insertion, skew and slew within doc/spec.rst | 20 figures over (missed) | 18 figures over (missed) | 14 figures over (missed) | `make clock-report` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` on clocks (port-register skew), with slack, electrical and goals open; release run SIGNOFF FAIL on slack, clocks, electrical and goals | SIGNOFF OPEN, with slack, clocks, electrical and goals open | SIGNOFF OPEN, with slack, clocks, electrical and goals open | `signoff run` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views and are estimates.
 
@@ -56,12 +56,13 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The nineteenth pass's final database of the current RTL has no finished sign-off run. Its ECO repaired setup on the extraction from -228.0 to -59.5 ps at SS (7.2 ns in all), so setup is expected to stay open (runs/nineteenth-pass.rst).
-- On the thirteenth pass's final database, setup misses by 48.0 ps at SS (80 endpoints, 0.99 ns in all) and is met at TT and FF. Hold misses by 1.8 ps at FF in both modes at one S-box scan link. The clock-pin slew at TT is 90.1 ps against 60 at 4 register pins, the clock report's own budgets are missed at 18 figures, and 4 pins are over the slew limit at SS (runs/thirteenth-pass.rst).
+- Setup misses by 118.6 ps at SS in the nineteenth pass (560 endpoints, 9.36 ns in all) and is met at TT and FF. The worst path runs from `mem_rsp_id[4]` through a 156 ps hold buffer, which the ECO's input-port hold margin put at the port, to `u_mem_port/match_q`. The ECO's own estimate after its repair was -59.5 ps (runs/nineteenth-pass.rst).
+- 2 register clock pins read 67.9 ps at TT against 60, and the clock report's own budgets are missed at 14 figures, among them register insertion (628.3 ps at SS against 480) and register skew (104.6 ps at SS against 100, 66.4 ps at FF against 60). The port-register skew is met.
+- 7 pins are over the slew limit at SS (worst 0.36 ns at `u_tag_check/place12476/A` against 0.32) and none over the capacitance limit.
 - Setup at the global route is set by long wires across the die, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps. The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps (runs/eighteenth-pass.rst).
 - The ring and multiplier region has overflow on every global route so far (1 overflow and 45.6% of its gcells over 90% on M2 to M5 in the nineteenth pass, 6 and 39.7% in the thirteenth, 21 and 48.3% in release 1.1).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots (12.0015 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run one feeder load loses the line-buffer port in both cycles of its window. The goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
-- The thirteenth pass's final database holds 123,854 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
+- The nineteenth pass's final database holds 124,151 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
 - The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared. The list of such cells is kept while the routed database is unchanged.
 - The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
 - The drain trials that catch the send-order fault depend on the run's earlier phases: in the bench three of ten go over the bound on the RTL before the send change. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
@@ -75,7 +76,7 @@ Release 1.1 is the final database of the fifth sign-off pass, built by `make sig
 
 Release 1.0 was the final database of the third sign-off pass (stage inputs of commit f6a9d2b, checks at 066e46b), and `make signoff` rebuilds it from commit 31eb329. Its release run gave SIGNOFF FAIL with slack, clocks, electrical rules and the line-rate goal failing (runs/third-pass.rst).
 
-`make views` writes the hand-off views from the final database into `build/views`, and `scripts/check_views.py` reads them back. Both ran and passed in the fifth and the tenth to thirteenth passes.
+`make views` writes the hand-off views from the final database into `build/views`, and `scripts/check_views.py` reads them back. Both ran and passed in the fifth, the tenth to thirteenth and the nineteenth passes.
 
 | View | Files |
 | --- | --- |
@@ -117,7 +118,7 @@ Other targets:
 | `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
 | `make port-slack` | gives the worst path from or to each interface's ports at SS (setup) and FF (hold) on the final database with the views' SPEF |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (three to four hours; the sixth pass took 2 h 55 min, with 58 min of detailed route and 34 min of the ECO's route) |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (the nineteenth pass took 5 h 22 min from an empty build folder, with 59 min of detailed route and 1 h 45 min of the ECO's route) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
 | `make scan-enable-report` | walks the `scan_en` tree and gives each level's buffers, fanout and worst load slew and the pins over the slew limit, on the global routes unless `SCAN_ENABLE_DATABASE` and `SCAN_ENABLE_PARASITICS` (a SPEF file, `global_routing` or `placement`) say otherwise |
 | `openroad -python -exit scripts/crossings.py DB` | counts the nets that cross each macro stack and strip of a placed database against their free tracks |
