@@ -17,7 +17,7 @@ final_SETTINGS := DESIGN VT_TAGS
 gds_SETTINGS := DESIGN VT_TAGS
 views_SETTINGS := DESIGN VT_TAGS
 
-.PHONY: final gds views clock-report clock-report-cts port-slack power-sources ir-offsets signoff
+.PHONY: final gds views clock-report clock-report-cts port-slack setup-causes power-sources ir-offsets signoff
 
 # Final database, DEF and netlist
 # This file is included after flow/flow.mk, whose stamps, settings and tool commands it uses.
@@ -84,6 +84,13 @@ port-slack: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN)_SS.spef $(VIEWS_BUI
 		PORT_CORNER=$$corner PORT_DATABASE=$(FLOW_BUILD)/final.odb PORT_SPEF=$(VIEWS_BUILD)/$(DESIGN)_$$corner.spef \
 			$(OPENROAD) scripts/port_slack.tcl 2>&1 | tee $(FLOW_BUILD)/logs/port_slack_$$corner.log | grep -E '^port_slack:|ERROR|Error' || exit 1; \
 	done
+
+# Failing setup endpoints grouped by cause, by default on the final database at SS
+CAUSE_DATABASE ?= $(FLOW_BUILD)/final.odb
+CAUSE_SPEF ?= $(VIEWS_BUILD)/$(DESIGN)_SS.spef
+setup-causes: $(CAUSE_DATABASE) $(CAUSE_SPEF)
+	@set -o pipefail; CAUSE_DATABASE=$(CAUSE_DATABASE) CAUSE_SPEF=$(CAUSE_SPEF) $(OPENROAD) scripts/setup_causes.tcl 2>&1 | \
+		tee $(FLOW_BUILD)/logs/setup_causes.log | grep -E '^causes:|worst slack|ERROR|Error'
 
 # IR feed points, checked against the committed copy
 # signoff reads signoff/power_sources.toml, so a copy that no longer matches the outline fails here.
