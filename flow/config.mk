@@ -110,10 +110,18 @@ ROUTE_END_ITERATION := 63
 
 # Timing ECO on the routed database
 ECO_PASSES := 4
-# Rounds of setup repair, each on the extracted parasitics again
-ECO_SETUP_ROUNDS := 3
+# Rounds of setup repair, each on the extracted parasitics again. The nineteenth pass's three rounds gave -97.1,
+# -74.5 and -59.5 ps and still gained about 15 ps a round (runs/nineteenth-pass.rst).
+ECO_SETUP_ROUNDS := 6
+# Moves of the setup rounds: threshold-voltage swaps alone keep every route
+ECO_SETUP_SEQUENCE := vt_swap
+# Most rounds of threshold-voltage swaps on the extraction of the routed ECO
+ECO_SWAP_ROUNDS := 8
 # The ECO repairs the hold of input ports this much (ps) beyond HOLD_MARGIN
 PORT_HOLD_MARGIN := 10
+# The ECO's hold repair first leaves alone every net whose worst setup slack is under this (ps), the delay of the
+# largest hold buffer (HB4xp67) at SS
+HOLD_SETUP_GUARD := 160
 # Clock drivers are sized up in the ECO until their loads are 10% under this slew at TT (ps)
 CLOCK_SLEW_LIMIT := 60
 # The ECO's detailed route is started again after each pin-access stop, up to this many times. The ninth pass

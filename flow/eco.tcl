@@ -208,7 +208,7 @@ puts "eco: repair"
 # -143.7 ps on nets that the ECO had not routed again (runs/twelfth-pass.rst). A swap changes no route, so the
 # extracted parasitics are read again after each round, and the next round starts from the routed slack.
 for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -max_passes $::env(ECO_PASSES)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE) -max_passes $::env(ECO_PASSES)
     estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $out/eco.spef
@@ -228,10 +228,91 @@ proc tighten_port_hold {} {
     set_input_delay {*}$::outside -min -add_delay [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
 }
 
+# Keep the hold buffers off setup-critical nets
+# The hold repair weighs a buffer against the best setup slack among the loads that it takes, and afterwards only
+# against the design's worst setup slack. A net with a short and a long path through the same load can thus get a
+# buffer in front of the long path: in the nineteenth pass an input port's hold buffer (HB4xp67, 156 ps at SS) sat in
+# front of the pending-line match, whose path then missed setup by 118.6 ps (runs/nineteenth-pass.rst). The repair
+# therefore first runs with every net whose worst setup slack is under HOLD_SETUP_GUARD held untouched, so that it
+# puts its buffers on the short branches behind the point where the paths part. A second run without the guard
+# repairs only what the first one could not.
+proc setup_critical_nets {guard} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set drivers 0
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+        incr drivers
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $guard} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                set db_net [sta::sta_to_db_net $net]
+                dict set nets [$db_net getName] $db_net
+            }
+        }
+    }
+    foreach port [all_inputs -no_clocks] {
+        incr drivers
+        set slack [get_property $port slack_max]
+        if {$slack ne "INF" && $slack < $guard} {
+            set term [sta::sta_to_db_port $port]
+            if {[$term getNet] ne "NULL"} {
+                dict set nets [[$term getNet] getName] [$term getNet]
+            }
+        }
+    }
+    if {$drivers == 0} {
+        error "eco: no driver pin read for the hold guard"
+    }
+    return [dict values $nets]
+}
+
+# Report the hold buffers that the ECO added with the worst setup slack through each
+proc report_hold_buffers {label} {
+    global block before
+    set count 0
+    set failing 0
+    set worst ""
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr count
+        set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+        if {$slack < 0} {
+            incr failing
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    puts "eco: $label: $count hold buffers added, $failing of them on paths that miss setup\
+        [expr {$worst eq "" ? "" : [format "(worst %.1f ps)" $worst]}]"
+}
+
+proc repair_hold_guarded {buffer_percent} {
+    set guarded {}
+    foreach net [setup_critical_nets $::env(HOLD_SETUP_GUARD)] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend guarded $net
+        }
+    }
+    puts "eco: [llength $guarded] nets under $::env(HOLD_SETUP_GUARD) ps of setup slack held from the hold repair"
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $buffer_percent
+    foreach net $guarded {
+        $net setDoNotTouch 0
+    }
+    report_hold_buffers "with the guard"
+    puts "eco: hold repair without the guard, for what is left"
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $buffer_percent
+    report_hold_buffers "without the guard"
+}
+
 # Repair hold with the kit's hold buffers
 tighten_port_hold
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+repair_hold_guarded 5
 
 # Repair hold in shift mode
 # The functional mode holds scan_en by case analysis, so its paths to the scan-enable pins are timed in shift only.
@@ -242,7 +323,7 @@ read_sdc $::env(SHIFT_SDC)
 tighten_port_hold
 puts "eco: hold in shift mode"
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+repair_hold_guarded 1
 report_worst_slack -min
 read_constraints
 set_dont_use $::env(DONT_USE)

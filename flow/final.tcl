@@ -1,6 +1,6 @@
 # Kintampo-MEE final database
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/eco.odb
+read_db $out/eco_swap.odb
 
 # Check the placement
 puts "final: checking the placement of [llength [[ord::get_db_block] getInsts]] instances"

@@ -5,12 +5,12 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_splash -exit
-PROGRESS := { grep --line-buffered -E '^(synth|scan|floorplan|pdn|place|cts|grt|route|eco|paths|check|congestion):|ERROR|Error|Warning: There|worst slack|tns' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|scan|floorplan|pdn|place|cts|grt|route|eco|eco_swap|paths|check|congestion):|ERROR|Error|Warning: There|worst slack|tns' || true; }
 
 export DESIGN PLATFORM_DIR FLOW_DIR FLOW_BUILD THREADS FUNC_SDC SHIFT_SDC RTL_FILES
 export VT_TAGS CLOCK_PERIOD_PS KEEP_MIN_COST DONT_USE
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y STACK_GAP MIN_CHANNEL_WIDTH PIN_CORNER_SPACE DATA_PIN_PITCH CONTROL_PIN_PITCH PINCH_LIMIT FACE_WIDTH FACE_DENSITY FENCE_DENSITY
-export M7_STRAP_PITCH PLACE_DENSITY PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR ROUTE_THREADS ROUTE_END_ITERATION ECO_PASSES PORT_HOLD_MARGIN ECO_SETUP_ROUNDS
+export M7_STRAP_PITCH PLACE_DENSITY PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR ROUTE_THREADS ROUTE_END_ITERATION ECO_PASSES PORT_HOLD_MARGIN ECO_SETUP_ROUNDS HOLD_SETUP_GUARD ECO_SETUP_SEQUENCE ECO_SWAP_ROUNDS
 export CLOCK_SLEW_LIMIT
 export CLOCK_LEAF_BUFFER CLOCK_LEAF_GATE CLOCK_DRIVER_SLEW CLOCK_LEAF_FANOUT CLOCK_LEAF_SPAN CLOCK_TAP_FANOUT CLOCK_MACRO_LEVEL CLOCK_PORT_LEVEL
 export CLOCK_TRIM_STEP CLOCK_TRIM_SIZES CLOCK_TRUNK_SPAN CLOCK_SKEW_SS CLOCK_SKEW_FF
@@ -29,7 +29,8 @@ cts_SETTINGS := SETUP_MARGIN HOLD_MARGIN CLOCK_LEAF_BUFFER CLOCK_LEAF_GATE CLOCK
 grt_SETTINGS := SETUP_MARGIN HOLD_MARGIN GRT_ITERATIONS GRT_REPAIR CLOCK_TRIM_STEP
 route_SETTINGS := ROUTE_END_ITERATION
 eco_clock_SETTINGS := CLOCK_SLEW_LIMIT
-eco_SETTINGS := SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN ROUTE_THREADS ECO_PASSES ECO_SETUP_ROUNDS
+eco_SETTINGS := SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN HOLD_SETUP_GUARD ROUTE_THREADS ECO_PASSES ECO_SETUP_ROUNDS ECO_SETUP_SEQUENCE
+eco_swap_SETTINGS := SETUP_MARGIN HOLD_MARGIN ECO_PASSES ECO_SWAP_ROUNDS
 
 # Stamp files by content
 # A stage reruns when the content of an input changes, not its date. Each input has a hash stamp that is rewritten
@@ -97,8 +98,11 @@ $(FLOW_BUILD)/eco_repair.odb: $(call hashes,$(FLOW_BUILD)/route.odb $(FLOW_BUILD
 # A DRT-1231 stop names one or more pins of unchanged cells. Every such cell is listed, and the next attempt routes
 # all its nets again. The list is kept for a repair on the same routed database, since the twelfth pass's database
 # stopped on the same two cells in the same order under two different repairs. It is started afresh when the routed
-# database changes.
-$(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route.tcl flow/setup.tcl) $(call settings,eco)
+# database changes, from the cells in flow/eco_access.txt. Those are the cells on which the nineteenth pass's ECO route
+# stopped, one attempt of 14 to 37 minutes each, before its fifth attempt routed clean (runs/nineteenth-pass.rst);
+# a cell that no longer needs it only has its few nets routed again.
+$(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route.tcl flow/eco_access.txt flow/setup.tcl) $(call settings,eco)
+	@test -f $(FLOW_BUILD)/eco_access.txt || cp flow/eco_access.txt $(FLOW_BUILD)/eco_access.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 		log=$(FLOW_BUILD)/logs/eco_route_$$attempt.log; \
 		echo "eco: detailed route, attempt $$attempt"; \
@@ -112,6 +116,13 @@ $(FLOW_BUILD)/eco.odb: $(call hashes,$(FLOW_BUILD)/eco_repair.odb flow/eco_route
 	done; \
 	echo "eco: detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
+# Threshold-voltage swaps on the extraction of the routed ECO
+$(FLOW_BUILD)/eco_routed.spef: $(call hashes,$(FLOW_BUILD)/eco.odb flow/eco_swap_extract.tcl flow/setup.tcl)
+	set -o pipefail; $(OPENROAD) flow/eco_swap_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_swap_extract.log | $(PROGRESS)
+
+$(FLOW_BUILD)/eco_swap.odb: $(call hashes,$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_routed.spef $(FUNC_SDC) $(SHIFT_SDC) flow/eco_swap.tcl flow/paths.tcl flow/setup.tcl) $(call settings,eco_swap)
+	set -o pipefail; $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_swap.log | $(PROGRESS)
+
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -119,7 +130,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/eco_swap.odb
 
 # Check the placed design against the floorplan and scan targets
 ci-flow: $(FLOW_BUILD)/place.odb

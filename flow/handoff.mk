@@ -22,7 +22,7 @@ views_SETTINGS := DESIGN VT_TAGS
 # Final database, DEF and netlist
 # This file is included after flow/flow.mk, whose stamps, settings and tool commands it uses.
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: \
-		$(call hashes,$(FLOW_BUILD)/eco.odb flow/final.tcl flow/setup.tcl flow/libraries.tcl) $(call settings,final)
+		$(call hashes,$(FLOW_BUILD)/eco_swap.odb flow/final.tcl flow/setup.tcl flow/libraries.tcl) $(call settings,final)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log | $(HANDOFF_PROGRESS)
 
