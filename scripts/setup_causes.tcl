@@ -109,9 +109,11 @@ foreach record $records {
     foreach {pin arrival} $point_list {
         if {$previous ne ""} {
             set step [expr {$arrival - $previous_arrival}]
-            set this_cell [get_cells -quiet -of_objects $pin]
-            set last_cell [get_cells -quiet -of_objects $previous]
-            if {$this_cell ne "" && $last_cell ne "" && [get_full_name $this_cell] eq [get_full_name $last_cell]} {
+            set this_name [get_full_name $pin]
+            set last_name [get_full_name $previous]
+            set this_cell [string range $this_name 0 [expr {[string last / $this_name] - 1}]]
+            if {$this_cell ne "" && $this_cell eq [string range $last_name 0 [expr {[string last / $last_name] - 1}]]} {
+                set this_cell [get_cells -of_objects $pin]
                 set cell_delay [expr {$cell_delay + $step}]
                 set master [get_property [get_lib_cells -of_objects $this_cell] name]
                 if {[string match HB* $master]} {
