@@ -163,3 +163,6 @@ nineteenth-grt,global route of nineteenth-cts (the figures of eighteenth-grt at 
 nineteenth-route,detailed route of nineteenth-grt (8 threads; 59 min; no marker after the 16th iteration; figures from the ECO extraction before its repair; 428 slew pins),-228.0,-90936,3.36,441,0,,,nineteenth-pass.rst
 nineteenth-eco,ECO of nineteenth-route (the repair of the eighteenth pass; routed clean in its fifth attempt after four pin-access stops; setup from the repair estimate on the extraction),-59.5,-7212,10.0,,0,,,nineteenth-pass.rst
 nineteenth-final,final database of the nineteenth pass (make signoff at c5c1485: SIGNOFF OPEN; 124151 cells; 7 slew pins at SS; clock-pin slew 67.9 ps at TT),-118.6,-9360,9.7,441,0,17562,124151,nineteenth-pass.rst
+twentieth-route,"detailed route of the current RTL from an empty build folder (0040d18; 6 threads, 8 in the route; new machine at 2.0 GHz; every stage the nineteenth pass's figures; route 2 h 39 min; figures from the ECO extraction before its repair)",-228.0,-90936,3.36,441,0,,,twentieth-pass.rst
+twentieth-eco-main,"ECO of 0040d18 rebuilt on twentieth-route, before its route (the nineteenth pass's repair; own estimate after the hold repair; 167 hold buffers, 2 on failing paths)",-99.9,-8501,10.0,,,,,twentieth-pass.rst
+twentieth-eco-rounds,"changed ECO on twentieth-route in a first form (six setup rounds; stopped at its hold guard on STA-0100); figures after round 6 on the extraction",-50.3,-3497,,,,,,twentieth-pass.rst

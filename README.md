@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the nineteenth sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/thirteenth-pass.png).
 
-The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make signoff` from an empty build folder with the flow files of commit 1b05f55, which are main's, and signed off at commit c5c1485. The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches on RTL and both netlists, coverage and mutants passing, and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail, and its scan, reset, floorplan, view and IR-offset checks pass. Setup misses by 118.6 ps at SS on an input-port path, hold is met at every corner, 2 clock pins read 67.9 ps at TT against 60, and 7 pins are over the slew limit at SS.
+The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its last finished layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make signoff` from an empty build folder with the flow files of commit 1b05f55 and signed off at commit c5c1485, and every figure of the current RTL below is that pass's. Main's ECO has changed since then, to mend the causes of that pass's setup miss. The twentieth pass, which lays out the current RTL with the changed ECO, has not reached a final database and has no sign-off run (runs/twentieth-pass.rst). The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches on RTL and both netlists, coverage and mutants passing, and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail, and its scan, reset, floorplan, view and IR-offset checks pass. Setup misses by 118.6 ps at SS on an input-port path, hold is met at every corner, 2 clock pins read 67.9 ps at TT against 60, and 7 pins are over the slew limit at SS.
 
 The thirteenth pass (runs/thirteenth-pass.rst), the last layout before it, ran its tree step and routes at commit a1a1edc and its ECO and sign-off at be3af4d, and gave SIGNOFF OPEN with the same four checks open. That database, release 1.1 and every hand-off view made before the nineteenth pass hold the RTL before the mend, which has four faults at the ports:
 
@@ -56,14 +56,14 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 118.6 ps at SS in the nineteenth pass (560 endpoints, 9.36 ns in all) and is met at TT and FF. The worst path runs from `mem_rsp_id[4]` through a 156 ps hold buffer, which the ECO's input-port hold margin put at the port, to `u_mem_port/match_q`. The ECO's own estimate after its repair was -59.5 ps (runs/nineteenth-pass.rst).
+- Setup misses by 118.6 ps at SS in the nineteenth pass (560 endpoints, 9.36 ns in all) and is met at TT and FF, against 48.0 ps in the thirteenth pass before the port mend. The worst path runs from `mem_rsp_id[4]` through a 156 ps hold buffer, which the ECO's hold repair put at the port, to `u_mem_port/match_q`. Rebuilt on the same routed database, that ECO reads -59.5 ps after its setup rounds and -99.9 ps after its hold repair, on its own estimate, and 2 of its 167 hold buffers stand on paths that miss setup. Main's ECO now keeps hold buffers off nets with under 160 ps of setup slack where it can, runs six setup rounds, and swaps threshold voltages once more on the extraction of its own routes. These changes have not yet been through a finished layout and sign-off (runs/twentieth-pass.rst). On the routed database before the ECO, 767 of the 2,213 endpoints that miss setup are accounted for by clock skew alone, mostly macro write data and clock-gate enables, which the tree clocks early, and the others by long wires and their buffers.
 - 2 register clock pins read 67.9 ps at TT against 60, and the clock report's own budgets are missed at 14 figures, among them register insertion (628.3 ps at SS against 480) and register skew (104.6 ps at SS against 100, 66.4 ps at FF against 60). The port-register skew is met.
 - 7 pins are over the slew limit at SS (worst 0.36 ns at `u_tag_check/place12476/A` against 0.32) and none over the capacitance limit.
 - Setup at the global route is set by long wires across the die, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps. The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps (runs/eighteenth-pass.rst).
 - The ring and multiplier region has overflow on every global route so far (1 overflow and 45.6% of its gcells over 90% on M2 to M5 in the nineteenth pass, 6 and 39.7% in the thirteenth, 21 and 48.3% in release 1.1).
 - The mixed line rate is 12.001 cycles a line by the exact count of empty ring slots (12.0015 over seeds 11 to 40), and 12.002 in the bench's phase with one read in ten: in the default run one feeder load loses the line-buffer port in both cycles of its window. The goal stays open with that cause (runs/line-rate.rst). The bench figure, which the goal reads, carries a window error.
 - The nineteenth pass's final database holds 124,151 cells, about 2.5 times the requirements' figure of about 50,000 placed cells, and over the planned 115,000. The requirements name two S-box columns (a line every 24 cycles) as the fallback when trial synthesis runs large, and four columns were kept although the first synthesis gave 100,348 cells. Two columns would save about 11,700 cells, leave the design at about 1.8 times the figure, and miss both the line rate and the read bound (doc/design_review.rst), so that choice is left to you. The plan's 115,000 did not count the balance level's delay buffers or the hold buffers that it adds, and placement's slew margin adds about 2,000 buffers.
-- The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared. The list of such cells is kept while the routed database is unchanged.
+- The ECO's detailed route stops on pins without access (DRT-1231) and is run again with their cells' nets cleared. The list of such cells is kept while the routed database is unchanged, and it starts from the four cells on which the nineteenth pass's route stopped (`flow/eco_access.txt`).
 - The write bound of 400 cycles rests on the bench's drain trials (at most 389 cycles) and a probe of 168 such trials that gave 396, and is not derived (doc/spec.rst, Line tables). Read tweaks go ahead of a waiting write's tag pass, and in some trials a tagged write waited 26 to 41 cycles with no memory send at all. Neither wait was traced (runs/port-priority.rst).
 - The drain trials that catch the send-order fault depend on the run's earlier phases: in the bench three of ten go over the bound on the RTL before the send change. In `test=random` both readies run at 70%, so no wait qualifies for the two bounds with `mem_req_ready` high.
 - Read release is 38 cycles for reads whose memory response is transferred 14 cycles or more after the memory request, and longer for faster memory (doc/spec.rst, Read release).
@@ -111,12 +111,13 @@ Other targets:
 | `make reset-block3` | resets the engine 32 times in the cycle that predicts a data block 3 and 32 times in that block's exit cycle, each held for the minimum length of 260 cycles, then sends a write and a stale memory response at the first edge that takes them and checks every result with the testbench's models, the line buffer's write ports in every cycle and its contents as each reset ends (outside CI, a few seconds after the build); it fails if no reset lands in its cycle |
 | `make model` | runs the Murphi models of the ordering protocol and the scheduler pipeline (outside CI, about six minutes) |
 | `make model-bugs` | shows that the Murphi models catch their seeded faults |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `grt` trims the clock channels to one arrival on the global routes, repairs on them in `GRT_REPAIR` rounds, routes the whole design again, trims the channels again and repairs once more; `eco` sizes up slow leaf clock buffers and the slow drivers of slew violations, buffers the long wires of the rest, repairs timing (input-port hold with a further margin) on the routed database and routes the changed nets, again after a pin-access stop |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` | run the flow up to that stage in `build/flow`; `grt` trims the clock channels to one arrival on the global routes, repairs on them in `GRT_REPAIR` rounds, routes the whole design again, trims the channels again and repairs once more; `eco` sizes up slow leaf clock buffers and the slow drivers of slew violations, buffers the long wires of the rest, repairs setup and then hold (input-port hold with a further margin, and first with the setup-critical nets held) on the routed database, routes the changed nets, again after a pin-access stop, and swaps threshold voltages on the extraction of those routes |
 | `make final`, `gds` | write the final database, DEF, netlist and GDS |
 | `make views` | write the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist with and without taps and fill, and both SDC files (doc/integration.rst) |
 | `make ir-offsets` | runs the sign-off command's ir check with the feed points of the 5, 10 and 15 um offsets to the chip's M8 grid |
 | `make clock-report` | reports insertion delay, skew, macro lead, port-register offset and slew of the clock tree on the final layout at every corner and mode, and fails on a figure over its budget |
 | `make clock-report-cts` | the same on the clock-tree database, with parasitics estimated from placement |
+| `make setup-causes` | puts each endpoint that misses setup at SS under hold buffers, clock skew, wires or logic, and counts them by unit pair, on the final database with the views' SPEF unless `CAUSE_DATABASE` and `CAUSE_SPEF` say otherwise |
 | `make port-slack` | gives the worst path from or to each interface's ports at SS (setup) and FF (hold) on the final database with the views' SPEF |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and every check of the project's own side by side, and fails if any fails (the nineteenth pass took 5 h 22 min from an empty build folder, with 59 min of detailed route and 1 h 45 min of the ECO's route) |
 | `make congestion` | reports the ring and multiplier region's global-route figures |
