@@ -76,6 +76,37 @@ worst under wires run from ``u_ring/u_stage4/sbox_meta[1]`` to ``u_tag_check/exi
 of buffers and wire. By unit pair, 904 endpoints lie in ``u_active``, 319 run from ``u_config`` to ``u_active`` and 261
 from ``u_active`` to the line buffer.
 
+The skew at the line-buffer macros comes from the tree step, which clocks every macro from the spine node two levels
+above the taps (``CLOCK_MACRO_LEVEL``) so that their read data start early. On the routed database the two line-buffer
+macros have far more read slack than write slack, and the seven others have plenty of both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock at SS
+     - Worst read path
+     - Worst write path
+   * - ``u_line_buffer/u_line_hi``
+     - 487.1 ps
+     - +311.9 ps
+     - -99.1 ps
+   * - ``u_line_buffer/u_line_lo``
+     - 482.5 ps
+     - +203.8 ps
+     - -93.3 ps
+   * - ``u_hash/u_hash_key``
+     - 502.0 ps
+     - +188.9 ps
+     - +411.5 ps
+   * - six round-key macros of ``u_ring``
+     - 503.4 to 515.4 ps
+     - +528.8 ps or more
+     - +296.6 ps or more
+
+Clocking the line-buffer macros at the registers' arrival, about 90 ps later, would leave their reads at least 100 ps
+of slack. That needs a per-macro level in the tree step and was not made in this pass.
+
 The nineteenth pass's final database was not rebuilt, so its 560 endpoints were not grouped. Two causes of its miss
 lie in the ECO and were read from the ECO itself and from OpenROAD's ``repair_timing`` source (``RepairHold``):
 
