@@ -290,29 +290,32 @@ proc report_hold_buffers {label} {
         [expr {$worst eq "" ? "" : [format "(worst %.1f ps)" $worst]}]"
 }
 
-proc repair_hold_guarded {buffer_percent} {
+proc repair_hold_guarded {nets buffer_percent} {
     set guarded {}
-    foreach net [setup_critical_nets $::env(HOLD_SETUP_GUARD)] {
+    foreach net $nets {
         if {![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend guarded $net
         }
     }
-    puts "eco: [llength $guarded] nets under $::env(HOLD_SETUP_GUARD) ps of setup slack held from the hold repair"
+    puts "eco: [llength $guarded] nets held from the hold repair"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $buffer_percent
     foreach net $guarded {
         $net setDoNotTouch 0
     }
-    report_hold_buffers "with the guard"
     puts "eco: hold repair without the guard, for what is left"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $buffer_percent
-    report_hold_buffers "without the guard"
 }
 
 # Repair hold with the kit's hold buffers
+# The guard is taken in the functional mode and kept for the shift mode, whose slow shift clock leaves every net
+# plenty of setup slack.
+set setup_critical [setup_critical_nets $::env(HOLD_SETUP_GUARD)]
+puts "eco: [llength $setup_critical] nets under $::env(HOLD_SETUP_GUARD) ps of setup slack"
 tighten_port_hold
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_hold_guarded 5
+repair_hold_guarded $setup_critical 5
+report_hold_buffers "functional mode"
 
 # Repair hold in shift mode
 # The functional mode holds scan_en by case analysis, so its paths to the scan-enable pins are timed in shift only.
@@ -323,10 +326,11 @@ read_sdc $::env(SHIFT_SDC)
 tighten_port_hold
 puts "eco: hold in shift mode"
 report_worst_slack -min
-repair_hold_guarded 1
+repair_hold_guarded $setup_critical 1
 report_worst_slack -min
 read_constraints
 set_dont_use $::env(DONT_USE)
+report_hold_buffers "both modes"
 
 puts "eco: after the repair, changed nets estimated from placement"
 report_worst_slack -max
