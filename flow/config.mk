@@ -63,6 +63,8 @@ CLOCK_TAP_FANOUT := 20
 # to 1.0 times their estimate at SS.
 CLOCK_DRIVER_SLEW := 60
 CLOCK_MACRO_LEVEL := 2
+# Macros clocked with the registers instead, for their writes
+CLOCK_LATE_MACROS := u_line_buffer/*
 CLOCK_PORT_LEVEL := 1
 # A BUFx4 trim stage adds about 28 ps at SS in front of a channel root, and the stage that drives the root is then
 # sized from this list to balance the rest.

@@ -791,6 +791,33 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "cts: $delays delay buffers in front of leaf drivers"
 
+# Clock the write-critical macros with the registers
+# Every macro is clocked from a spine node above the taps so that its read data start early. On the twentieth pass's
+# routed database the line-buffer macros had over 200 ps of read slack and missed their writes by up to 99 ps, about
+# the lead of their clock (runs/twentieth-pass.rst), so the macros that CLOCK_LATE_MACROS names get delay buffers in
+# front of their clock buffer, up to the registers' target arrival.
+estimate_parasitics -placement
+foreach term $macro_pins {
+    set macro [$term getInst]
+    if {![string match $::env(CLOCK_LATE_MACROS) [$macro getName]]} {
+        continue
+    }
+    set buffer_input ""
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set buffer_input [[$other getInst] findITerm A]
+        }
+    }
+    set pin [get_pins "[$macro getName]/[[$term getMTerm] getName]"]
+    set arrival [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    set count [delay_count $arrival $slow_target $fast_target]
+    lassign [centre [$term getBBox]] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        add_delay [list $buffer_input $x $y]
+    }
+    puts [format "cts: %s clocked %d delay buffers later, from %.1f ps at SS" [$macro getName] $count [lindex $arrival 0]]
+}
+
 # Re-read the constraints with the tree in place
 # The port budgets then count from the mean clock arrival at the registers.
 read_constraints
