@@ -166,3 +166,5 @@ nineteenth-final,final database of the nineteenth pass (make signoff at c5c1485:
 twentieth-route,"detailed route of the current RTL from an empty build folder (0040d18; 6 threads, 8 in the route; new machine at 2.0 GHz; every stage the nineteenth pass's figures; route 2 h 39 min; figures from the ECO extraction before its repair)",-228.0,-90936,3.36,441,0,,,twentieth-pass.rst
 twentieth-eco-main,"ECO of 0040d18 rebuilt on twentieth-route, before its route (the nineteenth pass's repair; own estimate after the hold repair; 167 hold buffers, 2 on failing paths)",-99.9,-8501,10.0,,,,,twentieth-pass.rst
 twentieth-eco-rounds,"changed ECO on twentieth-route in a first form (six setup rounds; stopped at its hold guard on STA-0100); figures after round 6 on the extraction",-50.3,-3497,,,,,,twentieth-pass.rst
+twentieth-eco-guard,"ECO of 11a0d76 on twentieth-route before its route (12 threads; guard in the functional mode only: 0 of 53 functional hold buffers on failing paths, 2 shift-mode port buffers on them; own estimate after the hold repair)",-99.9,-4625,10.0,,,,,twentieth-pass.rst
+twentieth-cts-macros,"tree step of 9db16c1 on the twentieth pass's placement (line-buffer macros 3 delay buffers later each; 3365 hold buffers, none at macro inputs)",-11.82,-59,4.96,,,29847,,twentieth-pass.rst
