@@ -6,7 +6,7 @@ Kintampo-MEE is a memory encryption engine with integrity protection, built as o
 
 The picture shows the final database of the nineteenth sign-off pass, drawn by `scripts/layout_picture.py`: the nine macros in dark grey, the ring in red, the pending-line table in green, the active-line table in yellow, the hash unit in blue, the tag check in pink and the scheduler in purple. Earlier layouts are in runs/ (for example runs/fifth-pass.png, release 1.1, and runs/thirteenth-pass.png).
 
-The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its last finished layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make signoff` from an empty build folder with the flow files of commit 1b05f55 and signed off at commit c5c1485, and every figure of the current RTL below is that pass's. Main's ECO has changed since then, to mend the causes of that pass's setup miss. The twentieth pass, which lays out the current RTL with the changed ECO, has not reached a final database and has no sign-off run (runs/twentieth-pass.rst). The sign-off command gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches on RTL and both netlists, coverage and mutants passing, and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail, and its scan, reset, floorplan, view and IR-offset checks pass. Setup misses by 118.6 ps at SS on an input-port path, hold is met at every corner, 2 clock pins read 67.9 ps at TT against 60, and 7 pins are over the slew limit at SS.
+The design is not signed off. The current RTL is the frozen RTL with the port mend of commits 67c43c9 and d7bf1d6 (runs/port-priority.rst). Its last finished layout is the nineteenth pass (runs/nineteenth-pass.rst), built by `make signoff` from an empty build folder with the flow files of commit 1b05f55 and signed off at commit c5c1485, and every figure of the current RTL below is that pass's. Its sign-off gave SIGNOFF OPEN, with routing, DRC, LVS, IR, power, equivalence, the benches on RTL and both netlists, coverage and mutants passing, and slack, clocks, electrical rules and the line-rate goal open under their pending rows. The project's own size, congestion, line-rate and clock-report checks fail, and its scan, reset, floorplan, view and IR-offset checks pass. Setup misses by 118.6 ps at SS on an input-port path, hold is met at every corner, 2 clock pins read 67.9 ps at TT against 60, and 7 pins are over the slew limit at SS. Main's ECO and tree step have changed since then, to mend the causes of that pass's setup miss. The twentieth pass, which lays out the current RTL with them, has not reached a final database and has no sign-off run (runs/twentieth-pass.rst).
 
 The thirteenth pass (runs/thirteenth-pass.rst), the last layout before it, ran its tree step and routes at commit a1a1edc and its ECO and sign-off at be3af4d, and gave SIGNOFF OPEN with the same four checks open. That database, release 1.1 and every hand-off view made before the nineteenth pass hold the RTL before the mend, which has four faults at the ports:
 
