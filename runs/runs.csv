@@ -168,3 +168,4 @@ twentieth-eco-main,"ECO of 0040d18 rebuilt on twentieth-route, before its route 
 twentieth-eco-rounds,"changed ECO on twentieth-route in a first form (six setup rounds; stopped at its hold guard on STA-0100); figures after round 6 on the extraction",-50.3,-3497,,,,,,twentieth-pass.rst
 twentieth-eco-guard,"ECO of 11a0d76 on twentieth-route before its route (12 threads; guard in the functional mode only: 0 of 53 functional hold buffers on failing paths, 2 shift-mode port buffers on them; own estimate after the hold repair)",-99.9,-4625,10.0,,,,,twentieth-pass.rst
 twentieth-cts-macros,"tree step of 9db16c1 on the twentieth pass's placement (line-buffer macros 3 delay buffers later each; 3365 hold buffers, none at macro inputs)",-11.82,-59,4.96,,,29847,,twentieth-pass.rst
+twentieth-eco-d9d91b8,"ECO of d9d91b8 on twentieth-route before its route (12 threads; guard kept for the shift repair; 167 hold buffers, none on failing paths; own estimate after the hold repair)",-50.3,-3497,10.0,,,,,twentieth-pass.rst

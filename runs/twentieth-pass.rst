@@ -254,8 +254,22 @@ The functional repair kept every buffer off the failing paths, but in the shift 
 net was under the guard, and the shift repair put ``hold25706`` and ``hold25639`` at ``mem_rsp_id[4]`` and
 ``mesh_req_valid`` again. A listing of the new hold buffers on that database with their functional setup slack reads
 -130.5 and -82.9 ps for those two and at least +112.0 ps for the other 165. The total miss after the repair fell from
-8.5 to 4.6 ns. Commit d9d91b8 takes the guard in the functional mode and keeps it for the shift repair, and its ECO was
-started on the same routed database.
+8.5 to 4.6 ns. Commit d9d91b8 takes the guard in the functional mode and keeps it for the shift repair. Its ECO on the same routed
+database, at 12 threads, repeated the six rounds and gave:
+
+.. code-block:: text
+
+   eco: 37983 nets under 160 ps of setup slack
+   eco: functional mode: 53 hold buffers added, 0 of them on paths that miss setup (worst 115.9 ps)
+   eco: both modes: 167 hold buffers added, 0 of them on paths that miss setup (worst 111.2 ps)
+   eco: after the repair, changed nets estimated from placement
+   worst slack max -50.26
+   worst slack min 10.00
+   tns max -3496.58
+
+So on the ECO's own estimate the hold repair now costs no setup, against 40 ps before, and the repair ends at -50.3 ps
+where the nineteenth pass's ECO ended at -99.9 ps. It swapped 782 cells, added, resized or moved 333, and leaves 725
+nets to route again. Its route was not started in the session.
 
 Line-buffer macro clock
 -----------------------
@@ -287,7 +301,7 @@ The global route and later stages were not run on it.
 Not checked
 -----------
 
-The ECO of commit d9d91b8, the ECO route, the swap stage on routed wires, the final database, sign-off and the views
+The ECO route of commit d9d91b8, the swap stage on routed wires, the final database, sign-off and the views
 were not run or read to their end in the session, and the tree step of commit 9db16c1 was not taken through the global
 route. The next layout therefore runs the whole flow with all these changes. The nineteenth pass's final database was
 not rebuilt, and its 560 failing endpoints were not grouped. The groups above come from the routed database and from

@@ -56,7 +56,7 @@ Figures that rest on the SRAM macros use the kit's typical-only views and are es
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Setup misses by 118.6 ps at SS in the nineteenth pass (560 endpoints, 9.36 ns in all) and is met at TT and FF, against 48.0 ps in the thirteenth pass before the port mend. The worst path runs from `mem_rsp_id[4]` through a 156 ps hold buffer, which the ECO's hold repair put at the port, to `u_mem_port/match_q`. Rebuilt on the same routed database, that ECO reads -59.5 ps after its setup rounds and -99.9 ps after its hold repair, on its own estimate, and 2 of its 167 hold buffers stand on paths that miss setup. Main's ECO now keeps hold buffers off nets with under 160 ps of functional setup slack where it can, in both modes, runs six setup rounds, and swaps threshold voltages once more on the extraction of its own routes, and the tree step clocks the line-buffer macros with the registers. These changes have not yet been through a finished layout and sign-off (runs/twentieth-pass.rst). On the routed database before the ECO, 767 of the 2,213 endpoints that miss setup are accounted for by clock skew alone, mostly macro write data and clock-gate enables, which the tree clocks early, and the others by long wires and their buffers. The two line-buffer macros, clocked about 90 ps ahead of the registers like every macro, have over 200 ps of read slack there and miss their writes by up to 99 ps, which the changed tree step addresses.
+- Setup misses by 118.6 ps at SS in the nineteenth pass (560 endpoints, 9.36 ns in all) and is met at TT and FF, against 48.0 ps in the thirteenth pass before the port mend. The worst path runs from `mem_rsp_id[4]` through a 156 ps hold buffer, which the ECO's hold repair put at the port, to `u_mem_port/match_q`. Rebuilt on the same routed database, that ECO reads -59.5 ps after its setup rounds and -99.9 ps after its hold repair, on its own estimate, and 2 of its 167 hold buffers stand on paths that miss setup. Main's ECO now keeps hold buffers off nets with under 160 ps of functional setup slack where it can, in both modes, runs six setup rounds, and swaps threshold voltages once more on the extraction of its own routes, and the tree step clocks the line-buffer macros with the registers. On the same routed database the changed ECO reads -50.3 ps after its repair on its own estimate, with none of its 167 hold buffers on a failing path. These changes have not yet been through a routed ECO, a finished layout and sign-off (runs/twentieth-pass.rst). On the routed database before the ECO, 767 of the 2,213 endpoints that miss setup are accounted for by clock skew alone, mostly macro write data and clock-gate enables, which the tree clocks early, and the others by long wires and their buffers. The two line-buffer macros, clocked about 90 ps ahead of the registers like every macro, have over 200 ps of read slack there and miss their writes by up to 99 ps, which the changed tree step addresses.
 - 2 register clock pins read 67.9 ps at TT against 60, and the clock report's own budgets are missed at 14 figures, among them register insertion (628.3 ps at SS against 480) and register skew (104.6 ps at SS against 100, 66.4 ps at FF against 60). The port-register skew is met.
 - 7 pins are over the slew limit at SS (worst 0.36 ns at `u_tag_check/place12476/A` against 0.32) and none over the capacitance limit.
 - Setup at the global route is set by long wires across the die, such as a ring register to `u_tag_check/exit_mask_q` through long-wire buffers of 150 to 240 ps. The clock routes follow the congestion, so a channel's median arrival moves by up to 90 ps between two global routes of one netlist, and the channel trim corrects it only to within a trim step of 28 ps (runs/eighteenth-pass.rst).
